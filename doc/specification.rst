@@ -1,0 +1,349 @@
+Possumhaw-D2D specification
+===========================
+
+Possumhaw-D2D (``d2d_adapter``) is the die-to-die flit adapter of one compute-die link on the I/O die. The protocol layer abuts its north edge and the link PHY (``d2d_phy``) sits against its south edge. The adapter moves one 256-bit beat per cycle in each direction at 1.0 GHz, which is one 256-byte link flit every eight cycles, or 32 GB/s per direction. It is one flat block in ASAP7 with 20 SRAM macros at three receive classes and the PHY as a black box. The port list is given in the interface description (Possumhaw-D2D interface), which also states the outcome wherever two requests meet on one resource.
+
+Byte and bit order
+------------------
+
+A beat is 32 bytes. Byte ``i`` of a beat is bits ``8i+7:8i``. A 256-byte flit is eight beats on consecutive cycles, and beat ``k`` carries bytes ``32k`` to ``32k+31``. A 16-bit field stored in two bytes is little-endian: its bits 7:0 are in the lower byte. Every reserved bit is sent as 0 and ignored on receipt.
+
+Modes
+-----
+
+The link controller holds one of three modes in the ``MODE`` register. The reset value is retry-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Mode
+     - North flits
+     - On the link
+   * - 0
+     - raw
+     - 256 bytes (8 beats)
+     - passed unchanged, with no header, CRC, credit or retry
+   * - 1
+     - retry-256
+     - 256 bytes (8 beats)
+     - link headers and CRCs written into the flit's reserved bytes
+   * - 2
+     - retry-68
+     - 68 bytes (3 beats)
+     - packed back to back into the payload of link flits
+
+Code 3 is illegal, and a write of it is refused with an error response.
+
+North flits
+-----------
+
+On the north bus a 256-byte flit takes eight beats and a 68-byte flit three: bytes 0-31, bytes 32-63, and bytes 64-67 in bits 31:0 of the third beat, with the rest of that beat 0. The protocol header is a 16-bit field at bytes 2-3 of a 256-byte flit and at bytes 0-1 of a 68-byte flit. Its bits 1:0 give the class of the flit (0 I/O, 1 cache, 2 memory, 3 the fourth class when ``NUM_CLASSES`` is 4). The other header bits are the protocol layer's own. The header value 16'hFFFF is the pad marker and is never sent by the protocol layer. A flit whose class is ``NUM_CLASSES`` or more is dropped at the receiver and counted in ``QUEUE_DROPS``.
+
+In retry-256 the link overwrites bytes 0-1, 126-129 and 254-255 of each protocol flit, and the receiver delivers those bytes north as 0. In raw mode all 256 bytes pass unchanged.
+
+Link flits in the retry modes
+-----------------------------
+
+A link flit is 256 bytes in two halves of 128 bytes. Each half begins with a 2-byte link header and ends with a CRC-16 over its first 126 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0-1
+     - first-half header ``H0``
+   * - 2-125
+     - payload, 124 bytes
+   * - 126-127
+     - CRC of bytes 0-125
+   * - 128-129
+     - second-half header ``H1``
+   * - 130-253
+     - payload, 124 bytes
+   * - 254-255
+     - CRC of bytes 128-253
+
+Beats 0, 3, 4 and 7 therefore carry 30 payload bytes each, and beats 1, 2, 5 and 6 carry 32.
+
+.. list-table:: First-half header H0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - kind: 0 data, 1 idle, 2 init, 3 mode
+   * - 9:2
+     - sequence number of a data flit, 0 in other kinds
+   * - 15:10
+     - reserved
+
+.. list-table:: Second-half header H1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - acknowledgement: sequence number of the last data flit received in order
+   * - 8
+     - NAK: replay every data flit after the acknowledged one
+   * - 10:9
+     - class whose credit count follows
+   * - 15:11
+     - cumulative credit count of that class, modulo 32
+
+The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (16'h1021), preset to 16'hFFFF, without reflection and without a final inversion. The bytes of the half are taken in order from its first byte, each byte most significant bit first. The CRC is stored little-endian, bits 7:0 in byte 126 (or 254). The string "123456789" gives 16'h29B1.
+
+Every link flit that leaves the transmitter passes one mux at the framer input (new data, replay, idle, init, mode), and the framer writes a current ``H1`` and both CRCs on every one of them, replays included.
+
+Kinds
+^^^^^
+
+A data flit carries protocol payload and a sequence number, and is kept in the retry buffer until acknowledged. Idle, init and mode flits are not numbered and not stored, and their payload is 0 except where stated below. The receiver takes the acknowledgement and credit fields of ``H1`` only from data, idle and mode flits, only while the link is active, and only from a second half whose CRC passes and whose first half passed.
+
+Payload of retry-256
+^^^^^^^^^^^^^^^^^^^^
+
+One protocol flit fills one data link flit, byte for byte, apart from the link bytes.
+
+Payload of retry-68
+^^^^^^^^^^^^^^^^^^^
+
+The payload bytes of consecutive data link flits form one byte stream, in byte order, skipping the link bytes. 68-byte flits are placed back to back in that stream, so a flit can straddle a beat, a half and a link flit. The receiver reads the stream as follows, and the transmitter must write it so:
+
+1. At a flit boundary with two or more payload bytes left in the current beat, the next two bytes are a protocol header. The pad marker means that the rest of the beat's payload is padding. Any other value starts a 68-byte flit at that byte.
+2. At a flit boundary with one payload byte left in the beat, that byte is padding, and the next flit boundary is the first payload byte of the next beat.
+3. Padding bytes are 0.
+
+The transmitter places a flit as soon as its first beat is held, and a flit in the input register counts as held, because its later beats follow on consecutive cycles. At a flit boundary with no flit held it writes the pad marker and pads to the end of the beat. A link flit, once started, is sent whole, and padded to its end if no more flits come. A data link flit always holds at least one byte of a protocol flit.
+
+Retry
+-----
+
+Retry is go-back-N over a window of 32 data flits, with 8-bit sequence numbers that start at 0 after each init exchange.
+
+Transmitter
+^^^^^^^^^^^
+
+The transmitter numbers each new data flit ``N``, stores its 256 bytes at slot ``N`` mod 32 of the retry buffer, and admits no new data flit while 32 are outstanding. An acknowledgement ``a`` frees every outstanding flit up to and including ``a`` when ``a`` lies inside the outstanding range, and is ignored otherwise. On a NAK the transmitter applies the acknowledgement, finishes the link flit in progress, replays every outstanding flit from ``a + 1`` in order, and then resumes new flits. A NAK received during a replay restarts the replay from its own ``a + 1`` after the link flit in progress. A replay never sends a flit that an acknowledgement has freed in the meantime. When flits are outstanding and no acknowledgement has freed one for 256 cycles, the transmitter replays from the oldest outstanding flit.
+
+Receiver
+^^^^^^^^
+
+The receiver expects sequence number ``E`` and acknowledges ``E - 1``. It accepts halves in order:
+
+1. A first half is accepted when its CRC passes, its kind is data and its sequence number is ``E``.
+2. A second half is accepted only after its own first half was accepted, and when its CRC passes.
+3. A data flit with both halves accepted is received in order, and ``E`` advances.
+4. A data flit whose sequence number lies 1 to 128 behind ``E`` is a duplicate from a replay. It is discarded without a NAK.
+5. A data flit whose first half passes with a sequence number ahead of ``E`` counts in ``SEQ_ERRORS``, and a half that fails its CRC counts in ``CRC_ERRORS``. Either requests a NAK.
+
+A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. It is sent again only when 128 cycles pass without a data flit received in order. A data flit received in order ends the NAK.
+
+The receiver keeps a resume point (the expected sequence number, and how many payload bytes of that flit were accepted) and the unpacker's partial flit, as they stood after the last accepted half. A replayed first half that was accepted before is skipped, so a replay neither loses nor repeats a byte.
+
+Idle flits
+^^^^^^^^^^
+
+While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed and waited 16 cycles without being sent, and also when no flit of any kind has left for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired.
+
+Credits
+-------
+
+Each receive class queue holds 64 beats, which is a pool of 8 flits in retry-256 and 21 flits in retry-68. The receiver keeps, for each class, the count of flits delivered north without abort since the last init exchange, modulo 32. Every flit that leaves carries one class's count in ``H1``, the class advancing by one on each flit in turn.
+
+The transmitter passes credits to the protocol layer on ``tx_credit``, one pulse per flit, per class. When an init exchange starts it pulses ``credit_reset`` for one cycle, and the protocol layer then clears every link credit it holds. When the exchange completes, the transmitter passes each class the pool of the new mode, less the flits of that class held in its ingress queue and packer. Each later increase of the far end's count passes that many more credits. The protocol layer offers a flit only when it holds a credit for its class, so one stalled class never blocks another.
+
+In raw mode there are no link credits, and ``tx_credit`` stays low. The protocol layers' own end-to-end credits must cover the class queues, and a raw flit that finds its queue full is dropped and counted in ``QUEUE_DROPS``.
+
+North credits are separate. Each pulse on ``rx_credit[c]`` gives the adapter one flit credit for class ``c``, and the adapter sends a flit of class ``c`` north only while it holds one. It holds none after reset, so the protocol layer returns its buffer sizes after reset.
+
+Link state
+----------
+
+The link controller has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - What is sent
+   * - down
+     - at reset, and when ``link_up`` falls
+     - nothing
+   * - init
+     - when ``link_up`` rises, and on a far-end restart
+     - init flits, one every 16 cycles
+   * - active
+     - when the exchange completes
+     - data, idle and mode flits, and init flits in answer
+
+After every reset of the adapter, the link controller asserts ``retrain`` until it sees ``link_up`` low, so that the far end also leaves the active state and runs the exchange. This is needed in raw mode, where the far end cannot recognise an init flit among raw flits.
+
+Init exchange
+^^^^^^^^^^^^^
+
+Each end keeps an exchange number ``X`` (4 bits), which it increments whenever it enters init. Entering init clears the link state: sequence numbers, the retry buffer, the receiver's expected number, resume point and partial flit, the credit counts, and the class queues' entries whose halves were not accepted. Flits already accepted stay in their queues and drain north. The init flit payload is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 2
+     - 1:0
+     - mode of the sender
+   * - 2
+     - 4:2
+     - class count of the sender
+   * - 2
+     - 5
+     - requested: the sender's mode was written since its last exchange
+   * - 3
+     - 3:0
+     - the sender's exchange number
+   * - 3
+     - 7:4
+     - the far end's exchange number last received by the sender
+   * - 4
+     - 0
+     - received: bits 7:4 of byte 3 are valid
+
+An end sets the received bit only once its class queues hold no flit from before the exchange, so that the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received bit set, ahead of any data. While active, an init flit that carries the far end's current exchange number is answered with one init flit and changes nothing else, so an init flit still in flight is never taken as a restart. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and runs the exchange again. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``.
+
+A mode or class-count mismatch holds the link in init and sets the mismatch bit of ``STATUS``. If only the far end's requested bit is set, the end takes the far end's mode, discards any flits held for the old north flit size and counts them in ``QUEUE_DROPS``, and the exchange goes on.
+
+Mode change
+^^^^^^^^^^^
+
+A write of a new mode to ``MODE`` makes that mode pending. The transmitter stops taking data flits from the north (``tx_ready`` falls at the next flit boundary), and sends the flits it holds.
+
+In the retry modes the change is agreed in-band, so that neither end retrains with flits still held. The writing end sends a mode flit (kind 3) with the requested mode in byte 2 bits 1:0 and its drained bit (byte 2 bit 2) clear. An end that receives such a flit while active makes that mode pending and stops taking data flits, as if it had been written. When an end's ingress queue, packer and retry buffer are empty it sends a mode flit with the drained bit set. Both ends repeat their last mode flit every 64 cycles until the change is made. The writing end asserts ``retrain`` once it is drained and has received the far end's drained flit. In raw mode no mode flit can be recognised, so the writing end asserts ``retrain`` as soon as its own ingress queue and packer are empty, and the far end follows through the requested bit of the init exchange.
+
+The pending mode takes effect when the link enters init after ``link_up`` rises again. A write of the current mode is acknowledged and changes nothing.
+
+Configuration
+-------------
+
+A configuration request is one beat on the transmit bus with ``tx_cfg`` high, taken when ``tx_valid``, ``tx_cfg`` and ``tx_cfg_ready`` are high. It is offered only between flits, and one request is outstanding at a time: ``tx_cfg_ready`` is low from the cycle after a request is taken until its response has been sent. The response is one beat on the receive bus with ``rx_cfg``, ``rx_valid`` and ``rx_last`` high, class 0 and no abort. It needs no north credit, and it is sent at the next flit boundary of the receive bus, ahead of queued flits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Response
+   * - 0
+     - 1 write, 0 read
+     - copied from the request
+   * - 15:8
+     - register address
+     - copied from the request
+   * - 16
+     - reserved
+     - error: unknown address, read-only register, or illegal mode
+   * - 63:32
+     - write data
+     - register value after the access
+
+Registers
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 8'h00
+     - ``ID``
+     - read
+     - 32'hD2D0_0000 plus ``NUM_CLASSES``
+   * - 8'h01
+     - ``MODE``
+     - read, write
+     - bits 1:0 the mode last written (reset 1)
+   * - 8'h02
+     - ``STATUS``
+     - read
+     - bits 1:0 current mode, 2 active, 3 init, 4 mode change pending, 5 mismatch, 6 ``link_up``, 7 ``retrain``
+   * - 8'h03
+     - ``CRC_ERRORS``
+     - read, write clears
+     - halves that failed their CRC, 16 bits, saturating
+   * - 8'h04
+     - ``SEQ_ERRORS``
+     - read, write clears
+     - first halves ahead of the expected sequence number
+   * - 8'h05
+     - ``REPLAYS``
+     - read, write clears
+     - replays started, by NAK or timer
+   * - 8'h06
+     - ``RESTARTS``
+     - read, write clears
+     - far-end restarts seen while active
+   * - 8'h07
+     - ``QUEUE_DROPS``
+     - read, write clears
+     - flits dropped at a full class queue, for an unknown class, or at a mode change
+   * - 8'h08
+     - ``FAR_INFO``
+     - read
+     - from the last init flit received: bits 1:0 mode, 4:2 class count, 8 valid
+
+Receive path
+------------
+
+The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. If a half that holds any of its bytes is not accepted, the flit ends with ``rx_abort`` on its last beat, and it is delivered again after the replay. A flit in a queue that has not started north when its half is rejected is removed from the queue. A flit is never ended without abort before every half that holds its bytes is accepted.
+
+The north arbiter serves the classes in turn among those with a flit ready and a north credit. A configuration response goes first at a flit boundary.
+
+In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and is never aborted.
+
+Resets
+------
+
+``rst_n`` is asynchronous and active low. It is synchronized to ``lclk`` in both directions: the ports close on the first ``lclk`` edge after the synchronizer sees it low, the logic enters reset one cycle later, and on release the logic leaves reset one cycle before the ports open. Closed ports take no transfer: ``tx_ready``, ``tx_cfg_ready``, ``rx_valid`` and the PHY's ``tx_valid`` are low and ``rx_credit`` is ignored. These signals change only on ``lclk`` edges.
+
+``rst_n`` must be low for at least 8 ``lclk`` cycles, with ``refclk`` running. The ports open on the fourth ``lclk`` edge after ``rst_n`` rises. A reset clears every register, sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared.
+
+Latency
+-------
+
+Latency is counted from the cycle in which the beat holding a flit's last byte is presented at the adapter's input pins to the cycle in which the beat holding that byte is presented at its output pins. Without contention in the retry modes it is at most 9 cycles from the north pins to the PHY pins, and at most 10 cycles from the PHY pins to the north pins. Contention includes a link flit already started or queued ahead, a replay and a full window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Transmit
+     - Receive
+   * - 1
+     - input register (north)
+     - capture on the falling edge, retimed to the rising edge (south)
+   * - 2
+     - ingress queue bypass
+     - CRC partial sums, header decode
+   * - 3
+     - packer align
+     - CRC compare, sequence check
+   * - 4
+     - bus register
+     - bus register
+   * - 5
+     - framer partial CRC
+     - unpacker align
+   * - 6
+     - framer insert
+     - unpacker extract
+   * - 7
+     - output register (south)
+     - queue bypass
+   * - 8
+     -
+     - output register (north)

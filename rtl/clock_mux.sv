@@ -1,0 +1,11 @@
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select,
+  output logic clk_out
+);
+
+  // select is static in each mode, so no glitch-free switch is needed
+  assign clk_out = select ? clk_test : clk_func;
+
+endmodule
