@@ -228,73 +228,7 @@ The pending mode takes effect when the link enters init after ``link_up`` rises 
 Configuration
 -------------
 
-A configuration request is one beat on the transmit bus with ``tx_cfg`` high, taken when ``tx_valid``, ``tx_cfg`` and ``tx_cfg_ready`` are high. It is offered only between flits, and one request is outstanding at a time: ``tx_cfg_ready`` is low from the cycle after a request is taken until its response has been sent. The response is one beat on the receive bus with ``rx_cfg``, ``rx_valid`` and ``rx_last`` high, class 0 and no abort. It needs no north credit, and it is sent at the next flit boundary of the receive bus, ahead of queued flits.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Request
-     - Response
-   * - 0
-     - 1 write, 0 read
-     - copied from the request
-   * - 15:8
-     - register address
-     - copied from the request
-   * - 16
-     - reserved
-     - error: unknown address, read-only register, or illegal mode
-   * - 63:32
-     - write data
-     - register value after the access
-
-Registers
-^^^^^^^^^
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Contents
-   * - 8'h00
-     - ``ID``
-     - read
-     - 32'hD2D0_0000 plus ``NUM_CLASSES``
-   * - 8'h01
-     - ``MODE``
-     - read, write
-     - bits 1:0 the mode last written (reset 1)
-   * - 8'h02
-     - ``STATUS``
-     - read
-     - bits 1:0 current mode, 2 active, 3 init, 4 mode change pending, 5 mismatch, 6 ``link_up``, 7 ``retrain``
-   * - 8'h03
-     - ``CRC_ERRORS``
-     - read, write clears
-     - halves that failed their CRC, 16 bits, saturating
-   * - 8'h04
-     - ``SEQ_ERRORS``
-     - read, write clears
-     - first halves ahead of the expected sequence number
-   * - 8'h05
-     - ``REPLAYS``
-     - read, write clears
-     - replays started, by NAK or timer
-   * - 8'h06
-     - ``RESTARTS``
-     - read, write clears
-     - far-end restarts seen while active
-   * - 8'h07
-     - ``QUEUE_DROPS``
-     - read, write clears
-     - flits dropped at a full class queue, for an unknown class, or at a mode change
-   * - 8'h08
-     - ``FAR_INFO``
-     - read
-     - from the last init flit received: bits 1:0 mode, 4:2 class count, 8 valid
+Configuration requests and responses, and the register map, are given in the interface description (Possumhaw-D2D interface, Configuration). The link controller serves them, one at a time, and the response goes north between flits without a credit.
 
 Receive path
 ------------
@@ -308,9 +242,7 @@ In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and i
 Resets
 ------
 
-``rst_n`` is asynchronous and active low. It is synchronized to ``lclk`` in both directions: the ports close on the first ``lclk`` edge after the synchronizer sees it low, the logic enters reset one cycle later, and on release the logic leaves reset one cycle before the ports open. Closed ports take no transfer: ``tx_ready``, ``tx_cfg_ready``, ``rx_valid`` and the PHY's ``tx_valid`` are low and ``rx_credit`` is ignored. These signals change only on ``lclk`` edges.
-
-``rst_n`` must be low for at least 8 ``lclk`` cycles, with ``refclk`` running. The ports open on the fourth ``lclk`` edge after ``rst_n`` rises. A reset clears every register, sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared.
+``rst_n`` is asynchronous and active low, and is synchronized to ``lclk`` for both assertion and release. The ports close one cycle before the logic enters reset and open one cycle after it leaves, so that no port takes a transfer while the logic behind it is in reset, and every port signal changes only on ``lclk`` edges. The timing at the ports and the minimum length of 8 ``lclk`` cycles are given in the interface description (Possumhaw-D2D interface, Reset at the ports). A reset clears every register, sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared, and no memory is read before it is written.
 
 Latency
 -------

@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The PHY launches receive data 180 ps after its clock at every corner, while a rising-edge capture register at SS is clocked about 370 ps after the PHY pin, so all 262 receive nets miss hold at SS by about 200 ps.
+     - serious
+     - Capture on the falling edge at the PHY face and retime to the rising edge. The falling edge at 500 ps plus the insertion delay lies inside the window from 300 to 1180 ps.
+     - setup and hold of the capture registers at SS and FF in every placed and signed-off run
+   * - R2
+     - At four classes each side needed two columns of five regfiles above the retry SRAMs, 224 um of height in a 213 um core.
+     - serious
+     - The ingress regfiles move to the north centre, and the class queues stand in two columns of ``NUM_CLASSES`` per side.
+     - floorplan built at two, three and four classes with legal macros and pin channels
+   * - R3
+     - ``rst_n`` falls inside a flit while ``tx_ready`` is high, and a beat is taken by logic that is already in reset. The PHY sees one more valid beat.
+     - serious
+     - The ports close before the logic enters reset (see S4 for the final form).
+     - ``reset``
+   * - R4
+     - Replayed flits carried the acknowledgement and NAK of their first send. After a sequence wrap a stale acknowledgement falls inside the window and frees flits that were never received.
+     - serious
+     - Every flit, replays included, passes one mux at the framer input and gets a fresh second-half header and fresh CRCs.
+     - ``errors`` (replay stalled across a wrap), link message model
+   * - R5
+     - The first half of the expected flit fails its CRC and the second passes. A 68-byte flit wholly in the second half was committed, then delivered again after the replay.
+     - serious
+     - Halves are accepted in order, and a second half only after its own first half.
+     - ``errors`` (first half corrupted, 68-byte flits in the second half), link message model
+   * - R6
+     - One end is reset in mid-traffic. Its sequence numbers restart at 0 while the far end expects 77, and both timers replay for ever.
+     - serious
+     - An init exchange after reset, when ``link_up`` rises and on a far-end restart clears the link state.
+     - ``reset``, ``link``, link message model
+   * - R7
+     - A mode write takes effect with flits in flight. Raw flits are dropped by a retry receiver and a write overtakes queued beats.
+     - serious
+     - A mode change drains the ingress queue, packer and retry buffer, retrains, and applies with the next exchange. A mismatch holds the link in init.
+     - ``modes``
+   * - R8
+     - A class queue fills while its north credits are held. A refused 68-byte flit was lost, raw mode had no backpressure, and one full class stopped every class.
+     - serious
+     - Per-class link credits, returned as cumulative counts in the second-half header and passed north on ``tx_credit``. Raw overflow is dropped and counted.
+     - ``credits``
+   * - R9
+     - Back-to-back 68-byte flits. The second flit's first beat is not at the packer when the next link beat is formed, the link flit is padded to its end, and the second flit takes 11 to 14 cycles against 9.
+     - serious
+     - A flit is placed once its first beat is held, the input register counts as held, and a pad runs only to the end of the beat.
+     - ``latency`` (back-to-back 68-byte flits at every payload offset)
+   * - R10
+     - A 68-byte flit takes three north beats, so retry-68 carries at most 68 bytes in three cycles (22.7 GB/s).
+     - serious
+     - No change. The 32 GB/s of the requirements is the 256-byte rate, which is met, and link credits throttle a faster far end. The specification states the retry-68 ceiling.
+     - ``workload`` (256-byte rate), ``stream68`` (68-byte rate reported)
+   * - R11
+     - An idle flit that carries only an acknowledgement starts one cycle before a lone data flit, which then waits up to 7 cycles.
+     - minor
+     - Idle flits wait 16 cycles, and a link flit already started counts as contention.
+     - ``latency`` with the far end streaming
+   * - R12
+     - A flit pushed off the bypass waited in its queue for all its beats and idled the north bus for 7 cycles.
+     - minor
+     - A flit starts north once its beats are sure to follow, and ``rx_abort`` covers a later CRC failure.
+     - ``workload`` with a configuration response ahead of the stream
+   * - R13
+     - The north budget of 570 ps ignored the 50 ps port-register window.
+     - minor
+     - About 520 ps beside the pins.
+     - sign-off port budgets and clock checks
+   * - S1
+     - Retry-256 with an idle far end. The one idle flit that reports a class's new credit count is corrupted, nothing else would carry the count, and the class stops for good.
+     - serious
+     - While active, an idle flit leaves whenever no flit has left for 64 cycles, repeating the acknowledgement and rotating the counts.
+     - ``link`` (corrupted idle flit with a credit count), link message model
+   * - S2
+     - Credits held by the protocol layer survive a far-end restart or a mode change, so the layer holds more credits than the new pool, or loses some for good.
+     - serious
+     - ``credit_reset`` marks each exchange. The protocol layer clears its credits, and the adapter passes the new pool less the flits it still holds.
+     - ``link`` (far-end restart), ``modes``
+   * - S3
+     - A mode change with the far end still holding queued flits. The writing end retrains, the far end cannot drain in init, and the link never leaves init.
+     - serious
+     - In the retry modes the change is agreed in-band by mode flits, and both ends drain before the writing end retrains. In raw mode the far end takes the requested mode in the exchange. Configuration requests have their own ready, ``tx_cfg_ready``.
+     - ``modes`` (far end with queued flits), link message model
+   * - S4
+     - ``tx_ready``, ``rx_valid`` and the PHY's ``tx_valid`` were pulled low directly by the asynchronous reset, which can break the protocol layer's state and the PHY's setup and hold. Static timing does not see it.
+     - serious
+     - Assertion is synchronized too. The ports close from ``lclk`` registers one cycle before the logic enters reset.
+     - ``reset`` (reset in every beat of a flit)
+   * - S5
+     - Raw mode. A reset of one end alone is never seen by the other, which passes the init flits north as data.
+     - serious
+     - Every reset of the adapter asserts ``retrain``, so ``link_up`` falls at both ends and both run the exchange.
+     - ``reset`` (raw mode)
+   * - S6
+     - Identical ends with a short PHY delay. A second init flit still in flight arrives after the exchange and is taken as a restart, and the exchange repeats for ever.
+     - serious
+     - Init flits carry an exchange number and a received bit. An end becomes active only on its own number being named, and an init flit of the current exchange is answered without clearing state.
+     - ``link`` (init flits in flight), link message model

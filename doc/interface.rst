@@ -1,0 +1,296 @@
+Possumhaw-D2D interface
+=======================
+
+``d2d_adapter`` has a north interface to the protocol layer, a south interface for clock, reset and test, and the PHY hard macro inside its outline against the south edge. Every north signal is synchronous to the link clock ``lclk`` and is timed against the forwarded clock ``fwd_clk``. The link protocol behind these ports is given in the specification (Possumhaw-D2D specification).
+
+Ports
+-----
+
+``NUM_CLASSES`` is a parameter from 2 to 4, set to 3.
+
+.. list-table:: North edge
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``tx_valid``
+     - in
+     - 1
+     - a transmit beat or configuration request is offered
+   * - ``tx_ready``
+     - out
+     - 1
+     - a data beat is taken when ``tx_valid`` and ``tx_ready`` are high and ``tx_cfg`` is low
+   * - ``tx_data``
+     - in
+     - 256
+     - transmit beat
+   * - ``tx_cfg``
+     - in
+     - 1
+     - the beat is a configuration request
+   * - ``tx_cfg_ready``
+     - out
+     - 1
+     - a configuration request is taken when ``tx_valid``, ``tx_cfg`` and ``tx_cfg_ready`` are high
+   * - ``tx_credit``
+     - out
+     - ``NUM_CLASSES``
+     - one link credit passed to the protocol layer, per class and cycle
+   * - ``credit_reset``
+     - out
+     - 1
+     - one-cycle pulse: the protocol layer clears every link credit it holds
+   * - ``rx_valid``
+     - out
+     - 1
+     - receive beat valid
+   * - ``rx_data``
+     - out
+     - 256
+     - receive beat
+   * - ``rx_class``
+     - out
+     - 2
+     - class of the flit, on every beat
+   * - ``rx_last``
+     - out
+     - 1
+     - last beat of a flit or configuration response
+   * - ``rx_abort``
+     - out
+     - 1
+     - with ``rx_last``: discard the whole flit
+   * - ``rx_cfg``
+     - out
+     - 1
+     - the beat is a configuration response
+   * - ``rx_credit``
+     - in
+     - ``NUM_CLASSES``
+     - one north flit credit returned, per class and cycle
+   * - ``fwd_clk``
+     - out
+     - 1
+     - the link clock forwarded to the protocol layer
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``refclk``
+     - in
+     - 1
+     - PHY reference clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - block reset, asynchronous, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan shift clock, 100 MHz
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` for the whole tree
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+East and west edges carry no signals.
+
+PHY pins
+--------
+
+The PHY (``d2d_phy``) is a 72 x 24 um hard macro with every pin on its north face on M5. Its PLL is modelled as a zero-delay arc from ``refclk`` to ``lclk``, so every pin below is timed against ``lclk`` at the PHY. The same figures hold at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Width
+     - Timing against ``lclk``
+   * - ``refclk``
+     - in
+     - 1
+     - reference clock
+   * - ``lclk``
+     - out
+     - 1
+     - link clock
+   * - ``tx_data``
+     - in
+     - 256
+     - setup 60 ps, hold 30 ps
+   * - ``tx_valid``
+     - in
+     - 1
+     - setup 60 ps, hold 30 ps
+   * - ``tx_start``
+     - in
+     - 1
+     - setup 60 ps, hold 30 ps
+   * - ``retrain``
+     - in
+     - 1
+     - setup 60 ps, hold 30 ps
+   * - ``rx_data``
+     - out
+     - 256
+     - launched 180 to 300 ps after the rising edge
+   * - ``rx_valid``
+     - out
+     - 1
+     - launched 180 to 300 ps after the rising edge
+   * - ``rx_start``
+     - out
+     - 1
+     - launched 180 to 300 ps after the rising edge
+   * - ``link_up``
+     - out
+     - 1
+     - launched 180 to 300 ps after the rising edge
+
+A link flit crosses the PHY as eight beats on consecutive cycles with ``tx_valid`` (or ``rx_valid``) high on each and ``tx_start`` (or ``rx_start``) high on the first. ``retrain`` asks the PHY to train the link again, and ``link_up`` falls at both ends while it does so.
+
+Transmit
+--------
+
+A flit's beats are offered on consecutive cycles, 8 beats for a 256-byte flit and 3 for a 68-byte flit in retry-68. ``tx_ready`` is high at a flit boundary only when the adapter has room for the whole flit, and once the first beat of a flit is taken it stays high until the last. It is low while a mode change is pending and while the ports are closed by reset. In the retry modes the protocol layer offers a flit only while it holds a link credit for the flit's class.
+
+A configuration request is one beat between flits. It is taken whatever ``tx_ready`` is, so that a request can reach the adapter while data is held back. ``tx_cfg_ready`` is low from the cycle after a request is taken until its response has been sent, so one request is outstanding at a time. A beat with ``tx_cfg`` high inside a flit is a protocol error of the protocol layer and has no defined effect.
+
+``tx_credit[c]`` is a one-cycle pulse worth one flit of class ``c``, and several classes may pulse in one cycle. ``credit_reset`` is a one-cycle pulse at the start of every init exchange. No ``tx_credit`` pulse comes in the same cycle as ``credit_reset``. Credits passed after ``credit_reset`` belong to the new exchange.
+
+Receive
+-------
+
+A flit is sent north as consecutive beats with ``rx_valid`` high, ``rx_class`` constant and ``rx_last`` on the last beat. ``rx_abort`` is high only together with ``rx_last``, and then the protocol layer discards the whole flit, which will be delivered again. Each flit is delivered exactly once without abort, whole and in order within its class. Flits of different classes are in no fixed order.
+
+The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset. A credit returned in cycle ``t`` can be spent by a flit that starts in cycle ``t + 1`` or later. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
+
+A configuration response is one beat with ``rx_valid``, ``rx_cfg`` and ``rx_last`` high, ``rx_class`` 0 and ``rx_abort`` low. It needs no credit. It is sent at the next flit boundary of the receive bus, after any flit that has already started and before any flit that has not.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Response
+   * - 0
+     - 1 write, 0 read
+     - copied from the request
+   * - 15:8
+     - register address
+     - copied from the request
+   * - 16
+     - reserved
+     - error: unknown address, read-only register, or illegal mode
+   * - 63:32
+     - write data
+     - register value after the access
+   * - 255:64, and bits 7:1 and 31:17
+     - reserved
+     - 0
+
+A refused write changes nothing.
+
+Registers
+^^^^^^^^^
+
+Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hFFFF, and are cleared by a write of any value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 8'h00
+     - ``ID``
+     - read
+     - 32'hD2D0_0000 plus ``NUM_CLASSES``
+   * - 8'h01
+     - ``MODE``
+     - read, write
+     - bits 1:0 the mode last written, or taken from the far end (reset 1, retry-256)
+   * - 8'h02
+     - ``STATUS``
+     - read
+     - bits 1:0 current mode, 2 active, 3 init, 4 mode change pending, 5 mismatch, 6 ``link_up``, 7 ``retrain``
+   * - 8'h03
+     - ``CRC_ERRORS``
+     - read, write clears
+     - halves that failed their CRC
+   * - 8'h04
+     - ``SEQ_ERRORS``
+     - read, write clears
+     - first halves with a sequence number ahead of the expected one
+   * - 8'h05
+     - ``REPLAYS``
+     - read, write clears
+     - replays started, by NAK or timer
+   * - 8'h06
+     - ``RESTARTS``
+     - read, write clears
+     - far-end restarts seen while active
+   * - 8'h07
+     - ``QUEUE_DROPS``
+     - read, write clears
+     - flits dropped at a full class queue or for an unknown class, and discards at a mode taken from the far end
+   * - 8'h08
+     - ``FAR_INFO``
+     - read
+     - from the last init flit received: bits 1:0 mode, 4:2 class count, 8 valid
+
+A count and an event of the same cycle are both counted. A write that clears a counter in the cycle of an event leaves the count at 1.
+
+Reset at the ports
+------------------
+
+``rst_n`` is synchronized to ``lclk`` for both assertion and release. The ports close on the third ``lclk`` edge after ``rst_n`` falls, and the logic enters reset on the fourth. While the ports are closed ``tx_ready``, ``tx_cfg_ready``, ``rx_valid`` and the PHY's ``tx_valid`` are low, ``tx_credit`` and ``credit_reset`` are low, and ``rx_credit`` is ignored. A transfer is taken on an edge only if the port was open before that edge. A flit cut by reset is lost in both directions, and the PHY sees ``tx_valid`` fall inside the link flit. The minimum reset length is 8 ``lclk`` cycles with ``refclk`` running. The ports open on the fourth ``lclk`` edge after ``rst_n`` rises, and a beat can be taken on the first edge at which ``tx_ready`` or ``tx_cfg_ready`` is high.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a configuration request while flits stream in either direction
+     - the request is taken between flits on ``tx_cfg_ready``, and its response goes north at the next flit boundary ahead of flits not yet started
+   * - a north credit returned in the cycle a flit of its class starts
+     - both count, so the credit total is unchanged
+   * - ``credit_reset`` and a credit of the old exchange
+     - no credit pulse is sent in the cycle of ``credit_reset``, and none of the old exchange after it
+   * - an acknowledgement and a NAK in one ``H1``
+     - the acknowledgement frees its flits first, then the replay starts from the flit after it
+   * - a NAK during a replay
+     - the link flit in progress is finished, then the replay restarts from the flit after the NAK's acknowledgement
+   * - an acknowledgement that covers flits being replayed
+     - the link flit in progress is finished, and no freed flit is sent again
+   * - a write and a read of one queue entry in one cycle
+     - never happens: a beat that is read in the cycle it arrives takes the bypass
+   * - a flit cut by reset
+     - lost, and no transfer is taken on the edge at which the port closes
