@@ -233,7 +233,7 @@ Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hF
    * - 8'h01
      - ``MODE``
      - read, write
-     - bits 1:0 the mode last written, or taken from the far end (reset 1, retry-256)
+     - bits 1:0 the mode in effect or being changed to, whether written here, requested by the far end or taken in the exchange (reset 1, retry-256)
    * - 8'h02
      - ``STATUS``
      - read
@@ -257,13 +257,13 @@ Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hF
    * - 8'h07
      - ``QUEUE_DROPS``
      - read, write clears
-     - flits dropped at a full class queue or for an unknown class, and discards at a mode taken from the far end
+     - flits dropped at a full class queue or for an unknown class, and one count for each discard of held flits at a change of north flit size
    * - 8'h08
      - ``FAR_INFO``
      - read
      - from the last init flit received: bits 1:0 mode, 4:2 class count, 8 valid
 
-A count and an event of the same cycle are both counted. A write that clears a counter in the cycle of an event leaves the count at 1.
+A write that clears a counter in the cycle of an event leaves the count at 1. The response to a request leaves two cycles after the request is taken at the earliest.
 
 Reset at the ports
 ------------------

@@ -211,10 +211,13 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
    * - 4
      - 0
      - received: bits 7:4 of byte 3 are valid
+   * - 4
+     - 1
+     - complete: the sender's exchange has completed
 
-An end sets the received bit only once its class queues hold no flit from before the exchange, so that the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received bit set, ahead of any data. While active, an init flit that carries the far end's current exchange number is answered with one init flit and changes nothing else, so an init flit still in flight is never taken as a restart. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and runs the exchange again. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``.
+An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and runs the exchange again. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``.
 
-A mode or class-count mismatch holds the link in init and sets the mismatch bit of ``STATUS``. If only the far end's requested bit is set, the end takes the far end's mode, discards any flits held for the old north flit size and counts them in ``QUEUE_DROPS``, and the exchange goes on.
+The requested bit is set by a write of a new mode and cleared on becoming active. When the modes differ and only the far end's requested bit is set, the end takes the far end's mode, discards any data flits held for the old north flit size (one count in ``QUEUE_DROPS`` for the discard), and the exchange goes on. When only the end's own requested bit is set, it waits for the far end to take its mode. Any other difference of mode, or a difference of class count, is a mismatch, which holds the link in init and sets the mismatch bit of ``STATUS`` until the next entry into init.
 
 Mode change
 ^^^^^^^^^^^
@@ -223,7 +226,7 @@ A write of a new mode to ``MODE`` makes that mode pending. The transmitter stops
 
 In the retry modes the change is agreed in-band, so that neither end retrains with flits still held. The writing end sends a mode flit (kind 3) with the requested mode in byte 2 bits 1:0 and its drained bit (byte 2 bit 2) clear. An end that receives such a flit while active makes that mode pending and stops taking data flits, as if it had been written. When an end's ingress queue, packer and retry buffer are empty it sends a mode flit with the drained bit set. Both ends repeat their last mode flit every 64 cycles until the change is made. The writing end asserts ``retrain`` once it is drained and has received the far end's drained flit. In raw mode no mode flit can be recognised, so the writing end asserts ``retrain`` as soon as its own ingress queue and packer are empty, and the far end follows through the requested bit of the init exchange.
 
-The pending mode takes effect when the link enters init after ``link_up`` rises again. A write of the current mode is acknowledged and changes nothing.
+The pending mode takes effect when the link enters init after ``link_up`` rises again. A write of the current mode is acknowledged and changes nothing. A write while the link is in init asserts ``retrain`` at once, because no mode flit can be sent there, and a write while the link is down waits for ``link_up``. A writing end in a retry mode waits for the far end's drained flit without a time-out.
 
 Configuration
 -------------

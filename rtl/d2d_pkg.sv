@@ -42,7 +42,7 @@ package d2d_pkg;
   localparam logic [7:0] REG_SEQ_ERRORS = 8'h04;
   localparam logic [7:0] REG_REPLAYS = 8'h05;
   localparam logic [7:0] REG_RESTARTS = 8'h06;
-  localparam logic [7:0] REG_RAW_DROPS = 8'h07;
+  localparam logic [7:0] REG_QUEUE_DROPS = 8'h07;
   localparam logic [7:0] REG_FAR_INFO = 8'h08;
 
   // CRC over the first byte_count bytes of a beat, byte 0 first, each byte most significant bit first
