@@ -95,7 +95,7 @@ Beats 0, 3, 4 and 7 therefore carry 30 payload bytes each, and beats 1, 2, 5 and
 
 The CRC is CRC-16 with polynomial x^16 + x^12 + x^5 + 1 (16'h1021), preset to 16'hFFFF, without reflection and without a final inversion. The bytes of the half are taken in order from its first byte, each byte most significant bit first. The CRC is stored little-endian, bits 7:0 in byte 126 (or 254). The string "123456789" gives 16'h29B1.
 
-Every link flit that leaves the transmitter passes one mux at the framer input (new data, replay, idle, init, mode), and the framer writes a current ``H1`` and both CRCs on every one of them, replays included.
+Every link flit that leaves the transmitter passes one mux at the framer input (new data, replay, idle, init, mode), and the framer writes a current ``H1`` and both CRCs on every one of them, replays included. Init flits carry ``H1`` as 0, since the receiver reads no field of it there.
 
 Kinds
 ^^^^^
@@ -116,7 +116,7 @@ The payload bytes of consecutive data link flits form one byte stream, in byte o
 2. At a flit boundary with one payload byte left in the beat, that byte is padding, and the next flit boundary is the first payload byte of the next beat.
 3. Padding bytes are 0.
 
-The transmitter places a flit as soon as its first beat is held, and a flit in the input register counts as held, because its later beats follow on consecutive cycles. At a flit boundary with no flit held it writes the pad marker and pads to the end of the beat. A link flit, once started, is sent whole, and padded to its end if no more flits come. A data link flit always holds at least one byte of a protocol flit.
+The transmitter places a flit as soon as its first beat is held, that is, in the packer's input register (the ingress bypass register), because its later beats then follow on consecutive cycles. At a flit boundary with no flit held it writes the pad marker and pads to the end of the beat. A back-to-back 68-byte flit therefore starts at the first payload byte of a beat, since the next flit's first beat is still in the north input register when a flit ends inside a beat. This pads each 68-byte flit to whole link beats, which the link carries at one beat a cycle, so the north ceiling of 68 bytes in three cycles is kept. A link flit, once started, is sent whole, and padded to its end if no more flits come. A data link flit always holds at least one byte of a protocol flit.
 
 Retry
 -----
@@ -126,7 +126,7 @@ Retry is go-back-N over a window of 32 data flits, with 8-bit sequence numbers t
 Transmitter
 ^^^^^^^^^^^
 
-The transmitter numbers each new data flit ``N``, stores its 256 bytes at slot ``N`` mod 32 of the retry buffer, and admits no new data flit while 32 are outstanding. An acknowledgement ``a`` frees every outstanding flit up to and including ``a`` when ``a`` lies inside the outstanding range, and is ignored otherwise. On a NAK the transmitter applies the acknowledgement, finishes the link flit in progress, replays every outstanding flit from ``a + 1`` in order, and then resumes new flits. A NAK received during a replay restarts the replay from its own ``a + 1`` after the link flit in progress. A replay never sends a flit that an acknowledgement has freed in the meantime. When flits are outstanding and no acknowledgement has freed one for 256 cycles, the transmitter replays from the oldest outstanding flit.
+The transmitter numbers each new data flit ``N``, stores its 256 bytes at slot ``N`` mod 32 of the retry buffer, and admits no new data flit while 32 are outstanding. An acknowledgement ``a`` frees every outstanding flit up to and including ``a`` when ``a`` lies inside the outstanding range, and is ignored otherwise. On a NAK the transmitter applies the acknowledgement, finishes the link flit in progress, replays every outstanding flit from ``a + 1`` in order, and then resumes new flits. A NAK received during a replay restarts the replay from its own ``a + 1`` after the link flit in progress. A replay never sends a flit that an acknowledgement has freed in the meantime: a replay slot freed after the replay reached it leaves as an idle flit. The retry buffer is single-ported, so a replay starts one cycle after the last beat of a new data flit. When flits are outstanding and no acknowledgement has freed one for 256 cycles, the transmitter replays from the oldest outstanding flit.
 
 Receiver
 ^^^^^^^^
@@ -282,3 +282,52 @@ Latency is counted from the cycle in which the beat holding a flit's last byte i
    * - 8
      -
      - output register (north)
+
+Transmit latency by position
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below were measured in a unit simulation of the transmit units (``tx_ingress`` to ``tx_phy_if``) in retry mode without contention, before the units were joined at the top. The top-level testbench measures them again at the pins. Each is the worst case over the flits of that kind, counted from the cycle in which the north beat holding the flit's last byte is presented to the cycle in which the link beat holding that byte is presented to the PHY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit and position
+     - Flits measured
+     - Latency (cycles)
+     - Limit
+   * - lone 256-byte, retry-256, through the bypass
+     - 100
+     - 7
+     - 9
+   * - back-to-back 256-byte, retry-256
+     - 300
+     - 7
+     - 9
+   * - lone 68-byte, retry-68
+     - 400
+     - 7
+     - 9
+   * - back-to-back 68-byte, worst payload offset (94)
+     - 6,683
+     - 7
+     - 9
+   * - 68-byte straddling a half
+     - 4,212
+     - 7
+     - 9
+   * - 68-byte straddling a link flit
+     - 1,997
+     - 7
+     - 9
+   * - 256-byte through the ingress queue
+     - 40
+     - 9
+     - 9
+   * - 68-byte through the ingress queue
+     - 40
+     - 9
+     - 9
+
+A 68-byte flit is placed in the link beat that is formed while its first beat is in the packer's input register, and a link beat takes at most 32 payload bytes while the north beats bring 32, 32 and 4. The beat holding byte 67 is therefore formed in the same cycle as the flit's third beat reaches the packer, at every payload offset, and the flit leaves as a 256-byte flit does. The worst case is the path through the ingress queue, because the beat is written into the queue one cycle and read from it the next instead of passing the bypass register.
+
+Back-to-back 68-byte flits start at the first payload byte of a beat (payload offsets 0, 30, 62, 94, 124, 154, 186 and 218 of the link flit). When a flit ends inside a beat, the next flit's first beat is still in the north input register, so the rest of that beat is padded. A flit starts inside a beat only after a stall, directly behind the tail of the flit before it.

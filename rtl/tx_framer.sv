@@ -1,0 +1,328 @@
+module tx_framer
+  import d2d_pkg::*;
+#(
+  parameter int NUM_CLASSES = 3
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [1:0]   mode,
+  input  logic         link_active,
+  input  logic         link_clear,
+  input  logic         init_request,
+  input  logic [23:0]  init_info,
+  input  logic         mode_request,
+  input  logic [7:0]   mode_info,
+
+  // receive state for H1
+  input  logic [7:0]   local_ack,
+  input  logic         local_nak,
+  input  logic [19:0]  local_credit_count,
+
+  // link beats from tx_packer
+  input  logic         link_valid,
+  input  logic [2:0]   link_beat,
+  input  logic [1:0]   link_kind,
+  input  logic         link_replay,
+  input  logic         link_framed,
+  input  logic [255:0] link_data,
+
+  // retry_buffer
+  input  logic [255:0] replay_data,
+  input  logic [7:0]   frame_seq,
+  input  logic         frame_cancel,
+  output logic         store_valid,
+  output logic [2:0]   store_beat,
+  output logic [255:0] store_data,
+
+  // to tx_phy_if
+  output logic         out_valid,
+  output logic         out_start,
+  output logic [255:0] out_data,
+
+  output logic         init_sent,
+  output logic         mode_sent,
+  output logic         nak_sent,
+  output logic         idle_due,
+  output logic         framer_idle
+);
+
+  // undo sixteen zero-bit steps of the CRC register
+  function automatic logic [15:0] crc_unshift16(input logic [15:0] value);
+    logic [15:0] state;
+    state = value;
+    for (int step = 0; step < 16; step++) begin
+      if (state[0]) begin
+        state = {1'b1, state[15:1] ^ CRC_POLY[15:1]};
+      end
+      else begin
+        state = {1'b0, state[15:1]};
+      end
+    end
+    return state;
+  endfunction
+
+  // CRC steps as XOR masks, so that each bit is a balanced tree
+  function automatic logic [15:0][255:0] beat_masks();
+    logic [15:0][255:0] masks;
+    logic [15:0]        column;
+    for (int position = 0; position < 256; position++) begin
+      column = crc16_bytes(16'h0000, 256'(1) << position, 32);
+      for (int bit_out = 0; bit_out < 16; bit_out++) begin
+        masks[bit_out][position] = column[bit_out];
+      end
+    end
+    return masks;
+  endfunction
+
+  function automatic logic [15:0][15:0] seed_masks(input logic undo);
+    logic [15:0][15:0] masks;
+    logic [15:0]       column;
+    for (int position = 0; position < 16; position++) begin
+      column = undo ? crc_unshift16(16'(1) << position) : crc16_bytes(16'(1) << position, 256'd0, 32);
+      for (int bit_out = 0; bit_out < 16; bit_out++) begin
+        masks[bit_out][position] = column[bit_out];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [15:0][255:0] BEAT_MASKS = beat_masks();
+  localparam logic [15:0][15:0] SHIFT_MASKS = seed_masks(1'b0);
+  localparam logic [15:0][15:0] UNSHIFT_MASKS = seed_masks(1'b1);
+
+  logic [23:0] init_info_q;
+  logic [7:0]  mode_info_q;
+
+  always_ff @(posedge clk) begin
+    if (init_request) begin
+      init_info_q <= init_info;
+    end
+    if (mode_request) begin
+      mode_info_q <= mode_info;
+    end
+  end
+
+  // bus register
+  logic         bus_valid;
+  logic [2:0]   bus_beat;
+  logic [1:0]   bus_kind;
+  logic         bus_replay;
+  logic         bus_framed;
+  logic [255:0] bus_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_valid <= 1'b0;
+      bus_beat <= 3'd0;
+      bus_kind <= KIND_DATA;
+      bus_replay <= 1'b0;
+      bus_framed <= 1'b0;
+    end
+    else begin
+      bus_valid <= link_valid;
+      bus_beat <= link_beat;
+      bus_kind <= link_kind;
+      bus_replay <= link_replay;
+      bus_framed <= link_framed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_data <= link_data;
+  end
+
+  assign store_valid = bus_valid && bus_kind == KIND_DATA && !bus_replay && bus_framed;
+  assign store_beat = bus_beat;
+  assign store_data = bus_data;
+
+  // flit mux of new, replay, idle, init and mode flits
+  logic [1:0]   kind_now;
+  logic         use_new;
+  logic         use_replay;
+  logic [1:0]   credit_class;
+  logic [4:0]   credit_now;
+  logic [15:0]  header0;
+  logic [15:0]  header1;
+  logic [255:0] mux_data;
+
+  assign use_new = bus_kind == KIND_DATA && !bus_replay;
+  assign use_replay = bus_replay && !frame_cancel;
+  assign kind_now = bus_replay ? (frame_cancel ? KIND_IDLE : KIND_DATA) : bus_kind;
+  assign credit_now = local_credit_count[5 * credit_class +: 5];
+  assign header0 = {6'd0, (use_new || use_replay) ? frame_seq : 8'd0, kind_now};
+  assign header1 = (kind_now == KIND_INIT) ? 16'd0 : {credit_now, credit_class, local_nak, local_ack};
+
+  always_comb begin
+    mux_data = ({256{use_new}} & bus_data) | ({256{use_replay}} & replay_data);
+    if (bus_beat == 3'd0 && kind_now == KIND_INIT) begin
+      mux_data[39:16] = init_info_q;
+    end
+    if (bus_beat == 3'd0 && kind_now == KIND_MODE) begin
+      mux_data[23:16] = mode_info_q;
+    end
+    if (bus_framed) begin
+      if (bus_beat == 3'd0) begin
+        mux_data[15:0] = header0;
+      end
+      if (bus_beat == 3'd4) begin
+        mux_data[15:0] = header1;
+      end
+      if (bus_beat[1:0] == 2'd3) begin
+        mux_data[255:240] = 16'd0;
+      end
+    end
+  end
+
+  // H1 credit rotation and the values last sent
+  logic       header1_sent;
+  logic [7:0] sent_ack;
+  logic [4:0] sent_count [4];
+  logic       count_changed;
+
+  assign header1_sent = bus_valid && bus_framed && bus_beat == 3'd4 && kind_now != KIND_INIT;
+
+  always_comb begin
+    count_changed = 1'b0;
+    for (int class_index = 0; class_index < NUM_CLASSES; class_index++) begin
+      if (local_credit_count[5 * class_index +: 5] != sent_count[class_index]) begin
+        count_changed = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || link_clear) begin
+      credit_class <= 2'd0;
+      sent_ack <= 8'hFF;
+      sent_count[0] <= 5'd0;
+      sent_count[1] <= 5'd0;
+      sent_count[2] <= 5'd0;
+      sent_count[3] <= 5'd0;
+      nak_sent <= 1'b0;
+    end
+    else begin
+      nak_sent <= header1_sent && local_nak;
+      if (header1_sent) begin
+        sent_ack <= local_ack;
+        sent_count[credit_class] <= credit_now;
+        credit_class <= (credit_class == 2'(NUM_CLASSES - 1)) ? 2'd0 : credit_class + 2'd1;
+      end
+    end
+  end
+
+  // idle flit timers
+  logic [4:0] wait_count;
+  logic [6:0] quiet_count;
+  logic       change_waiting;
+
+  assign change_waiting = local_nak || local_ack != sent_ack || count_changed;
+
+  always_ff @(posedge clk) begin
+    if (reset || link_clear) begin
+      wait_count <= 5'd0;
+      quiet_count <= 7'd0;
+      idle_due <= 1'b0;
+    end
+    else begin
+      if (!change_waiting) begin
+        wait_count <= 5'd0;
+      end
+      else if (wait_count != 5'(IDLE_WAIT)) begin
+        wait_count <= wait_count + 5'd1;
+      end
+
+      if (bus_valid && bus_beat == 3'd0) begin
+        quiet_count <= 7'd0;
+      end
+      else if (quiet_count != 7'(IDLE_KEEPALIVE)) begin
+        quiet_count <= quiet_count + 7'd1;
+      end
+
+      idle_due <= link_active && mode != MODE_RAW && (wait_count == 5'(IDLE_WAIT) || quiet_count == 7'(IDLE_KEEPALIVE));
+    end
+  end
+
+  // partial CRC of each beat
+  logic         partial_valid;
+  logic [2:0]   partial_beat;
+  logic [1:0]   partial_kind;
+  logic         partial_framed;
+  logic [255:0] partial_data;
+  logic [15:0]  partial_crc;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_valid <= 1'b0;
+      partial_beat <= 3'd0;
+      partial_kind <= KIND_DATA;
+      partial_framed <= 1'b0;
+    end
+    else begin
+      partial_valid <= bus_valid;
+      partial_beat <= bus_beat;
+      partial_kind <= kind_now;
+      partial_framed <= bus_framed;
+    end
+  end
+
+  logic [15:0] mux_crc;
+
+  for (genvar bit_out = 0; bit_out < 16; bit_out++) begin : gen_partial
+    assign mux_crc[bit_out] = ^(mux_data & BEAT_MASKS[bit_out]);
+  end
+
+  always_ff @(posedge clk) begin
+    partial_data <= mux_data;
+    partial_crc <= mux_crc;
+  end
+
+  // running CRC per half and insertion
+  logic [15:0] crc_running;
+  logic [15:0] crc_seed;
+  logic [15:0] crc_full;
+  logic [15:0] crc_half;
+  logic [2:0]  out_beat;
+  logic [1:0]  out_kind;
+
+  assign crc_seed = (partial_beat[1:0] == 2'd0) ? CRC_INIT : crc_running;
+
+  // the CRC slots were zero in the partial sum, so undo their sixteen bit steps
+  for (genvar bit_out = 0; bit_out < 16; bit_out++) begin : gen_running
+    assign crc_full[bit_out] = ^(crc_seed & SHIFT_MASKS[bit_out]) ^ partial_crc[bit_out];
+    assign crc_half[bit_out] = ^(crc_full & UNSHIFT_MASKS[bit_out]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      crc_running <= 16'd0;
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
+      out_beat <= 3'd0;
+      out_kind <= KIND_DATA;
+      init_sent <= 1'b0;
+      mode_sent <= 1'b0;
+    end
+    else begin
+      if (partial_valid) begin
+        crc_running <= crc_full;
+      end
+      out_valid <= partial_valid;
+      out_start <= partial_valid && partial_beat == 3'd0;
+      out_beat <= partial_beat;
+      out_kind <= partial_kind;
+      init_sent <= out_valid && out_beat == 3'd7 && out_kind == KIND_INIT;
+      mode_sent <= out_valid && out_beat == 3'd7 && out_kind == KIND_MODE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= partial_data;
+    if (partial_framed && partial_beat[1:0] == 2'd3) begin
+      out_data[255:240] <= crc_half;
+    end
+  end
+
+  // no data beat on its way to the PHY
+  assign framer_idle = !(bus_valid && bus_kind == KIND_DATA) && !(partial_valid && partial_kind == KIND_DATA) && !(out_valid && out_kind == KIND_DATA);
+
+endmodule
