@@ -1,0 +1,47 @@
+include = "signoff/d2d_adapter.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/d2d_adapter/c3/1_2_yosys.v"
+def = "build/flow/results/asap7/d2d_adapter/c3/6_final.def"
+gds = "build/flow/results/asap7/d2d_adapter/c3/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# port drivers and loads as the constraints set them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "d2d_phy"
+lef = "views/d2d_phy.lef"
+lib = { slow = "views/d2d_phy_ss.lib", typical = "views/d2d_phy_tt.lib", fast = "views/d2d_phy_ff.lib" }
+model = ["tb/d2d_phy_pkg.sv", "tb/d2d_phy_model.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the block reset is asynchronous and enters only the two-stage reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and functional mode holds the test controls low"
