@@ -1,0 +1,181 @@
+module rx_class_queue
+  import d2d_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         link_clear,
+  input  logic [1:0]   mode,
+
+  input  logic         write_enable,
+  input  logic [255:0] write_data,
+  input  logic         c_write_enable,
+  input  logic [31:0]  c_write_data,
+  input  logic         flit_end,
+  input  logic         half_commit,
+  input  logic         half_restore,
+
+  input  logic         read_enable,
+  input  logic [5:0]   read_address,
+  output logic         bypass_hit,
+  output logic [255:0] read_data,
+  input  logic [4:0]   c_read_slot,
+  output logic [31:0]  c_read_data,
+
+  input  logic         launch,
+  input  logic         done,
+  input  logic         done_abort,
+  output logic [5:0]   start_address,
+  output logic [4:0]   c_start_slot,
+  output logic         empty
+);
+
+  // The third beat of a 68-byte flit holds only bytes 64-67 and is kept in registers beside
+  // the regfiles. Its last byte often arrives in the link beat that also completes the second
+  // beat, and the regfiles take one write per cycle.
+  localparam int C_SLOTS = QUEUE_BEATS / 3;
+
+  function automatic logic [4:0] next_slot(input logic [4:0] slot);
+    return slot == 5'(C_SLOTS - 1) ? 5'd0 : slot + 5'd1;
+  endfunction
+
+  logic       short_flits;
+  logic [6:0] flit_beats;
+
+  assign short_flits = mode == MODE_RETRY_68;
+  assign flit_beats = short_flits ? 7'd2 : 7'd8;
+
+  // write side: written, saved at the last accepted half, committed up to the last whole flit
+  logic [6:0] write_pointer;
+  logic [6:0] saved_write_pointer;
+  logic [6:0] flit_end_pointer;
+  logic [6:0] commit_pointer;
+  logic [4:0] c_write_slot;
+  logic [4:0] saved_c_write_slot;
+  logic [6:0] write_pointer_next;
+  logic [4:0] c_write_slot_next;
+  logic [6:0] flit_end_pointer_next;
+
+  assign write_pointer_next = write_pointer + 7'(write_enable);
+  assign c_write_slot_next = c_write_enable ? next_slot(c_write_slot) : c_write_slot;
+  assign flit_end_pointer_next = flit_end ? write_pointer_next : flit_end_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 7'd0;
+      saved_write_pointer <= 7'd0;
+      flit_end_pointer <= 7'd0;
+      commit_pointer <= 7'd0;
+      c_write_slot <= 5'd0;
+      saved_c_write_slot <= 5'd0;
+    end
+    else if (link_clear) begin
+      write_pointer <= commit_pointer;
+      saved_write_pointer <= commit_pointer;
+      flit_end_pointer <= commit_pointer;
+      c_write_slot <= saved_c_write_slot;
+    end
+    else if (half_restore) begin
+      write_pointer <= saved_write_pointer;
+      flit_end_pointer <= commit_pointer;
+      c_write_slot <= saved_c_write_slot;
+    end
+    else begin
+      write_pointer <= write_pointer_next;
+      flit_end_pointer <= flit_end_pointer_next;
+      c_write_slot <= c_write_slot_next;
+      if (half_commit) begin
+        saved_write_pointer <= write_pointer_next;
+        commit_pointer <= flit_end_pointer_next;
+        saved_c_write_slot <= c_write_slot_next;
+      end
+    end
+  end
+
+  // read side: oldest flit not yet delivered, and where the next flit to start north begins
+  logic [6:0] head_pointer;
+  logic [6:0] start_pointer;
+  logic [4:0] c_head_slot;
+  logic [4:0] c_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_pointer <= 7'd0;
+      start_pointer <= 7'd0;
+      c_head_slot <= 5'd0;
+      c_start <= 5'd0;
+    end
+    else begin
+      if (done && !done_abort) begin
+        head_pointer <= head_pointer + flit_beats;
+        if (short_flits) begin
+          c_head_slot <= next_slot(c_head_slot);
+        end
+      end
+      // an aborted flit is sent again from its first beat
+      if (done && done_abort) begin
+        start_pointer <= head_pointer;
+        c_start <= c_head_slot;
+      end
+      else if (launch) begin
+        start_pointer <= start_pointer + flit_beats;
+        if (short_flits) begin
+          c_start <= next_slot(c_start);
+        end
+      end
+    end
+  end
+
+  assign start_address = start_pointer[5:0];
+  assign c_start_slot = c_start;
+  assign empty = head_pointer == write_pointer;
+
+  // a read of the entry written in the same cycle takes the beat from the bypass instead
+  assign bypass_hit = read_enable && write_enable && read_address == write_pointer[5:0];
+
+  // regfile slices, one per 8 bytes of the beat
+  for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
+    logic slice_clk;
+
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (write_enable || read_enable),
+      .test_enable(scan_en),
+      .gated_clk  (slice_clk)
+    );
+
+    regfile_64x64 u_regfile (
+      .clk          (slice_clk),
+      .write        (write_enable),
+      .write_address(write_pointer[5:0]),
+      .write_data   (write_data[64 * slice +: 64]),
+      .read         (read_enable),
+      .read_address (read_address),
+      .read_data    (read_data[64 * slice +: 64])
+    );
+  end
+
+  // third-beat store
+  logic [31:0] c_store [C_SLOTS];
+
+  for (genvar slot = 0; slot < C_SLOTS; slot++) begin : gen_c_slot
+    logic        slot_clk;
+    logic [31:0] value;
+
+    clock_gate u_clock_gate (
+      .clk        (clk),
+      .enable     (c_write_enable && c_write_slot == 5'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= c_write_data;
+    end
+
+    assign c_store[slot] = value;
+  end
+
+  assign c_read_data = c_read_slot < 5'(C_SLOTS) ? c_store[c_read_slot] : 32'd0;
+
+endmodule

@@ -1,0 +1,42 @@
+module rx_phy_if (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic [255:0] phy_rx_data,
+  input  logic         phy_rx_valid,
+  input  logic         phy_rx_start,
+  input  logic         phy_link_up,
+  output logic [255:0] beat_data,
+  output logic         beat_valid,
+  output logic         beat_start,
+  output logic         link_up
+);
+
+  logic [255:0] capture_data;
+  logic         capture_valid;
+  logic         capture_start;
+  logic         capture_link_up;
+
+  // capture on the falling edge, because the PHY launches only 180 ps after the rising edge
+  always_ff @(negedge clk) begin
+    capture_data <= phy_rx_data;
+    capture_valid <= phy_rx_valid;
+    capture_start <= phy_rx_start;
+    capture_link_up <= phy_link_up;
+  end
+
+  // retime to the rising edge
+  always_ff @(posedge clk) begin
+    beat_data <= capture_data;
+    if (reset) begin
+      beat_valid <= 1'b0;
+      beat_start <= 1'b0;
+      link_up <= 1'b0;
+    end
+    else begin
+      beat_valid <= capture_valid;
+      beat_start <= capture_start;
+      link_up <= capture_link_up;
+    end
+  end
+
+endmodule
