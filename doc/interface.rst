@@ -183,9 +183,9 @@ Receive
 
 A flit is sent north as consecutive beats with ``rx_valid`` high, ``rx_class`` constant and ``rx_last`` on the last beat. ``rx_abort`` is high only together with ``rx_last``, and then the protocol layer discards the whole flit, which will be delivered again. Each flit is delivered exactly once without abort, whole and in order within its class. Flits of different classes are in no fixed order.
 
-The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset. A credit returned in cycle ``t`` can be spent by a flit that starts in cycle ``t + 1`` or later. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
+The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset. A credit returned in cycle ``t`` can be spent by a flit that starts in cycle ``t + 1`` or later. An aborted flit spends its credit like any other, and the protocol layer returns it once it has discarded the flit. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
 
-A configuration response is one beat with ``rx_valid``, ``rx_cfg`` and ``rx_last`` high, ``rx_class`` 0 and ``rx_abort`` low. It needs no credit. It is sent at the next flit boundary of the receive bus, after any flit that has already started and before any flit that has not.
+A configuration response is one beat with ``rx_valid``, ``rx_cfg`` and ``rx_last`` high, ``rx_class`` 0 and ``rx_abort`` low. It needs no credit. It is ready two cycles after the request is taken and is sent at the first flit boundary of the receive bus after that, after any flit that has already started and before any flit that has not.
 
 Configuration
 -------------

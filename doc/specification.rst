@@ -146,7 +146,7 @@ The receiver keeps a resume point (the expected sequence number, and how many pa
 Idle flits
 ^^^^^^^^^^
 
-While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed and waited 16 cycles without being sent, and also when no flit of any kind has left for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired.
+While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed, or a NAK is waiting, for 16 cycles without being sent, and also when no flit of any kind has left for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired.
 
 Credits
 -------
@@ -172,7 +172,7 @@ The link controller has three states.
      - What is sent
    * - down
      - at reset, and when ``link_up`` falls
-     - nothing
+     - nothing, after the link flit in progress, which ends within 8 cycles
    * - init
      - when ``link_up`` rises, and on a far-end restart
      - init flits, one every 16 cycles
@@ -185,7 +185,7 @@ After every reset of the adapter, the link controller asserts ``retrain`` until 
 Init exchange
 ^^^^^^^^^^^^^
 
-Each end keeps an exchange number ``X`` (4 bits), which it increments whenever it enters init. Entering init clears the link state: sequence numbers, the retry buffer, the receiver's expected number, resume point and partial flit, the credit counts, and the class queues' entries whose halves were not accepted. Flits already accepted stay in their queues and drain north. The init flit payload is:
+Each end keeps an exchange number ``X`` (4 bits), which it increments whenever it enters init. Entering init clears the link state and discards the data flits in the retry buffer and in the framer and packer, so a restart loses the flits in flight, which the protocol layer recovers end to end. Flits still in the ingress queue are kept and sent after the exchange. Entering init clears: sequence numbers, the retry buffer, the receiver's expected number, resume point and partial flit, the credit counts, and the class queues' entries whose halves were not accepted. Flits already accepted stay in their queues and drain north. The init flit payload is:
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
      - 1
      - complete: the sender's exchange has completed
 
-An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and runs the exchange again. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``.
+An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and runs the exchange again. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``.
 
 The requested bit is set by a write of a new mode and cleared on becoming active. When the modes differ and only the far end's requested bit is set, the end takes the far end's mode, discards any data flits held for the old north flit size (one count in ``QUEUE_DROPS`` for the discard), and the exchange goes on. When only the end's own requested bit is set, it waits for the far end to take its mode. Any other difference of mode, or a difference of class count, is a mismatch, which holds the link in init and sets the mismatch bit of ``STATUS`` until the next entry into init.
 

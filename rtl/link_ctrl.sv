@@ -644,10 +644,10 @@ module link_ctrl
   assign cfg_response = {response_id ? ID_VALUE[31:16] : 16'd0, response_value, 15'd0, response_error, response_address, 7'd0, response_write};
 
   // interface hazards
-  a_one_request: assert property (@(posedge clk) disable iff (reset) !cfg_request_valid || cfg_ready);
-  a_init_sent: assert property (@(posedge clk) disable iff (reset) !init_sent || init_outstanding);
-  a_mode_sent: assert property (@(posedge clk) disable iff (reset) !mode_sent || mode_outstanding);
-  a_state: assert property (@(posedge clk) disable iff (reset) !(link_init && link_active));
-  a_mode_stable: assert property (@(posedge clk) disable iff (reset) !link_active || !$past(link_active) || mode == $past(mode));
+  a_one_request: assert property (@(posedge clk) disable iff (reset !== 1'b0) !cfg_request_valid || cfg_ready);
+  a_init_sent: assert property (@(posedge clk) disable iff (reset !== 1'b0) !init_sent || init_outstanding);
+  a_mode_sent: assert property (@(posedge clk) disable iff (reset !== 1'b0) !mode_sent || mode_outstanding);
+  a_state: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(link_init && link_active));
+  a_mode_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) !link_active || !$past(link_active) || mode == $past(mode));
 
 endmodule
