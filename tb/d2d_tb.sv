@@ -1,0 +1,1361 @@
+module d2d_tb;
+
+  import d2d_link_pkg::*;
+  import d2d_far_end_pkg::*;
+  import d2d_north_pkg::*;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_MODE = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_CRC_ERRORS = 8'h03;
+  localparam logic [7:0] REG_SEQ_ERRORS = 8'h04;
+  localparam logic [7:0] REG_REPLAYS = 8'h05;
+  localparam logic [7:0] REG_RESTARTS = 8'h06;
+  localparam logic [7:0] REG_QUEUE_DROPS = 8'h07;
+  localparam logic [7:0] REG_FAR_INFO = 8'h08;
+
+  localparam logic [31:0] ALL = 32'hFFFF_FFFF;
+
+  real period_ns;
+  string test;
+  int seed;
+  longint watchdog_cycles;
+
+  // ports
+  logic refclk;
+  logic rst_n;
+  logic tx_valid;
+  logic [255:0] tx_data;
+  logic tx_cfg;
+  logic [CLASSES-1:0] rx_credit;
+  logic scan_clk;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic tx_ready;
+  logic tx_cfg_ready;
+  logic [CLASSES-1:0] tx_credit;
+  logic credit_reset;
+  logic rx_valid;
+  logic [255:0] rx_data;
+  logic [1:0] rx_class;
+  logic rx_last;
+  logic rx_abort;
+  logic rx_cfg;
+  logic fwd_clk;
+  logic [15:0] scan_out;
+
+  d2d_adapter dut (
+    .tx_valid(tx_valid),
+    .tx_ready(tx_ready),
+    .tx_data(tx_data),
+    .tx_cfg(tx_cfg),
+    .tx_cfg_ready(tx_cfg_ready),
+    .tx_credit(tx_credit),
+    .credit_reset(credit_reset),
+    .rx_valid(rx_valid),
+    .rx_data(rx_data),
+    .rx_class(rx_class),
+    .rx_last(rx_last),
+    .rx_abort(rx_abort),
+    .rx_cfg(rx_cfg),
+    .rx_credit(rx_credit),
+    .fwd_clk(fwd_clk),
+    .refclk(refclk),
+    .rst_n(rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // models
+  scoreboard north_to_far;
+  scoreboard far_to_north;
+  link_channel up;
+  link_channel down;
+  far_end far;
+  north_model north;
+
+  // reset and link control
+  longint fall_cycle;
+  longint rise_cycle;
+  longint last_disturb;
+  bit link_up;
+  bit hold_link_down;
+  int down_left;
+  int down_cycles;
+  int link_downs;
+  longint link_rise_cycle;
+  longint retrain_rise_cycle;
+  bit judging;
+  longint link_down_cycle;
+  bit dut_retrain;
+  bit dut_retrain_before;
+  int partial_seen;
+
+  event ticked;
+
+  // samples between edges
+  logic [271:0] early_outputs;
+
+  function automatic logic [271:0] outputs_now();
+    return {tx_ready, tx_cfg_ready, tx_credit, credit_reset, rx_valid, rx_data, rx_class, rx_last, rx_abort, rx_cfg};
+  endfunction
+
+  function automatic bit closed_at(longint at);
+    return fall_cycle >= 0 && at >= fall_cycle + 3 && (rise_cycle < 0 || at <= rise_cycle + 3);
+  endfunction
+
+  function automatic bit pending_at(longint at);
+    return fall_cycle >= 0 && at >= fall_cycle && (rise_cycle < 0 || at <= rise_cycle + 3);
+  endfunction
+
+  // clock
+  initial begin
+    refclk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      refclk = ~refclk;
+    end
+  end
+
+  // one bench cycle per rising edge
+  initial begin
+    forever begin
+      @(posedge refclk);
+      cycle++;
+      #(0.05 * period_ns);
+      early_outputs = outputs_now();
+      #(0.70 * period_ns);
+      if (outputs_now() !== early_outputs && !$isunknown(early_outputs)) begin
+        fail($sformatf("a port output changed between lclk edges (%h to %h)", early_outputs[271:262], outputs_now()[271:262]));
+      end
+      tick();
+      -> ticked;
+      #(0.20 * period_ns);
+      if (outputs_now() !== early_outputs && !$isunknown(early_outputs)) begin
+        fail($sformatf("a port output changed late in the cycle (%h to %h)", early_outputs[271:262], outputs_now()[271:262]));
+      end
+    end
+  end
+
+  function automatic void tick();
+    bit phy_valid;
+    bit phy_start;
+    beat_t phy_data;
+    bit valid;
+    bit start;
+    beat_t data;
+    link_flit flit;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
+      finish_run();
+    end
+
+    // reset window
+    north.closed = closed_at(cycle);
+    north.reset_pending = pending_at(cycle);
+    if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
+      north.ports_closed();
+    end
+    if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
+      judging = 1;
+    end
+    if (rise_cycle >= 0 && cycle == rise_cycle + 3 && tx_cfg_ready !== 1'b0) begin
+      fail("tx_cfg_ready high on the third edge after rst_n rose");
+    end
+    if (rise_cycle >= 0 && cycle == rise_cycle + 4) begin
+      if (tx_cfg_ready !== 1'b1) begin
+        fail("tx_cfg_ready not high on the fourth edge after rst_n rose");
+      end
+      north.ports_opened();
+      fall_cycle = -1;
+      rise_cycle = -1;
+    end
+
+    // north side
+    if (judging && !closed_at(cycle) && $isunknown({tx_ready, tx_cfg_ready, tx_credit, credit_reset, rx_valid})) begin
+      fail($sformatf("a control output is unknown: tx_ready %b tx_cfg_ready %b tx_credit %b credit_reset %b rx_valid %b", tx_ready, tx_cfg_ready, tx_credit, credit_reset, rx_valid));
+    end
+    north.mode = far.mode;
+    north.link_ready = far.state == STATE_ACTIVE;
+    if (judging) begin
+      north.observe(tx_ready, tx_cfg_ready, 4'(tx_credit), credit_reset, rx_valid, rx_data, rx_class, rx_last, rx_abort, rx_cfg);
+    end
+
+    // phy transmit pins, as sampled on this edge for the previous cycle
+    phy_valid = d2d_phy_pkg::tx_valid === 1'b1;
+    phy_start = d2d_phy_pkg::tx_start === 1'b1;
+    phy_data = d2d_phy_pkg::tx_data;
+    if (judging && closed_at(cycle - 1) && phy_valid) begin
+      fail("PHY tx_valid high while the ports are closed by reset");
+    end
+    if (judging && !link_up && cycle - link_down_cycle > 16 && phy_valid && !pending_at(cycle - 1)) begin
+      fail("PHY tx_valid high while link_up is low");
+    end
+    if (judging && (link_up || phy_valid)) begin
+      up.take_beat(phy_valid, phy_start, phy_data, cycle - 1);
+    end
+    if (up.partial_flits != partial_seen) begin
+      if (cycle - last_disturb > 12) begin
+        fail("a link flit from the adapter was cut short with no reset or link event");
+      end
+      partial_seen = up.partial_flits;
+    end
+    flit = up.pop_arrived();
+    while (flit != null) begin
+      far.arrive(flit);
+      flit = up.pop_arrived();
+    end
+
+    // far end, channel toward the phy receive pins, link control
+    far.step(link_up);
+    down.next_beat(valid, start, data);
+    d2d_phy_pkg::rx_valid = valid && link_up;
+    d2d_phy_pkg::rx_start = start && link_up;
+    d2d_phy_pkg::rx_data = data;
+    dut_retrain = d2d_phy_pkg::retrain === 1'b1;
+    if (dut_retrain && !dut_retrain_before) begin
+      retrain_rise_cycle = cycle;
+    end
+    dut_retrain_before = dut_retrain;
+    if (link_up) begin
+      if (dut_retrain || far.retrain || hold_link_down) begin
+        link_up = 0;
+        down_left = down_cycles;
+        link_downs++;
+        last_disturb = cycle;
+        link_down_cycle = cycle;
+        up.flush();
+        down.flush();
+      end
+    end
+    else if (down_left > 0) begin
+      down_left--;
+    end
+    else if (!dut_retrain && !far.retrain && !hold_link_down) begin
+      link_up = 1;
+      link_rise_cycle = cycle;
+    end
+    d2d_phy_pkg::link_up = link_up;
+
+    // the adapter's count of a class never runs ahead of the flits delivered north
+    if (far.state == STATE_ACTIVE && cycle > far.active_since + 40 && far.mode != MODE_RAW) begin
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        if (((north.delivered_epoch[cls] - far.peer_counts_seen[cls]) & 31) > 21) begin
+          fail($sformatf("class %0d count %0d sent by the adapter is ahead of the %0d flits delivered north", cls, far.peer_counts_seen[cls], north.delivered_epoch[cls]));
+          far.peer_counts_seen[cls] = north.delivered_epoch[cls] & 31;
+        end
+      end
+    end
+
+    // north inputs for the next edge
+    north.drive(tx_ready === 1'b1, tx_cfg_ready === 1'b1);
+    tx_valid = north.tx_valid;
+    tx_cfg = north.tx_cfg;
+    tx_data = north.tx_data;
+    rx_credit = north.rx_credit[CLASSES-1:0];
+  endfunction
+
+  // helpers
+  task automatic cycles(int count);
+    repeat (count) @(ticked);
+  endtask
+
+  task automatic reset_for(int length, real offset);
+    rst_n = 1'b0;
+    fall_cycle = cycle;
+    last_disturb = cycle;
+    #(length * period_ns);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+  endtask
+
+  // rst_n low for length cycles, falling offset periods after the last tick
+  task automatic reset_after_tick(int length, real offset);
+    #(offset * period_ns);
+    reset_for(length, offset);
+    while (fall_cycle >= 0) begin
+      cycles(1);
+    end
+  endtask
+
+  task automatic wait_link(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(link_up && far.state == STATE_ACTIVE && cycle > far.active_since + 30 && (far.mode == MODE_RAW || north.credit_total() > 0)) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: link not active after %0d cycles (far end state %0d, mismatch %0d, link_up %0d)", what, limit, far.state, far.mismatch, link_up));
+    end
+  endtask
+
+  task automatic wait_link_down(int limit, string what);
+    int waited;
+    waited = 0;
+    while (link_up && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: link did not go down within %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic bit idle_all();
+    return north.to_send_total() == 0 && !north.in_flit && far.gen_total() == 0 && !far.pk_busy && north_to_far.pending_all() == 0 && far_to_north.pending_all() == 0;
+  endfunction
+
+  task automatic settle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!idle_all() && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: traffic did not complete in %0d cycles: north to send %0d, far end to send %0d, expected at far end %0d %0d %0d, expected north %0d %0d %0d", what, limit, north.to_send_total(), far.gen_total(), north_to_far.pending(0), north_to_far.pending(1), north_to_far.pending(2), far_to_north.pending(0), far_to_north.pending(1), far_to_north.pending(2)));
+    end
+    void'(north_to_far.settle_losses());
+    void'(far_to_north.settle_losses());
+  endtask
+
+  // at rest every credit is back: the link credits at the north and at the far end equal the pool
+  task automatic check_credits(string what);
+    if (far.mode == MODE_RAW) begin
+      return;
+    end
+    cycles(IDLE_KEEPALIVE * CLASSES + 80);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      if (north.credit[cls] != pool_of(far.mode)) begin
+        fail($sformatf("%s: protocol layer holds %0d class %0d credits at rest, pool %0d", what, north.credit[cls], cls, pool_of(far.mode)));
+      end
+      if (far.credit[cls] != pool_of(far.mode)) begin
+        fail($sformatf("%s: far end holds %0d class %0d credits at rest, pool %0d", what, far.credit[cls], cls, pool_of(far.mode)));
+      end
+    end
+  endtask
+
+  task automatic wait_cfg(string what);
+    int waited;
+    waited = 0;
+    while (!north.cfg_idle() && waited < 400) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail($sformatf("%s: configuration response missing", what));
+      north.cfg_busy = 0;
+      north.cfg_queue.delete();
+    end
+  endtask
+
+  task automatic cfg_read(logic [7:0] address, logic [31:0] value, logic [31:0] mask = ALL, bit error = 0);
+    north.cfg(0, address, 32'd0, error, value, mask);
+    wait_cfg($sformatf("read of %h", address));
+  endtask
+
+  task automatic cfg_write(logic [7:0] address, logic [31:0] data, logic [31:0] value, logic [31:0] mask = ALL, bit error = 0);
+    north.cfg(1, address, data, error, value, mask);
+    wait_cfg($sformatf("write of %h", address));
+  endtask
+
+  function automatic logic [31:0] status_of(int mode, bit active, bit init, bit pending, bit mismatch, bit link, bit retrain);
+    return 32'(mode) | (32'(active) << 2) | (32'(init) << 3) | (32'(pending) << 4) | (32'(mismatch) << 5) | (32'(link) << 6) | (32'(retrain) << 7);
+  endfunction
+
+  task automatic clear_counters();
+    for (int address = REG_CRC_ERRORS; address <= REG_QUEUE_DROPS; address++) begin
+      cfg_write(8'(address), 32'd0, 32'd0);
+    end
+  endtask
+
+  task automatic boot(int length);
+    rst_n = 1'b0;
+    fall_cycle = 0;
+    cycles(length);
+    #(0.1 * period_ns);
+    rst_n = 1'b1;
+    rise_cycle = cycle;
+    while (fall_cycle >= 0) begin
+      cycles(1);
+    end
+    wait_link(600, "first exchange");
+  endtask
+
+  // a mode change written at the adapter, complete once the new exchange is done
+  task automatic write_mode(int mode, string what);
+    int old_mode;
+    old_mode = far.mode;
+    cfg_write(REG_MODE, 32'(mode), 32'(mode));
+    north.mode_write_cycle = cycle;
+    wait_link_down(3000, what);
+    north.mode_write_cycle = -1;
+    wait_link(3000, what);
+    if (far.mode != mode) begin
+      fail($sformatf("%s: far end is in %s after the change from %s", what, mode_name(far.mode), mode_name(old_mode)));
+    end
+  endtask
+
+  task automatic far_write_mode(int mode, string what);
+    far.write_mode(mode);
+    wait_link_down(3000, what);
+    wait_link(3000, what);
+  endtask
+
+  function automatic real rate(longint stamps [$], int bytes, int skip);
+    int first;
+    int last;
+    first = skip;
+    last = stamps.size() - 1 - skip;
+    if (last <= first) begin
+      return 0.0;
+    end
+    return real'((last - first) * bytes) / (real'(stamps[last] - stamps[first]) * period_ns);
+  endfunction
+
+  function automatic void finish_run();
+    void'(north_to_far.settle_losses());
+    void'(far_to_north.settle_losses());
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test);
+      $error("bench run %s failed", test);
+    end
+    $finish;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    real tx_rate;
+    real rx_rate;
+    int flits;
+    longint response_cycle;
+    watchdog_cycles = 9000;
+    boot(10);
+    far.expect_no_replay = 1;
+    flits = 210;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = flits / CLASSES;
+      far.gen_count[cls] = flits / CLASSES;
+    end
+    while (far.new_starts.size() < flits - 20) begin
+      cycles(1);
+    end
+    $display("FIGURE stream_start_ns %0d", longint'(real'(far.new_starts[20]) * period_ns));
+    $display("FIGURE stream_end_ns %0d", longint'(real'(far.new_starts[flits - 21]) * period_ns));
+
+    // a configuration response ahead of the stream
+    north.cfg(0, REG_ID, 32'd0, 0, 32'hD2D0_0000 + CLASSES, ALL);
+    while (!north.cfg_idle()) begin
+      cycles(1);
+    end
+    response_cycle = cycle;
+    settle(3000, "workload");
+    foreach (north.rx_done_cycles[index]) begin
+      if (north.rx_done_cycles[index] > response_cycle && index > 0 && north.rx_done_cycles[index - 1] < response_cycle) begin
+        if (north.rx_done_cycles[index] - response_cycle > 10) begin
+          fail($sformatf("north bus idle for %0d cycles after the configuration response", north.rx_done_cycles[index] - response_cycle - 8));
+        end
+      end
+    end
+    tx_rate = rate(far.new_starts, 256, 20);
+    rx_rate = rate(north.rx_done_cycles, 256, 20);
+    $display("FIGURE tx_gbps %0.3f", tx_rate);
+    $display("FIGURE rx_gbps %0.3f", rx_rate);
+    if (north.aborts != 0) begin
+      fail($sformatf("%0d aborted flits with no error on the link", north.aborts));
+    end
+    cfg_read(REG_CRC_ERRORS, 0);
+    cfg_read(REG_SEQ_ERRORS, 0);
+    cfg_read(REG_REPLAYS, 0);
+    cfg_read(REG_QUEUE_DROPS, 0);
+    check_credits("workload");
+  endtask
+
+  task automatic latency_phase(bit short68, string what);
+    int lone_gap;
+
+    // lone flits each way
+    lone_gap = 70;
+    for (int index = 0; index < 10; index++) begin
+      north.to_send[index % CLASSES] = 1;
+      cycles(lone_gap + index);
+    end
+    for (int index = 0; index < 10; index++) begin
+      far.gen_count[index % CLASSES] = 1;
+      cycles(lone_gap + index);
+    end
+
+    // back-to-back trains each way, at varied spacing
+    for (int train = 0; train < (short68 ? 24 : 8); train++) begin
+      north.gap_min = train % 8;
+      north.gap_max = train % 8;
+      north.to_send[train % CLASSES] = short68 ? 3 + 3 * (train / 8) : 3;
+      cycles(short68 ? 100 : 40);
+      north.gap_min = 0;
+      north.gap_max = 0;
+      cycles(60);
+    end
+    if (short68) begin
+      for (int start_beat = 0; start_beat < 8; start_beat++) begin
+        for (int run = 1; run <= 4; run++) begin
+          far.pack_start_beat = start_beat;
+          far.gen_count[(start_beat + run) % CLASSES] = run;
+          cycles(70);
+        end
+      end
+    end
+    else begin
+      for (int train = 0; train < 6; train++) begin
+        far.gen_count[train % CLASSES] = 3;
+        cycles(90);
+      end
+    end
+
+    // lone flits while the far end streams
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = short68 ? 40 : 20;
+    end
+    for (int index = 0; index < 8; index++) begin
+      north.to_send[index % CLASSES] = 1;
+      cycles(37 + index);
+    end
+    settle(3000, what);
+  endtask
+
+  task automatic run_latency();
+    longint tx_worst;
+    longint rx_worst;
+    int offsets;
+    int receive_offsets;
+    watchdog_cycles = 20000;
+    boot(10);
+    far.expect_no_replay = 1;
+    latency_phase(0, "latency retry-256");
+    far.expect_no_replay = 0;
+    write_mode(MODE_RETRY_68, "latency mode change");
+    far.expect_no_replay = 1;
+    latency_phase(1, "latency retry-68");
+    offsets = 0;
+    receive_offsets = 0;
+    for (int index = 0; index < 256; index++) begin
+      offsets += int'(far.offsets_seen[index] > 0);
+      receive_offsets += int'(far.offsets_sent[index] > 0);
+    end
+    $display("latency samples: transmit %0d and %0d (256 and 68 bytes, %0d excluded), receive %0d and %0d (%0d excluded), 68-byte flits at %0d transmit and %0d receive offsets", far.latency_samples[0], far.latency_samples[1], far.latency_excluded, north.rx_latency_samples[0], north.rx_latency_samples[1], north.rx_latency_excluded, offsets, receive_offsets);
+    $display("latency worst: transmit %0d and %0d, receive %0d and %0d", far.latency_worst[0], far.latency_worst[1], north.rx_latency_worst[0], north.rx_latency_worst[1]);
+    for (int index = 0; index < 256; index++) begin
+      if (far.offsets_seen[index] > 0) begin
+        note($sformatf("transmit offset %0d: %0d flits", index, far.offsets_seen[index]));
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (far.latency_samples[index] == 0 || north.rx_latency_samples[index] == 0) begin
+        fail($sformatf("no uncontended %0d-byte latency sample in one direction", index == 0 ? 256 : 68));
+      end
+    end
+    tx_worst = far.latency_worst[0] > far.latency_worst[1] ? far.latency_worst[0] : far.latency_worst[1];
+    rx_worst = north.rx_latency_worst[0] > north.rx_latency_worst[1] ? north.rx_latency_worst[0] : north.rx_latency_worst[1];
+    $display("FIGURE tx_latency_cycles %0d", tx_worst);
+    $display("FIGURE rx_latency_cycles %0d", rx_worst);
+    if (tx_worst > 9) begin
+      fail($sformatf("transmit latency %0d cycles, over the specification's 9", tx_worst));
+    end
+    if (rx_worst > 10) begin
+      fail($sformatf("receive latency %0d cycles, over the specification's 10", rx_worst));
+    end
+  endtask
+
+  task automatic run_stream68();
+    real tx_rate;
+    real rx_rate;
+    real ceiling;
+    watchdog_cycles = 12000;
+    boot(10);
+    write_mode(MODE_RETRY_68, "stream68 mode change");
+    far.expect_no_replay = 1;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 80;
+      far.gen_count[cls] = 80;
+    end
+    settle(4000, "stream68");
+    tx_rate = rate(far.delivered_cycles, 68, 20);
+    rx_rate = rate(north.rx_done_cycles, 68, 20);
+    ceiling = 68.0 / (3.0 * period_ns);
+    $display("FIGURE stream68_tx_gbps %0.3f", tx_rate);
+    $display("FIGURE stream68_rx_gbps %0.3f", rx_rate);
+    if (tx_rate > ceiling + 0.01 || rx_rate > ceiling + 0.01) begin
+      fail($sformatf("retry-68 rate above the ceiling of %0.3f", ceiling));
+    end
+
+    // sparse packing with pads inside link flits
+    far.pad_percent = 40;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 20;
+      far.gen_count[cls] = 40;
+    end
+    north.gap_min = 0;
+    north.gap_max = 5;
+    settle(4000, "stream68 with pads");
+    cfg_read(REG_CRC_ERRORS, 0);
+    cfg_read(REG_QUEUE_DROPS, 0);
+    check_credits("stream68");
+  endtask
+
+  task automatic expect_counters(int crc, int seq, int replays, string what);
+    cfg_read(REG_CRC_ERRORS, 32'(crc));
+    cfg_read(REG_SEQ_ERRORS, 32'(seq));
+    cfg_read(REG_REPLAYS, 32'(replays));
+    clear_counters();
+  endtask
+
+  task automatic run_errors();
+    int crc_before;
+    int seq_before;
+    int replays_before;
+    int start_seq;
+    int highest;
+    longint free_time;
+    watchdog_cycles = 24000;
+    boot(10);
+    write_mode(MODE_RETRY_68, "errors mode change");
+    clear_counters();
+
+    // receive errors in retry-68, first half only and second half only
+    crc_before = far.shadow_crc_errors;
+    seq_before = far.shadow_seq_errors;
+    far.pad_percent = 0;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = 40;
+    end
+    down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 3, 4));
+    down.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_DATA, -1, 3, 9));
+    settle(4000, "retry-68 receive errors");
+    cycles(100);
+    expect_counters(far.shadow_crc_errors - crc_before, far.shadow_seq_errors - seq_before, 0, "retry-68 receive errors");
+
+    // a full window across a sequence wrap: the sequence runs near 255, then one flit is lost three times and the far end's NAKs are lost too
+    north.gap_min = 5;
+    north.gap_max = 5;
+    far.pad_percent = 90;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 250;
+      far.gen_count[cls] = 90;
+    end
+    while (far.peer_next_new < 236 && north.to_send_total() > 0) begin
+      cycles(1);
+    end
+    if (far.peer_next_new < 236) begin
+      fail($sformatf("sequence reached only %0d before the window test", far.peer_next_new));
+    end
+    start_seq = 240;
+    replays_before = far.peer_replay_cycles.size();
+    up.add_rule(make_rule(ACT_DROP, KIND_DATA, start_seq, 3));
+    down.add_rule(make_rule(ACT_CORRUPT_SECOND, -1, -1, 12, 0, 1));
+    far.check_ack_delay = 0;
+    highest = -1;
+    while (up.rules_left() > 0) begin
+      cycles(1);
+      if (seq_diff(far.peer_next_new, start_seq) <= 40) begin
+        if (highest < 0 || seq_diff(far.peer_next_new, start_seq) > highest) begin
+          highest = seq_diff(far.peer_next_new, start_seq);
+        end
+      end
+    end
+    down.clear_rules();
+    if (highest != WINDOW) begin
+      fail($sformatf("window: %0d flits outstanding from %0d when the transmitter stopped, expected %0d (protocol layer had %0d flits to send and credits %0d %0d %0d)", highest, start_seq, WINDOW, north.to_send_total(), north.credit[0], north.credit[1], north.credit[2]));
+    end
+    settle(6000, "full window across a wrap");
+    if (far.peer_replay_cycles.size() - replays_before < 3) begin
+      fail($sformatf("%0d replays for a flit lost three times", far.peer_replay_cycles.size() - replays_before));
+    end
+    far.check_ack_delay = 1;
+    north.gap_min = 0;
+    north.gap_max = 0;
+    far.pad_percent = 0;
+    clear_counters();
+
+    // retry-256 from here
+    write_mode(MODE_RETRY_256, "errors mode change");
+    clear_counters();
+
+    // transmit errors: first half, second half, and a replayed flit corrupted again
+    replays_before = far.peer_replay_cycles.size();
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 30;
+    end
+    up.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, 5, 1));
+    up.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_DATA, 20, 1));
+    up.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, 40, 2));
+    settle(4000, "transmit errors");
+    cycles(100);
+    cfg_read(REG_REPLAYS, 32'(far.peer_replay_cycles.size() - replays_before));
+    cfg_read(REG_CRC_ERRORS, 0);
+    clear_counters();
+
+    // corrupted idle flits and a corrupted replayed flit toward the adapter
+    crc_before = far.shadow_crc_errors;
+    down.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_IDLE, -1, 1));
+    down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_IDLE, -1, 1));
+    cycles(300);
+    far.gen_count[0] = 20;
+    down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 1, 5));
+    down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 1, 0, -1, -1, 1));
+    settle(3000, "corrupted idle and replayed flits");
+    cycles(300);
+    cfg_read(REG_CRC_ERRORS, 32'(far.shadow_crc_errors - crc_before));
+    clear_counters();
+
+    // lost acknowledgements: the far end's acknowledgements are corrupted for a while
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 4;
+    end
+    down.add_rule(make_rule(ACT_CORRUPT_SECOND, -1, -1, 4));
+    settle(3000, "lost acknowledgements");
+    cycles(300);
+    cfg_read(REG_REPLAYS, 0);
+    clear_counters();
+
+    // a lost NAK from the adapter: its NAK timer repeats it
+    begin
+      int naks_before;
+      naks_before = far.peer_nak_cycles.size();
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        north.to_send[cls] = 16;
+      end
+      far.gen_count[1] = 6;
+      down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 1, 2));
+      up.add_rule(make_rule(ACT_CORRUPT_SECOND, -1, -1, 1, 0, 1));
+      settle(3000, "lost NAK from the adapter");
+      cycles(200);
+      if (far.peer_nak_cycles.size() - naks_before < 2) begin
+        fail($sformatf("the adapter sent %0d NAKs after its first was lost", far.peer_nak_cycles.size() - naks_before));
+      end
+      else begin
+        longint spacing;
+        spacing = far.peer_nak_cycles[naks_before + 1] - far.peer_nak_cycles[naks_before];
+        if (spacing < NAK_TIMEOUT || spacing > NAK_TIMEOUT + 24) begin
+          fail($sformatf("NAK repeated after %0d cycles, the timer is %0d", spacing, NAK_TIMEOUT));
+        end
+      end
+    end
+
+    // a lost NAK from the far end: the far end's timer repeats it and the adapter replays
+    replays_before = far.peer_replay_cycles.size();
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 5;
+    end
+    up.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 1, 3));
+    down.add_rule(make_rule(ACT_CORRUPT_SECOND, -1, -1, 1, 0, 1));
+    settle(3000, "lost NAK from the far end");
+    cycles(100);
+    if (far.peer_replay_cycles.size() - replays_before < 1) begin
+      fail("no replay after the far end's repeated NAK");
+    end
+    clear_counters();
+
+    // replay timer: the last flit of a burst is lost and nothing follows it
+    cycles(100);
+    north.to_send[2] = 1;
+    while (north.to_send[2] > 0) begin
+      cycles(1);
+    end
+    up.add_rule(make_rule(ACT_DROP, KIND_DATA, far.peer_next_new, 1));
+    replays_before = far.peer_replay_cycles.size();
+    far.check_ack_delay = 0;
+    settle(1500, "replay timer");
+    far.check_ack_delay = 1;
+    if (far.peer_replay_cycles.size() - replays_before != 1) begin
+      fail($sformatf("%0d replays after a lost last flit, expected 1 by the timer", far.peer_replay_cycles.size() - replays_before));
+    end
+    else begin
+      free_time = far.acked_time_of(far.peer_replay_seqs[$] - 1);
+      if (far.new_starts.size() > 0 && far.new_starts[$] > free_time) begin
+        free_time = far.new_starts[$];
+      end
+      if (far.peer_replay_cycles[$] - free_time < REPLAY_TIMEOUT - 16 || far.peer_replay_cycles[$] - free_time > REPLAY_TIMEOUT + 40) begin
+        fail($sformatf("timer replay %0d cycles after the lost flit was sent or the last acknowledgement freed one", far.peer_replay_cycles[$] - free_time));
+      end
+    end
+    cfg_read(REG_REPLAYS, 1);
+    check_credits("errors");
+  endtask
+
+  task automatic run_credits();
+    int earlier [4];
+    int held;
+    int sent;
+    watchdog_cycles = 16000;
+    boot(10);
+
+    // north credits of class 1 withheld while every class streams from the far end
+    north.withhold[1] = 1;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = 40;
+      earlier[cls] = north.delivered[cls];
+    end
+    cycles(700);
+    if (north.delivered[0] - earlier[0] < 30 || north.delivered[2] - earlier[2] < 30) begin
+      fail($sformatf("classes 0 and 2 delivered %0d and %0d flits while class 1 was stalled", north.delivered[0] - earlier[0], north.delivered[2] - earlier[2]));
+    end
+    if (north.delivered[1] - earlier[1] > north.buffer_size[1]) begin
+      fail($sformatf("class 1 delivered %0d flits with %0d north credits", north.delivered[1] - earlier[1], north.buffer_size[1]));
+    end
+    north.release_class(1);
+    settle(3000, "north credits withheld");
+
+    // the far end holds class 2, so the adapter runs out of class 2 link credits
+    far.hold[2] = 1;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 40;
+      earlier[cls] = north.flits_taken[cls];
+    end
+    cycles(700);
+    if (north.flits_taken[0] - earlier[0] < 30 || north.flits_taken[1] - earlier[1] < 30) begin
+      fail($sformatf("classes 0 and 1 sent %0d and %0d flits while class 2 was stalled at the far end", north.flits_taken[0] - earlier[0], north.flits_taken[1] - earlier[1]));
+    end
+    if (north.flits_taken[2] - earlier[2] > pool_of(MODE_RETRY_256)) begin
+      fail($sformatf("class 2 sent %0d flits into a far-end pool of %0d", north.flits_taken[2] - earlier[2], pool_of(MODE_RETRY_256)));
+    end
+    far.hold[2] = 0;
+    settle(3000, "far-end class held");
+    check_credits("retry-256 credits");
+
+    // flits of an unknown class are dropped and counted
+    clear_counters();
+    far.unknown_class_flits = 2;
+    far.gen_count[0] = 3;
+    settle(2000, "unknown class");
+    cycles(50);
+    cfg_read(REG_QUEUE_DROPS, 2);
+    clear_counters();
+
+    // retry-68 pool with class 0 withheld
+    write_mode(MODE_RETRY_68, "credits mode change");
+    north.withhold[0] = 1;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = 40;
+    end
+    cycles(600);
+    north.release_class(0);
+    settle(3000, "retry-68 north credits withheld");
+    cfg_read(REG_QUEUE_DROPS, 0);
+    check_credits("retry-68 credits");
+
+    // raw overflow: class 0 has no north credit and its queue overflows
+    write_mode(MODE_RAW, "credits raw mode change");
+    clear_counters();
+    north.withhold[0] = 1;
+    cycles(20);
+    held = north.given[0] - north.used[0];
+    earlier[0] = north.delivered[0];
+    sent = 14;
+    far.gen_count[0] = sent;
+    far.gen_count[1] = 10;
+    far.gen_count[2] = 10;
+    while (far.gen_count[0] > 0) begin
+      cycles(1);
+    end
+    cycles(60);
+    far_to_north.allow_loss_class(0);
+    north.release_class(0);
+    cycles(300);
+    settle(2000, "raw overflow");
+    cycles(50);
+    if (north.delivered[0] - earlier[0] != held + QUEUE_BEATS / 8) begin
+      fail($sformatf("raw overflow: %0d class 0 flits delivered, expected %0d held by credits and %0d in the queue", north.delivered[0] - earlier[0], held, QUEUE_BEATS / 8));
+    end
+    cfg_read(REG_QUEUE_DROPS, 32'(sent - (north.delivered[0] - earlier[0])));
+  endtask
+
+  task automatic run_config();
+    watchdog_cycles = 12000;
+    boot(10);
+
+    // every register
+    cfg_read(REG_ID, 32'hD2D0_0000 + CLASSES);
+    cfg_write(REG_ID, 32'h1234_5678, 32'hD2D0_0000 + CLASSES, ALL, 1);
+    cfg_read(REG_MODE, 32'(MODE_RETRY_256));
+    cfg_write(REG_MODE, 32'd3, 32'(MODE_RETRY_256), ALL, 1);
+    cfg_write(REG_MODE, 32'(MODE_RETRY_256), 32'(MODE_RETRY_256));
+    cycles(40);
+    if (!link_up || far.state != STATE_ACTIVE || link_downs != 0) begin
+      fail("a write of the current mode disturbed the link");
+    end
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 1, 0, 0, 0, 1, 0));
+    cfg_write(REG_STATUS, 32'hFFFF_FFFF, status_of(MODE_RETRY_256, 1, 0, 0, 0, 1, 0), ALL, 1);
+    cfg_read(REG_FAR_INFO, 32'h100 | (CLASSES << 2) | MODE_RETRY_256);
+    cfg_write(REG_FAR_INFO, 32'd0, 32'h100 | (CLASSES << 2) | MODE_RETRY_256, ALL, 1);
+    for (int address = REG_CRC_ERRORS; address <= REG_QUEUE_DROPS; address++) begin
+      cfg_read(8'(address), 32'd0);
+      cfg_write(8'(address), 32'hFFFF_FFFF, 32'd0);
+    end
+    cfg_read(8'h09, 32'd0, 32'd0, 1);
+    cfg_write(8'h09, 32'd1, 32'd0, 32'd0, 1);
+    cfg_read(8'h80, 32'd0, 32'd0, 1);
+    cfg_write(8'hFF, 32'd1, 32'd0, 32'd0, 1);
+
+    // counters count, and a write clears them
+    down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_IDLE, -1, 2));
+    cycles(400);
+    cfg_read(REG_CRC_ERRORS, 32'd2);
+    cfg_write(REG_CRC_ERRORS, 32'd7, 32'd0);
+    cfg_read(REG_CRC_ERRORS, 32'd0);
+
+    // requests against flits streaming both ways
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 40;
+      far.gen_count[cls] = 40;
+    end
+    for (int index = 0; index < 12; index++) begin
+      cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 1, 0, 0, 0, 1, 0));
+      cfg_read(REG_ID, 32'hD2D0_0000 + CLASSES);
+      cycles(index * 3);
+    end
+    settle(3000, "configuration against streaming flits");
+
+    // status with the link held down, then a mode write that waits for link_up
+    hold_link_down = 1;
+    cycles(40);
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 0, 0, 0, 0, 0));
+    cfg_write(REG_MODE, 32'(MODE_RETRY_68), 32'(MODE_RETRY_68));
+    cfg_read(REG_MODE, 32'(MODE_RETRY_68));
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 0, 1, 0, 0, 0));
+    hold_link_down = 0;
+    wait_link(2000, "mode written while the link was down");
+    if (far.mode != MODE_RETRY_68) begin
+      fail($sformatf("far end did not take the requested mode, it is in %s", mode_name(far.mode)));
+    end
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_68, 1, 0, 0, 0, 1, 0));
+    cfg_read(REG_FAR_INFO, 32'h100 | (CLASSES << 2) | MODE_RETRY_68);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 10;
+      far.gen_count[cls] = 10;
+    end
+    settle(3000, "configuration in retry-68");
+    check_credits("configuration");
+  endtask
+
+  task automatic traffic(int count);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] += count;
+      far.gen_count[cls] += count;
+    end
+  endtask
+
+  task automatic run_modes();
+    watchdog_cycles = 30000;
+    boot(10);
+
+    // retry-256 to retry-68 with traffic both ways and a far end with flits queued
+    traffic(30);
+    cycles(60);
+    write_mode(MODE_RETRY_68, "retry-256 to retry-68");
+    settle(3000, "after retry-256 to retry-68");
+    cfg_read(REG_MODE, 32'(MODE_RETRY_68));
+    check_credits("retry-68 after the change");
+
+    // retry-68 to raw
+    traffic(40);
+    cycles(50);
+    write_mode(MODE_RAW, "retry-68 to raw");
+    settle(3000, "after retry-68 to raw");
+    cfg_read(REG_STATUS, status_of(MODE_RAW, 1, 0, 0, 0, 1, 0));
+
+    // raw to retry-256, written at the adapter
+    traffic(20);
+    cycles(40);
+    write_mode(MODE_RETRY_256, "raw to retry-256");
+    settle(3000, "after raw to retry-256");
+    check_credits("retry-256 after raw");
+
+    // retry-256 to raw, written at the far end
+    traffic(30);
+    cycles(50);
+    far_write_mode(MODE_RAW, "far end retry-256 to raw");
+    settle(3000, "after far end retry-256 to raw");
+    cfg_read(REG_MODE, 32'(MODE_RAW));
+    cfg_read(REG_STATUS, status_of(MODE_RAW, 1, 0, 0, 0, 1, 0));
+
+    // raw to retry-68, written at the far end: the adapter drops the 256-byte flits it holds, one count
+    clear_counters();
+    traffic(20);
+    cycles(30);
+    north.raw_always = 1;
+    far.write_mode(MODE_RETRY_68);
+    wait_link_down(3000, "far end raw to retry-68");
+    begin
+      int taken_before;
+      taken_before = north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2];
+      cycles(down_cycles - 4);
+      north_to_far.allow_loss();
+      north.raw_always = 0;
+      if (north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2] == taken_before) begin
+        fail("the adapter took no raw flit while the link was down, so no discard could be tested");
+      end
+    end
+    wait_link(3000, "far end raw to retry-68");
+    settle(3000, "after far end raw to retry-68");
+    cfg_read(REG_MODE, 32'(MODE_RETRY_68));
+    cfg_read(REG_QUEUE_DROPS, 32'd1);
+    check_credits("retry-68 after raw");
+
+    // retry-68 to retry-256 with both ends busy: class 0 north credits withheld, the far end holds class 1
+    north.withhold[0] = 1;
+    far.hold[1] = 1;
+    traffic(40);
+    cycles(300);
+    cfg_write(REG_MODE, 32'(MODE_RETRY_256), 32'(MODE_RETRY_256));
+    north.mode_write_cycle = cycle;
+    wait_link_down(3000, "retry-68 to retry-256 with both ends busy");
+    north.mode_write_cycle = -1;
+    cycles(400);
+    if (far.state == STATE_ACTIVE) begin
+      fail("exchange completed while both ends still held flits from before it");
+    end
+    north.release_class(0);
+    far.hold[1] = 0;
+    wait_link(3000, "retry-68 to retry-256 with both ends busy");
+    if (far.mode != MODE_RETRY_256) begin
+      fail($sformatf("far end in %s after the busy change", mode_name(far.mode)));
+    end
+    settle(4000, "after retry-68 to retry-256");
+    check_credits("retry-256 after a busy change");
+
+    // a class count mismatch is held in init and reported
+    far.classes = 4;
+    far.restart(1);
+    wait_link_down(200, "mismatch");
+    cycles(300);
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
+    cfg_read(REG_FAR_INFO, 32'h100 | (4 << 2) | MODE_RETRY_256);
+    retrain_rise_cycle = -1;
+    cycles(EXCHANGE_TIMEOUT + 200);
+    if (retrain_rise_cycle >= 0) begin
+      fail("retrain asserted while a mismatch holds the link in init");
+    end
+    if (far.state == STATE_ACTIVE) begin
+      fail("far end active across a class count mismatch");
+    end
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
+    far.classes = CLASSES;
+    far.restart(1);
+    wait_link(3000, "after the mismatch");
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 1, 0, 0, 0, 1, 0));
+
+    // a mode mismatch with no requested bit
+    far.mode = MODE_RAW;
+    far.restart(1);
+    wait_link_down(200, "mode mismatch");
+    cycles(200);
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
+    far.mode = MODE_RETRY_256;
+    far.restart(1);
+    wait_link(3000, "after the mode mismatch");
+
+    // a write while the link is in init retrains at once
+    far.mute = 1;
+    hold_link_down = 1;
+    cycles(30);
+    hold_link_down = 0;
+    cycles(60);
+    retrain_rise_cycle = -1;
+    cfg_write(REG_MODE, 32'(MODE_RETRY_68), 32'(MODE_RETRY_68));
+    cycles(20);
+    if (retrain_rise_cycle < 0) begin
+      fail("a mode write in init did not assert retrain");
+    end
+    far.mute = 0;
+    wait_link(3000, "mode write in init");
+    if (far.mode != MODE_RETRY_68) begin
+      fail($sformatf("far end in %s after a mode write in init", mode_name(far.mode)));
+    end
+    traffic(10);
+    settle(3000, "after the mode write in init");
+    check_credits("after the mode write in init");
+  endtask
+
+  task automatic run_link();
+    int restarts_before;
+    int inits_before;
+    int resets_before;
+    watchdog_cycles = 20000;
+    boot(10);
+
+    // link down and up in mid-traffic
+    traffic(40);
+    cycles(150);
+    resets_before = north.credit_resets;
+    hold_link_down = 1;
+    cycles(30);
+    north_to_far.allow_loss();
+    far_to_north.allow_loss();
+    hold_link_down = 0;
+    wait_link(2000, "link down and up");
+    if (north.credit_resets - resets_before != 1) begin
+      fail($sformatf("%0d credit_reset pulses for one exchange", north.credit_resets - resets_before));
+    end
+    settle(3000, "after link down and up");
+    check_credits("after link down and up");
+
+    // far-end restart in mid-traffic, seen by its init flits alone
+    clear_counters();
+    traffic(40);
+    cycles(150);
+    far.restart(0);
+    cycles(20);
+    wait_link(2000, "far-end restart");
+    settle(3000, "after far-end restart");
+    cfg_read(REG_RESTARTS, 1);
+    check_credits("after far-end restart");
+
+    // far-end restart with retrain
+    traffic(30);
+    cycles(120);
+    far.restart(1);
+    wait_link_down(100, "far-end restart with retrain");
+    wait_link(2000, "far-end restart with retrain");
+    settle(3000, "after far-end restart with retrain");
+    cfg_read(REG_RESTARTS, 1);
+
+    // init flits still in flight after the exchange, with and without the complete bit
+    clear_counters();
+    traffic(20);
+    cycles(40);
+    resets_before = north.credit_resets;
+    inits_before = far.peer_init_cycles.size();
+    far.peer_init_allowance += 4;
+    far.stale_inits = 2;
+    cycles(100);
+    if (far.peer_init_cycles.size() - inits_before != 2) begin
+      fail($sformatf("%0d init flits answered two in-flight init flits of the current exchange", far.peer_init_cycles.size() - inits_before));
+    end
+    inits_before = far.peer_init_cycles.size();
+    far.complete_inits = 2;
+    cycles(100);
+    if (far.peer_init_cycles.size() != inits_before) begin
+      fail("init flits with the complete bit set were answered");
+    end
+    settle(3000, "init flits in flight");
+    if (north.credit_resets != resets_before) begin
+      fail("an init flit of the current exchange restarted the exchange");
+    end
+    cfg_read(REG_RESTARTS, 0);
+
+    // an idle far end: the idle flit carrying a new class 1 count is corrupted, and the keepalive repairs it
+    north.to_send[1] = 3;
+    far.gen_count[1] = 3;
+    down.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_IDLE, -1, 1, 0, -1, 1));
+    up.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_IDLE, -1, 1, 0, -1, 1));
+    settle(2000, "corrupted idle flits");
+    check_credits("corrupted idle flits");
+
+    // an exchange that never completes: retrain after 4096 cycles, and init flits every 16 cycles
+    far.mute = 1;
+    hold_link_down = 1;
+    cycles(30);
+    hold_link_down = 0;
+    retrain_rise_cycle = -1;
+    while (!link_up) begin
+      cycles(1);
+    end
+    while (retrain_rise_cycle < 0 && cycle < link_rise_cycle + EXCHANGE_TIMEOUT + 200) begin
+      cycles(1);
+    end
+    if (retrain_rise_cycle < 0 || retrain_rise_cycle - link_rise_cycle < EXCHANGE_TIMEOUT || retrain_rise_cycle - link_rise_cycle > EXCHANGE_TIMEOUT + 40) begin
+      fail($sformatf("exchange time-out: retrain %0d cycles after link_up rose", retrain_rise_cycle < 0 ? -1 : retrain_rise_cycle - link_rise_cycle));
+    end
+    begin
+      int intervals;
+      intervals = 0;
+      for (int index = 1; index < far.peer_init_cycles.size(); index++) begin
+        if (far.peer_init_cycles[index - 1] > link_rise_cycle + 8 && far.peer_init_cycles[index] < retrain_rise_cycle) begin
+          intervals++;
+          if (far.peer_init_cycles[index] - far.peer_init_cycles[index - 1] != INIT_INTERVAL) begin
+            fail($sformatf("init flits %0d cycles apart in init, expected %0d", far.peer_init_cycles[index] - far.peer_init_cycles[index - 1], INIT_INTERVAL));
+            break;
+          end
+        end
+      end
+      if (intervals < 200) begin
+        fail($sformatf("only %0d init flit intervals seen during the exchange time-out", intervals));
+      end
+    end
+    far.mute = 0;
+    wait_link(2000, "after the exchange time-out");
+    traffic(10);
+    settle(2000, "after the exchange time-out");
+  endtask
+
+  task automatic run_reset();
+    int count;
+    watchdog_cycles = 40000;
+
+    // a random start: junk on the inputs, then rst_n for exactly its minimum
+    rst_n = 1'b1;
+    cycles(5);
+    reset_after_tick(8, 0.1 + 0.8 * real'($urandom_range(100)) / 100.0);
+    wait_link(600, "first exchange");
+
+    // an access in the first cycle after the ports open, and a single north credit given in it
+    north.buffer_size[0] = 1;
+    #(0.4 * period_ns);
+    fork
+      reset_for(8, 0.4);
+    join_none
+    #(0.01 * period_ns);
+    north.cfg(0, REG_MODE, 32'd0, 0, 32'(MODE_RETRY_256), ALL);
+    while (fall_cycle >= 0) begin
+      cycles(1);
+    end
+    if (north.cfg_busy == 0 && north.cfg_queue.size() != 0) begin
+      fail("configuration request not taken in the first open cycle");
+    end
+    wait_cfg("access in the first cycle after reset");
+    wait_link(800, "after reset");
+    far.gen_count[0] = 3;
+    cycles(150);
+    if (north.delivered[0] < 1) begin
+      fail("no class 0 flit delivered on the north credit returned in the first open cycle");
+    end
+    north.buffer_size[0] = 4;
+    north.pending_pulses[0] += 3;
+    settle(2000, "after the first access");
+
+    // rst_n in every beat of a north transmit flit
+    for (int beat = 0; beat < 8; beat++) begin
+      traffic(30);
+      count = 0;
+      while (!(north.in_flit && north.beat == beat + 1) && count < 400) begin
+        cycles(1);
+        count++;
+      end
+      reset_after_tick(8 + beat % 3, 0.05 + 0.1 * real'(beat));
+      wait_link(1000, $sformatf("reset in transmit beat %0d", beat));
+      settle(3000, $sformatf("after reset in transmit beat %0d", beat));
+    end
+
+    // rst_n in every beat of a north receive flit
+    for (int beat = 0; beat < 8; beat++) begin
+      traffic(30);
+      count = 0;
+      while (!(north.rx_in && north.rx_beats == beat + 1) && count < 400) begin
+        cycles(1);
+        count++;
+      end
+      reset_after_tick(8, 0.9 - 0.1 * real'(beat));
+      wait_link(1000, $sformatf("reset in receive beat %0d", beat));
+      settle(3000, $sformatf("after reset in receive beat %0d", beat));
+    end
+
+    // rst_n in every beat of a link flit at the phy, both ways
+    for (int beat = 0; beat < 8; beat++) begin
+      traffic(30);
+      count = 0;
+      while (!(up.assembled == beat + 1 && down.sending_beat == beat + 1) && count < 600) begin
+        cycles(1);
+        count++;
+      end
+      reset_after_tick(8, 0.5);
+      wait_link(1000, $sformatf("reset in link beat %0d", beat));
+      settle(3000, $sformatf("after reset in link beat %0d", beat));
+    end
+    check_credits("after the resets");
+
+    // a reset in raw mode: the retrain takes the far end out of raw, and the adapter returns in retry-256
+    write_mode(MODE_RAW, "raw mode for the reset");
+    traffic(30);
+    cycles(100);
+    reset_after_tick(8, 0.3);
+    wait_link_down(200, "raw mode reset");
+    cycles(200);
+    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
+    cfg_write(REG_MODE, 32'(MODE_RAW), 32'(MODE_RAW));
+    wait_link(3000, "raw mode after its reset");
+    settle(3000, "after the raw mode reset");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    cycle = 0;
+    error_count = 0;
+    error_limit = 200;
+    next_flit_id = 1;
+    fail_kinds.delete();
+    crc_build();
+    protocol_bytes_ready = 0;
+    void'(retry256_mask());
+    watchdog_cycles = 50000;
+    rst_n = 1'b0;
+    tx_valid = 1'b0;
+    tx_data = '0;
+    tx_cfg = 1'b0;
+    rx_credit = '0;
+    scan_clk = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    fall_cycle = -1;
+    rise_cycle = -1;
+    last_disturb = 0;
+    link_up = 0;
+    hold_link_down = 0;
+    down_left = 20;
+    down_cycles = 24;
+    link_downs = 0;
+    link_rise_cycle = -1;
+    retrain_rise_cycle = -1;
+    dut_retrain = 0;
+    dut_retrain_before = 0;
+    partial_seen = 0;
+    judging = 0;
+    link_down_cycle = 0;
+    early_outputs = '0;
+    d2d_phy_pkg::rx_valid = 1'b0;
+    d2d_phy_pkg::rx_start = 1'b0;
+    d2d_phy_pkg::rx_data = '0;
+    d2d_phy_pkg::link_up = 1'b0;
+    if (crc16({1792'd0, 256'h39_38_37_36_35_34_33_32_31} , 0, 9) != 16'h29B1) begin
+      fail("bench CRC-16 does not give 16'h29B1 for \"123456789\"");
+    end
+    north_to_far = new("north to far end");
+    far_to_north = new("far end to north");
+    up = new("from the adapter");
+    down = new("to the adapter");
+    far = new("far end", north_to_far, far_to_north, down, up);
+    north = new(north_to_far, far_to_north);
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "stream68": run_stream68();
+      "errors": run_errors();
+      "credits": run_credits();
+      "config": run_config();
+      "modes": run_modes();
+      "link": run_link();
+      "reset": run_reset();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
