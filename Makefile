@@ -1,0 +1,182 @@
+DESIGN_NAME := d2d_adapter
+NUM_CLASSES ?= 3
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC ?= constraints/func.sdc
+PHY_LEF ?= views/d2d_phy.lef
+PHY_LIB_SLOW ?= views/d2d_phy_ss.lib
+PHY_LIB_FAST ?= views/d2d_phy_ff.lib
+
+FLOW_VARIANT := c$(NUM_CLASSES)
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
+SYNTH_DIR := $(FLOW_WORK)/synth/$(FLOW_VARIANT)
+FLOORPLAN_DIR := $(FLOW_WORK)/floorplan/$(FLOW_VARIANT)
+EQUIV_DIR := $(realpath $(CURDIR)/build)/flow/equivalence/$(FLOW_VARIANT)
+
+# the placed layout that signoff's early check reads
+PLACED_DEF := $(RESULTS)/3_3_place_gp.def
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# cell policy: no scan-less flops (every flop has a scan twin), no SLVT flops,
+# and the platform's own bars on the smallest cells
+CELL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* \
+                 DHL* DLL* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+SYNTH_DONT_USE := $(CELL_DONT_USE) SDF*
+SLVT_LIMIT_PCT := 25
+
+SYNTH_LIBS := $(foreach vt,RVT LVT SLVT,\
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+              $(LIB_DIR)/fakeram_256x64.lib \
+              $(LIB_DIR)/fakeregfile_64x64.lib \
+              $(PHY_LIB_SLOW)
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeregfile_64x64.lef $(PHY_LEF)
+
+include tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+       NUM_CORES=$(NUM_CORES) NUM_CLASSES=$(NUM_CLASSES) \
+       FLOW_SDC=$(abspath $(FLOW_SDC)) PHY_LEF=$(abspath $(PHY_LEF)) \
+       PHY_LIB_SLOW=$(abspath $(PHY_LIB_SLOW)) PHY_LIB_FAST=$(abspath $(PHY_LIB_FAST)) \
+       DONT_USE_CELLS='$(CELL_DONT_USE)' $(PNR_TOOLS) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place ci-flow eqcheck picture congestion clean FORCE
+all: place
+
+# synthesis; the input list is a prerequisite too, so a changed file list or view resynthesizes
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(PHY_LIB_SLOW) $(PHY_LEF) $(SYNTH_DONT_USE)
+$(SYNTH_DIR)/inputs.txt: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@echo '$(SYNTH_INPUTS)' | cmp -s - $@ || echo '$(SYNTH_INPUTS)' > $@
+
+$(RESULTS)/1_2_yosys.v: $(RTL_FILES) $(FLOW_SDC) $(PHY_LIB_SLOW) tools/synth.tcl $(SYNTH_DIR)/inputs.txt
+	mkdir -p $(SYNTH_DIR) $(RESULTS)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) flow/cell_report.py --netlist $(SYNTH_DIR)/1_2_yosys.v --slvt-limit $(SLVT_LIMIT_PCT) \
+	  > $(SYNTH_DIR)/cell_report.txt
+	cp $(SYNTH_DIR)/1_2_yosys.v $@
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+	$(ORFS) do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# floorplan: outline and plan, then pins and scan flops, macros, taps, grid
+$(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS)/1_2_yosys.v flow/floorplan.py $(PHY_LEF)
+	$(PYTHON) flow/floorplan.py --netlist $< --num-classes $(NUM_CLASSES) \
+	  --cell-lef $(CELL_LEFS) --macro-lef $(MACRO_LEFS) --out $(FLOORPLAN_DIR)
+
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.tcl flow/pre_floorplan.tcl \
+                               flow/pins.tcl flow/scan_swap.tcl
+	$(ORFS) do-2_1_floorplan
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(ORFS) do-2_2_floorplan_macro
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell
+
+$(RESULTS)/2_4_floorplan_pdn.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS) do-2_4_floorplan_pdn
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+
+FLOORPLAN_DEFS := $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan,$(RESULTS)/$(stage).def)
+floorplan: $(RESULTS)/2_floorplan.odb $(FLOORPLAN_DEFS)
+
+# placement: a first placement to stitch the chains by, then timing-driven global placement
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io
+
+$(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS) do-3_2_place_iop
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl flow/config.mk
+	$(ORFS) do-3_3_place_gp
+
+place: floorplan $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_1_place_gp_skip_io.def $(PLACED_DEF)
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	mkdir -p $(LOGS)
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $(LOGS)/$*_def.log 2>&1
+
+# checks that CI holds the flow to; signoff --early reads $(PLACED_DEF) separately
+CHECK_FLOORPLAN = FLOORPLAN_PLAN_TCL=$(FLOORPLAN_DIR)/floorplan.tcl BUMP_FILE=$(FLOORPLAN_DIR)/bumps.toml \
+                  NUM_CLASSES=$(NUM_CLASSES) \
+                  SCAN_CHAINS=16 FLOW_CONFIG=flow/config.mk \
+                  LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)"
+
+ci-flow: place $(RESULTS)/2_floorplan.def
+	grep -E -H $(SDC_NO_MATCH) $(SYNTH_DIR)/synth.log $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log \
+	  $(LOGS)/3_3_place_gp.log > $(REPORTS)/sdc_no_match.txt; test $$? -eq 1 || \
+	  (cat $(REPORTS)/sdc_no_match.txt; echo "ci-flow: an SDC line matches nothing"; exit 1)
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb REPORT_DIR=$(REPORTS) CHECK_SDC_FILE=$(FLOW_SDC) \
+	  CHECK_LIB_FILES="$(SYNTH_LIBS)" SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(PNR_RUN) flow/ci_checks.tcl > $(LOGS)/ci_checks.log 2>&1 || \
+	  (tail -30 $(LOGS)/ci_checks.log; exit 1)
+	$(CHECK_FLOORPLAN) CHECK_STAGE=floorplan DEF_FILE=$(RESULTS)/2_floorplan.def \
+	  $(PNR_RUN) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \
+	  (tail -30 $(LOGS)/check_floorplan.log; exit 1)
+	$(CHECK_FLOORPLAN) CHECK_STAGE=placed DEF_FILE=$(PLACED_DEF) \
+	  $(PNR_RUN) flow/check_floorplan.tcl > $(LOGS)/check_placed.log 2>&1 || \
+	  (tail -30 $(LOGS)/check_placed.log; exit 1)
+	@echo "ci-flow: passed; placed DEF for signoff --early: $(PLACED_DEF)"
+
+# judging the placement: a trial global route, and pictures of the floorplan and placement
+congestion: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_3_congestion
+
+IMAGES := $(FLOW_WORK)/images/$(FLOW_VARIANT)
+picture: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
+	mkdir -p $(IMAGES)
+	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=1200 \
+	  DEF_FILE=$(RESULTS)/2_floorplan.def IMAGE_FILE=$(IMAGES)/floorplan.png \
+	  $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture_floorplan.log 2>&1
+	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=1200 \
+	  DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(IMAGES)/placed.png \
+	  $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture_placed.log 2>&1
+
+# equivalence of the placed netlist with the RTL, in functional mode with the chains idle;
+# the proof runs in the real folder behind build/, with its inputs one folder below
+EQUIV_WALL ?= 1800
+EQUIV_LIBS = $(foreach lib,$(SYNTH_LIBS),lib/$(notdir $(lib:.gz=)))
+
+eqcheck: $(RESULTS)/3_3_place_gp.odb
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/net $(EQUIV_DIR)/ref $(EQUIV_DIR)/lib
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(EQUIV_DIR)/net/net.v \
+	  $(PNR_RUN) flow/write_eq_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1
+	$(REFERENCE_RUN) -o $(EQUIV_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/stages
+	$(foreach lib,$(SYNTH_LIBS),$(if $(filter %.gz,$(lib)),zcat,cat) $(lib) > $(EQUIV_DIR)/lib/$(notdir $(lib:.gz=));)
+	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
+	  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) > proof.log 2>&1; status=$$?; tail -3 proof.log; \
+	  test $$status -eq 0 || (echo "eqcheck: exit $$status, equivalence not proved"; exit 1)
+
+clean:
+	rm -rf $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
+	       $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
+	       $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
+	       $(FLOW_WORK)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
+	       $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_WORK)/equivalence/$(FLOW_VARIANT) $(FLOW_WORK)/images/$(FLOW_VARIANT)
+
+# testbench and simulation
+-include tb/bench.mk
+-include tools/sim.mk

@@ -1,0 +1,23 @@
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+
+# the copy for the equivalence proof has no scan outputs, which the RTL only ties low
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    if {[$bterm getNet] != "NULL"} {
+      $bterm disconnect
+    }
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+# taps carry no logic
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
