@@ -1,5 +1,5 @@
 DESIGN_NAME := d2d_adapter
-NUM_CLASSES ?= 3
+NUM_CLASSES ?= 4
 NUM_CORES ?= 8
 PYTHON ?= python3
 
@@ -55,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DONT_USE_CELLS='$(CELL_DONT_USE)' $(PNR_TOOLS) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place ci-flow eqcheck picture congestion clean FORCE
+.PHONY: all synth floorplan place ci-flow equivalence picture congestion clean FORCE
 all: place
 
 # synthesis; the input list is a prerequisite too, so a changed file list or view resynthesizes
@@ -157,7 +157,7 @@ picture: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 EQUIV_WALL ?= 1800
 EQUIV_LIBS = $(foreach lib,$(SYNTH_LIBS),lib/$(notdir $(lib:.gz=)))
 
-eqcheck: $(RESULTS)/3_3_place_gp.odb
+equivalence: $(RESULTS)/3_3_place_gp.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/net $(EQUIV_DIR)/ref $(EQUIV_DIR)/lib
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(EQUIV_DIR)/net/net.v \
@@ -168,7 +168,7 @@ eqcheck: $(RESULTS)/3_3_place_gp.odb
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
 	  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) > proof.log 2>&1; status=$$?; tail -3 proof.log; \
-	  test $$status -eq 0 || (echo "eqcheck: exit $$status, equivalence not proved"; exit 1)
+	  test $$status -eq 0 || (echo "equivalence: exit $$status, equivalence not proved"; exit 1)
 
 clean:
 	rm -rf $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
@@ -176,6 +176,31 @@ clean:
 	       $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
 	       $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_WORK)/equivalence/$(FLOW_VARIANT) $(FLOW_WORK)/images/$(FLOW_VARIANT)
+
+# sign-off: the checks that need only the sources, and the constraints and taps of the placed layout
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff-function signoff-early test ci
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# project tests that are not pytest's
+test:
+	$(PYTHON) tests/check_phy_views.py
+
+# continuous integration: every step runs, and the target fails if any failed
+ci:
+	@failed=""; \
+	for step in signoff-function ci-flow equivalence signoff-early test; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
 
 # testbench and simulation
 -include tb/bench.mk

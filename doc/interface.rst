@@ -6,7 +6,7 @@ Possumhaw-D2D interface
 Ports
 -----
 
-``NUM_CLASSES`` is a parameter from 2 to 4, set to 3.
+``NUM_CLASSES`` is a parameter from 2 to 4, set to 4.
 
 .. list-table:: North edge
    :header-rows: 1

@@ -1,7 +1,7 @@
 Possumhaw-D2D specification
 ===========================
 
-Possumhaw-D2D (``d2d_adapter``) is the die-to-die flit adapter of one compute-die link on the I/O die. The protocol layer abuts its north edge and the link PHY (``d2d_phy``) sits against its south edge. The adapter moves one 256-bit beat per cycle in each direction at 1.0 GHz, which is one 256-byte link flit every eight cycles, or 32 GB/s per direction. It is one flat block in ASAP7 with 20 SRAM macros at three receive classes and the PHY as a black box. The port list is given in the interface description (Possumhaw-D2D interface), which also states the outcome wherever two requests meet on one resource.
+Possumhaw-D2D (``d2d_adapter``) is the die-to-die flit adapter of one compute-die link on the I/O die. The protocol layer abuts its north edge and the link PHY (``d2d_phy``) sits against its south edge. The adapter moves one 256-bit beat per cycle in each direction at 1.0 GHz, which is one 256-byte link flit every eight cycles, or 32 GB/s per direction. It is one flat block in ASAP7 with 24 SRAM macros at four receive classes and the PHY as a black box. The port list is given in the interface description (Possumhaw-D2D interface), which also states the outcome wherever two requests meet on one resource.
 
 Byte and bit order
 ------------------

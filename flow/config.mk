@@ -5,7 +5,7 @@ export PLATFORM = asap7
 FLOW_SOURCE_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 # design inputs; the flow drops SDC_FILE after the floorplan, so the tree's hooks read FLOW_SDC_FILE
-export NUM_CLASSES ?= 3
+export NUM_CLASSES ?= 4
 export SDC_FILE = $(FLOW_SDC)
 export FLOW_SDC_FILE = $(FLOW_SDC)
 export ASAP7_USE_VT = RVT LVT SLVT

@@ -1,5 +1,5 @@
 module d2d_adapter #(
-  parameter int NUM_CLASSES = 3
+  parameter int NUM_CLASSES = 4
 ) (
   // north transmit
   input  logic                   tx_valid,

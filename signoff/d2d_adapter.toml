@@ -2,9 +2,9 @@ include = "signoff/d2d_adapter.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/d2d_adapter/c3/1_2_yosys.v"
-def = "build/flow/results/asap7/d2d_adapter/c3/6_final.def"
-gds = "build/flow/results/asap7/d2d_adapter/c3/6_final.gds"
+synth = "build/flow/results/asap7/d2d_adapter/c4/1_2_yosys.v"
+def = "build/flow/results/asap7/d2d_adapter/c4/6_final.def"
+gds = "build/flow/results/asap7/d2d_adapter/c4/6_final.gds"
 
 [[mode]]
 name = "func"
