@@ -202,6 +202,9 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
+# own checks of the targets that sign-off does not measure
+include checks/checks.mk
+
 # testbench and simulation
 -include tb/bench.mk
 -include tools/sim.mk

@@ -1,0 +1,139 @@
+ifndef RESULTS
+$(error checks/checks.mk needs RESULTS and the kit's paths from the top Makefile)
+endif
+
+include tools/checks.mk
+
+CHECKS_WORK := build/checks
+
+# wall time of one simulation or timing run in seconds; a run that is stopped fails
+CHECK_WALL ?= 900
+CHECK_OWN := check-reset-x check-reset-x-netlist check-scan check-vt check-clock-tree
+CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv
+CHECK_PHY_MODEL := tb/d2d_phy_pkg.sv tb/d2d_phy_model.sv
+
+.PHONY: check-own $(CHECK_OWN)
+
+# every check runs, and the target fails if any of them failed
+check-own:
+	@failed=""; \
+	for target in $(CHECK_OWN); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	test -z "$$failed" || { echo "check-own: FAIL in$$failed"; exit 1; }; \
+	echo "check-own: PASS"
+
+# A simulation passes on exit 0 with its own PASS line. A crash, a time-out or a missing
+# line is a failure.
+check_verdict = status=$$?; \
+  verdict=$$(grep -o '$(1): \(PASS\|FAIL\).*' $(2) | tail -n 1); \
+  if [ $$status -ne 0 ] || [ "$${verdict\#$(1): PASS}" = "$$verdict" ]; then \
+    grep '^$(1): ' $(2) | grep -v 'PASS\|FAIL' | head -n 20; \
+    case "$$verdict" in \
+      *FAIL*) echo "$$verdict, see $(2)" ;; \
+      *) echo "$(1): FAIL, the simulator exited $$status without a passing verdict, see $(2)" ;; \
+    esac; \
+    exit 1; \
+  fi; \
+  echo "$$verdict"
+
+# cell models
+# The kit models its cells at the regular threshold only, so the low and super-low threshold
+# cells get copies with their suffix.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES := $(notdir $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v))
+CHECK_CELLS := $(foreach vt,R L SL,$(addprefix $(CHECKS_WORK)/cells/$(vt)/,$(CELL_MODEL_FILES)))
+
+$(CHECKS_WORK)/cells/R/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@{ echo "// copied by checks/checks.mk from $<"; cat $<; } > $@
+
+$(CHECKS_WORK)/cells/L/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@{ echo "// copied by checks/checks.mk from $< for the L cells"; sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $<; } > $@
+
+$(CHECKS_WORK)/cells/SL/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@{ echo "// copied by checks/checks.mk from $< for the SL cells"; sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $<; } > $@
+
+# no unknown control output after a reset of the minimum length, on the RTL
+RESET_X_WORK := $(CHECKS_WORK)/reset_x
+RESET_X_CYCLES ?= 8
+RESET_X_RTL := $(filter-out rtl/d2d_phy.sv,$(RTL_FILES)) $(sort $(wildcard sim/*.sv))
+
+check-reset-x: $(RESET_X_RTL) $(CHECK_PHY_MODEL) checks/reset_x.sv
+	@mkdir -p $(RESET_X_WORK)/rtl
+	@printf '%s\n' '// written by checks/checks.mk' $^ > $(RESET_X_WORK)/rtl/files.f
+	@timeout $(CHECK_WALL) $(call check_sim,$(RESET_X_WORK)/rtl/files.f,reset_x_tb,$(RESET_X_WORK)/rtl/cache,NUM_CLASSES=$(NUM_CLASSES)) \
+	  +reset_cycles=$(RESET_X_CYCLES) > $(RESET_X_WORK)/rtl/sim.log 2>&1; \
+	  $(call check_verdict,reset_x,$(RESET_X_WORK)/rtl/sim.log)
+
+# the same on a netlist, by default the synthesized one
+RESET_X_NETLIST ?= $(RESULTS)/1_2_yosys.v
+
+check-reset-x-netlist: $(CHECK_CELLS) $(CHECK_PHY_MODEL) checks/reset_x.sv
+	@mkdir -p $(RESET_X_WORK)/netlist
+	@test -f $(RESET_X_NETLIST) || { echo "reset_x: FAIL, no netlist $(RESET_X_NETLIST)"; exit 1; }
+	@echo "reset_x: netlist $(RESET_X_NETLIST)"
+	@printf '%s\n' '// written by checks/checks.mk' $(RESET_X_NETLIST) $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_PHY_MODEL) checks/reset_x.sv \
+	  > $(RESET_X_WORK)/netlist/files.f
+	@timeout $(CHECK_WALL) $(call check_sim_netlist,$(RESET_X_WORK)/netlist/files.f,reset_x_tb,$(RESET_X_WORK)/netlist/cache,NUM_CLASSES=$(NUM_CLASSES)) \
+	  +reset_cycles=$(RESET_X_CYCLES) > $(RESET_X_WORK)/netlist/sim.log 2>&1; \
+	  $(call check_verdict,reset_x,$(RESET_X_WORK)/netlist/sim.log)
+
+# scan shift through every chain of the netlist written from the latest layout database;
+# SCAN_NETLIST names a netlist to take instead
+SCAN_WORK := $(CHECKS_WORK)/scan
+SCAN_ODB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+SCAN_NETLIST ?=
+SCAN_INPUT = $(or $(SCAN_NETLIST),$(SCAN_WORK)/layout.v)
+
+check-scan: $(CHECK_CELLS) $(CHECK_PHY_MODEL) checks/scan_shift.sv checks/scan_chains.py checks/layout_netlist.tcl
+	@mkdir -p $(SCAN_WORK)
+ifeq ($(SCAN_NETLIST),)
+	@test -n "$(SCAN_ODB)" || { echo "scan_shift: FAIL, no placed database in $(RESULTS)"; exit 1; }
+	@echo "scan_shift: netlist of $(SCAN_ODB)"
+	@ODB_FILE=$(SCAN_ODB) NETLIST_FILE=$(SCAN_INPUT) timeout $(CHECK_WALL) $(PNR_RUN) checks/layout_netlist.tcl > $(SCAN_WORK)/netlist.log 2>&1 || \
+	  { tail -n 5 $(SCAN_WORK)/netlist.log; echo "scan_shift: FAIL, no netlist written from $(SCAN_ODB)"; exit 1; }
+	@sed -i '1i // written by checks/layout_netlist.tcl from $(SCAN_ODB)' $(SCAN_INPUT)
+else
+	@echo "scan_shift: netlist $(SCAN_NETLIST)"
+endif
+	@$(PYTHON) checks/scan_chains.py --netlist $(SCAN_INPUT) --expected $(SCAN_WORK)/expected.txt
+	@printf '%s\n' '// written by checks/checks.mk' $(SCAN_INPUT) $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(CHECK_PHY_MODEL) checks/scan_shift.sv \
+	  > $(SCAN_WORK)/files.f
+	@timeout $(CHECK_WALL) $(call check_sim_netlist,$(SCAN_WORK)/files.f,scan_shift_tb,$(SCAN_WORK)/cache) \
+	  +expected=$(SCAN_WORK)/expected.txt > $(SCAN_WORK)/shift.log 2>&1; \
+	  $(call check_verdict,scan_shift,$(SCAN_WORK)/shift.log)
+
+# threshold mix of the latest layout, or of the synthesized netlist before there is one
+VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.def $(PLACED_DEF) $(RESULTS)/1_2_yosys.v))
+
+check-vt: checks/vt_share.py
+	@test -n "$(VT_DESIGN)" || { echo "vt_share: FAIL, no DEF or netlist in $(RESULTS)"; exit 1; }
+	@$(PYTHON) checks/vt_share.py $(VT_DESIGN) --limit $(SLVT_LIMIT_PCT)
+
+# insertion and skew of the built tree, in both modes at the slow and fast corners; the
+# memories have a typical view only, which stands in at both corners
+CLOCK_WORK := $(CHECKS_WORK)/clock
+CLOCK_TREE_ODB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+CLOCK_TREE_SPEF = $(if $(filter %/6_final.odb,$(CLOCK_TREE_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+CLOCK_LIBS_slow = $(SYNTH_LIBS)
+CLOCK_LIBS_fast = $(subst _SS_,_FF_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_FAST)
+
+check-clock-tree: checks/clock_tree.tcl constraints/func.sdc constraints/shift.sdc flow/parasitics.tcl
+	@mkdir -p $(CLOCK_WORK)
+	@test -n "$(CLOCK_TREE_ODB)" || { echo "clock_tree: FAIL, no database after clock tree synthesis in $(RESULTS)"; exit 1; }
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(CLOCK_WORK)/$${mode}_$$corner.log; \
+	    if [ $$corner = slow ]; then libs="$(CLOCK_LIBS_slow)"; else libs="$(CLOCK_LIBS_fast)"; fi; \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_ODB=$(CLOCK_TREE_ODB) CLOCK_SPEF=$(CLOCK_TREE_SPEF) \
+	      CLOCK_LIB_FILES="$$libs" CLOCK_SDC=constraints/$$mode.sdc CLOCK_PARASITICS=flow/parasitics.tcl \
+	      PLATFORM_DIR=$(PLATFORM_DIR) timeout $(CHECK_WALL) $(PNR_RUN) checks/clock_tree.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	    grep '^clock_tree: ' $$log || echo "clock_tree: $$mode $$corner FAIL, no result, see $$log"; \
+	  done; \
+	done; \
+	test -z "$$failed" || { echo "clock_tree: FAIL in$$failed on $(CLOCK_TREE_ODB)"; exit 1; }; \
+	echo "clock_tree: PASS on $(CLOCK_TREE_ODB)"
