@@ -68,9 +68,34 @@ module rx_checker
   end
 
   // register 2: running CRC of the half and the beat
+  // The CRC is linear, so each output bit is a balanced XOR of masked data and seed bits. The
+  // masks come from the serial definition at elaboration.
+  function automatic logic [15:0][255:0] data_masks();
+    logic [15:0] column;
+    for (int position = 0; position < 256; position++) begin
+      column = crc16_bytes(16'h0000, 256'(1) << position, 32);
+      for (int bit_out = 0; bit_out < 16; bit_out++) begin
+        data_masks[bit_out][position] = column[bit_out];
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0][15:0] seed_masks();
+    logic [15:0] column;
+    for (int position = 0; position < 16; position++) begin
+      column = crc16_bytes(16'(1) << position, 256'd0, 32);
+      for (int bit_out = 0; bit_out < 16; bit_out++) begin
+        seed_masks[bit_out][position] = column[bit_out];
+      end
+    end
+  endfunction
+
+  localparam logic [15:0][255:0] DATA_MASKS = data_masks();
+  localparam logic [15:0][15:0] SEED_MASKS = seed_masks();
+
   logic [15:0]  crc_seed;
-  logic [15:0]  crc_full_beat;
-  logic [15:0]  crc_short_beat;
+  logic [255:0] crc_data;
+  logic [15:0]  crc_beat;
   logic         half_opens;
   logic         half_closes;
 
@@ -83,9 +108,13 @@ module rx_checker
   logic [15:0]  crc_2;
   logic         half_bad_2;
 
+  // The stored CRC is taken high byte first, so a good half leaves a remainder of zero.
   assign crc_seed = half_opens ? CRC_INIT : crc_2;
-  assign crc_full_beat = crc16_bytes(crc_seed, beat_data, 32);
-  assign crc_short_beat = crc16_bytes(crc_seed, beat_data, 30);
+  assign crc_data = half_closes ? {beat_data[247:240], beat_data[255:248], beat_data[239:0]} : beat_data;
+
+  for (genvar bit_out = 0; bit_out < 16; bit_out++) begin : gen_crc
+    assign crc_beat[bit_out] = ^(crc_data & DATA_MASKS[bit_out]) ^ ^(crc_seed & SEED_MASKS[bit_out]);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -97,7 +126,7 @@ module rx_checker
     index_2 <= beat_index;
     // a missing beat carries zero payload
     data_2 <= beat_bad ? '0 : beat_data;
-    crc_2 <= half_closes ? crc_short_beat : crc_full_beat;
+    crc_2 <= crc_beat;
     half_bad_2 <= beat_bad || (!half_opens && half_bad_2);
   end
 
@@ -130,7 +159,7 @@ module rx_checker
   logic       nak_request;
   logic       link_flit_good;
 
-  assign crc_pass = crc_2 == data_2[255:240] && !half_bad_2;
+  assign crc_pass = crc_2 == 16'h0000 && !half_bad_2;
   assign open_first = valid_2 && index_2 == 3'd0;
   assign open_second = valid_2 && index_2 == 3'd4;
   assign close_first = valid_2 && index_2 == 3'd3;

@@ -15,7 +15,7 @@ package d2d_link_pkg;
   localparam int STATE_ACTIVE = 2;
 
   // protocol constants
-  localparam int CLASSES = 3;
+  localparam int CLASSES = 4;
   localparam int WINDOW = 32;
   localparam int REPLAY_TIMEOUT = 256;
   localparam int NAK_TIMEOUT = 128;
