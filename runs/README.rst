@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slacks are at the slow corner with 5% OCV and 30 ps setup uncertainty, with ideal clocks before the clock tree. A dash means the stage was not reached or the figure does not exist there. The records below the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Classes
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um)
+   * - 001
+     - ed46965
+     - 2, 3, 4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,138 / 30,318 / 32,127
+     - 126.58 x 189.81 / 132.84 x 199.26 / 139.32 x 208.98
+   * - 002
+     - ed46965
+     - 3
+     - global placement
+     - -1003
+     - -40.7
+     - \-
+     - 1 gcell edge, 1 track
+     - \-
+     - 30,318
+     - 132.84 x 199.26
+   * - 003
+     - ed46965
+     - 4
+     - global placement
+     - -1076
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36,714 placed
+     - 139.32 x 208.98
+
+Records
+-------
+
+- `001: trial synthesis and the class count <001-class-count.rst>`_
+- `002: first placement <002-first-placement.rst>`_
