@@ -211,6 +211,7 @@ module d2d_adapter #(
   logic                   link_replay;
   logic                   link_framed;
   logic [255:0]           link_data;
+  logic                   link_squash;
   logic [NUM_CLASSES-1:0] packer_credit;
   logic                   packer_credit_reset;
 
@@ -245,6 +246,7 @@ module d2d_adapter #(
     .link_replay     (link_replay),
     .link_framed     (link_framed),
     .link_data       (link_data),
+    .link_squash     (link_squash),
     .far_ack_valid   (far_ack_valid),
     .far_credit_class(far_credit_class),
     .far_credit_count(far_credit_count),
@@ -289,6 +291,7 @@ module d2d_adapter #(
     .link_replay       (link_replay),
     .link_framed       (link_framed),
     .link_data         (link_data),
+    .link_squash       (link_squash),
     .replay_data       (replay_data),
     .frame_seq         (frame_seq),
     .frame_cancel      (frame_cancel),
@@ -372,6 +375,7 @@ module d2d_adapter #(
   logic         checked_stream;
   logic         checked_half_end;
   logic         checked_accept;
+  logic         checked_held;
 
   rx_checker u_rx_checker (
     .clk               (clk),
@@ -390,6 +394,7 @@ module d2d_adapter #(
     .out_stream        (checked_stream),
     .out_half_end      (checked_half_end),
     .out_accept        (checked_accept),
+    .out_held          (checked_held),
     .init_received     (init_received),
     .init_received_info(init_received_info),
     .mode_received     (mode_received),
@@ -431,6 +436,7 @@ module d2d_adapter #(
     .beat_stream     (checked_stream),
     .beat_half_end   (checked_half_end),
     .beat_accept     (checked_accept),
+    .beat_held       (checked_held),
     .delivered_count (delivered_count),
     .write_enable    (queue_write),
     .write_data      (queue_write_data),

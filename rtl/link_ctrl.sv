@@ -58,6 +58,7 @@ module link_ctrl
   logic        far_valid;
   logic        queues_clear;
   logic        far_named_us;
+  logic        far_done;
   logic        mismatch;
   logic        exchange_done;
   logic        activation_requested;
@@ -168,7 +169,7 @@ module link_ctrl
   assign restart = link_active && init_received && far_exchange != far_number;
   assign enter_init = link_rise || restart;
   assign init_flit_in_init = link_init && !exchange_done && init_received;
-  assign become_active = link_init && activation_requested && init_sent;
+  assign become_active = link_init && (far_done ? exchange_done && !init_outstanding : activation_requested && init_sent);
 
   // exchange checks on a received init flit
   logic class_match;
@@ -196,7 +197,7 @@ module link_ctrl
 
   assign init_settled = |init_timer[11:4];
   assign periodic_issue = link_init && !exchange_done && init_wait == 4'd0 && !init_outstanding;
-  assign activation_issue = link_init && exchange_done && !activation_requested && !init_outstanding;
+  assign activation_issue = link_init && exchange_done && !far_done && !activation_requested && !init_outstanding;
   assign answer_issue = link_active && answer_pending && !init_outstanding;
   assign init_issue = periodic_issue || activation_issue || answer_issue;
 
@@ -290,10 +291,12 @@ module link_ctrl
     if (reset || enter_init) begin
       mismatch <= 1'b0;
       far_named_us <= 1'b0;
+      far_done <= 1'b0;
     end
     else if (init_flit_in_init) begin
       mismatch <= mismatch_now;
       far_named_us <= named_now;
+      far_done <= named_now && far_complete;
     end
   end
 
@@ -643,11 +646,22 @@ module link_ctrl
   // only ID has upper bits set
   assign cfg_response = {response_id ? ID_VALUE[31:16] : 16'd0, response_value, 15'd0, response_error, response_address, 7'd0, response_write};
 
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, so a four-state start stays quiet until it has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // interface hazards
-  a_one_request: assert property (@(posedge clk) disable iff (reset !== 1'b0) !cfg_request_valid || cfg_ready);
-  a_init_sent: assert property (@(posedge clk) disable iff (reset !== 1'b0) !init_sent || init_outstanding);
-  a_mode_sent: assert property (@(posedge clk) disable iff (reset !== 1'b0) !mode_sent || mode_outstanding);
-  a_state: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(link_init && link_active));
-  a_mode_stable: assert property (@(posedge clk) disable iff (reset !== 1'b0) !link_active || !$past(link_active) || mode == $past(mode));
+  a_one_request: assert property (@(posedge clk) disable iff (!reset_seen || reset) !cfg_request_valid || cfg_ready);
+  a_init_sent: assert property (@(posedge clk) disable iff (!reset_seen || reset) !init_sent || init_outstanding);
+  a_mode_sent: assert property (@(posedge clk) disable iff (!reset_seen || reset) !mode_sent || mode_outstanding);
+  a_state: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(link_init && link_active));
+  a_mode_stable: assert property (@(posedge clk) disable iff (!reset_seen || reset) !link_active || !$past(link_active) || mode == $past(mode));
+`endif
 
 endmodule

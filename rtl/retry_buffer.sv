@@ -209,8 +209,19 @@ module retry_buffer
     );
   end
 
-  retry_single_port: assert property (@(posedge clk) disable iff (reset) !(sram_read && store_valid));
-  retry_window_limit: assert property (@(posedge clk) disable iff (reset) outstanding <= 6'(WINDOW));
-  retry_count_matches: assert property (@(posedge clk) disable iff (reset) {2'd0, outstanding} == seq_next - seq_oldest);
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, so a four-state start stays quiet until it has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  retry_single_port: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(sram_read && store_valid));
+  retry_window_limit: assert property (@(posedge clk) disable iff (!reset_seen || reset) outstanding <= 6'(WINDOW));
+  retry_count_matches: assert property (@(posedge clk) disable iff (!reset_seen || reset) {2'd0, outstanding} == seq_next - seq_oldest);
+`endif
 
 endmodule

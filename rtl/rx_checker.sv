@@ -19,6 +19,7 @@ module rx_checker
   output logic         out_stream,
   output logic         out_half_end,
   output logic         out_accept,
+  output logic         out_held,
 
   output logic         init_received,
   output logic [23:0]  init_received_info,
@@ -158,6 +159,9 @@ module rx_checker
   logic       in_order;
   logic       nak_request;
   logic       link_flit_good;
+  logic       raw_stream;
+  logic       raw_window;
+  logic       raw_init;
 
   assign crc_pass = crc_2 == 16'h0000 && !half_bad_2;
   assign open_first = valid_2 && index_2 == 3'd0;
@@ -172,11 +176,13 @@ module rx_checker
 
   assign first_candidate = retry_active && kind_now == KIND_DATA && sequence_now == expected && !resume_half;
   assign second_candidate = retry_active && first_ok;
-  assign first_half_ok = crc_pass && kind_3 == KIND_DATA && sequence_3 == expected;
+  // a first half counts only if it was streamed, or was accepted before a replay, so a flit
+  // whose first half arrived before the link became active is never completed by its second
+  assign first_half_ok = retry_active && (first_stream || resume_half) && crc_pass && kind_3 == KIND_DATA && sequence_3 == expected;
 
   always_comb begin
     if (raw_active) begin
-      stream_now = valid_2;
+      stream_now = valid_2 && (open_first || raw_stream);
     end
     else if (open_first) begin
       stream_now = first_candidate;
@@ -192,9 +198,13 @@ module rx_checker
     end
   end
 
-  assign accept_now = raw_active || crc_pass;
+  // Right after an exchange in raw mode, link flits that pass both CRCs with kind init are
+  // still the far end's init flits. Each raw flit is held until both its CRCs are known,
+  // and the first one that is not such an init flit ends the window.
+  assign raw_init = close_second && crc_pass && first_pass && kind_3 == KIND_INIT;
+  assign accept_now = raw_active ? !(raw_window && raw_init) : crc_pass;
   assign in_order = close_second && second_stream && crc_pass && !raw_active;
-  assign link_flit_good = close_second && crc_pass && first_pass && !raw_active;
+  assign link_flit_good = close_second && crc_pass && first_pass && (!raw_active || raw_window);
   assign nak_request = retry_active && ((valid_2 && (index_2 == 3'd3 || index_2 == 3'd7) && !crc_pass) || (close_first && crc_pass && kind_3 == KIND_DATA && sequence_ahead != 8'd0 && !sequence_ahead[7]));
 
   always_ff @(posedge clk) begin
@@ -229,6 +239,22 @@ module rx_checker
     end
   end
 
+  // a raw flit streams from its first beat, never from the middle
+  always_ff @(posedge clk) begin
+    if (reset || !link_active) begin
+      raw_stream <= 1'b0;
+      raw_window <= 1'b1;
+    end
+    else begin
+      if (open_first) begin
+        raw_stream <= raw_active;
+      end
+      if (raw_active && close_second && raw_stream && !raw_init) begin
+        raw_window <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (open_first) begin
       kind_3 <= data_2[1:0];
@@ -247,12 +273,14 @@ module rx_checker
       out_stream <= 1'b0;
       out_half_end <= 1'b0;
       out_accept <= 1'b0;
+      out_held <= 1'b0;
     end
     else begin
       out_valid <= valid_2;
       out_stream <= stream_now;
-      out_half_end <= valid_2 && (index_2 == 3'd3 || index_2 == 3'd7);
+      out_half_end <= valid_2 && (index_2 == 3'd7 || (index_2 == 3'd3 && !(raw_active && raw_window)));
       out_accept <= accept_now;
+      out_held <= raw_active && raw_window;
     end
     out_index <= index_2;
     out_data <= data_2;

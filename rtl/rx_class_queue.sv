@@ -97,6 +97,12 @@ module rx_class_queue
   logic [6:0] start_pointer;
   logic [4:0] c_head_slot;
   logic [4:0] c_start;
+  logic [6:0] start_address_now;
+  logic [4:0] c_start_now;
+
+  // an aborted flit is sent again from its first beat, and may start in the cycle of the abort
+  assign start_address_now = (done && done_abort) ? head_pointer : start_pointer;
+  assign c_start_now = (done && done_abort) ? c_head_slot : c_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -112,22 +118,21 @@ module rx_class_queue
           c_head_slot <= next_slot(c_head_slot);
         end
       end
-      // an aborted flit is sent again from its first beat
-      if (done && done_abort) begin
-        start_pointer <= head_pointer;
-        c_start <= c_head_slot;
-      end
-      else if (launch) begin
-        start_pointer <= start_pointer + flit_beats;
+      if (launch) begin
+        start_pointer <= start_address_now + flit_beats;
         if (short_flits) begin
-          c_start <= next_slot(c_start);
+          c_start <= next_slot(c_start_now);
         end
+      end
+      else begin
+        start_pointer <= start_address_now;
+        c_start <= c_start_now;
       end
     end
   end
 
-  assign start_address = start_pointer[5:0];
-  assign c_start_slot = c_start;
+  assign start_address = start_address_now[5:0];
+  assign c_start_slot = c_start_now;
   assign empty = head_pointer == write_pointer;
 
   // a read of the entry written in the same cycle takes the beat from the bypass instead

@@ -14,6 +14,7 @@ module rx_unpacker
   input  logic            beat_stream,
   input  logic            beat_half_end,
   input  logic            beat_accept,
+  input  logic            beat_held,
 
   input  logic [3:0][5:0] delivered_count,
 
@@ -55,17 +56,20 @@ module rx_unpacker
   logic         stream_4;
   logic         half_end_4;
   logic         accept_4;
+  logic         held_4;
 
   always_ff @(posedge clk) begin
     if (reset || link_clear) begin
       stream_4 <= 1'b0;
       half_end_4 <= 1'b0;
       accept_4 <= 1'b0;
+      held_4 <= 1'b0;
     end
     else begin
       stream_4 <= beat_valid && beat_stream;
       half_end_4 <= beat_valid && beat_stream && beat_half_end;
       accept_4 <= beat_accept;
+      held_4 <= beat_held;
     end
     index_4 <= beat_index;
     data_4 <= beat_data;
@@ -224,7 +228,8 @@ module rx_unpacker
   assign rejected_now = half_end_4 && !accept_4;
   assign short_ready = (in_flit || start_here) && ready_bytes >= 8'd32 && second_in_time && third_in_time && !last_in_next_half && !beat_drop && !(in_flit && flit_ready);
   assign long_ready = !beat_drop && !(index_4 != 3'd0 && flit_ready);
-  assign ready_now = stream_4 && !rejected_now && (short_flits ? short_ready : long_ready);
+  // a held raw flit starts north only once it is accepted whole
+  assign ready_now = stream_4 && !rejected_now && (held_4 ? index_4 == 3'd7 && !beat_drop : short_flits ? short_ready : long_ready);
 
   // next stream state
   logic [6:0]      flit_bytes_next;

@@ -25,6 +25,7 @@ module tx_framer
   input  logic         link_replay,
   input  logic         link_framed,
   input  logic [255:0] link_data,
+  input  logic         link_squash,
 
   // retry_buffer
   input  logic [255:0] replay_data,
@@ -119,7 +120,7 @@ module tx_framer
       bus_framed <= 1'b0;
     end
     else begin
-      bus_valid <= link_valid;
+      bus_valid <= link_valid && !link_squash;
       bus_beat <= link_beat;
       bus_kind <= link_kind;
       bus_replay <= link_replay;
@@ -258,7 +259,7 @@ module tx_framer
       partial_framed <= 1'b0;
     end
     else begin
-      partial_valid <= bus_valid;
+      partial_valid <= bus_valid && !(link_squash && link_beat >= 3'd1);
       partial_beat <= bus_beat;
       partial_kind <= kind_now;
       partial_framed <= bus_framed;
@@ -283,6 +284,7 @@ module tx_framer
   logic [15:0] crc_half;
   logic [2:0]  out_beat;
   logic [1:0]  out_kind;
+  logic        out_held;
 
   assign crc_seed = (partial_beat[1:0] == 2'd0) ? CRC_INIT : crc_running;
 
@@ -295,7 +297,7 @@ module tx_framer
   always_ff @(posedge clk) begin
     if (reset) begin
       crc_running <= 16'd0;
-      out_valid <= 1'b0;
+      out_held <= 1'b0;
       out_start <= 1'b0;
       out_beat <= 3'd0;
       out_kind <= KIND_DATA;
@@ -306,12 +308,12 @@ module tx_framer
       if (partial_valid) begin
         crc_running <= crc_full;
       end
-      out_valid <= partial_valid;
+      out_held <= partial_valid && !(link_squash && link_beat >= 3'd2);
       out_start <= partial_valid && partial_beat == 3'd0;
       out_beat <= partial_beat;
       out_kind <= partial_kind;
-      init_sent <= out_valid && out_beat == 3'd7 && out_kind == KIND_INIT;
-      mode_sent <= out_valid && out_beat == 3'd7 && out_kind == KIND_MODE;
+      init_sent <= out_held && out_beat == 3'd7 && out_kind == KIND_INIT;
+      mode_sent <= out_held && out_beat == 3'd7 && out_kind == KIND_MODE;
     end
   end
 
@@ -322,7 +324,10 @@ module tx_framer
     end
   end
 
+  // the first beat of a squashed flit may already sit in the output register
+  assign out_valid = out_held && !(link_squash && link_beat == 3'd3);
+
   // no data beat on its way to the PHY
-  assign framer_idle = !(bus_valid && bus_kind == KIND_DATA) && !(partial_valid && partial_kind == KIND_DATA) && !(out_valid && out_kind == KIND_DATA);
+  assign framer_idle = !(bus_valid && bus_kind == KIND_DATA) && !(partial_valid && partial_kind == KIND_DATA) && !(out_held && out_kind == KIND_DATA);
 
 endmodule

@@ -267,7 +267,18 @@ module tx_ingress
     end
   end
 
-  ingress_no_overflow: assert property (@(posedge clk) disable iff (reset) queue_write |-> stored < 7'd64);
-  ingress_bypass_order: assert property (@(posedge clk) disable iff (reset) !(bypass && head_take));
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, so a four-state start stays quiet until it has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ingress_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || reset) queue_write |-> stored < 7'd64);
+  ingress_bypass_order: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(bypass && head_take));
+`endif
 
 endmodule

@@ -37,6 +37,7 @@ module tx_packer
   output logic                   link_replay,
   output logic                   link_framed,
   output logic [255:0]           link_data,
+  output logic                   link_squash,
 
   // link credits
   input  logic                   far_ack_valid,
@@ -142,6 +143,11 @@ module tx_packer
   assign slot_busy_next = slot_busy ? slot_beat != 3'd7 : start;
   assign slot_data_next = slot_busy ? slot_data : data_beat_now;
 
+  // Entering init drops a data flit whose first beat has not yet reached the PHY output
+  // register, so no data flit starts at the PHY after credit_reset. A flit further on is
+  // finished whole, because the PHY takes a link flit only as eight consecutive beats.
+  assign link_squash = link_clear && link_valid && link_kind == KIND_DATA && link_beat <= 3'd3;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_busy <= 1'b0;
@@ -154,7 +160,10 @@ module tx_packer
       mode_pending <= 1'b0;
     end
     else begin
-      if (slot_busy) begin
+      if (link_squash) begin
+        slot_busy <= 1'b0;
+      end
+      else if (slot_busy) begin
         slot_busy <= slot_beat != 3'd7;
         slot_beat <= slot_beat + 3'd1;
       end
@@ -267,7 +276,6 @@ module tx_packer
   assign fill_position = append ? end_position : {2'd0, write_beat, write_lane};
   assign fill_slot_raw = fill_position[7:5];
 
-  packer_fill_range: assert property (@(posedge clk) disable iff (reset) !fill_position[8]);
   assign fill_index = current_index + fill_slot_raw[1:0];
   assign open_after = append ? !beat_last : flit_open;
 
@@ -418,7 +426,7 @@ module tx_packer
       link_framed <= 1'b0;
     end
     else begin
-      link_valid <= slot_busy || start;
+      link_valid <= (slot_busy || start) && !link_squash;
       link_beat <= slot_busy ? slot_beat : 3'd0;
       link_kind <= slot_busy ? slot_kind : start_kind;
       link_replay <= slot_busy ? slot_replay : start_replay;
@@ -514,9 +522,21 @@ module tx_packer
     end
   end
 
-  packer_tail_fits: assert property (@(posedge clk) disable iff (reset) new_bytes[3][255:64] == '0);
-  packer_position_fits: assert property (@(posedge clk) disable iff (reset) !(append && end_position > 9'd128));
-  packer_first_reserved: assert property (@(posedge clk) disable iff (reset) (first_arrives && !discard) |-> reserve);
-  packer_pass_through: assert property (@(posedge clk) disable iff (reset || tx_flush) (!mode_68 && data_beat_now) |-> (beat_valid && beat_first == (current_beat == 3'd0)));
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, so a four-state start stays quiet until it has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  packer_fill_range: assert property (@(posedge clk) disable iff (!reset_seen || reset) !fill_position[8]);
+  packer_tail_fits: assert property (@(posedge clk) disable iff (!reset_seen || reset) new_bytes[3][255:64] == '0);
+  packer_position_fits: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(append && end_position > 9'd128));
+  packer_first_reserved: assert property (@(posedge clk) disable iff (!reset_seen || reset) (first_arrives && !discard) |-> reserve);
+  packer_pass_through: assert property (@(posedge clk) disable iff (!reset_seen || reset || tx_flush) (!mode_68 && data_beat_now) |-> (beat_valid && beat_first == (current_beat == 3'd0)));
+`endif
 
 endmodule
