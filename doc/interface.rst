@@ -185,7 +185,7 @@ A flit is sent north as consecutive beats with ``rx_valid`` high, ``rx_class`` c
 
 The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset. A credit returned in cycle ``t`` can be spent by a flit that starts in cycle ``t + 1`` or later. An aborted flit spends its credit like any other, and the protocol layer returns it once it has discarded the flit. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
 
-A configuration response is one beat with ``rx_valid``, ``rx_cfg`` and ``rx_last`` high, ``rx_class`` 0 and ``rx_abort`` low. It needs no credit. It is ready two cycles after the request is taken and is sent at the first flit boundary of the receive bus after that, after any flit that has already started and before any flit that has not.
+A configuration response is one beat with ``rx_valid``, ``rx_cfg`` and ``rx_last`` high, ``rx_class`` 0 and ``rx_abort`` low. It needs no credit. When the receive bus is idle it is presented at most 6 cycles after the request is taken, and otherwise at the first flit boundary after that, after any flit that has already started and before any flit that has not.
 
 Configuration
 -------------
@@ -263,7 +263,7 @@ Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hF
      - read
      - from the last init flit received: bits 1:0 mode, 4:2 class count, 8 valid
 
-A write that clears a counter in the cycle of an event leaves the count at 1. The response to a request leaves two cycles after the request is taken at the earliest.
+A write that clears a counter in the cycle of an event leaves the count at 1.
 
 Reset at the ports
 ------------------

@@ -172,7 +172,7 @@ The link controller has three states.
      - What is sent
    * - down
      - at reset, and when ``link_up`` falls
-     - nothing, after the link flit in progress, which ends within 8 cycles
+     - nothing, after the link flit in progress, which is sent whole; ``tx_valid`` is low from the 16th cycle after ``link_up`` falls at the PHY pin
    * - init
      - when ``link_up`` rises, and on a far-end restart
      - init flits, one every 16 cycles
