@@ -104,7 +104,7 @@ package d2d_far_end_pkg;
     longint peer_last_nak;
     bit peer_nak_valid;
     int shadow_e;
-    int shadow_e_at_nak;
+    int peer_nak_ack;
     int shadow_crc_errors;
     int shadow_seq_errors;
     int stale_inits;
@@ -130,6 +130,32 @@ package d2d_far_end_pkg;
     longint new_starts [$];
     int peer_counts_seen [4];
     int peer_data_flits;
+    bit raw_init_window;
+
+    // the peer's transmit stream as sent, for the loss allowed at its init entry
+    int tx_new_seq;
+    int unsigned started_id;
+    bit started_pending;
+    int stream_count;
+    logic [31:0] stream_id;
+
+    // the peer's own exchange, seen from its init flits
+    logic [3:0] peer_x;
+    bit peer_x_known;
+    bit peer_activated;
+    longint peer_exchange_start;
+    longint peer_received_clear;
+    longint peer_received_set;
+    longint eligible_at [$];
+    bit eligible_complete [$];
+    longint answerable_at [$];
+    int activation_inits;
+    int activation_checks;
+
+    // a NAK the peer owes
+    bit shadow_nak_active;
+    bit shadow_nak_owed;
+    longint shadow_nak_since;
 
     // latency of the peer's transmit path
     longint latency_worst [2];
@@ -185,6 +211,20 @@ package d2d_far_end_pkg;
         peer_counts_seen[cls] = 0;
       end
       peer_data_flits = 0;
+      raw_init_window = 0;
+      tx_new_seq = 0;
+      started_id = 0;
+      started_pending = 0;
+      stream_count = 0;
+      stream_id = '0;
+      peer_x = '0;
+      peer_x_known = 0;
+      peer_activated = 0;
+      peer_exchange_start = 0;
+      peer_received_clear = 0;
+      peer_received_set = -1;
+      activation_inits = 0;
+      activation_checks = 0;
       shadow_crc_errors = 0;
       shadow_seq_errors = 0;
       stale_inits = 0;
@@ -246,7 +286,10 @@ package d2d_far_end_pkg;
       peer_prev_clean = 0;
       peer_nak_valid = 0;
       shadow_e = 0;
-      shadow_e_at_nak = 0;
+      peer_nak_ack = 0;
+      shadow_nak_active = 0;
+      shadow_nak_owed = 0;
+      raw_init_window = 0;
       peer_init_active = 0;
       peer_init_allowance = 6;
       livelock_reported = 0;
@@ -276,6 +319,18 @@ package d2d_far_end_pkg;
       return !pk_busy && retry_q.size() == 0;
     endfunction
 
+    // the peer was reset: its next init flit starts a new exchange whatever its number
+    function void peer_reset();
+      peer_x_known = 0;
+      peer_activated = 0;
+      track_new = 0;
+      tx_new_seq = 0;
+      stream_count = 0;
+      started_pending = 0;
+      shadow_nak_owed = 0;
+      shadow_nak_active = 0;
+    endfunction
+
     // state changes
     function void enter_init(bit link_rise);
       state = STATE_INIT;
@@ -287,7 +342,6 @@ package d2d_far_end_pkg;
       clear_link();
       exchange_start = cycle;
       sent_out.allow_loss();
-      expect_in.allow_loss();
       note($sformatf("%s: init, exchange number %0d, mode %s", name, xnum, mode_name(mode)));
     endfunction
 
@@ -297,9 +351,10 @@ package d2d_far_end_pkg;
       note($sformatf("%s: link down", name));
     endfunction
 
-    function void complete();
+    function void complete(bit peer_complete);
       state = STATE_ACTIVE;
-      active_init_due = 1;
+      active_init_due = !peer_complete;
+      raw_init_window = mode == MODE_RAW;
       requested = 0;
       active_since = cycle;
       exchanges++;
@@ -336,7 +391,6 @@ package d2d_far_end_pkg;
         retrain = 1;
         clear_link();
         sent_out.allow_loss();
-        expect_in.allow_loss();
       end
       else begin
         enter_init(0);
@@ -362,9 +416,14 @@ package d2d_far_end_pkg;
       end
       if (state == STATE_ACTIVE && mode == MODE_RAW) begin
         if (half_ok(flit.data, 0) && half_ok(flit.data, 1) && kind_of(flit.data) == KIND_INIT) begin
-          fail($sformatf("%s: a well-formed init flit arrived as raw data while raw mode is active", name));
+          if (raw_init_window) begin
+            take_init(flit.data);
+            return;
+          end
+          fail($sformatf("%s: a well-formed init flit arrived after the first raw flit of the exchange", name));
           return;
         end
+        raw_init_window = 0;
         deliver(flit.data, 0, flit, 7);
         return;
       end
@@ -485,7 +544,7 @@ package d2d_far_end_pkg;
         end
       end
       if (!mismatch && received_bit() && peer_mode == mode && peer_count_classes == classes && peer_received && peer_saw == xnum) begin
-        complete();
+        complete(peer_complete);
       end
     endfunction
 
@@ -623,14 +682,20 @@ package d2d_far_end_pkg;
       int kind;
       int cls;
       bit contended;
+      bit well_formed;
       data = flit.data;
       kind = kind_of(data);
       flit.replay = 0;
       if (!check_peer) begin
         return;
       end
-      if (state == STATE_ACTIVE && mode == MODE_RAW) begin
+      // a raw flit in progress when link_up falls still ends as raw
+      well_formed = half_ok(data, 0) && half_ok(data, 1);
+      if (mode == MODE_RAW && ((state == STATE_ACTIVE && !(raw_init_window && well_formed && kind == KIND_INIT)) || (state == STATE_DOWN && !well_formed))) begin
         flit.raw = 1;
+        if (state == STATE_ACTIVE && peer_x_known && !peer_activated) begin
+          peer_activation(flit, 0);
+        end
         return;
       end
       note($sformatf("%s: peer %s flit at %0d seq %0d ack %0d nak %0d class %0d count %0d byte2 %h byte3 %h byte4 %h", name, kind_name(kind), flit.start_cycle, seq_of(data), ack_of(data), nak_of(data), h1_class_of(data), count_of(data), data[23:16], data[31:24], data[39:32]));
@@ -646,16 +711,27 @@ package d2d_far_end_pkg;
       if (kind != KIND_DATA) begin
         check_zero_payload(data, kind);
       end
-      cls = h1_class_of(data);
-      if (cls >= peer_classes) begin
-        fail($sformatf("%s: peer flit carries credits of class %0d", name, cls));
+      if (kind == KIND_INIT) begin
+        if (data[8 * 128 +: 16] != 16'd0) begin
+          fail($sformatf("%s: peer init flit with H1 %h, expected 0", name, data[8 * 128 +: 16]));
+        end
+        peer_init_seen(flit);
       end
-      if (state == STATE_ACTIVE && peer_class_valid && cls != (peer_last_class + 1) % peer_classes) begin
-        fail($sformatf("%s: peer credit class went from %0d in a%0s %s flit to %0d in a %s flit", name, peer_last_class, peer_last_kind == KIND_INIT ? "n" : "", kind_name(peer_last_kind), cls, kind_name(kind)));
+      else begin
+        cls = h1_class_of(data);
+        if (cls >= peer_classes) begin
+          fail($sformatf("%s: peer flit carries credits of class %0d", name, cls));
+        end
+        if (state == STATE_ACTIVE && peer_class_valid && cls != (peer_last_class + 1) % peer_classes) begin
+          fail($sformatf("%s: peer credit class went from %0d in a %s flit to %0d in the next, a %s flit", name, peer_last_class, kind_name(peer_last_kind), cls, kind_name(kind)));
+        end
+        peer_last_class = cls;
+        peer_last_kind = kind;
+        peer_class_valid = state == STATE_ACTIVE;
+        if (peer_x_known && !peer_activated) begin
+          peer_activation(flit, 0);
+        end
       end
-      peer_last_class = cls;
-      peer_last_kind = kind;
-      peer_class_valid = state == STATE_ACTIVE;
       if (state == STATE_ACTIVE && check_keepalive && !peer_quiet && peer_start_valid && flit.start_cycle - peer_last_start > IDLE_KEEPALIVE + 12) begin
         fail($sformatf("%s: no flit from the peer for %0d cycles while active", name, flit.start_cycle - peer_last_start));
       end
@@ -712,6 +788,181 @@ package d2d_far_end_pkg;
       end
     endfunction
 
+    // the peer's exchange as its init flits show it
+    function void peer_init_seen(link_flit flit);
+      logic [3:0] x;
+      bit received;
+      bit complete_bit;
+      x = flit.data[8 * 3 +: 4];
+      received = flit.data[8 * 4];
+      complete_bit = flit.data[8 * 4 + 1];
+      if (!peer_x_known || x != peer_x || (peer_activated && !complete_bit)) begin
+        if (peer_x_known && x == peer_x) begin
+          fail($sformatf("%s: peer init flit with its complete bit clear after it became active in exchange %0d", name, x));
+        end
+        new_peer_exchange(x, flit.start_cycle);
+      end
+      if (!complete_bit) begin
+        shadow_nak_owed = 0;
+        if (received && peer_received_set < 0) begin
+          peer_received_set = flit.start_cycle;
+        end
+        if (!received) begin
+          peer_received_clear = flit.start_cycle;
+          if (peer_received_set >= 0) begin
+            fail($sformatf("%s: peer received bit fell within exchange %0d", name, x));
+          end
+        end
+      end
+      else if (!peer_activated) begin
+        peer_activation(flit, 1);
+      end
+    endfunction
+
+    function void new_peer_exchange(logic [3:0] x, longint start);
+      expect_in.allow_loss_held(started_id, started_pending, mode == MODE_RETRY_68 ? 3 : 1);
+      peer_x = x;
+      peer_x_known = 1;
+      peer_activated = 0;
+      peer_exchange_start = start;
+      peer_received_clear = start;
+      peer_received_set = -1;
+      eligible_at.delete();
+      eligible_complete.delete();
+      answerable_at.delete();
+      tx_new_seq = 0;
+      stream_count = 0;
+      started_pending = 0;
+    endfunction
+
+    // the peer's first flit as an active end: its own init flit is due unless the one it completed on had the complete bit
+    function void peer_activation(link_flit flit, bit is_init);
+      longint ambiguous_from;
+      longint ambiguous_to;
+      int ones;
+      int zeros;
+      longint first_at;
+      bit after_found;
+      peer_activated = 1;
+      ambiguous_from = peer_received_clear - 12;
+      ambiguous_to = (peer_received_set >= 0 ? peer_received_set : flit.start_cycle) + 2;
+      ones = 0;
+      zeros = 0;
+      first_at = -1;
+      after_found = 0;
+      for (int index = 0; index < eligible_at.size(); index++) begin
+        bit candidate;
+        candidate = 0;
+        if (eligible_at[index] > ambiguous_from && eligible_at[index] <= ambiguous_to && eligible_at[index] < flit.start_cycle) begin
+          candidate = 1;
+        end
+        else if (eligible_at[index] > ambiguous_to && eligible_at[index] < flit.start_cycle && !after_found) begin
+          candidate = 1;
+          after_found = 1;
+        end
+        if (candidate) begin
+          if (first_at < 0) begin
+            first_at = eligible_at[index];
+          end
+          ones += int'(eligible_complete[index]);
+          zeros += int'(!eligible_complete[index]);
+        end
+      end
+      note($sformatf("%s: peer active at %0d with %s, candidates with complete bit %0d set and %0d clear", name, flit.start_cycle, is_init ? "an init flit" : "no init flit", ones, zeros));
+      if (ones + zeros == 0) begin
+        return;
+      end
+      activation_checks++;
+      if (zeros > 0 && ones == 0 && !is_init) begin
+        fail($sformatf("%s: peer completed exchange %0d on an init flit with its complete bit clear (at its pins by cycle %0d) and sent a %s flit at %0d without its own init flit first", name, peer_x, first_at, flit.raw ? "raw" : kind_name(kind_of(flit.data)), flit.start_cycle));
+      end
+      if (ones > 0 && zeros == 0 && is_init) begin
+        bit answer;
+        answer = 0;
+        foreach (answerable_at[index]) begin
+          if (answerable_at[index] >= first_at && answerable_at[index] < flit.start_cycle) begin
+            answer = 1;
+          end
+        end
+        if (!answer) begin
+          fail($sformatf("%s: peer sent an init flit at %0d on becoming active in exchange %0d, although every init flit it can have completed on (from cycle %0d) had its complete bit set", name, flit.start_cycle, peer_x, first_at));
+        end
+      end
+      if (is_init) begin
+        activation_inits++;
+      end
+    endfunction
+
+    // the peer's transmit pins, beat by beat, to know which north flits have started on the link
+    int track_beat_index;
+    bit track_new;
+    bit track_raw;
+
+    function void track_beat(bit valid, bit start, beat_t data);
+      if (!valid) begin
+        return;
+      end
+      if (start) begin
+        track_beat_index = 0;
+        track_raw = 0;
+        track_new = 0;
+        if (mode == MODE_RAW && data[15:0] != {14'd0, 2'(KIND_INIT)}) begin
+          track_raw = 1;
+          track_new = 1;
+        end
+        else if (mode != MODE_RAW && data[1:0] == 2'(KIND_DATA) && int'(data[9:2]) == tx_new_seq) begin
+          track_new = 1;
+          tx_new_seq = (tx_new_seq + 1) & 255;
+        end
+      end
+      else begin
+        track_beat_index++;
+      end
+      if (!track_new || track_beat_index > 7) begin
+        return;
+      end
+      if (mode != MODE_RETRY_68) begin
+        if (track_beat_index == 0) begin
+          started_id = data[8 * 4 +: 32];
+          started_pending = 0;
+        end
+        return;
+      end
+      begin
+        int position;
+        int last;
+        position = first_payload(track_beat_index) - 32 * track_beat_index;
+        last = last_payload(track_beat_index) - 32 * track_beat_index;
+        while (position <= last) begin
+          if (stream_count > 0) begin
+            if (stream_count >= 2 && stream_count < 6) begin
+              stream_id[8 * (stream_count - 2) +: 8] = data[8 * position +: 8];
+            end
+            stream_count++;
+            position++;
+            if (stream_count == 6) begin
+              started_id = stream_id;
+              started_pending = 0;
+            end
+            if (stream_count == 68) begin
+              stream_count = 0;
+            end
+          end
+          else if (last - position == 0) begin
+            position++;
+          end
+          else if (data[8 * position +: 16] == PAD_MARKER) begin
+            position = last + 1;
+          end
+          else begin
+            stream_count = 1;
+            started_pending = 1;
+            position++;
+          end
+        end
+      end
+    endfunction
+
     function int acked_by(longint when);
       int value;
       value = 255;
@@ -745,12 +996,13 @@ package d2d_far_end_pkg;
       end
       peer_last_ack = ack;
       if (nak_of(flit.data)) begin
-        if (peer_nak_valid && flit.start_cycle - peer_last_nak < NAK_TIMEOUT - 8 && shadow_e == shadow_e_at_nak) begin
+        shadow_nak_owed = 0;
+        if (peer_nak_valid && flit.start_cycle - peer_last_nak < NAK_TIMEOUT - 8 && ack == peer_nak_ack) begin
           fail($sformatf("%s: peer NAK repeated after %0d cycles with no data received in order", name, flit.start_cycle - peer_last_nak));
         end
         peer_last_nak = flit.start_cycle;
         peer_nak_valid = 1;
-        shadow_e_at_nak = shadow_e;
+        peer_nak_ack = ack;
         peer_nak_cycles.push_back(flit.start_cycle);
       end
     endfunction
@@ -810,6 +1062,11 @@ package d2d_far_end_pkg;
     function link_flit framed(link_flit flit);
       int cls;
       int count;
+      if (flit.kind == KIND_INIT) begin
+        flit.data = frame(flit.data, KIND_INIT, 0, 0, 0, 0, 0);
+        keepalive_timer = 0;
+        return flit;
+      end
       cls = rot_class;
       count = delivered[cls] & 31;
       flit.data = frame(flit.data, flit.kind, flit.kind == KIND_DATA ? flit.seq : 0, ack_now(), nak_due, cls, count);
@@ -1028,8 +1285,13 @@ package d2d_far_end_pkg;
         return null;
       end
       if (mode == MODE_RAW) begin
-        if (active_init_due) begin
-          active_init_due = 0;
+        if (active_init_due || init_answers > 0) begin
+          if (active_init_due) begin
+            active_init_due = 0;
+          end
+          else begin
+            init_answers--;
+          end
           return init_flit();
         end
         if (!paused && !mode_pending && data_ready()) begin
@@ -1091,6 +1353,15 @@ package d2d_far_end_pkg;
             sent_out.first_ok[flit.ends_id[index]] = flit.action == ACT_NONE;
           end
         end
+        if (!flit.raw && flit.action == ACT_NONE && flit.kind == KIND_INIT && peer_x_known) begin
+          if (flit.data[8 * 4] && flit.data[8 * 3 + 4 +: 4] == peer_x) begin
+            eligible_at.push_back(flit.start_cycle + 7);
+            eligible_complete.push_back(flit.data[8 * 4 + 1]);
+          end
+          if (!flit.data[8 * 4 + 1]) begin
+            answerable_at.push_back(flit.start_cycle + 7);
+          end
+        end
         if (!flit.raw && flit.action == ACT_NONE && flit.kind != KIND_INIT && state == STATE_ACTIVE) begin
           if (ack_value.size() == 0 || ack_value[$] != ack_of(flit.data)) begin
             ack_time.push_back(flit.start_cycle + 7);
@@ -1110,9 +1381,18 @@ package d2d_far_end_pkg;
       first_ok = flit.action != ACT_CORRUPT_FIRST && flit.action != ACT_CORRUPT_BOTH;
       second_ok = flit.action != ACT_CORRUPT_SECOND && flit.action != ACT_CORRUPT_BOTH;
       shadow_crc_errors += int'(!first_ok) + int'(!second_ok);
+      if (!first_ok || !second_ok || (first_ok && flit.kind == KIND_DATA && flit.seq != shadow_e && (seq_diff(shadow_e, flit.seq) < 1 || seq_diff(shadow_e, flit.seq) > 128))) begin
+        if (state == STATE_ACTIVE && peer_activated && !shadow_nak_active) begin
+          shadow_nak_active = 1;
+          shadow_nak_owed = 1;
+          shadow_nak_since = cycle + 8 + out.delay;
+        end
+      end
       if (first_ok && flit.kind == KIND_DATA) begin
         if (flit.seq == shadow_e) begin
           if (second_ok) begin
+            shadow_nak_active = 0;
+            shadow_nak_owed = 0;
             shadow_e = (shadow_e + 1) & 255;
             if (state == STATE_ACTIVE) begin
               waiting_seq.push_back(flit.seq);
@@ -1204,6 +1484,10 @@ package d2d_far_end_pkg;
         fail($sformatf("%s: flit %0d reached the peer intact %0d cycles ago and is not acknowledged", name, waiting_seq[0], cycle - waiting_since[0]));
         void'(waiting_seq.pop_front());
         void'(waiting_since.pop_front());
+      end
+      if (state == STATE_ACTIVE && shadow_nak_owed && cycle > shadow_nak_since + NAK_SEND_LIMIT + 9 + in.delay) begin
+        fail($sformatf("%s: peer owes a NAK for a flit that reached it by cycle %0d and has sent none in %0d cycles", name, shadow_nak_since, cycle - shadow_nak_since));
+        shadow_nak_owed = 0;
       end
       if (!mute && out.free_now()) begin
         link_flit flit;

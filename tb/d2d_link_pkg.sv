@@ -27,6 +27,10 @@ package d2d_link_pkg;
   localparam int QUEUE_BEATS = 64;
   localparam logic [15:0] PAD_MARKER = 16'hFFFF;
 
+  // bench margins
+  localparam int NAK_SEND_LIMIT = IDLE_WAIT + 8 + 10 + 9;
+  localparam int LINK_DOWN_SILENT = 16;
+
   // channel actions
   localparam int ACT_NONE = 0;
   localparam int ACT_CORRUPT_FIRST = 1;
@@ -279,6 +283,10 @@ package d2d_link_pkg;
     int matched [4];
     int added [4];
     int lost_allowed_count;
+    int unsigned loss_bound;
+    int unsigned taken_ids [$];
+    int taken_index [int unsigned];
+    int held_bound;
 
     function new(string name);
       this.name = name;
@@ -288,13 +296,53 @@ package d2d_link_pkg;
         added[cls] = 0;
       end
       lost_allowed_count = 0;
+      loss_bound = 0;
+      held_bound = -1;
+    endfunction
+
+    // take order of the sending side, which its transmitter keeps across classes
+    function void note_taken(int unsigned id);
+      taken_index[id] = taken_ids.size();
+      taken_ids.push_back(id);
+    endfunction
+
+    // an init entry loses the flits started on the link and those the packer and framer hold
+    function void allow_loss_held(int unsigned started_id, bit started_pending, int held);
+      int index;
+      index = held_bound;
+      if (started_id != 0 && taken_index.exists(started_id) && taken_index[started_id] + int'(started_pending) > index) begin
+        index = taken_index[started_id] + int'(started_pending);
+      end
+      index += held;
+      if (index > int'(taken_ids.size()) - 1) begin
+        index = int'(taken_ids.size()) - 1;
+      end
+      held_bound = index;
+      if (index >= 0) begin
+        allow_loss_upto(taken_ids[index]);
+        note($sformatf("%s: flits up to id %0d may be lost at this init entry", name, taken_ids[index]));
+      end
     endfunction
 
     function void add(pflit_t flit, int mode);
       flits[flit.cls].push_back(flit);
       sent_mode[flit.cls].push_back(mode);
-      may_skip[flit.cls].push_back(1'b0);
+      may_skip[flit.cls].push_back(flit.id <= loss_bound);
       added[flit.cls]++;
+    endfunction
+
+    // flits up to this id may be lost, also those still being taken from the north
+    function void allow_loss_upto(int unsigned bound);
+      if (bound > loss_bound) begin
+        loss_bound = bound;
+      end
+      for (int cls = 0; cls < 4; cls++) begin
+        for (int index = 0; index < may_skip[cls].size(); index++) begin
+          if (flits[cls][index].id <= bound) begin
+            may_skip[cls][index] = 1'b1;
+          end
+        end
+      end
     endfunction
 
     // flits queued now may be lost, as an init or a reset allows

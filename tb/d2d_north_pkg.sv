@@ -11,6 +11,9 @@ package d2d_north_pkg;
     logic [31:0] value_mask;
   } cfg_request_t;
 
+  // a request driven in cycle t is taken on the edge of t + 1, so its response is due by t + 7
+  localparam int RESPONSE_READY = 7;
+
   class north_model;
     scoreboard tx_sb;
     scoreboard rx_sb;
@@ -51,7 +54,7 @@ package d2d_north_pkg;
     int cfg_done;
     logic [255:0] cfg_last;
     bit cfg_first_cycle;
-    int rx_starts_since_cfg;
+    bit cfg_late_reported;
 
     // receive
     bit rx_in;
@@ -106,7 +109,7 @@ package d2d_north_pkg;
       cfg_done = 0;
       cfg_last = '0;
       cfg_first_cycle = 0;
-      rx_starts_since_cfg = 0;
+      cfg_late_reported = 0;
       rx_in = 0;
       rx_beats = 0;
       rx_cls = 0;
@@ -145,7 +148,7 @@ package d2d_north_pkg;
     endfunction
 
     function int credit_total();
-      return credit[0] + credit[1] + credit[2];
+      return credit[0] + credit[1] + credit[2] + credit[3];
     endfunction
 
     // the ports have closed: whatever was cut is lost
@@ -161,6 +164,7 @@ package d2d_north_pkg;
       end
       tx_sb.allow_loss();
       rx_sb.allow_loss();
+      tx_sb.held_bound = int'(tx_sb.taken_ids.size()) - 1;
     endfunction
 
     // the ports have opened: the protocol layer returns its buffer sizes
@@ -209,7 +213,6 @@ package d2d_north_pkg;
         end
         credit_resets++;
         credit_reset_cycles.push_back(cycle);
-        tx_sb.allow_loss();
         rx_sb.allow_loss();
         note("north: credit_reset");
         for (int cls = 0; cls < 4; cls++) begin
@@ -237,7 +240,11 @@ package d2d_north_pkg;
       if (in_flit && !tx_ready && !reset_pending) begin
         fail($sformatf("tx_ready fell inside a flit at beat %0d of %0d", beat, beats));
       end
-      // receive bus
+      // receive bus, with a response due at the first flit boundary once it is ready
+      if (cfg_busy && !cfg_late_reported && !rx_in && !reset_pending && cycle >= cfg_taken + RESPONSE_READY && !(rx_valid && rx_cfg)) begin
+        fail($sformatf("configuration response to address %h due by cycle %0d, but the receive bus at a flit boundary carries %0s", cfg_current.address, cfg_taken + RESPONSE_READY, rx_valid ? $sformatf("the first beat of a class %0d flit", rx_class) : "no beat"));
+        cfg_late_reported = 1;
+      end
       if (rx_valid && rx_cfg) begin
         take_response(rx_data, rx_class, rx_last, rx_abort);
         bus_last_beat = cycle;
@@ -249,9 +256,6 @@ package d2d_north_pkg;
           rx_cls = int'(rx_class);
           rx_first = cycle;
           rx_contended = bus_last_beat == cycle - 1;
-          if (cfg_busy && cycle > cfg_taken + 6) begin
-            rx_starts_since_cfg++;
-          end
           if (rx_cls >= CLASSES) begin
             fail($sformatf("north flit of class %0d", rx_cls));
           end
@@ -302,13 +306,8 @@ package d2d_north_pkg;
       end
       cfg_busy = 0;
       cfg_done++;
+      note($sformatf("north: configuration response %0d cycles after the edge that took its request", cycle - cfg_taken - 1));
       cfg_last = data;
-      if (cycle < cfg_taken + 2) begin
-        fail($sformatf("configuration response %0d cycles after its request", cycle - cfg_taken));
-      end
-      if (rx_starts_since_cfg > 0) begin
-        fail($sformatf("%0d north flits started ahead of the configuration response to address %h", rx_starts_since_cfg, cfg_current.address));
-      end
       if (data[0] != cfg_current.write || data[15:8] != 8'(cfg_current.address)) begin
         fail($sformatf("configuration response %h does not copy request write %0d address %h", data[15:0], cfg_current.write, cfg_current.address));
       end
@@ -442,7 +441,7 @@ package d2d_north_pkg;
         cfg_current = cfg_queue.pop_front();
         cfg_busy = 1;
         cfg_taken = cycle;
-        rx_starts_since_cfg = 0;
+        cfg_late_reported = 0;
         tx_valid = 1;
         tx_cfg = 1;
         tx_data = '0;
@@ -460,6 +459,7 @@ package d2d_north_pkg;
         end
         to_send[cls]--;
         flits_taken[cls]++;
+        tx_sb.note_taken(current.id);
         flit_take_cycles.push_back(cycle);
         if (mode_write_cycle >= 0 && cycle > mode_write_cycle + 12) begin
           fail($sformatf("a class %0d flit was taken %0d cycles after a mode write", cls, cycle - mode_write_cycle));

@@ -16,6 +16,9 @@ module d2d_tb;
 
   localparam logic [31:0] ALL = 32'hFFFF_FFFF;
 
+  // 700 cycles carry about 87 link flits, shared by the classes that flow, less the start of the burst
+  localparam int STALL_SHARE = (700 / 8 - 12) * 8 / (10 * (CLASSES - 1));
+
   real period_ns;
   string test;
   int seed;
@@ -94,6 +97,9 @@ module d2d_tb;
   bit dut_retrain;
   bit dut_retrain_before;
   int partial_seen;
+  longint late_beat_worst;
+  longint late_reported;
+  longint phy_start_cycle;
 
   event ticked;
 
@@ -160,6 +166,7 @@ module d2d_tb;
     north.reset_pending = pending_at(cycle);
     if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
       north.ports_closed();
+      far.peer_reset();
     end
     if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
       judging = 1;
@@ -193,11 +200,22 @@ module d2d_tb;
     if (judging && closed_at(cycle - 1) && phy_valid) begin
       fail("PHY tx_valid high while the ports are closed by reset");
     end
-    if (judging && !link_up && cycle - link_down_cycle > 16 && phy_valid && !pending_at(cycle - 1)) begin
-      fail("PHY tx_valid high while link_up is low");
+    // link_up is low at the pin from the edge after link_down_cycle, and tx_valid must be low from the 16th cycle after that
+    if (judging && !link_up && phy_valid && !pending_at(cycle - 1)) begin
+      if (cycle - 1 - link_down_cycle > late_beat_worst) begin
+        late_beat_worst = cycle - 1 - link_down_cycle;
+      end
+      if (cycle - 1 >= link_down_cycle + 1 + LINK_DOWN_SILENT && late_reported != link_down_cycle) begin
+        late_reported = link_down_cycle;
+        fail($sformatf("PHY tx_valid high in cycle %0d, %0d cycles after link_up fell at the pin in cycle %0d, in a link flit started in cycle %0d", cycle - 1, cycle - 2 - link_down_cycle, link_down_cycle + 1, phy_start_cycle));
+      end
+    end
+    if (phy_valid && phy_start) begin
+      phy_start_cycle = cycle - 1;
     end
     if (judging && (link_up || phy_valid)) begin
       up.take_beat(phy_valid, phy_start, phy_data, cycle - 1);
+      far.track_beat(phy_valid, phy_start, phy_data);
     end
     if (up.partial_flits != partial_seen) begin
       if (cycle - last_disturb > 12) begin
@@ -209,6 +227,13 @@ module d2d_tb;
     while (flit != null) begin
       far.arrive(flit);
       flit = up.pop_arrived();
+    end
+
+    // the adapter's counts start again once its queues have drained, which is before the far end can complete
+    if (far.state == STATE_ACTIVE && far.active_since == cycle) begin
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        north.delivered_epoch[cls] = 0;
+      end
     end
 
     // far end, channel toward the phy receive pins, link control
@@ -319,7 +344,7 @@ module d2d_tb;
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("%s: traffic did not complete in %0d cycles: north to send %0d, far end to send %0d, expected at far end %0d %0d %0d, expected north %0d %0d %0d", what, limit, north.to_send_total(), far.gen_total(), north_to_far.pending(0), north_to_far.pending(1), north_to_far.pending(2), far_to_north.pending(0), far_to_north.pending(1), far_to_north.pending(2)));
+      fail($sformatf("%s: traffic did not complete in %0d cycles: north to send %0d, far end to send %0d, expected at far end %0d %0d %0d %0d, expected north %0d %0d %0d %0d", what, limit, north.to_send_total(), far.gen_total(), north_to_far.pending(0), north_to_far.pending(1), north_to_far.pending(2), north_to_far.pending(3), far_to_north.pending(0), far_to_north.pending(1), far_to_north.pending(2), far_to_north.pending(3)));
     end
     void'(north_to_far.settle_losses());
     void'(far_to_north.settle_losses());
@@ -422,6 +447,7 @@ module d2d_tb;
   function automatic void finish_run();
     void'(north_to_far.settle_losses());
     void'(far_to_north.settle_losses());
+    $display("link flits after link_up fell: last beat %0d cycles after, activation checks %0d with %0d init flits", late_beat_worst, far.activation_checks, far.activation_inits);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end
@@ -647,7 +673,7 @@ module d2d_tb;
     north.gap_max = 5;
     far.pad_percent = 90;
     for (int cls = 0; cls < CLASSES; cls++) begin
-      north.to_send[cls] = 250;
+      north.to_send[cls] = 750 / CLASSES;
       far.gen_count[cls] = 90;
     end
     while (far.peer_next_new < 236 && north.to_send_total() > 0) begin
@@ -672,9 +698,9 @@ module d2d_tb;
     end
     down.clear_rules();
     if (highest != WINDOW) begin
-      fail($sformatf("window: %0d flits outstanding from %0d when the transmitter stopped, expected %0d (protocol layer had %0d flits to send and credits %0d %0d %0d)", highest, start_seq, WINDOW, north.to_send_total(), north.credit[0], north.credit[1], north.credit[2]));
+      fail($sformatf("window: %0d flits outstanding from %0d when the transmitter stopped, expected %0d (protocol layer had %0d flits to send and credits %0d %0d %0d %0d)", highest, start_seq, WINDOW, north.to_send_total(), north.credit[0], north.credit[1], north.credit[2], north.credit[3]));
     end
-    settle(6000, "full window across a wrap");
+    settle(2000 + 10 * north.to_send_total(), "full window across a wrap");
     if (far.peer_replay_cycles.size() - replays_before < 3) begin
       fail($sformatf("%0d replays for a flit lost three times", far.peer_replay_cycles.size() - replays_before));
     end
@@ -724,6 +750,11 @@ module d2d_tb;
     cycles(300);
     cfg_read(REG_REPLAYS, 0);
     clear_counters();
+
+    // the adapter still repeats the NAK for the corrupted halves, and a far-end data flit in order ends it
+    far.gen_count[0] = 1;
+    settle(1000, "NAK ended by data in order");
+    cycles(100);
 
     // a lost NAK from the adapter: its NAK timer repeats it
     begin
@@ -804,8 +835,10 @@ module d2d_tb;
       earlier[cls] = north.delivered[cls];
     end
     cycles(700);
-    if (north.delivered[0] - earlier[0] < 30 || north.delivered[2] - earlier[2] < 30) begin
-      fail($sformatf("classes 0 and 2 delivered %0d and %0d flits while class 1 was stalled", north.delivered[0] - earlier[0], north.delivered[2] - earlier[2]));
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      if (cls != 1 && north.delivered[cls] - earlier[cls] < STALL_SHARE) begin
+        fail($sformatf("class %0d delivered %0d flits in 700 cycles while class 1 was stalled, expected at least %0d", cls, north.delivered[cls] - earlier[cls], STALL_SHARE));
+      end
     end
     if (north.delivered[1] - earlier[1] > north.buffer_size[1]) begin
       fail($sformatf("class 1 delivered %0d flits with %0d north credits", north.delivered[1] - earlier[1], north.buffer_size[1]));
@@ -820,8 +853,10 @@ module d2d_tb;
       earlier[cls] = north.flits_taken[cls];
     end
     cycles(700);
-    if (north.flits_taken[0] - earlier[0] < 30 || north.flits_taken[1] - earlier[1] < 30) begin
-      fail($sformatf("classes 0 and 1 sent %0d and %0d flits while class 2 was stalled at the far end", north.flits_taken[0] - earlier[0], north.flits_taken[1] - earlier[1]));
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      if (cls != 2 && north.flits_taken[cls] - earlier[cls] < STALL_SHARE) begin
+        fail($sformatf("class %0d sent %0d flits in 700 cycles while class 2 was stalled at the far end, expected at least %0d", cls, north.flits_taken[cls] - earlier[cls], STALL_SHARE));
+      end
     end
     if (north.flits_taken[2] - earlier[2] > pool_of(MODE_RETRY_256)) begin
       fail($sformatf("class 2 sent %0d flits into a far-end pool of %0d", north.flits_taken[2] - earlier[2], pool_of(MODE_RETRY_256)));
@@ -830,14 +865,16 @@ module d2d_tb;
     settle(3000, "far-end class held");
     check_credits("retry-256 credits");
 
-    // flits of an unknown class are dropped and counted
-    clear_counters();
-    far.unknown_class_flits = 2;
-    far.gen_count[0] = 3;
-    settle(2000, "unknown class");
-    cycles(50);
-    cfg_read(REG_QUEUE_DROPS, 2);
-    clear_counters();
+    // flits of an unknown class are dropped and counted, which needs a class field value of NUM_CLASSES or more
+    if (CLASSES < 4) begin
+      clear_counters();
+      far.unknown_class_flits = 2;
+      far.gen_count[0] = 3;
+      settle(2000, "unknown class");
+      cycles(50);
+      cfg_read(REG_QUEUE_DROPS, 2);
+      clear_counters();
+    end
 
     // retry-68 pool with class 0 withheld
     write_mode(MODE_RETRY_68, "credits mode change");
@@ -995,11 +1032,11 @@ module d2d_tb;
     wait_link_down(3000, "far end raw to retry-68");
     begin
       int taken_before;
-      taken_before = north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2];
+      taken_before = north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2] + north.flits_taken[3];
       cycles(down_cycles - 4);
       north_to_far.allow_loss();
       north.raw_always = 0;
-      if (north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2] == taken_before) begin
+      if (north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2] + north.flits_taken[3] == taken_before) begin
         fail("the adapter took no raw flit while the link was down, so no discard could be tested");
       end
     end
@@ -1032,12 +1069,13 @@ module d2d_tb;
     check_credits("retry-256 after a busy change");
 
     // a class count mismatch is held in init and reported
-    far.classes = 4;
+    // the far end advertises one class fewer than the adapter
+    far.classes = CLASSES - 1;
     far.restart(1);
     wait_link_down(200, "mismatch");
     cycles(300);
     cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
-    cfg_read(REG_FAR_INFO, 32'h100 | (4 << 2) | MODE_RETRY_256);
+    cfg_read(REG_FAR_INFO, 32'h100 | ((CLASSES - 1) << 2) | MODE_RETRY_256);
     retrain_rise_cycle = -1;
     cycles(EXCHANGE_TIMEOUT + 200);
     if (retrain_rise_cycle >= 0) begin
@@ -1097,8 +1135,6 @@ module d2d_tb;
     resets_before = north.credit_resets;
     hold_link_down = 1;
     cycles(30);
-    north_to_far.allow_loss();
-    far_to_north.allow_loss();
     hold_link_down = 0;
     wait_link(2000, "link down and up");
     if (north.credit_resets - resets_before != 1) begin
@@ -1327,6 +1363,9 @@ module d2d_tb;
     dut_retrain = 0;
     dut_retrain_before = 0;
     partial_seen = 0;
+    late_beat_worst = 0;
+    late_reported = -1;
+    phy_start_cycle = -1;
     judging = 0;
     link_down_cycle = 0;
     early_outputs = '0;
