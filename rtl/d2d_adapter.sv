@@ -464,6 +464,7 @@ module d2d_adapter #(
   logic [3:0][5:0]   start_address;
   logic [3:0][4:0]   tail_start_slot;
   logic [3:0]        queue_empty;
+  logic [1:0]        drain_mode;
 
   for (genvar class_index = 0; class_index < 4; class_index++) begin : gen_class
     if (class_index < NUM_CLASSES) begin : gen_queue
@@ -472,7 +473,7 @@ module d2d_adapter #(
         .reset         (reset),
         .scan_en       (scan_en),
         .link_clear    (link_clear),
-        .mode          (mode),
+        .mode          (drain_mode),
         .write_enable  (queue_write[class_index]),
         .write_data    (queue_write_data),
         .c_write_enable(tail_write[class_index]),
@@ -516,6 +517,7 @@ module d2d_adapter #(
     .reset             (reset),
     .port_enable       (port_enable),
     .link_clear        (link_clear),
+    .link_active       (link_active),
     .mode              (mode),
     .north_credit      (north_credit),
     .bypass_data       (queue_write_data),
@@ -547,6 +549,7 @@ module d2d_adapter #(
     .rx_cfg            (rx_cfg),
     .local_credit_count(local_credit_count),
     .delivered_count   (delivered_count),
-    .rx_queues_empty   (rx_queues_empty)
+    .rx_queues_empty   (rx_queues_empty),
+    .drain_mode        (drain_mode)
   );
 endmodule

@@ -7,6 +7,7 @@ module rx_north
   input  logic              reset,
   input  logic              port_enable,
   input  logic              link_clear,
+  input  logic              link_active,
   input  logic [1:0]        mode,
 
   input  logic [3:0]        north_credit,
@@ -44,7 +45,8 @@ module rx_north
 
   output logic [19:0]       local_credit_count,
   output logic [3:0][5:0]   delivered_count,
-  output logic              rx_queues_empty
+  output logic              rx_queues_empty,
+  output logic [1:0]        drain_mode
 );
 
   localparam logic [1:0] FROM_QUEUE = 2'd0;
@@ -57,7 +59,7 @@ module rx_north
   logic [3:0] class_present;
   logic       clear_speculation;
 
-  assign short_flits = mode == MODE_RETRY_68;
+  assign short_flits = drain_mode == MODE_RETRY_68;
   assign last_index = short_flits ? 3'd2 : 3'd7;
   assign clear_speculation = half_restore || link_clear;
 
@@ -203,6 +205,17 @@ module rx_north
     end
   end
 
+  // Flits accepted before an init entry drain north at the size they were received with, so
+  // the read side takes a new mode only once every queue is empty.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_mode <= MODE_RETRY_256;
+    end
+    else if ((queue_empty | ~class_present) == 4'hF && !busy && !finish_valid && !ready_valid) begin
+      drain_mode <= mode;
+    end
+  end
+
   // flit sequencing
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -324,6 +337,8 @@ module rx_north
   assign rx_valid = rx_valid_q && port_enable;
 
   // delivered counts, free running for the queue room and from the last exchange for the credits
+  // Flits that drain north before the exchange completes are not counted, because the far
+  // end starts from the full pool with the queues empty.
   logic [3:0][4:0] credit_count;
 
   always_ff @(posedge clk) begin
@@ -334,8 +349,8 @@ module rx_north
     else begin
       for (int c = 0; c < 4; c++) begin
         delivered_count[c] <= delivered_count[c] + 6'(done[c] && !finish_abort);
-        if (link_clear) begin
-          credit_count[c] <= 5'(done[c] && !finish_abort);
+        if (link_clear || !link_active) begin
+          credit_count[c] <= 5'd0;
         end
         else begin
           credit_count[c] <= credit_count[c] + 5'(done[c] && !finish_abort);
