@@ -151,7 +151,7 @@ While the link is active and no other flit is ready to send, the transmitter sen
 Credits
 -------
 
-Each receive class queue holds 64 beats, which is a pool of 8 flits in retry-256 and 21 flits in retry-68. The receiver keeps, for each class, the count of flits delivered north without abort since the last init exchange, modulo 32. Every data, idle and mode flit that leaves carries one class's count in ``H1``, the class advancing by one on each such flit in turn. Init flits carry none and do not advance the class.
+Each receive class queue holds 64 beats, which is a pool of 8 flits in retry-256 and 21 flits in retry-68. The receiver keeps, for each class, the count of flits delivered north without abort while the link is active, modulo 32. The count restarts at 0 on entry into init, and flits that drain north before the exchange completes are not counted. Flits already in a class queue at a mode change drain north at the size with which they were received. Every data, idle and mode flit that leaves carries one class's count in ``H1``, the class advancing by one on each such flit in turn. Init flits carry none and do not advance the class.
 
 The transmitter passes credits to the protocol layer on ``tx_credit``, one pulse per flit, per class. When an init exchange starts it pulses ``credit_reset`` for one cycle, and the protocol layer then clears every link credit it holds. When the exchange completes, the transmitter passes each class the pool of the new mode, less the flits of that class held in its ingress queue and packer. Each later increase of the far end's count passes that many more credits. The protocol layer offers a flit only when it holds a credit for its class, so one stalled class never blocks another.
 
