@@ -132,6 +132,11 @@ package d2d_far_end_pkg;
     int peer_data_flits;
     bit raw_init_window;
 
+    // far-end state in the cycle each peer flit started at the pins
+    int start_state [longint];
+    bit start_window [longint];
+    int state_before_down;
+
     // the peer's transmit stream as sent, for the loss allowed at its init entry
     int tx_new_seq;
     int unsigned started_id;
@@ -212,6 +217,7 @@ package d2d_far_end_pkg;
       end
       peer_data_flits = 0;
       raw_init_window = 0;
+      state_before_down = STATE_DOWN;
       tx_new_seq = 0;
       started_id = 0;
       started_pending = 0;
@@ -340,12 +346,15 @@ package d2d_far_end_pkg;
         mode_pending = 0;
       end
       clear_link();
+      start_state.delete();
+      start_window.delete();
       exchange_start = cycle;
       sent_out.allow_loss();
       note($sformatf("%s: init, exchange number %0d, mode %s", name, xnum, mode_name(mode)));
     endfunction
 
     function void go_down();
+      state_before_down = state;
       state = STATE_DOWN;
       retrain = 0;
       note($sformatf("%s: link down", name));
@@ -683,17 +692,23 @@ package d2d_far_end_pkg;
       int cls;
       bit contended;
       bit well_formed;
+      int began;
+      bit window;
       data = flit.data;
       kind = kind_of(data);
       flit.replay = 0;
+      began = start_state.exists(flit.start_cycle) ? start_state[flit.start_cycle] : state;
+      window = start_window.exists(flit.start_cycle) ? start_window[flit.start_cycle] : raw_init_window;
+      start_state.delete(flit.start_cycle);
+      start_window.delete(flit.start_cycle);
       if (!check_peer) begin
         return;
       end
-      // a raw flit in progress when link_up falls still ends as raw
+      // a flit is raw or not by the state in which it started, since one in progress when link_up falls is still sent whole
       well_formed = half_ok(data, 0) && half_ok(data, 1);
-      if (mode == MODE_RAW && ((state == STATE_ACTIVE && !(raw_init_window && well_formed && kind == KIND_INIT)) || (state == STATE_DOWN && !well_formed))) begin
+      if (mode == MODE_RAW && began == STATE_ACTIVE && !(window && well_formed && kind == KIND_INIT)) begin
         flit.raw = 1;
-        if (state == STATE_ACTIVE && peer_x_known && !peer_activated) begin
+        if (peer_x_known && !peer_activated) begin
           peer_activation(flit, 0);
         end
         return;
@@ -903,6 +918,9 @@ package d2d_far_end_pkg;
         return;
       end
       if (start) begin
+        // a flit that starts after link_up fell is the one the peer had in progress
+        start_state[cycle - 1] = state == STATE_DOWN ? state_before_down : state;
+        start_window[cycle - 1] = raw_init_window;
         track_beat_index = 0;
         track_raw = 0;
         track_new = 0;
