@@ -10,13 +10,16 @@ PHY_LIB_SLOW ?= views/d2d_phy_ss.lib
 PHY_LIB_FAST ?= views/d2d_phy_ff.lib
 
 FLOW_VARIANT := c$(NUM_CLASSES)
-FLOW_WORK := $(CURDIR)/build/flow
+
+# work folder of the flow; a second one (WORK_HOME=$(CURDIR)/build/pnr) lets two runs go side by side
+WORK_HOME ?= $(CURDIR)/build/flow
+FLOW_WORK := $(WORK_HOME)
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT)
 SYNTH_DIR := $(FLOW_WORK)/synth/$(FLOW_VARIANT)
 FLOORPLAN_DIR := $(FLOW_WORK)/floorplan/$(FLOW_VARIANT)
-EQUIV_DIR := $(realpath $(CURDIR)/build)/flow/equivalence/$(FLOW_VARIANT)
+EQUIV_DIR := $(realpath $(dir $(FLOW_WORK)))/$(notdir $(FLOW_WORK))/equivalence/$(FLOW_VARIANT)
 
 # the placed layout that signoff's early check reads
 PLACED_DEF := $(RESULTS)/3_3_place_gp.def
@@ -152,6 +155,74 @@ picture: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 	  DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(IMAGES)/placed.png \
 	  $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture_placed.log 2>&1
 
+# back end: legal placement, clock tree, routing and finishing; a DEF is kept beside each stage's database
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl tools/layout_constraints.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+# global routing stops the run on overflow, before detailed routing starts (flow/global_route.tcl)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+.PHONY: cts grt route final views eco picture-final
+cts: $(RESULTS)/4_cts.odb $(RESULTS)/3_place.def $(RESULTS)/4_cts.def
+grt: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def
+route: grt $(RESULTS)/5_route.odb $(RESULTS)/5_route.def
+final: $(RESULTS)/6_final.gds
+
+# hand-off views: GDS, abstract, netlist, and timing and parasitics at each corner, each corner
+# in a session of its own; the timing models come from constraints without port drivers, which
+# would otherwise be counted into every arc
+HANDOFF := $(FLOW_WORK)/handoff
+VIEW_SOURCE ?= $(RESULTS)
+CORNER_LIBS_slow = $(SYNTH_LIBS)
+CORNER_LIBS_fast = $(subst _SS_,_FF_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_FAST)
+VIEW_ENV = VIEW_ODB=$(VIEW_SOURCE)/6_final.odb VIEW_DIR=$(HANDOFF) DESIGN_NAME=$(DESIGN_NAME) \
+           PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=flow/parasitics.tcl \
+           RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF)/model.sdc
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow)"; else libs="$(CORNER_LIBS_fast)"; fi; \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_SDC=$(HANDOFF)/model.sdc \
+	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF)/model.sdc
+	cp $(VIEW_SOURCE)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(VIEW_SOURCE)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	cp $(VIEW_SOURCE)/6_final.def $(HANDOFF)/$(DESIGN_NAME).def
+	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
+	ls -l $(HANDOFF)
+
+# ECO round on the routed database, written as the fill stage of its own variant so that the
+# flow's final report and GDS merge run on it unchanged
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
+eco: $(RESULTS)/6_final.gds flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# picture of the final layout, drawn from its DEF
+picture-final: $(RESULTS)/6_final.gds flow/final_picture.tcl
+	mkdir -p $(FLOW_WORK)/images
+	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=1200 \
+	  DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
+	  $(VIEW_RUN) flow/final_picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+
 # equivalence of the placed netlist with the RTL, in functional mode with the chains idle;
 # the proof runs in the real folder behind build/, with its inputs one folder below
 EQUIV_WALL ?= 1800
@@ -176,6 +247,8 @@ clean:
 	       $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
 	       $(FLOW_WORK)/objects/asap7/$(DESIGN_NAME)/$(FLOW_VARIANT) \
 	       $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_WORK)/equivalence/$(FLOW_VARIANT) $(FLOW_WORK)/images/$(FLOW_VARIANT)
+	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)) \
+	       $(HANDOFF) $(FLOW_WORK)/images/final.png
 
 # sign-off: the checks that need only the sources, and the constraints and taps of the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml

@@ -57,10 +57,51 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export LAYER_PARASITICS_FILE = $(FLOW_SOURCE_DIR)/parasitics.tcl
 
-# clock tree, for the stage that follows placement: low-threshold buffers, wires from M5 up,
-# and port budgets set again after the tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
+# legal placement, ahead of the clock tree
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SOURCE_DIR)/detail_place.tcl
 
-# in ps, the unit of the first library
-export HOLD_SLACK_MARGIN = 20
+# clock tree
+# the tree is built below the clock mux that follows the phy's lclk pin, with wires from M5 up.
+# Super-low-threshold buffers keep the insertion under 350 ps at the slow corner, which the
+# low-threshold ones missed by 25 ps
+export PRE_CTS_TCL = $(FLOW_SOURCE_DIR)/cts.tcl
+export PHY_INSTANCE = u_phy
+export PHY_CLOCK_PIN = lclk
+export LINK_CLOCK = lclk
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export TEST_CLOCK_PORT = scan_clk
+export TEST_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
+
+# forwarded clock, tapped from the tree where its port sees the mean register arrival, in ps.
+# The aim lies 20 ps after the mean: at the mean itself the port misses its output hold in shift,
+# where the port is data against the mean arrival, by the 8 ps of hold uncertainty
+export FORWARDED_CLOCK_PORT = fwd_clk
+export FORWARDED_CLOCK_OFFSET = 20
+export FORWARDED_CLOCK_WINDOW = 30
+
+# repair after the tree, at both corners, with port budgets set again from the built tree; each
+# stage from here on writes its timing at both corners to REPORTS_DIR/STAGE_summary.rpt
+export SKIP_CTS_REPAIR_TIMING = 1
+export STAGE_REPORT_TCL = $(FLOW_SOURCE_DIR)/stage_report.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/post_cts.tcl
+
+# in ps, the unit of the first library. Sign-off read hold at the fast corner up to 26 ps worse
+# than the flow did, mostly on scan paths from flop to flop under one leaf, so the margin covers that.
+# The slew margin keeps the scan enable tree under the limit once it is routed
+export HOLD_SLACK_MARGIN = 40
+export SLEW_MARGIN = 10
+export SCAN_ENABLE_PORT = scan_en
+
+# global routing: signals on M2 to M7 and supply alone above, by the routing layers set above.
+# The router can end its rounds with an edge still over and no error, so global_route.tcl stops
+# the run on any overflow before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/global_route.tcl
+
+# detailed routing, filler cells and the final report, with the parasitics read for each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_SOURCE_DIR)/final.tcl
+
+# GDS merge: the memories and the phy are abstracts without layout
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|d2d_phy
+
+# ECO round on the routed layout, for the violations left after the final report
+export ECO_HOLD_SLACK_MARGIN = 5

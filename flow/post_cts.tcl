@@ -1,0 +1,133 @@
+set block [ord::get_db_block]
+
+# the layout leaves scan_en free of its case analysis, which repair would otherwise take as a
+# constant net and leave whole; scan_en reaches every scan flop and has no input delay, so its
+# tree is repaired for slew and load in every stage from here on and times no path
+proc read_constraints {} {
+  source $::env(FLOW_SDC_FILE)
+  if {[env_var_exists_and_non_empty TOOL_LAYOUT_SDC]} {
+    source $::env(TOOL_LAYOUT_SDC)
+  }
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_propagated_clock [all_clocks]
+}
+
+# constraints again, now that port budgets can follow the tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# mean arrival at the registers, late at the slow corner and early at the fast one
+proc mean_register_arrival {} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [get_cells -hier *] -filter "is_register_clock == 1"] {
+    if {[string match $::env(PHY_INSTANCE)/* [get_full_name $pin]]} {
+      continue
+    }
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}]]
+}
+
+# forwarded clock tap
+# the tree builder hangs the port's buffer on a leaf, so the port sees the register arrival plus the
+# buffer and its wire. Each clock net near the buffer is tried in turn, and the one that brings
+# the port closest to the mean register arrival at both corners is kept
+set port_net [$block findNet $::env(FORWARDED_CLOCK_PORT)]
+set port_buffer NULL
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+set buffer_input NULL
+foreach iterm [$port_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    set buffer_input $iterm
+  }
+}
+set buffer_output [get_pins -of_objects [get_nets $::env(FORWARDED_CLOCK_PORT)] -filter "direction == output"]
+lassign [mean_register_arrival] mean_late mean_early
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc tap_error {pin mean_late mean_early} {
+  set late [expr {[get_property $pin arrival_max_rise] - $mean_late - $::env(FORWARDED_CLOCK_OFFSET)}]
+  set early [expr {[get_property $pin arrival_min_rise] - $mean_early - $::env(FORWARDED_CLOCK_OFFSET)}]
+  return [list [expr {max(abs($late), abs($early))}] $late $early]
+}
+
+# only nets of the tree ahead of every clock gate, or the forwarded clock would stop with the gate
+set buffer_box [$port_buffer getBBox]
+set candidates {}
+set pending [list [$block findNet $::clock_root_net]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [[net_driver $net] getInst]
+  set box [$driver getBBox]
+  set distance [expr {abs([$box xCenter] - [$buffer_box xCenter]) + abs([$box yCenter] - [$buffer_box yCenter])}]
+  lappend candidates [list $distance $net]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isOutputSignal] || [[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+set candidates [lrange [lsort -real -index 0 $candidates] 0 39]
+
+lassign [tap_error $buffer_output $mean_late $mean_early] error late early
+puts [format "forwarded clock: leaf [[$buffer_input getNet] getName], port buffer %+.1f ps late and %+.1f ps early from the aim" $late $early]
+set best_net NULL
+set best_error 1e30
+foreach candidate $candidates {
+  set net [lindex $candidate 1]
+  $buffer_input disconnect
+  $buffer_input connect $net
+  estimate_parasitics -placement
+  set error [lindex [tap_error $buffer_output $mean_late $mean_early] 0]
+  if {$error < $best_error} {
+    set best_error $error
+    set best_net $net
+  }
+}
+$buffer_input disconnect
+$buffer_input connect $best_net
+set_dont_touch [get_cells [$port_buffer getName]]
+estimate_parasitics -placement
+lassign [tap_error $buffer_output $mean_late $mean_early] best_error late early
+set late [expr {$late + $::env(FORWARDED_CLOCK_OFFSET)}]
+set early [expr {$early + $::env(FORWARDED_CLOCK_OFFSET)}]
+puts [format "forwarded clock: tapped at [$best_net getName], port buffer %+.1f ps late and %+.1f ps early from the mean (%.1f and %.1f ps)" \
+  $late $early $mean_late $mean_early]
+if {$best_error > $::env(FORWARDED_CLOCK_WINDOW)} {
+  utl::warn FLW 502 "forwarded clock misses the mean register arrival by [format %.1f $best_error] ps"
+}
+
+# slew and load after the tree, the scan enable tree included
+repair_design_helper
+
+# timing repair at both corners, then legal sites for the new cells
+source $::env(STAGE_REPORT_TCL)
+report_stage 4_1_cts_before_repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_1_cts
