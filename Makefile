@@ -254,12 +254,18 @@ clean:
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_CORES ?= 4
 
-.PHONY: signoff-function signoff-early test ci
+.PHONY: signoff-function signoff-early test ci signoff
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# the whole sign-off: every stage from synthesis to the GDS, the sign-off command and the own checks
+signoff:
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME); \
+	  status=$$?; $(MAKE) --no-print-directory check-own || status=1; exit $$status
 
 # project tests that are not pytest's
 test:
