@@ -56,3 +56,4 @@ Records
 
 - `001: trial synthesis and the class count <001-class-count.rst>`_
 - `002: first placement <002-first-placement.rst>`_
+- `003: testbench and mutants on the joined RTL <003-bench-and-mutants.rst>`_
