@@ -183,4 +183,7 @@ module rx_class_queue
 
   assign c_read_data = c_read_slot < 5'(C_SLOTS) ? c_store[c_read_slot] : 32'd0;
 
+  // the room check at each flit header keeps writes off entries not yet delivered
+  assert property (@(posedge clk) disable iff (reset) 7'(write_pointer - head_pointer) <= 7'(QUEUE_BEATS));
+
 endmodule
