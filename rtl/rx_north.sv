@@ -191,7 +191,7 @@ module rx_north
     end
   end
 
-  // north credits, returned when a flit ends with abort
+  // north credits; an aborted flit spends its credit, which the protocol layer returns once it has discarded the flit
   always_ff @(posedge clk) begin
     if (reset) begin
       credit <= '0;
@@ -199,7 +199,7 @@ module rx_north
     else begin
       for (int c = 0; c < 4; c++) begin
         logic [8:0] sum;
-        sum = 9'(credit[c]) + 9'(north_credit[c] && port_enable) + 9'(finish_valid && finish_class == 2'(c) && finish_abort) - 9'(launch[c]);
+        sum = 9'(credit[c]) + 9'(north_credit[c] && port_enable) - 9'(launch[c]);
         credit[c] <= sum[8] ? 8'hFF : sum[7:0];
       end
     end
