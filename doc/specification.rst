@@ -139,7 +139,7 @@ The receiver expects sequence number ``E`` and acknowledges ``E - 1``. It accept
 4. A data flit whose sequence number lies 1 to 128 behind ``E`` is a duplicate from a replay. It is discarded without a NAK.
 5. A data flit whose first half passes with a sequence number ahead of ``E`` counts in ``SEQ_ERRORS``, and a half that fails its CRC counts in ``CRC_ERRORS``. Either requests a NAK.
 
-A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. It is sent again only when 128 cycles pass without a data flit received in order. A data flit received in order ends the NAK.
+A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request and the send. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while active in the retry modes, and a NAK is requested only while active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
 
 The receiver keeps a resume point (the expected sequence number, and how many payload bytes of that flit were accepted) and the unpacker's partial flit, as they stood after the last accepted half. A replayed first half that was accepted before is skipped, so a replay neither loses nor repeats a byte.
 
@@ -240,7 +240,9 @@ The receiver checks each half's CRC and header, sorts flits into one queue per c
 
 The north arbiter serves the classes in turn among those with a flit ready and a north credit. A configuration response goes first at a flit boundary.
 
-In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and is never aborted.
+In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and is never aborted. Once ``rx_start`` opens a link flit the next seven cycles are its beats, and a beat missing among them is taken as zero data, so that its half fails the CRC.
+
+Each class queue holds the first two beats of a 68-byte flit in its regfiles and the third beat's 4 bytes in a register store of 21 entries, because the second and third beats of one flit can complete in the same link beat while a regfile takes one write a cycle. A flit dropped at a full queue counts in ``QUEUE_DROPS`` when the half holding its last byte is accepted.
 
 Resets
 ------
@@ -331,3 +333,44 @@ The figures below were measured in a unit simulation of the transmit units (``tx
 A 68-byte flit is placed in the link beat that is formed while its first beat is in the packer's input register, and a link beat takes at most 32 payload bytes while the north beats bring 32, 32 and 4. The beat holding byte 67 is therefore formed in the same cycle as the flit's third beat reaches the packer, at every payload offset, and the flit leaves as a 256-byte flit does. The worst case is the path through the ingress queue, because the beat is written into the queue one cycle and read from it the next instead of passing the bypass register.
 
 Back-to-back 68-byte flits start at the first payload byte of a beat (payload offsets 0, 30, 62, 94, 124, 154, 186 and 218 of the link flit). When a flit ends inside a beat, the next flit's first beat is still in the north input register, so the rest of that beat is padded. A flit starts inside a beat only after a stall, directly behind the tail of the flit before it.
+
+Receive latency by flit position
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The receive latency of a flit depends on where its last byte lies in the link flit. The figures below were measured in a unit simulation of the receive units, before they were joined at the top, from the PHY pins to the north pins, with each flit alone on the north bus and north credits available. The 68-byte figures cover 64 placements, a flit starting at every beat behind 0 to 7 dropped flits, which moves its start through the lanes of the beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Position of the last byte
+     - Latency (cycles)
+     - Limit
+   * - 256-byte, retry-256
+     - beat 7
+     - 8
+     - 10
+   * - 68-byte, best offset
+     - beat 3 or 7, the flit starting at lane 0 of beat 1 or 5
+     - 8
+     - 10
+   * - 68-byte, worst offset
+     - beat 0 or 4
+     - 10
+     - 10
+   * - 68-byte, last byte opening a half
+     - beat 4 of the same link flit
+     - 10
+     - 10
+   * - 68-byte, straddling a link flit
+     - beat 0 of the next link flit
+     - 10
+     - 10
+   * - 68-byte, straddling a link flit
+     - beat 1 of the next link flit
+     - 9
+     - 10
+
+A flit whose last byte lies in the first beat of a half is the worst case, because it cannot end without abort until the CRC of that half is known, and the last beat of the half reaches the extract register (register 6) three cycles after the flit's own last byte. In raw mode the first flit after the link becomes active takes 15 cycles, because it is held until it is known not to be an init flit. Raw mode has no latency limit.
+
+The top-level testbench measures the worst case at the pins as 9 cycles transmit and 10 cycles receive, both at the specification's limits with no margin.
