@@ -244,6 +244,63 @@ In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and i
 
 Each class queue holds the first two beats of a 68-byte flit in its regfiles and the third beat's 4 bytes in a register store of 21 entries, because the second and third beats of one flit can complete in the same link beat while a regfile takes one write a cycle. A flit dropped at a full queue counts in ``QUEUE_DROPS`` when the half holding its last byte is accepted.
 
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist at 52% starting utilization and a height of 1.5 times the width. At four classes the netlist holds 32,087 cells of 5,054 um2, which the scan swap grows by 690 um2, and the taps, 24 memories and PHY take the rest of 9,219 um2 of fixed area. The core is then 139.21 x 208.71 um inside a die of 143.53 x 213.03 um. The floorplan script derives the figures again from each new netlist, so they follow the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Size
+   * - PHY (``d2d_phy``)
+     - centred on the south edge, pins up, on the M5 track grid, with a 4 um cell-free halo, routing blockage on M1 to M6 over it and no M8/M9 grid over it
+     - 72 x 24 um, 80 um wide with its halo
+   * - retry buffer, 4 x ``fakeram_256x64``
+     - two high in each south corner, pins facing the PHY
+     - 16.72 x 42 um each, 84 um of height
+   * - class queues, 16 x ``fakeregfile_64x64``
+     - two columns of four on each side, from the north I/O band down, pins facing the centre, a 6.48 um pin channel beside each column
+     - 8.36 x 28 um each, 112 um of height a column
+   * - ingress queue, 4 x ``fakeregfile_64x64``
+     - north centre, beside the packer
+     - 8.36 x 28 um each
+
+The west half of the core carries bytes 0-15 of every beat and the east half bytes 16-31, on both buses, and the north pins follow the same slicing with ``tx_data`` and ``rx_data`` interleaved by byte and the control pins and ``fwd_clk`` in the centre. ``refclk``, ``rst_n`` and the test pins sit on the south edge beside the PHY, and the east and west edges carry no signal. The class columns and the retry SRAMs take 196 um of the 208.7 um core height, which leaves the north I/O band and the gaps between stacked macros (72 nm between regfiles and 144 nm between SRAMs, the M4 spacing to their wide obstructions). At fewer classes the columns are shorter and the margin grows. Each 256-bit bus must cross the core's height inside one register stage (the bus register of both directions), because the latency budget has no stage to spare.
+
+Clocking
+--------
+
+The PHY's ``lclk`` pin drives the clock mux beside it, which selects ``scan_clk`` when ``test_mode`` is high, and the tree is built from the mux output with super-low-threshold buffers and wires on M5 and above. Every memory sits behind its own queue or retry-buffer clock gate, and those branches are balanced with the register tree. ``fwd_clk`` is tapped from the tree ahead of every clock gate, where its arrival at the port lies near the mean arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Derivation
+   * - insertion from the PHY ``lclk`` pin
+     - 350 ps at SS
+     - the PHY transmit setup needs insertion L, clock-to-output and wire plus 60 ps within 970 ps, and the receive capture needs 500 ps + L before 1180 ps less its hold
+   * - skew over all sinks, memory clock pins included
+     - 80 ps
+     - the specification's limit
+   * - PHY receive capture
+     - inside 300 to 1180 ps
+     - the falling edge at 500 ps + L, so L may range over about 0 to 650 ps
+   * - north ports
+     - 400 ps input and output delay against ``fwd_clk``
+     - about 520 ps remain beside the pins after the port-register window of 50 ps and the 30 ps uncertainty
+
+The first routed layout gave 325.7 ps of insertion at SS in functional mode and 342.2 ps in shift, with 33.1 ps of skew at SS and 22.4 ps at FF, measured by the project's clock-tree check on the extracted layout. The register mean arrival at SS was 310.4 ps against 328.7 ps at the ``fwd_clk`` driver.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins, M7 stitches every 16 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY. The macros and the PHY draw 44 mW (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. A drop that grows with current density and with the square of the bump pitch gives about 1.9% per rail at twice the macro density, within the specification's 2%. Signals stay on M1 to M7, and M8 and M9 carry supply only.
+
 Resets
 ------
 
