@@ -183,7 +183,18 @@ module rx_class_queue
 
   assign c_read_data = c_read_slot < 5'(C_SLOTS) ? c_store[c_read_slot] : 32'd0;
 
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, so a four-state start stays quiet until it has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the room check at each flit header keeps writes off entries not yet delivered
-  assert property (@(posedge clk) disable iff (reset) 7'(write_pointer - head_pointer) <= 7'(QUEUE_BEATS));
+  queue_no_overrun: assert property (@(posedge clk) disable iff (!reset_seen || reset) 7'(write_pointer - head_pointer) <= 7'(QUEUE_BEATS));
+`endif
 
 endmodule

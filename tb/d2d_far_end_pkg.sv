@@ -771,6 +771,10 @@ package d2d_far_end_pkg;
       if (state == STATE_ACTIVE && kind == KIND_DATA) begin
         check_peer_data(flit);
       end
+      // a drained peer has an empty retry buffer, so its newest flit has been acknowledged to it
+      if (state == STATE_ACTIVE && kind == KIND_MODE && data[8 * 2 + 2] && seq_diff((peer_next_new - 1) & 255, acked_by(flit.start_cycle)) != 0) begin
+        fail($sformatf("%s: peer mode flit with the drained bit set while flit %0d is sent and only %0d acknowledged", name, (peer_next_new - 1) & 255, acked_by(flit.start_cycle)));
+      end
       contended = flit.start_cycle == peer_prev_end + 1 && !peer_prev_clean;
       flit.contended = contended;
       peer_prev_end = flit.start_cycle + 7;

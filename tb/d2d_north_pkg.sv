@@ -73,6 +73,7 @@ package d2d_north_pkg;
     int delivered [4];
     int delivered_epoch [4];
     int aborts;
+    int start_order [$];
     longint rx_done_cycles [$];
     longint rx_latency_worst [2];
     int rx_latency_samples [2];
@@ -199,6 +200,10 @@ package d2d_north_pkg;
 
     // outputs of the adapter in this cycle
     function void observe(bit tx_ready, bit tx_cfg_ready, logic [3:0] tx_credit, bit credit_reset, bit rx_valid, beat_t rx_data, logic [1:0] rx_class, bit rx_last, bit rx_abort, bit rx_cfg);
+      // rx_abort is judged in every cycle, with the ports closed too
+      if (rx_abort && !rx_last) begin
+        fail($sformatf("rx_abort without rx_last, rx_valid %0d", rx_valid));
+      end
       if (closed) begin
         if (tx_ready || tx_cfg_ready || rx_valid || tx_credit != 0 || credit_reset) begin
           fail($sformatf("port open while closed by reset: tx_ready %0d tx_cfg_ready %0d rx_valid %0d tx_credit %b credit_reset %0d", tx_ready, tx_cfg_ready, rx_valid, tx_credit, credit_reset));
@@ -263,6 +268,7 @@ package d2d_north_pkg;
             fail($sformatf("class %0d flit started north with no north credit (%0d given, %0d used)", rx_cls, given[rx_cls], used[rx_cls]));
           end
           used[rx_cls & 3]++;
+          start_order.push_back(rx_cls);
         end
         else if (int'(rx_class) != rx_cls) begin
           fail($sformatf("rx_class changed from %0d to %0d inside a flit", rx_cls, rx_class));
@@ -271,9 +277,6 @@ package d2d_north_pkg;
           rx_buffer[256 * rx_beats +: 256] = rx_data;
         end
         rx_beats++;
-        if (rx_abort && !rx_last) begin
-          fail("rx_abort without rx_last");
-        end
         if (rx_beats > 8 && !rx_last) begin
           fail("north flit longer than 8 beats");
         end

@@ -18,6 +18,7 @@ module d2d_tb;
 
   // 700 cycles carry about 87 link flits, shared by the classes that flow, less the start of the burst
   localparam int STALL_SHARE = (700 / 8 - 12) * 8 / (10 * (CLASSES - 1));
+  localparam int TURN_ROUNDS = 3;
 
   real period_ns;
   string test;
@@ -631,6 +632,19 @@ module d2d_tb;
     north.gap_min = 0;
     north.gap_max = 5;
     settle(4000, "stream68 with pads");
+
+    // short gaps between the far end's link flits, inside flits that straddle two of them
+    far.pad_percent = 0;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = 30;
+    end
+    for (int step = 0; step < 3000 && far.gen_total() > 0; step++) begin
+      if (cycle >= down.stall_until && $urandom_range(99) < 30) begin
+        down.stall_until = cycle + $urandom_range(1, 5);
+      end
+      cycles(1);
+    end
+    settle(4000, "stream68 with gaps");
     cfg_read(REG_CRC_ERRORS, 0);
     cfg_read(REG_QUEUE_DROPS, 0);
     check_credits("stream68");
@@ -825,6 +839,7 @@ module d2d_tb;
     int earlier [4];
     int held;
     int sent;
+    int order_start;
     watchdog_cycles = 16000;
     boot(10);
 
@@ -864,6 +879,32 @@ module d2d_tb;
     far.hold[2] = 0;
     settle(3000, "far-end class held");
     check_credits("retry-256 credits");
+
+    // classes served in turn once every class has flits queued and north credits
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.withhold[cls] = 1;
+    end
+    cycles(20);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = north.given[cls] - north.used[cls] + TURN_ROUNDS;
+    end
+    cycles(600);
+    order_start = north.start_order.size();
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.release_class(cls);
+    end
+    settle(3000, "classes in turn");
+    if (north.start_order.size() < order_start + TURN_ROUNDS * CLASSES) begin
+      fail($sformatf("classes in turn: %0d flits started north after the release, expected %0d", north.start_order.size() - order_start, TURN_ROUNDS * CLASSES));
+    end
+    else begin
+      for (int index = order_start + 1; index < order_start + TURN_ROUNDS * CLASSES; index++) begin
+        if (north.start_order[index] != (north.start_order[index - 1] + 1) % CLASSES) begin
+          fail($sformatf("classes in turn: class %0d served after class %0d with every class waiting", north.start_order[index], north.start_order[index - 1]));
+          break;
+        end
+      end
+    end
 
     // flits of an unknown class are dropped and counted, which needs a class field value of NUM_CLASSES or more
     if (CLASSES < 4) begin
@@ -992,6 +1033,18 @@ module d2d_tb;
   task automatic run_modes();
     watchdog_cycles = 30000;
     boot(10);
+
+    // a write while the far end's receiver is stalled, so the adapter's last flits stay unacknowledged
+    north.to_send[0] = 4;
+    while (north.to_send_total() > 0 || north.in_flit) begin
+      cycles(1);
+    end
+    up.stall_until = cycle + 60;
+    write_mode(MODE_RETRY_68, "retry-256 to retry-68 with acknowledgements held");
+    settle(3000, "after retry-256 to retry-68 with acknowledgements held");
+    write_mode(MODE_RETRY_256, "retry-68 to retry-256 with no traffic");
+    settle(3000, "after retry-68 to retry-256 with no traffic");
+    check_credits("retry-256 after the return");
 
     // retry-256 to retry-68 with traffic both ways and a far end with flits queued
     traffic(30);
