@@ -51,3 +51,5 @@ Sign-off's mutants check passed with 26 of 30 mutants caught over all modules an
   survivor 109 (control): rtl/rx_north.sv:322: reset value of u_rx_north.rx_abort
 
 Both latencies sit exactly at the specification's limits (9 and 10 cycles), with no margin. Coverage was not run.
+
+Better tests then caught survivors 3, 93, 94 and 109: ``rx_abort`` is now checked to come only with ``rx_last`` in every cycle, the north arbiter must serve waiting classes in turn, a drained mode flit may not leave before the last data flit is acknowledged, and a straddling 68-byte flit that pauses between link flits must keep its class. The next mutants run caught 27 of 30 over all modules and 17 of 20 in control logic. Survivors 22, 23, 25, 90, 95 and 98 remain. Survivor 98 delays the first mode flit by 32 cycles, for which the specification gives no limit. Survivor 23 shows only when a retry-68 flit starts inside a beat after a stall, which no run creates yet. The others were not analysed.
