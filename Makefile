@@ -163,7 +163,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow
 	$(ORFS) do-4_1_cts do-4_cts
 
 # global routing stops the run on overflow, before detailed routing starts (flow/global_route.tcl)
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/global_route.tcl
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb

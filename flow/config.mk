@@ -95,6 +95,7 @@ export SCAN_ENABLE_PORT = scan_en
 # global routing: signals on M2 to M7 and supply alone above, by the routing layers set above.
 # The router can end its rounds with an edge still over and no error, so global_route.tcl stops
 # the run on any overflow before detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE_DIR)/global_route.tcl
 
 # detailed routing, filler cells and the final report, with the parasitics read for each corner

@@ -21,11 +21,24 @@ ROW_HALO = 0.54
 
 NORTH_BAND = 8.64
 RETRY_GAP = 2.16
+
+# Stacked macros stand apart by whole M4 pitches. Their M4 obstructions are wide metal, which
+# needs 72 nm to any other M4, and an SRAM's end pins lie 48 nm from its edge, so neither
+# abutted SRAMs nor regfiles 32 nm apart are legal
+REGFILE_STACK_GAP = 0.072
+RETRY_STACK_GAP = 0.144
 REGFILE_CHANNEL = 6.48
 INGRESS_GAP = 10.8
 PHY_HALO = 4.0
 PIN_CORNER_KEEPOUT = 4.32
 PIN_CLEARANCE = 1.08
+
+# The router's gcells are 0.57 um squares from the die's corner. With the east inner column's pin
+# edge 54 nm inside a gcell, that gcell kept almost no M2 or M4, and M6 beside it, which also takes
+# the nets that cross to the outer column, overflowed by one track. Each regfile column is moved by
+# whole sites until at least half of its pin edge's gcell is open
+GCELL = 0.57
+GCELL_OPEN_SHARE = 0.5
 
 # upper grid: straps of both nets every 8 um on M8 and M9, with M7 stitches every 16 um
 STRAP_WIDTH = 1.6
@@ -113,6 +126,18 @@ def scan_twin(master):
         if match:
             return f"{scan}x{match.group(1)}{match.group(2)}"
     return None
+
+
+def open_pin_gcell(x, width, pins_west, low, high):
+    for step in sorted(range(-10, 11), key=abs):
+        candidate = to_nm(x + step * SITE_WIDTH)
+        if candidate < low - 1e-6 or candidate + width > high + 1e-6:
+            continue
+        edge = candidate if pins_west else candidate + width
+        inside = (edge % GCELL) / GCELL
+        if (inside if pins_west else 1 - inside) >= GCELL_OPEN_SHARE:
+            return candidate
+    sys.exit(f"floorplan.py: no site near {x} leaves the pin edge's gcell open")
 
 
 def estimate_taps(core_width, core_height, macro_boxes):
@@ -291,20 +316,21 @@ def place_macros(core_width, core_height, classes, ram_width, ram_height,
 
     # retry SRAMs two high in the south corners, pins facing the PHY
     east_ram_x = site_x_down(x1 - ram_width)
+    upper_ram_y = to_nm(snap_up(y0 + ram_height + RETRY_STACK_GAP, M4_PITCH))
     retry = [
         (x0, y0, ram_width, ram_height, "MY"),
-        (x0, to_nm(y0 + ram_height), ram_width, ram_height, "MY"),
+        (x0, upper_ram_y, ram_width, ram_height, "MY"),
         (east_ram_x, y0, ram_width, ram_height, "R0"),
-        (east_ram_x, to_nm(y0 + ram_height), ram_width, ram_height, "R0"),
+        (east_ram_x, upper_ram_y, ram_width, ram_height, "R0"),
     ]
 
     # class queues: two columns a side from the north band down, pins facing the centre
-    regfile_pitch = to_nm(snap_up(regfile_height, M4_PITCH))
+    regfile_pitch = to_nm(snap_up(regfile_height + REGFILE_STACK_GAP, M4_PITCH))
     top = track_y(y1 - NORTH_BAND)
-    outer_west = x0
-    inner_west = site_x(x0 + regfile_width + REGFILE_CHANNEL)
-    outer_east = site_x_down(x1 - regfile_width)
-    inner_east = site_x_down(outer_east - REGFILE_CHANNEL - regfile_width)
+    outer_west = open_pin_gcell(x0, regfile_width, False, x0, x1)
+    inner_west = open_pin_gcell(site_x(outer_west + regfile_width + REGFILE_CHANNEL), regfile_width, False, x0, x1)
+    outer_east = open_pin_gcell(site_x_down(x1 - regfile_width), regfile_width, True, x0, x1)
+    inner_east = open_pin_gcell(site_x_down(outer_east - REGFILE_CHANNEL - regfile_width), regfile_width, True, x0, x1)
     columns = [(outer_west, "MY"), (inner_west, "MY"), (inner_east, "R0"), (outer_east, "R0")]
     classes_slots = []
     for queue in range(classes):
@@ -313,18 +339,18 @@ def place_macros(core_width, core_height, classes, ram_width, ram_height,
             x, orient = columns[slice_index]
             classes_slots.append((x, y, regfile_width, regfile_height, orient))
     column_bottom = top - classes * regfile_pitch
-    if column_bottom < y0 + 2 * ram_height + RETRY_GAP:
-        needed = NORTH_BAND + classes * regfile_pitch + RETRY_GAP + 2 * ram_height
+    if column_bottom < upper_ram_y + ram_height + RETRY_GAP:
+        needed = NORTH_BAND + classes * regfile_pitch + RETRY_GAP + (upper_ram_y - y0) + ram_height
         sys.exit(f"floorplan.py: at {classes} classes the macro columns need a core {needed:.1f} um high, "
                  f"and the utilization gives {core_height:.1f} um")
 
     # ingress queue in the north centre, slices 0 and 1 west of the middle
     middle = x0 + core_width / 2
     ingress_y = to_nm(top - regfile_pitch)
-    slice1 = site_x_down(middle - INGRESS_GAP / 2 - regfile_width)
-    slice0 = site_x_down(slice1 - REGFILE_CHANNEL - regfile_width)
-    slice2 = site_x(middle + INGRESS_GAP / 2)
-    slice3 = site_x(slice2 + regfile_width + REGFILE_CHANNEL)
+    slice1 = open_pin_gcell(site_x_down(middle - INGRESS_GAP / 2 - regfile_width), regfile_width, False, x0, x1)
+    slice0 = open_pin_gcell(site_x_down(slice1 - REGFILE_CHANNEL - regfile_width), regfile_width, False, x0, x1)
+    slice2 = open_pin_gcell(site_x(middle + INGRESS_GAP / 2), regfile_width, True, x0, x1)
+    slice3 = open_pin_gcell(site_x(slice2 + regfile_width + REGFILE_CHANNEL), regfile_width, True, x0, x1)
     ingress = [(slice0, ingress_y, regfile_width, regfile_height, "MY"),
                (slice1, ingress_y, regfile_width, regfile_height, "MY"),
                (slice2, ingress_y, regfile_width, regfile_height, "R0"),

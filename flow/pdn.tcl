@@ -34,8 +34,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} -halo 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# PHY: M6 straps along its supply pins on the north face, joined to the M7 stitches that cross it
+# PHY: M6 straps along its supply pins on the north face, joined to the M7 stitches that cross it.
+# pdngen spreads the straps a little beyond the pins, and at a pitch of 0.768 um the lowest one lay
+# on the PHY's M6 obstruction, which ends 96 nm below the pins. With the pitch set to the pins'
+# height of 1.152 um it draws one strap of each net, both on the pins and 144 nm clear of it
 define_pdn_grid -name phy -voltage_domains CORE -macro -cells {d2d_phy} -grid_over_pg_pins
-add_pdn_stripe -grid phy -layer M6 -width 0.288 -spacing 0.096 -pitch 0.768 -offset 0.0
+add_pdn_stripe -grid phy -layer M6 -width 0.288 -spacing 0.096 -pitch 1.152 -offset 0.0
 add_pdn_connect -grid phy -layers {M5 M6}
 add_pdn_connect -grid phy -layers {M6 M7} -cut_pitch 0.078

@@ -120,6 +120,26 @@ if {$best_error > $::env(FORWARDED_CLOCK_WINDOW)} {
   utl::warn FLW 502 "forwarded clock misses the mean register arrival by [format %.1f $best_error] ps"
 }
 
+# port buffers
+# Timing repair removes a buffer that it finds of no use, as it did between rx_credit[0] and its
+# logic, or puts an inverter pair ahead of it, and sign-off wants a buffer at every port that
+# switches. The lone buffer at each port and its net to the port are kept from here on, in this
+# stage and at global route
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers kept: $port_buffers"
+
 # slew and load after the tree, the scan enable tree included
 repair_design_helper
 
