@@ -46,12 +46,18 @@ set_output_delay -clock lclk -max 400 [get_ports fwd_clk]
 set_output_delay -clock lclk -min 0 [get_ports fwd_clk]
 
 # scan ports
-# the chains carry nothing in func, but their ports keep the north budget so that they need no
-# exception. A chain that ends on a falling-edge flop misses it, so every chain ends on a rising edge
+# the chains carry nothing in func, but their ports keep the north budget. A chain that ends on a
+# falling-edge flop misses it, so every chain ends on a rising edge
 set_input_delay -clock fwd_clk -max 400 [get_ports {scan_in[*]}]
 set_input_delay -clock fwd_clk -min 0 [get_ports {scan_in[*]}]
 set_output_delay -clock fwd_clk -max 400 [get_ports {scan_out[*]}]
 set_output_delay -clock fwd_clk -min 0 [get_ports {scan_out[*]}]
+
+# Every chain starts on the falling-edge receive capture flops, so scan_in has half a period after
+# the north budget, and missed it by 46 ps at global route. The kit's scan flops check SI setup whatever SE is,
+# although scan_en holds SE low here and the flop never takes SI in func. Only setup is cut, and
+# shift times the same paths against its own budget
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # reset
 set_input_delay -clock lclk 0 [get_ports rst_n]
