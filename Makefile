@@ -217,9 +217,10 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # picture of the final layout, drawn from its DEF
+FINAL_IMAGE_WIDTH ?= 1200
 picture-final: $(RESULTS)/6_final.gds flow/final_picture.tcl
 	mkdir -p $(FLOW_WORK)/images
-	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=1200 \
+	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=$(FINAL_IMAGE_WIDTH) \
 	  DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
 	  $(VIEW_RUN) flow/final_picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 
