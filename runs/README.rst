@@ -51,9 +51,33 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 36,714 placed
      - 139.32 x 208.98
 
+   * - 004a
+     - 75fd34a to 0e4e053
+     - 4
+     - GDS
+     - -41.8
+     - -0.64
+     - \-
+     - 1 gcell edge, 1 track
+     - 15
+     - 17,045 um2 with macros
+     - 139.32 x 208.98
+   * - 004b
+     - 0e4e053
+     - 4
+     - GDS
+     - 0 (sign-off +4.0)
+     - 0
+     - +33.0 (sign-off +4.6)
+     - 0
+     - 0
+     - 17,079 um2 with macros
+     - 139.21 x 208.71
+
 Records
 -------
 
 - `001: trial synthesis and the class count <001-class-count.rst>`_
 - `002: first placement <002-first-placement.rst>`_
 - `003: testbench and mutants on the joined RTL <003-bench-and-mutants.rst>`_
+- `004: first routed layouts <004-first-routed-layout.rst>`_
