@@ -128,7 +128,46 @@ module d2d_tb;
     end
   end
 
+  // ports that differ between two samples, with unknown bits shown
+  function automatic string changed_ports(logic [271:0] first, logic [271:0] second);
+    string names [10] = '{"tx_ready", "tx_cfg_ready", "tx_credit", "credit_reset", "rx_valid", "rx_data", "rx_class", "rx_last", "rx_abort", "rx_cfg"};
+    int widths [10] = '{1, 1, CLASSES, 1, 1, 256, 2, 1, 1, 1};
+    string text;
+    int low;
+    low = 0;
+    foreach (widths[port]) begin
+      low += widths[port];
+    end
+    text = "";
+    for (int port = 0; port < 10; port++) begin
+      logic [255:0] was;
+      logic [255:0] now;
+      low -= widths[port];
+      was = first >> low;
+      now = second >> low;
+      was &= {256{1'b1}} >> (256 - widths[port]);
+      now &= {256{1'b1}} >> (256 - widths[port]);
+      if (was !== now) begin
+        if (text != "") begin
+          text = {text, ", "};
+        end
+        text = {text, names[port], " ", bits_of(was, widths[port]), " to ", bits_of(now, widths[port])};
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string bits_of(logic [255:0] value, int width);
+    string text;
+    text = "";
+    for (int bit_index = width - 1; bit_index >= 0; bit_index--) begin
+      text = {text, $sformatf("%b", value[bit_index])};
+    end
+    return text;
+  endfunction
+
   // one bench cycle per rising edge
+  // the edge checks start on the third edge after rst_n first falls, because before that the outputs come from the flops' start values
   initial begin
     forever begin
       @(posedge refclk);
@@ -136,14 +175,14 @@ module d2d_tb;
       #(0.05 * period_ns);
       early_outputs = outputs_now();
       #(0.70 * period_ns);
-      if (outputs_now() !== early_outputs && !$isunknown(early_outputs)) begin
-        fail($sformatf("a port output changed between lclk edges (%h to %h)", early_outputs[271:262], outputs_now()[271:262]));
+      if ((judging || closed_at(cycle)) && outputs_now() !== early_outputs && !$isunknown(early_outputs)) begin
+        fail($sformatf("a port output changed between lclk edges (%s)", changed_ports(early_outputs, outputs_now())));
       end
       tick();
       -> ticked;
       #(0.20 * period_ns);
-      if (outputs_now() !== early_outputs && !$isunknown(early_outputs)) begin
-        fail($sformatf("a port output changed late in the cycle (%h to %h)", early_outputs[271:262], outputs_now()[271:262]));
+      if ((judging || closed_at(cycle)) && outputs_now() !== early_outputs && !$isunknown(early_outputs)) begin
+        fail($sformatf("a port output changed late in the cycle (%s)", changed_ports(early_outputs, outputs_now())));
       end
     end
   end
