@@ -40,11 +40,13 @@ PIN_CLEARANCE = 1.08
 GCELL = 0.57
 GCELL_OPEN_SHARE = 0.5
 
-# upper grid: straps of both nets every 8 um on M8 and M9, with M7 stitches every 16 um
+# upper grid: straps of both nets every 8 um on M8 and M9. The PHY's 15 mW reaches the M8
+# straps above it only through the M7 stitches that cross its pin face, and at a 16 um pitch
+# those few stitches alone dropped over 1% per rail, so the stitches come every 4 um
 STRAP_WIDTH = 1.6
 STRAP_PITCH = 8.0
 STITCH_WIDTH = 0.544
-STITCH_PITCH = 16.0
+STITCH_PITCH = 4.0
 
 # The macros and PHY draw 44 mW, about 1.7 W/mm2 over this core, and the logic may
 # double that. The drop grows with the current density and the square of the bump
@@ -55,6 +57,9 @@ STITCH_PITCH = 16.0
 BUMP_PITCH = 40.0
 BUMP_PAD = 16.0
 BUMP_POINT_STEP = 4.0
+
+SIGNOFF_DIR = Path(__file__).resolve().parent.parent / "signoff"
+SIGNOFF_CLASSES = 4
 
 SCAN_TWINS = {"DFFHQN": "SDFH", "DFFLQN": "SDFL"}
 
@@ -253,6 +258,9 @@ def main():
     write_tcl(out / "floorplan.tcl", generator, args, core, die_width, die_height, plan, grid,
               utilization, snap_tolerance)
     write_bumps(out / "bumps.toml", generator, die_width, die_height, grid, plan["phy_box"])
+    # sign-off reads the four-class layout, so only that map replaces the committed copy
+    if args.num_classes == SIGNOFF_CLASSES:
+        (SIGNOFF_DIR / "bumps.toml").write_text((out / "bumps.toml").read_text())
 
     report = [
         f"# {generator}",
@@ -433,14 +441,19 @@ def write_tcl(path, generator, args, core, die_width, die_height, plan, grid, ut
 
 
 def write_bumps(path, generator, die_width, die_height, grid, opening):
+    # Both nets share each row of bumps, and the first row sits just clear of the opening,
+    # because the PHY draws a third of the macro power from the straps above its face
     half = BUMP_PAD / 2
     first_vdd = grid["vdd_offset"] + math.ceil((half - grid["vdd_offset"]) / grid["pitch"]) * grid["pitch"]
+    first_row = opening[3] + half
+    while first_row - BUMP_PITCH - half >= 0:
+        first_row -= BUMP_PITCH
     lines = [f"# {generator}", "[power]"]
     for net, offset, shift in (("VDD", grid["vdd_offset"], 0.0), ("VSS", grid["vss_offset"], BUMP_PITCH / 2)):
         points = []
         x = first_vdd + shift
         while x + half <= die_width:
-            y = half + shift
+            y = first_row
             while y + half <= die_height:
                 pad = (x - half, y - half, x + half, y + half)
                 clear = (pad[2] <= opening[0] or pad[0] >= opening[2]

@@ -1,4 +1,4 @@
-include = "signoff/d2d_adapter.limits.toml"
+include = ["signoff/d2d_adapter.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -19,6 +19,11 @@ sdc = ["constraints/shift.sdc"]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+# supply bumps from the floorplan, as the static drop is fed
+[[rebuilt]]
+committed = "signoff/bumps.toml"
+built = "build/flow/floorplan/c4/bumps.toml"
 
 [[macro]]
 name = "fakeram_256x64"
