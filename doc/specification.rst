@@ -299,7 +299,7 @@ The first routed layout gave 325.7 ps of insertion at SS in functional mode and 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins, M7 stitches every 16 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY. The macros and the PHY draw 44 mW (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. A drop that grows with current density and with the square of the bump pitch gives about 1.9% per rail at twice the macro density, within the specification's 2%. Signals stay on M1 to M7, and M8 and M9 carry supply only.
+The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins (two M6 straps per net across each PHY supply pin), M7 stitches every 4 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY, its first pair of M8 straps 1 um above the opening. The macros and the PHY draw 44 mW (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. Both rails share each bump row, the first row just clear of the PHY opening. A drop that grows with current density and with the square of the bump pitch was expected at about 1.9% per rail. Sign-off measured 2.38% on VDD and 2.79% on VSS at the PHY, over the specification's 2%: most of it is lateral conduction in the M8/M9 mesh between bumps 40 um apart, and the PHY's own path is under 1% per rail. Signals stay on M1 to M7, and M8 and M9 carry supply only.
 
 Resets
 ------
