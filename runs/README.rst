@@ -73,6 +73,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 17,079 um2 with macros
      - 139.21 x 208.71
+   * - 005
+     - 0e4e053
+     - 4
+     - GDS
+     - 0 (sign-off +2.9)
+     - 0
+     - sign-off +3.9
+     - 0
+     - 0
+     - \-
+     - 139.21 x 208.71
 
 Records
 -------
@@ -81,3 +92,4 @@ Records
 - `002: first placement <002-first-placement.rst>`_
 - `003: testbench and mutants on the joined RTL <003-bench-and-mutants.rst>`_
 - `004: first routed layouts <004-first-routed-layout.rst>`_
+- `005: static drop at the PHY <005-static-drop.rst>`_
