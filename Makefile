@@ -285,6 +285,9 @@ ci:
 # own checks of the targets that sign-off does not measure
 include checks/checks.mk
 
+# protocol models, outside CI
+-include model/model.mk
+
 # testbench and simulation
 -include tb/bench.mk
 -include tools/sim.mk

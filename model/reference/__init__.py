@@ -8,3 +8,4 @@ from .north import beat_bytes, beat_value, flit_class, from_beats, protocol_head
 from .payloads import InitInfo, ModeInfo, init_flit, mode_flit
 from .stream import (BEAT_ENDS, BEAT_STARTS, FLIT_SIZE, PAD_MARKER, Packer, Unpacker, bytes_left,
                      pack, unpack)
+from .resume import HALF_PAYLOAD, Receiver, go_back_n, read_half
