@@ -455,7 +455,8 @@ def write_bumps(path, generator, die_width, die_height, grid, opening):
         while x + half <= die_width:
             y = first_row
             while y + half <= die_height:
-                pad = (x - half, y - half, x + half, y + half)
+                # on the nanometre grid, or a pad that abuts the opening reads as inside it
+                pad = tuple(to_nm(v) for v in (x - half, y - half, x + half, y + half))
                 clear = (pad[2] <= opening[0] or pad[0] >= opening[2]
                          or pad[3] <= opening[1] or pad[1] >= opening[3])
                 if clear:
