@@ -139,7 +139,7 @@ The receiver expects sequence number ``E`` and acknowledges ``E - 1``. It accept
 4. A data flit whose sequence number lies 1 to 128 behind ``E`` is a duplicate from a replay. It is discarded without a NAK.
 5. A data flit whose first half passes with a sequence number ahead of ``E`` counts in ``SEQ_ERRORS``, and a half that fails its CRC counts in ``CRC_ERRORS``. Either requests a NAK.
 
-A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request and the send. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while active in the retry modes, and a NAK is requested only while active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
+The PHY keeps the framing through ``rx_start``, so a half lost inside a link flit arrives as a half that fails its CRC, and only whole link flits are lost. A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. Init flits carry ``H1`` as 0, so a NAK that is due while an init flit is next to leave waits for the next data, idle or mode flit. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request and the send. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while active in the retry modes, and a NAK is requested only while active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
 
 The receiver keeps a resume point (the expected sequence number, and how many payload bytes of that flit were accepted) and the unpacker's partial flit, as they stood after the last accepted half. A replayed first half that was accepted before is skipped, so a replay neither loses nor repeats a byte.
 
@@ -182,6 +182,8 @@ The link controller has three states.
 
 After every reset of the adapter, the link controller asserts ``retrain`` until it sees ``link_up`` low, so that the far end also leaves the active state and runs the exchange. This is needed in raw mode, where the far end cannot recognise an init flit among raw flits.
 
+The PHY delivers no link flit after ``link_up`` falls, so flits in flight at the fall are lost. The ingress queue takes flits in every state, and ``tx_ready`` falls only for a pending mode change. An end that asserts ``retrain`` still sends init flits, and can complete its exchange, until ``link_up`` falls. Its far end can then send data flits that the retrain discards from its retry buffer. This loss at a restart is accepted, and the protocol layer recovers it end to end like any other restart.
+
 Init exchange
 ^^^^^^^^^^^^^
 
@@ -214,10 +216,36 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
    * - 4
      - 1
      - complete: the sender's exchange has completed
+   * - 4
+     - 2
+     - fresh: the sender has been reset since its mode was last written, taken from the far end or used in a completed exchange
 
-An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and runs the exchange again. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``.
+In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there, and its second half is ignored. An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
-The requested bit is set by a write of a new mode and cleared on becoming active. When the modes differ and only the far end's requested bit is set, the end takes the far end's mode, discards any data flits held for the old north flit size (one count in ``QUEUE_DROPS`` for the discard), and the exchange goes on. When only the end's own requested bit is set, it waits for the far end to take its mode. Any other difference of mode, or a difference of class count, is a mismatch, which holds the link in init and sets the mismatch bit of ``STATUS`` until the next entry into init.
+The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls. The fresh bit is set by a reset and cleared on a write of ``MODE``, on taking the far end's mode, and on becoming active.
+
+When the two ends' modes differ, the requested and fresh bits decide which mode both ends use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own requested
+     - Far requested
+     - Outcome
+   * - clear
+     - set
+     - the end takes the far end's mode
+   * - set
+     - clear
+     - the end waits for the far end to take its mode
+   * - set
+     - set
+     - both ends take the lower mode code
+   * - clear
+     - clear
+     - the fresh end takes the far end's mode when exactly one end is fresh, and otherwise it is a mismatch
+
+An end that takes the far end's mode discards any data flits held for the old north flit size (one count in ``QUEUE_DROPS`` for the discard), and the exchange goes on. A reset in raw mode so brings the reset end back to raw without a write of ``MODE``. A difference of class count, or a difference of mode that the table leaves as a mismatch, holds the link in init and sets the mismatch bit of ``STATUS`` until the next entry into init.
 
 Mode change
 ^^^^^^^^^^^
@@ -236,7 +264,9 @@ Configuration requests and responses, and the register map, are given in the int
 Receive path
 ------------
 
-The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. If a half that holds any of its bytes is not accepted, the flit ends with ``rx_abort`` on its last beat, and it is delivered again after the replay. A flit in a queue that has not started north when its half is rejected is removed from the queue. A flit is never ended without abort before every half that holds its bytes is accepted.
+The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). The unpacker extracts exactly one beat of each half before that half is decided, since a half's result is known when its first beat is in the extract register.
+
+If a half is not accepted, every flit still missing bytes is taken with it, including a flit whose bytes so far lie only in accepted halves. Such a flit ends with ``rx_abort`` on its last beat if it has started north, and is removed from its queue otherwise. It is delivered again after the replay, starting from the partial flit saved after the last accepted half. A decision made at register 3 in one cycle sets ``rx_abort`` at the output register from the next cycle on. A flit is never ended without abort before every half that holds its bytes is accepted.
 
 The north arbiter serves the classes in turn among those with a flit ready and a north credit. A configuration response goes first at a flit boundary.
 
@@ -299,7 +329,7 @@ The first routed layout gave 325.7 ps of insertion at SS in functional mode and 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins (two M6 straps per net across each PHY supply pin), M7 stitches every 4 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY, its first pair of M8 straps 1 um above the opening. The macros and the PHY draw 44 mW (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. Both rails share each bump row, the first row just clear of the PHY opening. A drop that grows with current density and with the square of the bump pitch was expected at about 1.9% per rail. Sign-off measured 2.38% on VDD and 2.79% on VSS at the PHY, over the specification's 2%: most of it is lateral conduction in the M8/M9 mesh between bumps 40 um apart, and the PHY's own path is under 1% per rail. Signals stay on M1 to M7, and M8 and M9 carry supply only.
+The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins (two M6 straps per net across each PHY supply pin), M7 stitches every 4 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY, its first pair of M8 straps 1 um above the opening. The macros and the PHY draw 44 mW (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. Both rails share each bump row, and the first row abuts the PHY opening along the whole of the PHY's face, because the PHY draws a third of the macro power from the straps above it. A drop that grows with current density and with the square of the bump pitch was expected at about 1.9% per rail. Sign-off measured 1.08% on VDD at the PHY and 1.20% on VSS at a class-queue regfile (sign-off run 006 on the layout of run 005). Signals stay on M1 to M7, and M8 and M9 carry supply only.
 
 Resets
 ------
