@@ -7,6 +7,7 @@ RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wil
 FLOW_SDC ?= constraints/func.sdc
 PHY_LEF ?= views/d2d_phy.lef
 PHY_LIB_SLOW ?= views/d2d_phy_ss.lib
+PHY_LIB_TYPICAL ?= views/d2d_phy_tt.lib
 PHY_LIB_FAST ?= views/d2d_phy_ff.lib
 
 FLOW_VARIANT := c$(NUM_CLASSES)
@@ -184,6 +185,7 @@ final: $(RESULTS)/6_final.gds
 HANDOFF := $(FLOW_WORK)/handoff
 VIEW_SOURCE ?= $(RESULTS)
 CORNER_LIBS_slow = $(SYNTH_LIBS)
+CORNER_LIBS_typical = $(subst _SS_,_TT_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_TYPICAL)
 CORNER_LIBS_fast = $(subst _SS_,_FF_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_FAST)
 VIEW_ENV = VIEW_ODB=$(VIEW_SOURCE)/6_final.odb VIEW_DIR=$(HANDOFF) DESIGN_NAME=$(DESIGN_NAME) \
            PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=flow/parasitics.tcl \
@@ -192,8 +194,8 @@ VIEW_ENV = VIEW_ODB=$(VIEW_SOURCE)/6_final.odb VIEW_DIR=$(HANDOFF) DESIGN_NAME=$
 views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl
 	mkdir -p $(HANDOFF) $(LOGS)
 	sed '/set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF)/model.sdc
-	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(CORNER_LIBS_slow)"; else libs="$(CORNER_LIBS_fast)"; fi; \
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)" ;; typical) libs="$(CORNER_LIBS_typical)" ;; *) libs="$(CORNER_LIBS_fast)" ;; esac; \
 	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_SDC=$(HANDOFF)/model.sdc \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
@@ -203,7 +205,8 @@ views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl
 	cp $(VIEW_SOURCE)/6_final.def $(HANDOFF)/$(DESIGN_NAME).def
 	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
 	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
-	ls -l $(HANDOFF)
+	cp $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYPICAL) $(PHY_LIB_FAST) $(HANDOFF)/
+	$(PYTHON) checks/handoff_views.py --dir $(HANDOFF) --design $(DESIGN_NAME)
 
 # ECO round on the routed database, written as the fill stage of its own variant so that the
 # flow's final report and GDS merge run on it unchanged

@@ -39,3 +39,20 @@ write_timing_model -library_name ${design}_${corner} $view_dir/${design}_${corne
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }
+
+# timing at the PHY pins: transmit pins as endpoints, receive pins as startpoints
+proc worst_slack {delay direction pins} {
+  set path [lindex [find_timing_paths -path_delay $delay $direction $pins -group_path_count 1] 0]
+  return [expr {[get_property $path slack] * 1.0}]
+}
+
+set phy_report $view_dir/${design}_${corner}_phy_pins.rpt
+set tx_pins [get_pins {u_phy/tx_* u_phy/retrain}]
+set rx_pins [get_pins {u_phy/rx_* u_phy/link_up}]
+report_checks -path_delay max -to $tx_pins -format end -group_path_count 1000 > $phy_report
+report_checks -path_delay min -to $tx_pins -format end -group_path_count 1000 >> $phy_report
+report_checks -path_delay max -from $rx_pins -format end -group_path_count 1000 >> $phy_report
+report_checks -path_delay min -from $rx_pins -format end -group_path_count 1000 >> $phy_report
+puts [format "views %s: PHY transmit pins setup %.1f ps hold %.1f ps, receive pins setup %.1f ps hold %.1f ps" $corner \
+  [worst_slack max -to $tx_pins] [worst_slack min -to $tx_pins] \
+  [worst_slack max -from $rx_pins] [worst_slack min -from $rx_pins]]
