@@ -84,6 +84,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - \-
      - 139.21 x 208.71
+   * - 006
+     - 0e4e053
+     - 4
+     - sign-off ir on the layout of run 005
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 139.21 x 208.71
 
 Records
 -------
@@ -93,3 +104,4 @@ Records
 - `003: testbench and mutants on the joined RTL <003-bench-and-mutants.rst>`_
 - `004: first routed layouts <004-first-routed-layout.rst>`_
 - `005: static drop at the PHY <005-static-drop.rst>`_
+- `006: bump row along the PHY <006-bump-row.rst>`_
