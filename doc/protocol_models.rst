@@ -252,7 +252,7 @@ Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections nam
 Decisions taken in the models
 -----------------------------
 
-The models take the following rules where the specification was silent. The specification now states each of them, and narrows the north arbiter to service in turn.
+The models take the following rules where the specification was silent. The specification states each of them, and narrows the north arbiter to service in turn, except the last two, which the RTL does not follow. There the decision on a half travels with its last beat through registers 4 to 8, and up to three beats of a half are extracted before it is decided and are undone if it is rejected. The pipeline model is therefore more eager than the RTL at these two points, and its results do not cover the RTL's timing of aborts.
 
 .. list-table::
    :header-rows: 1
@@ -366,4 +366,4 @@ Each counterexample gives one directed sequence for the top-level testbench, num
 Not checked
 -----------
 
-Three or more modes, so a conflict among three modes and the change between retry-256 and retry-68 with its pools, were not checked. Flits held for the old north flit size at a mode change, configuration requests and responses, more than two classes, a class count mismatch, and the latencies are outside the models. Faults in the configurations with mode changes, resets together with mode changes beyond one write, and data from both ends at full rate were cut to keep each run within five minutes. A raw flit that happens to pass both CRCs with kind init is not modeled.
+The RTL cancels a pending change when it takes the far end's mode, where the message model keeps it, and it asserts ``retrain`` in init for any pending change, where the model does so only at the writing end. With two modes both give the same outcome. Three or more modes, so a conflict among three modes and the change between retry-256 and retry-68 with its pools, were not checked. Flits held for the old north flit size at a mode change, configuration requests and responses, more than two classes, a class count mismatch, and the latencies are outside the models. Faults in the configurations with mode changes, resets together with mode changes beyond one write, and data from both ends at full rate were cut to keep each run within five minutes. A raw flit that happens to pass both CRCs with kind init is not modeled.

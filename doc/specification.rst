@@ -222,7 +222,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
 
 In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there, and its second half is ignored. An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
-The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls. The fresh bit is set by a reset and cleared on a write of ``MODE``, on taking the far end's mode, and on becoming active.
+The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active.
 
 When the two ends' modes differ, the requested and fresh bits decide which mode both ends use.
 
@@ -264,9 +264,9 @@ Configuration requests and responses, and the register map, are given in the int
 Receive path
 ------------
 
-The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). The unpacker extracts exactly one beat of each half before that half is decided, since a half's result is known when its first beat is in the extract register.
+The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). The unpacker extracts a half's beats before the half is decided, and a rejected half restores the partial flit and the queues' write pointers as they stood after the last accepted half.
 
-If a half is not accepted, every flit still missing bytes is taken with it, including a flit whose bytes so far lie only in accepted halves. Such a flit ends with ``rx_abort`` on its last beat if it has started north, and is removed from its queue otherwise. It is delivered again after the replay, starting from the partial flit saved after the last accepted half. A decision made at register 3 in one cycle sets ``rx_abort`` at the output register from the next cycle on. A flit is never ended without abort before every half that holds its bytes is accepted.
+If a half is not accepted, every flit still missing bytes is taken with it, including a flit whose bytes so far lie only in accepted halves. Such a flit ends with ``rx_abort`` on its last beat if it has started north, and is removed from its queue otherwise. It is delivered again after the replay, starting from the partial flit saved after the last accepted half. The decision on a half travels with its last beat through registers 4 to 8, and the start rule above keeps a flit's last beat from reaching the output register ahead of the decision on every half that holds its bytes. A flit is never ended without abort before every half that holds its bytes is accepted.
 
 The north arbiter serves the classes in turn among those with a flit ready and a north credit. A configuration response goes first at a flit boundary.
 

@@ -100,6 +100,8 @@ module d2d_adapter #(
   logic [23:0] init_received_info;
   logic        mode_received;
   logic [7:0]  mode_received_info;
+  logic        flit_waiting;
+  logic        raw_open;
   logic        tx_drained;
   logic        rx_queues_empty;
   logic        replay_started;
@@ -136,6 +138,8 @@ module d2d_adapter #(
     .init_received_info(init_received_info),
     .mode_received     (mode_received),
     .mode_received_info(mode_received_info),
+    .flit_waiting      (flit_waiting),
+    .raw_open          (raw_open),
     .tx_drained        (tx_drained),
     .rx_queues_empty   (rx_queues_empty),
     .replay_started    (replay_started),
@@ -169,7 +173,6 @@ module d2d_adapter #(
   logic         ingress_beat_last;
   logic         flit_taken;
   logic [1:0]   flit_taken_class;
-  logic         flit_waiting;
   logic         ingress_empty;
 
   tx_ingress u_tx_ingress (
@@ -226,6 +229,7 @@ module d2d_adapter #(
     .tx_flush        (tx_flush),
     .init_request    (init_request),
     .mode_request    (mode_request),
+    .raw_open        (raw_open),
     .beat_valid      (ingress_beat_valid),
     .beat_data       (ingress_beat_data),
     .beat_first      (ingress_beat_first),

@@ -27,6 +27,8 @@ module link_ctrl
   input  logic [23:0] init_received_info,
   input  logic        mode_received,
   input  logic [7:0]  mode_received_info,
+  input  logic        flit_waiting,
+  output logic        raw_open,
 
   // transmit and receive status
   input  logic        tx_drained,
@@ -67,6 +69,7 @@ module link_ctrl
   logic        init_outstanding;
   logic        answer_pending;
   logic        received_valid;
+  logic        fresh;
 
   // mode change registers
   logic [1:0]  mode_target;
@@ -116,6 +119,7 @@ module link_ctrl
   logic [3:0] far_names;
   logic       far_received;
   logic       far_complete;
+  logic       far_fresh;
 
   assign far_mode = init_received_info[1:0];
   assign far_classes = init_received_info[4:2];
@@ -124,6 +128,7 @@ module link_ctrl
   assign far_names = init_received_info[15:12];
   assign far_received = init_received_info[16];
   assign far_complete = init_received_info[17];
+  assign far_fresh = init_received_info[18];
 
   // received mode flit fields
   logic [1:0] received_mode;
@@ -154,7 +159,7 @@ module link_ctrl
   // reserved fields
   logic unused_fields;
 
-  assign unused_fields = ^{init_received_info[23:18], init_received_info[7:6], mode_received_info[7:3], cfg_request[63:34], cfg_request[31:16], cfg_request[7:1]};
+  assign unused_fields = ^{init_received_info[23:19], init_received_info[7:6], mode_received_info[7:3], cfg_request[63:34], cfg_request[31:16], cfg_request[7:1]};
 
   // state transitions
   logic link_down;
@@ -162,6 +167,7 @@ module link_ctrl
   logic restart;
   logic enter_init;
   logic init_flit_in_init;
+  logic init_flit_taken;
   logic become_active;
 
   assign link_down = !link_init && !link_active;
@@ -169,11 +175,17 @@ module link_ctrl
   assign restart = link_active && init_received && far_exchange != far_number;
   assign enter_init = link_rise || restart;
   assign init_flit_in_init = link_init && !exchange_done && init_received;
+  assign init_flit_taken = init_flit_in_init || restart;
   assign become_active = link_init && (far_done ? exchange_done && !init_outstanding : activation_requested && init_sent);
 
-  // exchange checks on a received init flit
+  // exchange checks on a received init flit, a restart flit included
   logic class_match;
   logic mode_match;
+  logic far_legal;
+  logic both_requested;
+  logic none_requested;
+  logic far_wins;
+  logic own_wins;
   logic adopt;
   logic far_will_adopt;
   logic mismatch_now;
@@ -182,8 +194,15 @@ module link_ctrl
 
   assign class_match = far_classes == CLASS_COUNT;
   assign mode_match = far_mode == mode;
-  assign adopt = init_flit_in_init && class_match && !mode_match && far_requested && !mode_requested && far_mode != MODE_ILLEGAL && !mode_write;
-  assign far_will_adopt = class_match && !mode_match && mode_requested && !far_requested;
+  assign far_legal = far_mode != MODE_ILLEGAL;
+  assign both_requested = far_requested && mode_requested;
+  assign none_requested = !far_requested && !mode_requested;
+
+  // requested beats not requested, the lower code wins between two requests, and a fresh end follows
+  assign far_wins = (far_requested && !mode_requested) || (both_requested && far_mode < mode) || (none_requested && fresh && !far_fresh);
+  assign own_wins = (mode_requested && !far_requested) || (both_requested && mode < far_mode) || (none_requested && far_fresh && !fresh);
+  assign adopt = init_flit_taken && class_match && !mode_match && far_legal && far_wins && !mode_write;
+  assign far_will_adopt = class_match && !mode_match && far_legal && own_wins;
   assign mismatch_now = !class_match || (!mode_match && !adopt && !far_will_adopt);
   assign named_now = class_match && (mode_match || adopt) && far_received && far_names == exchange_number;
   assign complete = link_init && !exchange_done && far_named_us && queues_clear && !mismatch;
@@ -286,10 +305,15 @@ module link_ctrl
     end
   end
 
-  // exchange progress
+  // a restart flit opens the new exchange, and cannot yet name its number
   always_ff @(posedge clk) begin
-    if (reset || enter_init) begin
+    if (reset || link_rise) begin
       mismatch <= 1'b0;
+      far_named_us <= 1'b0;
+      far_done <= 1'b0;
+    end
+    else if (restart) begin
+      mismatch <= mismatch_now;
       far_named_us <= 1'b0;
       far_done <= 1'b0;
     end
@@ -355,12 +379,27 @@ module link_ctrl
   end
 
   // answer only a far end that has not completed, so two active ends never answer each other
+  logic answer_now;
+
+  assign answer_now = link_active && init_received && !far_complete && !restart && !raw_open;
+
   always_ff @(posedge clk) begin
     if (reset || !link_up || enter_init || answer_issue) begin
       answer_pending <= 1'b0;
     end
-    else if (link_active && init_received && !far_complete) begin
+    else if (answer_now) begin
       answer_pending <= 1'b1;
+    end
+  end
+
+  // The first raw flit after an exchange waits for this grant, which ends the answers. It is
+  // given only with no answer due, so every answer leaves ahead of the raw flits.
+  always_ff @(posedge clk) begin
+    if (reset || !link_active || enter_init) begin
+      raw_open <= 1'b0;
+    end
+    else if (mode == MODE_RAW && flit_waiting && !answer_now && !answer_pending && !init_outstanding) begin
+      raw_open <= 1'b1;
     end
   end
 
@@ -382,7 +421,7 @@ module link_ctrl
     end
   end
 
-  assign init_info = {6'd0, exchange_done, received_valid, far_number, exchange_number, 2'd0, mode_requested, CLASS_COUNT, mode};
+  assign init_info = {5'd0, fresh, exchange_done, received_valid, far_number, exchange_number, 2'd0, mode_requested, CLASS_COUNT, mode};
 
   // mode, pending mode and adoption
   logic [1:0] mode_next;
@@ -390,6 +429,7 @@ module link_ctrl
   logic       pending_next;
   logic       writer_next;
   logic       requested_next;
+  logic       fresh_next;
   logic       far_drained_next;
   logic       flush_next;
   logic       drop_event;
@@ -401,6 +441,7 @@ module link_ctrl
     pending_next = change_pending;
     writer_next = change_writer;
     requested_next = mode_requested;
+    fresh_next = fresh;
     far_drained_next = far_drained;
     flush_next = 1'b0;
     drop_event = 1'b0;
@@ -415,9 +456,14 @@ module link_ctrl
       drop_event = size_changes(mode, mode_target) && !tx_drained;
     end
 
+    if (init_flit_taken && mode_match && !change_pending) begin
+      requested_next = 1'b0;
+    end
+
     if (adopt) begin
       mode_next = far_mode;
       target_next = far_mode;
+      fresh_next = 1'b0;
       pending_next = 1'b0;
       writer_next = 1'b0;
       far_drained_next = 1'b0;
@@ -443,8 +489,12 @@ module link_ctrl
       end
     end
 
+    // a change written in init keeps its requested bit through an exchange that ends before the retrain
     if (become_active) begin
-      requested_next = 1'b0;
+      fresh_next = 1'b0;
+      if (!change_pending) begin
+        requested_next = 1'b0;
+      end
     end
 
     if (mode_write) begin
@@ -452,6 +502,7 @@ module link_ctrl
       pending_next = 1'b1;
       writer_next = 1'b1;
       requested_next = 1'b1;
+      fresh_next = 1'b0;
       mode_timer_restart = 1'b1;
       if (!change_pending) begin
         far_drained_next = 1'b0;
@@ -466,6 +517,7 @@ module link_ctrl
       change_pending <= 1'b0;
       change_writer <= 1'b0;
       mode_requested <= 1'b0;
+      fresh <= 1'b1;
       far_drained <= 1'b0;
       tx_flush <= 1'b0;
     end
@@ -475,6 +527,7 @@ module link_ctrl
       change_pending <= pending_next;
       change_writer <= writer_next;
       mode_requested <= requested_next;
+      fresh <= fresh_next;
       far_drained <= far_drained_next;
       tx_flush <= flush_next;
     end
@@ -662,6 +715,7 @@ module link_ctrl
   a_mode_sent: assert property (@(posedge clk) disable iff (!reset_seen || reset) !mode_sent || mode_outstanding);
   a_state: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(link_init && link_active));
   a_mode_stable: assert property (@(posedge clk) disable iff (!reset_seen || reset) !link_active || !$past(link_active) || mode == $past(mode));
+  a_raw_after_answers: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(raw_open && (answer_pending || init_outstanding)));
 `endif
 
 endmodule

@@ -159,6 +159,7 @@ module rx_checker
   logic       in_order;
   logic       nak_request;
   logic       link_flit_good;
+  logic       control_good;
   logic       raw_stream;
   logic       raw_window;
   logic       raw_init;
@@ -205,6 +206,8 @@ module rx_checker
   assign accept_now = raw_active ? !(raw_window && raw_init) : crc_pass;
   assign in_order = close_second && second_stream && crc_pass && !raw_active;
   assign link_flit_good = close_second && crc_pass && first_pass && (!raw_active || raw_window);
+  // init and mode flits hold their payload in the first half, so the retry modes act on it there
+  assign control_good = (mode == MODE_RAW) ? link_flit_good : close_first && crc_pass;
   assign nak_request = retry_active && ((valid_2 && (index_2 == 3'd3 || index_2 == 3'd7) && !crc_pass) || (close_first && crc_pass && kind_3 == KIND_DATA && sequence_ahead != 8'd0 && !sequence_ahead[7]));
 
   always_ff @(posedge clk) begin
@@ -296,15 +299,17 @@ module rx_checker
       seq_error <= 1'b0;
     end
     else begin
-      init_received <= link_flit_good && kind_3 == KIND_INIT;
-      mode_received <= link_flit_good && retry_active && kind_3 == KIND_MODE;
+      init_received <= control_good && kind_3 == KIND_INIT;
+      mode_received <= control_good && retry_active && kind_3 == KIND_MODE;
       far_ack_valid <= link_flit_good && retry_active && kind_3 != KIND_INIT;
       crc_error <= valid_2 && (index_2 == 3'd3 || index_2 == 3'd7) && !crc_pass && !raw_active && (link_active || link_init);
       seq_error <= retry_active && close_first && crc_pass && kind_3 == KIND_DATA && sequence_ahead != 8'd0 && !sequence_ahead[7];
     end
-    if (link_flit_good) begin
+    if (control_good) begin
       init_received_info <= info_3;
       mode_received_info <= info_3[7:0];
+    end
+    if (link_flit_good) begin
       far_ack <= second_header_3[7:0];
       far_nak <= second_header_3[8];
       far_credit_class <= second_header_3[10:9];

@@ -11,6 +11,7 @@ module tx_packer
   input  logic                   tx_flush,
   input  logic                   init_request,
   input  logic                   mode_request,
+  input  logic                   raw_open,
 
   // from tx_ingress
   input  logic                   beat_valid,
@@ -99,7 +100,7 @@ module tx_packer
 
   assign slot_data = slot_kind == KIND_DATA && !slot_replay;
   assign first_arrives = beat_valid && beat_first;
-  assign data_admit = link_active && !(mode_retry && window_full);
+  assign data_admit = link_active && (mode_retry ? !window_full : raw_open);
   assign replay_wait = replay_active && mode_retry && link_active;
 
   // a reserved flit goes first, since its beats are already on their way

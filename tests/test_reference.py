@@ -25,7 +25,7 @@ RESPONSE_TABLE = [("write", 0, 0), ("address", 15, 8), ("error", 16, 16), ("valu
 # as (field, link byte, msb, lsb)
 INIT_TABLE = [("mode", 2, 1, 0), ("classes", 2, 4, 2), ("requested", 2, 5, 5),
               ("exchange", 3, 3, 0), ("far_exchange", 3, 7, 4),
-              ("received", 4, 0, 0), ("complete", 4, 1, 1)]
+              ("received", 4, 0, 0), ("complete", 4, 1, 1), ("fresh", 4, 2, 2)]
 MODE_TABLE = [("mode", 2, 1, 0), ("drained", 2, 2, 2)]
 
 
@@ -184,7 +184,7 @@ def test_payload_bytes_per_beat():
 
 
 def test_init_idle_and_mode_flits():
-    info = InitInfo(Mode.RETRY_68, 4, True, 9, 3, True, False)
+    info = InitInfo(Mode.RETRY_68, 4, True, 9, 3, True, False, True)
     parsed = parse(init_flit(info))
     assert parsed.h0 == H0(Kind.INIT) and parsed.h1.encode() == 0
     assert InitInfo.decode(parsed.payload) == info

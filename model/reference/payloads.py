@@ -14,6 +14,7 @@ class InitInfo:
     far_exchange: int
     received: bool
     complete: bool
+    fresh: bool
 
     def encode(self):
         image = bytearray(FLIT_BYTES)
@@ -21,7 +22,9 @@ class InitInfo:
                     | put(self.classes, 2, 3, "class count")
                     | put(self.requested, 5, 1, "requested"))
         image[3] = put(self.exchange, 0, 4, "exchange") | put(self.far_exchange, 4, 4, "far exchange")
-        image[4] = put(self.received, 0, 1, "received") | put(self.complete, 1, 1, "complete")
+        image[4] = (put(self.received, 0, 1, "received")
+                    | put(self.complete, 1, 1, "complete")
+                    | put(self.fresh, 2, 1, "fresh"))
         return extract_payload(image)
 
     @classmethod
@@ -35,6 +38,7 @@ class InitInfo:
             far_exchange=get(image[3], 4, 4),
             received=bool(get(image[4], 0, 1)),
             complete=bool(get(image[4], 1, 1)),
+            fresh=bool(get(image[4], 2, 1)),
         )
 
 
