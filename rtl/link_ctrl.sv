@@ -489,8 +489,9 @@ module link_ctrl
       end
     end
 
-    // a change written in init keeps its requested bit through an exchange that ends before the retrain
-    if (become_active) begin
+    // Cleared as the exchange completes, so the final init flit already shows them clear. A change
+    // written in init keeps its requested bit through an exchange that ends before the retrain
+    if (complete) begin
       fresh_next = 1'b0;
       if (!change_pending) begin
         requested_next = 1'b0;
