@@ -183,7 +183,9 @@ final: $(RESULTS)/6_final.gds
 # in a session of its own; the timing models come from constraints without port drivers, which
 # would otherwise be counted into every arc
 HANDOFF := $(FLOW_WORK)/handoff
-VIEW_SOURCE ?= $(RESULTS)
+ECO_VARIANT := $(FLOW_VARIANT)_eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
+VIEW_SOURCE ?= $(ECO_RESULTS)
 CORNER_LIBS_slow = $(SYNTH_LIBS)
 CORNER_LIBS_typical = $(subst _SS_,_TT_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_TYPICAL)
 CORNER_LIBS_fast = $(subst _SS_,_FF_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_FAST)
@@ -209,10 +211,10 @@ views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl
 	$(PYTHON) checks/handoff_views.py --dir $(HANDOFF) --design $(DESIGN_NAME)
 
 # ECO round on the routed database, written as the fill stage of its own variant so that the
-# flow's final report and GDS merge run on it unchanged
-ECO_VARIANT := $(FLOW_VARIANT)_eco
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
-eco: $(RESULTS)/6_final.gds flow/eco.tcl
+# flow's final report and GDS merge run on it unchanged. Its layout is the one signed off
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -221,10 +223,10 @@ eco: $(RESULTS)/6_final.gds flow/eco.tcl
 
 # picture of the final layout, drawn from its DEF
 FINAL_IMAGE_WIDTH ?= 1200
-picture-final: $(RESULTS)/6_final.gds flow/final_picture.tcl
+picture-final: $(ECO_RESULTS)/6_final.gds flow/final_picture.tcl
 	mkdir -p $(FLOW_WORK)/images
 	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=$(FINAL_IMAGE_WIDTH) \
-	  DEF_FILE=$(RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
+	  DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
 	  $(VIEW_RUN) flow/final_picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
 
 # equivalence of the placed netlist with the RTL, in functional mode with the chains idle;
@@ -260,14 +262,17 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: signoff-function signoff-early test ci signoff
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# the whole sign-off: every stage from synthesis to the GDS, the sign-off command and the own checks
+# the whole sign-off: every stage from synthesis to the GDS, the ECO round and the hand-off views,
+# the sign-off command and the own checks
 signoff:
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME); \
 	  status=$$?; $(MAKE) --no-print-directory check-own || status=1; exit $$status
 

@@ -84,7 +84,7 @@ check-reset-x-netlist: $(CHECK_CELLS) $(CHECK_PHY_MODEL) checks/reset_x.sv
 # scan shift through every chain of the netlist written from the latest layout database;
 # SCAN_NETLIST names a netlist to take instead
 SCAN_WORK := $(CHECKS_WORK)/scan
-SCAN_ODB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+SCAN_ODB = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
 SCAN_NETLIST ?=
 SCAN_INPUT = $(or $(SCAN_NETLIST),$(SCAN_WORK)/layout.v)
 
@@ -107,7 +107,7 @@ endif
 	  $(call check_verdict,scan_shift,$(SCAN_WORK)/shift.log)
 
 # threshold mix of the latest layout, or of the synthesized netlist before there is one
-VT_DESIGN = $(firstword $(wildcard $(RESULTS)/6_final.def $(PLACED_DEF) $(RESULTS)/1_2_yosys.v))
+VT_DESIGN = $(firstword $(wildcard $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final.def $(PLACED_DEF) $(RESULTS)/1_2_yosys.v))
 
 check-vt: checks/vt_share.py
 	@test -n "$(VT_DESIGN)" || { echo "vt_share: FAIL, no DEF or netlist in $(RESULTS)"; exit 1; }
@@ -116,8 +116,8 @@ check-vt: checks/vt_share.py
 # insertion and skew of the built tree, in both modes at the slow and fast corners; the
 # memories have a typical view only, which stands in at both corners
 CLOCK_WORK := $(CHECKS_WORK)/clock
-CLOCK_TREE_ODB = $(firstword $(wildcard $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
-CLOCK_TREE_SPEF = $(if $(filter %/6_final.odb,$(CLOCK_TREE_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+CLOCK_TREE_ODB = $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+CLOCK_TREE_SPEF = $(if $(filter %/6_final.odb,$(CLOCK_TREE_ODB)),$(wildcard $(dir $(CLOCK_TREE_ODB))6_final.spef))
 CLOCK_LIBS_slow = $(SYNTH_LIBS)
 CLOCK_LIBS_fast = $(subst _SS_,_FF_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))) $(PHY_LIB_FAST)
 

@@ -89,6 +89,8 @@ export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/post_cts.tcl
 # than the flow did, mostly on scan paths from flop to flop under one leaf, so the margin covers that.
 # The slew margin keeps the scan enable tree under the limit once it is routed
 export HOLD_SLACK_MARGIN = 40
+# Sign-off read setup 3 ps over zero where the flow had repaired to zero, so repair aims higher
+export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 10
 export SCAN_ENABLE_PORT = scan_en
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/d2d_adapter/c4/1_2_yosys.v"
-def = "build/flow/results/asap7/d2d_adapter/c4/6_final.def"
-gds = "build/flow/results/asap7/d2d_adapter/c4/6_final.gds"
+def = "build/flow/results/asap7/d2d_adapter/c4_eco/6_final.def"
+gds = "build/flow/results/asap7/d2d_adapter/c4_eco/6_final.gds"
 
 [[mode]]
 name = "func"
