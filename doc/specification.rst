@@ -222,7 +222,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
 
 In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there, and its second half is ignored. An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
-The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active.
+The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls, and the end then sends mode flits as for a change written while active, until ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active. Both bits are cleared as the exchange completes, so the final init flit already shows them clear.
 
 When the two ends' modes differ, the requested and fresh bits decide which mode both ends use.
 
@@ -334,7 +334,7 @@ The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 suppl
 Resets
 ------
 
-``rst_n`` is asynchronous and active low, and is synchronized to ``lclk`` for both assertion and release. The ports close one cycle before the logic enters reset and open one cycle after it leaves, so that no port takes a transfer while the logic behind it is in reset, and every port signal changes only on ``lclk`` edges. The timing at the ports and the minimum length of 8 ``lclk`` cycles are given in the interface description (Possumhaw-D2D interface, Reset at the ports). A reset clears every register, sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared, and no memory is read before it is written.
+``rst_n`` is asynchronous and active low, and is synchronized to ``lclk`` for both assertion and release. The ports close one cycle before the logic enters reset and open one cycle after it leaves, so that no port takes a transfer while the logic behind it is in reset, and every port signal changes only on ``lclk`` edges. The timing at the ports and the minimum length of 8 ``lclk`` cycles are given in the interface description (Possumhaw-D2D interface, Reset at the ports). A reset clears every register but the one that retimes ``link_up``, which follows the PHY pin through the reset so that the link controller never reads a fall of ``link_up`` as the reset ends. It sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared, and no memory is read before it is written.
 
 Latency
 -------

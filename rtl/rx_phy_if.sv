@@ -30,13 +30,17 @@ module rx_phy_if (
     if (reset) begin
       beat_valid <= 1'b0;
       beat_start <= 1'b0;
-      link_up <= 1'b0;
     end
     else begin
       beat_valid <= capture_valid;
       beat_start <= capture_start;
-      link_up <= capture_link_up;
     end
+  end
+
+  // link_up follows the pin through a reset: a register cleared by the reset would read as a fall
+  // of link_up as the reset ends, and end the retrain that the reset asserts
+  always_ff @(posedge clk) begin
+    link_up <= capture_link_up;
   end
 
 endmodule
