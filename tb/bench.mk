@@ -2,11 +2,11 @@ BENCH_TOP := d2d_tb
 BENCH_DIR ?= build/tb/bench
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 1.0
-BENCH_RUNS ?= workload latency stream68 errors credits config modes link reset
+BENCH_RUNS ?= workload latency stream68 errors credits config modes link exchange reset
 
 # the phy stub of rtl/ gives way to the simulation model in tb/
 BENCH_RTL_SOURCES ?= $(or $(RTL_FILES),$(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-BENCH_RTL := $(filter-out rtl/d2d_phy.sv,$(BENCH_RTL_SOURCES)) $(sort $(wildcard sim/*.sv))
+BENCH_RTL := $(filter-out rtl/d2d_phy.sv %/d2d_phy.sv,$(BENCH_RTL_SOURCES)) $(sort $(wildcard sim/*.sv))
 BENCH_FILES := tb/d2d_phy_pkg.sv tb/d2d_phy_model.sv tb/d2d_link_pkg.sv tb/d2d_far_end_pkg.sv tb/d2d_north_pkg.sv tb/d2d_tb.sv
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 

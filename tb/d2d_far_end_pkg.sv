@@ -30,6 +30,12 @@ package d2d_far_end_pkg;
     int pending_mode;
     bit mode_pending;
     bit requested;
+    bit fresh;
+    bit hold_exchange;
+    bit silent_init;
+    bit no_timeout;
+    bit raw_sent_active;
+    int ack_cap;
     bit writer;
     bit far_drained;
     bit mode_flit_due;
@@ -131,6 +137,26 @@ package d2d_far_end_pkg;
     int peer_counts_seen [4];
     int peer_data_flits;
     bit raw_init_window;
+    int inits_after_raw;
+
+    // the peer's init flits, bytes 2 to 4, and its fresh bit as the rules allow it
+    longint peer_init_at [$];
+    logic [23:0] peer_init_bytes [$];
+    int peer_fresh_expect;
+    bit peer_mode_differed;
+
+    // H1 of the peer's replays and first counts after each exchange
+    longint replay_h1_cycle [$];
+    int replay_h1_ack [$];
+    int replay_h1_class [$];
+    int replay_h1_count [$];
+    int first_count [4];
+    longint own_replay_at [int];
+    longint own_data_at [int];
+    longint own_init_at [$];
+    bit own_init_complete [$];
+    longint drained_at;
+    longint peer_first_raw_at;
 
     // far-end state in the cycle each peer flit started at the pins
     int start_state [longint];
@@ -185,6 +211,17 @@ package d2d_far_end_pkg;
       raw_sent = 0;
       mode = MODE_RETRY_256;
       pending_mode = MODE_RETRY_256;
+      fresh = 1;
+      hold_exchange = 0;
+      silent_init = 0;
+      no_timeout = 0;
+      raw_sent_active = 0;
+      ack_cap = -1;
+      inits_after_raw = 0;
+      peer_fresh_expect = -1;
+      peer_mode_differed = 0;
+      drained_at = -1;
+      peer_first_raw_at = -1;
       state = STATE_DOWN;
       xnum = 4'($urandom);
       answer_active_init = 1;
@@ -266,6 +303,7 @@ package d2d_far_end_pkg;
         peer_count[cls] = 0;
         delivered[cls] = 0;
         peer_counts_seen[cls] = 0;
+        first_count[cls] = -1;
       end
       far_x_valid = 0;
       mismatch = 0;
@@ -318,6 +356,9 @@ package d2d_far_end_pkg;
     endfunction
 
     function int ack_now();
+      if (ack_cap >= 0) begin
+        return ack_cap;
+      end
       return (expect_seq - 1) & 255;
     endfunction
 
@@ -335,6 +376,8 @@ package d2d_far_end_pkg;
       started_pending = 0;
       shadow_nak_owed = 0;
       shadow_nak_active = 0;
+      peer_fresh_expect = 1;
+      peer_mode_differed = 0;
     endfunction
 
     // state changes
@@ -364,7 +407,11 @@ package d2d_far_end_pkg;
       state = STATE_ACTIVE;
       active_init_due = !peer_complete;
       raw_init_window = mode == MODE_RAW;
-      requested = 0;
+      raw_sent_active = 0;
+      if (!mode_pending) begin
+        requested = 0;
+      end
+      fresh = 0;
       active_since = cycle;
       exchanges++;
       for (int cls = 0; cls < 4; cls++) begin
@@ -374,6 +421,7 @@ package d2d_far_end_pkg;
     endfunction
 
     function void write_mode(int new_mode);
+      fresh = 0;
       if (new_mode == mode) begin
         return;
       end
@@ -389,9 +437,16 @@ package d2d_far_end_pkg;
     endfunction
 
     // a reset of this end, taking the link down with retrain or restarting the exchange alone
-    function void restart(bit with_retrain);
+    function void restart(bit with_retrain, bit as_reset = 0);
       for (int cls = 0; cls < 4; cls++) begin
         held[cls] = 0;
+      end
+      if (as_reset) begin
+        mode = MODE_RETRY_256;
+        fresh = 1;
+        if (state != STATE_DOWN) begin
+          go_down();
+        end
       end
       mode_pending = 0;
       requested = 0;
@@ -429,6 +484,7 @@ package d2d_far_end_pkg;
             take_init(flit.data);
             return;
           end
+          inits_after_raw++;
           fail($sformatf("%s: a well-formed init flit arrived after the first raw flit of the exchange", name));
           return;
         end
@@ -514,6 +570,8 @@ package d2d_far_end_pkg;
       logic [3:0] peer_saw;
       bit peer_received;
       bit peer_complete;
+      bit peer_fresh;
+      bit take;
       peer_mode = int'(data[8 * 2 +: 2]);
       peer_count_classes = int'(data[8 * 2 + 2 +: 3]);
       peer_requested = data[8 * 2 + 5];
@@ -521,12 +579,14 @@ package d2d_far_end_pkg;
       peer_saw = data[8 * 3 + 4 +: 4];
       peer_received = data[8 * 4];
       peer_complete = data[8 * 4 + 1];
+      peer_fresh = data[8 * 4 + 2];
       far_info_mode = peer_mode;
       far_info_classes = peer_count_classes;
       far_info_valid = 1;
       if (state == STATE_ACTIVE) begin
         if (far_x_valid && peer_x == far_x) begin
-          if (answer_active_init && !peer_complete) begin
+          // in raw mode the far end can no longer tell an init flit from data once a raw flit has left
+          if (answer_active_init && !peer_complete && !(mode == MODE_RAW && raw_sent_active)) begin
             init_answers++;
           end
           return;
@@ -540,19 +600,35 @@ package d2d_far_end_pkg;
       if (peer_count_classes != classes) begin
         mismatch = 1;
       end
+      if (peer_mode == mode && !mode_pending) begin
+        requested = 0;
+      end
+
+      // which mode both ends use when they differ
+      take = 0;
       if (peer_mode != mode) begin
-        if (peer_requested && !requested) begin
-          if ((peer_mode == MODE_RETRY_68) != (mode == MODE_RETRY_68)) begin
-            drops += int'(pk_busy);
-            pk_busy = 0;
-          end
-          mode = peer_mode;
+        if (requested != peer_requested) begin
+          take = peer_requested;
         end
-        else if (!(requested && !peer_requested)) begin
+        else if (requested) begin
+          take = peer_mode < mode;
+        end
+        else if (fresh != peer_fresh) begin
+          take = fresh;
+        end
+        else begin
           mismatch = 1;
         end
       end
-      if (!mismatch && received_bit() && peer_mode == mode && peer_count_classes == classes && peer_received && peer_saw == xnum) begin
+      if (take) begin
+        if ((peer_mode == MODE_RETRY_68) != (mode == MODE_RETRY_68)) begin
+          drops += int'(pk_busy);
+          pk_busy = 0;
+        end
+        mode = peer_mode;
+        fresh = 0;
+      end
+      if (!mismatch && received_bit() && peer_mode == mode && peer_count_classes == classes && peer_received && peer_saw == xnum && (!hold_exchange || peer_complete)) begin
         complete(peer_complete);
       end
     endfunction
@@ -708,6 +784,9 @@ package d2d_far_end_pkg;
       well_formed = half_ok(data, 0) && half_ok(data, 1);
       if (mode == MODE_RAW && began == STATE_ACTIVE && !(window && well_formed && kind == KIND_INIT)) begin
         flit.raw = 1;
+        if (peer_first_raw_at < 0) begin
+          peer_first_raw_at = flit.start_cycle;
+        end
         if (peer_x_known && !peer_activated) begin
           peer_activation(flit, 0);
         end
@@ -795,7 +874,7 @@ package d2d_far_end_pkg;
           allowed = 8'hFF;
         end
         if (kind == KIND_INIT && index == 4) begin
-          allowed = 8'h03;
+          allowed = 8'h07;
         end
         if (kind == KIND_MODE && index == 2) begin
           allowed = 8'h07;
@@ -815,6 +894,12 @@ package d2d_far_end_pkg;
       x = flit.data[8 * 3 +: 4];
       received = flit.data[8 * 4];
       complete_bit = flit.data[8 * 4 + 1];
+      peer_init_at.push_back(flit.start_cycle);
+      peer_init_bytes.push_back(flit.data[8 * 2 +: 24]);
+      check_peer_fresh(flit.data);
+      if (complete_bit && !received) begin
+        fail($sformatf("%s: peer init flit with its complete bit set and its received bit clear", name));
+      end
       if (!peer_x_known || x != peer_x || (peer_activated && !complete_bit)) begin
         if (peer_x_known && x == peer_x) begin
           fail($sformatf("%s: peer init flit with its complete bit clear after it became active in exchange %0d", name, x));
@@ -835,6 +920,33 @@ package d2d_far_end_pkg;
       end
       else if (!peer_activated) begin
         peer_activation(flit, 1);
+      end
+    endfunction
+
+    // set by a reset, cleared by a write of MODE, by taking the far mode and on becoming active
+    function void check_peer_fresh(flit_t data);
+      int peer_mode;
+      bit peer_fresh;
+      peer_mode = int'(data[8 * 2 +: 2]);
+      peer_fresh = data[8 * 4 + 2];
+      if (data[8 * 4 + 1] && peer_fresh_expect == 1) begin
+        peer_fresh_expect = 0;
+      end
+      if (peer_fresh_expect == 1 && !peer_fresh) begin
+        if (peer_mode_differed && peer_mode == mode) begin
+          peer_fresh_expect = 0;
+        end
+        else begin
+          fail($sformatf("%s: peer init flit with its fresh bit clear, although it was reset and has neither completed an exchange nor taken the far mode since", name));
+          peer_fresh_expect = -1;
+        end
+      end
+      else if (peer_fresh_expect == 0 && peer_fresh) begin
+        fail($sformatf("%s: peer init flit with its fresh bit set, although it has written or taken a mode or completed an exchange since its last reset", name));
+        peer_fresh_expect = -1;
+      end
+      if (peer_mode != mode) begin
+        peer_mode_differed = 1;
       end
     endfunction
 
@@ -863,6 +975,9 @@ package d2d_far_end_pkg;
       longint first_at;
       bit after_found;
       peer_activated = 1;
+      if (peer_fresh_expect == 1) begin
+        peer_fresh_expect = 0;
+      end
       ambiguous_from = peer_received_clear - 12;
       ambiguous_to = (peer_received_set >= 0 ? peer_received_set : flit.start_cycle) + 2;
       ones = 0;
@@ -1010,6 +1125,9 @@ package d2d_far_end_pkg;
     function void check_peer_h1(link_flit flit);
       int ack;
       ack = ack_of(flit.data);
+      if (h1_class_of(flit.data) < 4 && first_count[h1_class_of(flit.data)] < 0) begin
+        first_count[h1_class_of(flit.data)] = count_of(flit.data);
+      end
       if (seq_diff(ack, peer_last_ack) >= 128) begin
         fail($sformatf("%s: peer acknowledgement went back from %0d to %0d", name, peer_last_ack, ack));
       end
@@ -1065,6 +1183,10 @@ package d2d_far_end_pkg;
         if (!peer_prev_valid || !peer_prev_replay || seq != ((peer_prev_seq + 1) & 255)) begin
           peer_replay_cycles.push_back(flit.start_cycle);
           peer_replay_seqs.push_back(seq);
+          replay_h1_cycle.push_back(flit.start_cycle);
+          replay_h1_ack.push_back(ack_of(flit.data));
+          replay_h1_class.push_back(h1_class_of(flit.data));
+          replay_h1_count.push_back(count_of(flit.data));
           note($sformatf("%s: peer replay from %0d", name, seq));
           if (expect_no_replay) begin
             fail($sformatf("%s: peer replay from %0d with no error on the link", name, seq));
@@ -1112,6 +1234,7 @@ package d2d_far_end_pkg;
       flit.data[8 * 3 +: 8] = {far_x, xnum};
       flit.data[8 * 4] = received_bit();
       flit.data[8 * 4 + 1] = state == STATE_ACTIVE && complete_bit;
+      flit.data[8 * 4 + 2] = fresh;
       return framed(flit);
     endfunction
 
@@ -1198,6 +1321,7 @@ package d2d_far_end_pkg;
       if (mode == MODE_RAW) begin
         flit.raw = 1;
         raw_sent++;
+        raw_sent_active = 1;
         keepalive_timer = 0;
         return flit;
       end
@@ -1297,7 +1421,7 @@ package d2d_far_end_pkg;
 
     function link_flit build();
       if (state == STATE_INIT) begin
-        if (init_timer >= INIT_INTERVAL) begin
+        if (init_timer >= INIT_INTERVAL && !silent_init) begin
           init_timer = 0;
           return init_flit();
         end
@@ -1384,6 +1508,19 @@ package d2d_far_end_pkg;
             answerable_at.push_back(flit.start_cycle + 7);
           end
         end
+        if (!flit.raw && flit.replay && flit.kind == KIND_DATA && !own_replay_at.exists(flit.seq)) begin
+          own_replay_at[flit.seq] = flit.start_cycle;
+        end
+        if (!flit.raw && !flit.replay && flit.kind == KIND_DATA) begin
+          own_data_at[flit.seq] = flit.start_cycle;
+        end
+        if (!flit.raw && flit.kind == KIND_INIT) begin
+          own_init_at.push_back(flit.start_cycle);
+          own_init_complete.push_back(flit.data[8 * 4 + 1]);
+        end
+        if (!flit.raw && flit.action == ACT_NONE && flit.kind == KIND_MODE && flit.data[8 * 2 + 2] && drained_at < 0) begin
+          drained_at = flit.start_cycle;
+        end
         if (!flit.raw && flit.action == ACT_NONE && flit.kind != KIND_INIT && state == STATE_ACTIVE) begin
           if (ack_value.size() == 0 || ack_value[$] != ack_of(flit.data)) begin
             ack_time.push_back(flit.start_cycle + 7);
@@ -1458,7 +1595,7 @@ package d2d_far_end_pkg;
       else begin
         empty_cycles = 0;
       end
-      if (state == STATE_INIT && !mismatch && !mute && cycle - exchange_start > EXCHANGE_TIMEOUT) begin
+      if (state == STATE_INIT && !mismatch && !mute && !no_timeout && cycle - exchange_start > EXCHANGE_TIMEOUT) begin
         retrain = 1;
       end
       if (nak_active) begin

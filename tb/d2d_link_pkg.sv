@@ -518,11 +518,12 @@ package d2d_link_pkg;
     int nak;
     int h1_class;
     int replay;
+    int h1_count;
     int skip;
     int count;
   } chan_rule_t;
 
-  function automatic chan_rule_t make_rule(int action, int kind = -1, int seq = -1, int count = 1, int skip = 0, int nak = -1, int h1_class = -1, int replay = -1);
+  function automatic chan_rule_t make_rule(int action, int kind = -1, int seq = -1, int count = 1, int skip = 0, int nak = -1, int h1_class = -1, int replay = -1, int h1_count = -1);
     chan_rule_t rule;
     rule.action = action;
     rule.kind = kind;
@@ -530,6 +531,7 @@ package d2d_link_pkg;
     rule.nak = nak;
     rule.h1_class = h1_class;
     rule.replay = replay;
+    rule.h1_count = h1_count;
     rule.skip = skip;
     rule.count = count;
     return rule;
@@ -618,6 +620,9 @@ package d2d_link_pkg;
           continue;
         end
         if (rule.replay >= 0 && rule.replay != int'(flit.replay)) begin
+          continue;
+        end
+        if (rule.h1_count >= 0 && (kind_of(flit.data) == KIND_INIT || rule.h1_count != count_of(flit.data))) begin
           continue;
         end
         if (rule.skip > 0) begin

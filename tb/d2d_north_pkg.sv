@@ -75,6 +75,12 @@ package d2d_north_pkg;
     int aborts;
     int start_order [$];
     longint rx_done_cycles [$];
+    longint rx_start_log [$];
+    int unsigned rx_id_log [$];
+    bit rx_abort_log [$];
+    int rx_beats_log [$];
+    int mode_writes;
+    int mode_written;
     longint rx_latency_worst [2];
     int rx_latency_samples [2];
     int rx_latency_excluded;
@@ -105,6 +111,7 @@ package d2d_north_pkg;
       raw_always = 0;
       mode_write_cycle = -1;
       credit_resets = 0;
+      mode_writes = 0;
       cfg_busy = 0;
       cfg_taken = 0;
       cfg_done = 0;
@@ -314,6 +321,10 @@ package d2d_north_pkg;
       if (data[0] != cfg_current.write || data[15:8] != 8'(cfg_current.address)) begin
         fail($sformatf("configuration response %h does not copy request write %0d address %h", data[15:0], cfg_current.write, cfg_current.address));
       end
+      if (data[0] && data[15:8] == 8'h01 && !data[16]) begin
+        mode_writes++;
+        mode_written = int'(data[33:32]);
+      end
       if (data[16] != cfg_current.expect_error) begin
         fail($sformatf("configuration %s of %h: error bit %0d, expected %0d", cfg_current.write ? "write" : "read", cfg_current.address, data[16], cfg_current.expect_error));
       end
@@ -333,6 +344,10 @@ package d2d_north_pkg;
       cls = rx_cls & 3;
       short68 = rx_beats == 3;
       note($sformatf("north: class %0d flit of %0d beats from %0d%0s, id field %0d", cls, rx_beats, rx_first, aborted ? ", aborted" : "", id_in(rx_buffer, short68)));
+      rx_start_log.push_back(rx_first);
+      rx_id_log.push_back(id_in(rx_buffer, short68));
+      rx_abort_log.push_back(aborted);
+      rx_beats_log.push_back(rx_beats);
       if (rx_beats != 3 && rx_beats != 8) begin
         fail($sformatf("north flit of %0d beats", rx_beats));
         return;

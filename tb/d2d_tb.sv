@@ -101,6 +101,10 @@ module d2d_tb;
   longint late_beat_worst;
   longint late_reported;
   longint phy_start_cycle;
+  int retrain_lag;
+  int retrain_waited;
+  int retrain_rises;
+  int mode_writes_seen;
 
   event ticked;
 
@@ -223,6 +227,14 @@ module d2d_tb;
       rise_cycle = -1;
     end
 
+    // a write of a new mode clears the adapter's fresh bit
+    if (north.mode_writes != mode_writes_seen) begin
+      mode_writes_seen = north.mode_writes;
+      if (far.peer_fresh_expect == 1 && north.mode_written != far.mode) begin
+        far.peer_fresh_expect = 0;
+      end
+    end
+
     // north side
     if (judging && !closed_at(cycle) && $isunknown({tx_ready, tx_cfg_ready, tx_credit, credit_reset, rx_valid})) begin
       fail($sformatf("a control output is unknown: tx_ready %b tx_cfg_ready %b tx_credit %b credit_reset %b rx_valid %b", tx_ready, tx_cfg_ready, tx_credit, credit_reset, rx_valid));
@@ -285,10 +297,20 @@ module d2d_tb;
     dut_retrain = d2d_phy_pkg::retrain === 1'b1;
     if (dut_retrain && !dut_retrain_before) begin
       retrain_rise_cycle = cycle;
+      retrain_rises++;
+    end
+    if (dut_retrain != dut_retrain_before) begin
+      note($sformatf("adapter retrain %0d", dut_retrain));
     end
     dut_retrain_before = dut_retrain;
     if (link_up) begin
-      if (dut_retrain || far.retrain || hold_link_down) begin
+      bit lagged;
+      // a phy that takes retrain_lag cycles to act on retrain
+      lagged = (dut_retrain || far.retrain) && retrain_waited >= retrain_lag;
+      retrain_waited = dut_retrain || far.retrain ? retrain_waited + 1 : 0;
+      if (lagged || hold_link_down) begin
+        retrain_waited = 0;
+        note("link_up falls");
         link_up = 0;
         down_left = down_cycles;
         link_downs++;
@@ -303,6 +325,7 @@ module d2d_tb;
     end
     else if (!dut_retrain && !far.retrain && !hold_link_down) begin
       link_up = 1;
+      note("link_up rises");
       link_rise_cycle = cycle;
     end
     d2d_phy_pkg::link_up = link_up;
@@ -484,6 +507,45 @@ module d2d_tb;
     return real'((last - first) * bytes) / (real'(stamps[last] - stamps[first]) * period_ns);
   endfunction
 
+  // north deliveries of one flit: whole and aborted copies, with the cycle each first started
+  function automatic void deliveries_of(int unsigned id, output int whole, output int aborted, output longint first_whole, output longint first_aborted);
+    whole = 0;
+    aborted = 0;
+    first_whole = -1;
+    first_aborted = -1;
+    foreach (north.rx_id_log[index]) begin
+      if (north.rx_id_log[index] != id) begin
+        continue;
+      end
+      if (north.rx_abort_log[index]) begin
+        if (aborted == 0) begin
+          first_aborted = north.rx_start_log[index];
+        end
+        aborted++;
+      end
+      else begin
+        if (whole == 0) begin
+          first_whole = north.rx_start_log[index];
+        end
+        whole++;
+      end
+    end
+  endfunction
+
+  // link down and up, which also empties the channels so that a new delay takes effect
+  task automatic bounce_link(string what);
+    hold_link_down = 1;
+    cycles(30);
+    hold_link_down = 0;
+    while (!link_up) begin
+      cycles(1);
+    end
+  endtask
+
+  function automatic logic [31:0] active_status(int mode);
+    return status_of(mode, 1, 0, 0, 0, 1, 0);
+  endfunction
+
   function automatic void finish_run();
     void'(north_to_far.settle_losses());
     void'(far_to_north.settle_losses());
@@ -641,6 +703,7 @@ module d2d_tb;
   endtask
 
   task automatic run_stream68();
+    int count;
     real tx_rate;
     real rx_rate;
     real ceiling;
@@ -684,6 +747,44 @@ module d2d_tb;
       cycles(1);
     end
     settle(4000, "stream68 with gaps");
+
+    // a flit from beat 6 that straddles into a link flit held back for 40 cycles
+    begin
+      int seq;
+      int unsigned id;
+      int whole;
+      int aborted;
+      longint first_whole;
+      longint first_aborted;
+      int placed_before;
+      cycles(100);
+      seq = far.next_seq;
+      id = next_flit_id;
+      placed_before = far.offsets_sent[192];
+      far.pack_start_beat = 6;
+      far.gen_count[0] = 1;
+      count = 0;
+      while (!(down.sending != null && down.sending.kind == KIND_DATA && down.sending_beat >= 1) && count < 200) begin
+        cycles(1);
+        count++;
+      end
+      down.stall_until = cycle + 40;
+      settle(2000, "straddling flit held back");
+      cycles(50);
+      deliveries_of(id, whole, aborted, first_whole, first_aborted);
+      if (far.offsets_sent[192] == placed_before || !far.own_data_at.exists((seq + 1) & 255)) begin
+        fail("straddling flit held back: the far end did not place the flit at beat 6 ahead of a second link flit");
+      end
+      else if (whole != 1) begin
+        fail($sformatf("straddling flit held back: delivered whole %0d times", whole));
+      end
+      else if (first_whole <= far.own_data_at[(seq + 1) & 255] || (aborted > 0 && first_aborted <= far.own_data_at[(seq + 1) & 255])) begin
+        fail($sformatf("straddling flit held back: started north at %0d, before its next link flit reached the PHY pins at %0d", aborted > 0 ? first_aborted : first_whole, far.own_data_at[(seq + 1) & 255]));
+      end
+      else if (far.own_data_at[(seq + 1) & 255] - far.own_data_at[seq] < 40) begin
+        fail($sformatf("straddling flit held back: the next link flit followed after only %0d cycles", far.own_data_at[(seq + 1) & 255] - far.own_data_at[seq]));
+      end
+    end
     cfg_read(REG_CRC_ERRORS, 0);
     cfg_read(REG_QUEUE_DROPS, 0);
     check_credits("stream68");
@@ -696,7 +797,45 @@ module d2d_tb;
     clear_counters();
   endtask
 
+  // the far end places flits from a start beat in one data link flit, which the channel corrupts once
+  task automatic placed_flit(int start_beat, int cls, int flits, int action, string what, output int seq, output int unsigned id);
+    settle(2000, what);
+    cycles(60);
+    seq = far.next_seq;
+    id = next_flit_id;
+    down.add_rule(make_rule(action, KIND_DATA, seq, 1));
+    if (north.given[cls] <= north.used[cls]) begin
+      fail($sformatf("%s: the adapter holds no north credit of class %0d", what, cls));
+    end
+    far.pack_start_beat = start_beat;
+    far.gen_count[cls] = flits;
+    settle(3000, what);
+    cycles(60);
+    if (down.rules_left() != 0) begin
+      fail($sformatf("%s: the link flit was never corrupted", what));
+      down.clear_rules();
+    end
+  endtask
+
+  // the first copy of a flit ended with rx_abort on its third beat
+  function automatic bit aborted_in_three(int unsigned id);
+    foreach (north.rx_id_log[index]) begin
+      if (north.rx_id_log[index] == id) begin
+        return north.rx_abort_log[index] && north.rx_beats_log[index] == 3;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic run_errors();
+    int count;
+    int seq;
+    int unsigned id;
+    int whole;
+    int aborted;
+    longint first_whole;
+    longint first_aborted;
+    longint earlier_whole;
     int crc_before;
     int seq_before;
     int replays_before;
@@ -720,6 +859,82 @@ module d2d_tb;
     settle(4000, "retry-68 receive errors");
     cycles(100);
     expect_counters(far.shadow_crc_errors - crc_before, far.shadow_seq_errors - seq_before, 0, "retry-68 receive errors");
+
+    crc_before = far.shadow_crc_errors;
+    seq_before = far.shadow_seq_errors;
+
+    // placed flits with one half corrupted: a flit started north and then aborted, a second half that waits for its first, and a first half kept
+    placed_flit(2, 0, 1, ACT_CORRUPT_SECOND, "second half of a flit from beat 2", seq, id);
+    deliveries_of(id, whole, aborted, first_whole, first_aborted);
+    if (aborted < 1 || whole != 1 || first_aborted > first_whole) begin
+      fail($sformatf("flit from beat 2 with its second half corrupted: %0d aborted and %0d whole deliveries, expected it aborted first and then once whole", aborted, whole));
+    end
+    else if (!aborted_in_three(id)) begin
+      fail("flit from beat 2 with its second half corrupted: the abort did not come on its third beat");
+    end
+    else if (!far.own_replay_at.exists(seq) || first_whole <= far.own_replay_at[seq]) begin
+      fail("flit from beat 2 with its second half corrupted: delivered whole before the replay");
+    end
+
+    placed_flit(3, 1, 2, ACT_CORRUPT_FIRST, "first half of a flit from beat 3", seq, id);
+    for (int index = 0; index < 2; index++) begin
+      deliveries_of(id + index, whole, aborted, first_whole, first_aborted);
+      if (whole != 1) begin
+        fail($sformatf("first half corrupted under a straddling flit: flit %0d of 2 delivered whole %0d times", index + 1, whole));
+      end
+      else if (!far.own_replay_at.exists(seq) || first_whole <= far.own_replay_at[seq]) begin
+        fail($sformatf("first half corrupted under a straddling flit: flit %0d of 2 delivered before the replay", index + 1));
+      end
+      else if (index == 1 && first_whole <= earlier_whole) begin
+        fail("first half corrupted under a straddling flit: the flits were delivered out of order");
+      end
+      earlier_whole = first_whole;
+    end
+
+    placed_flit(0, 2, 3, ACT_CORRUPT_SECOND, "second half after a whole flit in the first", seq, id);
+    deliveries_of(id, whole, aborted, first_whole, first_aborted);
+    if (whole != 1 || aborted != 0) begin
+      fail($sformatf("second half corrupted after a whole flit in the first: that flit delivered %0d times whole and %0d aborted, expected once", whole, aborted));
+    end
+    for (int index = 1; index < 3; index++) begin
+      deliveries_of(id + index, whole, aborted, first_whole, first_aborted);
+      if (whole != 1 || !far.own_replay_at.exists(seq) || first_whole <= far.own_replay_at[seq]) begin
+        fail($sformatf("second half corrupted after a whole flit in the first: flit %0d of 3 delivered whole %0d times, the first before the replay", index + 1, whole));
+      end
+    end
+    cycles(100);
+    expect_counters(far.shadow_crc_errors - crc_before, far.shadow_seq_errors - seq_before, 0, "placed flits with a corrupted half");
+
+    // transmit errors in retry-68: each replay holds a straddling flit back, so the flit behind it starts inside a beat
+    begin
+      int inside_before;
+      int started_inside;
+      inside_before = 0;
+      for (int position = 0; position < 256; position++) begin
+        if (position != first_payload(position / 32)) begin
+          inside_before += far.offsets_seen[position];
+        end
+      end
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        north.to_send[cls] = 30;
+      end
+      up.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 2, 6));
+      up.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_DATA, -1, 2, 20));
+      settle(4000, "retry-68 transmit errors");
+      cycles(100);
+      started_inside = -inside_before;
+      for (int position = 0; position < 256; position++) begin
+        if (position != first_payload(position / 32)) begin
+          started_inside += far.offsets_seen[position];
+        end
+      end
+      if (started_inside == 0) begin
+        fail("retry-68 transmit errors: no flit started inside a beat after a replay, so the case was not reached");
+      end
+      note($sformatf("retry-68 transmit errors: %0d flits started inside a beat", started_inside));
+      cfg_read(REG_CRC_ERRORS, 0);
+      clear_counters();
+    end
 
     // a full window across a sequence wrap: the sequence runs near 255, then one flit is lost three times and the far end's NAKs are lost too
     north.gap_min = 5;
@@ -871,15 +1086,69 @@ module d2d_tb;
       end
     end
     cfg_read(REG_REPLAYS, 1);
+
+    // a replay by the timer after the adapter has delivered a far-end flit of the class its first copy reported
+    settle(2000, "replay with a current H1");
+    cycles(100);
+    begin
+      int replays_seen;
+      int cls;
+      int sent_seq;
+      longint sent_at;
+      far.ack_cap = far.ack_now();
+      replays_seen = far.replay_h1_cycle.size();
+      sent_seq = far.peer_next_new;
+      north.to_send[3] = 1;
+      count = 0;
+      while (far.peer_next_new == sent_seq && count < 200) begin
+        cycles(1);
+        count++;
+      end
+      if (!far.peer_copy.exists(sent_seq)) begin
+        fail("replay with a current H1: the adapter's flit did not reach the far end");
+      end
+      else begin
+        sent_at = far.new_starts[$];
+        cls = h1_class_of(far.peer_copy[sent_seq]);
+        cycles(20);
+        far.gen_count[cls] = 1;
+        count = 0;
+        while (far.replay_h1_cycle.size() == replays_seen && count < REPLAY_TIMEOUT + 200) begin
+          cycles(1);
+          count++;
+        end
+        if (far.replay_h1_cycle.size() == replays_seen) begin
+          fail("replay with a current H1: no replay by the timer");
+        end
+        else begin
+          int replay_class;
+          replay_class = far.replay_h1_class[$];
+          if (far.replay_h1_cycle[$] - sent_at < REPLAY_TIMEOUT - 16) begin
+            fail($sformatf("replay with a current H1: replay %0d cycles after the first copy", far.replay_h1_cycle[$] - sent_at));
+          end
+          if (far.replay_h1_ack[$] != ((far.shadow_e - 1) & 255)) begin
+            fail($sformatf("replay with a current H1: the replay acknowledges %0d, the adapter has received up to %0d", far.replay_h1_ack[$], (far.shadow_e - 1) & 255));
+          end
+          if (far.replay_h1_count[$] != (north.delivered_epoch[replay_class] & 31)) begin
+            fail($sformatf("replay with a current H1: the replay carries class %0d count %0d, %0d flits of that class were delivered north", replay_class, far.replay_h1_count[$], north.delivered_epoch[replay_class] & 31));
+          end
+          note($sformatf("replay with a current H1: first copy reported class %0d, replay carries class %0d count %0d", cls, replay_class, far.replay_h1_count[$]));
+        end
+      end
+      far.ack_cap = -1;
+    end
+    settle(2000, "after the replay with a current H1");
+    cfg_read(REG_REPLAYS, 2);
     check_credits("errors");
   endtask
 
   task automatic run_credits();
+    int count;
     int earlier [4];
     int held;
     int sent;
     int order_start;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 30000;
     boot(10);
 
     // north credits of class 1 withheld while every class streams from the far end
@@ -918,6 +1187,108 @@ module d2d_tb;
     far.hold[2] = 0;
     settle(3000, "far-end class held");
     check_credits("retry-256 credits");
+
+    // class 2 north credits withheld across a retrain: the exchange waits for the queue to drain, and the counts start at 0
+    begin
+      int delivered_before;
+      longint last_north;
+      north.withhold[2] = 1;
+      delivered_before = north.delivered[2];
+      far.gen_count[2] = 10;
+      while (far.gen_count[2] > 0) begin
+        cycles(1);
+      end
+      cycles(100);
+      far.paused = 1;
+      far.retrain = 1;
+      wait_link_down(100, "retrain with a class queue held");
+      while (!link_up) begin
+        cycles(1);
+      end
+      cycles(300);
+      if (far.state == STATE_ACTIVE || far.peer_activated) begin
+        fail("retrain with a class queue held: the exchange completed while the adapter's class 2 queue held flits");
+      end
+      if (far.peer_received_set >= 0) begin
+        fail("retrain with a class queue held: the adapter set its received bit while its class 2 queue held flits");
+      end
+      north.release_class(2);
+      count = 0;
+      while (north.delivered[2] - delivered_before < 10 && count < 600) begin
+        cycles(1);
+        count++;
+      end
+      if (north.delivered[2] - delivered_before != 10) begin
+        fail($sformatf("retrain with a class queue held: %0d of 10 class 2 flits delivered north, although all were in the queue before the retrain", north.delivered[2] - delivered_before));
+      end
+      last_north = north.rx_done_cycles[$];
+      wait_link(2000, "retrain with a class queue held");
+      if (far.peer_received_set >= 0 && far.peer_received_set < last_north + 10) begin
+        fail($sformatf("retrain with a class queue held: received bit set in an init flit at %0d, %0d cycles after the last flit left the queue", far.peer_received_set, far.peer_received_set - last_north));
+      end
+      count = 0;
+      while ((far.first_count[0] < 0 || far.first_count[1] < 0 || far.first_count[2] < 0 || far.first_count[CLASSES - 1] < 0) && count < CLASSES * (IDLE_KEEPALIVE + 12) + 100) begin
+        cycles(1);
+        count++;
+      end
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        if (far.first_count[cls] != 0) begin
+          fail($sformatf("retrain with a class queue held: the first class %0d count after the exchange is %0d, expected 0", cls, far.first_count[cls]));
+        end
+      end
+      far.paused = 0;
+      traffic(10);
+      settle(3000, "after the retrain with a class queue held");
+      check_credits("after the retrain with a class queue held");
+    end
+
+    // class 1 north credits withheld for good across a far-end reset: time-out retrains until the credits return
+    begin
+      int delivered_before;
+      int rises_before;
+      int exchanges_before;
+      longint first_rise;
+      clear_counters();
+      north.withhold[1] = 1;
+      delivered_before = north.delivered[1];
+      far.gen_count[1] = 10;
+      while (far.gen_count[1] > 0) begin
+        cycles(1);
+      end
+      cycles(100);
+      far.no_timeout = 1;
+      exchanges_before = far.exchanges;
+      rises_before = retrain_rises;
+      far.restart(1, 1);
+      wait_link_down(100, "far-end reset with a class withheld");
+      while (!link_up) begin
+        cycles(1);
+      end
+      first_rise = link_rise_cycle;
+      while (retrain_rises == rises_before && cycle < first_rise + EXCHANGE_TIMEOUT + 200) begin
+        cycles(1);
+      end
+      if (retrain_rises == rises_before || retrain_rise_cycle - first_rise < EXCHANGE_TIMEOUT || retrain_rise_cycle - first_rise > EXCHANGE_TIMEOUT + 40) begin
+        fail($sformatf("far-end reset with a class withheld: retrain %0d cycles after link_up rose, expected the exchange time-out", retrain_rises == rises_before ? -1 : retrain_rise_cycle - first_rise));
+      end
+      while (!link_up && cycle < first_rise + EXCHANGE_TIMEOUT + 300) begin
+        cycles(1);
+      end
+      cycles(300);
+      if (far.exchanges != exchanges_before || retrain_rises - rises_before != 1) begin
+        fail($sformatf("far-end reset with a class withheld: %0d exchanges completed and %0d retrains while class 1 was withheld", far.exchanges - exchanges_before, retrain_rises - rises_before));
+      end
+      north.release_class(1);
+      wait_link(2000, "far-end reset with a class withheld");
+      if (north.delivered[1] - delivered_before != 10) begin
+        fail($sformatf("far-end reset with a class withheld: %0d of 10 queued class 1 flits delivered north", north.delivered[1] - delivered_before));
+      end
+      far.no_timeout = 0;
+      cfg_read(REG_RESTARTS, 0);
+      traffic(10);
+      settle(3000, "after the far-end reset with a class withheld");
+      check_credits("after the far-end reset with a class withheld");
+    end
 
     // classes served in turn once every class has flits queued and north credits
     for (int cls = 0; cls < CLASSES; cls++) begin
@@ -1070,6 +1441,8 @@ module d2d_tb;
   endtask
 
   task automatic run_modes();
+    int skipped_out;
+    int skipped_in;
     watchdog_cycles = 30000;
     boot(10);
 
@@ -1085,11 +1458,21 @@ module d2d_tb;
     settle(3000, "after retry-68 to retry-256 with no traffic");
     check_credits("retry-256 after the return");
 
-    // retry-256 to retry-68 with traffic both ways and a far end with flits queued
+    // retry-256 to retry-68 with traffic both ways: retrain only after the far end's drained flit, and no flit lost
     traffic(30);
     cycles(60);
+    skipped_out = north_to_far.skipped_all();
+    skipped_in = far_to_north.skipped_all();
+    far.drained_at = -1;
+    retrain_rise_cycle = -1;
     write_mode(MODE_RETRY_68, "retry-256 to retry-68");
+    if (far.drained_at < 0 || retrain_rise_cycle < far.drained_at + 4) begin
+      fail($sformatf("retry-256 to retry-68: retrain rose at %0d, the far end's drained flit reached the PHY pins at %0d", retrain_rise_cycle, far.drained_at));
+    end
     settle(3000, "after retry-256 to retry-68");
+    if (north_to_far.skipped_all() != skipped_out || far_to_north.skipped_all() != skipped_in) begin
+      fail($sformatf("retry-256 to retry-68: %0d flits to the far end and %0d to the north lost across an agreed mode change", north_to_far.skipped_all() - skipped_out, far_to_north.skipped_all() - skipped_in));
+    end
     cfg_read(REG_MODE, 32'(MODE_RETRY_68));
     check_credits("retry-68 after the change");
 
@@ -1214,10 +1597,223 @@ module d2d_tb;
     check_credits("after the mode write in init");
   endtask
 
+  // a mode written at both ends before either change has been through an exchange
+  task automatic write_both(int adapter_mode, int far_mode, string what);
+    int waited;
+    bounce_link(what);
+    cycles(2);
+    cfg_write(REG_MODE, 32'(adapter_mode), 32'(adapter_mode));
+    far.write_mode(far_mode);
+    waited = 0;
+    while (link_up && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (link_up) begin
+      fail($sformatf("%s: link_up did not fall after the writes in init", what));
+    end
+    wait_link(3000, what);
+    if (far.mode != MODE_RAW || far.state != STATE_ACTIVE || far.mismatch) begin
+      fail($sformatf("%s: far end in %s, state %0d, mismatch %0d, expected active in raw", what, mode_name(far.mode), far.state, far.mismatch));
+    end
+    cfg_read(REG_MODE, 32'(MODE_RAW));
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
+  endtask
+
+  task automatic run_exchange();
+    int inits_before;
+    int restarts_before;
+    int late_inits;
+    logic [23:0] bytes;
+    watchdog_cycles = 20000;
+    boot(10);
+
+    // a write in init, and the exchange completes before link_up falls, so only the requested bit can carry the change
+    // mode flits that the adapter sends while active before the fall are lost, so that the far end cannot learn of it from them
+    retrain_lag = 300;
+    up.add_rule(make_rule(ACT_DROP, KIND_MODE, -1, 1000));
+    bounce_link("write in init");
+    cycles(2);
+    cfg_write(REG_MODE, 32'(MODE_RETRY_68), 32'(MODE_RETRY_68));
+    if (far.state != STATE_INIT) begin
+      fail("write in init: the far end had left init before the write was answered");
+    end
+    while (link_up && cycle < link_rise_cycle + 600) begin
+      cycles(1);
+    end
+    if (link_up) begin
+      fail("write in init: link_up did not fall");
+    end
+    if (!far.peer_activated || far.state != STATE_ACTIVE) begin
+      fail("write in init: the exchange did not complete before link_up fell");
+    end
+    inits_before = far.peer_init_at.size();
+    retrain_lag = 0;
+    wait_link(3000, "write in init");
+    up.clear_rules();
+    if (far.peer_init_at.size() <= inits_before) begin
+      fail("write in init: no init flit after link_up rose");
+    end
+    else begin
+      bytes = far.peer_init_bytes[inits_before];
+      if (bytes[1:0] != 2'(MODE_RETRY_68) || !bytes[5]) begin
+        fail($sformatf("write in init: the first init flit after the retrain carries mode %s with the requested bit %0d", mode_name(int'(bytes[1:0])), bytes[5]));
+      end
+    end
+    if (far.mode != MODE_RETRY_68) begin
+      fail($sformatf("write in init: far end in %s, expected retry-68", mode_name(far.mode)));
+    end
+    cfg_read(REG_MODE, 32'(MODE_RETRY_68));
+    cfg_read(REG_STATUS, active_status(MODE_RETRY_68));
+    traffic(10);
+    settle(3000, "after the write in init");
+    check_credits("after the write in init");
+
+    // raw at one end and retry-256 at the other within one exchange: both take the lower code, raw
+    write_both(MODE_RAW, MODE_RETRY_256, "raw at the adapter and retry-256 at the far end");
+    traffic(10);
+    settle(3000, "after raw and retry-256 written");
+    write_mode(MODE_RETRY_68, "raw to retry-68");
+    write_both(MODE_RETRY_256, MODE_RAW, "retry-256 at the adapter and raw at the far end");
+    traffic(10);
+    settle(3000, "after retry-256 and raw written");
+
+    // raw exchange with the far end held until the adapter's final init flit, and its periodic init flits still in flight
+    clear_counters();
+    restarts_before = far.restarts;
+    down.delay = 64;
+    far.hold_exchange = 1;
+    bounce_link("raw exchange");
+    while (!far.peer_activated && cycle < link_rise_cycle + 1000) begin
+      cycles(1);
+    end
+    if (!far.peer_activated) begin
+      fail("raw exchange: the adapter did not complete");
+    end
+    far.peer_first_raw_at = -1;
+    inits_before = far.inits_after_raw;
+    north.to_send[0] = 1;
+    cycles(400);
+    if (far.state != STATE_ACTIVE) begin
+      fail("raw exchange: the far end did not complete on the adapter's final init flit");
+    end
+    if (far.peer_first_raw_at < 0) begin
+      fail("raw exchange: the adapter sent no raw flit");
+    end
+    late_inits = 0;
+    foreach (far.own_init_at[index]) begin
+      if (far.own_init_at[index] > far.peer_first_raw_at && !far.own_init_complete[index]) begin
+        late_inits++;
+      end
+    end
+    if (late_inits == 0) begin
+      fail("raw exchange: no init flit of the far end reached the adapter after its first raw flit, so the sequence was not reached");
+    end
+    foreach (far.peer_init_at[index]) begin
+      if (far.peer_init_at[index] > far.peer_first_raw_at && far.peer_first_raw_at >= 0) begin
+        fail($sformatf("raw exchange: the adapter sent an init flit at %0d after its first raw flit at %0d, answering one of %0d init flits still in flight", far.peer_init_at[index], far.peer_first_raw_at, late_inits));
+        break;
+      end
+    end
+    if (far.inits_after_raw != inits_before) begin
+      fail("raw exchange: the far end received an init flit after the adapter's first raw flit");
+    end
+    cfg_read(REG_RESTARTS, 0);
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
+    traffic(10);
+    settle(3000, "after the raw exchange");
+    far.hold_exchange = 0;
+    down.delay = 0;
+    bounce_link("after the raw exchange");
+    wait_link(3000, "after the raw exchange");
+    traffic(10);
+    settle(3000, "after the raw exchange");
+
+    // raw data from the far end right behind its final init flit, so that a raw flit is arriving as the adapter becomes active
+    // both ends hold a flit in a class queue into the exchange, the adapter's is released first, and the far end then stops its periodic init flits
+    begin
+      int inits_from;
+      far.hold[1] = 1;
+      north.to_send[1] = 2;
+      while (far.held[1] < 2 && cycle < link_rise_cycle + 2000) begin
+        cycles(1);
+      end
+      north.withhold[0] = 1;
+      far.gen_count[0] = 6;
+      while (far.gen_count[0] > 0) begin
+        cycles(1);
+      end
+      cycles(100);
+      bounce_link("raw flit across the activation");
+      inits_from = far.peer_init_at.size();
+      cycles(120);
+      far.silent_init = 1;
+      north.release_class(0);
+      cycles(80);
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        far.gen_count[cls] = 6;
+      end
+      far.hold[1] = 0;
+      while (far.state != STATE_ACTIVE && cycle < link_rise_cycle + 1000) begin
+        cycles(1);
+      end
+
+      // raw flits that reach the adapter before it is active are lost
+      cycles(24);
+      far_to_north.allow_loss();
+      far.silent_init = 0;
+      for (int index = inits_from; index < far.peer_init_at.size(); index++) begin
+        if (far.peer_init_bytes[index][17]) begin
+          fail("raw flit across the activation: the adapter completed ahead of the far end, so the case was not reached");
+          break;
+        end
+      end
+      settle(3000, "raw flit across the activation");
+      cfg_read(REG_STATUS, active_status(MODE_RAW));
+    end
+  endtask
+
+  // drop the idle flit that carries the last class 1 count, then wait for the keep-alive to carry it again
+  task automatic keepalive_repair(link_channel channel, int count, string what);
+    int dropped_before;
+    longint dropped_at;
+    longint limit;
+    bit repaired;
+    dropped_before = channel.dropped;
+    channel.add_rule(make_rule(ACT_DROP, KIND_IDLE, -1, 1, 0, -1, 1, -1, count));
+    dropped_at = cycle;
+    while (channel.dropped == dropped_before && cycle < dropped_at + 600) begin
+      cycles(1);
+    end
+    if (channel.dropped == dropped_before) begin
+      fail($sformatf("keep-alive %s: no idle flit carried class 1 count %0d to drop", what, count));
+      channel.clear_rules();
+      return;
+    end
+    dropped_at = cycle;
+    // the count comes back after one keep-alive flit for each class, each 64 cycles after the last flit
+    limit = CLASSES * (IDLE_KEEPALIVE + 8 + 4) + 30;
+    repaired = 0;
+    while (!repaired && cycle < dropped_at + limit + 200) begin
+      cycles(1);
+      repaired = channel == down ? north.credit[1] == pool_of(far.mode) : far.credit[1] == pool_of(far.mode);
+    end
+    if (!repaired) begin
+      fail($sformatf("keep-alive %s: the class 1 credits are still missing %0d cycles after the idle flit was dropped", what, cycle - dropped_at));
+    end
+    else if (cycle - dropped_at > limit) begin
+      fail($sformatf("keep-alive %s: the class 1 credits came back %0d cycles after the idle flit was dropped, later than %0d", what, cycle - dropped_at, limit));
+    end
+    note($sformatf("keep-alive %s: repaired %0d cycles after the drop", what, cycle - dropped_at));
+  endtask
+
   task automatic run_link();
     int restarts_before;
     int inits_before;
     int resets_before;
+    int downs_before;
+    int peer_inits_before;
+    int own_inits_before;
     watchdog_cycles = 20000;
     boot(10);
 
@@ -1287,6 +1883,93 @@ module d2d_tb;
     settle(2000, "corrupted idle flits");
     check_credits("corrupted idle flits");
 
+    // an exchange with init flits in flight both ways: no restart, and at most one answer per init flit with the complete bit clear
+    clear_counters();
+    resets_before = north.credit_resets;
+    downs_before = link_downs;
+    up.delay = 40;
+    down.delay = 40;
+    far.peer_init_allowance += 8;
+    peer_inits_before = far.peer_init_at.size();
+    own_inits_before = far.own_init_at.size();
+    bounce_link("init flits in flight both ways");
+    wait_link(3000, "init flits in flight both ways");
+    cycles(400);
+    begin
+      longint final_at;
+      int answers;
+      int answerable;
+      final_at = -1;
+      answers = 0;
+      answerable = 0;
+      for (int index = peer_inits_before; index < far.peer_init_at.size(); index++) begin
+        if (far.peer_init_bytes[index][17]) begin
+          if (final_at < 0) begin
+            final_at = far.peer_init_at[index];
+          end
+          answers++;
+        end
+        if (far.peer_init_at[index] > cycle - 250) begin
+          fail($sformatf("init flits in flight both ways: the adapter still sends init flits at %0d, %0d cycles after the exchange", far.peer_init_at[index], far.peer_init_at[index] - link_rise_cycle));
+          break;
+        end
+      end
+      for (int index = own_inits_before; index < far.own_init_at.size(); index++) begin
+        if (!far.own_init_complete[index] && final_at >= 0 && far.own_init_at[index] >= final_at - 40) begin
+          answerable++;
+        end
+        if (far.own_init_at[index] > cycle - 250) begin
+          fail("init flits in flight both ways: the far end still sends init flits");
+          break;
+        end
+      end
+      if (final_at < 0) begin
+        fail("init flits in flight both ways: the adapter sent no init flit with its complete bit set");
+      end
+      if (answers > answerable + 1) begin
+        fail($sformatf("init flits in flight both ways: %0d init flits with the complete bit from the adapter for %0d init flits with the complete bit clear that reached it", answers, answerable));
+      end
+      note($sformatf("init flits in flight both ways: %0d answers for %0d answerable init flits", answers, answerable));
+    end
+    if (north.credit_resets - resets_before != 1 || link_downs - downs_before != 1 || far.state != STATE_ACTIVE) begin
+      fail($sformatf("init flits in flight both ways: %0d credit_reset pulses and %0d link downs, far end state %0d", north.credit_resets - resets_before, link_downs - downs_before, far.state));
+    end
+    cfg_read(REG_RESTARTS, 0);
+    traffic(20);
+    settle(3000, "init flits in flight both ways");
+    up.delay = 0;
+    down.delay = 0;
+    bounce_link("after init flits in flight");
+    wait_link(2000, "after init flits in flight");
+    far.peer_init_allowance -= 8;
+    check_credits("after init flits in flight");
+
+    // a dropped idle flit with the last count, toward the adapter: the far end's keep-alive repairs it
+    far.hold[1] = 1;
+    north.to_send[1] = 5;
+    while (north.to_send[1] > 0 || north.in_flit) begin
+      cycles(1);
+    end
+    cycles(100);
+    far.hold[1] = 0;
+    while (far.held[1] > 0) begin
+      cycles(1);
+    end
+    keepalive_repair(down, far.delivered[1] & 31, "toward the adapter");
+
+    // and toward the far end: the adapter's keep-alive repairs it
+    north.withhold[1] = 1;
+    far.gen_count[1] = 8;
+    while (far.gen_count[1] > 0) begin
+      cycles(1);
+    end
+    cycles(150);
+    north.release_class(1);
+    while (far_to_north.pending(1) > 0 || north.rx_in) begin
+      cycles(1);
+    end
+    keepalive_repair(up, north.delivered_epoch[1] & 31, "toward the far end");
+
     // an exchange that never completes: retrain after 4096 cycles, and init flits every 16 cycles
     far.mute = 1;
     hold_link_down = 1;
@@ -1326,6 +2009,9 @@ module d2d_tb;
 
   task automatic run_reset();
     int count;
+    int exchanges_before;
+    int inits_before;
+    int writes_before;
     watchdog_cycles = 40000;
 
     // a random start: junk on the inputs, then rst_n for exactly its minimum
@@ -1399,17 +2085,81 @@ module d2d_tb;
     end
     check_credits("after the resets");
 
-    // a reset in raw mode: the retrain takes the far end out of raw, and the adapter returns in retry-256
+    // a reset in raw mode with traffic: retrain holds until link_up falls, and the fresh adapter takes raw without a write
     write_mode(MODE_RAW, "raw mode for the reset");
     traffic(30);
     cycles(100);
+    retrain_lag = 30;
+    exchanges_before = far.exchanges;
+    inits_before = far.peer_init_at.size();
+    writes_before = north.mode_writes;
     reset_after_tick(8, 0.3);
-    wait_link_down(200, "raw mode reset");
-    cycles(200);
-    cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
-    cfg_write(REG_MODE, 32'(MODE_RAW), 32'(MODE_RAW));
+    begin
+      bit seen;
+      bit fell;
+      seen = 0;
+      fell = 0;
+      count = 0;
+      while (link_up && count < 200) begin
+        if (dut_retrain) begin
+          seen = 1;
+        end
+        else if (seen) begin
+          fell = 1;
+        end
+        cycles(1);
+        count++;
+      end
+      if (!seen || fell || link_up) begin
+        fail($sformatf("raw mode reset: retrain %0s before link_up fell%0s", !seen ? "never asserted" : fell ? "fell" : "held", link_up ? ", and link_up never fell" : ""));
+      end
+      count = 0;
+      while (dut_retrain && count < 40) begin
+        cycles(1);
+        count++;
+      end
+      if (dut_retrain) begin
+        fail("raw mode reset: retrain still asserted 40 cycles after link_up fell");
+      end
+
+      // take the link down by hand after a failure, so that the phases below still run
+      retrain_lag = 0;
+      if (link_up) begin
+        bounce_link("raw mode reset");
+      end
+    end
     wait_link(3000, "raw mode after its reset");
+    if (far.exchanges == exchanges_before || far.mode != MODE_RAW) begin
+      fail($sformatf("raw mode reset: far end ran %0d exchanges and is in %s", far.exchanges - exchanges_before, mode_name(far.mode)));
+    end
+    if (far.peer_init_at.size() <= inits_before) begin
+      fail("raw mode reset: no init flit from the adapter after its reset");
+    end
+    else if (!far.peer_init_bytes[inits_before][18]) begin
+      fail($sformatf("raw mode reset: the adapter's first init flit after its reset has its fresh bit clear (bytes 2 to 4 %h)", far.peer_init_bytes[inits_before]));
+    end
+    else if (far.peer_init_bytes[far.peer_init_bytes.size() - 1][1:0] != 2'(MODE_RAW)) begin
+      fail("raw mode reset: the adapter's last init flit does not carry raw");
+    end
+    if (north.mode_writes != writes_before) begin
+      fail("raw mode reset: a write of MODE came during the exchange");
+    end
+    cfg_read(REG_MODE, 32'(MODE_RAW));
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
     settle(3000, "after the raw mode reset");
+
+    // the far end reset in raw mode comes back fresh in retry-256 and takes raw from the adapter
+    traffic(20);
+    cycles(80);
+    far.restart(1, 1);
+    wait_link_down(200, "far-end reset in raw mode");
+    wait_link(3000, "far-end reset in raw mode");
+    if (far.mode != MODE_RAW) begin
+      fail($sformatf("far-end reset in raw mode: far end in %s, expected raw", mode_name(far.mode)));
+    end
+    cfg_read(REG_MODE, 32'(MODE_RAW));
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
+    settle(3000, "after the far-end reset in raw mode");
   endtask
 
   initial begin
@@ -1458,6 +2208,10 @@ module d2d_tb;
     late_beat_worst = 0;
     late_reported = -1;
     phy_start_cycle = -1;
+    retrain_lag = 0;
+    retrain_waited = 0;
+    retrain_rises = 0;
+    mode_writes_seen = 0;
     judging = 0;
     link_down_cycle = 0;
     early_outputs = '0;
@@ -1483,6 +2237,7 @@ module d2d_tb;
       "config": run_config();
       "modes": run_modes();
       "link": run_link();
+      "exchange": run_exchange();
       "reset": run_reset();
       default: fail($sformatf("unknown run %s", test));
     endcase
