@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P5 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - Init flits carry an exchange number and a received bit. An end becomes active only on its own number being named, and an init flit of the current exchange is answered without clearing state.
      - ``link`` (init flits in flight), link message model
+   * - P1
+     - Raw mode. The first end to complete sends its final init flit and a raw flit, then answers a far-end init flit sent before the far end completed. The far end's filter ended at that raw flit, so it delivers the answer north as raw data.
+     - serious
+     - In raw mode an end answers init flits only until its first raw flit after the exchange, and an answer that is due leaves ahead of raw flits.
+     - ``exchange`` (raw exchange with far-end init flits in flight), link message model
+   * - P2
+     - A mode write in init asserts ``retrain``, but the exchange completes before ``link_up`` falls and clears the requested bit. After the retrain the link holds in mismatch.
+     - serious
+     - The requested bit is cleared only when no mode change is pending.
+     - ``exchange`` (write in init with a slow PHY), link message model
+   * - P3
+     - One end writes raw and the far end writes retry-256 within one exchange. Both requested bits are set with different modes, and the link holds in mismatch until software writes again.
+     - moderate
+     - When both requested bits are set, both ends take the lower mode code.
+     - ``exchange`` (conflicting writes, each way round), link message model
+   * - P4
+     - A reset of one end in raw mode. The reset end returns in retry-256 with its requested bit clear, the far end stays in raw, and the link holds in mismatch until software writes ``MODE``.
+     - serious
+     - Init flits carry a fresh bit, set by a reset. When the modes differ and neither end requested, the fresh end takes the far end's mode.
+     - ``reset`` (raw mode reset), link message model
+   * - P5
+     - North credits of one class withheld for good, then a reset. The exchange waits for the class queues to drain, so the received bit is never set, and the time-out retrains without end.
+     - moderate
+     - No change to the adapter. The specification requires the protocol layer to return north credits for every class while the link is in init.
+     - ``credits`` (class withheld across a far-end reset), link message model

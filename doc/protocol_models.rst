@@ -281,7 +281,7 @@ The models take the following rules where the specification was silent. The spec
 Bench tests
 -----------
 
-Each counterexample gives one directed sequence for the top-level testbench, numbered as the findings. The far end is the testbench's adapter model, and "the adapter" is the design under test. Item 8 has no test, since the specification accepts the loss (Possumhaw-D2D specification, Link state).
+Each counterexample gives one directed sequence for the top-level testbench, numbered as the findings. The far end is the testbench's adapter model, and "the adapter" is the design under test. Item 8 has no test, since the specification accepts the loss (Possumhaw-D2D specification, Link state). Each sequence is a phase of one testbench run, which the top-level testbench description names in its section Protocol-model items.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ Each counterexample gives one directed sequence for the top-level testbench, num
    * - 15
      - Stream one class until its queue holds flits, then stop all traffic.
      - drop the idle flit that carries the last credit count
-     - Within 128 cycles a keep-alive idle flit carries the count, and ``tx_credit`` passes the missing credits.
+     - Within one keep-alive interval for each class (128 cycles at two classes) a keep-alive idle flit carries the count, and ``tx_credit`` passes the missing credits.
    * - 16
      - Let both ends complete with init flits in flight both ways.
      - none
