@@ -292,7 +292,7 @@ The outline is derived from the synthesized netlist at 52% starting utilization 
      - two high in each south corner, pins facing the PHY
      - 16.72 x 42 um each, 84 um of height
    * - class queues, 16 x ``fakeregfile_64x64``
-     - two columns of four on each side, from the north I/O band down, pins facing the centre, a 6.48 um pin channel beside each column
+     - two columns of four on each side, from the north I/O band down, pins facing the centre, a 6.48 um pin channel beside each outer column and a 3.24 um strip along each inner column's face, both placed at half density
      - 8.36 x 28 um each, 112 um of height a column
    * - ingress queue, 4 x ``fakeregfile_64x64``
      - north centre, beside the packer

@@ -28,6 +28,7 @@ RETRY_GAP = 2.16
 REGFILE_STACK_GAP = 0.072
 RETRY_STACK_GAP = 0.144
 REGFILE_CHANNEL = 6.48
+PIN_FACE = 3.24
 INGRESS_GAP = 10.8
 PHY_HALO = 4.0
 PIN_CORNER_KEEPOUT = 4.32
@@ -373,6 +374,11 @@ def place_macros(core_width, core_height, classes, ram_width, ram_height,
     channels.append((to_nm(inner_east + regfile_width), to_nm(column_bottom), outer_east, top))
     channels.append((to_nm(slice0 + regfile_width), ingress_y, slice1, to_nm(ingress_y + regfile_height)))
     channels.append((to_nm(slice2 + regfile_width), ingress_y, slice3, to_nm(ingress_y + regfile_height)))
+    # The inner columns face the core, where the class read multiplexers gather at the pins and
+    # global routing overflowed over the macros' edge, so their faces are kept half empty too
+    channels.append((to_nm(inner_west + regfile_width), to_nm(column_bottom),
+                     to_nm(inner_west + regfile_width + PIN_FACE), top))
+    channels.append((to_nm(inner_east - PIN_FACE), to_nm(column_bottom), inner_east, top))
 
     phy_box = (phy_x, y0, to_nm(phy_x + phy_width), to_nm(y0 + phy_height))
     halo_box = (to_nm(max(x0, phy_x - PHY_HALO)), y0,

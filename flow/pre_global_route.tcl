@@ -4,3 +4,8 @@
 foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
   file delete $report
 }
+
+# M6 is the only horizontal layer over the regfile columns, where the outer columns' nets cross the
+# inner ones and no cell pin needs access, so it keeps less of its capacity in reserve than the
+# platform's 0.25. At 0.25 one edge at the inner columns' faces ran a track over
+set_global_routing_layer_adjustment M6 0.10
