@@ -50,3 +50,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional mode holds the test controls low"
+
+# outline at the RTL freeze, from the frozen netlist at 52% utilization and a 1.5 aspect
+[[goal]]
+figure = "core_width_um"
+min = 139.21
+max = 139.22
+
+[[goal]]
+figure = "core_height_um"
+min = 208.70
+max = 208.72
+
+[[goal]]
+figure = "die_width_um"
+min = 143.53
+max = 143.54
+
+[[goal]]
+figure = "die_height_um"
+min = 213.02
+max = 213.04
