@@ -1729,48 +1729,50 @@ module d2d_tb;
     traffic(10);
     settle(3000, "after the raw exchange");
 
-    // raw data from the far end right behind its final init flit, so that a raw flit is arriving as the adapter becomes active
-    // both ends hold a flit in a class queue into the exchange, the adapter's is released first, and the far end then stops its periodic init flits
-    begin
-      int inits_from;
-      far.hold[1] = 1;
-      north.to_send[1] = 2;
-      while (far.held[1] < 2 && cycle < link_rise_cycle + 2000) begin
-        cycles(1);
-      end
-      north.withhold[0] = 1;
-      far.gen_count[0] = 6;
-      while (far.gen_count[0] > 0) begin
-        cycles(1);
-      end
-      cycles(100);
-      bounce_link("raw flit across the activation");
-      inits_from = far.peer_init_at.size();
-      cycles(120);
-      far.silent_init = 1;
-      north.release_class(0);
-      cycles(80);
-      for (int cls = 0; cls < CLASSES; cls++) begin
-        far.gen_count[cls] = 6;
-      end
-      far.hold[1] = 0;
-      while (far.state != STATE_ACTIVE && cycle < link_rise_cycle + 1000) begin
-        cycles(1);
-      end
+    raw_flit_across_activation();
+  endtask
 
-      // raw flits that reach the adapter before it is active are lost
-      cycles(24);
-      far_to_north.allow_loss();
-      far.silent_init = 0;
-      for (int index = inits_from; index < far.peer_init_at.size(); index++) begin
-        if (far.peer_init_bytes[index][17]) begin
-          fail("raw flit across the activation: the adapter completed ahead of the far end, so the case was not reached");
-          break;
-        end
-      end
-      settle(3000, "raw flit across the activation");
-      cfg_read(REG_STATUS, active_status(MODE_RAW));
+  // raw data from the far end right behind its final init flit, so that a raw flit is arriving as the adapter becomes active
+  // both ends hold a flit in a class queue into the exchange, the adapter's is released first, and the far end then stops its periodic init flits
+  task automatic raw_flit_across_activation();
+    int inits_from;
+    far.hold[1] = 1;
+    north.to_send[1] = 2;
+    while (far.held[1] < 2 && cycle < link_rise_cycle + 2000) begin
+      cycles(1);
     end
+    north.withhold[0] = 1;
+    far.gen_count[0] = 6;
+    while (far.gen_count[0] > 0) begin
+      cycles(1);
+    end
+    cycles(100);
+    bounce_link("raw flit across the activation");
+    inits_from = far.peer_init_at.size();
+    cycles(120);
+    far.silent_init = 1;
+    north.release_class(0);
+    cycles(80);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = 6;
+    end
+    far.hold[1] = 0;
+    while (far.state != STATE_ACTIVE && cycle < link_rise_cycle + 1000) begin
+      cycles(1);
+    end
+
+    // raw flits that reach the adapter before it is active are lost
+    cycles(24);
+    far_to_north.allow_loss();
+    far.silent_init = 0;
+    for (int index = inits_from; index < far.peer_init_at.size(); index++) begin
+      if (far.peer_init_bytes[index][17]) begin
+        fail("raw flit across the activation: the adapter completed ahead of the far end, so the case was not reached");
+        break;
+      end
+    end
+    settle(3000, "raw flit across the activation");
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
   endtask
 
   // drop the idle flit that carries the last class 1 count, then wait for the keep-alive to carry it again
@@ -1814,7 +1816,7 @@ module d2d_tb;
     int downs_before;
     int peer_inits_before;
     int own_inits_before;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 24000;
     boot(10);
 
     // link down and up in mid-traffic
@@ -1850,6 +1852,30 @@ module d2d_tb;
     wait_link(2000, "far-end restart with retrain");
     settle(3000, "after far-end restart with retrain");
     cfg_read(REG_RESTARTS, 1);
+
+    // far-end restarts against a transmit stream, one in each beat of the adapter's link flit
+    // the far end's init flit leaves at once on a free channel, so each offset meets another beat
+    clear_counters();
+    for (int offset = 0; offset < 8; offset++) begin
+      longint aligned_by;
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        north.to_send[cls] += 12;
+      end
+      cycles(80);
+      aligned_by = cycle + 400;
+      while (!(phy_start_cycle == cycle - 1 - offset && down.free_now() && far.state == STATE_ACTIVE) && cycle < aligned_by) begin
+        cycles(1);
+      end
+      if (cycle >= aligned_by) begin
+        fail($sformatf("restart in beat %0d: the adapter was not streaming with the far end's channel free", offset));
+      end
+      far.restart(0);
+      cycles(20);
+      wait_link(2000, $sformatf("far-end restart in beat %0d", offset));
+      settle(3000, $sformatf("after the far-end restart in beat %0d", offset));
+    end
+    cfg_read(REG_RESTARTS, 8);
+    check_credits("after far-end restarts against a stream");
 
     // init flits still in flight after the exchange, with and without the complete bit
     clear_counters();
@@ -2160,6 +2186,9 @@ module d2d_tb;
     cfg_read(REG_MODE, 32'(MODE_RAW));
     cfg_read(REG_STATUS, active_status(MODE_RAW));
     settle(3000, "after the far-end reset in raw mode");
+
+    // a raw flit arriving as the adapter becomes active, after the resets in raw mode
+    raw_flit_across_activation();
   endtask
 
   initial begin
