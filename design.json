@@ -62,6 +62,7 @@
       "+test=config +seed=1",
       "+test=modes +seed=1",
       "+test=link +seed=1",
+      "+test=exchange +seed=1",
       "+test=reset +seed=1"
     ]
   },
