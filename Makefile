@@ -259,6 +259,8 @@ clean:
 # sign-off: the checks that need only the sources, and the constraints and taps of the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 SIGNOFF_CORES ?= 4
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff-function signoff-early test ci signoff
 signoff-function:
@@ -273,7 +275,7 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME); \
 	  status=$$?; $(MAKE) --no-print-directory check-own || status=1; exit $$status
 
 # project tests that are not pytest's
