@@ -348,7 +348,7 @@ module d2d_tb;
     rx_credit = north.rx_credit[CLASSES-1:0];
   endfunction
 
-  // helpers
+  // common tasks
   task automatic cycles(int count);
     repeat (count) @(ticked);
   endtask

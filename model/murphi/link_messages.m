@@ -165,7 +165,7 @@ var
   orphan: array [Side] of array [Class] of array [Tag] of boolean;
   far_restarted: array [Side] of boolean;
 
--- helpers
+-- common procedures
 
 function other(e: Side): Side;
   var result: Side;
