@@ -60,3 +60,8 @@ max = 9
 [[goal]]
 figure = "bench_max_rx_latency_cycles"
 max = 10
+
+# outline at the RTL freeze: die 143.532 x 213.03 um, from 52% starting utilization and a 1.5 aspect
+[[goal]]
+figure = "die_area_um2"
+max = 30580
