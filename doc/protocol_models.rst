@@ -1,9 +1,9 @@
 Possumhaw-D2D protocol models
 =============================
 
-The link protocol is model-checked in two Murphi models under ``model/murphi``, run by ``make model`` (the fragment ``model/model.mk``) outside CI with Rumur. ``link_messages.m`` holds two adapters that exchange halves of link flits over channels that lose whole link flits and corrupt halves, with resets of either end, retrains that drop ``link_up`` at both ends, in-band mode changes, per-class credits, north credits and the go-back-N window. ``rx_pipeline.m`` holds the receive check pipeline in retry-68 cycle by cycle, registers 1 to 8 of the Latency table, with the expected sequence number, the resume point, the partial flit and its saved copy, the class queue and the north credit. A message that a state does not expect is an error in both models.
+The link protocol is model-checked in two Murphi models under ``model/murphi``, run by ``make model`` (the fragment ``model/model.mk``) outside CI with Rumur. ``link_messages.m`` holds two adapters that exchange halves of link flits over channels that lose whole link flits and corrupt halves, with resets of either end, retrains that drop ``link_up`` at both ends, in-band mode changes, per-class credits, north credits and the go-back-N window. ``rx_pipeline.m`` holds the receive check pipeline in retry-68 cycle by cycle, registers 1 to 8 of the Latency table, as the RTL builds it: the checker's expected sequence number and resume point, the unpacker's stream state and its saved copy, the class queue's write, saved and commit pointers, and the north arbiter's ready and commit counts, north credit and output registers. A message that a state does not expect is an error in both models.
 
-Both models are checked at the smallest size at which requests collide. The message model is checked for safety and for one AG EF property (from every reachable state some path leads to a state in which both ends are active, no init flit is in flight or due, every flit sent has been delivered north and every link credit is back with the protocol layer). The pipeline model is checked for safety and for delivery going on from every state. Each run below finished within the five-minute limit on four threads. The times are those of the verifier, which the C compiler needs about 45 seconds more to build for each run.
+Both models are checked at the smallest size at which requests collide. The message model is checked for safety and for one AG EF property (from every reachable state some path leads to a state in which both ends are active, no init flit is in flight or due, every flit sent has been delivered north and every link credit is back with the protocol layer). The pipeline model is checked for safety and for delivery going on from every state, and must reach the abort cases listed under Receive pipeline timing. Each run below finished within the five-minute limit on four threads. The times are those of the verifier, which the C compiler needs about 45 seconds more to build for each run of the message model and about 4 seconds for the pipeline model.
 
 .. list-table:: Checked properties
    :header-rows: 1
@@ -13,9 +13,9 @@ Both models are checked at the smallest size at which requests collide. The mess
    * - ownership
      - every flit sent and not yet delivered is held in exactly one of the ingress queue and the retry buffer, or is committed in the far class queue; no class queue holds a flit twice or one already delivered
    * - data and order
-     - each flit delivered north without abort is the next one of its class that the far protocol layer sent; in the pipeline model every delivered flit holds its three beats once and in order
+     - each flit delivered north without abort is the next one of its class that the far protocol layer sent; in the pipeline model every copy on the north bus, aborted or whole, starts with the first beat of the next flit of its class, and every whole flit holds its three beats once and in order
    * - aborts
-     - a flit ends north without abort only when every half that holds its bytes was accepted, and an aborted flit is delivered again
+     - a flit ends north without abort only when every half that holds its bytes was accepted, and an aborted flit is delivered again; in the pipeline model a flit ends with ``rx_abort`` only when a half that holds its bytes was rejected, and after every accepted or rejected half the class queue's write pointer matches the unpacker's saved copy and the north arbiter's commit and ready counts match the queue's commit pointer
    * - credits
      - link credits held by the protocol layer plus flits in flight never exceed the pool, no class queue overflows, and every credit comes back (AG EF)
    * - deadlock
@@ -64,17 +64,80 @@ The whole message model does not finish within five minutes, so it is run in six
      - 2,376,464
      - 56
    * - ``rx_pipeline``
-     - window 2, sequence numbers modulo 4, two flits in play, two corrupted halves
-     - configuration responses, more than one class, mid-link-flit pad beats followed by a flit
-     - 19,709,270
-     - 232
+     - window 2, sequence numbers modulo 4, two flits in play, two corrupted halves, one class (the whole model)
+     - configuration responses, more than one class, the room check at a full queue, link beats that complete two north beats or none
+     - 5,809,714
+     - 86
 
 The replay, NAK and exchange timers run for hundreds or thousands of cycles, so the models offer them only when they can matter: the replay and NAK timers after a fault and with nothing in flight, the exchange time-out after a fault or while a class queue still holds flits. Idle flits and repeated mode flits leave only when the channel is empty, as the keep-alive rule does. The channels keep the order of link flits.
+
+Receive pipeline timing
+-----------------------
+
+The pipeline model follows the RTL register by register. The checker compares the CRC of a half on its last beat (beat 3 or 7) at register 2, and only beats of halves that can still be accepted go on from register 3. The decision on a half travels with its last beat through registers 3 to 6, and each stage acts on it as that beat passes, so the beats behind it always meet the state as restored.
+
+.. list-table:: Decision on a half, register by register
+   :header-rows: 1
+
+   * - Register
+     - RTL
+     - Rejected half
+     - Accepted half
+   * - 3
+     - ``out_half_end``, ``out_accept`` of ``rx_checker``
+     - a rejected first half stops its second half at register 3
+     - an accepted first half sets the resume point, and an accepted second half advances the expected sequence number
+   * - 4
+     - ``half_end_4``, ``accept_4`` of ``rx_unpacker``
+     - the flit bytes, class and allocation return to their saved copies, the ready flag clears, and the half's last beat makes no flit ready
+     - the stream state is saved
+   * - 5
+     - ``half_end_5``, ``accept_5``
+     - the partial north beat returns to ``saved_partial``
+     - the partial north beat is saved
+   * - 6
+     - ``half_restore``, ``half_commit``
+     - each class queue's write pointer and third-beat slot return to their saved values, the arbiter's ready count drops to its commit count, and a flit on the north bus that is not committed is doomed
+     - the saved pointers and the commit pointer advance, and the flits that end in the half are committed, oldest first
+   * - 7
+     - ``finish_valid``, ``finish_committed`` of ``rx_north``
+     - the last beat of a flit not committed by this cycle leaves with ``rx_abort``
+     - a commit arriving at register 6 in the same cycle still counts
+   * - 8
+     - ``rx_last``, ``rx_abort``
+     - ``rx_abort`` is presented with ``rx_last``
+     -
+
+A half's first three beats therefore reach the class queue before the half is decided, and when its last beat reaches register 6 they are undone by the pointer restore. A flit may start north from them. At the earliest, the arbiter picks a flit in the cycle in which the beat that meets the start rule is in register 6, and the flit's last beat is in register 7 three cycles later, with ``rx_abort`` at the pins in the fourth. The RTL's start rule, with its terms for the second and third beats and the wait of item 20, admits a flit only at a beat that is at most three beats ahead of the last beat of the half holding the flit's last byte, so that decision reaches register 6 no later than the flit's last beat reaches register 7. A flit in beats 0 to 2 that starts as early as it can meets the decision on beat 3 in exactly that cycle. An aborted flit has spent its north credit, starts again from the head of its queue, and becomes ready again only when the replay brings the beat that meets the start rule.
+
+In the model a link beat carries one north beat's worth of one flit, or padding, so a flit takes three consecutive link beats that may straddle a half or a link flit. The far end pads any beat at a flit boundary but beat 0, so flits start at every beat of a link flit. In the RTL a link beat can complete both the second and the third north beat of a flit, or none when it holds only a flit's first two bytes, and a flit can span four link beats. The start rule counts link beats after the beat that meets it, so its timing is the same, but those placements are checked only by the testbench.
+
+The abort cases are cover properties of the model, and a run in which one of them is not reached fails. In the run of ``rx_pipeline`` above each was reached as follows.
+
+.. list-table:: Abort cases reached
+   :header-rows: 1
+
+   * - Case
+     - Times reached
+   * - a flit starts north before its last half is decided
+     - 289,392
+   * - a rejected half dooms a flit already on the north bus
+     - 164,976
+   * - the last half is rejected while the flit's last beat is in register 7
+     - 46,096
+   * - the last half is accepted while the flit's last beat is in register 7
+     - 72,592
+   * - three extracted beats of a half are undone
+     - 143,424
+   * - an undo resumes inside a flit
+     - 64,000
+
+Each error check and invariant of the pipeline model, and its liveness check, was seen to fail once on a copy of the model with one part broken (for example a queue restored to its commit pointer, a ready count cleared by an undo, or a read that skips the queue bypass). The four cover properties that need a rejected half fail when no half is corrupted.
 
 Findings
 --------
 
-Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections named, and items 9 to 19 confirm rules that it already had. Every rule with a switch in the models (all but items 5, 6 and 8) was run once in its final form, which passes, and once as first written, which must give a counterexample (``make model-counterexamples``, sixteen runs, all of which failed as required, listed below). Items 5 and 6 were counterexamples of the pipeline model while it was built, with the readings given in the last column, and item 8 one of an earlier message model that counted every flit discarded at init as an error. These three have no switch and are not run again.
+Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections named, and items 9 to 19 confirm rules that it already had. Item 20 confirms a rule that the RTL has and the specification does not state. Every rule with a switch in the models (all but items 5, 6 and 8) was run once in its final form, which passes, and once as first written, which must give a counterexample (``make model-counterexamples``, seventeen runs, all of which failed as required, listed below). A counterexample run stops at its first error, so on four threads its state count changes a little from run to run. Items 5 and 6 were counterexamples of the pipeline model while it was built, with the readings given in the last column, and item 8 one of an earlier message model that counted every flit discarded at init as an error. These three have no switch and are not run again.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +222,10 @@ Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections nam
      - Init exchange
      - Confirmed: an end completes only once its own received bit is set.
      - Completing on the far end's received bit alone, an end becomes active while its class queue still holds a flit accepted before the exchange, and the far end's new pool plus that flit exceed the queue.
+   * - 20
+     - Receive path
+     - Confirmed in the RTL, not stated in the specification: a flit whose last byte lies in the second half of a link flit does not start north on a beat of the first half. The specification's start rule names only the second and third beats, and must also state this wait, since without it the claim that no last beat reaches the output register ahead of its decision does not hold.
+     - Without the wait, a flit in beats 3 to 5 starts north when its first beat is in register 6. Its last beat is in register 7 one cycle before the decision on the second half reaches register 6, so it ends with ``rx_abort`` although that half is accepted, and the late commit leaves the arbiter's ready count one below its commit count.
 
 .. list-table:: Counterexample runs
    :header-rows: 1
@@ -202,12 +269,12 @@ Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections nam
      - 10
      - ``rx_pipeline``
      - a replay loses or repeats a byte of a flit
-     - 511
+     - 121
    * - ``resume_point``
      - 11
      - ``rx_pipeline``
-     - flit delivered north out of order or twice
-     - 43,436
+     - flit sent north out of order or twice
+     - 1,614
    * - ``exchange_numbers``
      - 12
      - ``link_resets``
@@ -248,11 +315,16 @@ Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections nam
      - ``link_resets``
      - ownership and credit invariant failed
      - 288,323
+   * - ``last_half_wait``
+     - 20
+     - ``rx_pipeline``
+     - flit aborted although no half holding its bytes was rejected
+     - 16,587
 
 Decisions taken in the models
 -----------------------------
 
-The models take the following rules where the specification was silent. The specification states each of them, and narrows the north arbiter to service in turn, except the last two, which the RTL does not follow. There the decision on a half travels with its last beat through registers 4 to 8, and up to three beats of a half are extracted before it is decided and are undone if it is rejected. The pipeline model is therefore more eager than the RTL at these two points, and its results do not cover the RTL's timing of aborts.
+The models take the following rules where the specification was silent. The specification states each of them, and narrows the north arbiter to service in turn.
 
 .. list-table::
    :header-rows: 1
@@ -273,15 +345,11 @@ The models take the following rules where the specification was silent. The spec
      - it waits for the next data, idle or mode flit, since init flits carry ``H1`` as 0
    * - the north arbiter
      - any order among classes with a flit and a credit, which covers service in turn
-   * - half decisions at the output register
-     - a decision made at register 3 in one cycle sets ``rx_abort`` in register 8 from the next cycle on
-   * - speculative extraction
-     - a half's result is known when its first beat is in the extract register, so exactly one beat of each half is extracted before its half is decided
 
 Bench tests
 -----------
 
-Each counterexample gives one directed sequence for the top-level testbench, numbered as the findings. The far end is the testbench's adapter model, and "the adapter" is the design under test. Item 8 has no test, since the specification accepts the loss (Possumhaw-D2D specification, Link state). Each sequence is a phase of one testbench run, which the top-level testbench description names in its section Protocol-model items.
+Each counterexample gives one directed sequence for the top-level testbench, numbered as the findings. The far end is the testbench's adapter model, and "the adapter" is the design under test. Item 8 has no test, since the specification accepts the loss (Possumhaw-D2D specification, Link state), and item 20 has none yet (see Not checked). Each sequence is a phase of one testbench run, which the top-level testbench description names in its section Protocol-model items.
 
 .. list-table::
    :header-rows: 1
@@ -367,3 +435,5 @@ Not checked
 -----------
 
 The RTL cancels a pending change when it takes the far end's mode, where the message model keeps it, and it asserts ``retrain`` in init for any pending change, where the model does so only at the writing end. With two modes both give the same outcome. Three or more modes, so a conflict among three modes and the change between retry-256 and retry-68 with its pools, were not checked. Flits held for the old north flit size at a mode change, configuration requests and responses, more than two classes, a class count mismatch, and the latencies are outside the models. Faults in the configurations with mode changes, resets together with mode changes beyond one write, and data from both ends at full rate were cut to keep each run within five minutes. A raw flit that happens to pass both CRCs with kind init is not modeled.
+
+The pipeline model has one class, so the arbiter's order among classes, configuration responses, the room check and the drop of a flit at a full queue are outside it. It has no entry into init, no raw mode and no retry-256. Its link beats carry one north beat each, as described under Receive pipeline timing. Item 20 has no check of its own in the top-level testbench. Its latency run places lone 68-byte flits at every start beat without faults, but only the workload run, in retry-256, fails on an ``rx_abort`` without a link error. A missing wait would therefore show in retry-68 only as a late or missing delivery. The latency and ``stream68`` runs need the same check on ``rx_abort`` to cover item 20 directly.

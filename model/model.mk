@@ -38,13 +38,14 @@ lower_mode_wins_SETTINGS := $(link_modes_SETTINGS) LOWER_MODE_WINS=false
 stall_anytime_SETTINGS := $(link_resets_SETTINGS) STALL_ANYTIME=true
 halves_in_order_SETTINGS := HALVES_IN_ORDER=false
 resume_point_SETTINGS := RESUME_POINT=false
+last_half_wait_SETTINGS := LAST_HALF_WAIT=false
 
 MODEL_COUNTEREXAMPLES := fresh_h1 exchange_numbers retrain_after_reset drained_handshake keepalive_idle \
   complete_bit raw_filter raw_answers count_from_active own_received reset_follows requested_until_applied \
   lower_mode_wins stall_anytime \
-  halves_in_order resume_point
+  halves_in_order resume_point last_half_wait
 
-model_source = $(if $(filter rx_pipeline halves_in_order resume_point,$(1)),model/murphi/rx_pipeline.m,model/murphi/link_messages.m)
+model_source = $(if $(filter rx_pipeline halves_in_order resume_point last_half_wait,$(1)),model/murphi/rx_pipeline.m,model/murphi/link_messages.m)
 model_sed = $(foreach setting,$(1),-e 's/^  $(word 1,$(subst =, ,$(setting))): .*;/  $(word 1,$(subst =, ,$(setting))): $(word 2,$(subst =, ,$(setting)));/')
 
 .PHONY: model model-counterexamples

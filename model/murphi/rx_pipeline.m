@@ -4,29 +4,31 @@ const
   WINDOW: 2;
   SEQ_MOD: 4;
   FLIT_IDS: 4;
-  QUEUE_FLITS: 5;
   POOL_FLITS: 2;
-  INSTANCES: 4;
   FAULTS: 2;
 
   -- rule switches, true for the rules as they stand
   HALVES_IN_ORDER: true;
   RESUME_POINT: true;
+  LAST_HALF_WAIT: true;
+
+  QUEUE_BEATS: 3 * POOL_FLITS;
 
 type
   Seq: 0..SEQ_MOD-1;
   FlitId: 0..FLIT_IDS-1;
   Part: 0..2;
-  PartCount: 0..3;
+  PartCount: 1..2;
+  HalfEnds: 0..2;
   BeatIndex: 0..7;
-  Stage: 1..5;
-  QueueCount: 0..QUEUE_FLITS;
-  QueueSlot: 0..QUEUE_FLITS-1;
+  QueueCount: 0..QUEUE_BEATS;
+  QueueSlot: 0..QUEUE_BEATS-1;
+  FlitCount: 0..POOL_FLITS;
   RbCount: 0..WINDOW;
   RbSlot: 0..WINDOW-1;
-  Start: enum { GAP, NEW_FLIT, NEXT_REPLAYED, IDLE_FLIT };
-  Fate: enum { PENDING, ACCEPTED, DISCARDED };
-  Instance: 0..INSTANCES-1;
+  LinkStage: 1..2;
+  StreamStage: 3..6;
+  Start: enum { GAP, NEW_FLIT, NEXT_REPLAYED };
 
   -- a link beat holds padding or one beat's worth of a 68-byte flit
   Content: record
@@ -37,31 +39,26 @@ type
 
   Layout: array [BeatIndex] of Content;
 
-  -- a half is named by its link flit's instance bit and its index
-  HalfRef: record
-    instance: Instance;
-    second: boolean;
-  end;
-
-  Beat: record
+  -- registers 1 and 2, with the sequence number on beat 0 and the CRC result on the last
+  -- beat of each half
+  LinkBeat: record
     valid: boolean;
-    data: boolean;
     seq: Seq;
     index: BeatIndex;
-    instance: Instance;
     content: Content;
     crc_ok: boolean;
-    fate: Fate;
   end;
 
-  Entry: record
-    flit: FlitId;
-    start_index: BeatIndex;
-    start_instance: Instance;
-    written: PartCount;
-    half: array [Part] of HalfRef;
-    pending: array [Part] of boolean;
-    rejected: boolean;
+  -- registers 3 to 6 hold streamed beats only, and the decision on a half rides on its last
+  -- beat
+  StreamBeat: record
+    valid: boolean;
+    index: BeatIndex;
+    content: Content;
+    half_end: boolean;
+    accept: boolean;
+    ready: boolean;
+    ends: HalfEnds;
   end;
 
 var
@@ -76,45 +73,56 @@ var
   carry: Content;
   next_flit: FlitId;
   sending: boolean;
-  send_data: boolean;
   send_seq: Seq;
   send_index: BeatIndex;
   send_layout: Layout;
   send_new: boolean;
-  send_crc_ok: array [boolean] of boolean;
   send_has_flit: boolean;
-  send_padding: boolean;
-  instance: Instance;
   faults_left: 0..FAULTS;
 
-  -- receive pipeline, registers 1 to 5
-  stage: array [Stage] of Beat;
+  -- registers 1 to 6
+  link: array [LinkStage] of LinkBeat;
+  stream: array [StreamStage] of StreamBeat;
 
-  -- receiver tables
+  -- checker
   expected: Seq;
-  resume_first: boolean;
-  first_state: Fate;
-  first_skipped: boolean;
-  seq_candidate: boolean;
-  current_instance: Instance;
-  partial_valid: boolean;
-  partial: Entry;
-  saved_valid: boolean;
-  saved: Entry;
-  -- register 6, the extracted beat on its way to the queue or the bypass
-  bypass_valid: boolean;
-  bypass: Content;
-  bypass_half: HalfRef;
-  bypass_fate: Fate;
-  bypass_start_index: BeatIndex;
+  resume_half: boolean;
+  seq_match: boolean;
+  first_stream: boolean;
+  first_ok: boolean;
+  second_stream: boolean;
 
-  -- class queue behind register 7, and north output, register 8
-  queue_count: QueueCount;
-  queue: array [QueueSlot] of Entry;
-  north_busy: boolean;
-  north_sent: PartCount;
-  north_aborted: boolean;
+  -- unpacker stream state at register 4, and its copy after the last accepted half
+  in_flit: boolean;
+  flit: FlitId;
+  parts: PartCount;
+  flit_ready: boolean;
+  saved_in_flit: boolean;
+  saved_flit: FlitId;
+  saved_parts: PartCount;
+
+  -- class queue, entries counted from the oldest flit not yet delivered
+  queue: array [QueueSlot] of Content;
+  written: QueueCount;
+  saved_written: QueueCount;
+  ended: QueueCount;
+  committed: QueueCount;
+  ends_in_half: HalfEnds;
+
+  -- north arbiter, registers 7 and 8
   north_credit: boolean;
+  ready_count: FlitCount;
+  committed_count: FlitCount;
+  busy: boolean;
+  current_part: PartCount;
+  current_committed: boolean;
+  current_doomed: boolean;
+  output_valid: boolean;
+  output_part: Part;
+  output_content: Content;
+  finish_committed: boolean;
+  finish_doomed: boolean;
+  copy_wrong: boolean;
 
   -- delivery bookkeeping
   expect_flit: FlitId;
@@ -130,12 +138,20 @@ begin
   return (a + SEQ_MOD - b) % SEQ_MOD;
 end;
 
-function half_of(b: Beat): HalfRef;
-  var h: HalfRef;
+function is_beat(c: Content; f: FlitId; p: Part): boolean;
 begin
-  h.instance := b.instance;
-  h.second := b.index >= 4;
-  return h;
+  if isundefined(c.pad) then
+    return false;
+  end;
+  return !c.pad & c.flit = f & c.part = p;
+end;
+
+function ends_flit(c: Content): boolean;
+begin
+  if isundefined(c.pad) then
+    return false;
+  end;
+  return !c.pad & c.part = 2;
 end;
 
 -- far transmitter
@@ -148,15 +164,13 @@ begin
   return c;
 end;
 
--- the packer places the next flit, or pads the rest of the link flit when none is held or
--- no credit is left; flit numbers count from the next one expected north, so next_flit is
--- the number of flits in play; a link flit always carries flit bytes
+-- The packer goes on with the flit it holds, or at a flit boundary places the next flit or
+-- pads the beat. Flit numbers count from the next one expected north, so next_flit is the
+-- number of flits in play.
 procedure place_beat(index: BeatIndex; pad: boolean);
   var c: Content;
 begin
-  if send_padding then
-    c := pad_beat();
-  elsif carry_valid then
+  if carry_valid then
     c := carry;
     if carry.part = 2 then
       carry_valid := false;
@@ -166,7 +180,6 @@ begin
     end;
   elsif pad | next_flit >= POOL_FLITS then
     c := pad_beat();
-    send_padding := true;
   else
     undefine c;
     c.pad := false;
@@ -183,317 +196,404 @@ begin
   end;
 end;
 
--- receiver
+-- north side, registers 7 and 8
 
-function in_queue(h: HalfRef; e: Entry): boolean;
+-- A read of the entry that register 6 writes in the same cycle takes the beat from the
+-- bypass. Any other entry at or past the write pointer holds stale data.
+function read_entry(slot: 0..QUEUE_BEATS): Content;
+  var c: Content;
 begin
-  for p: Part do
-    if p < e.written & e.half[p] = h then
-      return true;
-    end;
+  if slot < written then
+    return queue[slot];
   end;
-  return false;
+  if slot = written & stream[6].valid then
+    return stream[6].content;
+  end;
+  undefine c;
+  return c;
 end;
 
--- a decided half settles the beats of it that are still in the pipeline and in the queue
-procedure decide_half(h: HalfRef; accepted: boolean);
+function committed_in_flight(): boolean;
 begin
-  for s: Stage do
-    if stage[s].valid & stage[s].data & stage[s].fate = PENDING & half_of(stage[s]) = h then
-      if accepted then
-        stage[s].fate := ACCEPTED;
-      else
-        stage[s].fate := DISCARDED;
+  if busy then
+    return current_committed;
+  end;
+  return output_valid & output_part = 2 & finish_committed;
+end;
+
+procedure north_stage(var delivered: boolean);
+  var commit_half: boolean;
+  var restore_half: boolean;
+  var ready_now: boolean;
+  var pending: HalfEnds;
+  var commit_next: QueueCount;
+  var finish_gets: boolean;
+  var current_gets: boolean;
+  var pick: boolean;
+  var launch_committed: boolean;
+  var committed_next: FlitCount;
+  var beat: Content;
+  var base: 0..3;
+begin
+  delivered := false;
+
+  -- decisions and readiness at register 6
+  alias d: stream[6] do
+    commit_half := d.valid & d.half_end & d.accept;
+    restore_half := d.valid & d.half_end & !d.accept;
+    ready_now := d.valid & d.ready;
+    pending := 0;
+    commit_next := committed;
+    if commit_half then
+      pending := d.ends;
+      commit_next := ended;
+      if ends_flit(d.content) then
+        commit_next := written + 1;
       end;
     end;
   end;
-  if bypass_valid & bypass_fate = PENDING & bypass_half = h then
-    if accepted then
-      bypass_fate := ACCEPTED;
+
+  -- register 8, where the last beat leaves with rx_abort unless an accepted half has
+  -- committed its flit by this cycle
+  if output_valid then
+    if output_part = 2 then
+      beat := read_entry(2);
     else
-      bypass_fate := DISCARDED;
+      beat := output_content;
     end;
-  end;
-  for q: QueueSlot do
-    if q < queue_count then
-      for p: Part do
-        if p < queue[q].written & queue[q].pending[p] & queue[q].half[p] = h then
-          queue[q].pending[p] := false;
-          if !accepted then
-            queue[q].rejected := true;
-          end;
-        end;
-      end;
-    end;
-  end;
-  if partial_valid then
-    for p: Part do
-      if p < partial.written & partial.pending[p] & partial.half[p] = h then
-        partial.pending[p] := false;
-        if !accepted then
-          partial.rejected := true;
-        end;
-      end;
-    end;
-  end;
-end;
-
--- rejected flits leave the queue unless already on the north bus, and the unpacker
--- goes back to the partial flit as it stood after the last accepted half
-procedure roll_back();
-  var kept: QueueCount;
-begin
-  -- a flit still missing beats lost them with the half, so it is restarted from the saved copy
-  for q: QueueSlot do
-    if q < queue_count & queue[q].written < 3 then
-      queue[q].rejected := true;
-    end;
-  end;
-  kept := 0;
-  for q: QueueSlot do
-    if q < queue_count then
-      if !queue[q].rejected | (q = 0 & north_busy) then
-        queue[kept] := queue[q];
-        kept := kept + 1;
-      end;
-    end;
-  end;
-  for q: QueueSlot do
-    if q >= kept then
-      undefine queue[q];
-    end;
-  end;
-  queue_count := kept;
-  if north_busy & queue[0].rejected then
-    north_aborted := true;
-  end;
-  if RESUME_POINT & saved_valid then
-    partial_valid := true;
-    partial := saved;
-    if queue_count = QUEUE_FLITS then
-      error "class queue overflow";
-    end;
-    queue[queue_count] := saved;
-    queue_count := queue_count + 1;
-  else
-    partial_valid := false;
-    undefine partial;
-  end;
-end;
-
-procedure save_partial();
-begin
-  saved_valid := partial_valid;
-  if partial_valid then
-    saved := partial;
-  else
-    undefine saved;
-  end;
-end;
-
--- register 3: sequence check on a first header, CRC compare on the last beat of a half
-procedure check_stage();
-  var h: HalfRef;
-  var second_candidate: boolean;
-begin
-  alias b: stage[3] do
-    if !b.valid | !b.data then
-      return;
-    end;
-    h := half_of(b);
-    if b.index = 0 then
-      current_instance := b.instance;
-      seq_candidate := b.seq = expected;
-      first_skipped := seq_candidate & RESUME_POINT & resume_first;
-      if seq_candidate then
-        first_state := PENDING;
-      else
-        first_state := DISCARDED;
-      end;
-    end;
-    if HALVES_IN_ORDER then
-      second_candidate := first_state = ACCEPTED;
+    if output_part = 0 then
+      copy_wrong := !is_beat(beat, expect_flit, 0);
     else
-      second_candidate := seq_candidate;
+      copy_wrong := copy_wrong | !is_beat(beat, expect_flit, output_part);
     end;
-    -- beats of halves that cannot be accepted go no further
-    if (b.index < 4 & (first_state = DISCARDED | first_skipped)) | (b.index >= 4 & !second_candidate) then
-      b.fate := DISCARDED;
-    end;
-    if b.index = 3 & first_state = PENDING then
-      if b.crc_ok then
-        first_state := ACCEPTED;
-        if !first_skipped then
-          decide_half(h, true);
-          resume_first := true;
-          save_partial();
+    if output_part = 2 then
+      finish_gets := !finish_committed & !finish_doomed & pending > 0;
+      if finish_gets then
+        pending := pending - 1;
+      end;
+      if finish_committed | finish_gets then
+        if copy_wrong then
+          error "whole flit delivered north with a wrong beat";
         end;
-      else
-        first_state := DISCARDED;
-        decide_half(h, false);
-        roll_back();
-      end;
-    end;
-    if b.index = 7 & second_candidate then
-      if b.crc_ok then
-        decide_half(h, true);
-        save_partial();
-        if first_state = ACCEPTED then
-          expected := seq_add(expected, 1);
-          resume_first := false;
-        end;
-      else
-        decide_half(h, false);
-        roll_back();
-      end;
-    end;
-  end;
-end;
-
--- registers 5 to 6: the unpacker adds the beat to the partial flit; the saved copy follows
--- it over accepted beats only
-procedure extract_stage();
-begin
-  bypass_valid := false;
-  undefine bypass;
-  undefine bypass_half;
-  undefine bypass_fate;
-  undefine bypass_start_index;
-  alias b: stage[5] do
-    if !b.valid | !b.data | b.fate = DISCARDED | b.content.pad then
-      return;
-    end;
-    if b.content.part = 0 then
-      if partial_valid then
-        error "a flit starts while the unpacker holds a partial flit";
-      end;
-      partial_valid := true;
-      undefine partial;
-      partial.flit := b.content.flit;
-      partial.start_index := b.index;
-      partial.start_instance := b.instance;
-      partial.written := 0;
-      partial.rejected := false;
-    elsif !partial_valid | partial.flit != b.content.flit | partial.written != b.content.part then
-      error "a replay loses or repeats a byte of a flit";
-    end;
-    partial.half[partial.written] := half_of(b);
-    partial.pending[partial.written] := b.fate = PENDING;
-    partial.written := partial.written + 1;
-    bypass_valid := true;
-    bypass := b.content;
-    bypass_half := half_of(b);
-    bypass_fate := b.fate;
-    bypass_start_index := partial.start_index;
-    if b.content.part = 2 then
-      partial_valid := false;
-      undefine partial;
-    end;
-    if b.fate = ACCEPTED then
-      save_partial();
-    end;
-  end;
-end;
-
--- register 7: the beat joins its flit in the class queue
-procedure write_stage();
-begin
-  if !bypass_valid then
-    return;
-  end;
-  bypass_valid := false;
-  if bypass.part = 0 then
-    if queue_count = QUEUE_FLITS then
-      error "class queue overflow";
-    end;
-    undefine queue[queue_count];
-    queue[queue_count].flit := bypass.flit;
-    queue[queue_count].start_index := bypass_start_index;
-    queue[queue_count].start_instance := bypass_half.instance;
-    queue[queue_count].written := 0;
-    queue[queue_count].rejected := false;
-    queue_count := queue_count + 1;
-  end;
-  alias e: queue[queue_count - 1] do
-    if e.flit != bypass.flit | e.written != bypass.part then
-      error "queue entry out of step with the unpacker";
-    end;
-    e.half[e.written] := bypass_half;
-    e.pending[e.written] := bypass_fate = PENDING;
-    e.written := e.written + 1;
-  end;
-  undefine bypass;
-  undefine bypass_half;
-  undefine bypass_fate;
-  undefine bypass_start_index;
-end;
-
--- a started flit presents one beat a cycle, so each later beat must already be no more than
--- one register behind the one before it
-function beat_ready(e: Entry; p: Part): boolean;
-begin
-  if p < e.written then
-    return true;
-  end;
-  if bypass_valid & bypass_fate != DISCARDED & bypass.flit = e.flit & bypass.part = p then
-    return true;
-  end;
-  return p = 2 & stage[5].valid & stage[5].data & stage[5].fate != DISCARDED & !stage[5].content.pad
-    & stage[5].content.flit = e.flit & stage[5].content.part = 2;
-end;
-
-function sure_to_follow(): boolean;
-begin
-  return beat_ready(queue[0], 1) & beat_ready(queue[0], 2);
-end;
-
--- register 8: one north beat a cycle, decided on the halves known at the start of the cycle
-procedure north_stage();
-begin
-  if !north_busy then
-    if queue_count > 0 & north_credit & queue[0].written > 0 then
-      if sure_to_follow() | queue[0].written = 3 then
-        north_busy := true;
-        north_sent := 0;
-        north_aborted := queue[0].rejected;
-        north_credit := false;
-      end;
-    end;
-  end;
-  if !north_busy then
-    return;
-  end;
-  alias e: queue[0] do
-    if e.rejected then
-      north_aborted := true;
-    end;
-    if !north_aborted & north_sent >= e.written then
-      error "north beat due before the unpacker has it";
-    end;
-    north_sent := north_sent + 1;
-    if north_sent = 3 then
-      if !north_aborted then
-        for p: Part do
-          if e.pending[p] then
-            error "flit ends north without abort before its halves are accepted";
-          end;
-        end;
-        if e.flit != expect_flit then
-          error "flit delivered north out of order or twice";
+        if commit_next < 3 then
+          error "flit ends north without abort before its halves are accepted";
         end;
         expect_flit := (expect_flit + 1) % FLIT_IDS;
         progress := !progress;
+        delivered := true;
+      elsif !finish_doomed & !restore_half then
+        error "flit aborted although no half holding its bytes was rejected";
+      end;
+      undefine copy_wrong;
+    end;
+  end;
+
+  -- commits of an accepted half go to the oldest flits of the class not yet committed
+  current_gets := busy & !current_committed & !current_doomed & pending > 0;
+  if current_gets then
+    pending := pending - 1;
+  end;
+  pick := !busy & north_credit & (ready_count > 0 | ready_now);
+  launch_committed := pick & (committed_count > 0 | pending > 0);
+  if launch_committed then
+    committed_next := committed_count + pending - 1;
+  else
+    committed_next := committed_count + pending;
+  end;
+  if restore_half then
+    ready_count := committed_next;
+  else
+    if ready_now then
+      ready_count := ready_count + 1;
+    end;
+    if pick then
+      ready_count := ready_count - 1;
+    end;
+  end;
+  committed_count := committed_next;
+
+  -- register 7
+  -- A flit delivered in this cycle frees its entries at this edge, so a flit picked in the
+  -- same cycle starts three entries on.
+  if busy then
+    output_valid := true;
+    output_part := current_part;
+    if current_part = 1 then
+      output_content := read_entry(1);
+    else
+      undefine output_content;
+    end;
+    current_committed := current_committed | current_gets;
+    current_doomed := current_doomed | (restore_half & !current_committed);
+    if current_part = 2 then
+      finish_committed := current_committed;
+      finish_doomed := current_doomed;
+      busy := false;
+      undefine current_part;
+      undefine current_committed;
+      undefine current_doomed;
+    else
+      current_part := 2;
+    end;
+  elsif pick then
+    if delivered then
+      base := 3;
+    else
+      base := 0;
+    end;
+    output_valid := true;
+    output_part := 0;
+    output_content := read_entry(base);
+    if !is_beat(output_content, expect_flit, 0) then
+      error "flit sent north out of order or twice";
+    end;
+    busy := true;
+    current_part := 1;
+    current_committed := launch_committed;
+    current_doomed := restore_half & !launch_committed;
+    north_credit := false;
+  else
+    output_valid := false;
+    undefine output_part;
+    undefine output_content;
+  end;
+  if !(output_valid & output_part = 2) then
+    undefine finish_committed;
+    undefine finish_doomed;
+  end;
+end;
+
+-- register 6 to the class queue
+-- A rejected half moves the write pointer back to where it stood after the last accepted
+-- half. Without the resume point the partial flit goes too.
+procedure queue_stage(delivered: boolean);
+  var kept: QueueCount;
+begin
+  alias d: stream[6] do
+    if d.valid & d.half_end & !d.accept then
+      if RESUME_POINT then
+        kept := saved_written;
+      else
+        kept := committed;
       end;
       for q: QueueSlot do
-        if q + 1 < queue_count then
-          queue[q] := queue[q + 1];
+        if q >= kept & q < written then
+          undefine queue[q];
         end;
       end;
-      queue_count := queue_count - 1;
-      undefine queue[queue_count];
-      north_busy := false;
-      north_sent := 0;
-      north_aborted := false;
+      written := kept;
+      saved_written := kept;
+      ended := committed;
+      if RESUME_POINT & written != committed + (saved_in_flit ? saved_parts : 0) then
+        error "class queue and unpacker disagree after an undo";
+      end;
+    elsif d.valid then
+      if !isundefined(d.content.pad) then
+        if written = QUEUE_BEATS then
+          error "class queue overflow";
+        end;
+        queue[written] := d.content;
+        written := written + 1;
+        if d.content.part = 2 then
+          ended := written;
+        end;
+      end;
+      if d.half_end then
+        saved_written := written;
+        committed := ended;
+        if written != committed + (saved_in_flit ? saved_parts : 0) then
+          error "class queue and unpacker disagree after an accepted half";
+        end;
+      end;
+    end;
+  end;
+
+  if delivered then
+    for q: QueueSlot do
+      if q + 3 < QUEUE_BEATS then
+        queue[q] := queue[q + 3];
+      else
+        undefine queue[q];
+      end;
+    end;
+    written := written - 3;
+    saved_written := saved_written - 3;
+    ended := ended - 3;
+    committed := committed - 3;
+  end;
+end;
+
+-- registers 5 to 6, counting flit ends per half for the commit
+procedure extract_stage();
+  var ends: HalfEnds;
+begin
+  undefine stream[6];
+  stream[6].valid := false;
+  alias b: stream[5] do
+    if !b.valid then
+      return;
+    end;
+    stream[6] := b;
+    ends := ends_in_half;
+    if ends_flit(b.content) then
+      ends := ends + 1;
+    end;
+    if b.half_end then
+      stream[6].ends := ends;
+      ends_in_half := 0;
+    else
+      ends_in_half := ends;
+    end;
+  end;
+end;
+
+-- registers 4 to 5, where the unpacker follows the flit stream and decides when a flit
+-- may start north, and a rejected half returns the stream state to its saved copy
+procedure unpack_stage();
+  var c: Content;
+  var second_in_time: boolean;
+  var third_in_time: boolean;
+  var last_in_next_half: boolean;
+  var ready: boolean;
+begin
+  undefine stream[5];
+  stream[5].valid := false;
+  alias b: stream[4] do
+    if !b.valid then
+      return;
+    end;
+
+    if b.half_end & !b.accept then
+      if RESUME_POINT & saved_in_flit then
+        in_flit := true;
+        flit := saved_flit;
+        parts := saved_parts;
+        flit_ready := false;
+      else
+        in_flit := false;
+        undefine flit;
+        undefine parts;
+        undefine flit_ready;
+      end;
+      stream[5].valid := true;
+      stream[5].half_end := true;
+      stream[5].accept := false;
+      stream[5].ready := false;
+      return;
+    end;
+
+    c := b.content;
+    ready := false;
+    if c.pad then
+      if in_flit then
+        error "a replay loses or repeats a byte of a flit";
+      end;
+    else
+      if c.part = 0 then
+        if in_flit then
+          error "a flit starts while the unpacker holds a partial flit";
+        end;
+        in_flit := true;
+        flit := c.flit;
+        parts := 1;
+        flit_ready := false;
+      elsif !in_flit | flit != c.flit | parts != c.part then
+        error "a replay loses or repeats a byte of a flit";
+      end;
+
+      -- start rule
+      second_in_time := c.part >= 1 | b.index != 7;
+      third_in_time := c.part = 2 | (c.part = 1 & b.index != 7) | (c.part = 0 & b.index < 6);
+      last_in_next_half := LAST_HALF_WAIT & c.part < 2 & (b.index = 3 | (b.index = 2 & c.part = 0));
+      ready := !flit_ready & second_in_time & third_in_time & !last_in_next_half;
+
+      if c.part = 2 then
+        in_flit := false;
+        undefine flit;
+        undefine parts;
+        undefine flit_ready;
+      else
+        parts := c.part + 1;
+        flit_ready := flit_ready | ready;
+      end;
+    end;
+
+    if b.half_end then
+      saved_in_flit := in_flit;
+      if in_flit then
+        saved_flit := flit;
+        saved_parts := parts;
+      else
+        undefine saved_flit;
+        undefine saved_parts;
+      end;
+    end;
+
+    if !c.pad | b.half_end then
+      stream[5] := b;
+      undefine stream[5].index;
+      if c.pad then
+        undefine stream[5].content;
+      end;
+      stream[5].ready := ready;
+    end;
+  end;
+end;
+
+-- registers 2 to 3, where only beats of halves that can still be accepted go on
+procedure check_stage();
+  var streamed: boolean;
+begin
+  undefine stream[3];
+  stream[3].valid := false;
+  alias b: link[2] do
+    if !b.valid then
+      return;
+    end;
+    if b.index = 0 then
+      seq_match := b.seq = expected;
+      first_stream := seq_match & !resume_half;
+    end;
+    if b.index < 4 then
+      streamed := first_stream;
+    end;
+    if b.index = 3 then
+      first_ok := (first_stream | resume_half) & seq_match & b.crc_ok;
+      if RESUME_POINT & first_stream & b.crc_ok then
+        resume_half := true;
+      end;
+      undefine first_stream;
+    end;
+    if b.index = 4 then
+      if HALVES_IN_ORDER then
+        second_stream := first_ok;
+        undefine first_ok;
+      else
+        second_stream := seq_match;
+      end;
+      undefine seq_match;
+    end;
+    if b.index >= 4 then
+      streamed := second_stream;
+    end;
+    if b.index = 7 then
+      if second_stream & b.crc_ok & (HALVES_IN_ORDER | first_ok) then
+        expected := seq_add(expected, 1);
+        resume_half := false;
+      end;
+      undefine second_stream;
+      undefine first_ok;
+    end;
+
+    if streamed then
+      stream[3].valid := true;
+      stream[3].index := b.index;
+      stream[3].content := b.content;
+      stream[3].half_end := b.index = 3 | b.index = 7;
+      if b.index = 3 | b.index = 7 then
+        stream[3].accept := b.crc_ok;
+      end;
+      stream[3].ready := false;
     end;
   end;
 end;
@@ -528,7 +628,7 @@ begin
       end;
     end;
   end;
-  if sending & send_data then
+  if sending then
     for j: BeatIndex do
       shift_content(send_layout[j], shift);
     end;
@@ -537,91 +637,83 @@ begin
     carry.flit := shifted(carry.flit, shift);
   end;
   next_flit := shifted(next_flit, shift);
-  for st: Stage do
-    if stage[st].valid & stage[st].data then
-      shift_content(stage[st].content, shift);
+  for s: LinkStage do
+    if link[s].valid then
+      shift_content(link[s].content, shift);
     end;
   end;
-  if bypass_valid then
-    shift_content(bypass, shift);
+  for s: StreamStage do
+    if stream[s].valid then
+      shift_content(stream[s].content, shift);
+    end;
   end;
-  if partial_valid then
-    partial.flit := shifted(partial.flit, shift);
+  if in_flit then
+    flit := shifted(flit, shift);
   end;
-  if saved_valid then
-    saved.flit := shifted(saved.flit, shift);
+  if saved_in_flit then
+    saved_flit := shifted(saved_flit, shift);
   end;
   for q: QueueSlot do
-    if q < queue_count then
-      queue[q].flit := shifted(queue[q].flit, shift);
+    if q < written then
+      shift_content(queue[q], shift);
     end;
+  end;
+  if output_valid & output_part < 2 then
+    shift_content(output_content, shift);
   end;
   expect_flit := 0;
 end;
 
--- one clock cycle
+-- one clock cycle, from the north pins back to the far transmitter
 
 procedure clock(start: Start; pad: boolean; corrupt: boolean);
-  var incoming: Beat;
-  var slot: RbCount;
+  var delivered: boolean;
+  var incoming: LinkBeat;
 begin
-  north_stage();
-  write_stage();
-  check_stage();
+  north_stage(delivered);
+  queue_stage(delivered);
   extract_stage();
-  for s: Stage do
-    if s < 5 then
-      stage[6 - s] := stage[5 - s];
-    end;
-  end;
+  unpack_stage();
+  stream[4] := stream[3];
+  check_stage();
+  link[2] := link[1];
+
   undefine incoming;
   incoming.valid := false;
-
   if !sending & start != GAP then
     sending := true;
     send_index := 0;
     send_new := false;
     send_has_flit := false;
-    send_padding := false;
-    if start = IDLE_FLIT then
-      send_data := false;
+    if start = NEW_FLIT then
+      send_seq := next_seq;
+      send_new := true;
     else
-      send_data := true;
-      instance := (instance + 1) % INSTANCES;
-      if start = NEW_FLIT then
-        send_seq := next_seq;
-        send_new := true;
-      else
-        send_seq := seq_add(oldest, replay_index);
-        send_layout := rb[replay_index];
-        replay_index := replay_index + 1;
-        if replay_index = rb_count then
-          replaying := false;
-          replay_index := 0;
-        end;
+      send_seq := seq_add(oldest, replay_index);
+      send_layout := rb[replay_index];
+      replay_index := replay_index + 1;
+      if replay_index = rb_count then
+        replaying := false;
+        replay_index := 0;
       end;
     end;
   end;
 
   if sending then
-    if send_index = 0 | send_index = 4 then
-      send_crc_ok[send_index = 4] := !corrupt;
+    if send_new then
+      place_beat(send_index, pad);
+    end;
+    incoming.valid := true;
+    incoming.index := send_index;
+    incoming.content := send_layout[send_index];
+    if send_index = 0 then
+      incoming.seq := send_seq;
+    end;
+    if send_index = 3 | send_index = 7 then
+      incoming.crc_ok := !corrupt;
       if corrupt then
         faults_left := faults_left - 1;
       end;
-    end;
-    incoming.valid := true;
-    incoming.data := send_data;
-    incoming.index := send_index;
-    incoming.instance := instance;
-    incoming.crc_ok := send_crc_ok[send_index >= 4];
-    if send_data then
-      if send_new then
-        place_beat(send_index, pad);
-      end;
-      incoming.seq := send_seq;
-      incoming.content := send_layout[send_index];
-      incoming.fate := PENDING;
     end;
     if send_index = 7 then
       sending := false;
@@ -635,15 +727,13 @@ begin
       end;
       undefine send_layout;
       undefine send_seq;
-      undefine send_data;
-      undefine send_crc_ok;
       send_new := false;
       send_index := 0;
     else
       send_index := send_index + 1;
     end;
   end;
-  stage[1] := incoming;
+  link[1] := incoming;
   renumber();
 end;
 
@@ -659,62 +749,74 @@ begin
   undefine carry;
   next_flit := 0;
   sending := false;
-  undefine send_data;
   undefine send_seq;
   send_index := 0;
   undefine send_layout;
   send_new := false;
-  undefine send_crc_ok;
-  instance := 0;
   send_has_flit := false;
-  send_padding := false;
   faults_left := FAULTS;
-  for s: Stage do
-    undefine stage[s];
-    stage[s].valid := false;
+  for s: LinkStage do
+    undefine link[s];
+    link[s].valid := false;
+  end;
+  for s: StreamStage do
+    undefine stream[s];
+    stream[s].valid := false;
   end;
   expected := 0;
-  resume_first := false;
-  first_state := DISCARDED;
-  first_skipped := false;
-  current_instance := 0;
-  seq_candidate := false;
-  partial_valid := false;
-  undefine partial;
-  saved_valid := false;
-  undefine saved;
-  bypass_valid := false;
-  undefine bypass;
-  undefine bypass_half;
-  undefine bypass_fate;
-  undefine bypass_start_index;
-  queue_count := 0;
+  resume_half := false;
+  undefine seq_match;
+  undefine first_stream;
+  undefine first_ok;
+  undefine second_stream;
+  in_flit := false;
+  undefine flit;
+  undefine parts;
+  undefine flit_ready;
+  saved_in_flit := false;
+  undefine saved_flit;
+  undefine saved_parts;
+  ends_in_half := 0;
   undefine queue;
-  north_busy := false;
-  north_sent := 0;
-  north_aborted := false;
+  written := 0;
+  saved_written := 0;
+  ended := 0;
+  committed := 0;
   north_credit := false;
+  ready_count := 0;
+  committed_count := 0;
+  busy := false;
+  undefine current_part;
+  undefine current_committed;
+  undefine current_doomed;
+  output_valid := false;
+  undefine output_part;
+  undefine output_content;
+  undefine finish_committed;
+  undefine finish_doomed;
+  undefine copy_wrong;
   expect_flit := 0;
   progress := false;
 end;
 
--- choices of the far end in each cycle: a new link flit or a gap at a link flit boundary,
--- padding at a flit boundary of a new flit, and a corrupted half at its first beat
+-- The far end chooses in each cycle a new link flit or a gap at a link flit boundary, a pad
+-- beat at a flit boundary of a new link flit, and a corrupted half at its last beat. A data
+-- link flit always carries flit bytes.
 ruleset start: Start; pad: boolean; corrupt: boolean do
   rule "cycle"
     (sending -> start = GAP)
     & (start = NEW_FLIT -> !replaying & rb_count < WINDOW & (carry_valid | next_flit < POOL_FLITS))
     & (start = NEXT_REPLAYED -> replaying)
-    & (pad -> sending & send_new & !send_padding & !carry_valid & send_has_flit & next_flit < POOL_FLITS)
-    & (corrupt -> faults_left > 0 & ((sending & (send_index = 0 | send_index = 4)) | (!sending & start != GAP)))
+    & (pad -> sending & send_new & !carry_valid & next_flit < POOL_FLITS)
+    & (corrupt -> faults_left > 0 & sending & (send_index = 3 | send_index = 7))
   ==>
   begin
     clock(start, pad, corrupt);
   end;
 end;
 
--- an acknowledgement reaches the far end; it only matters at the next link flit, so it is
--- taken between link flits, as is the start of a replay
+-- An acknowledgement only matters at the next link flit, so it is taken between link
+-- flits, as is the start of a replay.
 rule "acknowledgement"
   !sending & rb_count > 0 & seq_diff(expected, oldest) > 0 & seq_diff(expected, oldest) <= rb_count
 ==>
@@ -753,6 +855,47 @@ rule "north credit"
 begin
   north_credit := true;
 end;
+
+invariant "north commits agree with the class queue"
+  committed = 3 * (committed_count + (committed_in_flight() ? 1 : 0));
+
+invariant "a committed flit that has not started is not ready to start"
+  ready_count >= committed_count;
+
+-- abort cases that every configuration must reach
+
+function rejected_at_extract(): boolean;
+begin
+  return stream[6].valid & stream[6].half_end & !stream[6].accept;
+end;
+
+function accepted_at_extract(): boolean;
+begin
+  return stream[6].valid & stream[6].half_end & stream[6].accept;
+end;
+
+function last_beat_waiting(): boolean;
+begin
+  return output_valid & output_part = 2 & !finish_committed & !finish_doomed;
+end;
+
+cover "a flit starts north before its last half is decided"
+  busy & !current_committed & !current_doomed & current_part = 1;
+
+cover "a rejected half dooms a flit already on the north bus"
+  busy & current_doomed;
+
+cover "the last half is rejected while the last beat is in register 7"
+  last_beat_waiting() & rejected_at_extract();
+
+cover "the last half is accepted while the last beat is in register 7"
+  last_beat_waiting() & accepted_at_extract();
+
+cover "three extracted beats of a half are undone"
+  rejected_at_extract() & written = saved_written + 3;
+
+cover "an undo resumes inside a flit"
+  rejected_at_extract() & saved_in_flit & busy;
 
 liveness "flits keep arriving" progress;
 liveness "flits keep arriving, next" !progress;
