@@ -1,13 +1,15 @@
-# link clock
-# the phy views model the pll as a zero-delay arc from refclk to lclk, so the clock is created on
-# the reference port and reaches the tree through the phy and the clock mux
-create_clock -name lclk -period 1000 [get_ports refclk]
+# reference and link clocks
+# The phy views model the pll as a zero-delay arc from refclk to lclk. lclk is a clock generated
+# on the phy pin, because the sign-off timer finds no common clock path across the macro's arc and
+# would otherwise give the tree no reconvergence credit (up to 33 ps at the slow corner)
+create_clock -name refclk -period 1000 [get_ports refclk]
+create_generated_clock -name lclk -source [get_ports refclk] -divide_by 1 [get_pins u_phy/lclk]
 
 # forwarded clock
-create_generated_clock -name fwd_clk -source [get_ports refclk] -divide_by 1 [get_ports fwd_clk]
+create_generated_clock -name fwd_clk -source [get_pins u_phy/lclk] -master_clock lclk -divide_by 1 [get_ports fwd_clk]
 
-set_clock_uncertainty -setup 30 [get_clocks {lclk fwd_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {lclk fwd_clk}]
+set_clock_uncertainty -setup 30 [get_clocks {refclk lclk fwd_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {refclk lclk fwd_clk}]
 
 # mode
 # test_mode low selects lclk at the clock mux, and scan_en low takes the flops off the chains
