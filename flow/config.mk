@@ -76,10 +76,11 @@ export TEST_CLOCK_PORT = scan_clk
 export TEST_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL
 
 # forwarded clock, tapped from the tree where its port sees the mean register arrival, in ps.
-# The aim lies 20 ps after the mean: at the mean itself the port misses its output hold in shift,
-# where the port is data against the mean arrival, by the 8 ps of hold uncertainty
+# The aim lies 30 ps after the mean, because in shift the port is data against the mean arrival and
+# must meet its output hold there, with 8 ps of uncertainty. The data inputs then have 30 ps less
+# hold in shift than in func, which post_cts.tcl gives the layout sessions to repair
 export FORWARDED_CLOCK_PORT = fwd_clk
-export FORWARDED_CLOCK_OFFSET = 20
+export FORWARDED_CLOCK_OFFSET = 30
 export FORWARDED_CLOCK_WINDOW = 30
 
 # repair after the tree, at both corners, with port budgets set again from the built tree; each
@@ -88,12 +89,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STAGE_REPORT_TCL = $(FLOW_SOURCE_DIR)/stage_report.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/post_cts.tcl
 
-# in ps, the unit of the first library. Sign-off read hold at the fast corner up to 26 ps worse
-# than the flow did, mostly on scan paths from flop to flop under one leaf, so the margin covers that.
+# in ps, the unit of the first library. The flow's final hold lies within 1 ps of sign-off's and its
+# setup about 4 ps below, so the margins cover that residual and leave some 10 ps for timing at the
+# top, where a block's hold reads a few ps worse than alone.
 # The slew margin keeps the scan enable tree under the limit once it is routed
-export HOLD_SLACK_MARGIN = 40
-# Sign-off read setup 3 ps over zero where the flow had repaired to zero, so repair aims higher
-export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 export SCAN_ENABLE_PORT = scan_en
 

@@ -9,6 +9,12 @@ proc read_constraints {} {
     source $::env(TOOL_LAYOUT_SDC)
   }
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
+  # Shift times the data inputs against the mean register arrival, which lies about the forwarded
+  # clock offset ahead of fwd_clk at its port, and the layout sessions time func alone. Their hold
+  # budget is tightened by that offset, so that repair covers the inputs in both modes
+  set_input_delay -clock [get_clocks $::env(FORWARDED_CLOCK_PORT)] -min [expr {-$::env(FORWARDED_CLOCK_OFFSET)}] \
+    [get_ports {scan_in[*] tx_valid tx_data[*] tx_cfg rx_credit[*]}]
   set_propagated_clock [all_clocks]
 }
 
