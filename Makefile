@@ -181,7 +181,9 @@ final: $(RESULTS)/6_final.gds
 
 # hand-off views: GDS, abstract, netlist, and timing and parasitics at each corner, each corner
 # in a session of its own; the timing models come from constraints without port drivers, which
-# would otherwise be counted into every arc
+# would otherwise be counted into every arc. The shift constraints are resolved per corner in a
+# plain OpenROAD session, because the layout tool's clock arrivals differ from the sign-off
+# timer's by more than a picosecond
 HANDOFF := $(FLOW_WORK)/handoff
 ECO_VARIANT := $(FLOW_VARIANT)_eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)
@@ -192,23 +194,45 @@ CORNER_LIBS_fast = $(subst _SS_,_FF_,$(filter-out $(PHY_LIB_SLOW),$(SYNTH_LIBS))
 VIEW_ENV = VIEW_ODB=$(VIEW_SOURCE)/6_final.odb VIEW_DIR=$(HANDOFF) DESIGN_NAME=$(DESIGN_NAME) \
            PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=flow/parasitics.tcl \
            RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_KIT_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(filter-out $(PHY_LEF),$(MACRO_LEFS))
+VIEW_KIT_LIBS = $(foreach corner,slow typical fast,\
+                  $(foreach lib,$(filter-out $(PHY_LIB_SLOW) $(PHY_LIB_TYPICAL) $(PHY_LIB_FAST),$(CORNER_LIBS_$(corner))),\
+                    --lib $(corner)=$(lib)))
 
-views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl
+views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl checks/handoff_views.py
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(LOGS)
-	sed '/set_driving_cell/d' $(FLOW_SDC) > $(HANDOFF)/model.sdc
-	for corner in slow typical fast; do \
-	  case $$corner in slow) libs="$(CORNER_LIBS_slow)" ;; typical) libs="$(CORNER_LIBS_typical)" ;; *) libs="$(CORNER_LIBS_fast)" ;; esac; \
-	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_SDC=$(HANDOFF)/model.sdc \
-	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	rm $(HANDOFF)/model.sdc
 	cp $(VIEW_SOURCE)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
 	cp $(VIEW_SOURCE)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
 	cp $(VIEW_SOURCE)/6_final.def $(HANDOFF)/$(DESIGN_NAME).def
 	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
 	cp $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYPICAL) $(PHY_LIB_FAST) $(HANDOFF)/
-	$(PYTHON) checks/handoff_views.py --dir $(HANDOFF) --design $(DESIGN_NAME)
+	sed '/set_driving_cell/d' $(FLOW_SDC) > $(LOGS)/views_model.sdc
+	for corner in slow typical fast; do \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)" ;; typical) libs="$(CORNER_LIBS_typical)" ;; *) libs="$(CORNER_LIBS_fast)" ;; esac; \
+	  $(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_SDC=$(LOGS)/views_model.sdc \
+	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  $(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" VIEW_SHIFT_SDC=constraints/shift.sdc \
+	    VIEW_LEF_FILES="$(VIEW_KIT_LEFS) $(PHY_LEF)" \
+	    $(VIEW_RUN) flow/views.tcl > $(LOGS)/views_shift_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_shift_$$corner.log; exit 1; }; \
+	  grep -h '^views ' $(LOGS)/views_$$corner.log $(LOGS)/views_shift_$$corner.log; \
+	done
+	commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
+	run="$(notdir $(VIEW_SOURCE))/6_final.odb of $$(date -u -r $(VIEW_SOURCE)/6_final.odb +%Y-%m-%dT%H:%MZ)"; \
+	{ echo "file,kind,corner,mode,commit,run"; \
+	  for row in $(DESIGN_NAME).gds,gds,, $(DESIGN_NAME).lef,lef,, $(DESIGN_NAME).v,netlist,, $(DESIGN_NAME).def,def,, \
+	             $(DESIGN_NAME)_func.sdc,sdc,,func d2d_phy.lef,phy\ lef,, \
+	             d2d_phy_ss.lib,phy\ liberty,slow, d2d_phy_tt.lib,phy\ liberty,typical, d2d_phy_ff.lib,phy\ liberty,fast,; do \
+	    echo "$$row,$$commit,$$run"; \
+	  done; \
+	  for corner in slow typical fast; do \
+	    echo "$(DESIGN_NAME)_$$corner.lib,liberty,$$corner,,$$commit,$$run"; \
+	    echo "$(DESIGN_NAME)_$$corner.spef,spef,$$corner,,$$commit,$$run"; \
+	    echo "$(DESIGN_NAME)_shift_$$corner.sdc,sdc,$$corner,shift,$$commit,$$run"; \
+	    echo "$(DESIGN_NAME)_$${corner}_phy_pins.rpt,report,$$corner,func,$$commit,$$run"; \
+	  done; } > $(HANDOFF)/manifest.csv
+	$(PYTHON) checks/handoff_views.py --dir $(HANDOFF) --design $(DESIGN_NAME) --openroad $(OPENROAD_VIEWER) \
+	  --threads $(NUM_CORES) $(foreach lef,$(VIEW_KIT_LEFS),--lef $(lef)) $(VIEW_KIT_LIBS)
 
 # ECO round on the routed database, written as the fill stage of its own variant so that the
 # flow's final report and GDS merge run on it unchanged. Its layout is the one signed off
@@ -221,13 +245,63 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# picture of the final layout, drawn from its DEF
+# pictures of the final layout from its DEF: the whole routed layout, and the floorplan and clock
+# tree that the README shows, which are committed in doc/images
 FINAL_IMAGE_WIDTH ?= 1200
-picture-final: $(ECO_RESULTS)/6_final.gds flow/final_picture.tcl
+picture-final: $(ECO_RESULTS)/6_final.gds flow/final_picture.tcl flow/layout_picture.py
 	mkdir -p $(FLOW_WORK)/images
 	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=$(FINAL_IMAGE_WIDTH) \
 	  DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
 	  $(VIEW_RUN) flow/final_picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
+	$(PYTHON) flow/layout_picture.py --def $(ECO_RESULTS)/6_final.def --view floorplan --width 320 --out doc/images/layout.png \
+	  $(foreach lef,$(abspath $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)),--lef $(lef)) \
+	  > $(LOGS)/picture_layout.log 2>&1 || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
+	$(PYTHON) flow/layout_picture.py --def $(ECO_RESULTS)/6_final.def --view clock --width 480 --out doc/images/clock_tree.png \
+	  $(foreach lef,$(abspath $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)),--lef $(lef)) \
+	  > $(LOGS)/picture_clock_tree.log 2>&1 || { tail -20 $(LOGS)/picture_clock_tree.log; exit 1; }
+
+# cells of the final layout by role and by the stage that added them, and the paths that the
+# hold buffers pad; the labels are the stage names that flow/cell_roles.py knows
+ROLE_DIR := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/roles
+ROLE_STAGES := synth=$(RESULTS)/1_synth.odb floorplan=$(RESULTS)/2_floorplan.odb place=$(RESULTS)/3_place.odb \
+               cts=$(RESULTS)/4_cts.odb grt=$(RESULTS)/5_1_grt.odb route=$(RESULTS)/5_route.odb \
+               final=$(RESULTS)/6_final.odb eco=$(ECO_RESULTS)/6_final.odb
+
+.PHONY: cell-roles worst-paths
+cell-roles: flow/cell_roles.tcl flow/cell_roles.py
+	mkdir -p $(ROLE_DIR)
+	for stage in $(ROLE_STAGES); do \
+	  label=$${stage%%=*}; nets=""; \
+	  test "$$stage" = "$(lastword $(ROLE_STAGES))" && nets=$(ROLE_DIR)/nets.txt; \
+	  ROLE_ODB=$${stage#*=} ROLE_CELLS=$(ROLE_DIR)/$$label.txt ROLE_NETS=$$nets \
+	    $(PNR_RUN) flow/cell_roles.tcl > $(ROLE_DIR)/$$label.log 2>&1 || { tail -5 $(ROLE_DIR)/$$label.log; exit 1; }; \
+	done
+	$(PYTHON) flow/cell_roles.py --netlist $(RESULTS)/1_2_yosys.v --nets $(ROLE_DIR)/nets.txt \
+	  $(foreach stage,$(ROLE_STAGES),--stage $(firstword $(subst =, ,$(stage)))=$(ROLE_DIR)/$(firstword $(subst =, ,$(stage))).txt) \
+	  --out $(ROLE_DIR)/cell_roles.txt
+
+# worst endpoints of the final layout in each mode, one corner per session, with the parasitics
+# that the hand-off views carry (make views); PATHS_SPEF_slow and PATHS_SPEF_fast can name others.
+# The layout sessions' cut of the forwarded clock port holds in func only, where that port is a clock
+PATHS_DIR := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/paths
+PATHS_SPEF_slow ?= $(HANDOFF)/$(DESIGN_NAME)_slow.spef
+PATHS_SPEF_fast ?= $(HANDOFF)/$(DESIGN_NAME)_fast.spef
+
+worst-paths: flow/worst_paths.tcl
+	mkdir -p $(PATHS_DIR)
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(PATHS_SPEF_slow) ;; *) libs="$(CORNER_LIBS_fast)"; spef=$(PATHS_SPEF_fast) ;; esac; \
+	    layout_sdc=""; test $$mode = func && layout_sdc=$(CURDIR)/tools/layout_constraints.tcl; \
+	    log=$(PATHS_DIR)/$${mode}_$$corner.log; \
+	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_ODB=$(VIEW_SOURCE)/6_final.odb PATHS_SPEF=$$spef \
+	      PATHS_SDC=constraints/$$mode.sdc PATHS_LAYOUT_SDC=$$layout_sdc PATHS_LIB_FILES="$$libs" PATHS_DIR=$(PATHS_DIR) \
+	      $(PNR_RUN) flow/worst_paths.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	    grep '^worst_paths: ' $$log || echo "worst_paths: $$mode $$corner FAIL, no result, see $$log"; \
+	  done; \
+	done; \
+	test -z "$$failed" || { echo "worst_paths: FAIL in$$failed"; exit 1; }
 
 # equivalence of the placed netlist with the RTL, in functional mode with the chains idle;
 # the proof runs in the real folder behind build/, with its inputs one folder below

@@ -1,23 +1,31 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views of a block to its layout and to each other."""
+"""Read every hand-off view of a block in plain readers, and hold the views to the layout and to each other."""
 
 import argparse
+import concurrent.futures
+import csv
+import os
 import re
-import struct
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
-PHY_VIEWS = ["d2d_phy.lef", "d2d_phy_ss.lib", "d2d_phy_tt.lib", "d2d_phy_ff.lib"]
+PHY_VIEWS = {"d2d_phy.lef": "", "d2d_phy_ss.lib": "slow", "d2d_phy_tt.lib": "typical", "d2d_phy_ff.lib": "fast"}
+MANIFEST = "manifest.csv"
+HEADER = ["file", "kind", "corner", "mode", "commit", "run"]
+KINDS = ["gds", "lef", "netlist", "def", "liberty", "spef", "sdc", "report", "phy lef", "phy liberty"]
 
 # nominal supply of the kit's standard-cell Liberty at each corner
 CORNER_VOLTS = {"slow": 0.63, "typical": 0.70, "fast": 0.77}
 
-# GDS record types
-GDS_STRNAME = 0x0606
-GDS_SNAME = 0x1206
-GDS_ENDLIB = 0x0400
+# commands that an SDC may only use with the sign-off helper loaded
+HELPER_COMMANDS = ["at_mean_arrival", "mean_clock_arrival"]
+
+# wall time of one reader session in seconds
+SESSION_WALL = 900
 
 
 class Failures:
@@ -33,6 +41,80 @@ def expand(name, msb, lsb):
         return [name]
     step = -1 if msb > lsb else 1
     return ["%s[%d]" % (name, bit) for bit in range(msb, lsb + step, step)]
+
+
+def read_manifest(directory, design, failures):
+    path = directory / MANIFEST
+    if not path.is_file():
+        failures.add("missing manifest %s" % path)
+        return []
+    with path.open(newline="") as stream:
+        table = list(csv.reader(stream))
+    if not table or table[0] != HEADER:
+        failures.add("manifest header is %s, not %s" % (table[0] if table else "empty", ",".join(HEADER)))
+        return []
+    rows = []
+    for number, fields in enumerate(table[1:], start=2):
+        if len(fields) != len(HEADER):
+            failures.add("manifest line %d has %d fields, not %d" % (number, len(fields), len(HEADER)))
+            continue
+        row = dict(zip(HEADER, fields))
+        problems = []
+        if row["kind"] not in KINDS:
+            problems.append("unknown kind %r" % row["kind"])
+        if row["corner"] not in CORNERS + [""]:
+            problems.append("unknown corner %r" % row["corner"])
+        if row["mode"] not in MODES + [""]:
+            problems.append("unknown mode %r" % row["mode"])
+        if not re.fullmatch(r"[0-9a-f]{40}(-dirty)?", row["commit"]):
+            problems.append("commit %r is not a full commit name" % row["commit"])
+        if not row["run"].strip():
+            problems.append("no run")
+        if "/" in row["file"] or row["file"] in ("", MANIFEST):
+            problems.append("file name %r" % row["file"])
+        if row["kind"] == "sdc" and not row["mode"]:
+            problems.append("constraints without a mode")
+        if problems:
+            failures.add("manifest line %d (%s): %s" % (number, row["file"], ", ".join(problems)))
+            continue
+        rows.append(row)
+
+    names = [row["file"] for row in rows]
+    for name in sorted({name for name in names if names.count(name) > 1}):
+        failures.add("manifest lists %s more than once" % name)
+    for row in rows:
+        view = directory / row["file"]
+        if not view.is_file() or view.stat().st_size == 0:
+            failures.add("missing or empty view %s" % view)
+    for name in sorted(set(os.listdir(directory)) - set(names) - {MANIFEST}):
+        failures.add("unlisted file %s" % (directory / name))
+    commits = {row["commit"] for row in rows}
+    if len(commits) > 1:
+        failures.add("views come from several commits: %s" % ", ".join(sorted(commits)))
+
+    # every view that integration needs
+    def count(kind, corner=None, mode=None):
+        return sum(1 for row in rows if row["kind"] == kind
+                   and (corner is None or row["corner"] == corner)
+                   and (mode is None or row["mode"] == mode))
+
+    for kind in ("gds", "lef", "netlist", "def", "phy lef"):
+        if count(kind) != 1:
+            failures.add("manifest lists %d %s views, not one" % (count(kind), kind))
+    for corner in CORNERS:
+        for kind in ("liberty", "spef", "phy liberty"):
+            if count(kind, corner) != 1:
+                failures.add("manifest lists %d %s views at %s, not one" % (count(kind, corner), kind, corner))
+        for mode in MODES:
+            found = count("sdc", corner, mode) + count("sdc", "", mode)
+            if found != 1:
+                failures.add("manifest gives %d %s constraints for %s, not one" % (found, mode, corner))
+    for row in rows:
+        if row["kind"] in ("gds", "lef", "netlist", "def", "liberty", "spef") and not row["file"].startswith(design):
+            failures.add("%s view %s is not named for %s" % (row["kind"], row["file"], design))
+        if row["kind"].startswith("phy") and PHY_VIEWS.get(row["file"]) != row["corner"]:
+            failures.add("PHY view %s is listed at corner %r" % (row["file"], row["corner"]))
+    return rows
 
 
 def lef_view(text, design):
@@ -130,53 +212,168 @@ def spef_view(text):
     return design.group(1), len(re.findall(r"^\*D_NET\s", text, re.M))
 
 
-def gds_top_cells(data):
-    defined = []
-    referenced = set()
-    offset = 0
-    ended = False
-    while offset + 4 <= len(data):
-        length, record = struct.unpack(">HH", data[offset:offset + 4])
-        if length < 4:
-            raise ValueError("GDS record of length %d at byte %d" % (length, offset))
-        payload = data[offset + 4:offset + length]
-        if record in (GDS_STRNAME, GDS_SNAME):
-            name = payload.rstrip(b"\0").decode("ascii")
-            (defined.append if record == GDS_STRNAME else referenced.add)(name)
-        if record == GDS_ENDLIB:
-            ended = True
-            break
-        offset += length
-    if not ended:
-        raise ValueError("GDS has no ENDLIB record")
-    return [name for name in defined if name not in referenced]
+def sdc_problems(text):
+    problems = []
+    for number, line in enumerate(text.splitlines(), start=1):
+        code = line.split("#", 1)[0]
+        if re.match(r"\s*source\b", code):
+            problems.append("line %d sources another file" % number)
+        for command in HELPER_COMMANDS:
+            if re.search(r"\b%s\b" % command, code):
+                problems.append("line %d calls %s, which a plain timer does not have" % (number, command))
+    if not re.search(r"^\s*create_clock\b", text, re.M):
+        problems.append("creates no clock")
+    return problems
 
 
-def check(directory, design, phy_views, failures):
+GDS_READER = """
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+for cell in layout.top_cells():
+    box = cell.dbbox()
+    print("top %s %.4f %.4f" % (cell.name, box.width(), box.height()))
+"""
+
+
+def gds_view(python, path):
+    result = subprocess.run([python, "-c", GDS_READER, str(path)], capture_output=True, text=True,
+                            timeout=SESSION_WALL)
+    if result.returncode != 0:
+        lines = (result.stderr or result.stdout).strip().splitlines()
+        raise ValueError("klayout cannot read %s: %s" % (path, lines[-1] if lines else "exit %d" % result.returncode))
+    tops = {}
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if len(fields) != 4 or fields[0] != "top":
+            raise ValueError("unparsed line from the GDS reader: %s" % line)
+        tops[fields[1]] = (float(fields[2]), float(fields[3]))
+    return tops
+
+
+def tcl_list(paths):
+    return " ".join("{%s}" % path for path in paths)
+
+
+SESSION_HEAD = """
+proc phase {name} {
+  puts "handoff_phase: $name"
+}
+phase lef
+foreach lef [list %(lefs)s] {
+  read_lef $lef
+}
+phase liberty
+foreach lib [list %(libs)s] {
+  read_liberty $lib
+}
+"""
+
+TIMING_SESSION = SESSION_HEAD + """
+phase netlist
+read_verilog {%(netlist)s}
+link_design %(design)s
+phase spef
+read_spef {%(spef)s}
+phase sdc
+read_sdc {%(sdc)s}
+phase timing
+set_propagated_clock [all_clocks]
+puts [format "handoff_slack: %%.3f %%.3f %%d" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [all_clocks]]]
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set loose 0
+set section ""
+foreach line [split $annotation "\\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "none" : "partial"}]
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {$section eq "partial"} {
+    incr loose
+    continue
+  }
+  set name [string map {[ {\[} ] {\]}} $name]
+  set driver [get_pins -quiet $name]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    incr loose
+  }
+}
+puts "handoff_unannotated: $loose"
+puts "handoff_done"
+"""
+
+ABSTRACT_SESSION = SESSION_HEAD + """
+phase cells
+foreach name [list %(cells)s] {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "no abstract of $name"
+  }
+  puts [format "handoff_abstract: %%s %%.4f %%.4f" $name \\
+    [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+  puts "handoff_liberty: $name [llength [get_lib_cells */$name]]"
+}
+puts "handoff_done"
+"""
+
+
+def run_session(openroad, label, script, work):
+    # one reader session; every error, and a warning once the libraries are read, is a failure
+    script_path = work / ("%s.tcl" % label)
+    script_path.write_text(script)
+    command = [openroad, "-exit", "-no_init", "-no_splash", "-threads", "1", str(script_path)]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=SESSION_WALL,
+                                env=dict(os.environ, QT_QPA_PLATFORM="offscreen"))
+    except FileNotFoundError:
+        return ["%s: the reader %s is not installed" % (label, openroad)], ""
+    except subprocess.TimeoutExpired:
+        return ["%s: no answer after %d s" % (label, SESSION_WALL)], ""
+    output = result.stdout + result.stderr
+    (work / ("%s.log" % label)).write_text(output)
+    problems = []
+    phase = "start"
+    for line in output.splitlines():
+        marker = re.match(r"handoff_phase: (\w+)", line)
+        if marker:
+            phase = marker.group(1)
+        elif re.search(r"\[ERROR|^Error|Signal \d+ received", line):
+            problems.append("%s (%s): %s" % (label, phase, line.strip()))
+        elif "[WARNING" in line and phase not in ("start", "lef", "liberty"):
+            problems.append("%s (%s): %s" % (label, phase, line.strip()))
+    if result.returncode != 0:
+        problems.append("%s: the reader exited %d in its %s phase" % (label, result.returncode, phase))
+    elif "handoff_done" not in output:
+        problems.append("%s: the reader stopped in its %s phase" % (label, phase))
+    return problems, output
+
+
+def check(directory, design, phy_views, platform_lefs, platform_libs, openroad, gds_python, threads, failures):
     notes = []
-    paths = {
-        "gds": directory / ("%s.gds" % design),
-        "lef": directory / ("%s.lef" % design),
-        "netlist": directory / ("%s.v" % design),
-        "def": directory / ("%s.def" % design),
-    }
-    for corner in CORNERS:
-        paths["lib_" + corner] = directory / ("%s_%s.lib" % (design, corner))
-        paths["spef_" + corner] = directory / ("%s_%s.spef" % (design, corner))
-    for mode in MODES:
-        paths["sdc_" + mode] = directory / ("%s_%s.sdc" % (design, mode))
-    for name in PHY_VIEWS:
-        paths["phy " + name] = directory / name
-    missing = [str(path) for path in paths.values() if not path.is_file() or path.stat().st_size == 0]
-    if missing:
-        for path in missing:
-            failures.add("missing or empty view %s" % path)
+    rows = read_manifest(directory, design, failures)
+    if failures.items:
         return notes
 
+    def view(kind, corner=None, mode=None):
+        for row in rows:
+            if row["kind"] == kind and (corner is None or row["corner"] in (corner, "")) \
+                    and (mode is None or row["mode"] == mode):
+                return directory / row["file"]
+        raise ValueError("no %s view for %s %s" % (kind, corner, mode))
+
     # abstract against the layout and the netlist
-    lef_size, lef_pins = lef_view(paths["lef"].read_text(), design)
-    die_size, def_pins = def_view(paths["def"].read_text())
-    ports = netlist_ports(paths["netlist"].read_text(), design)
+    lef_size, lef_pins = lef_view(view("lef").read_text(), design)
+    die_size, def_pins = def_view(view("def").read_text())
+    ports = netlist_ports(view("netlist").read_text(), design)
     if any(abs(a - b) > 1e-3 for a, b in zip(lef_size, die_size)):
         failures.add("abstract size %s differs from the die %s" % (lef_size, die_size))
     for label, other in (("layout", def_pins), ("netlist", ports)):
@@ -190,7 +387,7 @@ def check(directory, design, phy_views, failures):
     # timing views, one per corner, ordered by speed
     means = {}
     for corner in CORNERS:
-        library, volts, pins, launch = liberty_view(paths["lib_" + corner].read_text(), design)
+        library, volts, pins, launch = liberty_view(view("liberty", corner).read_text(), design)
         if library != "%s_%s" % (design, corner):
             failures.add("%s view names its library %s" % (corner, library))
         if abs(volts - CORNER_VOLTS[corner]) > 1e-3:
@@ -213,7 +410,7 @@ def check(directory, design, phy_views, failures):
     # parasitics per corner
     counts = {}
     for corner in CORNERS:
-        name, count = spef_view(paths["spef_" + corner].read_text())
+        name, count = spef_view(view("spef", corner).read_text())
         if name != design:
             failures.add("%s parasitics are of design %s" % (corner, name))
         if count == 0:
@@ -223,18 +420,78 @@ def check(directory, design, phy_views, failures):
         failures.add("parasitics differ in net count between corners: %s" % counts)
     notes.append("parasitics of %d nets per corner" % max(counts.values()))
 
-    # constraints per mode
-    for mode in MODES:
-        if not re.search(r"^\s*create_clock\b", paths["sdc_" + mode].read_text(), re.M):
-            failures.add("%s constraints create no clock" % mode)
+    # constraints must read alone
+    for row in rows:
+        if row["kind"] == "sdc":
+            for problem in sdc_problems((directory / row["file"]).read_text()):
+                failures.add("constraints %s: %s" % (row["file"], problem))
 
-    # layout and PHY views
-    tops = gds_top_cells(paths["gds"].read_bytes())
-    if tops != [design]:
-        failures.add("GDS top cells are %s, not %s" % (tops, design))
+    # timing reports at the PHY pins
+    for row in rows:
+        if row["kind"] == "report":
+            text = (directory / row["file"]).read_text()
+            slacks = re.findall(r"^\S+ \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", text, re.M)
+            if not slacks:
+                failures.add("report %s holds no endpoint slack" % row["file"])
+
+    # layout
+    tops = gds_view(gds_python, view("gds"))
+    if list(tops) != [design]:
+        failures.add("GDS top cells are %s, not %s" % (sorted(tops), design))
+    elif any(abs(a - b) > 1e-3 for a, b in zip(tops[design], lef_size)):
+        failures.add("GDS extent %s differs from the abstract %s" % (tops[design], lef_size))
+    else:
+        notes.append("GDS read, top cell %s of %.3f x %.3f um" % ((design,) + tops[design]))
+
+    # PHY views as committed
     for name in PHY_VIEWS:
-        if paths["phy " + name].read_bytes() != (phy_views / name).read_bytes():
+        if (directory / name).read_bytes() != (phy_views / name).read_bytes():
             failures.add("PHY view %s differs from the committed one" % name)
+
+    # reader sessions: the abstracts and timing views together, then each corner with each of its constraints
+    phy_lef = view("phy lef")
+    sessions = {"abstract": ABSTRACT_SESSION % {
+        "lefs": tcl_list(platform_lefs + [view("lef"), phy_lef]),
+        "libs": tcl_list([view("liberty", c) for c in CORNERS] + [view("phy liberty", c) for c in CORNERS]),
+        "cells": tcl_list([design, "d2d_phy"])}}
+    for corner in CORNERS:
+        if not platform_libs.get(corner):
+            failures.add("no kit libraries given for the %s corner" % corner)
+            continue
+        for mode in MODES:
+            sessions["%s_%s" % (mode, corner)] = TIMING_SESSION % {
+                "lefs": tcl_list(platform_lefs + [phy_lef]),
+                "libs": tcl_list(platform_libs[corner] + [view("phy liberty", corner)]),
+                "netlist": view("netlist"), "design": design,
+                "spef": view("spef", corner), "sdc": view("sdc", corner, mode)}
+    with tempfile.TemporaryDirectory(prefix="handoff_views_") as work:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+            results = dict(zip(sessions, pool.map(lambda item: run_session(openroad, item[0], item[1], Path(work)),
+                                                  sessions.items())))
+    for label, (problems, output) in results.items():
+        for problem in problems:
+            failures.add(problem)
+        if problems:
+            continue
+        if label == "abstract":
+            for line in re.findall(r"^handoff_liberty: (\S+) (\d+)$", output, re.M):
+                if int(line[1]) != len(CORNERS):
+                    failures.add("the reader finds %s in %s Liberty views, not %d" % (line[0], line[1], len(CORNERS)))
+            abstracts = re.findall(r"^handoff_abstract: (\S+) ([\d.]+) ([\d.]+)$", output, re.M)
+            notes.append("reader: abstracts %s, Liberty of every corner" %
+                         ", ".join("%s %s x %s um" % item for item in abstracts))
+            continue
+        slack = re.search(r"^handoff_slack: (\S+) (\S+) (\d+)$", output, re.M)
+        loose = re.search(r"^handoff_unannotated: (\d+)$", output, re.M)
+        if not slack or not loose:
+            failures.add("%s: the reader printed no slack or annotation line" % label)
+            continue
+        if int(slack.group(3)) == 0 or int(loose.group(1)):
+            failures.add("%s: %s clocks, %s loaded nets without parasitics" %
+                         (label, slack.group(3), loose.group(1)))
+            continue
+        notes.append("reader %s: setup %s ps, hold %s ps, every loaded net annotated" %
+                     (label.replace("_", " at "), "%+.1f" % float(slack.group(1)), "%+.1f" % float(slack.group(2))))
     return notes
 
 
@@ -243,13 +500,33 @@ def main():
     parser.add_argument("--dir", required=True, type=Path)
     parser.add_argument("--design", required=True)
     parser.add_argument("--phy-views", type=Path, default=Path(__file__).resolve().parent.parent / "views")
+    parser.add_argument("--lef", action="append", default=[], type=Path,
+                        help="kit LEF, technology first, read before the views")
+    parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
+                        help="kit Liberty of one corner, read with the views of that corner")
+    parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--gds-python", default=os.environ.get("PYTHON_EXE") or sys.executable)
+    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     failures = Failures()
-    try:
-        notes = check(args.dir, args.design, args.phy_views, failures)
-    except (OSError, ValueError, UnicodeDecodeError) as error:
-        failures.add("unreadable view: %s" % error)
-        notes = []
+    platform_libs = {}
+    for item in args.lib:
+        corner, _, path = item.partition("=")
+        if corner not in CORNERS or not path:
+            parser.error("--lib %s is not CORNER=FILE" % item)
+        platform_libs.setdefault(corner, []).append(Path(path))
+    for path in args.lef + [lib for libs in platform_libs.values() for lib in libs]:
+        if not path.is_file():
+            failures.add("missing kit file %s" % path)
+    notes = []
+    if not args.lef:
+        failures.add("no kit LEF given")
+    if not failures.items:
+        try:
+            notes = check(args.dir, args.design, args.phy_views, args.lef, platform_libs,
+                          args.openroad, args.gds_python, max(1, args.threads), failures)
+        except (OSError, ValueError, UnicodeDecodeError, subprocess.TimeoutExpired) as error:
+            failures.add("unreadable view: %s" % error)
     for note in notes:
         print("handoff_views: %s" % note)
     for item in failures.items:
