@@ -71,6 +71,7 @@ export PRE_CTS_TCL = $(FLOW_SOURCE_DIR)/cts.tcl
 export PHY_INSTANCE = u_phy
 export PHY_CLOCK_PIN = lclk
 export LINK_CLOCK = lclk
+export REFERENCE_CLOCK = refclk
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export TEST_CLOCK_PORT = scan_clk
 export TEST_CLOCK_BUFFER = BUFx4_ASAP7_75t_SL

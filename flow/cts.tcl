@@ -43,6 +43,10 @@ set root_pin [get_pins -of_objects [get_nets $::clock_root_net] -filter "directi
 set link_clock [get_clocks $::env(LINK_CLOCK)]
 create_clock -name $::env(LINK_CLOCK) -period [get_property $link_clock period] $root_pin
 
+# refclk is a clock of its own, since lclk is generated on the phy pin. Its only sink is the phy,
+# and the tree builder would put a buffer ahead of the pll's reference input, so it is left out here
+delete_clock [get_clocks $::env(REFERENCE_CLOCK)]
+
 # tree arguments
 set arguments [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)]
 if {[env_var_exists_and_non_empty CTS_CLUSTER_SIZE]} {
