@@ -24,6 +24,7 @@ package d2d_link_pkg;
   localparam int INIT_INTERVAL = 16;
   localparam int EXCHANGE_TIMEOUT = 4096;
   localparam int MODE_REPEAT = 64;
+  localparam int MODE_FLIT_WAIT = 11;
   localparam int QUEUE_BEATS = 64;
   localparam logic [15:0] PAD_MARKER = 16'hFFFF;
 

@@ -81,6 +81,7 @@ package d2d_north_pkg;
     int rx_beats_log [$];
     int mode_writes;
     int mode_written;
+    longint mode_response_cycle;
     longint rx_latency_worst [2];
     int rx_latency_samples [2];
     int rx_latency_excluded;
@@ -112,6 +113,7 @@ package d2d_north_pkg;
       mode_write_cycle = -1;
       credit_resets = 0;
       mode_writes = 0;
+      mode_response_cycle = -1;
       cfg_busy = 0;
       cfg_taken = 0;
       cfg_done = 0;
@@ -324,6 +326,7 @@ package d2d_north_pkg;
       if (data[0] && data[15:8] == 8'h01 && !data[16]) begin
         mode_writes++;
         mode_written = int'(data[33:32]);
+        mode_response_cycle = cycle;
       end
       if (data[16] != cfg_current.expect_error) begin
         fail($sformatf("configuration %s of %h: error bit %0d, expected %0d", cfg_current.write ? "write" : "read", cfg_current.address, data[16], cfg_current.expect_error));

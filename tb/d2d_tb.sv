@@ -106,6 +106,19 @@ module d2d_tb;
   int retrain_rises;
   int mode_writes_seen;
 
+  // first mode flit after a write
+  int mode_flit_writes;
+  bit mode_change_open;
+  longint mode_flit_from;
+  longint mode_flit_request;
+  longint mode_flit_last;
+  longint mode_flit_worst;
+  longint mode_flit_worst_request;
+  int mode_flit_samples;
+  longint mode_flit_sampled;
+  int mode_flit_window;
+  longint replay_pins_last;
+
   event ticked;
 
   // samples between edges
@@ -211,6 +224,8 @@ module d2d_tb;
     if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
       north.ports_closed();
       far.peer_reset();
+      mode_change_open = 0;
+      mode_flit_from = -1;
     end
     if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
       judging = 1;
@@ -245,6 +260,18 @@ module d2d_tb;
       north.observe(tx_ready, tx_cfg_ready, 4'(tx_credit), credit_reset, rx_valid, rx_data, rx_class, rx_last, rx_abort, rx_cfg);
     end
 
+    // a new mode written while active in a retry mode, with no change open at either end, is timed from its response
+    if (north.mode_writes != mode_flit_writes) begin
+      mode_flit_writes = north.mode_writes;
+      if (north.mode_written != far.mode && !mode_change_open) begin
+        mode_change_open = 1;
+        if (link_up && far.state == STATE_ACTIVE && far.mode != MODE_RAW && !far.mode_pending && cycle > far.active_since + 30) begin
+          mode_flit_from = north.mode_response_cycle;
+          mode_flit_request = north.cfg_taken + 1;
+        end
+      end
+    end
+
     // phy transmit pins, as sampled on this edge for the previous cycle
     phy_valid = d2d_phy_pkg::tx_valid === 1'b1;
     phy_start = d2d_phy_pkg::tx_start === 1'b1;
@@ -265,6 +292,37 @@ module d2d_tb;
     if (phy_valid && phy_start) begin
       phy_start_cycle = cycle - 1;
     end
+
+    // mode flits and replays at the PHY pins
+    if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_MODE)) begin
+      mode_flit_last = cycle - 1;
+    end
+    if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_DATA) && int'(phy_data[9:2]) != far.tx_new_seq) begin
+      replay_pins_last = cycle - 1;
+    end
+
+    // first mode flit within the bound
+    if (mode_flit_from >= 0 && mode_flit_last >= mode_flit_request) begin
+      mode_flit_samples++;
+      mode_flit_sampled = mode_flit_last;
+      mode_flit_window = outstanding_now();
+      note($sformatf("first mode flit %0d cycles after the write response, %0d after the edge that took the write", mode_flit_last - mode_flit_from, mode_flit_last - mode_flit_request));
+      if (mode_flit_last - mode_flit_from > mode_flit_worst) begin
+        mode_flit_worst = mode_flit_last - mode_flit_from;
+      end
+      if (mode_flit_last - mode_flit_request > mode_flit_worst_request) begin
+        mode_flit_worst_request = mode_flit_last - mode_flit_request;
+      end
+      if (mode_flit_last - mode_flit_from > MODE_FLIT_WAIT) begin
+        fail($sformatf("first mode flit started at the PHY pins %0d cycles after the write response, over the %0d allowed", mode_flit_last - mode_flit_from, MODE_FLIT_WAIT));
+      end
+      mode_flit_from = -1;
+    end
+    else if (mode_flit_from >= 0 && cycle - 1 > mode_flit_from + MODE_FLIT_WAIT) begin
+      fail($sformatf("no mode flit at the PHY pins within %0d cycles of the write response in cycle %0d", MODE_FLIT_WAIT, mode_flit_from));
+      mode_flit_from = -1;
+    end
+
     if (judging && (link_up || phy_valid)) begin
       up.take_beat(phy_valid, phy_start, phy_data, cycle - 1);
       far.track_beat(phy_valid, phy_start, phy_data);
@@ -312,6 +370,8 @@ module d2d_tb;
         retrain_waited = 0;
         note("link_up falls");
         link_up = 0;
+        mode_change_open = 0;
+        mode_flit_from = -1;
         down_left = down_cycles;
         link_downs++;
         last_disturb = cycle;
@@ -542,6 +602,37 @@ module d2d_tb;
     end
   endtask
 
+  // data flits sent by the adapter and not yet acknowledged to it
+  function automatic int outstanding_now();
+    return (far.tx_new_seq - 1 - far.acked_by(cycle)) & 255;
+  endfunction
+
+  // a mode write that waits until its first mode flit is timed
+  task automatic write_mode_watched(int mode, string what);
+    int waited;
+    mode_flit_sampled = -1;
+    north.cfg(1, REG_MODE, 32'(mode), 0, 32'(mode), ALL);
+    wait_cfg(what);
+    north.mode_write_cycle = cycle;
+    waited = 0;
+    while (mode_flit_sampled < 0 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (mode_flit_sampled < 0) begin
+      fail($sformatf("%s: no first mode flit was timed", what));
+    end
+  endtask
+
+  task automatic finish_mode_change(int mode, string what);
+    wait_link_down(3000, what);
+    north.mode_write_cycle = -1;
+    wait_link(3000, what);
+    if (far.mode != mode) begin
+      fail($sformatf("%s: far end in %s after the change", what, mode_name(far.mode)));
+    end
+  endtask
+
   function automatic logic [31:0] active_status(int mode);
     return status_of(mode, 1, 0, 0, 0, 1, 0);
   endfunction
@@ -550,6 +641,12 @@ module d2d_tb;
     void'(north_to_far.settle_losses());
     void'(far_to_north.settle_losses());
     $display("link flits after link_up fell: last beat %0d cycles after, activation checks %0d with %0d init flits", late_beat_worst, far.activation_checks, far.activation_inits);
+    if (mode_flit_samples == 0) begin
+      $display("first mode flit after a write: no write timed");
+    end
+    else begin
+      $display("first mode flit after a write: %0d writes, latest %0d cycles after the write response and %0d after the edge that took the write", mode_flit_samples, mode_flit_worst, mode_flit_worst_request);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end
@@ -1543,6 +1640,60 @@ module d2d_tb;
     settle(4000, "after retry-68 to retry-256");
     check_credits("retry-256 after a busy change");
 
+    // a write during a replay: the first mode flit goes ahead of the flits still to be replayed
+    begin
+      int waited;
+      traffic(20);
+      cycles(40);
+      replay_pins_last = -1;
+      up.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 1, 2));
+      waited = 0;
+      while (replay_pins_last < 0 && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (replay_pins_last < 0) begin
+        fail("mode write during a replay: the adapter did not replay");
+      end
+      write_mode_watched(MODE_RETRY_68, "mode write during a replay");
+      cycles(24);
+      if (mode_flit_sampled >= 0 && replay_pins_last <= mode_flit_sampled) begin
+        fail($sformatf("mode write during a replay: no replayed flit followed the first mode flit at %0d, the last started at %0d", mode_flit_sampled, replay_pins_last));
+      end
+      finish_mode_change(MODE_RETRY_68, "mode write during a replay");
+      settle(3000, "after the mode write during a replay");
+    end
+
+    // a write with the window full, while the far end receives nothing
+    // spaced 68-byte flits leave about one per link flit, so the link credits outlast the window
+    begin
+      int waited;
+      north.gap_min = 5;
+      north.gap_max = 5;
+      for (int cls = 0; cls < CLASSES; cls++) begin
+        north.to_send[cls] = 15;
+      end
+      up.stall_until = cycle + 2000;
+      waited = 0;
+      while (outstanding_now() != WINDOW && waited < 600) begin
+        cycles(1);
+        waited++;
+      end
+      if (outstanding_now() != WINDOW) begin
+        fail($sformatf("mode write with the window full: %0d flits outstanding", outstanding_now()));
+      end
+      write_mode_watched(MODE_RETRY_256, "mode write with the window full");
+      if (mode_flit_sampled >= 0 && mode_flit_window != WINDOW) begin
+        fail($sformatf("mode write with the window full: %0d flits outstanding at the first mode flit", mode_flit_window));
+      end
+      up.stall_until = cycle;
+      north.gap_min = 0;
+      north.gap_max = 0;
+      finish_mode_change(MODE_RETRY_256, "mode write with the window full");
+      settle(3000, "after the mode write with the window full");
+      check_credits("retry-256 after the mode write with the window full");
+    end
+
     // a class count mismatch is held in init and reported
     // the far end advertises one class fewer than the adapter
     far.classes = CLASSES - 1;
@@ -2241,6 +2392,17 @@ module d2d_tb;
     retrain_waited = 0;
     retrain_rises = 0;
     mode_writes_seen = 0;
+    mode_flit_writes = 0;
+    mode_change_open = 0;
+    mode_flit_from = -1;
+    mode_flit_request = -1;
+    mode_flit_last = -1;
+    mode_flit_worst = 0;
+    mode_flit_worst_request = 0;
+    mode_flit_samples = 0;
+    mode_flit_sampled = -1;
+    mode_flit_window = 0;
+    replay_pins_last = -1;
     judging = 0;
     link_down_cycle = 0;
     early_outputs = '0;
