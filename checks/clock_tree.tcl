@@ -144,7 +144,9 @@ puts [format "%s  insertion %.1f ps (%s) to %.1f ps (%s), skew %.1f ps, widest l
   $label $lowest $lowest_pin $highest $highest_pin $skew $widest]
 
 set faults {}
-if {$corner eq "slow" && $highest > $insertion_limit} {
+# the insertion limit counts from the phy's lclk pin and binds the functional tree; the test clock
+# enters at scan_clk and its insertion is reported without a limit
+if {$mode eq "func" && $corner eq "slow" && $highest > $insertion_limit} {
   lappend faults [format "insertion %.1f ps over %.0f ps" $highest $insertion_limit]
 }
 if {$skew > $skew_limit} {

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P5 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - No change to the adapter. The specification requires the protocol layer to return north credits for every class while the link is in init.
      - ``credits`` (class withheld across a far-end reset), link message model
+   * - P6
+     - A 68-byte flit in beats 3 to 5 of a link flit, started as soon as its second and third beats are in registers 5 and 6. Its last beat reaches the output register one cycle before the decision on the second half, so it ends with ``rx_abort`` although that half is accepted.
+     - moderate
+     - No change to the adapter, which already holds such a flit until a beat of the second half is read. The specification states that wait in its start rule.
+     - receive pipeline model (``last_half_wait``)
+   * - T1
+     - Synthesis maps the clock mux to an OA222 that takes ``lclk`` and ``scan_clk`` on two pins each, and sign-off's timer finds no common clock path across the PHY's ``refclk`` to ``lclk`` arc. Sign-off then credits no part of the tree to launch and capture, and reads setup 20 ps and hold up to 25 ps worse than the layout, which the layout covered with 40 ps of hold margin and 18,000 hold buffers.
+     - moderate
+     - The floorplan replaces the mux by an AO22 with one pin per clock, and ``lclk`` is a clock generated on the PHY pin. Repair margins are set from the remaining residual of a few ps.
+     - ``equivalence``, sign-off timing

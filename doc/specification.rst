@@ -254,6 +254,8 @@ A write of a new mode to ``MODE`` makes that mode pending. The transmitter stops
 
 In the retry modes the change is agreed in-band, so that neither end retrains with flits still held. The writing end sends a mode flit (kind 3) with the requested mode in byte 2 bits 1:0 and its drained bit (byte 2 bit 2) clear. An end that receives such a flit while active makes that mode pending and stops taking data flits, as if it had been written. When an end's ingress queue, packer and retry buffer are empty it sends a mode flit with the drained bit set. Both ends repeat their last mode flit every 64 cycles until the change is made. The writing end asserts ``retrain`` once it is drained and has received the far end's drained flit. In raw mode no mode flit can be recognised, so the writing end asserts ``retrain`` as soon as its own ingress queue and packer are empty, and the far end follows through the requested bit of the init exchange.
 
+The writing end's first mode flit waits only for the link flit in progress and goes ahead of replays, new data flits and idle flits, so a replay or a full window does not delay it. After a write of a new mode while the link is active in a retry mode with no change pending, it starts at the PHY pins at most 11 cycles after the write response is presented on the north bus, unless an init flit in answer is due, which goes first. The write takes effect one cycle after the edge that takes the request, and the packer can start the mode flit two cycles later. A link flit started one cycle before that delays it by up to 7 cycles, and the packer's output reaches the PHY pins 5 cycles later, so the mode flit starts at the pins 8 to 15 cycles after that edge. The response is presented 4 cycles after that edge at the earliest, which gives the 11 cycles.
+
 The pending mode takes effect when the link enters init after ``link_up`` rises again. A write of the current mode is acknowledged and changes nothing. A write while the link is in init asserts ``retrain`` at once, because no mode flit can be sent there, and a write while the link is down waits for ``link_up``. A writing end in a retry mode waits for the far end's drained flit without a time-out.
 
 Configuration
@@ -264,7 +266,7 @@ Configuration requests and responses, and the register map, are given in the int
 Receive path
 ------------
 
-The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). The unpacker extracts a half's beats before the half is decided, and a rejected half restores the partial flit and the queues' write pointers as they stood after the last accepted half.
+The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). A flit whose last byte lies in the second half of a link flit also waits until a beat of that half has been read, so that it never starts on a beat of the first half. The unpacker extracts a half's beats before the half is decided, and a rejected half restores the partial flit and the queues' write pointers as they stood after the last accepted half.
 
 If a half is not accepted, every flit still missing bytes is taken with it, including a flit whose bytes so far lie only in accepted halves. Such a flit ends with ``rx_abort`` on its last beat if it has started north, and is removed from its queue otherwise. It is delivered again after the replay, starting from the partial flit saved after the last accepted half. The decision on a half travels with its last beat through registers 4 to 8, and the start rule above keeps a flit's last beat from reaching the output register ahead of the decision on every half that holds its bytes. A flit is never ended without abort before every half that holds its bytes is accepted.
 
@@ -303,7 +305,7 @@ The west half of the core carries bytes 0-15 of every beat and the east half byt
 Clocking
 --------
 
-The PHY's ``lclk`` pin drives the clock mux beside it, which selects ``scan_clk`` when ``test_mode`` is high, and the tree is built from the mux output with super-low-threshold buffers and wires on M5 and above. Every memory sits behind its own queue or retry-buffer clock gate, and those branches are balanced with the register tree. ``fwd_clk`` is tapped from the tree ahead of every clock gate, where its arrival at the port lies near the mean arrival at the port registers.
+The PHY's ``lclk`` pin drives the clock mux beside it, which selects ``scan_clk`` when ``test_mode`` is high, and the tree is built from the mux output with super-low-threshold buffers and wires on M5 and above. The mux is a single AO22 cell on which each clock has one pin, and ``lclk`` is timed as a clock generated on the PHY pin from ``refclk``, so that the timers credit the common part of the tree to launch and capture alike. Every memory sits behind its own queue or retry-buffer clock gate, and those branches are balanced with the register tree. ``fwd_clk`` is tapped from the tree ahead of every clock gate, where its arrival at the port lies 30 ps after the mean arrival at the registers. In shift the port is data against that mean arrival, so the offset is its output hold.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +313,7 @@ The PHY's ``lclk`` pin drives the clock mux beside it, which selects ``scan_clk`
    * - Budget
      - Limit
      - Derivation
-   * - insertion from the PHY ``lclk`` pin
+   * - insertion from the PHY ``lclk`` pin, functional mode
      - 350 ps at SS
      - the PHY transmit setup needs insertion L, clock-to-output and wire plus 60 ps within 970 ps, and the receive capture needs 500 ps + L before 1180 ps less its hold
    * - skew over all sinks, memory clock pins included
@@ -323,6 +325,8 @@ The PHY's ``lclk`` pin drives the clock mux beside it, which selects ``scan_clk`
    * - north ports
      - 400 ps input and output delay against ``fwd_clk``
      - about 520 ps remain beside the pins after the port-register window of 50 ps and the 30 ps uncertainty
+
+The insertion limit binds the tree as ``lclk`` drives it. In shift the same tree is driven from the ``scan_clk`` port through the mux, and no path to or from the PHY is timed at the link rate, so the derivation above does not apply. The test clock's insertion from ``scan_clk`` is reported with the functional figures but has no limit of its own. Shift is bounded by the test-pin budget at 100 MHz, and the skew limit holds in both modes.
 
 The first routed layout gave 325.7 ps of insertion at SS in functional mode and 342.2 ps in shift, with 33.1 ps of skew at SS and 22.4 ps at FF, measured by the project's clock-tree check on the extracted layout. The register mean arrival at SS was 310.4 ps against 328.7 ps at the ``fwd_clk`` driver.
 
