@@ -1,0 +1,852 @@
+Possumhaw-D2D integration
+=========================
+
+``d2d_adapter`` is a hard block of the chiplet I/O die. The die carries four instances, one for each compute-die link. Each instance connects the protocol layer, which abuts its north edge, to the link PHY (``d2d_phy``), which is placed inside the block against its south edge. The link leaves the die through the PHY, so every instance stands with its south edge on a die edge. All four instances are the same layout, and each has its own clock, reset, test and supply pins.
+
+This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 008, the last whole sign-off (``make signoff`` at commit 9fc5de8, SIGNOFF PASS), unless another run is named. All coordinates are in um from the lower-left corner of the block in orientation N.
+
+Placement
+---------
+
+Outline
+^^^^^^^
+
+.. list-table:: Outline (run 008)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - die (block outline)
+     - 143.532 x 213.03 um, 30,576.6 um2
+   * - core
+     - 139.212 x 208.71 um, from (2.16, 2.16) to (141.372, 210.87)
+   * - core margin
+     - 2.16 um on every side, free of cells
+   * - core aspect and starting utilization
+     - 1.4992 and 52.06%, derived from the synthesized netlist of 32,015 cells
+   * - placed standard cells
+     - 55,545 with buffers and the clock tree, not counting tap, fill and decap cells
+   * - PHY
+     - 72 x 24 um at (35.856, 2.16), orientation N, centred on the south edge
+   * - memories
+     - 4 ``fakeram_256x64`` in the south corners, 20 ``fakeregfile_64x64`` in four columns down the east and west sides and in the north centre
+   * - signal layers
+     - M1 to M7
+   * - supply layers
+     - M8 and M9, with VDD and VSS pins on M9 and at the ends of the M8 straps
+
+The outline is held as a sign-off goal from run 008 on. The macro placement and the slicing of the data path are described in the specification (Possumhaw-D2D specification, Floorplan).
+
+Orientation
+^^^^^^^^^^^
+
+The block is built for orientation N, with the protocol layer to the north and the PHY's link side facing the die edge to the south. An instance on the die's south edge is placed in N, and an instance on the die's north edge in S (turned by 180 degrees), so that in both cases the north pins face the protocol layer and the PHY faces the die edge. In S the pins keep their order along the edge as seen from the block, so on the chip byte 0 lies at the east end and a pin's x from the instance's lower-left corner is 143.532 um minus its x in the pin tables.
+
+The block must not be turned by 90 or 270 degrees. ASAP7 gives each routing layer one preferred direction for the whole chip, and the block's edge pins on M5, its rows and its M8 and M9 straps are drawn for N. A link can therefore leave only through the die's north or south edge.
+
+The mirrored orientations FN (on the die's south edge) and FS (on its north edge) also keep the north pins toward the protocol layer and the PHY toward the die edge, but they mirror the PHY and reverse the byte order along both edges compared with N and S. They can be used only if the PHY team accepts a mirrored PHY, which the PHY's views do not state.
+
+The block's M5 pins lie 0.012 um plus a multiple of 0.048 um from its lower-left corner. On a chip whose M5 tracks start 0.012 um from its origin at a 0.048 um pitch, as the kit sets them up, an instance in N needs its origin on a multiple of 0.048 um and an instance in S needs it 0.012 um past one, so that the pins land on tracks.
+
+Edges and neighbours
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Edge
+     - Faces
+     - What it needs
+   * - north
+     - protocol layer, abutted
+     - the protocol layer's pins meet the block's M5 pins at the same x (see Pins), and its M9 shapes at the edge either meet the block's M9 straps net for net or stay clear of them
+   * - south
+     - die edge
+     - the PHY's south face stands 2.16 um inside this edge, and the die's own edge structures lie beyond it
+   * - east, west
+     - other blocks, or another instance
+     - no signal crosses, so a neighbour needs no pins here. The block's M8 straps end on these edges as VDD and VSS pin shapes, so a neighbour's M8 shapes at the edge must meet them net for net or stay clear
+
+Two instances in the same orientation can abut on their east and west edges, because their M8 strap ends then meet at the same heights net for net. The M9 straps are centred at x = 4 + 8n um (VDD) and x = 8 + 8n um (VSS), and the M8 straps at y = 4 + 8n um (VSS) and y = 6.6 + 8n um (VDD), each 1.6 um wide.
+
+Keep-outs
+^^^^^^^^^
+
+The abstract obstructs M1 to M9 over the whole outline, so the chip routes nothing over the block and places nothing inside it. Inside the block the PHY has a 4 um halo free of cells on its west, east and north sides, from (31.856, 2.16) to (111.856, 30.16), and signal routing over it is blocked below M7.
+
+The M8 and M9 grid has an opening over the PHY, from (35.856, 2.16) to (107.856, 26.16), for the PHY's analog supply bumps. The block's M8 and M9 straps stop at least 1 um clear of it. The abstract does not show the opening, because it obstructs M8 and M9 over the whole outline, so the chip takes the opening from this section and from the floorplan (``flow/floorplan.py``). The connection from the chip's bumps to the PHY through the opening is not part of the block's views and comes from the PHY team's own data.
+
+Pins
+----
+
+Every signal pin is on M5 and reaches the block's edge. The north edge carries the interface to the protocol layer, with ``tx_data`` and ``rx_data`` interleaved by byte. Bytes 0 to 15 lie in the west half and bytes 16 to 31 in the east half, as the data path inside is sliced, and the control pins and ``fwd_clk`` sit in the centre. The south edge carries the clock, reset and test pins in two groups beside the PHY. The east and west edges carry no signal. The functions of the ports are given in the interface description (Possumhaw-D2D interface, Ports).
+
+The tables below are generated by ``doc/pin_map.py`` from the final DEF and the PHY's LEF, and are refreshed with ``python3 doc/pin_map.py --def DEF --phy-lef views/d2d_phy.lef --run RUN --update doc/integration.rst``.
+
+.. begin pin tables
+.. generated by doc/pin_map.py from the final DEF of run 008; edit the script, not the tables
+
+The north edge holds 532 pins on M5, each 0.024 um wide and 0.084 um deep from the edge, with centres at y = 212.988 um and from x = 6.492 to 137.052 um. Neighbouring pins are 0.240 um or 0.288 um apart (466 steps of 0.240 um, 65 steps of 0.288 um).
+
+.. list-table:: North edge, data by byte slice (x of pin centres, um)
+   :header-rows: 1
+   :widths: 8 22 20 22 20
+
+   * - Byte
+     - Transmit bits
+     - x
+     - Receive bits
+     - x
+   * - 0
+     - ``tx_data[7:0]``
+     - 6.492 to 8.220
+     - ``rx_data[7:0]``
+     - 8.460 to 10.188
+   * - 1
+     - ``tx_data[15:8]``
+     - 10.428 to 12.156
+     - ``rx_data[15:8]``
+     - 12.396 to 14.124
+   * - 2
+     - ``tx_data[23:16]``
+     - 14.364 to 16.092
+     - ``rx_data[23:16]``
+     - 16.332 to 18.060
+   * - 3
+     - ``tx_data[31:24]``
+     - 18.300 to 20.028
+     - ``rx_data[31:24]``
+     - 20.268 to 21.948
+   * - 4
+     - ``tx_data[39:32]``
+     - 22.236 to 23.916
+     - ``rx_data[39:32]``
+     - 24.204 to 25.884
+   * - 5
+     - ``tx_data[47:40]``
+     - 26.172 to 27.852
+     - ``rx_data[47:40]``
+     - 28.140 to 29.820
+   * - 6
+     - ``tx_data[55:48]``
+     - 30.108 to 31.788
+     - ``rx_data[55:48]``
+     - 32.076 to 33.756
+   * - 7
+     - ``tx_data[63:56]``
+     - 34.044 to 35.724
+     - ``rx_data[63:56]``
+     - 35.964 to 37.692
+   * - 8
+     - ``tx_data[71:64]``
+     - 37.932 to 39.660
+     - ``rx_data[71:64]``
+     - 39.900 to 41.628
+   * - 9
+     - ``tx_data[79:72]``
+     - 41.868 to 43.596
+     - ``rx_data[79:72]``
+     - 43.836 to 45.564
+   * - 10
+     - ``tx_data[87:80]``
+     - 45.804 to 47.532
+     - ``rx_data[87:80]``
+     - 47.772 to 49.500
+   * - 11
+     - ``tx_data[95:88]``
+     - 49.740 to 51.468
+     - ``rx_data[95:88]``
+     - 51.708 to 53.436
+   * - 12
+     - ``tx_data[103:96]``
+     - 53.676 to 55.404
+     - ``rx_data[103:96]``
+     - 55.644 to 57.372
+   * - 13
+     - ``tx_data[111:104]``
+     - 57.612 to 59.340
+     - ``rx_data[111:104]``
+     - 59.580 to 61.308
+   * - 14
+     - ``tx_data[119:112]``
+     - 61.548 to 63.276
+     - ``rx_data[119:112]``
+     - 63.516 to 65.244
+   * - 15
+     - ``tx_data[127:120]``
+     - 65.484 to 67.212
+     - ``rx_data[127:120]``
+     - 67.452 to 69.180
+   * - 16
+     - ``tx_data[135:128]``
+     - 74.364 to 76.092
+     - ``rx_data[135:128]``
+     - 76.332 to 78.060
+   * - 17
+     - ``tx_data[143:136]``
+     - 78.300 to 79.980
+     - ``rx_data[143:136]``
+     - 80.268 to 81.948
+   * - 18
+     - ``tx_data[151:144]``
+     - 82.236 to 83.916
+     - ``rx_data[151:144]``
+     - 84.204 to 85.884
+   * - 19
+     - ``tx_data[159:152]``
+     - 86.172 to 87.852
+     - ``rx_data[159:152]``
+     - 88.140 to 89.820
+   * - 20
+     - ``tx_data[167:160]``
+     - 90.108 to 91.788
+     - ``rx_data[167:160]``
+     - 92.076 to 93.756
+   * - 21
+     - ``tx_data[175:168]``
+     - 93.996 to 95.724
+     - ``rx_data[175:168]``
+     - 95.964 to 97.692
+   * - 22
+     - ``tx_data[183:176]``
+     - 97.932 to 99.660
+     - ``rx_data[183:176]``
+     - 99.900 to 101.628
+   * - 23
+     - ``tx_data[191:184]``
+     - 101.868 to 103.596
+     - ``rx_data[191:184]``
+     - 103.836 to 105.564
+   * - 24
+     - ``tx_data[199:192]``
+     - 105.804 to 107.532
+     - ``rx_data[199:192]``
+     - 107.772 to 109.500
+   * - 25
+     - ``tx_data[207:200]``
+     - 109.740 to 111.468
+     - ``rx_data[207:200]``
+     - 111.708 to 113.436
+   * - 26
+     - ``tx_data[215:208]``
+     - 113.676 to 115.404
+     - ``rx_data[215:208]``
+     - 115.644 to 117.372
+   * - 27
+     - ``tx_data[223:216]``
+     - 117.612 to 119.340
+     - ``rx_data[223:216]``
+     - 119.580 to 121.308
+   * - 28
+     - ``tx_data[231:224]``
+     - 121.548 to 123.276
+     - ``rx_data[231:224]``
+     - 123.516 to 125.244
+   * - 29
+     - ``tx_data[239:232]``
+     - 125.484 to 127.212
+     - ``rx_data[239:232]``
+     - 127.452 to 129.180
+   * - 30
+     - ``tx_data[247:240]``
+     - 129.420 to 131.148
+     - ``rx_data[247:240]``
+     - 131.388 to 133.116
+   * - 31
+     - ``tx_data[255:248]``
+     - 133.356 to 135.084
+     - ``rx_data[255:248]``
+     - 135.324 to 137.052
+
+.. list-table:: North edge, control in the centre (x of pin centres, um)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Port
+     - Direction
+     - x
+   * - ``credit_reset``
+     - output
+     - 69.420
+   * - ``rx_abort``
+     - output
+     - 69.660
+   * - ``rx_cfg``
+     - output
+     - 69.900
+   * - ``rx_class[1:0]``
+     - output
+     - 70.188 to 70.428
+   * - ``rx_credit[3:0]``
+     - input
+     - 70.668 to 71.388
+   * - ``fwd_clk``
+     - output
+     - 71.628
+   * - ``rx_last``
+     - output
+     - 71.868
+   * - ``rx_valid``
+     - output
+     - 72.156
+   * - ``tx_cfg``
+     - input
+     - 72.396
+   * - ``tx_cfg_ready``
+     - output
+     - 72.636
+   * - ``tx_credit[3:0]``
+     - output
+     - 72.876 to 73.596
+   * - ``tx_ready``
+     - output
+     - 73.836
+   * - ``tx_valid``
+     - input
+     - 74.124
+
+The south edge holds 37 pins on M5 with centres at y = 0.042 um, in two groups beside the PHY.
+
+.. list-table:: South edge, scan chains (x of pin centres, um)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - ``scan_in``
+     - ``scan_out``
+   * - 0
+     - 19.980
+     - 20.604
+   * - 1
+     - 21.228
+     - 21.852
+   * - 2
+     - 22.524
+     - 23.148
+   * - 3
+     - 23.772
+     - 24.396
+   * - 4
+     - 25.068
+     - 25.692
+   * - 5
+     - 26.316
+     - 26.940
+   * - 6
+     - 27.612
+     - 28.236
+   * - 7
+     - 28.860
+     - 29.484
+   * - 8
+     - 112.956
+     - 113.532
+   * - 9
+     - 114.108
+     - 114.684
+   * - 10
+     - 115.308
+     - 115.884
+   * - 11
+     - 116.460
+     - 117.084
+   * - 12
+     - 117.660
+     - 118.236
+   * - 13
+     - 118.812
+     - 119.436
+   * - 14
+     - 120.012
+     - 120.588
+   * - 15
+     - 121.212
+     - 121.788
+
+.. list-table:: South edge, clock, reset and test control (x of pin centres, um)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Port
+     - Direction
+     - x
+   * - ``refclk``
+     - input
+     - 30.156
+   * - ``rst_n``
+     - input
+     - 30.780
+   * - ``scan_clk``
+     - input
+     - 122.364
+   * - ``scan_en``
+     - input
+     - 122.940
+   * - ``test_mode``
+     - input
+     - 123.564
+
+The PHY (72 x 24 um) stands at (35.856, 2.160) um in orientation N. Its pins lie on its north face on M5, reaching 0.384 um into the macro from y = 26.160 um. Each transmit byte is followed by the receive byte of the same number.
+
+.. list-table:: PHY face (x of pin centres in the block, um)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Pins
+     - x
+   * - ``tx_data[127:0]``, ``rx_data[127:0]``, bytes 0 to 15, west half
+     - 37.260 to 71.148
+   * - ``tx_data[255:128]``, ``rx_data[255:128]``, bytes 16 to 31, east half
+     - 72.492 to 106.380
+   * - ``tx_valid``
+     - 71.340
+   * - ``tx_start``
+     - 71.436
+   * - ``retrain``
+     - 71.532
+   * - ``refclk``
+     - 71.724
+   * - ``lclk``
+     - 71.916
+   * - ``rx_valid``
+     - 72.108
+   * - ``rx_start``
+     - 72.204
+   * - ``link_up``
+     - 72.300
+   * - ``VDD`` (8 pins)
+     - 40.956, 49.788, 58.620, 67.452, 80.604, 89.436, 98.268, 107.100
+   * - ``VSS`` (8 pins)
+     - 36.540, 45.372, 54.204, 63.036, 76.188, 85.020, 93.852, 102.684
+
+.. end pin tables
+
+The PHY's pins are inside the block and are connected by its own routing. They are listed for the timing reports at the PHY pins and for the PHY team. The PHY's link side and its analog supplies are not in its views.
+
+The block's constraints take a ``BUFx4_ASAP7_75t_R`` driver on every input and a load of 2.0 fF on every output. Every port meets a buffer before any logic. The chip's drivers and loads at the pins must be checked against the Liberty models of the block.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 46 12 28
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``lclk``
+     - port ``refclk``, through the PHY's PLL to its ``lclk`` pin, then the clock multiplexer and the tree
+     - 1.0 ns
+     - func (``test_mode`` low)
+   * - ``fwd_clk``
+     - the tree's trunk ahead of every clock gate, out on port ``fwd_clk``, defined as a clock generated from ``refclk`` and divided by 1 at that port
+     - 1.0 ns
+     - func, and carries ``scan_clk`` in test mode
+   * - ``scan_clk``
+     - port ``scan_clk``, through the clock multiplexer and the same tree
+     - 10 ns
+     - shift (``test_mode`` and ``scan_en`` high)
+
+``refclk`` is the PHY's 1.0 GHz reference. The PHY views model the PLL as an arc of zero delay from ``refclk`` to ``lclk``, so the block's Liberty models state every arc from ``refclk``. The real PLL delay shifts the ports and ``fwd_clk`` alike, so it cancels on the north interface, but it does appear in any path that the chip times from ``refclk`` to the block's ports without ``fwd_clk``.
+
+North interface
+^^^^^^^^^^^^^^^
+
+The north ports are timed against ``fwd_clk`` as it appears at the block's ``fwd_clk`` pin, with 400 ps of input and output delay (Possumhaw-D2D specification, Clocking). In the chip's constraints ``fwd_clk`` is defined at the instance's ``fwd_clk`` pin as a clock generated from the clock at ``refclk`` and divided by 1, as the block's own func constraints define it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Direction
+     - Block's constraint
+     - Protocol layer's budget
+   * - into the block (``tx_valid``, ``tx_data``, ``tx_cfg``, ``rx_credit``)
+     - input delay at most 400 ps and at least 0 ps after the ``fwd_clk`` edge at the pin
+     - its clock-to-output and wire to the block's pin within 400 ps of that edge, and no change before it
+   * - out of the block (every other north output)
+     - output delay of 400 ps before the next edge, and 0 ps for hold
+     - 400 ps for wire and setup before the next edge at the pin, and a hold requirement of at most 0 ps after the edge at the pin
+
+The block adds its own uncertainty of 30 ps for setup and 8 ps for hold on top of these budgets. Any delay that the protocol layer puts on ``fwd_clk`` between the block's pin and its own registers counts against its side of the budget.
+
+The north ports are registered at the block's edge (Possumhaw-D2D specification, Latency). Sign-off held these port registers within 50 ps of their mean clock arrival in func, and within 500 ps in shift.
+
+.. list-table:: Port registers (run 008)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Port registers
+     - Mean arrival
+     - Widest distance from the mean
+   * - func, SS
+     - 595
+     - 301.1 ps
+     - 7.2 ps
+   * - func, TT
+     - 595
+     - 231.8 ps
+     - 7.3 ps
+   * - func, FF
+     - 595
+     - 194.4 ps
+     - 7.1 ps
+   * - shift, SS
+     - 611
+     - 299.6 ps
+     - 14.6 ps
+
+In test mode the clock multiplexer sends ``scan_clk`` down the whole tree, so ``fwd_clk`` then carries ``scan_clk``.
+
+Tree as built
+^^^^^^^^^^^^^
+
+The tree is rooted at the clock multiplexer beside the PHY and is built from super-low-threshold buffers with wires on M5 and above. The limits are 350 ps of insertion from the PHY's ``lclk`` pin at SS and 80 ps of skew over all sinks, memory clock pins included.
+
+.. list-table:: Insertion and skew, own clock-tree check on the extracted layout (run 008, 9,512 sinks)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Insertion
+     - Skew
+   * - func, from the PHY ``lclk`` pin
+     - SS
+     - 300.2 to 324.7 ps
+     - 24.6 ps
+   * - func, from the PHY ``lclk`` pin
+     - FF
+     - 193.7 to 209.5 ps
+     - 15.7 ps
+   * - shift, from the ``scan_clk`` port
+     - SS
+     - 319.9 to 344.5 ps
+     - 24.6 ps
+   * - shift, from the ``scan_clk`` port
+     - FF
+     - 202.1 to 217.9 ps
+     - 15.7 ps
+
+Sign-off measured 28.9 ps of slew at the worst clock pin at TT against its limit of 60 ps (run 008).
+
+Timing as signed off
+^^^^^^^^^^^^^^^^^^^^
+
+Both modes are signed off at SS (0.63 V, 100 C), TT and FF, with extracted parasitics, 5% OCV, and 30 ps of setup and 8 ps of hold uncertainty. The delays of the memories and the PHY are derated by 10% instead of 5%, because their views are typical only or the same at every corner.
+
+.. list-table:: Worst slack (run 008)
+   :header-rows: 1
+
+   * - Check
+     - Slack
+     - Path
+   * - setup, func, SS
+     - +25.0 ps
+     - inside the framer
+   * - hold, func, FF
+     - +6.8 ps
+     - a scan path between two ingress input registers
+   * - output setup, func, SS
+     - +184.6 ps
+     - to ``scan_out[0]``
+   * - output hold, func, FF
+     - +12.1 ps
+     - to ``rx_data[90]``
+   * - setup, func, TT and FF
+     - +203.4 ps and +276.2 ps
+     - from the input ``rx_credit[2]``
+   * - setup, shift, SS
+     - +607.9 ps
+     - to the PHY's ``tx_valid``
+   * - hold, shift, FF
+     - +6.5 ps
+     - ``scan_clk`` to the ``fwd_clk`` output
+
+The PHY's pin timing (setup 60 ps and hold 30 ps on its transmit pins, launch 180 to 300 ps on its receive pins, all against ``lclk`` at the PHY) is given in the interface description (Possumhaw-D2D interface, PHY pins). The hand-off views report the slack at those pins at each corner.
+
+.. list-table:: Worst slack at the PHY pins, from the hand-off views (record of run 007, whose layout run 008 rebuilt unchanged)
+   :header-rows: 1
+
+   * - Corner
+     - Transmit pins, setup
+     - Transmit pins, hold
+     - Receive pins, setup
+     - Receive pins, hold
+   * - slow
+     - 267.2 ps
+     - 315.0 ps
+     - 368.6 ps
+     - 315.2 ps
+   * - typical
+     - 447.9 ps
+     - 226.8 ps
+     - 315.2 ps
+     - 397.6 ps
+   * - fast
+     - 547.2 ps
+     - 177.4 ps
+     - 288.3 ps
+     - 440.6 ps
+
+Resets and bring-up
+-------------------
+
+``rst_n`` is the block's only reset. It is asynchronous and active low, and is synchronized to ``lclk`` for both assertion and release, so ``refclk`` must run while it is applied. Each instance has its own ``rst_n``, and a reset of one instance alone is allowed, since the far end recovers through the retrain that the reset asserts. The timing at the ports is given in the interface description (Possumhaw-D2D interface, Reset at the ports), and the link states and the init exchange in the specification (Possumhaw-D2D specification, Link state).
+
+.. list-table:: Bring-up and what the protocol layer does at each step
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Step
+     - Block
+     - Protocol layer and chip
+   * - ``rst_n`` falls
+     - the ports close on the third ``lclk`` edge and the logic enters reset on the fourth. A flit cut by the reset is lost in both directions
+     - treats a flit in progress as lost, and recovers it end to end
+   * - ``rst_n`` held low
+     - lasts at least 8 ``lclk`` cycles with ``refclk`` running
+     - the chip holds ``test_mode`` and ``scan_en`` low
+   * - ``rst_n`` rises
+     - the ports open on the fourth ``lclk`` edge. The mode is retry-256, the block holds no north credit, and it asserts ``retrain`` until ``link_up`` falls
+     - returns one ``rx_credit`` pulse for each flit that its buffers can take, in every class
+   * - ``link_up`` rises, the init exchange starts
+     - one ``credit_reset`` pulse
+     - clears every link credit that it holds, and keeps returning north credits for every class, since the exchange waits until the class queues have drained
+   * - the exchange completes
+     - ``tx_credit`` passes each class its pool of link credits, and ``STATUS`` shows the link active
+     - offers a flit of a class only while it holds a link credit for that class
+   * - a later exchange (far-end restart, retrain, mode change)
+     - another ``credit_reset`` pulse, and the flits in flight are lost
+     - clears its link credits again, and recovers the lost flits end to end
+
+In raw mode there are no link credits and ``tx_credit`` stays low. The protocol layers' own end-to-end credits must then cover the class queues (Possumhaw-D2D specification, Credits).
+
+The PHY views model the PLL without a lock time. Any wait for lock before ``rst_n`` rises comes from the PHY team's data.
+
+Configuration
+-------------
+
+Configuration requests enter on the transmit bus with ``tx_cfg`` high and are taken on ``tx_cfg_ready``, one at a time. Each response returns on the receive bus with ``rx_cfg`` high, between flits and without a credit. The request format, the register map and the counters are given in the interface description (Possumhaw-D2D interface, Configuration, and Registers), and a change of mode in the specification (Possumhaw-D2D specification, Mode change).
+
+The block is built with four receive classes, so the adapter at the far end of each link must use the same class count. A difference of class count, or a difference of mode that the init exchange cannot resolve, holds the link in init and sets the mismatch bit of ``STATUS`` (Possumhaw-D2D specification, Init exchange).
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, at 0.70 V nominal. The PHY draws its 15 mW from the block's VDD through its M5 supply pins. Its analog supplies reach it through the opening in the grid and are not part of the block's views.
+
+Grid
+^^^^
+
+The grid is built by ``flow/pdn.tcl`` from the sizes that ``flow/floorplan.py`` derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - rails along the rows
+   * - M5, M6
+     - straps at a 5.4 um pitch that reach the memories' M4 supply pins and the PHY's M5 pins, with two M6 straps of each net across each PHY supply pin
+   * - M7
+     - stitches 0.544 um wide every 4 um
+   * - M8
+     - horizontal straps 1.6 um wide in pairs at an 8 um pitch, the first pair 1 um above the opening over the PHY
+   * - M9
+     - vertical straps 1.6 um wide, each net every 8 um, VDD and VSS alternating at 4 um
+
+The M8 and M9 straps run to the block's edges, except at the opening over the PHY, and their ends on the edges are the block's supply pins.
+
+Bump map
+^^^^^^^^
+
+The block's static drop is computed with ideal supplies at the feed points of a bump map on M9, which the floorplan writes to ``signoff/bumps.toml``. Each bump is a 16 um pad centred over three M9 straps of its net, fed at four points 4 um apart on each strap. Both nets share each row of bumps, and the first row abuts the opening over the PHY along the whole of the PHY's face, because the PHY draws a third of the macro power from the straps above it.
+
+.. list-table:: Bump map (run 008)
+   :header-rows: 1
+
+   * - Net
+     - Pad centres, x
+     - Pad centres, y
+     - Pads
+     - Feed points
+   * - VDD
+     - 12, 52, 92, 132
+     - 34.16, 74.16, 114.16, 154.16, 194.16
+     - 20
+     - 240
+   * - VSS
+     - 32, 72, 112
+     - 34.16, 74.16, 114.16, 154.16, 194.16
+     - 15
+     - 180
+
+The pitch is 40 um per rail in each row and between rows. The chip's bumps must land on the block's M9 straps at these positions. A bump map that differs over the block changes the block's drop, which must then be computed again with that map.
+
+Static drop
+^^^^^^^^^^^
+
+.. list-table:: Static drop at 0.70 V with the workload power of 103.3 mW, fed at the bump map (run 008)
+   :header-rows: 1
+
+   * - Rail
+     - At the PHY
+     - Worst point
+     - Average
+   * - VDD
+     - 7.55 mV (1.08%)
+     - 7.55 mV (1.08%), at the PHY (74.028, 25.224)
+     - 1.01 mV
+   * - VSS
+     - 6.13 mV (0.88%)
+     - 8.40 mV (1.20%), at a class-queue regfile (136.966, 131.904)
+     - 1.21 mV
+
+The specification's limit is 2% per rail (14 mV) from the chip's supply to every cell. The block's figures are measured from ideal supplies at its feed points, so the chip's own bumps and grid may add at most 6.45 mV (0.92%) on VDD and 5.60 mV (0.80%) on VSS at the block's feed points. This share takes the block's worst point on each rail, and the two levels' worst points need not lie together.
+
+Power
+-----
+
+.. list-table:: Power of one instance at the workload, func mode, TT (run 008)
+   :header-rows: 1
+
+   * - Group
+     - Power
+   * - memories and PHY
+     - 77.7 mW
+   * - combinational cells
+     - 13.8 mW
+   * - sequential cells
+     - 11.8 mW
+   * - total
+     - 103.3 mW
+
+The workload is the testbench run ``workload``, which streams 256-byte flits at 32 GB/s in each direction. Its 2,135.75 ns took 220.7 nJ. The figure is an estimate. The memories' power is what their typical-only Liberty views and the per-macro figures give (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64``), and the PHY's power is the PHY team's figure of 15 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Test
+----
+
+Scan is full, with 16 chains stitched by placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift needs ``test_mode`` high, which selects ``scan_clk`` for the whole tree, and ``scan_en`` high, which switches every flop to its scan input and opens the clock gates of the queues and the retry buffer. Shift runs at 100 MHz.
+
+.. list-table:: Scan chains, own scan check on the final layout's netlist (run 008)
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0, 4, 8, 12
+     - 591
+     - inverted
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - 592
+     - not inverted
+
+The chains hold all 9,468 flops of the block. Every chain begins on falling-edge receive capture flops and ends on a rising-edge flop, so no lockup latch is needed. The own scan check shifted every chain at 100 MHz on the netlist of the final layout, without cell delays.
+
+The shift constraints give every data port a test-pin budget of 4.0 ns of input and output delay against ``scan_clk``, because every data port toggles while the chains shift. The protocol layer must ignore the north outputs while ``test_mode`` is high.
+
+The PHY has no test pin of its own in this block. In shift it keeps running from ``refclk``, its transmit pins (``tx_data``, ``tx_valid``, ``tx_start`` and ``retrain``) follow the contents of the output registers as they shift, and the receive capture registers take their scan inputs instead of the PHY's outputs. The shift constraints bound both crossings to one ``lclk`` period without a hold check, since the PHY is taken to ignore its transmit pins while the chains shift. The chip's test setup must hold the PHY's link down, or keep the PHY from acting on these pins, through the PHY's own controls.
+
+``test_mode`` selects the clock through a plain multiplexer, since it is static in each mode. A change of ``test_mode`` can therefore shorten a clock pulse on the tree, and the chains leave every register with shifted data, so the block must be reset with ``rst_n`` after ``test_mode`` falls and before any functional traffic.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the database of the scripted ECO round, running the flow and ``make eco`` first where needed. It writes them to the ``handoff`` folder of the flow's work folder (``build/flow/handoff`` by default) and holds them to the layout and to each other with the hand-off check. ``make signoff`` builds them as part of the whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - ``d2d_adapter.gds``
+     - layout of the ECO round, in which the memories and the PHY have no layout of their own
+     - none
+   * - ``d2d_adapter.lef``
+     - abstract with the pins, the supply pins on M8 and M9, and M1 to M9 obstructed over the outline
+     - none
+   * - ``d2d_adapter_slow.lib``, ``d2d_adapter_typical.lib``, ``d2d_adapter_fast.lib``
+     - timing models with every arc from ``refclk``, written without port drivers
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, func mode
+   * - ``d2d_adapter.v``
+     - netlist of the final layout
+     - none
+   * - ``d2d_adapter.def``
+     - final layout as DEF, from which the pin tables are generated
+     - none
+   * - ``d2d_adapter_slow.spef``, ``d2d_adapter_typical.spef``, ``d2d_adapter_fast.spef``
+     - extracted parasitics. The kit has one set of extraction rules, so the three files carry the same parasitics
+     - SS, TT, FF
+   * - ``d2d_adapter_func.sdc``
+     - constraints of functional mode
+     - func
+   * - ``d2d_adapter_shift_slow.sdc``, ``d2d_adapter_shift_typical.sdc``, ``d2d_adapter_shift_fast.sdc``
+     - constraints of shift, with the test-pin delays written as resolved values for each corner
+     - shift, SS, TT, FF
+   * - ``d2d_adapter_slow_phy_pins.rpt``, ``d2d_adapter_typical_phy_pins.rpt``, ``d2d_adapter_fast_phy_pins.rpt``
+     - timing at the PHY pins, transmit pins as endpoints and receive pins as startpoints
+     - SS, TT, FF, func mode
+   * - ``d2d_phy.lef``, ``d2d_phy_ss.lib``, ``d2d_phy_tt.lib``, ``d2d_phy_ff.lib``
+     - PHY abstract and timing views, with the same pin timing at every corner
+     - SS, TT, FF
+   * - manifest
+     - list of the files of the hand-off
+     - none
+
+Shift port delays
+^^^^^^^^^^^^^^^^^
+
+.. note::
+
+   Not yet written. The derivation of the resolved input and output delays in the shift constraints of the hand-off, from the 4.0 ns test-pin budget and the mean arrival of ``scan_clk`` at the registers at each corner, will be given here.
+
+Known limits and estimates
+--------------------------
+
+The memories' Liberty views are typical only, so the timing through the memories at SS and FF, the power and the static drop are estimates. The PHY's views are the block's own model of the PHY team's figures. They give the same pin timing at every corner, model the PLL as an arc of zero delay, and leave the PHY's 15 mW to the sign-off configuration.
+
+Several margins are thin (run 008):
+
+- hold is +6.5 ps on the ``fwd_clk`` output against ``scan_clk`` in shift at FF, and +6.8 ps on a scan path at FF in func
+- the shift insertion of 344.5 ps at SS is 5.5 ps under its limit of 350 ps
+- the latencies are 9 cycles from the north pins to the PHY pins and 10 cycles back, both exactly at their limits (testbench run ``latency``)
+
+Six mutants survive sign-off's mutation test (22, 23, 25, 93, 96 and 99), within its bars. The 24 memories carry no built-in self-test and no test bypass in this block.
+
+Not checked
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Reason or extent
+   * - antennas
+     - the kit has no antenna rules
+   * - DRC over the whole outline
+     - the deck ran on 66 of the die's 330 windows, and the 99,146 markers of 15 rules that stock blocks also break were not judged (run 008)
+   * - LVS devices
+     - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The memories and the PHY are taken as their LEF pins
+   * - equivalence in test mode
+     - the proofs cover func only (``scan_en`` and ``test_mode`` low). Against the RTL, 32 of 32,132 compare points, in the receive CRC, rest on 64 random runs of 20,000 cycles and are not proved (run 008)
+   * - capture cycle
+     - ``test_mode`` high with ``scan_en`` low is not a timed mode, and no test patterns or fault coverage were produced
+   * - clock-domain crossings in shift
+     - the crossing search covers func only
+   * - electromigration
+     - the static drop run reports currents, which were not judged
+   * - fanout
+     - neither the Liberty views nor the constraints limit it
+   * - abutment
+     - DRC across the block's edges with the protocol layer, a neighbour or another instance, and the joining of the block's M8 and M9 straps to the chip's grid, were not run
+   * - four instances together
+     - the chip's drop and power with four links active were not computed
