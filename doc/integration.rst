@@ -804,22 +804,19 @@ Hand-off views
 Shift port delays
 ^^^^^^^^^^^^^^^^^
 
-.. note::
-
-   Not yet written. The derivation of the resolved input and output delays in the shift constraints of the hand-off, from the 4.0 ns test-pin budget and the mean arrival of ``scan_clk`` at the registers at each corner, will be given here.
+The committed shift constraints count each test-pin budget (4.0 ns, and 0 for hold) from the arrival of ``scan_clk`` at one reference register, the register whose arrival lies nearest the mean arrival at the block's flops. The hand-off writes the same budgets as plain numbers against ``scan_clk`` at its port, one file for each corner, so that no helper is needed to read them. Each corner is read in a session of its own with that corner's parasitics. The timer counts a maximum delay from the reference register's late arrival and a minimum delay from its early one, so an input delay is the budget plus that arrival and an output delay the budget less it. The first two lines of each file name the reference register and its arrivals. On the layout of the hand-off the resolved files time every shift port within 0.001 ps of the committed constraints.
 
 Known limits and estimates
 --------------------------
 
 The memories' Liberty views are typical only, so the timing through the memories at SS and FF, the power and the static drop are estimates. The PHY's views are the block's own model of the PHY team's figures. They give the same pin timing at every corner, model the PLL as an arc of zero delay, and leave the PHY's 15 mW to the sign-off configuration.
 
-Several margins are thin (run 008):
+Several margins are thin (run 009):
 
-- hold is +6.5 ps on the ``fwd_clk`` output against ``scan_clk`` in shift at FF, and +6.8 ps on a scan path at FF in func
-- the shift insertion of 344.5 ps at SS is 5.5 ps under its limit of 350 ps
+- hold is +8.1 ps on the ``fwd_clk`` output against ``scan_clk`` in shift at FF, set by the tap 30 ps after the mean register arrival
 - the latencies are 9 cycles from the north pins to the PHY pins and 10 cycles back, both exactly at their limits (testbench run ``latency``)
 
-Six mutants survive sign-off's mutation test (22, 23, 25, 93, 96 and 99), within its bars. The 24 memories carry no built-in self-test and no test bypass in this block.
+Five mutants survive sign-off's mutation test (22, 23, 25, 93 and 96), within its bars. The 24 memories carry no built-in self-test and no test bypass in this block. Figures elsewhere in these notes that name run 008 come from the layout before the clock mux and the generated ``lclk`` (runs, record 009), and its timing, cell counts and power have since changed as that record shows. The outline, pins, supplies and static drop are the same.
 
 Not checked
 ^^^^^^^^^^^
