@@ -169,6 +169,16 @@ Figures
 
 Skew rose because the memory clock pins now arrive earlier than the registers (245.6 ps against up to 297.3 ps), still within the 80 ps limit. The ``fwd_clk`` shift hold stays thin: the tap offset of 30 ps buys 8 ps of it at FF, and a larger offset costs the same amount of north output hold in func.
 
+Release run
+-----------
+
+``signoff run signoff/d2d_adapter.toml --release`` on the same commit and build ended in SIGNOFF PASS with 30 checks passed (frozen, antenna, levels and faults had nothing to judge) and the same figures:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS d2d_adapter: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Protocol models
 ---------------
 
