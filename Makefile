@@ -375,3 +375,6 @@ include checks/checks.mk
 # testbench and simulation
 -include tb/bench.mk
 -include tools/sim.mk
+
+# proofs of surviving mutants
+include tools/proof.mk
