@@ -260,6 +260,22 @@ picture-final: $(ECO_RESULTS)/6_final.gds flow/final_picture.tcl flow/layout_pic
 	  $(foreach lef,$(abspath $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)),--lef $(lef)) \
 	  > $(LOGS)/picture_clock_tree.log 2>&1 || { tail -20 $(LOGS)/picture_clock_tree.log; exit 1; }
 
+# generated tables of the integration notes, from a sign-off run, the hand-off views of its layout
+# and the clock-tree check's logs; RUN names the run as runs/ does. Nothing is written unless every
+# table is made
+SIGNOFF_RUN ?= build/signoff/$(DESIGN_NAME)
+CLOCK_LOGS ?= $(CLOCK_WORK)
+
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(RUN)" || { echo "integration-tables: name the run, as in RUN=009"; exit 1; }
+	notes=$$(mktemp) && cp doc/integration.rst $$notes && \
+	  $(PYTHON) doc/integration_tables.py --signoff-run $(SIGNOFF_RUN) --handoff $(HANDOFF) \
+	    --clock-logs $(CLOCK_LOGS) --run $(RUN) --update $$notes && \
+	  $(PYTHON) doc/pin_map.py --def $(HANDOFF)/$(DESIGN_NAME).def --phy-lef $(HANDOFF)/d2d_phy.lef \
+	    --run $(RUN) --update $$notes && \
+	  cat $$notes > doc/integration.rst; status=$$?; rm -f $$notes; exit $$status
+
 # cells of the final layout by role and by the stage that added them, and the paths that the
 # hold buffers pad; the labels are the stage names that flow/cell_roles.py knows
 ROLE_DIR := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/roles

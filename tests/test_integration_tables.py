@@ -1,0 +1,204 @@
+import hashlib
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "doc" / "integration_tables.py"
+COMMIT = "0123456789abcdef0123456789abcdef01234567"
+LAYOUT = "c4_eco/6_final.odb of 2026-01-01T00:00Z"
+CORNERS = {"slow": ("SS", 0.63, 100), "typical": ("TT", 0.70, 25), "fast": ("FF", 0.77, 0)}
+
+PHY_LIBERTY = """library (phy) {
+  type (beat) {
+    bit_from : 1 ;
+    bit_to : 0 ;
+  }
+  cell (d2d_phy) {
+    pin (lclk) {
+      direction : output ;
+    }
+    bus (tx_data) {
+      bus_type : beat ;
+      direction : input ;
+      timing () {
+        related_pin : "lclk" ;
+        timing_type : setup_rising ;
+      }
+    }
+    pin (tx_valid) {
+      direction : input ;
+      timing () {
+        related_pin : "lclk" ;
+        timing_type : setup_rising ;
+      }
+    }
+    bus (rx_data) {
+      bus_type : beat ;
+      direction : output ;
+    }
+  }
+}
+"""
+
+HEADING = """
+                                     Required  Actual
+Endpoint                               Delay   Delay   Slack
+------------------------------------------------------------
+"""
+
+
+def phy_report(transmit, receive):
+    sections = []
+    for check, rows in (("max_delay/setup", transmit), ("min_delay/hold", transmit),
+                        ("max_delay/setup", receive), ("min_delay/hold", receive)):
+        lines = [f"{endpoint} (cell)  100.00  50.00  {slack:.2f} (MET)" for endpoint, slack in rows]
+        sections.append(f"{check} group lclk\n{HEADING}" + "\n".join(lines) + "\n")
+    return "\n".join(sections) + "\n"
+
+
+def write_run(folder):
+    handoff = folder / "handoff"
+    signoff = folder / "signoff"
+    clock = folder / "clock"
+    for path in (handoff, signoff, clock):
+        path.mkdir()
+
+    gds = handoff / "blk.gds"
+    gds.write_bytes(b"layout")
+    manifest = ["file,kind,corner,mode,commit,run", f"blk.gds,gds,,,{COMMIT},{LAYOUT}"]
+    for corner, (_, volts, degrees) in CORNERS.items():
+        (handoff / f"blk_{corner}.lib").write_text(
+            f"library (blk_{corner}) {{\n  nom_temperature : {degrees};\n  nom_voltage : {volts};\n}}\n")
+        (handoff / f"phy_{corner}.lib").write_text(PHY_LIBERTY)
+        transmit = [("u_phy/tx_valid", 369.0), ("u_phy/tx_data[0]", 400.0), ("u_phy/tx_data[1]", 401.0)]
+        receive = [("u_rx.capture[0]/D", 356.0), ("u_rx.capture[1]/D", 357.0)]
+        (handoff / f"blk_{corner}_phy_pins.rpt").write_text(phy_report(transmit, receive))
+        manifest += [f"blk_{corner}.lib,liberty,{corner},,{COMMIT},{LAYOUT}",
+                     f"phy_{corner}.lib,phy liberty,{corner},,{COMMIT},{LAYOUT}",
+                     f"blk_{corner}_phy_pins.rpt,report,{corner},func,{COMMIT},{LAYOUT}"]
+    (handoff / "manifest.csv").write_text("\n".join(manifest) + "\n")
+
+    slack = []
+    clocks = []
+    for mode, clock_name in (("func", "lclk"), ("shift", "scan_clk")):
+        for name, _, _ in CORNERS.values():
+            for check in ("setup", "hold", "output_setup", "output_hold"):
+                slack.append({"name": f"{check}/{mode}/{name}", "status": "pass",
+                              "text": "0.066931 ns (at least 0), tx_cfg to u_in.data[1]/D"})
+            clocks.append({"name": f"port_skew/{mode}/{name}/{clock_name}", "status": "pass",
+                           "text": "0.0064174 ns (at most 0.05), u_rx.q/CLK at 0.272, mean 0.2784; "
+                                   "0 of 595 port registers over"})
+        clocks.append({"name": f"slew/{mode}/TT", "status": "pass",
+                       "text": "36.712 ps (at most 60), u_in.q/CLK; 0 of 9468 pins over"})
+    report = {
+        "verdict": "PASS",
+        "release": False,
+        "inputs": {"results/c4_eco/6_final.gds": hashlib.sha256(b"layout").hexdigest()},
+        "figures": {"power_mw": 100.9, "macro_power_mw": 77.7, "combinational_power_mw": 11.3,
+                    "sequential_power_mw": 11.9, "clock_power_mw": 0.0, "pad_power_mw": 0.0,
+                    "workload_ns": 2135.75, "workload_energy_nj": 215.5},
+        "checks": {
+            "slack": {"status": "pass", "items": slack},
+            "clocks": {"status": "pass", "items": clocks},
+            "power": {"status": "pass", "items": [
+                {"name": "total", "status": "pass",
+                 "text": "100.9 mW on the run test=workload,seed=1, mode func, corner TT"}]},
+        },
+    }
+    (signoff / "report.json").write_text(json.dumps(report))
+
+    for mode, root in (("func", "u_phy/lclk"), ("shift", "scan_clk")):
+        for corner in ("slow", "fast"):
+            label = f"clock_tree: {mode} {corner}"
+            (clock / f"{mode}_{corner}.log").write_text(
+                f"{label}  9512 sinks from {root}, parasitics from /work/c4_eco/6_final.spef\n"
+                f"{label}  insertion 245.6 ps (u_ram/wclk) to 297.3 ps (u_q/CLK), skew 51.7 ps, "
+                f"widest leaf net 56 sinks\n"
+                f"{label} PASS\n")
+    return signoff, handoff, clock
+
+
+def generate(signoff, handoff, clock, *extra):
+    return subprocess.run([sys.executable, str(SCRIPT), "--signoff-run", str(signoff), "--handoff", str(handoff),
+                           "--clock-logs", str(clock), "--run", "009", *extra],
+                          capture_output=True, text=True, timeout=60)
+
+
+def test_tables_from_a_complete_run(tmp_path):
+    result = generate(*write_run(tmp_path))
+    assert result.returncode == 0, result.stderr
+    for text in ("run 009", "commit 0123456", "``c4_eco/6_final.odb`` of 2026-01-01T00:00Z", "+66.9 ps",
+                 "245.6 to 297.3 ps", "278.4 ps", "SS (0.63 V, 100 C)", "+369.0 ps", "100.9 mW"):
+        assert text in result.stdout, text
+
+
+def drop_slack_item(signoff, handoff, clock):
+    report = json.loads((signoff / "report.json").read_text())
+    items = report["checks"]["slack"]["items"]
+    report["checks"]["slack"]["items"] = [item for item in items if item["name"] != "hold/func/FF"]
+    (signoff / "report.json").write_text(json.dumps(report))
+
+
+def drop_power_figure(signoff, handoff, clock):
+    report = json.loads((signoff / "report.json").read_text())
+    del report["figures"]["power_mw"]
+    (signoff / "report.json").write_text(json.dumps(report))
+
+
+def drop_transmit_pin(signoff, handoff, clock):
+    path = handoff / "blk_fast_phy_pins.rpt"
+    path.write_text("".join(line for line in path.read_text().splitlines(True) if "tx_data[1]" not in line))
+
+
+def cut_report_line(signoff, handoff, clock):
+    path = handoff / "blk_slow_phy_pins.rpt"
+    path.write_text(path.read_text().replace("50.00  369.00 (MET)", "50.00"))
+
+
+def drop_clock_verdict(signoff, handoff, clock):
+    path = clock / "shift_fast.log"
+    path.write_text(path.read_text().replace("clock_tree: shift fast PASS\n", ""))
+
+
+def change_layout(signoff, handoff, clock):
+    (handoff / "blk.gds").write_bytes(b"another layout")
+
+
+@pytest.mark.parametrize("spoil, message", [
+    (drop_slack_item, "timing table refused: the sign-off check 'slack' has no item 'hold/func/FF'"),
+    (drop_power_figure, "power table refused: the sign-off report has no figure 'power_mw'"),
+    (drop_transmit_pin, "PHY pin table refused"),
+    (cut_report_line, "PHY pin table refused: cannot read the line"),
+    (drop_clock_verdict, "clock tree table refused"),
+    (change_layout, "every table refused"),
+])
+def test_missing_figure_refuses_the_table(tmp_path, spoil, message):
+    sources = write_run(tmp_path)
+    spoil(*sources)
+    result = generate(*sources)
+    assert result.returncode == 1
+    assert message in result.stderr
+    assert result.stdout == ""
+
+
+def test_refusal_leaves_the_document_alone(tmp_path):
+    sources = write_run(tmp_path)
+    notes = tmp_path / "notes.rst"
+    names = ("clock tree", "port register", "timing", "PHY pin", "power")
+    text = "Notes\n=====\n\n" + "".join(f".. begin {name} table\nold\n.. end {name} table\n\n" for name in names)
+    notes.write_text(text)
+
+    drop_slack_item(*sources)
+    assert generate(*sources, "--update", str(notes)).returncode == 1
+    assert notes.read_text() == text
+
+    again = tmp_path / "again"
+    again.mkdir()
+    result = generate(*write_run(again), "--update", str(notes))
+    assert result.returncode == 0, result.stderr
+    updated = notes.read_text()
+    assert "\nold\n" not in updated and "+66.9 ps" in updated and updated.count(".. generated by") == len(names)
