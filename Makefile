@@ -345,6 +345,7 @@ clean:
 	       $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_WORK)/equivalence/$(FLOW_VARIANT) $(FLOW_WORK)/images/$(FLOW_VARIANT)
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)) \
 	       $(HANDOFF) $(FLOW_WORK)/images/final.png
+	$(MAKE) --no-print-directory linkdown-clean
 
 # sign-off: the checks that need only the sources, and the constraints and taps of the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -359,14 +360,16 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# the whole sign-off: every stage from synthesis to the GDS, the ECO round and the hand-off views,
-# the sign-off command and the own checks
+# the whole sign-off: release 1.0 from synthesis to the GDS, its ECO round and hand-off views, the
+# sign-off command and the own checks; then the link-down ECO of release 1.1 on that layout, and
+# the same for it. Both run even if the first fails
 signoff:
-	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME); \
-	  status=$$?; $(MAKE) --no-print-directory check-own || status=1; exit $$status
+	@status=0; \
+	$(MAKE) --no-print-directory final eco views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory linkdown-signoff || status=1; \
+	exit $$status
 
 # project tests that are not pytest's
 test:
@@ -375,7 +378,7 @@ test:
 # continuous integration: every step runs, and the target fails if any failed
 ci:
 	@failed=""; \
-	for step in signoff-function ci-flow equivalence signoff-early test; do \
+	for step in signoff-function linkdown-function ci-flow equivalence signoff-early test; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -394,3 +397,6 @@ include checks/checks.mk
 
 # proofs of surviving mutants
 include tools/proof.mk
+
+# the link-down ECO of release 1.1
+include eco/eco.mk

@@ -182,7 +182,7 @@ The link controller has three states.
 
 After every reset of the adapter, the link controller asserts ``retrain`` until it sees ``link_up`` low, so that the far end also leaves the active state and runs the exchange. This is needed in raw mode, where the far end cannot recognise an init flit among raw flits.
 
-The PHY delivers no link flit after ``link_up`` falls, so flits in flight at the fall are lost. The ingress queue takes flits in every state, and ``tx_ready`` falls only for a pending mode change. An end that asserts ``retrain`` still sends init flits, and can complete its exchange, until ``link_up`` falls. Its far end can then send data flits that the retrain discards from its retry buffer. This loss at a restart is accepted, and the protocol layer recovers it end to end like any other restart.
+An init or mode flit that is still waiting for the link flit in progress when ``link_up`` falls is not sent, and neither is a mode flit waiting when the link leaves active for init. The PHY delivers no link flit after ``link_up`` falls, so flits in flight at the fall are lost. The ingress queue takes flits in every state, and ``tx_ready`` falls only for a pending mode change. An end that asserts ``retrain`` still sends init flits, and can complete its exchange, until ``link_up`` falls. Its far end can then send data flits that the retrain discards from its retry buffer. This loss at a restart is accepted, and the protocol layer recovers it end to end like any other restart.
 
 Init exchange
 ^^^^^^^^^^^^^

@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 # the copy for the equivalence proof has no scan outputs, which the RTL only ties low
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
-    if {[$bterm getNet] != "NULL"} {
+    set net [$bterm getNet]
+    if {$net != "NULL"} {
+      $net setDoNotTouch 0
       $bterm disconnect
     }
     odb::dbBTerm_destroy $bterm
