@@ -81,20 +81,32 @@ linkdown-clean:
 	rm -rf $(LINKDOWN_DIR) $(LINKDOWN_HANDOFF) \
 	       $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(LINKDOWN_VARIANT))
 
-# equivalence of the ECO netlist with the patched RTL, in functional mode with the chains idle, by
-# the project's own proof; EQUIV_HINTS names the synthesis whose stages guide it
-LINKDOWN_EQUIV_DIR := $(realpath $(dir $(FLOW_WORK)))/$(notdir $(FLOW_WORK))/equivalence/$(LINKDOWN_VARIANT)
-LINKDOWN_EQUIV_HINTS ?= $(LINKDOWN_SYNTH_DIR)
+# equivalence with the patched RTL, in functional mode with the chains idle, by the project's own
+# proof: of the ECO netlist, and of the patched synthesis that is sign-off's reference. The
+# released netlist (linkdown-equivalence-released) is the bad input, on which the proof must fail
+LINKDOWN_EQUIV_DIR = $(realpath $(dir $(FLOW_WORK)))/$(notdir $(FLOW_WORK))/equivalence/$(LINKDOWN_VARIANT)_$(1)
+LINKDOWN_EQUIV_INPUT_layout = ODB_FILE=$(LINKDOWN_RESULTS)/6_final.odb
+LINKDOWN_EQUIV_INPUT_released = ODB_FILE=$(ECO_RESULTS)/6_final.odb
+LINKDOWN_EQUIV_INPUT_synth = NETLIST_IN=$(LINKDOWN_SYNTH_DIR)/1_2_yosys.v DESIGN_NAME=$(DESIGN_NAME) \
+                             LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)"
 
 linkdown-equivalence: $(LINKDOWN_RESULTS)/6_final.gds $(LINKDOWN_SYNTH_DIR)/1_2_yosys.v
-	rm -rf $(LINKDOWN_EQUIV_DIR)
-	mkdir -p $(LINKDOWN_EQUIV_DIR)/net $(LINKDOWN_EQUIV_DIR)/ref $(LINKDOWN_EQUIV_DIR)/lib
-	ODB_FILE=$(LINKDOWN_RESULTS)/6_final.odb NETLIST_FILE=$(LINKDOWN_EQUIV_DIR)/net/net.v \
-	  $(PNR_RUN) flow/write_eq_netlist.tcl > $(LINKDOWN_EQUIV_DIR)/write_netlist.log 2>&1
-	$(REFERENCE_RUN) -o $(LINKDOWN_EQUIV_DIR)/ref/ref.v $(LINKDOWN_RTL_FILES) > $(LINKDOWN_EQUIV_DIR)/reference.log 2>&1
-	cp -r $(LINKDOWN_EQUIV_HINTS)/stages $(LINKDOWN_EQUIV_DIR)/stages
-	$(foreach lib,$(SYNTH_LIBS),$(if $(filter %.gz,$(lib)),zcat,cat) $(lib) > $(LINKDOWN_EQUIV_DIR)/lib/$(notdir $(lib:.gz=));)
+	@failed=""; \
+	for netlist in layout synth; do \
+	  $(MAKE) --no-print-directory linkdown-equivalence-$$netlist || failed="$$failed $$netlist"; \
+	done; \
+	test -z "$$failed" || { echo "linkdown-equivalence: FAIL for$$failed"; exit 1; }; \
+	echo "linkdown-equivalence: PASS, the ECO netlist and the patched synthesis equal the patched RTL"
+
+linkdown-equivalence-%: $(LINKDOWN_RESULTS)/6_final.gds $(LINKDOWN_SYNTH_DIR)/1_2_yosys.v
+	rm -rf $(call LINKDOWN_EQUIV_DIR,$*)
+	mkdir -p $(call LINKDOWN_EQUIV_DIR,$*)/net $(call LINKDOWN_EQUIV_DIR,$*)/ref $(call LINKDOWN_EQUIV_DIR,$*)/lib
+	$(LINKDOWN_EQUIV_INPUT_$*) NETLIST_FILE=$(call LINKDOWN_EQUIV_DIR,$*)/net/net.v \
+	  $(PNR_RUN) flow/write_eq_netlist.tcl > $(call LINKDOWN_EQUIV_DIR,$*)/write_netlist.log 2>&1
+	$(REFERENCE_RUN) -o $(call LINKDOWN_EQUIV_DIR,$*)/ref/ref.v $(LINKDOWN_RTL_FILES) > $(call LINKDOWN_EQUIV_DIR,$*)/reference.log 2>&1
+	cp -r $(LINKDOWN_SYNTH_DIR)/stages $(call LINKDOWN_EQUIV_DIR,$*)/stages
+	$(foreach lib,$(SYNTH_LIBS),$(if $(filter %.gz,$(lib)),zcat,cat) $(lib) > $(call LINKDOWN_EQUIV_DIR,$*)/lib/$(notdir $(lib:.gz=));)
 	sed -e 's|@TOP@|$(DESIGN_NAME)|' -e 's|@THREADS@|$(NUM_CORES)|' -e 's|@WALL@|$(EQUIV_WALL)|' \
-	  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' $(EQUIV_JOB) > $(LINKDOWN_EQUIV_DIR)/job.yaml
-	cd $(LINKDOWN_EQUIV_DIR) && $(EQUIV_RUN) > proof.log 2>&1; status=$$?; tail -3 proof.log; \
-	  test $$status -eq 0 || (echo "linkdown-equivalence: exit $$status, equivalence not proved"; exit 1)
+	  -e "s|@LIBS@|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|" -e 's|,\]|]|' $(EQUIV_JOB) > $(call LINKDOWN_EQUIV_DIR,$*)/job.yaml
+	cd $(call LINKDOWN_EQUIV_DIR,$*) && $(EQUIV_RUN) > proof.log 2>&1; status=$$?; tail -3 proof.log; \
+	  test $$status -eq 0 || (echo "linkdown-equivalence-$*: exit $$status, equivalence not proved"; exit 1)

@@ -1,4 +1,12 @@
-read_db $::env(ODB_FILE)
+if {[info exists ::env(NETLIST_IN)]} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST_IN)
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $::env(ODB_FILE)
+}
 set block [ord::get_db_block]
 
 # the copy for the equivalence proof has no scan outputs, which the RTL only ties low
