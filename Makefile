@@ -248,15 +248,16 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
 # pictures of the final layout from its DEF: the whole routed layout, and the floorplan and clock
 # tree that the README shows, which are committed in doc/images
 FINAL_IMAGE_WIDTH ?= 1200
-picture-final: $(ECO_RESULTS)/6_final.gds flow/final_picture.tcl flow/layout_picture.py
+PICTURE_SOURCE ?= $(ECO_RESULTS)
+picture-final: $(PICTURE_SOURCE)/6_final.gds flow/final_picture.tcl flow/layout_picture.py
 	mkdir -p $(FLOW_WORK)/images
 	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=$(FINAL_IMAGE_WIDTH) \
-	  DEF_FILE=$(ECO_RESULTS)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
+	  DEF_FILE=$(PICTURE_SOURCE)/6_final.def IMAGE_FILE=$(FLOW_WORK)/images/final.png \
 	  $(VIEW_RUN) flow/final_picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -20 $(LOGS)/picture_final.log; exit 1; }
-	$(PYTHON) flow/layout_picture.py --def $(ECO_RESULTS)/6_final.def --view floorplan --width 320 --out doc/images/layout.png \
+	$(PYTHON) flow/layout_picture.py --def $(PICTURE_SOURCE)/6_final.def --view floorplan --width 320 --out doc/images/layout.png \
 	  $(foreach lef,$(abspath $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)),--lef $(lef)) \
 	  > $(LOGS)/picture_layout.log 2>&1 || { tail -20 $(LOGS)/picture_layout.log; exit 1; }
-	$(PYTHON) flow/layout_picture.py --def $(ECO_RESULTS)/6_final.def --view clock --width 480 --out doc/images/clock_tree.png \
+	$(PYTHON) flow/layout_picture.py --def $(PICTURE_SOURCE)/6_final.def --view clock --width 480 --out doc/images/clock_tree.png \
 	  $(foreach lef,$(abspath $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)),--lef $(lef)) \
 	  > $(LOGS)/picture_clock_tree.log 2>&1 || { tail -20 $(LOGS)/picture_clock_tree.log; exit 1; }
 

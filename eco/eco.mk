@@ -6,7 +6,7 @@ endif
 # reference, and the change made on release 1.0's routed layout
 LINKDOWN_DIR := build/eco
 LINKDOWN_SRC := $(LINKDOWN_DIR)/src
-LINKDOWN_PATCHES := eco/rtl.patch
+LINKDOWN_PATCHES := eco/rtl.patch eco/bench.patch
 LINKDOWN_RTL_FILES := $(addprefix $(LINKDOWN_SRC)/,$(RTL_FILES))
 LINKDOWN_BENCH_FILES := $(addprefix $(LINKDOWN_SRC)/,$(BENCH_FILES))
 LINKDOWN_VARIANT := $(FLOW_VARIANT)_linkdown
@@ -16,7 +16,7 @@ LINKDOWN_SYNTH_DIR := $(LINKDOWN_DIR)/synth
 LINKDOWN_HANDOFF := $(FLOW_WORK)/handoff_linkdown
 LINKDOWN_CONFIG := signoff/$(DESIGN_NAME)_linkdown.toml
 
-.PHONY: linkdown-source linkdown-synth linkdown-layout linkdown-views linkdown-check-own \
+.PHONY: linkdown-source linkdown-synth linkdown-layout linkdown-views linkdown-check-own linkdown-picture \
         linkdown-bench linkdown-function linkdown-signoff linkdown-equivalence linkdown-clean
 
 # patched copy, rewritten only where its content changes
@@ -58,9 +58,15 @@ linkdown-views: $(LINKDOWN_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEW_SOURCE=$(LINKDOWN_RESULTS) HANDOFF=$(LINKDOWN_HANDOFF) LOGS=$(LINKDOWN_LOGS)
 
 linkdown-check-own: $(LINKDOWN_SYNTH_DIR)/1_2_yosys.v
-	$(MAKE) --no-print-directory check-own ECO_RESULTS=$(LINKDOWN_RESULTS) CHECKS_WORK=$(LINKDOWN_DIR)/checks \
+	$(MAKE) --no-print-directory check-own CHECKS_WORK=$(LINKDOWN_DIR)/checks \
+	  SCAN_ODB=$(LINKDOWN_RESULTS)/6_final.odb CLOCK_TREE_ODB=$(LINKDOWN_RESULTS)/6_final.odb \
+	  VT_DESIGN=$(LINKDOWN_RESULTS)/6_final.def \
 	  RESET_X_RTL="$(filter-out %/d2d_phy.sv,$(LINKDOWN_RTL_FILES)) $(sort $(wildcard sim/*.sv))" \
 	  RESET_X_NETLIST=$(LINKDOWN_SYNTH_DIR)/1_2_yosys.v
+
+# pictures of the ECO layout, as for the release
+linkdown-picture: $(LINKDOWN_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory picture-final PICTURE_SOURCE=$(LINKDOWN_RESULTS) LOGS=$(LINKDOWN_LOGS)
 
 # the testbench runs on the patched copy
 linkdown-bench: linkdown-source
