@@ -153,7 +153,7 @@ Credits
 
 Each receive class queue holds 64 beats, which is a pool of 8 flits in retry-256 and 21 flits in retry-68. The receiver keeps, for each class, the count of flits delivered north without abort while the link is active, modulo 32. The count restarts at 0 on entry into init, and flits that drain north before the exchange completes are not counted. Flits already in a class queue at a mode change drain north at the size with which they were received. Every data, idle and mode flit that leaves carries one class's count in ``H1``, the class advancing by one on each such flit in turn. Init flits carry none and do not advance the class.
 
-The transmitter passes credits to the protocol layer on ``tx_credit``, one pulse per flit, per class. When an init exchange starts it pulses ``credit_reset`` for one cycle, and the protocol layer then clears every link credit it holds. When the exchange completes, the transmitter passes each class the pool of the new mode, less the flits of that class held in its ingress queue and packer. Each later increase of the far end's count passes that many more credits. The protocol layer offers a flit only when it holds a credit for its class, so one stalled class never blocks another.
+The transmitter passes credits to the protocol layer on ``tx_credit``, one pulse per flit, per class. When an init exchange starts it pulses ``credit_reset`` for one cycle, and the protocol layer then clears every link credit it holds. When the exchange completes, the transmitter passes each class the pool of the new mode, less the flits of that class held in its ingress queue and packer. It does so only once the last init flit that it started in the exchange has left the PHY pins, so the first ``tx_credit`` pulse after ``credit_reset`` follows the last beat of that flit. Each later increase of the far end's count passes that many more credits. The protocol layer offers a flit only when it holds a credit for its class, so one stalled class never blocks another.
 
 In raw mode there are no link credits, and ``tx_credit`` stays low. The protocol layers' own end-to-end credits must cover the class queues, and a raw flit that finds its queue full is dropped and counted in ``QUEUE_DROPS``.
 

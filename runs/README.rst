@@ -128,6 +128,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,899
      - 139.21 x 208.71
+   * - 010
+     - 99c5e9b and ``eco/rtl.patch``
+     - 4
+     - make signoff on a clean clone: release 1.0 (SIGNOFF PASS) and the link-down ECO on its layout (SIGNOFF OPEN, equiv pending with a tool reason)
+     - 0 (sign-off +62.0)
+     - 0
+     - sign-off +8.0
+     - 0
+     - 0
+     - 31,844
+     - 139.21 x 208.71
 
 Records
 -------
@@ -141,8 +152,9 @@ Records
 - `007: protocol-model rules, RTL freeze and the first passing sign-off <007-signoff-pass.rst>`_
 - `008: whole sign-off from an emptied flow folder <008-clean-signoff.rst>`_
 - `009: flow-to-sign-off correlation, repair cost and worst paths <009-closure.rst>`_
+- `010: link-down ECO of release 1.1 <010-linkdown-eco.rst>`_
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 99c5e9b. Its synthesized netlist has 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4. At 52% utilization and a 1.5 aspect the floorplan derives from that netlist a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 009 the constraints generate ``lclk`` on the PHY pin, and synthesis, which reads them, gives 31,899 cells from the same RTL, for the same outline. CI runs sign-off's coverage check. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 99c5e9b. Its synthesized netlist has 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4. At 52% utilization and a 1.5 aspect the floorplan derives from that netlist a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 009 the constraints generate ``lclk`` on the PHY pin, and synthesis, which reads them, gives 31,899 cells from the same RTL, for the same outline. CI runs sign-off's coverage check. A later RTL change needs a reason from a report, a review or a failing test. Release 1.1 leaves that RTL as it is and carries its change as ``eco/rtl.patch``, which the link-down ECO applies to a copy (run 010).
