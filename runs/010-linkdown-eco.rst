@@ -136,7 +136,7 @@ Before and after
      - 99.6% / 98.1%
    * - mutants caught, all / control
      - 27 of 30 / 18 of 20
-     - 26 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20 (27 of 30 / 18 of 20 with the credit assertion added after the run)
    * - sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF OPEN, ``equiv`` pending (``tool:``)
@@ -145,6 +145,6 @@ Open
 ----
 
 - ``equiv`` of the ECO configuration, pending with a ``tool:`` reason, so ``--release`` on that configuration cannot pass while it stands.
-- Mutants: 26 of 30 are caught over all modules, one fewer than release 1.0. The new survivor ties the link controller's ``init_sent`` input high at the new OR of ``init_sent`` and the drop, so that the controller goes active when it requests its final init flit and passes the credits about a dozen cycles early. The specification (Credits) now states that the credits follow the last beat of that flit, but the testbench assertion for that rule was not finished in this release. The other survivors are those of release 1.0 under new numbers (23, 24, 26, 93 and 96 for 22, 23, 25, 93 and 96).
+- Mutants: run 010 caught 26 of 30 over all modules, one fewer than release 1.0. The new survivor tied the link controller's ``init_sent`` input high at the new OR of ``init_sent`` and the drop, so that the controller goes active when it requests its final init flit and passes the credits about a dozen cycles early. After the run the specification (Credits) stated that the credits follow the last beat of that flit, and the testbench gained an assertion of it. Sign-off's lock, design, bench, coverage, gatesim and mutants checks on the ECO configuration then passed, with 27 of 30 and 18 of 20 caught and the bench figures unchanged. The layout checks were not run again for that testbench-only change. The other survivors are those of release 1.0 under new numbers (23, 24, 26, 93 and 96 for 22, 23, 25, 93 and 96), and the patched testbench description still gives the old numbers.
 - The lock check had nothing to judge in the clone, which has no copy of the locked limits' source beside it. It passes in the working checkout.
 - ``duplicates`` pairs the wire removal of ``eco/layout.tcl`` with that of the release's ECO round (``flow/eco.tcl``), which stays as it is so that release 1.0 rebuilds unchanged.
