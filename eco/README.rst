@@ -13,7 +13,7 @@ The released RTL, testbench, constraints and flow scripts are unchanged, so ``ma
    * - ``rtl.patch``
      - the RTL change: a queued init flit starts only while the link is in init or active, a queued mode flit only while it is active, and a request that is dropped ends the link controller's wait for it
    * - ``bench.patch``
-     - the testbench change: the directed link-down phase and the ``rx_abort`` check of the ``latency`` and ``stream68`` runs
+     - the testbench change: the directed link-down phase in ``modes``, and the ``rx_abort`` check in ``latency``, ``stream68`` and ``errors`` with placed corrupted and dropped link flits toward the adapter
    * - ``patched_copy.py``
      - copies ``rtl/`` and ``tb/`` under ``build/eco/src``, applies both patches there and writes the patched design description ``build/eco/design.json``
    * - ``layout.tcl``
