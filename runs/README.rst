@@ -139,6 +139,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,844
      - 139.21 x 208.71
+   * - 011
+     - 99c5e9b and ``eco/rtl.patch``
+     - 4
+     - make signoff on a clean clone after the abort checks gained injected link errors: both layouts byte for byte those of run 010 (SIGNOFF PASS; SIGNOFF OPEN, equiv pending with a tool reason)
+     - 0 (sign-off +62.0)
+     - 0
+     - sign-off +8.0
+     - 0
+     - 0
+     - 31,844
+     - 139.21 x 208.71
 
 Records
 -------
@@ -153,6 +164,7 @@ Records
 - `008: whole sign-off from an emptied flow folder <008-clean-signoff.rst>`_
 - `009: flow-to-sign-off correlation, repair cost and worst paths <009-closure.rst>`_
 - `010: link-down ECO of release 1.1 <010-linkdown-eco.rst>`_
+- `011: abort checks under injected link errors <011-abort-checks.rst>`_
 
 RTL freeze
 ----------
