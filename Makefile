@@ -401,3 +401,6 @@ include tools/proof.mk
 
 # the link-down ECO of release 1.1
 include eco/eco.mk
+
+# side-by-side simulation of the surviving mutants, outside CI
+include checks/mutant_compare.mk

@@ -43,7 +43,7 @@ In no run did the patched RTL start a copy north from the link flit after a drop
 Mutants
 -------
 
-Sign-off caught 27 of 30 mutants over all modules and 18 of 20 in control logic, as after the credit assertion of commit a92acd5. The survivors are 23, 24, 26, 93 and 96, release 1.0's 22, 23, 25, 93 and 96 under the numbers of the patched RTL. Each was simulated beside the unmutated patched design over the ten runs at seed 1, comparing every north output, ``retrain`` and the PHY transmit pins in every cycle. Only mutant 96 changed an output, in the same two cycles of ``tx_data`` with ``tx_valid`` low as in release 1.0. Under mutant 24 no beat was written from byte 30 of a link beat or later, which release 1.0's runs did once, so its condition does not arise in these runs. The harness of that comparison is not in the repository, as for release 1.0. The testbench description of the patched copy gives the survivors by the new numbers.
+Sign-off caught 27 of 30 mutants over all modules and 18 of 20 in control logic, as after the credit assertion of commit a92acd5. The survivors are 23, 24, 26, 93 and 96, release 1.0's 22, 23, 25, 93 and 96 under the numbers of the patched RTL. Each was simulated beside the unmutated patched design over the ten runs at seed 1, comparing every north output, ``retrain`` and the PHY transmit pins in every cycle. Only mutant 96 changed an output, in the same two cycles of ``tx_data`` with ``tx_valid`` low as in release 1.0. Under mutant 24 no beat was written from byte 30 of a link beat or later, which release 1.0's runs did once, so its condition does not arise in these runs. That comparison was made with a harness outside the repository. After the run it became ``make mutant-compare`` and ``make linkdown-mutant-compare`` (``checks/README.rst``), which gave the same result on both draws, and ``make mutant-compare-caught`` fails on the caught mutant 99 as it must. The testbench description of the patched copy gives the survivors by the new numbers.
 
 Equivalence
 -----------
