@@ -96,6 +96,8 @@ module d2d_adapter #(
   logic        mode_request;
   logic [7:0]  mode_info;
   logic        mode_sent;
+  logic        init_dropped;
+  logic        mode_dropped;
   logic        init_received;
   logic [23:0] init_received_info;
   logic        mode_received;
@@ -130,10 +132,10 @@ module d2d_adapter #(
     .link_up           (link_up),
     .init_request      (init_request),
     .init_info         (init_info),
-    .init_sent         (init_sent),
+    .init_sent         (init_sent || init_dropped),
     .mode_request      (mode_request),
     .mode_info         (mode_info),
-    .mode_sent         (mode_sent),
+    .mode_sent         (mode_sent || mode_dropped),
     .init_received     (init_received),
     .init_received_info(init_received_info),
     .mode_received     (mode_received),
@@ -225,6 +227,7 @@ module d2d_adapter #(
     .reset           (reset),
     .mode            (mode),
     .link_active     (link_active),
+    .link_init       (link_init),
     .link_clear      (link_clear),
     .tx_flush        (tx_flush),
     .init_request    (init_request),
@@ -251,6 +254,8 @@ module d2d_adapter #(
     .link_framed     (link_framed),
     .link_data       (link_data),
     .link_squash     (link_squash),
+    .init_dropped    (init_dropped),
+    .mode_dropped    (mode_dropped),
     .far_ack_valid   (far_ack_valid),
     .far_credit_class(far_credit_class),
     .far_credit_count(far_credit_count),

@@ -7,6 +7,7 @@ module tx_packer
   input  logic                   reset,
   input  logic [1:0]             mode,
   input  logic                   link_active,
+  input  logic                   link_init,
   input  logic                   link_clear,
   input  logic                   tx_flush,
   input  logic                   init_request,
@@ -39,6 +40,8 @@ module tx_packer
   output logic                   link_framed,
   output logic [255:0]           link_data,
   output logic                   link_squash,
+  output logic                   init_dropped,
+  output logic                   mode_dropped,
 
   // link credits
   input  logic                   far_ack_valid,
@@ -90,6 +93,8 @@ module tx_packer
   logic       replay_gap;
   logic       init_pending;
   logic       mode_pending;
+  logic       init_live;
+  logic       mode_live;
   logic       held_bytes;
   logic       replay_wait;
   logic       data_admit;
@@ -103,6 +108,14 @@ module tx_packer
   assign data_admit = link_active && (mode_retry ? !window_full : raw_open);
   assign replay_wait = replay_active && mode_retry && link_active;
 
+  // A queued init flit starts only while the link is in init or active, and a queued mode flit
+  // only while it is active; otherwise the request is dropped, and the link controller takes the
+  // drop as its end. So once link_up has fallen no flit starts after the one in progress
+  assign init_live = init_pending && (link_init || link_active);
+  assign mode_live = mode_pending && link_active;
+  assign init_dropped = init_pending && !(link_init || link_active);
+  assign mode_dropped = mode_pending && !link_active;
+
   // a reserved flit goes first, since its beats are already on their way
   always_comb begin
     start = 1'b0;
@@ -112,11 +125,11 @@ module tx_packer
       if (reserve && first_arrives && link_active) begin
         start = 1'b1;
       end
-      else if (init_pending) begin
+      else if (init_live) begin
         start = 1'b1;
         start_kind = KIND_INIT;
       end
-      else if (mode_pending) begin
+      else if (mode_live) begin
         start = 1'b1;
         start_kind = KIND_MODE;
       end
@@ -179,8 +192,8 @@ module tx_packer
       // the retry SRAMs are single-port, so a replay read waits one cycle after the last write
       replay_gap <= slot_busy && slot_data && slot_beat == 3'd7 && mode_retry;
 
-      init_pending <= init_request || (init_pending && !(start && start_kind == KIND_INIT));
-      mode_pending <= mode_request || (mode_pending && !(start && start_kind == KIND_MODE));
+      init_pending <= init_request || (init_live && !(start && start_kind == KIND_INIT));
+      mode_pending <= mode_request || (mode_live && !(start && start_kind == KIND_MODE));
     end
   end
 
@@ -397,7 +410,7 @@ module tx_packer
   // flit admission for the next cycle
   logic new_slot_ok;
 
-  assign new_slot_ok = !slot_busy_next && data_admit && !init_pending && !mode_pending && !init_request && !mode_request && !replay_wait;
+  assign new_slot_ok = !slot_busy_next && data_admit && !init_live && !mode_live && !init_request && !mode_request && !replay_wait;
 
   always_comb begin
     if (mode_68) begin

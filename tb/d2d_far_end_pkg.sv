@@ -158,6 +158,12 @@ package d2d_far_end_pkg;
     longint drained_at;
     longint peer_first_raw_at;
 
+    // flits with bytes in a rejected half, from that half at the peer's pins to the next accepted first half
+    int unsigned reject_id [$];
+    longint reject_from [$];
+    longint reject_until [$];
+    int rejected_halves;
+
     // far-end state in the cycle each peer flit started at the pins
     int start_state [longint];
     bit start_window [longint];
@@ -222,6 +228,7 @@ package d2d_far_end_pkg;
       peer_mode_differed = 0;
       drained_at = -1;
       peer_first_raw_at = -1;
+      rejected_halves = 0;
       state = STATE_DOWN;
       xnum = 4'($urandom);
       answer_active_init = 1;
@@ -1315,6 +1322,8 @@ package d2d_far_end_pkg;
           proto = take_flit(cls, 0);
           flit.ends_id.push_back(proto.id);
           flit.ends_beat.push_back(7);
+          flit.note_holder(proto.id, 0);
+          flit.note_holder(proto.id, 1);
         end
         flit.data = proto.data;
       end
@@ -1343,6 +1352,7 @@ package d2d_far_end_pkg;
         while (position <= last) begin
           if (pk_busy) begin
             flit.data[8 * position +: 8] = pk_flit.data[8 * pk_pos +: 8];
+            flit.note_holder(pk_flit.id, int'(position >= 128));
             position++;
             pk_pos++;
             any = 1;
@@ -1496,7 +1506,7 @@ package d2d_far_end_pkg;
         for (int index = 0; index < flit.ends_id.size(); index++) begin
           if (!sent_out.last_in.exists(flit.ends_id[index])) begin
             sent_out.last_in[flit.ends_id[index]] = flit.start_cycle + flit.ends_beat[index];
-            sent_out.first_ok[flit.ends_id[index]] = flit.action == ACT_NONE;
+            sent_out.first_ok[flit.ends_id[index]] = flit.action == ACT_NONE && !flit.rejected[flit.ends_beat[index] / 4];
           end
         end
         if (!flit.raw && flit.action == ACT_NONE && flit.kind == KIND_INIT && peer_x_known) begin
@@ -1518,6 +1528,9 @@ package d2d_far_end_pkg;
           own_init_at.push_back(flit.start_cycle);
           own_init_complete.push_back(flit.data[8 * 4 + 1]);
         end
+        if (!flit.raw && flit.kind == KIND_DATA) begin
+          note_rejected(flit);
+        end
         if (!flit.raw && flit.action == ACT_NONE && flit.kind == KIND_MODE && flit.data[8 * 2 + 2] && drained_at < 0) begin
           drained_at = flit.start_cycle;
         end
@@ -1530,10 +1543,42 @@ package d2d_far_end_pkg;
       end
     endfunction
 
+    // rejected halves open records, and an accepted first half closes them
+    function void note_rejected(link_flit flit);
+      if (flit.accepted[0]) begin
+        foreach (reject_until[index]) begin
+          if (reject_until[index] < 0) begin
+            reject_until[index] = flit.start_cycle;
+          end
+        end
+      end
+      for (int half = 0; half < 2; half++) begin
+        if (flit.rejected[half]) begin
+          rejected_halves++;
+          foreach (flit.holds_id[half][index]) begin
+            reject_id.push_back(flit.holds_id[half][index]);
+            reject_from.push_back(flit.start_cycle);
+            reject_until.push_back(-1);
+          end
+        end
+      end
+    endfunction
+
     // the peer's receiver as the specification has it, fed with what the channel delivers
     function void shadow_receive(link_flit flit);
       bit first_ok;
       bit second_ok;
+      bit duplicate;
+
+      // halves accepted and rejected, duplicates of a replay left out
+      if (flit.kind == KIND_DATA) begin
+        duplicate = seq_diff(shadow_e, flit.seq) >= 1 && seq_diff(shadow_e, flit.seq) <= 128;
+        flit.accepted[0] = flit.action == ACT_NONE || flit.action == ACT_CORRUPT_SECOND;
+        flit.accepted[0] = flit.accepted[0] && flit.seq == shadow_e;
+        flit.accepted[1] = flit.accepted[0] && flit.action == ACT_NONE;
+        flit.rejected[0] = !duplicate && !flit.accepted[0];
+        flit.rejected[1] = !duplicate && !flit.accepted[1];
+      end
       if (flit.action == ACT_DROP) begin
         return;
       end

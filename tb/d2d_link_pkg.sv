@@ -488,6 +488,9 @@ package d2d_link_pkg;
     longint start_cycle;
     int unsigned ends_id [$];
     int ends_beat [$];
+    int unsigned holds_id [2][$];
+    bit accepted [2];
+    bit rejected [2];
 
     function new();
       data = '0;
@@ -508,7 +511,16 @@ package d2d_link_pkg;
       other.replay = replay;
       other.kind = kind;
       other.seq = seq;
+      other.holds_id[0] = holds_id[0];
+      other.holds_id[1] = holds_id[1];
       return other;
+    endfunction
+
+    // the protocol flits with bytes in one half
+    function void note_holder(int unsigned id, int half);
+      if (holds_id[half].size() == 0 || holds_id[half][$] != id) begin
+        holds_id[half].push_back(id);
+      end
     endfunction
   endclass
 

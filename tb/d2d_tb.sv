@@ -20,6 +20,21 @@ module d2d_tb;
   localparam int STALL_SHARE = (700 / 8 - 12) * 8 / (10 * (CLASSES - 1));
   localparam int TURN_ROUNDS = 3;
 
+  // fall of link_up against the first beat of the flit in progress
+  localparam int QUEUED_FIRST = -3;
+  localparam int QUEUED_LAST = 10;
+  localparam int QUEUED_OFFSETS = QUEUED_LAST - QUEUED_FIRST + 1;
+
+  // one link-down of the sweeps, as the pins and the far end show it
+  typedef struct {
+    longint busy_start;
+    longint trigger_at;
+    longint retrain_at;
+    longint due_start;
+    longint due_gap;
+    longint fell;
+  } queued_case_t;
+
   real period_ns;
   string test;
   int seed;
@@ -94,6 +109,7 @@ module d2d_tb;
   longint link_rise_cycle;
   longint retrain_rise_cycle;
   bit judging;
+  longint judged_from;
   longint link_down_cycle;
   bit dut_retrain;
   bit dut_retrain_before;
@@ -118,6 +134,24 @@ module d2d_tb;
   longint mode_flit_sampled;
   int mode_flit_window;
   longint replay_pins_last;
+  longint idle_pins_last;
+  longint drained_pins_last;
+  longint data_pins_last;
+  longint init_pins_last;
+  longint start_pins_before;
+
+  // credits after the last init flit of an exchange
+  longint credit_reset_at;
+  longint first_credit_at;
+  bit exchange_known;
+  logic [3:0] exchange_number;
+  bit activation_judged;
+  longint init_start_at;
+  int init_beats;
+  longint init_end_at;
+  int credit_exchanges;
+  longint credit_gap_least;
+  int retry_activations;
 
   event ticked;
 
@@ -223,12 +257,15 @@ module d2d_tb;
     north.reset_pending = pending_at(cycle);
     if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
       north.ports_closed();
+      credit_reset_at = -1;
+      init_beats = 0;
       far.peer_reset();
       mode_change_open = 0;
       mode_flit_from = -1;
     end
-    if (fall_cycle >= 0 && cycle == fall_cycle + 3) begin
+    if (fall_cycle >= 0 && cycle == fall_cycle + 3 && !judging) begin
       judging = 1;
+      judged_from = cycle;
     end
     if (rise_cycle >= 0 && cycle == rise_cycle + 3 && tx_cfg_ready !== 1'b0) begin
       fail("tx_cfg_ready high on the third edge after rst_n rose");
@@ -290,6 +327,7 @@ module d2d_tb;
       end
     end
     if (phy_valid && phy_start) begin
+      start_pins_before = phy_start_cycle;
       phy_start_cycle = cycle - 1;
     end
 
@@ -299,6 +337,57 @@ module d2d_tb;
     end
     if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_DATA) && int'(phy_data[9:2]) != far.tx_new_seq) begin
       replay_pins_last = cycle - 1;
+    end
+    if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_DATA)) begin
+      data_pins_last = cycle - 1;
+    end
+    if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_IDLE)) begin
+      idle_pins_last = cycle - 1;
+    end
+    if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_MODE) && phy_data[8 * 2 + 2]) begin
+      drained_pins_last = cycle - 1;
+    end
+    if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_INIT)) begin
+      init_pins_last = cycle - 1;
+    end
+
+    // init flits of the exchange opened by the last credit_reset, beat by beat
+    if (judging && credit_reset_at >= 0 && cycle - 1 >= credit_reset_at) begin
+      if (phy_valid && phy_start && phy_data[15:0] == 16'(KIND_INIT)) begin
+        init_start_at = cycle - 1;
+        init_beats = 1;
+        init_flit_started(phy_data);
+      end
+      else if (phy_valid && !phy_start && init_beats > 0 && init_beats < 8) begin
+        init_beats++;
+        if (init_beats == 8) begin
+          init_end_at = cycle - 1;
+        end
+      end
+      else if (init_beats > 0 && init_beats < 8) begin
+        init_beats = 0;
+        init_end_at = cycle - 2;
+      end
+    end
+
+    // the first tx_credit pulse after credit_reset follows the last init flit of the exchange
+    if (judging && !closed_at(cycle) && credit_reset === 1'b1) begin
+      credit_reset_at = cycle;
+      first_credit_at = -1;
+      exchange_known = 0;
+      activation_judged = 0;
+      init_beats = 0;
+      init_end_at = -1;
+    end
+    if (judging && !closed_at(cycle) && credit_reset_at >= 0 && first_credit_at < 0 && |tx_credit === 1'b1) begin
+      first_credit_at = cycle;
+      credit_exchanges++;
+      if (init_beats > 0 && init_beats < 8) begin
+        fail($sformatf("first tx_credit pulse after credit_reset in cycle %0d, while the init flit that started at the PHY pins in cycle %0d has sent %0d of its 8 beats", cycle, init_start_at, init_beats));
+      end
+      else if (init_end_at >= 0 && (credit_gap_least < 0 || cycle - init_end_at < credit_gap_least)) begin
+        credit_gap_least = cycle - init_end_at;
+      end
     end
 
     // first mode flit within the bound
@@ -323,7 +412,8 @@ module d2d_tb;
       mode_flit_from = -1;
     end
 
-    if (judging && (link_up || phy_valid)) begin
+    // the pins are read one edge late, so the beat before the first close still carries power-up values
+    if (judging && cycle - 1 >= judged_from && (link_up || phy_valid)) begin
       up.take_beat(phy_valid, phy_start, phy_data, cycle - 1);
       far.track_beat(phy_valid, phy_start, phy_data);
     end
@@ -344,6 +434,7 @@ module d2d_tb;
       for (int cls = 0; cls < CLASSES; cls++) begin
         north.delivered_epoch[cls] = 0;
       end
+      retry_activations += int'(far.mode != MODE_RAW);
     end
 
     // far end, channel toward the phy receive pins, link control
@@ -406,6 +497,43 @@ module d2d_tb;
     tx_cfg = north.tx_cfg;
     tx_data = north.tx_data;
     rx_credit = north.rx_credit[CLASSES-1:0];
+  endfunction
+
+  // An init flit with the complete bit clear is sent only in init, so it belongs to the exchange.
+  // The first one with the bit set is the one sent on becoming active, unless a far-end init flit
+  // with the bit set reached the adapter's pins before the credits. The adapter then sends none on
+  // becoming active, and its flit can be an answer.
+  function automatic void init_flit_started(beat_t data);
+    bit complete_bit;
+    bit far_completed;
+    complete_bit = data[8 * 4 + 1];
+    if (!complete_bit && !exchange_known) begin
+      exchange_known = 1;
+      exchange_number = data[8 * 3 +: 4];
+    end
+    if (!exchange_known || data[8 * 3 +: 4] != exchange_number || first_credit_at < 0) begin
+      if (complete_bit && exchange_known && data[8 * 3 +: 4] == exchange_number) begin
+        activation_judged = 1;
+      end
+      return;
+    end
+    if (!complete_bit) begin
+      fail($sformatf("init flit of exchange %0d with the complete bit clear started at the PHY pins in cycle %0d, after the first tx_credit pulse in cycle %0d", exchange_number, init_start_at, first_credit_at));
+      return;
+    end
+    if (activation_judged) begin
+      return;
+    end
+    activation_judged = 1;
+    far_completed = 0;
+    foreach (far.own_init_at[index]) begin
+      if (far.own_init_complete[index] && far.own_init_at[index] > credit_reset_at && far.own_init_at[index] < first_credit_at) begin
+        far_completed = 1;
+      end
+    end
+    if (!far_completed) begin
+      fail($sformatf("init flit of exchange %0d sent on becoming active started at the PHY pins in cycle %0d, after the first tx_credit pulse in cycle %0d", exchange_number, init_start_at, first_credit_at));
+    end
   endfunction
 
   // common tasks
@@ -592,6 +720,39 @@ module d2d_tb;
     end
   endfunction
 
+  // copies started from rejected halves end with rx_abort, and no others
+  function automatic void judge_copies(string what, int first, output int required, output int aborted);
+    aborted = 0;
+    required = 0;
+    for (int index = first; index < north.rx_id_log.size(); index++) begin
+      bit from_rejected;
+      from_rejected = 0;
+      foreach (far.reject_id[record]) begin
+        if (far.reject_id[record] == north.rx_id_log[index] && north.rx_start_log[index] >= far.reject_from[record] && (far.reject_until[record] < 0 || north.rx_start_log[index] < far.reject_until[record])) begin
+          from_rejected = 1;
+        end
+      end
+      aborted += int'(north.rx_abort_log[index]);
+      required += int'(from_rejected);
+      if (north.rx_abort_log[index] && !from_rejected) begin
+        fail($sformatf("%s: flit id field %0d started north in cycle %0d and ended with rx_abort, but no half holding its bytes was rejected", what, north.rx_id_log[index], north.rx_start_log[index]));
+      end
+      if (!north.rx_abort_log[index] && from_rejected) begin
+        fail($sformatf("%s: flit id %0d started north in cycle %0d from a half that was rejected, and ended without rx_abort", what, north.rx_id_log[index], north.rx_start_log[index]));
+      end
+    end
+  endfunction
+
+  function automatic void check_aborts(string what);
+    int aborted;
+    int required;
+    judge_copies(what, 0, required, aborted);
+    if (aborted != north.aborts) begin
+      fail($sformatf("%s: %0d aborted copies logged against %0d counted", what, aborted, north.aborts));
+    end
+    $display("rx_abort check: %0d link flits corrupted and %0d dropped toward the adapter, %0d halves rejected, %0d copies started north from them, %0d ended with rx_abort", down.corrupted, down.dropped, far.rejected_halves, required, aborted);
+  endfunction
+
   // link down and up, which also empties the channels so that a new delay takes effect
   task automatic bounce_link(string what);
     hold_link_down = 1;
@@ -646,6 +807,11 @@ module d2d_tb;
     end
     else begin
       $display("first mode flit after a write: %0d writes, latest %0d cycles after the write response and %0d after the edge that took the write", mode_flit_samples, mode_flit_worst, mode_flit_worst_request);
+    end
+    $display("credits after the last init flit: exchanges judged %0d, completed by the far end in a retry mode %0d, least gap from the last beat of an init flit to the first tx_credit pulse %s",
+             credit_exchanges, retry_activations, credit_gap_least < 0 ? "not measured" : $sformatf("%0d cycles", credit_gap_least));
+    if (credit_exchanges == 0 && retry_activations > 0) begin
+      fail("credits after the last init flit: exchanges completed in a retry mode, but no tx_credit pulse followed a credit_reset");
     end
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -756,6 +922,37 @@ module d2d_tb;
     settle(3000, what);
   endtask
 
+  // flits placed from a start beat, and one half of their link flits corrupted or one link flit dropped toward the adapter
+  task automatic rejected_half(int start_beat, int cls, int flits, int action, int later, string what);
+    int logged;
+    int records;
+    int required;
+    int aborted;
+    settle(2000, what);
+    cycles(60);
+    logged = north.rx_id_log.size();
+    records = far.reject_id.size();
+    down.add_rule(make_rule(action, KIND_DATA, (far.next_seq + later) & 255, 1));
+    far.pack_start_beat = start_beat;
+    far.gen_count[cls] = flits;
+    settle(3000, what);
+    cycles(60);
+    if (down.rules_left() != 0) begin
+      fail($sformatf("%s: the channel never reached the link flit", what));
+      down.clear_rules();
+    end
+    judge_copies(what, logged, required, aborted);
+    $display("%s: %0d copies started north from rejected halves, %0d ended with rx_abort", what, required, aborted);
+
+    // a drop need not start a copy, since the link flit after it can be rejected on the sequence number in its first beat
+    if (far.reject_id.size() == records) begin
+      fail($sformatf("%s: no rejected half held bytes of a flit, so the case was not reached", what));
+    end
+    else if (action != ACT_DROP && required == 0) begin
+      fail($sformatf("%s: no copy started north from a rejected half, so the case was not reached", what));
+    end
+  endtask
+
   task automatic run_latency();
     longint tx_worst;
     longint rx_worst;
@@ -765,10 +962,43 @@ module d2d_tb;
     boot(10);
     far.expect_no_replay = 1;
     latency_phase(0, "latency retry-256");
+
+    // receive flits with a half rejected after a copy can have started north
+    rejected_half(0, 0, 1, ACT_CORRUPT_FIRST, 0, "lone 256-byte flit, first half corrupted");
+    rejected_half(0, 1, 1, ACT_CORRUPT_SECOND, 0, "lone 256-byte flit, second half corrupted");
+    rejected_half(0, 2, 3, ACT_CORRUPT_SECOND, 1, "three 256-byte flits, second half of the second corrupted");
+
     far.expect_no_replay = 0;
     write_mode(MODE_RETRY_68, "latency mode change");
     far.expect_no_replay = 1;
     latency_phase(1, "latency retry-68");
+
+    // 68-byte receive flits from every start beat, with the half that holds the first flit's last byte corrupted
+    for (int start_beat = 0; start_beat < 8; start_beat++) begin
+      int position;
+      int action;
+      string half;
+      position = first_payload(start_beat);
+      for (int count = 1; count < 68; count++) begin
+        position++;
+        while (is_link_byte(position % 256)) begin
+          position++;
+        end
+      end
+      if (position % 256 < 128) begin
+        action = ACT_CORRUPT_FIRST;
+        half = "first";
+      end
+      else begin
+        action = ACT_CORRUPT_SECOND;
+        half = "second";
+      end
+      half = $sformatf("%s half of link flit %0d", half, position / 256 + 1);
+      rejected_half(start_beat, start_beat % CLASSES, 1, action, position / 256, $sformatf("lone 68-byte flit from beat %0d, %s corrupted", start_beat, half));
+      rejected_half(start_beat, (start_beat + 1) % CLASSES, 3, action, position / 256, $sformatf("three 68-byte flits from beat %0d, %s corrupted", start_beat, half));
+    end
+    rejected_half(6, 2, 6, ACT_DROP, 1, "six 68-byte flits from beat 6, link flit 2 dropped");
+
     offsets = 0;
     receive_offsets = 0;
     for (int index = 0; index < 256; index++) begin
@@ -797,6 +1027,9 @@ module d2d_tb;
     if (rx_worst > 10) begin
       fail($sformatf("receive latency %0d cycles, over the specification's 10", rx_worst));
     end
+    cfg_read(REG_CRC_ERRORS, 32'(far.shadow_crc_errors));
+    cfg_read(REG_SEQ_ERRORS, 32'(far.shadow_seq_errors));
+    check_aborts("latency");
   endtask
 
   task automatic run_stream68();
@@ -882,9 +1115,17 @@ module d2d_tb;
         fail($sformatf("straddling flit held back: the next link flit followed after only %0d cycles", far.own_data_at[(seq + 1) & 255] - far.own_data_at[seq]));
       end
     end
-    cfg_read(REG_CRC_ERRORS, 0);
+
+    // flits straddling two link flits, with a half of either link flit failing, after the rate is measured
+    rejected_half(4, 0, 6, ACT_CORRUPT_SECOND, 0, "six flits from beat 4, the second straddling, second half of link flit 1 corrupted");
+    rejected_half(6, 1, 4, ACT_CORRUPT_FIRST, 1, "four flits from beat 6, the first straddling, first half of link flit 2 corrupted");
+    rejected_half(7, 2, 4, ACT_CORRUPT_FIRST, 1, "four flits from beat 7, the first straddling, first half of link flit 2 corrupted");
+    rejected_half(7, 3, 6, ACT_DROP, 1, "six flits from beat 7, the first straddling, link flit 2 dropped");
+    cfg_read(REG_CRC_ERRORS, 32'(far.shadow_crc_errors));
+    cfg_read(REG_SEQ_ERRORS, 32'(far.shadow_seq_errors));
     cfg_read(REG_QUEUE_DROPS, 0);
     check_credits("stream68");
+    check_aborts("stream68");
   endtask
 
   task automatic expect_counters(int crc, int seq, int replays, string what);
@@ -912,6 +1153,71 @@ module d2d_tb;
       fail($sformatf("%s: the link flit was never corrupted", what));
       down.clear_rules();
     end
+  endtask
+
+  // the channel drops a data link flit that holds one whole flit, and the next data link flit holds flits from a start beat
+  task automatic dropped_flit(int start_beat, int cls, int flits, string what);
+    int seq;
+    int unsigned id;
+    int whole;
+    int aborted;
+    int required;
+    longint first_whole;
+    longint first_aborted;
+    int placed_before;
+    int crc_before;
+    int seq_before;
+    int log_before;
+    int waited;
+    settle(2000, what);
+    cycles(60);
+    clear_counters();
+    log_before = north.rx_id_log.size();
+    crc_before = far.shadow_crc_errors;
+    seq_before = far.shadow_seq_errors;
+    seq = far.next_seq;
+    id = next_flit_id;
+    if (north.given[cls] <= north.used[cls] || north.given[3] <= north.used[3]) begin
+      fail($sformatf("%s: the adapter holds no north credit of class %0d or 3", what, cls));
+    end
+
+    // the dropped link flit ends at a flit boundary, so the adapter expects a header at the start of the next one
+    down.add_rule(make_rule(ACT_DROP, KIND_DATA, seq, 1));
+    far.gen_count[3] = 1;
+    waited = 0;
+    while (far.next_seq == seq && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.next_seq == seq || far.pk_busy) begin
+      fail($sformatf("%s: the far end did not send a link flit that ends at a flit boundary", what));
+    end
+    placed_before = far.offsets_sent[first_payload(start_beat)];
+    far.pack_start_beat = start_beat;
+    far.gen_count[cls] = flits;
+    settle(3000, what);
+    cycles(60);
+    if (down.rules_left() != 0) begin
+      fail($sformatf("%s: the link flit was never dropped", what));
+      down.clear_rules();
+    end
+    if (far.mode == MODE_RETRY_68 && far.offsets_sent[first_payload(start_beat)] != placed_before + 1) begin
+      fail($sformatf("%s: the far end did not place a flit at beat %0d of the next link flit", what, start_beat));
+    end
+    if (far.shadow_seq_errors == seq_before) begin
+      fail($sformatf("%s: no link flit reached the adapter ahead of the expected sequence number", what));
+    end
+
+    // each flit once whole, and the abort check on the copies of this phase at once
+    for (int index = 0; index <= flits; index++) begin
+      deliveries_of(id + index, whole, aborted, first_whole, first_aborted);
+      if (whole != 1) begin
+        fail($sformatf("%s: flit %0d of %0d delivered whole %0d times", what, index + 1, flits + 1, whole));
+      end
+    end
+    judge_copies(what, log_before, required, aborted);
+    $display("%s: %0d sequence errors, %0d copies started north from rejected halves, %0d ended with rx_abort", what, far.shadow_seq_errors - seq_before, required, aborted);
+    expect_counters(far.shadow_crc_errors - crc_before, far.shadow_seq_errors - seq_before, 0, what);
   endtask
 
   // the first copy of a flit ended with rx_abort on its third beat
@@ -1002,6 +1308,11 @@ module d2d_tb;
     cycles(100);
     expect_counters(far.shadow_crc_errors - crc_before, far.shadow_seq_errors - seq_before, 0, "placed flits with a corrupted half");
 
+    // a dropped link flit, after which the next one arrives ahead of the expected sequence number
+    dropped_flit(0, 0, 1, "dropped link flit in retry-68, next flits from beat 0");
+    dropped_flit(3, 1, 2, "dropped link flit in retry-68, next flits from beat 3");
+    dropped_flit(6, 2, 1, "dropped link flit in retry-68, next flits from beat 6");
+
     // transmit errors in retry-68: each replay holds a straddling flit back, so the flit behind it starts inside a beat
     begin
       int inside_before;
@@ -1078,6 +1389,7 @@ module d2d_tb;
     // retry-256 from here
     write_mode(MODE_RETRY_256, "errors mode change");
     clear_counters();
+    dropped_flit(0, 1, 2, "dropped link flit in retry-256");
 
     // transmit errors: first half, second half, and a replayed flit corrupted again
     replays_before = far.peer_replay_cycles.size();
@@ -1237,6 +1549,7 @@ module d2d_tb;
     settle(2000, "after the replay with a current H1");
     cfg_read(REG_REPLAYS, 2);
     check_credits("errors");
+    check_aborts("errors");
   endtask
 
   task automatic run_credits();
@@ -1540,7 +1853,7 @@ module d2d_tb;
   task automatic run_modes();
     int skipped_out;
     int skipped_in;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     boot(10);
 
     // a write while the far end's receiver is stalled, so the adapter's last flits stay unacknowledged
@@ -1746,6 +2059,381 @@ module d2d_tb;
     traffic(10);
     settle(3000, "after the mode write in init");
     check_credits("after the mode write in init");
+
+    drained_flit_sweep();
+    check_credits("after the drained flits behind idle flits");
+    answer_init_sweep();
+    check_credits("after the answers behind data flits");
+  endtask
+
+  // one north credit of a withheld class
+  task automatic give_credit(int cls);
+    north.pending_pulses[cls]++;
+    if (north.withheld_count[cls] > 0) begin
+      north.withheld_count[cls]--;
+    end
+    north.withhold[cls] = 0;
+    cycles(1);
+    north.withhold[cls] = 1;
+  endtask
+
+  // the far end holds back the acknowledgement of the last data flit, so that the drained mode flit and retrain come together
+  // a lag below 0 is chosen once the idle flit is at the pins, to place the fall at the offset given
+  // a credit delay below 0 makes no idle flit, and the phy then waits for the drained flit, which times it on a quiet link
+  task automatic drained_flit_attempt(int lag, int offset, int credit_delay, output queued_case_t seen);
+    int target;
+    int data_seq;
+    int waited;
+    bit lag_open;
+    longint mode_mark;
+    longint first_mode;
+    target = far.mode == MODE_RETRY_256 ? MODE_RETRY_68 : MODE_RETRY_256;
+
+    // two class 0 flits held in the adapter
+    north.withhold[0] = 1;
+    far.gen_count[0] = north.given[0] - north.used[0] + 2;
+    cycles(150);
+
+    // one data flit outstanding
+    far.check_ack_delay = 0;
+    far.ack_cap = far.ack_now();
+    data_seq = far.peer_next_new;
+    north.to_send[1] = 1;
+    waited = 0;
+    while (far.peer_next_new == data_seq && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(60);
+
+    // the write, a class 0 flit north for idle flits, and the acknowledgement
+    lag_open = lag < 0;
+    retrain_lag = lag_open ? 1000 : lag;
+    mode_mark = mode_flit_last;
+    far.drained_at = -1;
+    north.cfg(1, REG_MODE, 32'(target), 0, 32'(target), ALL);
+    north.mode_write_cycle = cycle;
+    waited = 0;
+    while (mode_flit_last == mode_mark && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    first_mode = mode_flit_last;
+    seen = '{busy_start: -1, trigger_at: -1, retrain_at: -1, due_start: -1, due_gap: 0, fell: -1};
+    waited = 0;
+    while ((seen.fell < 0 || cycle < seen.fell + 12) && waited < 300) begin
+      if (credit_delay >= 0 && cycle == first_mode + credit_delay) begin
+        give_credit(0);
+      end
+      else begin
+        cycles(1);
+      end
+      waited++;
+      if (cycle == first_mode + 20) begin
+        far.ack_cap = -1;
+      end
+      if (idle_pins_last > first_mode && drained_pins_last <= first_mode) begin
+        seen.busy_start = idle_pins_last;
+      end
+      if (seen.due_start < 0 && drained_pins_last > first_mode) begin
+        seen.due_start = drained_pins_last;
+        seen.due_gap = drained_pins_last - start_pins_before;
+      end
+      if (seen.retrain_at < 0 && retrain_rise_cycle > first_mode) begin
+        seen.retrain_at = retrain_rise_cycle;
+      end
+      if (seen.fell < 0 && !link_up) begin
+        seen.fell = link_down_cycle + 1;
+      end
+
+      // the acknowledgement that drains the adapter, intact at the receive pins after the far end's drained flit
+      if (seen.trigger_at < 0 && seen.fell < 0 && far.ack_value.size() > 0 && far.ack_value[$] == data_seq) begin
+        if (far.drained_at >= 0 && far.drained_at < far.ack_time[$] - 7) begin
+          seen.trigger_at = far.ack_time[$] - 7;
+        end
+      end
+
+      // an idle flit at the pins from 2 cycles before retrain is the one in progress when the drained flit is requested
+      if (lag_open && retrain_rise_cycle > first_mode) begin
+        if (credit_delay < 0) begin
+          if (seen.due_start >= 0 || cycle > retrain_rise_cycle + 40) begin
+            retrain_lag = 0;
+            lag_open = 0;
+          end
+        end
+        else if (idle_pins_last >= retrain_rise_cycle - 2 && idle_pins_last + offset - 1 > cycle) begin
+          retrain_lag = int'(idle_pins_last + offset - 1 - retrain_rise_cycle);
+          lag_open = 0;
+        end
+        else if (cycle > retrain_rise_cycle + 5) begin
+          retrain_lag = 0;
+          lag_open = 0;
+        end
+      end
+    end
+    if (seen.fell < 0) begin
+      fail($sformatf("drained flit behind an idle flit: link_up did not fall after the write of %s", mode_name(target)));
+    end
+    north.mode_write_cycle = -1;
+    retrain_lag = 0;
+    north.release_class(0);
+    far.ack_cap = -1;
+    wait_link(3000, "drained flit behind an idle flit");
+    far.check_ack_delay = 1;
+    if (far.mode != target) begin
+      fail($sformatf("drained flit behind an idle flit: far end in %s after the write of %s", mode_name(far.mode), mode_name(target)));
+    end
+    settle(3000, "after a drained flit behind an idle flit");
+  endtask
+
+  // the adapter's flit fell due while the flit in progress held the slot, and at the packer by the fall, 5 cycles ahead of the pins
+  function automatic bit due_behind(queued_case_t seen, int due_delay);
+    longint due;
+    due = seen.trigger_at + due_delay;
+    return seen.busy_start >= 0 && seen.trigger_at >= 0 && seen.fell >= 0 && seen.trigger_at + 7 < seen.fell
+      && due > seen.busy_start && due < seen.busy_start + 8 && due <= seen.fell + 5;
+  endfunction
+
+  // link-downs by offset, and those followed by a late beat
+  function automatic void queued_summary(string what, int attempts, int made, int placed [QUEUED_OFFSETS], int late [QUEUED_OFFSETS]);
+    string counts;
+    string late_offsets;
+    counts = "";
+    late_offsets = "";
+    for (int index = 0; index < QUEUED_OFFSETS; index++) begin
+      counts = {counts, $sformatf(" %0d:%0d", index + QUEUED_FIRST, placed[index])};
+      if (late[index] > 0) begin
+        late_offsets = {late_offsets, $sformatf(" %0d", index + QUEUED_FIRST)};
+      end
+    end
+    $display("%s: %0d link-downs, %0d set up as planned, by offset from the first beat at the PHY pins of the flit in progress%s", what, attempts, made, counts);
+    $display("%s: late beats after the link-downs at offsets%s", what, late_offsets == "" ? " none" : late_offsets);
+    for (int index = 0; index < QUEUED_OFFSETS; index++) begin
+      if (placed[index] == 0) begin
+        fail($sformatf("%s: no link-down at offset %0d set up as planned", what, index + QUEUED_FIRST));
+      end
+    end
+  endfunction
+
+  // link_up falls at a retrain while the drained mode flit waits behind an idle flit
+  task automatic drained_flit_sweep();
+    int placed [QUEUED_OFFSETS];
+    int late [QUEUED_OFFSETS];
+    int due_delay [4];
+    int retrain_delay [4];
+    int attempts;
+    int made;
+    int from_mode;
+    bit set_up;
+    queued_case_t seen;
+
+    // delays from the acknowledgement to the drained flit and to retrain, on a quiet link in each retry mode
+    foreach (due_delay[index]) begin
+      due_delay[index] = -1;
+      retrain_delay[index] = -1;
+    end
+    for (int tries = 0; tries < 4 && (due_delay[MODE_RETRY_256] < 0 || due_delay[MODE_RETRY_68] < 0); tries++) begin
+      from_mode = far.mode;
+      drained_flit_attempt(-1, 0, -1, seen);
+      note($sformatf("drained flit on a quiet link from %s: acknowledgement at %0d, retrain at %0d, drained flit at %0d, %0d cycles after the flit before it", mode_name(from_mode), seen.trigger_at, seen.retrain_at, seen.due_start, seen.due_gap));
+      if (seen.trigger_at >= 0 && seen.retrain_at >= 0 && seen.due_start >= 0 && seen.due_gap > 8 && seen.due_start < seen.fell) begin
+        due_delay[from_mode] = int'(seen.due_start - seen.trigger_at);
+        retrain_delay[from_mode] = int'(seen.retrain_at - seen.trigger_at);
+      end
+    end
+    if (due_delay[MODE_RETRY_256] < 0 || due_delay[MODE_RETRY_68] < 0) begin
+      fail("drained flit behind an idle flit: no delay measured on a quiet link in each retry mode");
+      return;
+    end
+    $display("drained mode flit behind an idle flit: on a quiet link the drained flit starts at the PHY pins %0d and %0d cycles, and retrain rises %0d and %0d cycles, after the acknowledgement reaches the receive pins (retry-256, retry-68)",
+             due_delay[MODE_RETRY_256], due_delay[MODE_RETRY_68], retrain_delay[MODE_RETRY_256], retrain_delay[MODE_RETRY_68]);
+
+    foreach (placed[index]) begin
+      placed[index] = 0;
+      late[index] = 0;
+    end
+    attempts = 0;
+    made = 0;
+
+    // up to offset 3 the phy acts on retrain within 2 cycles and the class 0 flit moves the idle flit, so the offset reached varies
+    // from offset 4 the lag is chosen once the idle flit is at the pins
+    for (int offset = QUEUED_FIRST; offset <= QUEUED_LAST; offset++) begin
+      for (int tries = 0; placed[offset - QUEUED_FIRST] == 0 && tries < (offset < 4 ? 24 : 3); tries++) begin
+        cycles(attempts % 5);
+        from_mode = far.mode;
+        if (offset < 4) begin
+          drained_flit_attempt(attempts % 3, 0, 1 + attempts % 8, seen);
+        end
+        else begin
+          drained_flit_attempt(-1, offset, 1 + attempts % 8, seen);
+        end
+        attempts++;
+        set_up = due_behind(seen, due_delay[from_mode]) && seen.retrain_at == seen.trigger_at + retrain_delay[from_mode];
+        note($sformatf("drained flit behind an idle flit: idle flit at %0d, acknowledgement at %0d, retrain at %0d, link_up fell at %0d, set up %0d, late beat %0d", seen.busy_start, seen.trigger_at, seen.retrain_at, seen.fell, set_up, late_reported == seen.fell - 1));
+        if (set_up) begin
+          made++;
+          if (seen.fell - seen.busy_start >= QUEUED_FIRST && seen.fell - seen.busy_start <= QUEUED_LAST) begin
+            placed[int'(seen.fell - seen.busy_start) - QUEUED_FIRST]++;
+            late[int'(seen.fell - seen.busy_start) - QUEUED_FIRST] += int'(late_reported == seen.fell - 1);
+          end
+        end
+      end
+    end
+    queued_summary("drained mode flit behind an idle flit", attempts, made, placed, late);
+  endtask
+
+  // a lone data flit, and a far-end init flit whose answer falls due 2 cycles after the data flit starts
+  task automatic answer_init_attempt(int data_delay, int send_delay, int answer_delay, int offset, output queued_case_t seen, output longint data_at);
+    longint data_set;
+    longint answer_set;
+    longint hold_set;
+    int inits_before;
+    int waited;
+
+    // start just after a far-end flit, so that its keep-alive cannot delay its init flit
+    waited = 0;
+    while (far.keepalive_timer > 1 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    data_at = cycle + 60;
+    data_set = data_at - data_delay;
+    answer_set = data_at + 2 - answer_delay - send_delay;
+    hold_set = data_at + offset - 2;
+    inits_before = far.answerable_at.size();
+    seen = '{busy_start: -1, trigger_at: -1, retrain_at: -1, due_start: -1, due_gap: 0, fell: -1};
+    waited = 0;
+    while ((seen.fell < 0 || cycle < seen.fell + 12) && waited < 200) begin
+      cycles(1);
+      waited++;
+      if (cycle == data_set) begin
+        north.to_send[1] = 1;
+      end
+      if (cycle == answer_set) begin
+        far.stale_inits = 1;
+        if (!down.free_now()) begin
+          note("answer behind a data flit: the far end's channel is busy, so its init flit will be late");
+        end
+      end
+      if (cycle == hold_set) begin
+        hold_link_down = 1;
+      end
+      if (seen.fell < 0 && !link_up) begin
+        seen.fell = link_down_cycle + 1;
+      end
+      if (seen.busy_start < 0 && data_pins_last > data_set) begin
+        seen.busy_start = data_pins_last;
+      end
+      if (seen.trigger_at < 0 && seen.fell < 0 && far.answerable_at.size() > inits_before) begin
+        seen.trigger_at = far.answerable_at[inits_before] - 7;
+      end
+    end
+    cycles(20);
+    hold_link_down = 0;
+    far.stale_inits = 0;
+    wait_link(3000, "answer behind a data flit");
+    settle(3000, "after an answer behind a data flit");
+  endtask
+
+  // link_up falls while an init flit in answer waits behind a data flit
+  task automatic answer_init_sweep();
+    int placed [QUEUED_OFFSETS];
+    int late [QUEUED_OFFSETS];
+    int data_delay;
+    int send_delay;
+    int answer_delay;
+    int attempts;
+    int made;
+    int inits_before;
+    int waited;
+    bit set_up;
+    longint data_gap;
+    longint answer_gap;
+    longint offered;
+    longint trigger_at;
+    longint answer_at;
+    longint data_at;
+    queued_case_t seen;
+    if (far.mode != MODE_RETRY_256) begin
+      write_mode(MODE_RETRY_256, "answer behind a data flit");
+      settle(3000, "answer behind a data flit");
+    end
+
+    // delays to the pins on a quiet link
+    cycles(100);
+    data_delay = -1;
+    data_gap = 0;
+    offered = cycle;
+    north.to_send[1] = 1;
+    waited = 0;
+    while (data_pins_last <= offered && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (data_pins_last > offered) begin
+      data_delay = int'(data_pins_last - offered);
+      data_gap = data_pins_last - start_pins_before;
+    end
+    cycles(100);
+    waited = 0;
+    while (!down.free_now() && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    inits_before = far.answerable_at.size();
+    send_delay = -1;
+    answer_delay = -1;
+    answer_gap = 0;
+    trigger_at = -1;
+    answer_at = -1;
+    offered = cycle;
+    far.stale_inits = 1;
+    waited = 0;
+    while (answer_at < 0 && waited < 100) begin
+      cycles(1);
+      waited++;
+      if (trigger_at < 0 && far.answerable_at.size() > inits_before) begin
+        trigger_at = far.answerable_at[inits_before] - 7;
+      end
+      if (init_pins_last > offered) begin
+        answer_at = init_pins_last;
+        answer_gap = init_pins_last - start_pins_before;
+      end
+    end
+    if (trigger_at >= 0 && answer_at > trigger_at) begin
+      send_delay = int'(trigger_at - offered);
+      answer_delay = int'(answer_at - trigger_at);
+    end
+    far.stale_inits = 0;
+    settle(2000, "answer behind a data flit");
+    note($sformatf("answer behind a data flit: data flit at the pins %0d cycles after it is offered, %0d after the flit before it; far-end init flit at the receive pins %0d cycles after it is asked for; answer %0d cycles after that, %0d after the flit before it", data_delay, data_gap, send_delay, answer_delay, answer_gap));
+    if (data_delay < 0 || answer_delay < 0 || data_gap <= 8 || answer_gap <= 8) begin
+      fail($sformatf("answer behind a data flit: no delay measured on a quiet link (data flit %0d, %0d after the flit before it, answer %0d, %0d after the flit before it)", data_delay, data_gap, answer_delay, answer_gap));
+      return;
+    end
+    $display("answer init flit behind a data flit: on a quiet link the data flit starts at the PHY pins %0d cycles after it is offered, and the answer %0d cycles after the far-end init flit reaches the receive pins", data_delay, answer_delay);
+
+    foreach (placed[index]) begin
+      placed[index] = 0;
+      late[index] = 0;
+    end
+    attempts = 0;
+    made = 0;
+    for (int offset = QUEUED_FIRST; offset <= QUEUED_LAST; offset++) begin
+      for (int tries = 0; placed[offset - QUEUED_FIRST] == 0 && tries < 3; tries++) begin
+        cycles(17 * tries);
+        answer_init_attempt(data_delay, send_delay, answer_delay, offset, seen, data_at);
+        attempts++;
+        set_up = seen.busy_start == data_at && seen.trigger_at == data_at + 2 - answer_delay && seen.fell == data_at + offset && due_behind(seen, answer_delay);
+        note($sformatf("answer init flit behind a data flit: data flit at %0d, far-end init flit at %0d, link_up fell at %0d, planned %0d, set up %0d, late beat %0d", seen.busy_start, seen.trigger_at, seen.fell, data_at, set_up, late_reported == seen.fell - 1));
+        if (set_up) begin
+          made++;
+          placed[offset - QUEUED_FIRST]++;
+          late[offset - QUEUED_FIRST] += int'(late_reported == seen.fell - 1);
+        end
+      end
+    end
+    queued_summary("answer init flit behind a data flit", attempts, made, placed, late);
   endtask
 
   // a mode written at both ends before either change has been through an exchange
@@ -2403,7 +3091,24 @@ module d2d_tb;
     mode_flit_sampled = -1;
     mode_flit_window = 0;
     replay_pins_last = -1;
+    idle_pins_last = -1;
+    drained_pins_last = -1;
+    data_pins_last = -1;
+    init_pins_last = -1;
+    start_pins_before = -1;
+    credit_reset_at = -1;
+    first_credit_at = -1;
+    exchange_known = 0;
+    exchange_number = '0;
+    activation_judged = 0;
+    init_start_at = -1;
+    init_beats = 0;
+    init_end_at = -1;
+    credit_exchanges = 0;
+    credit_gap_least = -1;
+    retry_activations = 0;
     judging = 0;
+    judged_from = -1;
     link_down_cycle = 0;
     early_outputs = '0;
     d2d_phy_pkg::rx_valid = 1'b0;
