@@ -87,7 +87,7 @@ $(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS)/1_2_yosys.v flow/floorplan.py $(PHY_L
 	  --cell-lef $(CELL_LEFS) --macro-lef $(MACRO_LEFS) --out $(FLOORPLAN_DIR)
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.tcl flow/pre_floorplan.tcl \
-                               flow/pins.tcl flow/scan_swap.tcl flow/clock_mux.tcl
+                               flow/pins.tcl flow/scan_swap.tcl
 	$(ORFS) do-2_1_floorplan
 
 $(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl

@@ -31,9 +31,6 @@ FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export FLOORPLAN_PLAN_TCL = $(FLOORPLAN_DIR)/floorplan.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/pre_floorplan.tcl
-export CLOCK_MUX_TCL = $(FLOW_SOURCE_DIR)/clock_mux.tcl
-export CLOCK_MUX_CELL = AO22x2_ASAP7_75t_SL
-export TEST_MODE_PORT = test_mode
 export FOOTPRINT_TCL = $(FLOW_SOURCE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SOURCE_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE_DIR)/macros.tcl
