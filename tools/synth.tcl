@@ -25,8 +25,9 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-# the mux keeps its own net, or falling-edge flops become rising ones on an inverted clock
-set_dont_touch [get_cells u_clock_mux]
+# the clock mux wrapper's AO22 is the cell that is laid out, with each clock on one pin; it also
+# keeps the mux on its own net, or falling-edge flops become rising ones on an inverted clock
+set_dont_touch [get_cells -hierarchical *u_clock_mux.u_mux]
 
 synthesize -stages $results/stages
 
