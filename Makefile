@@ -81,9 +81,13 @@ $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
 
 synth: $(RESULTS)/1_synth.odb
 
-# floorplan: outline and plan, then pins and scan flops, macros, taps, grid
+# floorplan: outline and plan, then pins and scan flops, macros, taps, grid. The four-class core is
+# held at the outline of the RTL freeze (runs/, RTL freeze), which the locked die area binds
+FLOORPLAN_CORE_4 := 139.212 208.71
+
 $(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS)/1_2_yosys.v flow/floorplan.py $(PHY_LEF)
 	$(PYTHON) flow/floorplan.py --netlist $< --num-classes $(NUM_CLASSES) \
+	  $(if $(FLOORPLAN_CORE_$(NUM_CLASSES)),--core $(FLOORPLAN_CORE_$(NUM_CLASSES))) \
 	  --cell-lef $(CELL_LEFS) --macro-lef $(MACRO_LEFS) --out $(FLOORPLAN_DIR)
 
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_DIR)/floorplan.tcl flow/pre_floorplan.tcl \

@@ -43,9 +43,9 @@ if {$stage eq "floorplan"} {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {$area / ($core_width * $core_height)}]
-  # the outline's grid snap, and 0.2 points that the plan cannot foresee: its estimate of the
-  # taps and the resizing that the floorplan step does before placement starts
-  set tolerance [expr {$::floorplan(snap_tolerance) + 0.002}]
+  # the outline's grid snap, or the range that a held outline allows, and 0.2 points that the plan
+  # cannot foresee: its estimate of the taps and the resizing that the floorplan step does
+  set tolerance [expr {$::floorplan(utilization_tolerance) + 0.002}]
   if {abs($utilization - $::floorplan(utilization)) > $tolerance} {
     fail [format "utilization %.2f%% is not %.1f%% within %.2f points" \
       [expr {100 * $utilization}] [expr {100 * $::floorplan(utilization)}] [expr {100 * $tolerance}]]

@@ -176,6 +176,10 @@ def main():
     parser.add_argument("--num-classes", type=int, required=True)
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--aspect", type=float, default=1.5)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core held at this size in um, in place of the one the utilization gives")
+    parser.add_argument("--held-range", type=float, default=0.02,
+                        help="largest distance of the starting utilization from --utilization under --core")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -232,6 +236,8 @@ def main():
         core_area = (cell_area + scan_area + taps * tap_width * tap_height + macro_area) / args.utilization
         core_width = snap_near(math.sqrt(core_area / args.aspect), 2 * SITE_WIDTH)
         core_height = snap_near(core_width * args.aspect, ROW_HEIGHT)
+        if args.core:
+            core_width, core_height = args.core
         plan = place_macros(core_width, core_height, args.num_classes,
                             ram_width, ram_height, regfile_width, regfile_height,
                             phy_width, phy_height, macro_pins["d2d_phy"])
@@ -240,7 +246,17 @@ def main():
         taps = estimate_taps(core_width, core_height, boxes)
     utilization = (cell_area + scan_area + taps * tap_width * tap_height + macro_area) / (core_width * core_height)
     # width snaps to two sites and height to a row, so the area moves by up to half of each
-    snap_tolerance = args.utilization * (SITE_WIDTH / core_width + ROW_HEIGHT / 2 / core_height)
+    utilization_tolerance = args.utilization * (SITE_WIDTH / core_width + ROW_HEIGHT / 2 / core_height)
+
+    # a held outline must lie on the grid, and the netlist may move its utilization only so far
+    if args.core:
+        for value, grid, name in ((core_width, 2 * SITE_WIDTH, "width"), (core_height, ROW_HEIGHT, "height")):
+            if abs(value - snap_near(value, grid)) > 1e-6:
+                sys.exit(f"floorplan.py: held core {name} {value} is off the {grid} um grid")
+        if abs(utilization - args.utilization) > args.held_range:
+            sys.exit(f"floorplan.py: the held core gives {100 * utilization:.2f}% utilization, more than "
+                     f"{100 * args.held_range:.1f} points from {100 * args.utilization:.1f}%")
+        utilization_tolerance = args.held_range
 
     die_width = to_nm(core_width + 2 * CORE_MARGIN)
     die_height = to_nm(core_height + 2 * CORE_MARGIN)
@@ -257,7 +273,7 @@ def main():
 
     grid = upper_grid(plan["phy_box"])
     write_tcl(out / "floorplan.tcl", generator, args, core, die_width, die_height, plan, grid,
-              utilization, snap_tolerance)
+              utilization, utilization_tolerance)
     write_bumps(out / "bumps.toml", generator, die_width, die_height, grid, plan["phy_box"])
     # sign-off reads the four-class layout, so only that map replaces the committed copy
     if args.num_classes == SIGNOFF_CLASSES:
@@ -276,7 +292,7 @@ def main():
         f"die_um {die_width} {die_height}",
         f"aspect {core_height / core_width:.4f}",
         f"utilization_pct {100 * utilization:.2f}",
-        f"snap_tolerance_pct {100 * snap_tolerance:.2f}",
+        f"utilization_tolerance_pct {100 * utilization_tolerance:.2f}",
     ]
     (out / "floorplan.rpt").write_text("\n".join(report) + "\n")
     print("\n".join(report[1:]))
@@ -422,7 +438,7 @@ def write_tcl(path, generator, args, core, die_width, die_height, plan, grid, ut
         f"set floorplan(utilization) {args.utilization}",
         f"set floorplan(aspect) {args.aspect}",
         f"set floorplan(expected_utilization) {utilization:.5f}",
-        f"set floorplan(snap_tolerance) {tolerance:.5f}",
+        f"set floorplan(utilization_tolerance) {tolerance:.5f}",
         f"set floorplan(die) {{0 0 {die_width} {die_height}}}",
         f"set floorplan(core) {{{box(core)}}}",
         f"set floorplan(phy) {{{slots([plan['phy']])}}}",
