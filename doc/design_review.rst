@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -140,5 +140,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T1
      - Synthesis maps the clock mux to an OA222 that takes ``lclk`` and ``scan_clk`` on two pins each, and sign-off's timer finds no common clock path across the PHY's ``refclk`` to ``lclk`` arc. Sign-off then credits no part of the tree to launch and capture, and reads setup 20 ps and hold up to 25 ps worse than the layout, which the layout covered with 40 ps of hold margin and 18,000 hold buffers.
      - moderate
-     - The floorplan replaces the mux by an AO22 with one pin per clock, and ``lclk`` is a clock generated on the PHY pin. Repair margins are set from the remaining residual of a few ps.
+     - The clock-mux wrapper instantiates the kit's AO22, with one pin per clock, and synthesis keeps it, and ``lclk`` is a clock generated on the PHY pin. Repair margins are set from the remaining residual of a few ps.
      - ``equivalence``, sign-off timing
+   * - L1
+     - The link goes down while a link flit is in progress and an init or mode flit is queued behind it. The transmit scheduler starts the queued flit after ``link_up`` has fallen, so ``tx_valid`` stays high for up to 16 cycles after the fall, against the down row of the link state table.
+     - serious
+     - A queued init flit starts only while the link is in init or active, and a queued mode flit only while it is active. A request that is dropped this way ends the link controller's wait for it.
+     - ``modes`` (link-down phase at every offset around the flit in progress)
