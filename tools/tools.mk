@@ -6,8 +6,11 @@ EQCHECK ?= eqcheck
 POPPY ?= poppy
 OPENROAD_VIEWER ?= openroad
 
-# synthesis: tools/synth.tcl reads its settings from these
+# synthesis: tools/synth.tcl reads its settings from these. SYNTH_BORDERS names the unit port times
+# of an earlier run (its synth_borders.txt), which an ECO's synthesis reads back
+SYNTH_BORDERS ?=
 SYNTH_ENV = DESIGN_NAME=$(DESIGN_NAME) \
+            SYNTH_BORDERS=$(SYNTH_BORDERS) \
             NUM_CLASSES=$(NUM_CLASSES) \
             NUM_CORES=$(NUM_CORES) \
             SYNTH_RTL_FILES="$(RTL_FILES)" \
