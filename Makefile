@@ -303,7 +303,11 @@ cell-roles: flow/cell_roles.tcl flow/cell_roles.py
 
 # worst endpoints of the final layout in each mode, one corner per session, with the parasitics
 # that the hand-off views carry (make views); PATHS_SPEF_slow and PATHS_SPEF_fast can name others.
-# The layout sessions' cut of the forwarded clock port holds in func only, where that port is a clock
+# The layout sessions' cut of the forwarded clock port holds in func only, where that port is a clock.
+# Shift is read from the hand-off's resolved constraints of each corner. The layout tool counts an
+# output's -min budget with a reference pin from that register's late arrival, less a reconvergence
+# credit, where the sign-off timer counts it from the early arrival, and it read the forwarded clock
+# port 15 to 25 ps below sign-off
 PATHS_DIR := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/paths
 PATHS_SPEF_slow ?= $(HANDOFF)/$(DESIGN_NAME)_slow.spef
 PATHS_SPEF_fast ?= $(HANDOFF)/$(DESIGN_NAME)_fast.spef
@@ -314,10 +318,12 @@ worst-paths: flow/worst_paths.tcl
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(PATHS_SPEF_slow) ;; *) libs="$(CORNER_LIBS_fast)"; spef=$(PATHS_SPEF_fast) ;; esac; \
-	    layout_sdc=""; test $$mode = func && layout_sdc=$(CURDIR)/tools/layout_constraints.tcl; \
+	    sdc=constraints/$$mode.sdc; layout_sdc=""; \
+	    test $$mode = func && layout_sdc=$(CURDIR)/tools/layout_constraints.tcl; \
+	    test $$mode = shift && sdc=$(HANDOFF)/$(DESIGN_NAME)_shift_$$corner.sdc; \
 	    log=$(PATHS_DIR)/$${mode}_$$corner.log; \
 	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_ODB=$(VIEW_SOURCE)/6_final.odb PATHS_SPEF=$$spef \
-	      PATHS_SDC=constraints/$$mode.sdc PATHS_LAYOUT_SDC=$$layout_sdc PATHS_LIB_FILES="$$libs" PATHS_DIR=$(PATHS_DIR) \
+	      PATHS_SDC=$$sdc PATHS_LAYOUT_SDC=$$layout_sdc PATHS_LIB_FILES="$$libs" PATHS_DIR=$(PATHS_DIR) \
 	      $(PNR_RUN) flow/worst_paths.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	    grep '^worst_paths: ' $$log || echo "worst_paths: $$mode $$corner FAIL, no result, see $$log"; \
 	  done; \
