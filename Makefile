@@ -356,7 +356,6 @@ clean:
 	       $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_WORK)/equivalence/$(FLOW_VARIANT) $(FLOW_WORK)/images/$(FLOW_VARIANT)
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)) \
 	       $(HANDOFF) $(FLOW_WORK)/images/final.png
-	$(MAKE) --no-print-directory linkdown-clean
 
 # sign-off: the checks that need only the sources, and the constraints and taps of the placed layout
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
@@ -371,15 +370,13 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# the whole sign-off: release 1.0 from synthesis to the GDS, its ECO round and hand-off views, the
-# sign-off command and the own checks; then the link-down ECO of release 1.1 on that layout, and
-# the same for it. Both run even if the first fails
+# the whole sign-off: synthesis to the GDS, the ECO round and hand-off views, the sign-off command
+# and the own checks, which run even if sign-off fails
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final eco views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	$(MAKE) --no-print-directory linkdown-signoff || status=1; \
 	exit $$status
 
 # project tests that are not pytest's
@@ -389,7 +386,7 @@ test:
 # continuous integration: every step runs, and the target fails if any failed
 ci:
 	@failed=""; \
-	for step in signoff-function linkdown-function ci-flow equivalence signoff-early test; do \
+	for step in signoff-function ci-flow equivalence signoff-early test; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -408,9 +405,6 @@ include checks/checks.mk
 
 # proofs of surviving mutants
 include tools/proof.mk
-
-# the link-down ECO of release 1.1
-include eco/eco.mk
 
 # side-by-side simulation of the surviving mutants, outside CI
 include checks/mutant_compare.mk

@@ -20,24 +20,3 @@ d2d_adapter,setup_slack_ns,0.066931
 d2d_adapter,synth_cells,31899
 d2d_adapter,timed_endpoints,42855
 d2d_adapter,wire_length_um,386917
-d2d_adapter_linkdown,bench_rx_gbps,32
-d2d_adapter_linkdown,bench_rx_latency_cycles,10
-d2d_adapter_linkdown,bench_stream68_rx_gbps,22.667
-d2d_adapter_linkdown,bench_stream68_tx_gbps,22.667
-d2d_adapter_linkdown,bench_stream_end_ns,1622
-d2d_adapter_linkdown,bench_stream_start_ns,270
-d2d_adapter_linkdown,bench_tx_gbps,32
-d2d_adapter_linkdown,bench_tx_latency_cycles,9
-d2d_adapter_linkdown,cell_area_um2,6475.66
-d2d_adapter_linkdown,core_area_um2,29054.9
-d2d_adapter_linkdown,die_area_um2,30576.6
-d2d_adapter_linkdown,excepted_endpoints,1056
-d2d_adapter_linkdown,exceptions,13
-d2d_adapter_linkdown,hold_slack_ns,0.008043
-d2d_adapter_linkdown,max_delays_ns,1
-d2d_adapter_linkdown,period_ns,1
-d2d_adapter_linkdown,power_mw,100.894
-d2d_adapter_linkdown,setup_slack_ns,0.062031
-d2d_adapter_linkdown,synth_cells,31844
-d2d_adapter_linkdown,timed_endpoints,42855
-d2d_adapter_linkdown,wire_length_um,387209
