@@ -266,7 +266,7 @@ Configuration requests and responses, and the register map, are given in the int
 Receive path
 ------------
 
-The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). A flit whose last byte lies in the second half of a link flit also waits until a beat of that half has been read, so that it never starts on a beat of the first half. The unpacker extracts a half's beats before the half is decided, and a rejected half restores the partial flit and the queues' write pointers as they stood after the last accepted half.
+The receiver checks each half's CRC and header, sorts flits into one queue per class, and drains them over the north bus. A flit starts north as soon as its beats are sure to follow on consecutive cycles, before every CRC that covers it is known. For a 68-byte flit that means its second beat is in the unpacker extract register or in its queue, and its third beat is in the unpacker align register or later (registers 5 and 6 of the latency table). A flit whose last byte lies in the second half of a link flit also waits until a beat of that half has been read, so that it never starts on a beat of the first half. The unpacker extracts a half's beats before the half is decided, and a rejected half restores the partial flit and the queues' write pointers as they stood after the last accepted half. The unpacker reads only a first half whose header gives a data flit with sequence number ``E``, and a second half whose own first half was accepted. Any other half is refused at its first beat, where the header and the decision on the first half are already known, so none of its payload goes north and no flit is aborted for it. The link flit that follows a lost one arrives ahead of ``E``, so no flit starts north from it.
 
 If a half is not accepted, every flit still missing bytes is taken with it, including a flit whose bytes so far lie only in accepted halves. Such a flit ends with ``rx_abort`` on its last beat if it has started north, and is removed from its queue otherwise. It is delivered again after the replay, starting from the partial flit saved after the last accepted half. The decision on a half travels with its last beat through registers 4 to 8, and the start rule above keeps a flit's last beat from reaching the output register ahead of the decision on every half that holds its bytes. A flit is never ended without abort before every half that holds its bytes is accepted.
 

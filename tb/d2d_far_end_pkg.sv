@@ -162,7 +162,9 @@ package d2d_far_end_pkg;
     int unsigned reject_id [$];
     longint reject_from [$];
     longint reject_until [$];
+    bit reject_unread [$];
     int rejected_halves;
+    int unread_halves;
 
     // far-end state in the cycle each peer flit started at the pins
     int start_state [longint];
@@ -229,6 +231,7 @@ package d2d_far_end_pkg;
       drained_at = -1;
       peer_first_raw_at = -1;
       rejected_halves = 0;
+      unread_halves = 0;
       state = STATE_DOWN;
       xnum = 4'($urandom);
       answer_active_init = 1;
@@ -1555,10 +1558,14 @@ package d2d_far_end_pkg;
       for (int half = 0; half < 2; half++) begin
         if (flit.rejected[half]) begin
           rejected_halves++;
+          unread_halves += int'(flit.unread[half]);
           foreach (flit.holds_id[half][index]) begin
             reject_id.push_back(flit.holds_id[half][index]);
             reject_from.push_back(flit.start_cycle);
             reject_until.push_back(-1);
+
+            // a flit that begins in a first half that was read can start north from that half
+            reject_unread.push_back(flit.unread[half] && !(half == 1 && !flit.unread[0] && flit.holds(flit.holds_id[half][index], 0)));
           end
         end
       end
@@ -1578,6 +1585,10 @@ package d2d_far_end_pkg;
         flit.accepted[1] = flit.accepted[0] && flit.action == ACT_NONE;
         flit.rejected[0] = !duplicate && !flit.accepted[0];
         flit.rejected[1] = !duplicate && !flit.accepted[1];
+
+        // the unpacker never reads a lost half, a first half out of sequence or a second half after a first half not accepted
+        flit.unread[0] = flit.rejected[0] && (flit.action == ACT_DROP || flit.seq != shadow_e);
+        flit.unread[1] = flit.rejected[1] && !flit.accepted[0];
       end
       if (flit.action == ACT_DROP) begin
         return;

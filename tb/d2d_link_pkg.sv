@@ -491,6 +491,7 @@ package d2d_link_pkg;
     int unsigned holds_id [2][$];
     bit accepted [2];
     bit rejected [2];
+    bit unread [2];
 
     function new();
       data = '0;
@@ -521,6 +522,15 @@ package d2d_link_pkg;
       if (holds_id[half].size() == 0 || holds_id[half][$] != id) begin
         holds_id[half].push_back(id);
       end
+    endfunction
+
+    function bit holds(int unsigned id, int half);
+      foreach (holds_id[half][index]) begin
+        if (holds_id[half][index] == id) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
   endclass
 

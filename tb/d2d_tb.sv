@@ -743,6 +743,24 @@ module d2d_tb;
     end
   endfunction
 
+  // no copy starts north from a half that the unpacker never reads
+  function automatic int unread_starts(string what, int first, bit judge);
+    int started;
+    started = 0;
+    for (int index = first; index < north.rx_id_log.size(); index++) begin
+      foreach (far.reject_id[record]) begin
+        if (far.reject_unread[record] && far.reject_id[record] == north.rx_id_log[index] && north.rx_start_log[index] >= far.reject_from[record] && (far.reject_until[record] < 0 || north.rx_start_log[index] < far.reject_until[record])) begin
+          started++;
+          if (judge) begin
+            fail($sformatf("%s: flit id %0d started north in cycle %0d from a half that was lost, out of sequence or behind a first half not accepted", what, north.rx_id_log[index], north.rx_start_log[index]));
+          end
+          break;
+        end
+      end
+    end
+    return started;
+  endfunction
+
   function automatic void check_aborts(string what);
     int aborted;
     int required;
@@ -799,8 +817,11 @@ module d2d_tb;
   endfunction
 
   function automatic void finish_run();
+    int unread;
     void'(north_to_far.settle_losses());
     void'(far_to_north.settle_losses());
+    unread = unread_starts(test, 0, 1);
+    $display("unread halves: %0d halves lost, out of sequence or behind a first half not accepted, %0d copies started north from them", far.unread_halves, unread);
     $display("link flits after link_up fell: last beat %0d cycles after, activation checks %0d with %0d init flits", late_beat_worst, far.activation_checks, far.activation_inits);
     if (mode_flit_samples == 0) begin
       $display("first mode flit after a write: no write timed");
@@ -942,9 +963,9 @@ module d2d_tb;
       down.clear_rules();
     end
     judge_copies(what, logged, required, aborted);
-    $display("%s: %0d copies started north from rejected halves, %0d ended with rx_abort", what, required, aborted);
+    $display("%s: %0d copies started north from rejected halves, %0d ended with rx_abort, %0d from halves never read", what, required, aborted, unread_starts(what, logged, 0));
 
-    // a drop need not start a copy, since the link flit after it can be rejected on the sequence number in its first beat
+    // a drop starts no copy, since the link flit after it is refused on the sequence number in its first beat
     if (far.reject_id.size() == records) begin
       fail($sformatf("%s: no rejected half held bytes of a flit, so the case was not reached", what));
     end
@@ -1216,7 +1237,7 @@ module d2d_tb;
       end
     end
     judge_copies(what, log_before, required, aborted);
-    $display("%s: %0d sequence errors, %0d copies started north from rejected halves, %0d ended with rx_abort", what, far.shadow_seq_errors - seq_before, required, aborted);
+    $display("%s: %0d sequence errors, %0d copies started north from rejected halves, %0d ended with rx_abort, %0d from halves never read", what, far.shadow_seq_errors - seq_before, required, aborted, unread_starts(what, log_before, 0));
     expect_counters(far.shadow_crc_errors - crc_before, far.shadow_seq_errors - seq_before, 0, what);
   endtask
 
