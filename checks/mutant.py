@@ -31,40 +31,29 @@ EDITS = {
         "      if (1'b1) begin\n        crc_running <= crc_full;"),
 }
 
-# numbers of the sign-off mutation draws at their current seeds: release 1.0's RTL, and the
-# link-down ECO's patched RTL, whose tx_packer numbers shift by one
-DRAWS = {
-    'release': {
-        22: 'packer_slot_index',
-        23: 'packer_lane_start',
-        25: 'packer_beat_reset',
-        93: 'link_none_requested',
-        96: 'framer_crc_load',
-        99: 'link_mode_wait',
-    },
-    'linkdown': {
-        23: 'packer_slot_index',
-        24: 'packer_lane_start',
-        26: 'packer_beat_reset',
-        93: 'link_none_requested',
-        96: 'framer_crc_load',
-    },
+# numbers of the sign-off mutation draw at its current seed on the current RTL
+MUTANTS = {
+    23: 'packer_slot_index',
+    24: 'packer_lane_start',
+    26: 'packer_beat_reset',
+    93: 'link_none_requested',
+    96: 'framer_crc_load',
+    99: 'link_mode_wait',
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('number', type=int)
-    parser.add_argument('--draw', choices=sorted(DRAWS), default='release')
     target = parser.add_mutually_exclusive_group(required=True)
     target.add_argument('--output', help='file to write the mutant to')
     target.add_argument('--folder', help='RTL folder whose file the mutant changes in place')
     parser.add_argument('--source', help='file to change in place of the one that the mutant names')
     args = parser.parse_args()
 
-    if args.number not in DRAWS[args.draw]:
-        sys.exit(f'mutant {args.number}: FAIL, not a mutant of the {args.draw} draw ({sorted(DRAWS[args.draw])})')
-    name = DRAWS[args.draw][args.number]
+    if args.number not in MUTANTS:
+        sys.exit(f'mutant {args.number}: FAIL, not a mutant of the draw ({sorted(MUTANTS)})')
+    name = MUTANTS[args.number]
     module, original, mutated = EDITS[name]
     if args.folder:
         source = Path(args.folder) / module

@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-from mutant import DRAWS
+from mutant import MUTANTS
 
 FIELDS = ['cycle', 'tx_ready', 'tx_cfg_ready', 'tx_credit', 'credit_reset', 'rx_valid', 'rx_data', 'rx_class',
           'rx_last', 'rx_abort', 'rx_cfg', 'retrain', 'phy_tx_valid', 'phy_tx_start', 'phy_tx_data']
@@ -86,7 +86,6 @@ def difference(reference, mutant):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('number', type=int)
-    parser.add_argument('--draw', choices=sorted(DRAWS), default='release')
     parser.add_argument('--reference', required=True, help='folder of the unmutated runs')
     parser.add_argument('--mutant', required=True, help='folder of the mutant runs')
     parser.add_argument('--runs', nargs='+', required=True)
@@ -94,12 +93,12 @@ def main():
     args = parser.parse_args()
 
     label = f'mutant_compare: mutant {args.number}'
-    if args.number not in DRAWS[args.draw]:
-        print(f'{label} FAIL, not a mutant of the {args.draw} draw')
+    if args.number not in MUTANTS:
+        print(f'{label} FAIL, not a mutant of the draw')
         sys.exit(2)
-    edit = DRAWS[args.draw][args.number]
+    edit = MUTANTS[args.number]
     idle_data = edit in IDLE_DATA_EDITS
-    print(f'{label} ({edit}) of the {args.draw} draw against the unmutated design, {len(args.runs)} runs')
+    print(f'{label} ({edit}) against the unmutated design, {len(args.runs)} runs')
 
     unreadable = []
     failed_runs = []
