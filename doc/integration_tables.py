@@ -249,7 +249,14 @@ def timing(sources):
                 text = sources.item("slack", f"{check}/{mode}/{corner}")
                 match = parse(rf"({NUMBER}) ns \(at least {NUMBER}\), (\S+) to (\S+)", text,
                               f"the {check} slack of {mode} {corner}")
-                slacks[mode, corner, check] = (1000 * float(match.group(1)), match.group(2), match.group(3))
+                # the item's text is rounded to five digits; the run's figure of the mode and corner is
+                # taken where it is the same slack, since it also counts the ports' checks
+                value = float(match.group(1))
+                figure = sources.report.get("figures", {}).get(f"{check}_slack_{mode}_{corner}_ns")
+                if isinstance(figure, (int, float)) and not isinstance(figure, bool) \
+                        and abs(figure - value) <= 0.5e-5:
+                    value = float(figure)
+                slacks[mode, corner, check] = (1000 * value, match.group(2), match.group(3))
 
     rows = [[mode, corner] + [signed_ps(slacks[mode, corner, check][0]) for check, _ in SLACK_CHECKS]
             for mode in MODES for corner in CORNERS.values()]
