@@ -150,6 +150,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,844
      - 139.21 x 208.71
+   * - 012
+     - 6fe5d38
+     - 4
+     - make signoff on a clean clone beside the locked limits' source: release 2.0 re-implemented from the RTL with the link-down fix, synthesized unit by unit (SIGNOFF PASS, and SIGNOFF PASS with --release)
+     - 0 (sign-off +79.4)
+     - 0
+     - sign-off +9.2
+     - 0
+     - 0
+     - 33,538
+     - 139.21 x 208.71
 
 Records
 -------
@@ -165,8 +176,11 @@ Records
 - `009: flow-to-sign-off correlation, repair cost and worst paths <009-closure.rst>`_
 - `010: link-down ECO of release 1.1 <010-linkdown-eco.rst>`_
 - `011: abort checks under injected link errors <011-abort-checks.rst>`_
+- `012: release 2.0, the link-down fix rolled in and the block re-implemented <012-release-2.0.rst>`_
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 99c5e9b. Its synthesized netlist has 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4. At 52% utilization and a 1.5 aspect the floorplan derives from that netlist a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 009 the constraints generate ``lclk`` on the PHY pin, and synthesis, which reads them, gives 31,899 cells from the same RTL, for the same outline. CI runs sign-off's coverage check. A later RTL change needs a reason from a report, a review or a failing test. Release 1.1 leaves that RTL as it is and carries its change as ``eco/rtl.patch``, which the link-down ECO applies to a copy (run 010).
+Release 2.0's RTL is frozen at commit 6fe5d38. The freeze of releases 1.0 and 1.1 at commit 99c5e9b was lifted because the ``modes`` run of the testbench fails on that RTL, with ``tx_valid`` high 16 cycles after ``link_up`` fell (run 010). Commit d0d92f6 rolls in the link-down fix that release 1.1 carried as a patch, and commit 6fe5d38 instantiates the kit's AO22 in the clock-mux wrapper (run 012). A later RTL change needs a reason from a report, a review or a failing test. CI runs sign-off's coverage check.
+
+The outline stays that of the first freeze. Its synthesized netlist had 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4, and at 52% utilization and a 1.5 aspect the floorplan derived from it a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 012 the floorplan holds the four-class core at that size, and release 2.0's netlist of 33,538 cells, synthesized unit by unit, starts placement on it at 52.59%.
