@@ -205,6 +205,19 @@ Before and after
 
 The cell count rose by 5.1% because the units are built apart, which the section on synthesis explains, and placement starts 0.5 points higher on the same outline. The SLVT share rose from 4.8% to 6.8%, well inside the 25% limit. Synthesis gave 3.1% against release 1.0's 2.0%, and repair added the rest. Flat synthesis of the same RTL and of two one-line edits gave 2.1 to 3.6%, so the share moves with the draw of the netlist. Func hold at FF is 1.7 ps below release 1.0's, for the reason given under Shift timing in the flow. Every other figure is at or better than release 1.0's.
 
+Earlier releases
+----------------
+
+After run 012 a clean clone of commit 48ccffc, outside the locked limits' source, ran ``make signoff NUM_CORES=8 SIGNOFF_CORES=8`` in 27 minutes, as the release table of the README gives it for releases 1.0 and 1.1. Both final DEFs and release 1.0's synthesized netlist are byte for byte those of run 011.
+
+.. code-block:: text
+
+   SIGNOFF PASS d2d_adapter: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF OPEN d2d_adapter_linkdown (not signed off): 29 passed; open: equiv; not applicable: lock, antenna, levels, faults
+   check-own: PASS (both layouts)
+
+Release 1.0's own commit b94483b was not built again in this run.
+
 Not run or open
 ---------------
 
