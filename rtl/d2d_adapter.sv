@@ -122,6 +122,7 @@ module d2d_adapter #(
   ) u_link_ctrl (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .mode              (mode),
     .link_active       (link_active),
     .link_init         (link_init),
@@ -225,6 +226,7 @@ module d2d_adapter #(
   ) u_tx_packer (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .mode            (mode),
     .link_active     (link_active),
     .link_init       (link_init),
@@ -284,6 +286,7 @@ module d2d_adapter #(
   ) u_tx_framer (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .mode              (mode),
     .link_active       (link_active),
     .link_clear        (link_clear),
@@ -348,6 +351,7 @@ module d2d_adapter #(
   tx_phy_if u_tx_phy_if (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .port_enable (port_enable),
     .out_valid   (out_valid),
     .out_start   (out_start),
@@ -367,6 +371,7 @@ module d2d_adapter #(
   rx_phy_if u_rx_phy_if (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .phy_rx_data (phy_rx_data),
     .phy_rx_valid(phy_rx_valid),
     .phy_rx_start(phy_rx_start),
@@ -389,6 +394,7 @@ module d2d_adapter #(
   rx_checker u_rx_checker (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .link_clear        (link_clear),
     .mode              (mode),
     .link_active       (link_active),
@@ -437,6 +443,7 @@ module d2d_adapter #(
   ) u_rx_unpacker (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .link_clear      (link_clear),
     .mode            (mode),
     .beat_valid      (checked_valid),
@@ -524,6 +531,7 @@ module d2d_adapter #(
   ) u_rx_north (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .port_enable       (port_enable),
     .link_clear        (link_clear),
     .link_active       (link_active),

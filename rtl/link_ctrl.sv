@@ -5,6 +5,7 @@ module link_ctrl
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // link state and mode
   output logic [1:0]  mode,

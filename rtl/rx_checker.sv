@@ -3,6 +3,7 @@ module rx_checker
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         link_clear,
   input  logic [1:0]   mode,
   input  logic         link_active,

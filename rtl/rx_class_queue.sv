@@ -135,26 +135,39 @@ module rx_class_queue
   assign c_start_slot = c_start_now;
   assign empty = head_pointer == write_pointer;
 
-  // a read of the entry written in the same cycle takes the beat from the bypass instead
+  // a read of the entry written in the same cycle takes the beat from the bypass instead, and
+  // leaves the regfiles' read port idle
+  logic memory_read;
+
   assign bypass_hit = read_enable && write_enable && read_address == write_pointer[5:0];
+  assign memory_read = read_enable && !bypass_hit;
 
-  // regfile slices, one per 8 bytes of the beat
+  // regfile slices, one per 8 bytes of the beat, with the write and read clocks gated apart
   for (genvar slice = 0; slice < 4; slice++) begin : gen_slice
-    logic slice_clk;
+    logic write_clk;
+    logic read_clk;
 
-    clock_gate u_clock_gate (
+    clock_gate u_write_gate (
       .clk        (clk),
-      .enable     (write_enable || read_enable),
+      .enable     (write_enable),
       .test_enable(scan_en),
-      .gated_clk  (slice_clk)
+      .gated_clk  (write_clk)
+    );
+
+    clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (memory_read),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
     );
 
     regfile_64x64 u_regfile (
-      .clk          (slice_clk),
+      .write_clk    (write_clk),
       .write        (write_enable),
       .write_address(write_pointer[5:0]),
       .write_data   (write_data[64 * slice +: 64]),
-      .read         (read_enable),
+      .read_clk     (read_clk),
+      .read         (memory_read),
       .read_address (read_address),
       .read_data    (read_data[64 * slice +: 64])
     );

@@ -5,6 +5,7 @@ module rx_north
 ) (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  logic              port_enable,
   input  logic              link_clear,
   input  logic              link_active,

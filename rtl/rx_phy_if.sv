@@ -1,6 +1,7 @@
 module rx_phy_if (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic [255:0] phy_rx_data,
   input  logic         phy_rx_valid,
   input  logic         phy_rx_start,

@@ -5,6 +5,7 @@ module rx_unpacker
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  logic            link_clear,
   input  logic [1:0]      mode,
 

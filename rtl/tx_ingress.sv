@@ -189,21 +189,30 @@ module tx_ingress
     end
   end
 
-  logic queue_clock;
+  logic queue_write_clock;
+  logic queue_read_clock;
 
-  clock_gate u_queue_gate (
+  clock_gate u_write_gate (
     .clk        (clk),
-    .enable     (queue_write || queue_read),
+    .enable     (queue_write),
     .test_enable(scan_en),
-    .gated_clk  (queue_clock)
+    .gated_clk  (queue_write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (queue_read),
+    .test_enable(scan_en),
+    .gated_clk  (queue_read_clock)
   );
 
   for (genvar slice = 0; slice < 4; slice++) begin : gen_queue
     regfile_64x64 u_queue (
-      .clk          (queue_clock),
+      .write_clk    (queue_write_clock),
       .write        (queue_write),
       .write_address(write_pointer),
       .write_data   (input_data[64 * slice +: 64]),
+      .read_clk     (queue_read_clock),
       .read         (queue_read),
       .read_address (read_pointer),
       .read_data    (queue_data[64 * slice +: 64])

@@ -5,6 +5,7 @@ module tx_packer
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
   input  logic [1:0]             mode,
   input  logic                   link_active,
   input  logic                   link_init,

@@ -1,6 +1,7 @@
 module tx_phy_if (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         port_enable,
 
   input  logic         out_valid,
