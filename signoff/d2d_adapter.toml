@@ -52,6 +52,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, and functional mode holds the test controls low"
 
+# power at the workload from release 2.1, with the fixed per-macro figures included
+[[goal]]
+figure = "power_mw"
+max = 93.0
+
 # outline at the RTL freeze, from the frozen netlist at 52% utilization and a 1.5 aspect
 [[goal]]
 figure = "core_width_um"
