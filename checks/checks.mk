@@ -137,3 +137,70 @@ check-clock-tree: checks/clock_tree.tcl constraints/func.sdc constraints/shift.s
 	done; \
 	test -z "$$failed" || { echo "clock_tree: FAIL in$$failed on $(CLOCK_TREE_ODB)"; exit 1; }; \
 	echo "clock_tree: PASS on $(CLOCK_TREE_ODB)"
+
+# power of the latest layout at the typical corner with its parasitics, on the workload run of the
+# bench and on an idle window at the end of that run; the cells' roles come from the stage databases
+POWER_WORK := build/power
+POWER_LAYOUT ?= $(patsubst %/,%,$(dir $(firstword $(wildcard $(ECO_RESULTS)/6_final.v $(RESULTS)/6_final.v))))
+POWER_STAGES ?= $(RESULTS)
+POWER_REPORT ?= $(POWER_WORK)/power_window.txt
+POWER_WINDOW_CYCLES ?= 256
+POWER_BARS ?=
+POWER_MACRO_LIBS = $(filter %/fakeram_256x64.lib %/fakeregfile_64x64.lib,$(SYNTH_LIBS))
+POWER_BENCH_FILES := $(CHECK_PHY_MODEL) tb/d2d_link_pkg.sv tb/d2d_far_end_pkg.sv tb/d2d_north_pkg.sv tb/d2d_tb.sv
+POWER_SIM_FILES = $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_BENCH_FILES) checks/power_window.sv
+POWER_ROLE_STAGES = synth=$(POWER_STAGES)/1_synth.odb floorplan=$(POWER_STAGES)/2_floorplan.odb \
+                    place=$(POWER_STAGES)/3_place.odb cts=$(POWER_STAGES)/4_cts.odb grt=$(POWER_STAGES)/5_1_grt.odb \
+                    route=$(POWER_STAGES)/5_route.odb final=$(POWER_STAGES)/6_final.odb \
+                    $(if $(filter $(abspath $(POWER_STAGES)),$(abspath $(POWER_LAYOUT))),,eco=$(POWER_LAYOUT)/6_final.odb)
+POWER_ARGS = --layout $(POWER_LAYOUT) --design $(DESIGN_NAME) $(addprefix --stage ,$(POWER_ROLE_STAGES)) \
+             --synth-netlist $(POWER_STAGES)/1_2_yosys.v --limits signoff/$(DESIGN_NAME).limits.toml \
+             $(addprefix --lef ,$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)) \
+             $(addprefix --lib ,$(CORNER_LIBS_typical)) $(addprefix --macro-lib ,$(POWER_MACRO_LIBS)) \
+             --timer '$(PNR_RUN)' --vcd-options='$(POWER_VCD_OPTIONS)' \
+             --period-ns $(BENCH_PERIOD_NS) --window-cycles $(POWER_WINDOW_CYCLES) --wall $(CHECK_WALL)
+
+.PHONY: power-window power-window-bad
+
+power-window: $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_BENCH_FILES) checks/power_window.sv checks/power_window.py \
+              checks/power_window.tcl flow/cell_roles.py flow/cell_roles.tcl
+	@test -n "$(POWER_LAYOUT)" || { echo "power_window: FAIL, no final layout in $(ECO_RESULTS) or $(RESULTS)"; exit 1; }
+	@mkdir -p $(POWER_WORK)
+	@$(PYTHON) checks/power_window.py $(POWER_ARGS) --work $(POWER_WORK) --report $(POWER_REPORT) \
+	  $(addprefix --sim-file ,$(POWER_SIM_FILES)) \
+	  --sim-build '$(call power_sim_build,$(POWER_WORK)/sim/files.f,power_window_tb,$(POWER_WORK)/sim/obj,$(NUM_CORES))' \
+	  --sim-run '$(call power_sim_run,$(POWER_WORK)/sim/obj,power_window_tb)' \
+	  --bench-args '+test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)' $(POWER_BARS)
+
+# Bad inputs on the dump of the last power-window run, each of which must fail the check for its
+# own reason: a window that ends 64 cycles after the run, and the dump without the net on the read
+# clock of one ingress regfile
+POWER_BAD_WORK := $(POWER_WORK)/bad
+POWER_BAD_MACRO ?= u_tx_ingress.gen_queue[0].u_queue.u_macro
+POWER_BAD_PIN ?= rclk
+
+power-window-bad: checks/power_window.py checks/power_window.tcl
+	@test -f $(POWER_WORK)/workload.vcd -a -f $(POWER_WORK)/sim/workload.log -a -f $(POWER_WORK)/roles/nets.txt || \
+	  { echo "power_window_bad: FAIL, no dump of a power-window run in $(POWER_WORK)"; exit 1; }
+	@mkdir -p $(POWER_BAD_WORK)
+	@net=$$(awk -F'\t' '{gsub(/\\/, "")} $$1 == "pin" && $$2 == "$(POWER_BAD_MACRO)" && $$3 == "$(POWER_BAD_PIN)" {print $$5}' \
+	  $(POWER_WORK)/roles/nets.txt); \
+	code=$$(awk '$$1 == "$$var" && $$5 == "'"$$net"'" {print $$4}' $(POWER_WORK)/workload.vcd); \
+	test -n "$$net" -a "$$(echo $$code | wc -w)" -eq 1 -a "$$(awk '$$1 == "$$var" && $$4 == "'"$$code"'"' $(POWER_WORK)/workload.vcd | wc -l)" -eq 1 || \
+	  { echo "power_window_bad: FAIL, no net of its own on $(POWER_BAD_MACRO) pin $(POWER_BAD_PIN) in the dump"; exit 1; }; \
+	awk -v code="$$code" 'defs && $$1 == "$$var" && $$4 == code {next} /^\$$enddefinitions/ {defs = 0} \
+	  !defs && (substr($$0, 2) == code || $$2 == code) {next} {print}' defs=1 $(POWER_WORK)/workload.vcd > $(POWER_BAD_WORK)/unpinned.vcd; \
+	failed=""; \
+	for case in late unpinned; do \
+	  if [ $$case = late ]; then options="--dump $(POWER_WORK)/workload.vcd --window-end -64"; expected="lies outside the dump"; \
+	  else options="--dump $(POWER_BAD_WORK)/unpinned.vcd"; expected="has no signal for $(POWER_BAD_MACRO) pin $(POWER_BAD_PIN)"; fi; \
+	  $(PYTHON) checks/power_window.py $(POWER_ARGS) --work $(POWER_BAD_WORK)/$$case --report $(POWER_BAD_WORK)/$$case.txt \
+	    --sim-log $(POWER_WORK)/sim/workload.log $$options > $(POWER_BAD_WORK)/$$case.log 2>&1; status=$$?; \
+	  verdict=$$(tail -n 1 $(POWER_BAD_WORK)/$$case.log); \
+	  echo "power_window_bad: $$case: exit $$status, $$verdict"; \
+	  if [ $$status -ne 1 ] || [ "$${verdict#power_window: FAIL, }" = "$$verdict" ] || ! echo "$$verdict" | grep -qF "$$expected"; then \
+	    failed="$$failed $$case"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "power_window_bad: FAIL, the check did not fail as expected on$$failed"; exit 1; }; \
+	echo "power_window_bad: PASS, the check failed on both bad inputs for the expected reason"

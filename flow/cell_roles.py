@@ -315,6 +315,7 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--instances", metavar="FILE")
     args = parser.parse_args()
 
     synthesized = read_netlist(args.netlist)
@@ -351,6 +352,13 @@ def main():
     unexpected = [label for label in counts if label not in ROLES + EXCLUDED]
     if unexpected:
         sys.exit(f"cell_roles: FAIL, unknown roles {unexpected}")
+
+    # role of each instance of the final layout, one line each
+    if args.instances:
+        with open(args.instances, "w") as listing:
+            for name, cell in final_cells.items():
+                listing.write(f"{name}\t{cell[0]}\t{role_of(name, cell)}\n")
+
     total_cells = sum(counts[label] for label in ROLES)
     total_area = sum(areas[label] for label in ROLES)
     out.write(f"cells of stage {final_label} by role, with filler, decap and macros listed below the totals and not counted in them\n\n")
