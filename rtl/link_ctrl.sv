@@ -239,8 +239,19 @@ module link_ctrl
   assign raw_cause = link_active && change_pending && mode == MODE_RAW && drained;
   assign retry_cause = link_active && change_pending && change_writer && mode != MODE_RAW && drained && far_drained;
 
+  // The link state, mode and counters hold while the link is active with link_up high and neither
+  // an init flit, a mode flit, a configuration request nor a counted event arrives
+  logic state_clock;
+
+  clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (reset || !link_active || !link_up || init_received || mode_received || request_take || crc_error || seq_error || replay_started || rx_queue_drop),
+    .test_enable(scan_en),
+    .gated_clk  (state_clock)
+  );
+
   // link state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset || !link_up) begin
       link_init <= 1'b0;
       link_active <= 1'b0;
@@ -255,7 +266,7 @@ module link_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset) begin
       link_clear <= 1'b0;
       exchange_number <= 4'd0;
@@ -282,7 +293,7 @@ module link_ctrl
   end
 
   // far exchange number
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset) begin
       far_number <= 4'd0;
       far_valid <= 1'b0;
@@ -297,7 +308,7 @@ module link_ctrl
   end
 
   // the received bit waits for the class queues to empty after the pipeline settles
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset || enter_init) begin
       queues_clear <= 1'b0;
     end
@@ -307,7 +318,7 @@ module link_ctrl
   end
 
   // a restart flit opens the new exchange, and cannot yet name its number
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset || link_rise) begin
       mismatch <= 1'b0;
       far_named_us <= 1'b0;
@@ -325,7 +336,7 @@ module link_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset || !link_up || enter_init) begin
       exchange_done <= 1'b0;
       activation_requested <= 1'b0;
@@ -344,7 +355,7 @@ module link_ctrl
   end
 
   // the timer stops at its last value until the next exchange
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset || enter_init) begin
       init_timer <= 12'd0;
     end
@@ -512,7 +523,7 @@ module link_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset) begin
       mode <= MODE_RETRY_256;
       mode_target <= MODE_RETRY_256;
@@ -521,7 +532,6 @@ module link_ctrl
       mode_requested <= 1'b0;
       fresh <= 1'b1;
       far_drained <= 1'b0;
-      tx_flush <= 1'b0;
     end
     else begin
       mode <= mode_next;
@@ -531,6 +541,16 @@ module link_ctrl
       mode_requested <= requested_next;
       fresh <= fresh_next;
       far_drained <= far_drained_next;
+    end
+  end
+
+  // an adoption can make the link active in the cycle after it, which closes the gate above, so the
+  // flush pulse stays on the root clock
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_flush <= 1'b0;
+    end
+    else begin
       tx_flush <= flush_next;
     end
   end
@@ -605,7 +625,7 @@ module link_ctrl
   assign drop_step = {1'b0, rx_queue_drop} + {1'b0, drop_event};
 
   // an event in the cycle of a clear is kept, so none is lost
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clock) begin
     if (reset) begin
       crc_errors <= 16'd0;
       seq_errors <= 16'd0;
@@ -651,17 +671,31 @@ module link_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       access_pending <= 1'b0;
+    end
+    else begin
+      access_pending <= request_take;
+    end
+  end
+
+  logic request_clock;
+
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (reset || request_take),
+    .test_enable(scan_en),
+    .gated_clk  (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (reset) begin
       response_error <= 1'b0;
       response_address <= 8'd0;
       response_write <= 1'b0;
     end
     else begin
-      access_pending <= request_take;
-      if (request_take) begin
-        response_error <= request_error;
-        response_address <= request_address;
-        response_write <= request_write;
-      end
+      response_error <= request_error;
+      response_address <= request_address;
+      response_write <= request_write;
     end
   end
 
@@ -685,16 +719,32 @@ module link_ctrl
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_response_valid <= 1'b0;
-      response_value <= 16'd0;
-      response_id <= 1'b0;
     end
     else if (access_pending) begin
       cfg_response_valid <= 1'b1;
-      response_value <= read_value;
-      response_id <= response_address == REG_ID;
     end
     else if (cfg_response_taken) begin
       cfg_response_valid <= 1'b0;
+    end
+  end
+
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk        (clk),
+    .enable     (reset || access_pending),
+    .test_enable(scan_en),
+    .gated_clk  (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (reset) begin
+      response_value <= 16'd0;
+      response_id <= 1'b0;
+    end
+    else begin
+      response_value <= read_value;
+      response_id <= response_address == REG_ID;
     end
   end
 

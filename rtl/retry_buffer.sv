@@ -49,15 +49,31 @@ module retry_buffer
   logic       ack_valid;
   logic [7:0] ack_value;
   logic       ack_nak;
+  logic       ack_clock;
 
   always_ff @(posedge clk) begin
     if (reset || link_clear) begin
       ack_valid <= 1'b0;
+    end
+    else begin
+      ack_valid <= far_ack_valid;
+    end
+  end
+
+  // the value and NAK are read only behind ack_valid
+  clock_gate u_ack_gate (
+    .clk        (clk),
+    .enable     (far_ack_valid || reset || link_clear),
+    .test_enable(scan_en),
+    .gated_clk  (ack_clock)
+  );
+
+  always_ff @(posedge ack_clock) begin
+    if (reset || link_clear) begin
       ack_value <= 8'd0;
       ack_nak <= 1'b0;
     end
     else begin
-      ack_valid <= far_ack_valid;
       ack_value <= far_ack;
       ack_nak <= far_nak;
     end
@@ -91,7 +107,18 @@ module retry_buffer
   assign nak_replay = ack_in_range && ack_nak && oldest_after != seq_next_after;
   assign timer_replay = replay_timer == 8'(REPLAY_TIMEOUT - 1) && outstanding != 6'd0 && !ack_frees && !nak_replay;
 
-  always_ff @(posedge clk) begin
+  // the window holds, and the timer is already 0, while no flit is outstanding, no replay runs and
+  // neither a link beat nor an acknowledgement arrives
+  logic window_clock;
+
+  clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || link_valid || ack_valid || replay_on || replay_started || outstanding != 6'd0),
+    .test_enable(scan_en),
+    .gated_clk  (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (reset || link_clear) begin
       seq_next <= 8'd0;
       seq_oldest <= 8'd0;
@@ -172,7 +199,16 @@ module retry_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (reset || (link_valid && link_replay) || read_busy),
+    .test_enable(scan_en),
+    .gated_clk  (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (reset) begin
       read_busy <= 1'b0;
       read_beat <= 3'd0;

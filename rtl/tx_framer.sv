@@ -92,16 +92,32 @@ module tx_framer
   localparam logic [15:0][15:0] SHIFT_MASKS = seed_masks(1'b0);
   localparam logic [15:0][15:0] UNSHIFT_MASKS = seed_masks(1'b1);
 
+  // init and mode flit payloads
   logic [23:0] init_info_q;
   logic [7:0]  mode_info_q;
+  logic        init_info_clock;
+  logic        mode_info_clock;
 
-  always_ff @(posedge clk) begin
-    if (init_request) begin
-      init_info_q <= init_info;
-    end
-    if (mode_request) begin
-      mode_info_q <= mode_info;
-    end
+  clock_gate u_init_info_gate (
+    .clk        (clk),
+    .enable     (init_request),
+    .test_enable(scan_en),
+    .gated_clk  (init_info_clock)
+  );
+
+  clock_gate u_mode_info_gate (
+    .clk        (clk),
+    .enable     (mode_request),
+    .test_enable(scan_en),
+    .gated_clk  (mode_info_clock)
+  );
+
+  always_ff @(posedge init_info_clock) begin
+    init_info_q <= init_info;
+  end
+
+  always_ff @(posedge mode_info_clock) begin
+    mode_info_q <= mode_info;
   end
 
   // bus register
@@ -111,25 +127,38 @@ module tx_framer
   logic         bus_replay;
   logic         bus_framed;
   logic [255:0] bus_data;
+  logic         bus_clock;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       bus_valid <= 1'b0;
+    end
+    else begin
+      bus_valid <= link_valid && !link_squash;
+    end
+  end
+
+  // the stages from here to the output register load only with a beat, and hold it otherwise
+  clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (link_valid || reset),
+    .test_enable(scan_en),
+    .gated_clk  (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
+    if (reset) begin
       bus_beat <= 3'd0;
       bus_kind <= KIND_DATA;
       bus_replay <= 1'b0;
       bus_framed <= 1'b0;
     end
     else begin
-      bus_valid <= link_valid && !link_squash;
       bus_beat <= link_beat;
       bus_kind <= link_kind;
       bus_replay <= link_replay;
       bus_framed <= link_framed;
     end
-  end
-
-  always_ff @(posedge clk) begin
     bus_data <= link_data;
   end
 
@@ -194,21 +223,36 @@ module tx_framer
 
   always_ff @(posedge clk) begin
     if (reset || link_clear) begin
+      nak_sent <= 1'b0;
+    end
+    else begin
+      nak_sent <= header1_sent && local_nak;
+    end
+  end
+
+  // opened on every H1 beat, a superset of header1_sent, so that the enable is one gate from the registers
+  logic sent_clock;
+
+  clock_gate u_sent_gate (
+    .clk        (clk),
+    .enable     ((bus_valid && bus_beat == 3'd4) || reset || link_clear),
+    .test_enable(scan_en),
+    .gated_clk  (sent_clock)
+  );
+
+  always_ff @(posedge sent_clock) begin
+    if (reset || link_clear) begin
       credit_class <= 2'd0;
       sent_ack <= 8'hFF;
       sent_count[0] <= 5'd0;
       sent_count[1] <= 5'd0;
       sent_count[2] <= 5'd0;
       sent_count[3] <= 5'd0;
-      nak_sent <= 1'b0;
     end
-    else begin
-      nak_sent <= header1_sent && local_nak;
-      if (header1_sent) begin
-        sent_ack <= local_ack;
-        sent_count[credit_class] <= credit_now;
-        credit_class <= (credit_class == 2'(NUM_CLASSES - 1)) ? 2'd0 : credit_class + 2'd1;
-      end
+    else if (header1_sent) begin
+      sent_ack <= local_ack;
+      sent_count[credit_class] <= credit_now;
+      credit_class <= (credit_class == 2'(NUM_CLASSES - 1)) ? 2'd0 : credit_class + 2'd1;
     end
   end
 
@@ -252,28 +296,40 @@ module tx_framer
   logic [255:0] partial_data;
   logic [15:0]  partial_crc;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_valid <= 1'b0;
-      partial_beat <= 3'd0;
-      partial_kind <= KIND_DATA;
-      partial_framed <= 1'b0;
-    end
-    else begin
-      partial_valid <= bus_valid && !(link_squash && link_beat >= 3'd1);
-      partial_beat <= bus_beat;
-      partial_kind <= kind_now;
-      partial_framed <= bus_framed;
-    end
-  end
-
-  logic [15:0] mux_crc;
+  logic [15:0]  mux_crc;
+  logic         partial_clock;
 
   for (genvar bit_out = 0; bit_out < 16; bit_out++) begin : gen_partial
     assign mux_crc[bit_out] = ^(mux_data & BEAT_MASKS[bit_out]);
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      partial_valid <= 1'b0;
+    end
+    else begin
+      partial_valid <= bus_valid && !(link_squash && link_beat >= 3'd1);
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (bus_valid || reset),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    if (reset) begin
+      partial_beat <= 3'd0;
+      partial_kind <= KIND_DATA;
+      partial_framed <= 1'b0;
+    end
+    else begin
+      partial_beat <= bus_beat;
+      partial_kind <= kind_now;
+      partial_framed <= bus_framed;
+    end
     partial_data <= mux_data;
     partial_crc <= mux_crc;
   end
@@ -295,30 +351,41 @@ module tx_framer
     assign crc_half[bit_out] = ^(crc_full & UNSHIFT_MASKS[bit_out]);
   end
 
+  logic out_clock;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      crc_running <= 16'd0;
       out_held <= 1'b0;
       out_start <= 1'b0;
-      out_beat <= 3'd0;
-      out_kind <= KIND_DATA;
       init_sent <= 1'b0;
       mode_sent <= 1'b0;
     end
     else begin
-      if (partial_valid) begin
-        crc_running <= crc_full;
-      end
       out_held <= partial_valid && !(link_squash && link_beat >= 3'd2);
       out_start <= partial_valid && partial_beat == 3'd0;
-      out_beat <= partial_beat;
-      out_kind <= partial_kind;
       init_sent <= out_held && out_beat == 3'd7 && out_kind == KIND_INIT;
       mode_sent <= out_held && out_beat == 3'd7 && out_kind == KIND_MODE;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (partial_valid || reset),
+    .test_enable(scan_en),
+    .gated_clk  (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    if (reset) begin
+      crc_running <= 16'd0;
+      out_beat <= 3'd0;
+      out_kind <= KIND_DATA;
+    end
+    else begin
+      crc_running <= crc_full;
+      out_beat <= partial_beat;
+      out_kind <= partial_kind;
+    end
     out_data <= partial_data;
     if (partial_framed && partial_beat[1:0] == 2'd3) begin
       out_data[255:240] <= crc_half;

@@ -160,7 +160,17 @@ module tx_ingress
   assign read_length_now = read_first ? flit_beats : read_length;
   assign read_last = {1'b0, read_count} == read_length_now - 4'd1;
 
-  always_ff @(posedge clk) begin
+  // the queue state moves only with a beat in the input register, the head or the queue
+  logic pointer_clock;
+
+  clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (reset || tx_flush || input_valid || head_valid || stored != 7'd0),
+    .test_enable(scan_en),
+    .gated_clk  (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     if (reset || tx_flush) begin
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
@@ -233,7 +243,17 @@ module tx_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // bypass and head_take wait on packer_take, so the gate opens on the registers behind them
+  logic beat_clock;
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (input_valid || head_valid),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
     if (bypass) begin
       beat_data <= input_data;
     end

@@ -353,42 +353,56 @@ module tx_packer
     end
   end
 
+  // write_moved is held_bytes outside a data slot, registered so that the clock gates below take
+  // it without the lane compare
+  logic write_moved;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_beat <= 2'd0;
       write_lane <= 5'd2;
+      write_moved <= 1'b0;
       flit_open <= 1'b0;
       discard <= 1'b0;
+    end
+    else begin
+      write_beat <= write_beat_next;
+      write_lane <= write_lane_next;
+      write_moved <= write_beat_next != 2'd0 || write_lane_next != 5'd2;
+      flit_open <= !clear_stream && open_after;
+
+      discard <= discard_next;
+    end
+  end
+
+  // outside a data slot and with no beat offered, the held beats change only while bytes are held
+  logic hold_clock;
+
+  clock_gate u_hold_gate (
+    .clk        (clk),
+    .enable     (reset || clear_stream || (mode_68 && (beat_valid || slot_busy || write_moved))),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    if (reset || clear_stream) begin
       hold_beat[0] <= '0;
       hold_beat[1] <= '0;
       hold_beat[2] <= '0;
       hold_tail <= '0;
     end
+    else if (pack_out) begin
+      hold_beat[0] <= hold_beat[1] | new_bytes[1];
+      hold_beat[1] <= hold_beat[2] | new_bytes[2];
+      hold_beat[2] <= {192'd0, hold_tail | new_bytes[3][63:0]};
+      hold_tail <= '0;
+    end
     else begin
-      write_beat <= write_beat_next;
-      write_lane <= write_lane_next;
-      flit_open <= !clear_stream && open_after;
-
-      discard <= discard_next;
-
-      if (clear_stream) begin
-        hold_beat[0] <= '0;
-        hold_beat[1] <= '0;
-        hold_beat[2] <= '0;
-        hold_tail <= '0;
-      end
-      else if (pack_out) begin
-        hold_beat[0] <= hold_beat[1] | new_bytes[1];
-        hold_beat[1] <= hold_beat[2] | new_bytes[2];
-        hold_beat[2] <= {192'd0, hold_tail | new_bytes[3][63:0]};
-        hold_tail <= '0;
-      end
-      else if (mode_68) begin
-        hold_beat[0] <= hold_beat[0] | new_bytes[0];
-        hold_beat[1] <= hold_beat[1] | new_bytes[1];
-        hold_beat[2] <= hold_beat[2] | new_bytes[2];
-        hold_tail <= hold_tail | new_bytes[3][63:0];
-      end
+      hold_beat[0] <= hold_beat[0] | new_bytes[0];
+      hold_beat[1] <= hold_beat[1] | new_bytes[1];
+      hold_beat[2] <= hold_beat[2] | new_bytes[2];
+      hold_tail <= hold_tail | new_bytes[3][63:0];
     end
   end
 
@@ -449,7 +463,17 @@ module tx_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a superset of data_beat_now, since link_data is read only behind a data beat
+  logic link_data_clock;
+
+  clock_gate u_link_data_gate (
+    .clk        (clk),
+    .enable     ((slot_busy && slot_data) || beat_valid || (mode_68 && write_moved)),
+    .test_enable(scan_en),
+    .gated_clk  (link_data_clock)
+  );
+
+  always_ff @(posedge link_data_clock) begin
     if (!data_beat_now) begin
       link_data <= '0;
     end
@@ -467,12 +491,33 @@ module tx_packer
   logic [5:0] held_count [4];
   logic [5:0] credit_pending [4];
   logic [4:0] far_count [4];
+  logic [3:0] pending_left;
+  logic       credit_busy;
+  logic       held_clock;
+  logic       credit_clock;
 
   assign beat_class = mode_68 ? beat_data[1:0] : beat_data[17:16];
+
+  clock_gate u_held_gate (
+    .clk        (clk),
+    .enable     (reset || tx_flush || flit_taken || first_arrives),
+    .test_enable(scan_en),
+    .gated_clk  (held_clock)
+  );
+
+  // the pending counts change only on a grant (the first active cycle or an H1 from the far end)
+  // or while a count is left, which credit_busy holds from the cycle before
+  clock_gate u_credit_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || far_ack_valid || (link_active && !active_seen) || credit_busy),
+    .test_enable(scan_en),
+    .gated_clk  (credit_clock)
+  );
 
   for (genvar class_index = 0; class_index < 4; class_index++) begin : gen_class
     logic [5:0] grant;
     logic [5:0] far_delta;
+    logic [5:0] pending_next;
 
     assign far_delta = {1'b0, far_credit_count - far_count[class_index]};
 
@@ -488,7 +533,7 @@ module tx_packer
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge held_clock) begin
       if (reset || tx_flush) begin
         held_count[class_index] <= 6'd0;
       end
@@ -499,13 +544,16 @@ module tx_packer
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign pending_next = credit_pending[class_index] - {5'd0, credit_pending[class_index] != 6'd0} + grant;
+    assign pending_left[class_index] = pending_next != 6'd0;
+
+    always_ff @(posedge credit_clock) begin
       if (reset || link_clear) begin
         credit_pending[class_index] <= 6'd0;
         far_count[class_index] <= 5'd0;
       end
       else begin
-        credit_pending[class_index] <= credit_pending[class_index] - {5'd0, credit_pending[class_index] != 6'd0} + grant;
+        credit_pending[class_index] <= pending_next;
         if (far_ack_valid && mode_retry && far_credit_class == 2'(class_index)) begin
           far_count[class_index] <= far_credit_count;
         end
@@ -521,6 +569,15 @@ module tx_packer
           tx_credit[class_index] <= credit_pending[class_index] != 6'd0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || link_clear) begin
+      credit_busy <= 1'b0;
+    end
+    else begin
+      credit_busy <= pending_left != 4'd0;
     end
   end
 

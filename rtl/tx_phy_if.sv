@@ -31,7 +31,17 @@ module tx_phy_if (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // tx_data holds its last beat while tx_valid is low
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (out_valid),
+    .test_enable(scan_en),
+    .gated_clk  (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     phy_tx_data <= out_data;
   end
 
