@@ -126,10 +126,23 @@ module rx_checker
       valid_2 <= beat_taken;
     end
     index_2 <= beat_index;
+    half_bad_2 <= beat_bad || (!half_opens && half_bad_2);
+  end
+
+  // beat and running CRC of a taken beat
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (beat_taken),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     // a missing beat carries zero payload
     data_2 <= beat_bad ? '0 : beat_data;
     crc_2 <= crc_beat;
-    half_bad_2 <= beat_bad || (!half_opens && half_bad_2);
   end
 
   // register 3: CRC compare, header decode and sequence check
@@ -211,7 +224,17 @@ module rx_checker
   assign control_good = (mode == MODE_RAW) ? link_flit_good : close_first && crc_pass;
   assign nak_request = retry_active && ((valid_2 && (index_2 == 3'd3 || index_2 == 3'd7) && !crc_pass) || (close_first && crc_pass && kind_3 == KIND_DATA && sequence_ahead != 8'd0 && !sequence_ahead[7]));
 
-  always_ff @(posedge clk) begin
+  // every change of the link state comes with a beat, a reset or a link clear
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || valid_2),
+    .test_enable(scan_en),
+    .gated_clk  (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (reset || link_clear) begin
       expected <= 8'd0;
       local_ack <= 8'hFF;
@@ -259,15 +282,32 @@ module rx_checker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (open_first) begin
-      kind_3 <= data_2[1:0];
-      sequence_3 <= data_2[9:2];
-      info_3 <= data_2[39:16];
-    end
-    if (open_second) begin
-      second_header_3 <= data_2[15:0];
-    end
+  // link headers
+  logic first_header_clk;
+  logic second_header_clk;
+
+  clock_gate u_first_header_gate (
+    .clk        (clk),
+    .enable     (open_first),
+    .test_enable(scan_en),
+    .gated_clk  (first_header_clk)
+  );
+
+  clock_gate u_second_header_gate (
+    .clk        (clk),
+    .enable     (open_second),
+    .test_enable(scan_en),
+    .gated_clk  (second_header_clk)
+  );
+
+  always_ff @(posedge first_header_clk) begin
+    kind_3 <= data_2[1:0];
+    sequence_3 <= data_2[9:2];
+    info_3 <= data_2[39:16];
+  end
+
+  always_ff @(posedge second_header_clk) begin
+    second_header_3 <= data_2[15:0];
   end
 
   // beats to the unpacker
@@ -287,6 +327,18 @@ module rx_checker
       out_held <= raw_active && raw_window;
     end
     out_index <= index_2;
+  end
+
+  logic out_data_clk;
+
+  clock_gate u_out_data_gate (
+    .clk        (clk),
+    .enable     (valid_2),
+    .test_enable(scan_en),
+    .gated_clk  (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
     out_data <= data_2;
   end
 
@@ -306,6 +358,21 @@ module rx_checker
       crc_error <= valid_2 && (index_2 == 3'd3 || index_2 == 3'd7) && !crc_pass && !raw_active && (link_active || link_init);
       seq_error <= retry_active && close_first && crc_pass && kind_3 == KIND_DATA && sequence_ahead != 8'd0 && !sequence_ahead[7];
     end
+  end
+
+  // The received fields load only at the end of a half, but their conditions wait for the CRC
+  // compare, too late for a gate enable. The gate opens on the last beat of either half, and the
+  // conditions stay inside.
+  logic fields_clk;
+
+  clock_gate u_fields_gate (
+    .clk        (clk),
+    .enable     (valid_2 && index_2[1:0] == 2'd3),
+    .test_enable(scan_en),
+    .gated_clk  (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (control_good) begin
       init_received_info <= info_3;
       mode_received_info <= info_3[7:0];

@@ -60,7 +60,17 @@ module rx_class_queue
   assign c_write_slot_next = c_write_enable ? next_slot(c_write_slot) : c_write_slot;
   assign flit_end_pointer_next = flit_end ? write_pointer_next : flit_end_pointer;
 
-  always_ff @(posedge clk) begin
+  // the write side holds in every cycle without one of these inputs
+  logic write_side_clk;
+
+  clock_gate u_write_side_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || half_restore || half_commit || write_enable || c_write_enable || flit_end),
+    .test_enable(scan_en),
+    .gated_clk  (write_side_clk)
+  );
+
+  always_ff @(posedge write_side_clk) begin
     if (reset) begin
       write_pointer <= 7'd0;
       saved_write_pointer <= 7'd0;
@@ -104,20 +114,36 @@ module rx_class_queue
   assign start_address_now = (done && done_abort) ? head_pointer : start_pointer;
   assign c_start_now = (done && done_abort) ? c_head_slot : c_start;
 
-  always_ff @(posedge clk) begin
+  // The head moves only at the end of a flit. The start moves on a launch as well, which the
+  // arbiter decides too late for a gate enable, so it stays on the clock.
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (reset || done),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (reset) begin
       head_pointer <= 7'd0;
-      start_pointer <= 7'd0;
       c_head_slot <= 5'd0;
+    end
+    else if (!done_abort) begin
+      head_pointer <= head_pointer + flit_beats;
+      if (short_flits) begin
+        c_head_slot <= next_slot(c_head_slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_pointer <= 7'd0;
       c_start <= 5'd0;
     end
     else begin
-      if (done && !done_abort) begin
-        head_pointer <= head_pointer + flit_beats;
-        if (short_flits) begin
-          c_head_slot <= next_slot(c_head_slot);
-        end
-      end
       if (launch) begin
         start_pointer <= start_address_now + flit_beats;
         if (short_flits) begin

@@ -281,9 +281,6 @@ module rx_north
     else begin
       output_valid <= beat_active || cfg_go;
     end
-    if (beat_active && bypass_hit[beat_class]) begin
-      bypass_beat <= bypass_data;
-    end
     if (cfg_go) begin
       output_source <= FROM_CFG;
     end
@@ -299,9 +296,35 @@ module rx_north
     output_class <= cfg_go ? 2'd0 : beat_class;
     output_last <= cfg_go || beat_last;
     output_slot <= busy ? current_slot : c_start_slot[pick];
-    if (cfg_go) begin
-      output_cfg <= cfg_response;
-    end
+  end
+
+  // The bypass beat is read only in the cycle after a bypass hit, which is decided too late for a
+  // gate enable. A hit comes only inside a flit, or on the first beat of a flit that became ready
+  // in the same cycle, because an older flit's first beat was written before. The gate therefore
+  // opens on busy or ready_valid.
+  logic bypass_clk;
+  logic cfg_clk;
+
+  clock_gate u_bypass_gate (
+    .clk        (clk),
+    .enable     (busy || ready_valid),
+    .test_enable(scan_en),
+    .gated_clk  (bypass_clk)
+  );
+
+  clock_gate u_cfg_gate (
+    .clk        (clk),
+    .enable     (cfg_go),
+    .test_enable(scan_en),
+    .gated_clk  (cfg_clk)
+  );
+
+  always_ff @(posedge bypass_clk) begin
+    bypass_beat <= bypass_data;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    output_cfg <= cfg_response;
   end
 
   assign c_read_slot = output_slot;
@@ -330,9 +353,22 @@ module rx_north
       rx_abort <= finish_valid && finish_abort;
       rx_cfg <= output_valid && output_source == FROM_CFG;
     end
-    rx_data <= output_data;
     rx_class <= output_class;
     rx_last <= output_last;
+  end
+
+  // rx_data changes only for a valid beat
+  logic rx_data_clk;
+
+  clock_gate u_rx_data_gate (
+    .clk        (clk),
+    .enable     (output_valid),
+    .test_enable(scan_en),
+    .gated_clk  (rx_data_clk)
+  );
+
+  always_ff @(posedge rx_data_clk) begin
+    rx_data <= output_data;
   end
 
   assign rx_valid = rx_valid_q && port_enable;
@@ -341,8 +377,16 @@ module rx_north
   // Flits that drain north before the exchange completes are not counted, because the far
   // end starts from the full pool with the queues empty.
   logic [3:0][4:0] credit_count;
+  logic            count_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (reset || finish_valid || link_clear || !link_active),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (reset) begin
       delivered_count <= '0;
       credit_count <= '0;
@@ -370,5 +414,19 @@ module rx_north
       rx_queues_empty <= (queue_empty | ~class_present) == 4'hF && !busy && !finish_valid;
     end
   end
+
+`ifndef SYNTHESIS
+  // assertions wait for the first reset, so a four-state start stays quiet until it has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // every bypass hit falls in a cycle in which the bypass beat's gate is open
+  north_bypass_gated: assert property (@(posedge clk) disable iff (!reset_seen || reset) (beat_active && bypass_hit[beat_class]) |-> (busy || ready_valid));
+`endif
 
 endmodule

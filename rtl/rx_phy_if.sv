@@ -25,9 +25,21 @@ module rx_phy_if (
     capture_link_up <= phy_link_up;
   end
 
-  // retime to the rising edge
-  always_ff @(posedge clk) begin
+  // retime to the rising edge, the data only with a valid beat
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (capture_valid),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     beat_data <= capture_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
       beat_start <= 1'b0;

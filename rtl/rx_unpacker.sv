@@ -73,6 +73,18 @@ module rx_unpacker
       held_4 <= beat_held;
     end
     index_4 <= beat_index;
+  end
+
+  logic data_4_clk;
+
+  clock_gate u_data_4_gate (
+    .clk        (clk),
+    .enable     (beat_valid && beat_stream),
+    .test_enable(scan_en),
+    .gated_clk  (data_4_clk)
+  );
+
+  always_ff @(posedge data_4_clk) begin
     data_4 <= beat_data;
   end
 
@@ -275,37 +287,66 @@ module rx_unpacker
     assign allocated_next[c] = allocated[c] + 6'(flit_starts && !header_drop && header_class == c);
   end
 
-  always_ff @(posedge clk) begin
+  // The live state moves with each streamed beat and the saved copy with each accepted half.
+  // half_end_4 is only ever set together with stream_4.
+  logic [3:0][5:0] restart_allocated;
+  logic            live_clk;
+  logic            saved_clk;
+
+  for (genvar c = 0; c < 4; c++) begin : gen_restart
+    assign restart_allocated[c] = saved_allocated[c] - 6'(saved_bytes != 7'd0 && !saved_drop && saved_class == 2'(c));
+  end
+
+  clock_gate u_live_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || stream_4),
+    .test_enable(scan_en),
+    .gated_clk  (live_clk)
+  );
+
+  clock_gate u_saved_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || (half_end_4 && accept_4)),
+    .test_enable(scan_en),
+    .gated_clk  (saved_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
     if (reset) begin
       flit_bytes <= 7'd0;
       flit_ready <= 1'b0;
-      saved_bytes <= 7'd0;
       allocated <= '0;
-      saved_allocated <= '0;
     end
     else if (link_clear) begin
       // drop the partial flit, keep the flits of accepted halves
       flit_bytes <= 7'd0;
       flit_ready <= 1'b0;
-      saved_bytes <= 7'd0;
-      for (int c = 0; c < 4; c++) begin
-        allocated[c] <= saved_allocated[c] - 6'(saved_bytes != 7'd0 && !saved_drop && saved_class == 2'(c));
-        saved_allocated[c] <= saved_allocated[c] - 6'(saved_bytes != 7'd0 && !saved_drop && saved_class == 2'(c));
-      end
+      allocated <= restart_allocated;
     end
     else if (rejected_now) begin
       flit_bytes <= saved_bytes;
       flit_ready <= 1'b0;
       allocated <= saved_allocated;
     end
-    else if (stream_4) begin
+    else begin
       flit_bytes <= flit_bytes_next;
       flit_ready <= flit_ready_next;
       allocated <= allocated_next;
-      if (half_end_4) begin
-        saved_bytes <= flit_bytes_next;
-        saved_allocated <= allocated_next;
-      end
+    end
+  end
+
+  always_ff @(posedge saved_clk) begin
+    if (reset) begin
+      saved_bytes <= 7'd0;
+      saved_allocated <= '0;
+    end
+    else if (link_clear) begin
+      saved_bytes <= 7'd0;
+      saved_allocated <= restart_allocated;
+    end
+    else begin
+      saved_bytes <= flit_bytes_next;
+      saved_allocated <= allocated_next;
     end
   end
 
@@ -364,6 +405,19 @@ module rx_unpacker
       half_end_5 <= half_end_4;
       ready_5 <= ready_now;
     end
+  end
+
+  // the rest of register 5 is read only together with stream_5
+  logic stage_5_clk;
+
+  clock_gate u_stage_5_gate (
+    .clk        (clk),
+    .enable     (stream_4),
+    .test_enable(scan_en),
+    .gated_clk  (stage_5_clk)
+  );
+
+  always_ff @(posedge stage_5_clk) begin
     accept_5 <= accept_4;
     data_5 <= short_flits ? rotated : long_beat;
     mask_5 <= (short_flits && in_flit) ? flit_bytes[4:0] : 5'd0;
@@ -402,15 +456,21 @@ module rx_unpacker
 
   assign rejected_5 = stream_5 && half_end_5 && !accept_5;
 
-  always_ff @(posedge clk) begin
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (stream_5),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     if (rejected_5) begin
       partial <= saved_partial;
     end
-    else if (stream_5) begin
+    else begin
       partial <= partial_next;
-      if (half_end_5) begin
-        saved_partial <= partial_next;
-      end
     end
   end
 
@@ -435,8 +495,6 @@ module rx_unpacker
       flit_end <= 4'd0;
       half_commit <= 1'b0;
       half_restore <= 1'b0;
-      completions <= '0;
-      dropped_in_half <= 2'd0;
     end
     else begin
       for (int c = 0; c < 4; c++) begin
@@ -447,19 +505,70 @@ module rx_unpacker
       half_commit <= stream_5 && half_end_5 && accept_5;
       half_restore <= rejected_5;
       ready_valid <= ready_5;
-      if (stream_5 && half_end_5) begin
-        completions <= '0;
-        dropped_in_half <= 2'd0;
-      end
-      else if (stream_5) begin
-        completions <= completions_next;
-        dropped_in_half <= dropped_next;
-      end
     end
-    write_data <= merged;
-    c_write_data <= third_merged_5 ? merged[31:0] : data_5[31:0];
-    half_completions <= completions_next;
     ready_class <= ready_class_5;
+  end
+
+  // flits completed and dropped in the current half
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (reset || link_clear || stream_5),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset || link_clear || half_end_5) begin
+      completions <= '0;
+      dropped_in_half <= 2'd0;
+    end
+    else begin
+      completions <= completions_next;
+      dropped_in_half <= dropped_next;
+    end
+  end
+
+  // queue write data, loaded only for a write
+  logic write_data_clk;
+  logic c_write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk        (clk),
+    .enable     (stream_5 && regular_5),
+    .test_enable(scan_en),
+    .gated_clk  (write_data_clk)
+  );
+
+  clock_gate u_c_write_data_gate (
+    .clk        (clk),
+    .enable     (stream_5 && third_5),
+    .test_enable(scan_en),
+    .gated_clk  (c_write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= merged;
+  end
+
+  always_ff @(posedge c_write_data_clk) begin
+    c_write_data <= third_merged_5 ? merged[31:0] : data_5[31:0];
+  end
+
+  // copies taken at each accepted half
+  logic accepted_clk;
+
+  clock_gate u_accepted_gate (
+    .clk        (clk),
+    .enable     (stream_5 && half_end_5 && accept_5),
+    .test_enable(scan_en),
+    .gated_clk  (accepted_clk)
+  );
+
+  always_ff @(posedge accepted_clk) begin
+    saved_partial <= partial_next;
+    half_completions <= completions_next;
   end
 
   // a dropped flit is counted once the half that ends it is accepted
