@@ -8,7 +8,7 @@ CHECKS_WORK := build/checks
 
 # wall time of one simulation or timing run in seconds; a run that is stopped fails
 CHECK_WALL ?= 900
-CHECK_OWN := check-reset-x check-reset-x-netlist check-scan check-vt check-clock-tree
+CHECK_OWN := check-reset-x check-reset-x-netlist check-scan check-vt check-clock-tree power-window macro-pulses
 CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv
 CHECK_PHY_MODEL := tb/d2d_phy_pkg.sv tb/d2d_phy_model.sv
 
@@ -145,7 +145,9 @@ POWER_LAYOUT ?= $(patsubst %/,%,$(dir $(firstword $(wildcard $(ECO_RESULTS)/6_fi
 POWER_STAGES ?= $(RESULTS)
 POWER_REPORT ?= $(POWER_WORK)/power_window.txt
 POWER_WINDOW_CYCLES ?= 256
-POWER_BARS ?=
+# the idle bar is half of release 2.0's controlled power in the same window, by this check (run 013)
+POWER_IDLE_RELEASE_MW := 15.212
+POWER_BARS ?= --max-idle-controlled-mw $(shell echo "scale=3; $(POWER_IDLE_RELEASE_MW) / 2" | bc) --no-pulse-without-access
 POWER_MACRO_LIBS = $(filter %/fakeram_256x64.lib %/fakeregfile_64x64.lib,$(SYNTH_LIBS))
 POWER_BENCH_FILES := $(CHECK_PHY_MODEL) tb/d2d_link_pkg.sv tb/d2d_far_end_pkg.sv tb/d2d_north_pkg.sv tb/d2d_tb.sv
 POWER_SIM_FILES = $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_BENCH_FILES) checks/power_window.sv

@@ -161,6 +161,28 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 33,538
      - 139.21 x 208.71
+   * - 013
+     - 6fe5d38
+     - 4
+     - make power-window on the layout of run 012: power baseline of release 2.0 at the workload and in an idle window
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 139.21 x 208.71
+   * - 014
+     - 8501662
+     - 4
+     - GDS and a whole sign-off outside the locked limits' folder: memory clocks gated by port (SIGNOFF FAIL on record alone, power 93.089 mW)
+     - 0 (sign-off +57.7)
+     - 0
+     - sign-off +7.0
+     - 0
+     - 0
+     - 33,817
+     - 139.21 x 208.71
 
 Records
 -------
@@ -177,6 +199,8 @@ Records
 - `010: link-down ECO of release 1.1 <010-linkdown-eco.rst>`_
 - `011: abort checks under injected link errors <011-abort-checks.rst>`_
 - `012: release 2.0, the link-down fix rolled in and the block re-implemented <012-release-2.0.rst>`_
+- `013: power baseline of release 2.0 <013-power-baseline.rst>`_
+- `014: memory clocks gated by port <014-memory-clocks.rst>`_
 
 RTL freeze
 ----------
