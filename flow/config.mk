@@ -88,11 +88,12 @@ export STAGE_REPORT_TCL = $(FLOW_SOURCE_DIR)/stage_report.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/post_cts.tcl
 
 # in ps, the unit of the first library. The flow's final hold lies within 1 ps of sign-off's and its
-# setup about 4 ps below, so the margins cover that residual and leave some 10 ps for timing at the
-# top, where a block's hold reads a few ps worse than alone.
+# setup about 4 ps below, so the hold margin covers that residual and leaves some 10 ps for timing at
+# the top, where a block's hold reads a few ps worse than alone. The setup margin holds release 2.0's
+# +79 ps, which the units resynthesized for clock gating no longer reached without repair (run 015).
 # The slew margin keeps the scan enable tree under the limit once it is routed
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 80
 export SLEW_MARGIN = 10
 export SCAN_ENABLE_PORT = scan_en
 
