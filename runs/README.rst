@@ -183,6 +183,28 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 33,817
      - 139.21 x 208.71
+   * - 015
+     - 04c1849
+     - 4
+     - GDS and a whole sign-off outside the locked limits' folder: register clock gates (SIGNOFF FAIL on record alone, power 88.628 mW)
+     - 0 (sign-off +42.9)
+     - 0
+     - sign-off +10.8
+     - 0
+     - 0
+     - 30,924
+     - 139.21 x 208.71
+   * - 016
+     - 04c1849
+     - 4
+     - GDS with the setup repair aimed at 80 ps, and make power-window
+     - 0 (layout +95.8)
+     - 0
+     - \-
+     - 0
+     - 0
+     - 30,924
+     - 139.21 x 208.71
 
 Records
 -------
@@ -201,6 +223,7 @@ Records
 - `012: release 2.0, the link-down fix rolled in and the block re-implemented <012-release-2.0.rst>`_
 - `013: power baseline of release 2.0 <013-power-baseline.rst>`_
 - `014: memory clocks gated by port <014-memory-clocks.rst>`_
+- `015 and 016: register clock gates and the setup aim <015-register-clock-gates.rst>`_
 
 RTL freeze
 ----------
