@@ -21,39 +21,42 @@ EDITS = {
         'link_ctrl.sv',
         'assign none_requested = !far_requested && !mode_requested;',
         'assign none_requested = !far_requested;'),
+    'packer_pack_out': (
+        'tx_packer.sv',
+        'assign pack_out = mode_68 && data_beat_now;',
+        "assign pack_out = mode_68 && 1'b0;"),
+    # outside the draw: the bad input of the equivalence proof, which the testbench catches
     'link_mode_wait': (
         'link_ctrl.sv',
         "mode_wait <= 6'd0;",
         "mode_wait <= 6'd32;"),
-    'framer_crc_load': (
-        'tx_framer.sv',
-        "      if (partial_valid) begin\n        crc_running <= crc_full;",
-        "      if (1'b1) begin\n        crc_running <= crc_full;"),
 }
 
 # numbers of the sign-off mutation draw at its current seed on the current RTL
 MUTANTS = {
-    23: 'packer_slot_index',
-    24: 'packer_lane_start',
-    26: 'packer_beat_reset',
+    24: 'packer_slot_index',
+    25: 'packer_lane_start',
+    28: 'packer_beat_reset',
     93: 'link_none_requested',
-    96: 'framer_crc_load',
-    99: 'link_mode_wait',
+    99: 'packer_pack_out',
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('number', type=int)
+    parser.add_argument('mutant', help='a number of the sign-off draw, or the name of an edit')
     target = parser.add_mutually_exclusive_group(required=True)
     target.add_argument('--output', help='file to write the mutant to')
     target.add_argument('--folder', help='RTL folder whose file the mutant changes in place')
     parser.add_argument('--source', help='file to change in place of the one that the mutant names')
     args = parser.parse_args()
 
-    if args.number not in MUTANTS:
-        sys.exit(f'mutant {args.number}: FAIL, not a mutant of the draw ({sorted(MUTANTS)})')
-    name = MUTANTS[args.number]
+    if args.mutant.isdigit() and int(args.mutant) in MUTANTS:
+        name = MUTANTS[int(args.mutant)]
+    elif args.mutant in EDITS:
+        name = args.mutant
+    else:
+        sys.exit(f'mutant {args.mutant}: FAIL, neither a mutant of the draw ({sorted(MUTANTS)}) nor an edit')
     module, original, mutated = EDITS[name]
     if args.folder:
         source = Path(args.folder) / module
@@ -66,7 +69,7 @@ def main():
     # the text must match exactly once, so that the copy holds this mutant and no other change
     count = text.count(original)
     if count != 1:
-        sys.exit(f'mutant {args.number}: FAIL, {source} holds "{original}" {count} times, not once')
+        sys.exit(f'mutant {args.mutant}: FAIL, {source} holds "{original}" {count} times, not once')
 
     # report the line that changes
     offset = next(index for index, (old, new) in enumerate(zip(original.split('\n'), mutated.split('\n'))) if old != new)
@@ -76,7 +79,7 @@ def main():
 
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text(text.replace(original, mutated))
-    print(f'mutant {args.number} ({name}): {source} line {line}: "{before}" becomes "{after}" in {output}')
+    print(f'mutant {args.mutant} ({name}): {source} line {line}: "{before}" becomes "{after}" in {output}')
 
 
 if __name__ == '__main__':

@@ -3,7 +3,7 @@ MUTANT_COMPARE_JOBS ?= 2
 MUTANT_COMPARE_WALL ?= 600
 
 # surviving mutants of the sign-off mutation draw (checks/mutant.py), and one that the bench catches
-MUTANT_COMPARE_SURVIVORS := 23 24 26 93 96
+MUTANT_COMPARE_SURVIVORS := 24 25 28 93
 MUTANT_COMPARE_CAUGHT := 99
 
 .PHONY: mutant-compare mutant-compare-caught mutant-compare-runs
