@@ -3,7 +3,10 @@
 PROOF_WORK ?= build/proof
 PROOF_THREADS ?= 4
 PROOF_WALL ?= 1200
-PROOF_RTL := rtl/d2d_pkg.sv rtl/link_ctrl.sv
+# The clock gate wrapper enters both sides as the ICG's latch and AND (PROOF_CLOCK_GATE): the bit-level
+# netlist would keep the kit cell from its Liberty view, and the reference would read its model
+PROOF_CLOCK_GATE := checks/proof_clock_gate.sv
+PROOF_RTL := rtl/d2d_pkg.sv $(PROOF_CLOCK_GATE) rtl/link_ctrl.sv
 
 # the first bit-level stage needs a library with an inverter, a buffer and a NAND, and maps nothing
 PROOF_LIBS = $(strip $(foreach lib,$(SYNTH_LIBS),$(if $(findstring _RVT_SS_,$(lib)),$(lib))))
@@ -17,47 +20,48 @@ proof_run = start=$$(date +%s.%N); \
   seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
   grep -h 'Found difference for\|Verdict:' $(1).out | sed 's/^.*\[eqcheck\] /  /'
 
-# arguments: mutant number, expected result (equivalent or different); eqcheck refuses a path
+# arguments: mutant number or edit name, expected result (equivalent or different); eqcheck refuses a path
 # through a symbolic link, so its runs go in the real folder
 define proof_mutant
-	@rm -rf $(PROOF_WORK)/mutant$(1)
-	@mkdir -p $(PROOF_WORK)/mutant$(1)/original $(PROOF_WORK)/mutant$(1)/mutant
-	@$(PYTHON) checks/mutant.py $(1) --output $(PROOF_WORK)/mutant$(1)/mutant/link_ctrl.sv
-	@$(proof_reference) -o $(PROOF_WORK)/mutant$(1)/original/reference.v $(PROOF_RTL) \
-	  > $(PROOF_WORK)/mutant$(1)/original/reference.log 2>&1 || \
-	  { tail -n 5 $(PROOF_WORK)/mutant$(1)/original/reference.log; echo "proof-mutant$(1): FAIL, no reference of the RTL"; exit 1; }
-	@$(proof_reference) -o $(PROOF_WORK)/mutant$(1)/mutant/reference.v rtl/d2d_pkg.sv $(PROOF_WORK)/mutant$(1)/mutant/link_ctrl.sv \
-	  > $(PROOF_WORK)/mutant$(1)/mutant/reference.log 2>&1 || \
-	  { tail -n 5 $(PROOF_WORK)/mutant$(1)/mutant/reference.log; echo "proof-mutant$(1): FAIL, no reference of the mutant"; exit 1; }
-	@PROOF_LIB_FILES="$(PROOF_LIBS)" PROOF_RTL_FILES="rtl/d2d_pkg.sv $(PROOF_WORK)/mutant$(1)/mutant/link_ctrl.sv" \
-	  PROOF_NETLIST=$(PROOF_WORK)/mutant$(1)/mutant/link_ctrl.gates.v PROOF_THREADS=$(PROOF_THREADS) NUM_CLASSES=$(NUM_CLASSES) \
-	  $(GATESYN) tools/proof_gates.tcl > $(PROOF_WORK)/mutant$(1)/mutant/gates.log 2>&1 && \
-	  test -s $(PROOF_WORK)/mutant$(1)/mutant/link_ctrl.gates.v || \
-	  { tail -n 5 $(PROOF_WORK)/mutant$(1)/mutant/gates.log; echo "proof-mutant$(1): FAIL, no gate netlist of the mutant"; exit 1; }
+	@rm -rf $(PROOF_WORK)/$(1)
+	@mkdir -p $(PROOF_WORK)/$(1)/original $(PROOF_WORK)/$(1)/mutant
+	@$(PYTHON) checks/mutant.py $(1) --output $(PROOF_WORK)/$(1)/mutant/link_ctrl.sv
+	@$(proof_reference) -o $(PROOF_WORK)/$(1)/original/reference.v $(PROOF_RTL) \
+	  > $(PROOF_WORK)/$(1)/original/reference.log 2>&1 || \
+	  { tail -n 5 $(PROOF_WORK)/$(1)/original/reference.log; echo "$@: FAIL, no reference of the RTL"; exit 1; }
+	@$(proof_reference) -o $(PROOF_WORK)/$(1)/mutant/reference.v rtl/d2d_pkg.sv $(PROOF_CLOCK_GATE) $(PROOF_WORK)/$(1)/mutant/link_ctrl.sv \
+	  > $(PROOF_WORK)/$(1)/mutant/reference.log 2>&1 || \
+	  { tail -n 5 $(PROOF_WORK)/$(1)/mutant/reference.log; echo "$@: FAIL, no reference of the mutant"; exit 1; }
+	@PROOF_LIB_FILES="$(PROOF_LIBS)" PROOF_RTL_FILES="rtl/d2d_pkg.sv $(PROOF_CLOCK_GATE) $(PROOF_WORK)/$(1)/mutant/link_ctrl.sv" \
+	  PROOF_NETLIST=$(PROOF_WORK)/$(1)/mutant/link_ctrl.gates.v PROOF_THREADS=$(PROOF_THREADS) NUM_CLASSES=$(NUM_CLASSES) \
+	  $(GATESYN) tools/proof_gates.tcl > $(PROOF_WORK)/$(1)/mutant/gates.log 2>&1 && \
+	  test -s $(PROOF_WORK)/$(1)/mutant/link_ctrl.gates.v || \
+	  { tail -n 5 $(PROOF_WORK)/$(1)/mutant/gates.log; echo "$@: FAIL, no gate netlist of the mutant"; exit 1; }
 	@for job in netlist reset; do \
-	  sed -e 's|@THREADS@|$(PROOF_THREADS)|' -e 's|@WALL@|$(PROOF_WALL)|' tools/proof_$$job.yaml > $(PROOF_WORK)/mutant$(1)/$$job.yaml; \
+	  sed -e 's|@THREADS@|$(PROOF_THREADS)|' -e 's|@WALL@|$(PROOF_WALL)|' tools/proof_$$job.yaml > $(PROOF_WORK)/$(1)/$$job.yaml; \
 	done
-	@cd -P $(PROOF_WORK)/mutant$(1) && $(call proof_run,netlist); \
+	@cd -P $(PROOF_WORK)/$(1) && $(call proof_run,netlist); \
 	  if [ $$status -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT' netlist.out; then \
-	    echo "proof-mutant$(1): FAIL, exit $$status after $$seconds s: the gate netlist is not proved equal to the mutant, see $$PWD/netlist.out"; \
+	    echo "$@: FAIL, exit $$status after $$seconds s: the gate netlist is not proved equal to the mutant, see $$PWD/netlist.out"; \
 	    exit 1; \
 	  fi; \
-	  echo "proof-mutant$(1): gate netlist equal to the mutant register by register ($$seconds s)"
-	@cd -P $(PROOF_WORK)/mutant$(1) && $(call proof_run,reset); \
+	  echo "$@: gate netlist equal to the mutant register by register ($$seconds s)"
+	@cd -P $(PROOF_WORK)/$(1) && $(call proof_run,reset); \
 	  case "$(2):$$status" in \
 	    equivalent:0) grep -q 'Verdict: EQUIVALENT' reset.out && \
-	      echo "proof-mutant$(1): PASS, proved equivalent to the unmutated link_ctrl from reset ($$seconds s)" ;; \
+	      echo "$@: PASS, proved equivalent to the unmutated link_ctrl from reset ($$seconds s)" ;; \
 	    different:1) grep -q 'Verdict: NOT-EQUIVALENT' reset.out && \
-	      echo "proof-mutant$(1): PASS, a counterexample as expected of this mutant ($$seconds s, trace $$PWD/difference.vcd)" ;; \
+	      echo "$@: PASS, a counterexample as expected of this mutant ($$seconds s, trace $$PWD/difference.vcd)" ;; \
 	    *) false ;; \
-	  esac || { echo "proof-mutant$(1): FAIL, exit $$status after $$seconds s where the mutant must be $(2), see $$PWD/reset.out"; exit 1; }
+	  esac || { echo "$@: FAIL, exit $$status after $$seconds s where the mutant must be $(2), see $$PWD/reset.out"; exit 1; }
 endef
 
-.PHONY: proof-mutant93 proof-mutant99
+.PHONY: proof-mutant93 proof-mode-wait
 
 proof-mutant93:
 	$(call proof_mutant,93,equivalent)
 
-# the bad input of the proof: this mutant is caught by the testbench, so the proof must fail on it
-proof-mutant99:
-	$(call proof_mutant,99,different)
+# the bad input of the proof: the testbench catches this edit of link_ctrl (the mode flit timer
+# starting at 32 after a write), so the proof must fail on it
+proof-mode-wait:
+	$(call proof_mutant,link_mode_wait,different)
