@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - A queued init flit starts only while the link is in init or active, and a queued mode flit only while it is active. A request that is dropped this way ends the link controller's wait for it.
      - ``modes`` (link-down phase at every offset around the flit in progress)
+   * - C1
+     - A reset in mid-traffic. The ports close while beats are still in the output registers, so ``rx_data`` and the PHY's ``tx_data`` take three more beats after their valids have fallen, none of which is ever sent with its valid high, against the interface description's first text that they hold the last beat sent.
+     - serious as written, no effect on a reader that follows the valid
+     - The interface description states that these data outputs have no defined value while their valids are low, as in release 2.0. The RTL is unchanged.
+     - ``make rtl-compare`` (data outputs differ from release 2.0 only with their valids low, in every cycle of the ten runs), ``reset``
+   * - C2
+     - The receive-queue read gate's enable is the read less the bypass hit, which passes the north path's arbiter, start address and a 6-bit compare with the write pointer, about 380 ps deeper than the combined gate of release 2.0 in the review's unplaced estimate.
+     - moderate
+     - Kept, because the bypass reads are most of the reads. The specification states the depth of the memory gates' enables. Sign-off timed the enable at +76.0 ps at SS in run 015, and the flow's setup repair aims at 80 ps from run 016.
+     - sign-off timing, ``make macro-pulses``
+   * - C3
+     - The ingress regfile gates' enables pass the packer's take, about 28 stages, against the specification's first text that enables come from registers or one or two levels of logic.
+     - minor
+     - The depth was already that of release 2.0's combined gate. The specification states the exception. Sign-off timed the write and read gate enables at +113.2 and +124.1 ps at SS in run 015.
+     - sign-off timing
+   * - C4
+     - The specification's list of register groups left on the root clock omits the north path's ready and committed counts (40 registers).
+     - minor
+     - Added to the list.
+     - synthesized netlist (registers whose clock does not come from a gate)
+   * - C5
+     - Not caused by the gating. After a rejected half, the last beats of the aborted flit are read from queue entries that were not written since reset, against the specification's rule that no memory is read before it is written.
+     - minor
+     - No change to the adapter, since the flit is aborted and its data discarded. The specification states the exception.
+     - the review's bench, with random memory contents at power-up. The testbench's ``errors`` and ``stream68`` runs abort such flits but do not look at their data

@@ -167,7 +167,7 @@ The PHY (``d2d_phy``) is a 72 x 24 um hard macro with every pin on its north fac
      - 1
      - launched 180 to 300 ps after the rising edge
 
-A link flit crosses the PHY as eight beats on consecutive cycles with ``tx_valid`` (or ``rx_valid``) high on each and ``tx_start`` (or ``rx_start``) high on the first. ``retrain`` asks the PHY to train the link again, and ``link_up`` falls at both ends while it does so. While ``tx_valid`` is low, ``tx_data`` holds the last beat that was sent.
+A link flit crosses the PHY as eight beats on consecutive cycles with ``tx_valid`` (or ``rx_valid``) high on each and ``tx_start`` (or ``rx_start``) high on the first. ``retrain`` asks the PHY to train the link again, and ``link_up`` falls at both ends while it does so. ``tx_data`` has no defined value while ``tx_valid`` is low.
 
 Transmit
 --------
@@ -181,7 +181,7 @@ A configuration request is one beat between flits. It is taken whatever ``tx_rea
 Receive
 -------
 
-A flit is sent north as consecutive beats with ``rx_valid`` high, ``rx_class`` constant and ``rx_last`` on the last beat. While ``rx_valid`` is low, ``rx_data`` holds the last beat that was sent, because its register is loaded only with a beat. ``rx_abort`` is high only together with ``rx_last``, and then the protocol layer discards the whole flit, which will be delivered again. Each flit is delivered exactly once without abort, whole and in order within its class. Flits of different classes are in no fixed order.
+A flit is sent north as consecutive beats with ``rx_valid`` high, ``rx_class`` constant and ``rx_last`` on the last beat. ``rx_data`` has no defined value while ``rx_valid`` is low. Its register is loaded only with a beat, so it mostly holds the last beat sent, but the beats in flight when the ports close for a reset are loaded too. ``rx_abort`` is high only together with ``rx_last``, and then the protocol layer discards the whole flit, which will be delivered again. Each flit is delivered exactly once without abort, whole and in order within its class. Flits of different classes are in no fixed order.
 
 The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset. A credit returned in cycle ``t`` can be spent by a flit that starts in cycle ``t + 1`` or later. An aborted flit spends its credit like any other, and the protocol layer returns it once it has discarded the flit. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
 

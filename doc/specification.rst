@@ -307,9 +307,9 @@ Clocking
 
 The PHY's ``lclk`` pin drives the clock mux beside it, which selects ``scan_clk`` when ``test_mode`` is high, and the tree is built from the mux output with super-low-threshold buffers and wires on M5 and above. The mux is a single AO22 cell on which each clock has one pin, and ``lclk`` is timed as a clock generated on the PHY pin from ``refclk``, so that the timers credit the common part of the tree to launch and capture alike. ``fwd_clk`` is tapped from the tree ahead of every clock gate, where its arrival at the port lies 30 ps after the mean arrival at the registers. In shift the port is data against that mean arrival, so the offset is its output hold.
 
-Every memory port is clocked only in cycles in which it is read or written. Each regfile's write clock is gated by a write and its read clock by a read, so the two ports never share a gate. A receive-queue read of the entry that is written in the same cycle takes its beat from the north path's bypass register, so the read gate stays shut for it. The retry SRAMs have one port each and share one gate, opened by a store or a replay read. The registers are clock-gated by group: a group of 8 bits or more that loads under one condition sits behind a gate opened by that condition, or by the valid that qualifies its data, and a reset, flush or ``link_clear`` that writes the group opens its gate too. A data register behind a valid holds its last value while nothing uses it, which is also seen at ``rx_data`` and at the PHY's ``tx_data`` while their valids are low. Left on the root clock are the falling-edge receive capture, whose valid arrives with its data, the ingress input register and the north credit counters, whose load conditions come from the north pins, the class queues' start pointers, which the arbiter moves late in the cycle, and groups under 8 bits. In an idle link, where only keep-alive flits pass, the memories and nearly all gated registers stand still.
+Every memory port is clocked only in cycles in which it is read or written. Each regfile's write clock is gated by a write and its read clock by a read, so the two ports never share a gate. A receive-queue read of the entry that is written in the same cycle takes its beat from the north path's bypass register, so the read gate stays shut for it. The retry SRAMs have one port each and share one gate, opened by a store or a replay read. The registers are clock-gated by group: a group of 8 bits or more that loads under one condition sits behind a gate opened by that condition, or by the valid that qualifies its data, and a reset, flush or ``link_clear`` that writes the group opens its gate too. A data register behind a valid holds its last value while nothing uses it. Left on the root clock are the falling-edge receive capture, whose valid arrives with its data, the ingress input register and the north credit counters, whose load conditions come from the north pins, the class queues' start pointers and the north path's ready and committed counts, which the arbiter moves late in the cycle, and groups under 8 bits. In an idle link, where only keep-alive flits pass, the memories and nearly all gated registers stand still.
 
-A gate latches its enable while the clock is low, so the enable must settle before the rising edge at the gate, which comes earlier than at the registers behind it by the tree below the gate. Enables are therefore taken from registers or from one or two levels of logic. Every gate takes ``scan_en`` as its test enable, so shift clocks every register. Each gated clock is a branch of the tree, balanced with the root's other branches, memory clock pins included.
+A gate latches its enable while the clock is low, so the enable must settle before the rising edge at the gate, which comes earlier than at the registers behind it by the tree below the gate. The register groups therefore take their enables from registers or from one or two levels of logic. The memory gates take the port's access itself, which is deeper: the receive-queue read gate's enable passes the north path's arbiter, start address and bypass compare, and the ingress gates' enables pass the packer's take. Their paths are timed like any other. Every gate takes ``scan_en`` as its test enable, so shift clocks every register. Each gated clock is a branch of the tree, balanced with the root's other branches, memory clock pins included.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,7 @@ The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 suppl
 Resets
 ------
 
-``rst_n`` is asynchronous and active low, and is synchronized to ``lclk`` for both assertion and release. The ports close one cycle before the logic enters reset and open one cycle after it leaves, so that no port takes a transfer while the logic behind it is in reset, and every port signal changes only on ``lclk`` edges. The timing at the ports and the minimum length of 8 ``lclk`` cycles are given in the interface description (Possumhaw-D2D interface, Reset at the ports). A reset clears every control register but the one that retimes ``link_up``, which follows the PHY pin through the reset so that the link controller never reads a fall of ``link_up`` as the reset ends. Data registers that load only with a valid beat are not cleared, and none is read before it is loaded. It sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared, and no memory is read before it is written.
+``rst_n`` is asynchronous and active low, and is synchronized to ``lclk`` for both assertion and release. The ports close one cycle before the logic enters reset and open one cycle after it leaves, so that no port takes a transfer while the logic behind it is in reset, and every port signal changes only on ``lclk`` edges. The timing at the ports and the minimum length of 8 ``lclk`` cycles are given in the interface description (Possumhaw-D2D interface, Reset at the ports). A reset clears every control register but the one that retimes ``link_up``, which follows the PHY pin through the reset so that the link controller never reads a fall of ``link_up`` as the reset ends. Data registers that load only with a valid beat are not cleared, and none is read before it is loaded. It sets the mode to retry-256, leaves no north credit, and asserts ``retrain`` as described under Link state. Memory contents are not cleared. A memory entry is read before it is written only for the last beats of a flit that is aborted after a rejected half, whose data the protocol layer discards.
 
 Latency
 -------
