@@ -228,6 +228,8 @@ Records
 RTL freeze
 ----------
 
-Release 2.0's RTL is frozen at commit 6fe5d38. The freeze of releases 1.0 and 1.1 at commit 99c5e9b was lifted because the ``modes`` run of the testbench fails on that RTL, with ``tx_valid`` high 16 cycles after ``link_up`` fell (run 010). Commit d0d92f6 rolls in the link-down fix that release 1.1 carried as a patch, and commit 6fe5d38 instantiates the kit's AO22 in the clock-mux wrapper (run 012). A later RTL change needs a reason from a report, a review or a failing test. CI runs sign-off's coverage check.
+Release 2.1's RTL is frozen at commit 04c1849. Release 2.0's freeze at commit 6fe5d38 was lifted for the power findings of run 013: at the workload the receive queues read back every beat they write in the same cycle, although the north path takes those beats from the bypass register, and in an idle link 11.9 of the 15.2 controlled milliwatts are the clock pins of 6,780 registers on the root clock and the tree that drives them. Commit 8501662 gates each regfile's write and read clocks apart and leaves the read port idle on a bypass read (run 014), and commits 86a113b and 04c1849 put the register groups of the transmit and receive units behind clock gates (run 015). The clocking change was reviewed by a reviewer who had no part in it (design review, rows C1 to C5), and its findings changed the documents, not the RTL.
 
-The outline stays that of the first freeze. Its synthesized netlist had 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4, and at 52% utilization and a 1.5 aspect the floorplan derived from it a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 012 the floorplan holds the four-class core at that size, and release 2.0's netlist of 33,538 cells, synthesized unit by unit, starts placement on it at 52.59%.
+Release 2.0's RTL was frozen at commit 6fe5d38. The freeze of releases 1.0 and 1.1 at commit 99c5e9b was lifted because the ``modes`` run of the testbench fails on that RTL, with ``tx_valid`` high 16 cycles after ``link_up`` fell (run 010). Commit d0d92f6 rolls in the link-down fix that release 1.1 carried as a patch, and commit 6fe5d38 instantiates the kit's AO22 in the clock-mux wrapper (run 012). A later RTL change needs a reason from a report, a review or a failing test. CI runs sign-off's coverage check.
+
+The outline stays that of the first freeze. Its synthesized netlist had 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4, and at 52% utilization and a 1.5 aspect the floorplan derived from it a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 012 the floorplan holds the four-class core at that size, and release 2.0's netlist of 33,538 cells, synthesized unit by unit, starts placement on it at 52.59%. Release 2.1's netlist of 30,924 cells, smaller because the gated registers lose their hold multiplexers, starts at 51.65%, inside the floorplan's 2-point tolerance.
