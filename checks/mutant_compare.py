@@ -10,10 +10,6 @@ FIELDS = ['cycle', 'tx_ready', 'tx_cfg_ready', 'tx_credit', 'credit_reset', 'rx_
           'rx_last', 'rx_abort', 'rx_cfg', 'retrain', 'phy_tx_valid', 'phy_tx_start', 'phy_tx_data']
 HEX_FIELDS = {'rx_data', 'phy_tx_data'}
 
-# Loading the running CRC in cycles without a valid beat may change the PHY's tx_data only while
-# tx_valid is low, where the specification gives tx_data no value. Every other difference fails.
-IDLE_DATA_EDITS = {'framer_crc_load'}
-
 
 class Unreadable(Exception):
     pass
@@ -97,13 +93,11 @@ def main():
         print(f'{label} FAIL, not a mutant of the draw')
         sys.exit(2)
     edit = MUTANTS[args.number]
-    idle_data = edit in IDLE_DATA_EDITS
     print(f'{label} ({edit}) against the unmutated design, {len(args.runs)} runs')
 
     unreadable = []
     failed_runs = []
     cycles = 0
-    allowed = {}
     differing = {}
     for run in args.runs:
         try:
@@ -130,22 +124,17 @@ def main():
             if not changed:
                 continue
             valid = reference[index][FIELDS.index('phy_tx_valid')] + '/' + mutant[index][FIELDS.index('phy_tx_valid')]
-            excused = idle_data and valid == '0/0' and all(item.startswith('phy_tx_data ') for item in changed)
-            if excused:
-                allowed[run] = allowed.get(run, 0) + 1
-            else:
-                differing[run] = differing.get(run, 0) + 1
+            differing[run] = differing.get(run, 0) + 1
             shown += 1
             if shown <= args.show:
                 if not any(item.startswith('phy_tx_valid ') for item in changed):
                     changed.append(f'phy_tx_valid {valid}')
-                print(f'  {run} cycle {index + 1}: {", ".join(changed)}' + (', allowed' if excused else ''))
+                print(f'  {run} cycle {index + 1}: {", ".join(changed)}')
         if shown > args.show:
             print(f'  {run}: {shown - args.show} more differing cycles not shown')
         if len(reference) != len(mutant):
             print(f'  {run}: {len(reference)} cycles unmutated, {len(mutant)} in the mutant')
-        print(f'  {run}: {len(reference)} cycles, {differing.get(run, 0) + allowed.get(run, 0)} differ'
-              + (f' ({allowed[run]} allowed)' if run in allowed else ''))
+        print(f'  {run}: {len(reference)} cycles, {differing.get(run, 0)} differ')
 
     if unreadable:
         print(f'{label} FAIL, no usable dump or run result for {" ".join(unreadable)}')
@@ -154,11 +143,7 @@ def main():
         print(f'{label} FAIL, failing runs: {len(failed_runs)}, outputs differ in {sum(differing.values())} cycles'
               + (f' ({", ".join(f"{run} {count}" for run, count in differing.items())})' if differing else ''))
         sys.exit(1)
-    if allowed:
-        print(f'{label} PASS, every run passes in both versions, and of {cycles} cycles {sum(allowed.values())} differ, '
-              f'only on phy_tx_data with phy_tx_valid low in both ({", ".join(f"{run} {count}" for run, count in allowed.items())})')
-    else:
-        print(f'{label} PASS, every run passes in both versions, and no output differs in {cycles} cycles')
+    print(f'{label} PASS, every run passes in both versions, and no output differs in {cycles} cycles')
 
 
 if __name__ == '__main__':
