@@ -276,7 +276,7 @@ integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the run, as in RUN=009"; exit 1; }
 	notes=$$(mktemp) && cp doc/integration.rst $$notes && \
 	  $(PYTHON) doc/integration_tables.py --signoff-run $(SIGNOFF_RUN) --handoff $(HANDOFF) \
-	    --clock-logs $(CLOCK_LOGS) --run $(RUN) --update $$notes && \
+	    --clock-logs $(CLOCK_LOGS) --power-window $(POWER_REPORT) --run $(RUN) --update $$notes && \
 	  $(PYTHON) doc/pin_map.py --def $(HANDOFF)/$(DESIGN_NAME).def --phy-lef $(HANDOFF)/d2d_phy.lef \
 	    --run $(RUN) --update $$notes && \
 	  cat $$notes > doc/integration.rst; status=$$?; rm -f $$notes; exit $$status

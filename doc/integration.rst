@@ -863,10 +863,15 @@ The run's 2,135.75 ns took 215.1 nJ.
 
 The workload is the testbench run ``workload``, which streams 256-byte flits at 32 GB/s in each direction. The figure is an estimate. The memories' power is what their typical-only Liberty views and the per-macro figures give (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64``), and the PHY's power is the PHY team's figure of 15 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
+The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. Its workload total lies within 0.5 mW of sign-off's figure above.
+
+.. begin idle power table
+.. end idle power table
+
 Test
 ----
 
-Scan is full, with 16 chains stitched by placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift needs ``test_mode`` high, which selects ``scan_clk`` for the whole tree, and ``scan_en`` high, which switches every flop to its scan input and opens the clock gates of the queues and the retry buffer. Shift runs at 100 MHz.
+Scan is full, with 16 chains stitched by placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift needs ``test_mode`` high, which selects ``scan_clk`` for the whole tree, and ``scan_en`` high, which switches every flop to its scan input and opens every clock gate. Shift runs at 100 MHz.
 
 .. list-table:: Scan chains, own scan check on the final layout's netlist (run 012)
    :header-rows: 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock-tree, port-register, timing, PHY-pin and power tables of d2d_adapter for the integration notes."""
+"""Clock-tree, port-register, timing, PHY-pin, power and idle power tables of d2d_adapter for the integration notes."""
 
 import argparse
 import csv
@@ -390,8 +390,57 @@ def power(sources):
     return lines + ["", f"The run's {duration:,.2f} ns took {energy:.1f} nJ."]
 
 
+IDLE_GROUPS = (("macro", "memories (Liberty)"), ("sequential", "sequential cells"),
+               ("combinational", "combinational cells"), ("clock network", "clock network"))
+
+
+def idle_power(sources):
+    report = sources.power_window
+    if report is None:
+        raise TableError("no report of the power check was given (--power-window)")
+    text = report.read_text()
+    layout = re.search(r"^written by checks/power_window\.py from the layout in (\S+),", text, re.M)
+    if not layout:
+        raise TableError(f"{report} does not name its layout")
+    def_file = Path(layout.group(1)) / "6_final.def"
+    handoff_def = sources.handoff / "d2d_adapter.def"
+    if sha256(def_file) != sha256(handoff_def):
+        raise TableError(f"{report} measured {def_file}, which is not the DEF of the hand-off views")
+    window = re.search(r"^idle window: cycles (\d+) to (\d+) \((\d+) cycles\)", text, re.M)
+    verdict = re.search(r"^power_window: PASS, workload (" + NUMBER + r") mW", text, re.M)
+    if not window or not verdict:
+        raise TableError(f"{report} gives no idle window or no passing verdict")
+    section = text.split("power by group at the typical corner, mW", 1)
+    if len(section) != 2:
+        raise TableError(f"{report} has no table of power by group")
+    values = {}
+    for line in section[1].split("\n\n", 1)[0].splitlines():
+        match = re.fullmatch(r"(.+?)\s+(" + NUMBER + r")\s+(" + NUMBER + r")", line.strip())
+        if match:
+            values[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    needed = [key for key, _ in IDLE_GROUPS] + ["leakage", "controlled (the timer's total)",
+                                                 "fixed per-macro figures of the limits", "total"]
+    missing = [key for key in needed if key not in values]
+    if missing:
+        raise TableError(f"{report} lacks the power groups {', '.join(missing)}")
+    rows = [[label, f"{values[key][0]:.1f} mW", f"{values[key][1]:.1f} mW"] for key, label in IDLE_GROUPS]
+    rows.append(["controlled by the block", f"{values['controlled (the timer' + chr(39) + 's total)'][0]:.1f} mW",
+                 f"{values['controlled (the timer' + chr(39) + 's total)'][1]:.1f} mW"])
+    rows.append(["fixed per-macro figures", f"{values['fixed per-macro figures of the limits'][0]:.1f} mW",
+                 f"{values['fixed per-macro figures of the limits'][1]:.1f} mW"])
+    rows.append(["total", f"{values['total'][0]:.1f} mW", f"{values['total'][1]:.1f} mW"])
+    first, last, length = window.groups()
+    lines = [sources.source(f"the power check's report ``{shown(report)}`` (``make power-window``) on the same "
+                            f"layout, on the testbench run ``workload`` and on its last {length} cycles "
+                            f"(cycles {first} to {last}), in which the link is idle"), ""]
+    lines += table("Power of one instance at the workload and in an idle link, func mode, TT",
+                   ["Group", "Workload", "Idle link"], rows)
+    return lines + ["", f"The memories' leakage, {values['leakage'][1]:.1f} mW of the idle link's "
+                    f"{values['controlled (the timer' + chr(39) + 's total)'][1]:.1f} mW, lies in the groups above."]
+
+
 TABLES = (("clock tree", clock_tree), ("port register", port_registers), ("timing", timing),
-          ("PHY pin", phy_pins), ("power", power))
+          ("PHY pin", phy_pins), ("power", power), ("idle power", idle_power))
 
 
 def region(name, body):
@@ -404,11 +453,13 @@ def main():
     parser.add_argument("--handoff", required=True, help="hand-off views of the same layout, with manifest.csv")
     parser.add_argument("--clock-logs", required=True, help="logs of the own clock-tree check on that layout")
     parser.add_argument("--run", help="run that made the layout, as named in runs/")
+    parser.add_argument("--power-window", help="report of the power check (make power-window) on that layout")
     parser.add_argument("--update", help="document whose generated tables are replaced")
     args = parser.parse_args()
 
     try:
         sources = Sources(args.signoff_run, args.handoff, args.clock_logs, args.run)
+        sources.power_window = Path(args.power_window) if args.power_window else None
     except (TableError, OSError) as error:
         print(f"integration_tables: every table refused: {error}", file=sys.stderr)
         return 1
