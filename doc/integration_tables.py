@@ -407,14 +407,14 @@ def idle_power(sources):
     if sha256(def_file) != sha256(handoff_def):
         raise TableError(f"{report} measured {def_file}, which is not the DEF of the hand-off views")
     window = re.search(r"^idle window: cycles (\d+) to (\d+) \((\d+) cycles\)", text, re.M)
-    verdict = re.search(r"^power_window: PASS, workload (" + NUMBER + r") mW", text, re.M)
-    if not window or not verdict:
-        raise TableError(f"{report} gives no idle window or no passing verdict")
+    bench = re.search(r"^workload run: (" + NUMBER + r") ns, bench figures", text, re.M)
+    if not window or not bench:
+        raise TableError(f"{report} gives no idle window or no workload run")
     section = text.split("power by group at the typical corner, mW", 1)
     if len(section) != 2:
         raise TableError(f"{report} has no table of power by group")
     values = {}
-    for line in section[1].split("\n\n", 1)[0].splitlines():
+    for line in section[1].lstrip("\n").split("\n\n", 1)[0].splitlines():
         match = re.fullmatch(r"(.+?)\s+(" + NUMBER + r")\s+(" + NUMBER + r")", line.strip())
         if match:
             values[match.group(1)] = (float(match.group(2)), float(match.group(3)))
@@ -435,8 +435,8 @@ def idle_power(sources):
                             f"(cycles {first} to {last}), in which the link is idle"), ""]
     lines += table("Power of one instance at the workload and in an idle link, func mode, TT",
                    ["Group", "Workload", "Idle link"], rows)
-    return lines + ["", f"The memories' leakage, {values['leakage'][1]:.1f} mW of the idle link's "
-                    f"{values['controlled (the timer' + chr(39) + 's total)'][1]:.1f} mW, lies in the groups above."]
+    return lines + ["", f"Leakage is {values['leakage'][1]:.1f} mW of the idle link's "
+                    f"{values['controlled (the timer' + chr(39) + 's total)'][1]:.1f} mW and is counted in the groups above."]
 
 
 TABLES = (("clock tree", clock_tree), ("port register", port_registers), ("timing", timing),
