@@ -205,6 +205,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 30,924
      - 139.21 x 208.71
+   * - 017
+     - 04c1849
+     - 4
+     - make signoff on a clean clone beside the locked limits' and testbench's source: release 2.1 with its memory and register clock gates (SIGNOFF PASS, and SIGNOFF PASS with --release)
+     - 0 (sign-off +107.4)
+     - 0
+     - sign-off +11.3
+     - 0
+     - 0
+     - 30,924
+     - 139.21 x 208.71
 
 Records
 -------
@@ -224,6 +235,7 @@ Records
 - `013: power baseline of release 2.0 <013-power-baseline.rst>`_
 - `014: memory clocks gated by port <014-memory-clocks.rst>`_
 - `015 and 016: register clock gates and the setup aim <015-register-clock-gates.rst>`_
+- `017: release 2.1, power recovery at the workload and in an idle link <017-release-2.1.rst>`_
 
 RTL freeze
 ----------
@@ -232,4 +244,4 @@ Release 2.1's RTL is frozen at commit 04c1849. Release 2.0's freeze at commit 6f
 
 Release 2.0's RTL was frozen at commit 6fe5d38. The freeze of releases 1.0 and 1.1 at commit 99c5e9b was lifted because the ``modes`` run of the testbench fails on that RTL, with ``tx_valid`` high 16 cycles after ``link_up`` fell (run 010). Commit d0d92f6 rolls in the link-down fix that release 1.1 carried as a patch, and commit 6fe5d38 instantiates the kit's AO22 in the clock-mux wrapper (run 012). A later RTL change needs a reason from a report, a review or a failing test. CI runs sign-off's coverage check.
 
-The outline stays that of the first freeze. Its synthesized netlist had 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4, and at 52% utilization and a 1.5 aspect the floorplan derived from it a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 012 the floorplan holds the four-class core at that size, and release 2.0's netlist of 33,538 cells, synthesized unit by unit, starts placement on it at 52.59%. Release 2.1's netlist of 30,924 cells, smaller because the gated registers lose their hold multiplexers, starts at 51.65%, inside the floorplan's 2-point tolerance.
+The outline stays that of the first freeze. Its synthesized netlist had 32,015 cells (sign-off size, run 007) with ``NUM_CLASSES`` = 4, and at 52% utilization and a 1.5 aspect the floorplan derived from it a core of 139.212 x 208.71 um (29,054.9 um2, aspect 1.4992, 52.06%) and, with the 2.16 um margin, a die of 143.532 x 213.03 um (30,576.6 um2). The sign-off configuration holds the outline as goals from run 008 on, and the locked limits hold the die area from run 009 on. From run 012 the floorplan holds the four-class core at that size, and release 2.0's netlist of 33,538 cells, synthesized unit by unit, starts placement on it at 52.59%. Release 2.1's netlist of 30,924 cells, smaller because the gated registers lose their hold multiplexers, starts at 51.70% (the plan estimated 51.65%), inside the floorplan's 2-point tolerance.
