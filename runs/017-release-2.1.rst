@@ -13,7 +13,7 @@ Run 017 is ``make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` 
                           check-own: PASS
    signoff run --release: SIGNOFF PASS d2d_adapter: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The lock check passed, so the testbench is the one held at release 2.0. The power goal of the block's configuration (``power_mw`` at most 93.0 mW) passed at 88.791 mW.
+The lock check passed, so the testbench is the one held at release 2.0. After the run, ``make power-window-bad`` in the same clone failed the power check on its two bad inputs as it must (a window beyond the end of the run, and the dump without one ingress regfile's read clock net), and ``make macro-pulses-bad`` failed the pulse check on release 2.0's RTL for pulses without access alone. The power goal of the block's configuration (``power_mw`` at most 93.0 mW) passed at 88.791 mW.
 
 Recovery
 --------
