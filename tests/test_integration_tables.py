@@ -119,12 +119,46 @@ def write_run(folder):
                 f"{label}  insertion 245.6 ps (u_ram/wclk) to 297.3 ps (u_q/CLK), skew 51.7 ps, "
                 f"widest leaf net 56 sinks\n"
                 f"{label} PASS\n")
+    write_power_window(folder, handoff)
     return signoff, handoff, clock
+
+
+POWER_WINDOW = """written by checks/power_window.py from the layout in {layout}, the dump workload.vcd and the run log workload.log
+
+idle window: cycles 1880 to 2135 (256 cycles), from 1879.000 to 2135.000 ns after the start of the run
+workload run: 2135.750 ns, bench figures stream_start_ns 270, stream_end_ns 1622, tx_gbps 32.000, rx_gbps 32.000
+
+power by group at the typical corner, mW
+
+group                                  workload  idle window
+-------------------------------------  --------  -----------
+internal                                 28.290        1.950
+switching                                 8.751        0.876
+leakage                                   3.132        3.141
+sequential                                8.570        1.387
+combinational                             7.520        0.125
+clock network                             3.308        1.357
+macro                                    20.777        3.098
+controlled (the timer's total)           40.173        5.967
+fixed per-macro figures of the limits    49.000       49.000
+total                                    89.173       54.967
+
+controlled power by unit (top-level instance path), mW
+"""
+
+
+def write_power_window(folder, handoff):
+    layout = folder / "layout"
+    layout.mkdir()
+    (layout / "6_final.def").write_text("DESIGN blk ;\n")
+    (handoff / "d2d_adapter.def").write_text("DESIGN blk ;\n")
+    (folder / "power_window.txt").write_text(POWER_WINDOW.format(layout=layout))
 
 
 def generate(signoff, handoff, clock, *extra):
     return subprocess.run([sys.executable, str(SCRIPT), "--signoff-run", str(signoff), "--handoff", str(handoff),
-                           "--clock-logs", str(clock), "--run", "009", *extra],
+                           "--clock-logs", str(clock), "--run", "009",
+                           "--power-window", str(signoff.parent / "power_window.txt"), *extra],
                           capture_output=True, text=True, timeout=60)
 
 
@@ -132,7 +166,8 @@ def test_tables_from_a_complete_run(tmp_path):
     result = generate(*write_run(tmp_path))
     assert result.returncode == 0, result.stderr
     for text in ("run 009", "commit 0123456", "``c4_eco/6_final.odb`` of 2026-01-01T00:00Z", "+66.9 ps",
-                 "245.6 to 297.3 ps", "278.4 ps", "SS (0.63 V, 100 C)", "+369.0 ps", "100.9 mW"):
+                 "245.6 to 297.3 ps", "278.4 ps", "SS (0.63 V, 100 C)", "+369.0 ps", "100.9 mW",
+                 "cycles 1880 to 2135", "6.0 mW", "55.0 mW"):
         assert text in result.stdout, text
 
 
@@ -168,6 +203,15 @@ def change_layout(signoff, handoff, clock):
     (handoff / "blk.gds").write_bytes(b"another layout")
 
 
+def power_window_of_another_layout(signoff, handoff, clock):
+    (signoff.parent / "layout" / "6_final.def").write_text("DESIGN other ;\n")
+
+
+def drop_idle_group(signoff, handoff, clock):
+    path = signoff.parent / "power_window.txt"
+    path.write_text("".join(line for line in path.read_text().splitlines(True) if not line.startswith("clock network")))
+
+
 @pytest.mark.parametrize("spoil, message", [
     (drop_slack_item, "timing table refused: the sign-off check 'slack' has no item 'hold/func/FF'"),
     (drop_power_figure, "power table refused: the sign-off report has no figure 'power_mw'"),
@@ -175,6 +219,8 @@ def change_layout(signoff, handoff, clock):
     (cut_report_line, "PHY pin table refused: cannot read the line"),
     (drop_clock_verdict, "clock tree table refused"),
     (change_layout, "every table refused"),
+    (power_window_of_another_layout, "idle power table refused"),
+    (drop_idle_group, "idle power table refused"),
 ])
 def test_missing_figure_refuses_the_table(tmp_path, spoil, message):
     sources = write_run(tmp_path)
@@ -188,7 +234,7 @@ def test_missing_figure_refuses_the_table(tmp_path, spoil, message):
 def test_refusal_leaves_the_document_alone(tmp_path):
     sources = write_run(tmp_path)
     notes = tmp_path / "notes.rst"
-    names = ("clock tree", "port register", "timing", "PHY pin", "power")
+    names = ("clock tree", "port register", "timing", "PHY pin", "power", "idle power")
     text = "Notes\n=====\n\n" + "".join(f".. begin {name} table\nold\n.. end {name} table\n\n" for name in names)
     notes.write_text(text)
 
