@@ -152,6 +152,7 @@ repair_design_helper
 # timing repair at both corners, then legal sites for the new cells
 source $::env(STAGE_REPORT_TCL)
 report_stage 4_1_cts_before_repair
+write_db $::env(RESULTS_DIR)/4_1_cts_before_repair.odb
 repair_timing_helper
 detailed_placement
 check_placement -verbose
