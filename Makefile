@@ -5,6 +5,17 @@ PYTHON ?= python3
 
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC ?= constraints/func.sdc
+
+# speed grade, by its link clock frequency in MHz; one layout is built for the faster grade and
+# signed off at both. The period of each grade is set in the functional constraints alone
+SPEED_GRADE ?= 1200
+SPEED_GRADES := 1000 1200
+export SPEED_GRADE
+LINK_PERIOD_NS := $(shell $(PYTHON) flow/speed_grade.py --sdc constraints/func.sdc --grade $(SPEED_GRADE) --period-ns)
+ifeq ($(LINK_PERIOD_NS),)
+$(error no link clock period for speed grade $(SPEED_GRADE))
+endif
+BENCH_PERIOD_NS := $(LINK_PERIOD_NS)
 PHY_LEF ?= views/d2d_phy.lef
 PHY_LIB_SLOW ?= views/d2d_phy_ss.lib
 PHY_LIB_TYPICAL ?= views/d2d_phy_tt.lib
@@ -63,7 +74,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place
 
 # synthesis; the input list is a prerequisite too, so a changed file list or view resynthesizes
-SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) $(PHY_LIB_SLOW) $(PHY_LEF) $(SYNTH_DONT_USE)
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) grade=$(SPEED_GRADE) $(PHY_LIB_SLOW) $(PHY_LEF) $(SYNTH_DONT_USE)
 $(SYNTH_DIR)/inputs.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@echo '$(SYNTH_INPUTS)' | cmp -s - $@ || echo '$(SYNTH_INPUTS)' > $@
@@ -209,7 +220,7 @@ views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl checks/handoff_views.py
 	cp $(VIEW_SOURCE)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
 	cp $(VIEW_SOURCE)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
 	cp $(VIEW_SOURCE)/6_final.def $(HANDOFF)/$(DESIGN_NAME).def
-	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
+	sed 's/\$$::env(SPEED_GRADE)/$(SPEED_GRADE)/' constraints/func.sdc > $(HANDOFF)/$(DESIGN_NAME)_func.sdc
 	cp $(PHY_LEF) $(PHY_LIB_SLOW) $(PHY_LIB_TYPICAL) $(PHY_LIB_FAST) $(HANDOFF)/
 	sed '/set_driving_cell/d' $(FLOW_SDC) > $(LOGS)/views_model.sdc
 	for corner in slow typical fast; do \
@@ -357,26 +368,37 @@ clean:
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)) \
 	       $(HANDOFF) $(FLOW_WORK)/images/final.png
 
-# sign-off: the checks that need only the sources, and the constraints and taps of the placed layout
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+# sign-off: the checks that need only the sources, and the constraints and taps of the placed layout,
+# at the grade that the layout is built for; the bench also runs at the other grade's period
+SIGNOFF_CONFIG_1000 := signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG_1200 := signoff/$(DESIGN_NAME)_1200.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(SPEED_GRADE))
 SIGNOFF_CORES ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff-function signoff-early test ci signoff
+.PHONY: signoff-function signoff-bench-other signoff-early test ci signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+OTHER_GRADE := $(firstword $(filter-out $(SPEED_GRADE),$(SPEED_GRADES)))
+
+signoff-bench-other:
+	signoff run $(SIGNOFF_CONFIG_$(OTHER_GRADE)) --only bench -j $(SIGNOFF_CORES) --out build/signoff/bench_$(OTHER_GRADE)
 
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# the whole sign-off: synthesis to the GDS, the ECO round and hand-off views, the sign-off command
-# and the own checks, which run even if sign-off fails
+# the whole sign-off: synthesis to the GDS at the faster grade, the ECO round and hand-off views, the
+# sign-off command at each grade, and the own checks, which run even if sign-off fails. The power and
+# pulse checks run at the 1.0 GHz grade, where their bars stand, and the clock tree check at both
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final eco views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME) || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME)_1200 || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1000) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) --no-print-directory check-own SPEED_GRADE=1000 || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree SPEED_GRADE=1200 CLOCK_WORK=$(CLOCK_WORK)_1200 || status=1; \
 	exit $$status
 
 # project tests that are not pytest's
@@ -386,7 +408,7 @@ test:
 # continuous integration: every step runs, and the target fails if any failed
 ci:
 	@failed=""; \
-	for step in signoff-function ci-flow equivalence signoff-early test; do \
+	for step in signoff-function signoff-bench-other ci-flow equivalence signoff-early test; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -1,8 +1,13 @@
+# speed grade
+# SPEED_GRADE names a grade by its link clock frequency in MHz, and this table gives its period in
+# ps. flow/speed_grade.py reads the same line for the testbench and the sign-off configurations
+set link_period [dict get {1000 1000 1200 833} $::env(SPEED_GRADE)]
+
 # reference and link clocks
 # The phy views model the pll as a zero-delay arc from refclk to lclk. lclk is a clock generated
 # on the phy pin, because the sign-off timer finds no common clock path across the macro's arc and
 # would otherwise give the tree no reconvergence credit (up to 33 ps at the slow corner)
-create_clock -name refclk -period 1000 [get_ports refclk]
+create_clock -name refclk -period $link_period [get_ports refclk]
 create_generated_clock -name lclk -source [get_ports refclk] -divide_by 1 [get_pins u_phy/lclk]
 
 # forwarded clock
@@ -66,7 +71,7 @@ set_input_delay -clock lclk 0 [get_ports rst_n]
 
 # rst_n is asynchronous and reaches only the reset synchronizer, so its path is bounded to one
 # period instead of being timed against lclk. The input delay above only gives the port a clock
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_n]
 
 # the synchronizer resolves any arrival of rst_n, so its hold check is removed
 set_false_path -hold -from [get_ports rst_n]

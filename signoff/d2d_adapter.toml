@@ -1,79 +1,17 @@
-include = ["signoff/d2d_adapter.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/d2d_adapter.limits.toml", "signoff/bumps.toml", "signoff/d2d_adapter_common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/results/asap7/d2d_adapter/c4/1_2_yosys.v"
-def = "build/flow/results/asap7/d2d_adapter/c4_eco/6_final.def"
-gds = "build/flow/results/asap7/d2d_adapter/c4_eco/6_final.gds"
-
-# the PHY black box, modelled by the testbench's PHY model
-[[macro]]
-name = "d2d_phy"
-lef = "views/d2d_phy.lef"
-lib = { slow = "views/d2d_phy_ss.lib", typical = "views/d2d_phy_tt.lib", fast = "views/d2d_phy_ff.lib" }
-model = ["tb/d2d_phy_pkg.sv", "tb/d2d_phy_model.sv"]
-
+# 1.0 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# port drivers and loads as the constraints set them
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 2.0
-
-# supply bumps from the floorplan, as the static drop is fed
-[[rebuilt]]
-committed = "signoff/bumps.toml"
-built = "build/flow/floorplan/c4/bumps.toml"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.sv"]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the block reset is asynchronous and enters only the two-stage reset synchronizer"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added after synthesis, and functional mode holds the test controls low"
-
 # power at the workload from release 2.1, with the fixed per-macro figures included
 [[goal]]
 figure = "power_mw"
 max = 93.0
-
-# outline at the RTL freeze, from the frozen netlist at 52% utilization and a 1.5 aspect
-[[goal]]
-figure = "core_width_um"
-min = 139.21
-max = 139.22
-
-[[goal]]
-figure = "core_height_um"
-min = 208.70
-max = 208.72
-
-[[goal]]
-figure = "die_width_um"
-min = 143.53
-max = 143.54
-
-[[goal]]
-figure = "die_height_um"
-min = 213.02
-max = 213.04
