@@ -341,6 +341,27 @@ worst-paths: flow/worst_paths.tcl
 	done; \
 	test -z "$$failed" || { echo "worst_paths: FAIL in$$failed"; exit 1; }
 
+# setup endpoints of one layout database at the slow corner under PATH_CLASSES_SLACK ps, read with the
+# functional constraints of SPEED_GRADE as the layout sessions read them, and grouped into path classes
+PATH_CLASSES_ODB ?= $(RESULTS)/5_1_grt.odb
+PATH_CLASSES_SLACK ?= 0
+PATH_CLASSES_NAME ?= $(basename $(notdir $(PATH_CLASSES_ODB)))_$(SPEED_GRADE)_$(PATH_CLASSES_SLACK)
+PATH_CLASSES_FILE = $(REPORTS)/path_classes_$(PATH_CLASSES_NAME)
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+.PHONY: path-classes
+path-classes: flow/path_classes.tcl flow/path_classes.py
+	mkdir -p $(REPORTS) $(LOGS)
+	rm -f $(PATH_CLASSES_FILE).txt $(PATH_CLASSES_FILE).rpt
+	PATH_CLASSES_ODB=$(PATH_CLASSES_ODB) PATH_CLASSES_SLACK=$(PATH_CLASSES_SLACK) PATH_CLASSES_OUT=$(PATH_CLASSES_FILE).txt \
+	  PATH_CLASSES_SDC=$(FLOW_SDC) PATH_CLASSES_LAYOUT_SDC=$(CURDIR)/tools/layout_constraints.tcl \
+	  PATH_CLASSES_LIB_FILES="$(CORNER_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=flow/parasitics.tcl \
+	  SCAN_ENABLE_PORT=$(call flow_setting,SCAN_ENABLE_PORT) FORWARDED_CLOCK_PORT=$(call flow_setting,FORWARDED_CLOCK_PORT) \
+	  FORWARDED_CLOCK_OFFSET=$(call flow_setting,FORWARDED_CLOCK_OFFSET) \
+	  $(PNR_RUN) flow/path_classes.tcl > $(LOGS)/path_classes_$(PATH_CLASSES_NAME).log 2>&1 || \
+	  { tail -5 $(LOGS)/path_classes_$(PATH_CLASSES_NAME).log; exit 1; }
+	$(PYTHON) flow/path_classes.py $(PATH_CLASSES_FILE).txt --out $(PATH_CLASSES_FILE).rpt
+
 # equivalence of the placed netlist with the RTL, in functional mode with the chains idle;
 # the proof runs in the real folder behind build/, with its inputs one folder below
 EQUIV_WALL ?= 1800
