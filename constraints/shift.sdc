@@ -5,7 +5,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
 # link clock
 # the phy still runs from refclk in shift and checks its transmit pins against lclk, so lclk is kept.
-# Without it the phy's clock pins are unclocked and its transmit pins unconstrained
+# Without it the phy's clock pins are unclocked and its transmit pins unconstrained. Shift is the same
+# at both speed grades, so lclk keeps the 1.0 GHz grade's period here
 create_clock -name lclk -period 1000 [get_ports refclk]
 
 set_clock_uncertainty -setup 30 [get_clocks {scan_clk lclk}]
@@ -46,14 +47,14 @@ set_output_delay {*}$shift_clock -min 0 $shift_outputs
 
 # phy interface
 # the transmit registers shift on scan_clk while the phy samples them on lclk. No data crosses while
-# the chains shift, so the path is only bounded to one link clock period, which func already meets
+# the chains shift, so the path is only bounded to 1 ns, which func meets at both grades
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks lclk]
 
 # the phy ignores what it samples in shift, so this crossing needs no hold check
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks lclk]
 
 # the receive capture registers shift on scan_clk while the phy launches on lclk. They take their
-# scan input in shift, so the receive data is only bounded to one link clock period
+# scan input in shift, so the receive data is only bounded to 1 ns
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks scan_clk]
 
 # nothing captures the receive data in shift, so this crossing needs no hold check
@@ -62,8 +63,9 @@ set_false_path -hold -from [get_clocks lclk] -to [get_clocks scan_clk]
 # reset
 set_input_delay -clock scan_clk 0 [get_ports rst_n]
 
-# rst_n is asynchronous and reaches only the reset synchronizer, so its path is bounded to 1 ns as in
-# func instead of being timed against scan_clk. The input delay above only gives the port a clock
+# rst_n is asynchronous and reaches only the reset synchronizer, so its path is bounded to 1 ns, the
+# longer of the two grades' bounds in func, instead of being timed against scan_clk. The input delay
+# above only gives the port a clock
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 
 # the synchronizer resolves any arrival of rst_n, so its hold check is removed

@@ -86,7 +86,7 @@ Ports
    * - ``refclk``
      - in
      - 1
-     - PHY reference clock, 1.0 GHz
+     - PHY reference clock, 1.0 GHz or 1.2 GHz by speed grade (Possumhaw-D2D specification, Speed grades)
    * - ``rst_n``
      - in
      - 1

@@ -1,7 +1,7 @@
 Possumhaw-D2D specification
 ===========================
 
-Possumhaw-D2D (``d2d_adapter``) is the die-to-die flit adapter of one compute-die link on the I/O die. The protocol layer abuts its north edge and the link PHY (``d2d_phy``) sits against its south edge. The adapter moves one 256-bit beat per cycle in each direction at 1.0 GHz, which is one 256-byte link flit every eight cycles, or 32 GB/s per direction. It is one flat block in ASAP7 with 24 SRAM macros at four receive classes and the PHY as a black box. The port list is given in the interface description (Possumhaw-D2D interface), which also states the outcome wherever two requests meet on one resource.
+Possumhaw-D2D (``d2d_adapter``) is the die-to-die flit adapter of one compute-die link on the I/O die. The protocol layer abuts its north edge and the link PHY (``d2d_phy``) sits against its south edge. The adapter moves one 256-bit beat per cycle in each direction, which is one 256-byte link flit every eight cycles. It is offered at two speed grades from one layout, 1.0 GHz with 32 GB/s per direction and 1.2 GHz with 38.4 GB/s. It is one flat block in ASAP7 with 24 SRAM macros at four receive classes and the PHY as a black box. The port list is given in the interface description (Possumhaw-D2D interface), which also states the outcome wherever two requests meet on one resource.
 
 Byte and bit order
 ------------------
@@ -300,7 +300,35 @@ The outline is derived from the synthesized netlist at 52% starting utilization 
      - north centre, beside the packer
      - 8.36 x 28 um each
 
-The west half of the core carries bytes 0-15 of every beat and the east half bytes 16-31, on both buses, and the north pins follow the same slicing with ``tx_data`` and ``rx_data`` interleaved by byte and the control pins and ``fwd_clk`` in the centre. ``refclk``, ``rst_n`` and the test pins sit on the south edge beside the PHY, and the east and west edges carry no signal. The class columns and the retry SRAMs take 196 um of the 208.7 um core height, which leaves the north I/O band and the gaps between stacked macros (72 nm between regfiles and 144 nm between SRAMs, the M4 spacing to their wide obstructions). At fewer classes the columns are shorter and the margin grows. Each 256-bit bus must cross the core's height inside one register stage (the bus register of both directions), because the latency budget has no stage to spare.
+The west half of the core carries bytes 0-15 of every beat and the east half bytes 16-31, on both buses, and the north pins follow the same slicing with ``tx_data`` and ``rx_data`` interleaved by byte and the control pins and ``fwd_clk`` in the centre. ``refclk``, ``rst_n`` and the test pins sit on the south edge beside the PHY, and the east and west edges carry no signal. The class columns and the retry SRAMs take 196 um of the 208.7 um core height, which leaves the north I/O band and the gaps between stacked macros (72 nm between regfiles and 144 nm between SRAMs, the M4 spacing to their wide obstructions). At fewer classes the columns are shorter and the margin grows. Each 256-bit bus must cross the core's height inside one register stage (the bus register of both directions), because the latency budget has no stage to spare. That stage has the full-cycle budget of the faster grade, 764 ps of path delay (Clocking).
+
+Speed grades
+------------
+
+One layout is offered at two speed grades, named by the link clock frequency in MHz. It is built at the period of the 1.2 GHz grade and signed off at both. Function, outline, pins, layers, the PHY's figures and every limit of this specification are the same at both grades. Every count of cycles (latencies, timers, time-outs and the reset length) is also the same, so these are shorter in time at 1.2 GHz.
+
+The functional constraints hold one table of link clock periods, and the environment variable ``SPEED_GRADE`` (1000 or 1200) selects the period of ``refclk``, from which ``lclk`` and ``fwd_clk`` are generated. A value outside the table stops the flow. Shift is the same at both grades: ``scan_clk`` runs at 100 MHz, and the shift constraints do not read the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPEED_GRADE``
+     - Link clock period
+     - Throughput per direction, 256-byte flits
+     - Throughput per direction, retry-68
+     - Power at the workload
+   * - 1000
+     - 1000 ps
+     - at least 32.0 GB/s
+     - 22.7 GB/s
+     - at most 93.0 mW
+   * - 1200
+     - 833 ps
+     - at least 38.4 GB/s
+     - 27.2 GB/s
+     - at most 96.7 mW
+
+Throughput is measured in the testbench's workload run, and retry-68 carries 68 bytes in three cycles (North flits). The power at the workload includes fixed per-macro figures of 2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY, 49.0 mW at four classes. The 1.0 GHz goal is that of release 2.1. The 1.2 GHz goal keeps the energy per byte from rising. Release 2.1 drew 88.8 mW at the workload (run 017), of which the design controls 39.8 mW. That share is scaled by 1.2 to 47.76 mW and the fixed 49.0 mW is added, which gives 96.76 mW, taken as 96.7 mW. The per-macro figures are taken as given at both grades, so the power and the static drop at 1.2 GHz are estimates on the same footing as at 1.0 GHz.
 
 Clocking
 --------
@@ -311,33 +339,82 @@ Every memory port is clocked only in cycles in which it is read or written. Each
 
 A gate latches its enable while the clock is low, so the enable must settle before the rising edge at the gate, which comes earlier than at the registers behind it by the tree below the gate. The register groups therefore take their enables from registers or from one or two levels of logic. The memory gates take the port's access itself, which is deeper: the receive-queue read gate's enable passes the north path's arbiter, start address and bypass compare, and the ingress gates' enables pass the packer's take. Their paths are timed like any other. Every gate takes ``scan_en`` as its test enable, so shift clocks every register. Each gated clock is a branch of the tree, balanced with the root's other branches, memory clock pins included.
 
+The tree's limits are the same at both grades: insertion from the PHY's ``lclk`` pin at most 350 ps at SS in functional mode, and skew at most 80 ps over all sinks, memory clock pins included. The budgets that the tree and the paths must meet are derived below at SS, with the sign-off derates of 5% on the block's cells and nets and 10% on the delays of the memories and the PHY, whose views are typical only or the same at every corner.
+
+Time is counted from a rising edge of ``lclk`` at the PHY pin. T is the link clock period, L the insertion from that pin to a register, and D the delay of a path inside the block, clock-to-output and setup included, with a memory's own delay counted at 1.10 instead of 1.05. Launch and capture share no clock path beyond the PHY pin on a path to or from the PHY, so the whole of L is derated there, late for a launch and early for a capture in setup, and the reverse in hold.
+
+The transmit output registers launch at L. With d their clock-to-output and wire to the PHY pin, the PHY's 60 ps of setup at the next edge and 30 ps of uncertainty need 1.05 (L + d) within T − 90 ps. Its 30 ps of hold at the same edge and 8 ps of uncertainty need 0.95 (L + d) of at least 38 ps at both grades.
+
+The PHY launches receive data 180 to 300 ps after an edge, which the derate widens to 162 to 330 ps. The falling-edge capture flops are clocked at T/2 + L. With s a capture flop's setup plus its wire from the PHY pin, and h its hold, the falling edge taken early must come after the latest launch, the setup uncertainty and s, at 360 ps + s. Taken late, it must come before the next edge's earliest launch less the hold uncertainty and h, at T + 154 ps − h. T/2 exceeds 360 ps by 140 ps at 1.0 GHz and by 56 ps at 1.2 GHz, so setup bounds L from below only where s exceeds that. The capture flops hand each beat to the rising-edge pipeline half a period later, which leaves T/2 − 30 ps.
+
+``fwd_clk`` reaches its port 30 ps after the mean arrival at the registers, and sign-off holds the port registers within 50 ps of their mean, taken here as the same. L therefore cancels on the north ports. An input arrives 400 ps after ``fwd_clk`` and can meet a port register clocked 80 ps ahead of ``fwd_clk``, which leaves T − 510 ps. An output leaves a port register clocked up to 20 ps after ``fwd_clk`` and must reach the pin 400 ps before the next edge, which leaves T − 450 ps.
+
+With B the tree below a clock gate, an enable launched on the rising edge has T − 30 ps less B. The gate of the receive retime register takes its enable from the falling-edge capture of the PHY's valid, so it has T/2 − 30 ps less B. Every other register-to-register path has T − 30 ps. On these paths the skew between launch and capture, and the derate of their clock branches below the point they share, also come off the figure. A hold check between rising edges compares one edge with itself and is the same at both grades. Only the hold checks that cross the falling edge, at the receive capture and the retime register behind it, change with the grade. Figures are rounded down to whole picoseconds.
+
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - Limit
-     - Derivation
-   * - insertion from the PHY ``lclk`` pin, functional mode
-     - 350 ps at SS
-     - the PHY transmit setup needs insertion L, clock-to-output and wire plus 60 ps within 970 ps, and the receive capture needs 500 ps + L before 1180 ps less its hold
-   * - skew over all sinks, memory clock pins included
-     - 80 ps
-     - the specification's limit
-   * - PHY receive capture
-     - inside 300 to 1180 ps
-     - the falling edge at 500 ps + L, so L may range over about 0 to 650 ps
-   * - north ports
-     - 400 ps input and output delay against ``fwd_clk``
-     - about 520 ps remain beside the pins after the port-register window of 50 ps and the 30 ps uncertainty
+     - Condition
+     - 1.0 GHz (1000 ps)
+     - 1.2 GHz (833 ps)
+   * - PHY transmit setup
+     - 1.05 (L + d) ≤ T − 90 ps
+     - L + d ≤ 866 ps
+     - L + d ≤ 707 ps
+   * - PHY transmit hold
+     - 0.95 (L + d) ≥ 38 ps
+     - L + d ≥ 40 ps
+     - L + d ≥ 40 ps
+   * - PHY receive capture, falling edge at T/2 + L
+     - early edge after 360 ps + s, late edge before T + 154 ps − h
+     - 500 ps + L within 360 ps + s to 1154 ps − h
+     - 416.5 ps + L within 360 ps + s to 987 ps − h
+   * - insertion allowed by the receive capture
+     - 0.95 L ≥ 360 ps + s − T/2, 1.05 L ≤ T/2 + 154 ps − h
+     - (s − 140 ps)/0.95 to 622 ps − h
+     - (s − 56 ps)/0.95 to 543 ps − h
+   * - half-cycle path from the capture flops into the rising-edge pipeline
+     - 1.05 D ≤ T/2 − 30 ps
+     - D ≤ 447 ps
+     - D ≤ 368 ps
+   * - north input, beside 400 ps of input delay
+     - 1.05 D ≤ T − 510 ps
+     - D ≤ 466 ps
+     - D ≤ 307 ps
+   * - north output, beside 400 ps of output delay
+     - 1.05 D ≤ T − 450 ps
+     - D ≤ 523 ps
+     - D ≤ 364 ps
+   * - clock-gate enable from a rising-edge register
+     - 1.05 D + B ≤ T − 30 ps
+     - D ≤ 923 ps − B
+     - D ≤ 764 ps − B
+   * - clock-gate enable of the receive retime register
+     - 1.05 D + B ≤ T/2 − 30 ps
+     - D ≤ 447 ps − B
+     - D ≤ 368 ps − B
+   * - register to register, full cycle
+     - 1.05 D ≤ T − 30 ps
+     - D ≤ 923 ps
+     - D ≤ 764 ps
+   * - insertion range
+     - the tightest bounds of the PHY rows
+     - above 40 ps − d and (s − 140 ps)/0.95, below 866 ps − d and 622 ps − h
+     - above 40 ps − d and (s − 56 ps)/0.95, below 707 ps − d and 543 ps − h
 
-The insertion limit binds the tree as ``lclk`` drives it. In shift the same tree is driven from the ``scan_clk`` port through the mux, and no path to or from the PHY is timed at the link rate, so the derivation above does not apply. The test clock's insertion from ``scan_clk`` is reported with the functional figures but has no limit of its own. Shift is bounded by the test-pin budget at 100 MHz, and the skew limit holds in both modes.
+At 1.2 GHz every full-cycle figure loses 159 ps of path delay and every half-cycle figure 79 ps. Of the path budgets, the north input binds at 1.2 GHz, because the 400 ps outside the block does not shrink with the period. It keeps 307 ps, which is 57 ps less than the north output, 61 ps less than the half-cycle path and 159 ps less than at 1.0 GHz. At 1.0 GHz the half-cycle path had the least time, 447 ps against 466 ps. The enable of the receive retime gate has less time only if the tree below that gate exceeds 61 ps.
+
+Of the insertion bounds, the receive capture hold binds at both grades. At 1.2 GHz it allows 543 ps − h, which is 193 ps − h above the limit of 350 ps (272 ps − h at 1.0 GHz). The transmit setup allows 707 ps − d, and binds first only if d exceeds h by more than 164 ps. As long as d stays under 357 ps and h under 193 ps, the limit of 350 ps therefore remains the bound on the tree at both grades.
+
+The insertion limit applies to the tree as ``lclk`` drives it. In shift the same tree is driven from the ``scan_clk`` port through the mux, and no path to or from the PHY is timed at the link rate, so the derivation above does not apply. The test clock's insertion from ``scan_clk`` is reported with the functional figures but has no limit of its own. Shift is bounded by the test-pin budget at 100 MHz at both grades, and the skew limit holds in both modes.
 
 The first routed layout gave 325.7 ps of insertion at SS in functional mode and 342.2 ps in shift, with 33.1 ps of skew at SS and 22.4 ps at FF, measured by the project's clock-tree check on the extracted layout. The register mean arrival at SS was 310.4 ps against 328.7 ps at the ``fwd_clk`` driver.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins (two M6 straps per net across each PHY supply pin), M7 stitches every 4 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY, its first pair of M8 straps 1 um above the opening. The macros and the PHY draw 44 mW (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. Both rails share each bump row, and the first row abuts the PHY opening along the whole of the PHY's face, because the PHY draws a third of the macro power from the straps above it. A drop that grows with current density and with the square of the bump pitch was expected at about 1.9% per rail. Sign-off measured 1.08% on VDD at the PHY and 1.20% on VSS at a class-queue regfile (sign-off run 006 on the layout of run 005). Signals stay on M1 to M7, and M8 and M9 carry supply only.
+The grid has M1 and M2 rails, M5 and M6 straps that reach the memories' M4 supply pins and the PHY's M5 pins (two M6 straps per net across each PHY supply pin), M7 stitches every 4 um, and an M8/M9 mesh of 1.6 um straps at an 8 um pitch with an opening over the PHY, its first pair of M8 straps 1 um above the opening. The macros and the PHY draw 49.0 mW at four classes (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY), about 1.7 W/mm2 over the core before the logic, at both speed grades. The static drop is computed from VDD and VSS bumps on M9 at a 40 um pitch per rail, each bump a 16 um pad fed at points 4 um apart on its straps. Both rails share each bump row, and the first row abuts the PHY opening along the whole of the PHY's face, because the PHY draws a third of the macro power from the straps above it. A drop that grows with current density and with the square of the bump pitch was expected at about 1.9% per rail. Sign-off measured 1.08% on VDD at the PHY and 1.20% on VSS at a class-queue regfile at 1.0 GHz (sign-off run 006 on the layout of run 005). The drop at 1.2 GHz rests on the same per-macro figures and is an estimate on the same footing (Speed grades). Signals stay on M1 to M7, and M8 and M9 carry supply only.
 
 Resets
 ------
@@ -347,7 +424,7 @@ Resets
 Latency
 -------
 
-Latency is counted from the cycle in which the beat holding a flit's last byte is presented at the adapter's input pins to the cycle in which the beat holding that byte is presented at its output pins. Without contention in the retry modes it is at most 9 cycles from the north pins to the PHY pins, and at most 10 cycles from the PHY pins to the north pins. Contention includes a link flit already started or queued ahead, a replay and a full window.
+Latency is counted in link clock cycles, from the cycle in which the beat holding a flit's last byte is presented at the adapter's input pins to the cycle in which the beat holding that byte is presented at its output pins. Without contention in the retry modes it is at most 9 cycles from the north pins to the PHY pins, and at most 10 cycles from the PHY pins to the north pins, at both speed grades. Contention includes a link flit already started or queued ahead, a replay and a full window.
 
 .. list-table::
    :header-rows: 1
