@@ -60,6 +60,20 @@ proc reads_input_port {inst} {
   return 0
 }
 
+# the clock gate that drives a flop's clock pin, or the root
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net == "NULL"} {
+    return root
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return root
+}
+
 set falling {}
 set rising {}
 foreach inst [$block getInsts] {
@@ -102,20 +116,53 @@ for {set strip 0} {$strip < $chains} {incr strip} {
   set strip_flops [lrange $rising $rising_taken [expr {$rising_taken + $rest - 1}]]
   incr rising_taken $rest
 
-  # up the west half of the strip and back down its east half
-  set middle [lindex [lindex $strip_flops [expr {[llength $strip_flops] / 2}]] 0]
-  set up {}
-  set down {}
+  # Each rising-edge flop is followed by the nearest flop behind the same clock gate, and the chain
+  # moves to another gate's flops only when none is left there. A hop between two gated branches
+  # sees the derate of both branches below their common point and takes a hold buffer.
+  set remaining [dict create]
   foreach flop $strip_flops {
-    if {[lindex $flop 0] < $middle} {
-      lappend up $flop
-    } else {
-      lappend down $flop
-    }
+    dict lappend remaining [clock_group [lindex $flop 2]] $flop
   }
-  set sequence [concat [lsort -integer -index 1 $first_flops] \
-                       [lsort -integer -index 1 $up] \
-                       [lsort -integer -decreasing -index 1 $down]]
+  set sequence [lsort -integer -index 1 $first_flops]
+  set group ""
+  if {[llength $sequence] > 0} {
+    lassign [lindex $sequence end] x y
+  } else {
+    set pin [[[$block findBTerm "scan_in\[$chain\]"] getBPins] getBBox]
+    set x [$pin xCenter]
+    set y [$pin yCenter]
+  }
+  while {[dict size $remaining] > 0} {
+    if {[dict exists $remaining $group]} {
+      set pools [list $group]
+    } else {
+      set pools [dict keys $remaining]
+    }
+    set best_distance ""
+    foreach pool $pools {
+      set index 0
+      foreach flop [dict get $remaining $pool] {
+        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_distance $distance
+          set best_pool $pool
+          set best_index $index
+        }
+        incr index
+      }
+    }
+    set flops [dict get $remaining $best_pool]
+    set flop [lindex $flops $best_index]
+    set flops [lreplace $flops $best_index $best_index]
+    if {[llength $flops] > 0} {
+      dict set remaining $best_pool $flops
+    } else {
+      dict unset remaining $best_pool
+    }
+    lappend sequence $flop
+    lassign $flop x y
+    set group $best_pool
+  }
   set insts {}
   foreach flop $sequence {
     lappend insts [lindex $flop 2]
