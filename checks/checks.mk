@@ -150,7 +150,9 @@ POWER_IDLE_RELEASE_MW := 15.212
 POWER_BARS ?= --max-idle-controlled-mw $(shell echo "scale=3; $(POWER_IDLE_RELEASE_MW) / 2" | bc) --no-pulse-without-access
 POWER_MACRO_LIBS = $(filter %/fakeram_256x64.lib %/fakeregfile_64x64.lib,$(SYNTH_LIBS))
 POWER_BENCH_FILES := $(CHECK_PHY_MODEL) tb/d2d_link_pkg.sv tb/d2d_far_end_pkg.sv tb/d2d_north_pkg.sv tb/d2d_tb.sv
-POWER_SIM_FILES = $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_BENCH_FILES) checks/power_window.sv
+# The bench comes ahead of the kit's cell models, whose timescale of 1ns/10ps would otherwise pass on
+# to it and round the 1.2 GHz grade's half period of 416.5 ps to 420 ps
+POWER_SIM_FILES = $(POWER_BENCH_FILES) $(CHECK_CELLS) $(CHECK_MACRO_MODELS) checks/power_window.sv
 POWER_ROLE_STAGES = synth=$(POWER_STAGES)/1_synth.odb floorplan=$(POWER_STAGES)/2_floorplan.odb \
                     place=$(POWER_STAGES)/3_place.odb cts=$(POWER_STAGES)/4_cts.odb grt=$(POWER_STAGES)/5_1_grt.odb \
                     route=$(POWER_STAGES)/5_route.odb final=$(POWER_STAGES)/6_final.odb \
@@ -175,11 +177,12 @@ power-window: $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_BENCH_FILES) checks/p
 	  --bench-args '+test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)' $(POWER_BARS)
 
 # Bad inputs on the dump of the last power-window run, each of which must fail the check for its
-# own reason: a window that ends 64 cycles after the run, and the dump without the net on the read
-# clock of one ingress regfile
+# own reason: a window that ends 64 cycles after the run, the dump without the net on the read
+# clock of one ingress regfile, and a bench period 10 ps longer than the dump's clock
 POWER_BAD_WORK := $(POWER_WORK)/bad
 POWER_BAD_MACRO ?= u_tx_ingress.gen_queue[0].u_queue.u_macro
 POWER_BAD_PIN ?= rclk
+POWER_BAD_PERIOD_NS = $(shell echo "$(BENCH_PERIOD_NS) + 0.01" | bc)
 
 power-window-bad: checks/power_window.py checks/power_window.tcl
 	@test -f $(POWER_WORK)/workload.vcd -a -f $(POWER_WORK)/sim/workload.log -a -f $(POWER_WORK)/roles/nets.txt || \
@@ -193,8 +196,10 @@ power-window-bad: checks/power_window.py checks/power_window.tcl
 	awk -v code="$$code" 'defs && $$1 == "$$var" && $$4 == code {next} /^\$$enddefinitions/ {defs = 0} \
 	  !defs && (substr($$0, 2) == code || $$2 == code) {next} {print}' defs=1 $(POWER_WORK)/workload.vcd > $(POWER_BAD_WORK)/unpinned.vcd; \
 	failed=""; \
-	for case in late unpinned; do \
+	for case in late unpinned period; do \
 	  if [ $$case = late ]; then options="--dump $(POWER_WORK)/workload.vcd --window-end -64"; expected="lies outside the dump"; \
+	  elif [ $$case = period ]; then options="--dump $(POWER_WORK)/workload.vcd --period-ns $(POWER_BAD_PERIOD_NS)"; \
+	    expected="does not run at the bench's period"; \
 	  else options="--dump $(POWER_BAD_WORK)/unpinned.vcd"; expected="has no signal for $(POWER_BAD_MACRO) pin $(POWER_BAD_PIN)"; fi; \
 	  $(PYTHON) checks/power_window.py $(POWER_ARGS) --work $(POWER_BAD_WORK)/$$case --report $(POWER_BAD_WORK)/$$case.txt \
 	    --sim-log $(POWER_WORK)/sim/workload.log $$options > $(POWER_BAD_WORK)/$$case.log 2>&1; status=$$?; \
@@ -205,4 +210,4 @@ power-window-bad: checks/power_window.py checks/power_window.tcl
 	  fi; \
 	done; \
 	test -z "$$failed" || { echo "power_window_bad: FAIL, the check did not fail as expected on$$failed"; exit 1; }; \
-	echo "power_window_bad: PASS, the check failed on both bad inputs for the expected reason"
+	echo "power_window_bad: PASS, the check failed on all three bad inputs for the expected reason"

@@ -642,14 +642,18 @@ def check(args):
         return Signal(dump.changes(scope, name), label or name)
 
     # the run's clock and cycles
-    period = round(args.period_ns * 1e3 / scale)
+    nominal = args.period_ns * 1e3 / scale
     ended = round(ended_ns * 1e3 / scale)
     if dump.last != ended:
         raise Failure(f'the dump ends at {dump.last * scale / 1e3:.3f} ns, the run at {ended_ns:.3f} ns')
     refclk = signal(DUT_SCOPE, 'refclk')
     edges = refclk.rises(dump.first, dump.last, closed_high=True)
     edges = [moment for moment in edges if moment > dump.first]
-    if len(edges) < 2 or any(later - earlier != period for earlier, later in zip(edges, edges[1:])):
+    # The bench rounds each half period to the dump's time unit, so 0.833 ns runs at 0.834 ns. The clock
+    # must keep one period throughout, within two units of the bench's.
+    period = edges[1] - edges[0] if len(edges) >= 2 else 0
+    if len(edges) < 2 or abs(period - nominal) > 2 or \
+            any(later - earlier != period for earlier, later in zip(edges, edges[1:])):
         raise Failure(f'refclk in the dump does not run at the bench\'s period of {args.period_ns} ns')
     cycles = signal(HARNESS_SCOPE, 'bench_cycle')
 
