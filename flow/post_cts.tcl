@@ -158,3 +158,55 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_stage 4_1_cts
+
+# planned arrivals at the north port registers
+# The north budgets (Clocking, in the specification) take every register that captures a north
+# input no more than PORT_INPUT_LEAD ps ahead of fwd_clk at its port, and every register that drives
+# a north output no more than PORT_OUTPUT_LAG ps after it, late at the slow corner. Clock gates that
+# take a north input as their enable are timed as enables and are left out. The run stops where the
+# tree misses the plan, before any routing.
+proc port_register_clocks {paths side} {
+  set names {}
+  foreach path $paths {
+    set pin [get_property $path $side]
+    if {[string first / [get_full_name $pin]] < 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      lappend names [get_full_name $clock_pin]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+set north_inputs [get_ports {tx_valid tx_data[*] tx_cfg rx_credit[*]}]
+set north_outputs [get_ports {tx_ready tx_cfg_ready tx_credit[*] credit_reset rx_valid rx_data[*] rx_class[*] rx_last rx_abort rx_cfg}]
+set input_clocks [port_register_clocks [find_timing_paths -from $north_inputs -path_delay max -group_path_count 100000 \
+                                          -endpoint_path_count 1 -unique_paths_to_endpoint] endpoint]
+set output_clocks [port_register_clocks [find_timing_paths -to $north_outputs -path_delay max -group_path_count 100000 \
+                                           -endpoint_path_count 1000 -unique_paths_to_endpoint] startpoint]
+set forwarded [get_property [get_ports $::env(FORWARDED_CLOCK_PORT)] arrival_max_rise]
+set earliest 1e30
+set latest -1e30
+foreach name $input_clocks {
+  set earliest [expr {min($earliest, [get_property [get_pins $name] arrival_max_rise])}]
+}
+foreach name $output_clocks {
+  set latest [expr {max($latest, [get_property [get_pins $name] arrival_max_rise])}]
+}
+set input_lead [expr {$forwarded - $earliest}]
+set output_lag [expr {$latest - $forwarded}]
+puts [format "port registers: %d capture north inputs, the earliest %.1f ps ahead of fwd_clk (plan at most %d)" \
+  [llength $input_clocks] $input_lead $::env(PORT_INPUT_LEAD)]
+puts [format "port registers: %d drive north outputs, the latest %.1f ps after fwd_clk (plan at most %d)" \
+  [llength $output_clocks] $output_lag $::env(PORT_OUTPUT_LAG)]
+if {[llength $input_clocks] == 0 || [llength $output_clocks] == 0} {
+  utl::error FLW 505 "no port registers found for the planned arrivals"
+}
+if {$input_lead > $::env(PORT_INPUT_LEAD) || $output_lag > $::env(PORT_OUTPUT_LAG)} {
+  utl::error FLW 506 "the clock tree misses the planned arrivals at the north port registers"
+}
