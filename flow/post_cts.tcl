@@ -210,3 +210,20 @@ if {[llength $input_clocks] == 0 || [llength $output_clocks] == 0} {
 if {$input_lead > $::env(PORT_INPUT_LEAD) || $output_lag > $::env(PORT_OUTPUT_LAG)} {
   utl::error FLW 506 "the clock tree misses the planned arrivals at the north port registers"
 }
+
+# planned arrival at the receive capture
+# The falling-edge capture flops hand each beat to the rising-edge pipeline half a period later, and
+# the budget of that path takes them no later than RECEIVE_CAPTURE_LAG ps after the mean register
+# arrival, late at the slow corner
+lassign [mean_register_arrival] mean_late mean_early
+set capture_clocks [get_pins -of_objects [get_cells -hier * -filter "ref_name =~ SDFL*"] -filter "lib_pin_name == CLK"]
+set capture_latest -1e30
+foreach pin $capture_clocks {
+  set capture_latest [expr {max($capture_latest, [get_property $pin arrival_max_rise])}]
+}
+set capture_lag [expr {$capture_latest - $mean_late}]
+puts [format "receive capture: %d flops, the latest %.1f ps after the mean register arrival (plan at most %d)" \
+  [llength $capture_clocks] $capture_lag $::env(RECEIVE_CAPTURE_LAG)]
+if {[llength $capture_clocks] == 0 || $capture_lag > $::env(RECEIVE_CAPTURE_LAG)} {
+  utl::error FLW 507 "the clock tree misses the planned arrival at the receive capture flops"
+}
