@@ -27,7 +27,8 @@ REFERENCE_RUN = $(GATESYN) ref --top $(DESIGN_NAME) -G NUM_CLASSES=$(NUM_CLASSES
                 --blackbox d2d_phy --remove-port scan_out
 
 # the layout flow runs OpenROAD-flow-scripts with this tool in place of openroad
-PNR_TOOLS = OPENROAD_EXE=$(LAYPNR) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' TOOL_LAYOUT_SDC=$(CURDIR)/tools/layout_constraints.tcl
+PNR_TOOLS = OPENROAD_EXE=$(LAYPNR) CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' TOOL_LAYOUT_SDC=$(CURDIR)/tools/layout_constraints.tcl \
+            TOOL_HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl
 
 # the tree builder spends skew on data paths unless its own skew bound limits it
 CTS_TOOL_ARGS ?= -max_skew 50
