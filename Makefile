@@ -179,7 +179,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow
 	$(ORFS) do-4_1_cts do-4_cts
 
 # global routing stops the run on overflow, before detailed routing starts (flow/global_route.tcl)
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/global_route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/global_route.tcl tools/hold_repair.tcl
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
@@ -253,7 +253,7 @@ views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl checks/handoff_views.py
 # flow's final report and GDS merge run on it unchanged. Its layout is the one signed off
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl tools/hold_repair.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

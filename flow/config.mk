@@ -116,5 +116,8 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SOURCE_DIR)/final.tcl
 # GDS merge: the memories and the phy are abstracts without layout
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|d2d_phy
 
-# ECO round on the routed layout, for the violations left after the final report
-export ECO_HOLD_SLACK_MARGIN = 5
+# ECO round on the routed layout, for the violations left after the final report. Hold repair at
+# global route fixes only the ends under the margin, and routing and extraction then took up to
+# 5.6 ps from ends that met it (run 019), at memory write data, north inputs and scan hops. The
+# round repairs those ends back to the flow's margin on the extracted layout
+export ECO_HOLD_SLACK_MARGIN = 15

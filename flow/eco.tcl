@@ -17,17 +17,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# repairs on the routed layout, only of the checks that fail; cells that stay are locked so that
-# only new and resized ones move. The slack here is the extracted one, so the round keeps a
-# smaller hold margin than the flow
+# repairs on the routed layout, of setup where it fails and of hold where it lies under the flow's
+# margin on the extracted parasitics; cells that stay are locked so that only new and resized ones
+# move
 remove_fillers
 global_route -start_incremental
 repair_design_helper
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
+if {[env_var_exists_and_non_empty TOOL_HOLD_REPAIR_TCL]} {
+  source $::env(TOOL_HOLD_REPAIR_TCL)
+}
 if {[sta::worst_slack -max] < 0} {
   repair_timing_helper -setup
 }
-if {[sta::worst_slack -min] < 0} {
+if {[sta::worst_slack -min] < $::env(ECO_HOLD_SLACK_MARGIN)} {
   repair_timing_helper -hold
 }
 set locked {}

@@ -9,3 +9,8 @@ foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
 # inner ones and no cell pin needs access, so it keeps less of its capacity in reserve than the
 # platform's 0.25. At 0.25 one edge at the inner columns' faces ran a track over
 set_global_routing_layer_adjustment M6 0.10
+
+# layout tool settings of the stage's hold repair
+if {[env_var_exists_and_non_empty TOOL_HOLD_REPAIR_TCL]} {
+  source $::env(TOOL_HOLD_REPAIR_TCL)
+}
