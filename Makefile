@@ -310,7 +310,7 @@ cell-roles: flow/cell_roles.tcl flow/cell_roles.py
 	done
 	$(PYTHON) flow/cell_roles.py --netlist $(RESULTS)/1_2_yosys.v --nets $(ROLE_DIR)/nets.txt \
 	  $(foreach stage,$(ROLE_STAGES),--stage $(firstword $(subst =, ,$(stage)))=$(ROLE_DIR)/$(firstword $(subst =, ,$(stage))).txt) \
-	  --out $(ROLE_DIR)/cell_roles.txt
+	  --out $(ROLE_DIR)/cell_roles.txt --instances $(ROLE_DIR)/instances.txt
 
 # worst endpoints of the final layout in each mode, one corner per session, with the parasitics
 # that the hand-off views carry (make views); PATHS_SPEF_slow and PATHS_SPEF_fast can name others.
@@ -340,6 +340,77 @@ worst-paths: flow/worst_paths.tcl
 	  done; \
 	done; \
 	test -z "$$failed" || { echo "worst_paths: FAIL in$$failed"; exit 1; }
+
+# hold buffers of the final layout by endpoint group and cause. The worst hold path through each
+# buffer is timed in each mode at the slow and fast corners, and in func at the fast corner without
+# derating, with the parasitics and resolved shift constraints that worst-paths reads, and grouped
+# on the cell roles. POWER_REPORT (or HOLD_POWER, the power check's instances.json) gives each
+# buffer's power at the workload, and HOLD_CAUSES_COMPARE names the hold folder of another layout's
+# run, which is compared by group and cause. A session that prints a warning fails, because the
+# parasitics of another layout are read with warnings alone and would time every path on wrong wires
+HOLD_DIR ?= $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/hold
+HOLD_VIEWS := func_fast func_slow shift_fast shift_slow func_fast_nominal
+HOLD_POWER_REPORT ?= $(if $(filter-out file,$(origin POWER_REPORT)),$(POWER_REPORT))
+HOLD_POWER ?= $(if $(HOLD_POWER_REPORT),$(dir $(HOLD_POWER_REPORT))timer/workload/instances.json)
+HOLD_CAUSES_COMPARE ?=
+HOLD_CAUSES_LABEL ?= the layout in $(VIEW_SOURCE)
+HOLD_ROLE_STAGE = $(firstword $(subst =, ,$(lastword $(ROLE_STAGES))))
+
+# buffers on paths with less setup slack than the faster grade takes off the period are counted apart
+FASTEST_PERIOD_NS = $(shell $(PYTHON) flow/speed_grade.py --sdc constraints/func.sdc --grade $(lastword $(SPEED_GRADES)) --period-ns)
+HOLD_SETUP_WATCH ?= $(shell echo $(LINK_PERIOD_NS) $(FASTEST_PERIOD_NS) | awk '{printf "%g", ($$1 - $$2) * 1000}')
+
+.PHONY: hold-causes
+hold-causes: cell-roles flow/hold_paths.tcl flow/hold_causes.py
+	@test "$(lastword $(ROLE_STAGES))" = "$(HOLD_ROLE_STAGE)=$(VIEW_SOURCE)/6_final.odb" || \
+	  { echo "hold_causes: FAIL, the cell roles end at $(lastword $(ROLE_STAGES)), not at $(VIEW_SOURCE)/6_final.odb"; exit 1; }
+	@for file in $(PATHS_SPEF_slow) $(PATHS_SPEF_fast) $(HANDOFF)/$(DESIGN_NAME)_shift_slow.sdc \
+	             $(HANDOFF)/$(DESIGN_NAME)_shift_fast.sdc $(HOLD_POWER) $(HOLD_POWER_REPORT) \
+	             $(if $(HOLD_CAUSES_COMPARE),$(HOLD_CAUSES_COMPARE)/buffers.tsv); do \
+	  test -f $$file || { echo "hold_causes: FAIL, no file $$file"; exit 1; }; \
+	done
+	@for setting in HOLD_SLACK_MARGIN FORWARDED_CLOCK_OFFSET FORWARDED_CLOCK_PORT SCAN_ENABLE_PORT PHY_INSTANCE; do \
+	  grep -q "^export $$setting = ." flow/config.mk || { echo "hold_causes: FAIL, no $$setting in flow/config.mk"; exit 1; }; \
+	done
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*.tsv $(HOLD_DIR)/*.log $(HOLD_DIR)/hold_causes.txt
+	@failed=""; \
+	for view in $(HOLD_VIEWS); do \
+	  mode=$${view%%_*}; corner=fast; derate=""; setup=0; all=""; \
+	  case $$view in *_slow*) corner=slow ;; esac; \
+	  case $$view in *_nominal) derate=none ;; esac; \
+	  case $$view in func_slow) setup=1 ;; esac; \
+	  test $$corner = fast && all=$(HOLD_DIR)/$${view}_all.tsv; \
+	  case $$corner in slow) libs="$(CORNER_LIBS_slow)"; spef=$(PATHS_SPEF_slow) ;; *) libs="$(CORNER_LIBS_fast)"; spef=$(PATHS_SPEF_fast) ;; esac; \
+	  sdc=constraints/$$mode.sdc; layout_sdc=""; \
+	  test $$mode = func && layout_sdc=$(CURDIR)/tools/layout_constraints.tcl; \
+	  test $$mode = shift && sdc=$(HANDOFF)/$(DESIGN_NAME)_shift_$$corner.sdc; \
+	  log=$(HOLD_DIR)/$$view.log; \
+	  HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_ODB=$(VIEW_SOURCE)/6_final.odb HOLD_SPEF=$$spef HOLD_SDC=$$sdc \
+	    HOLD_LAYOUT_SDC=$$layout_sdc HOLD_LIB_FILES="$$libs" HOLD_INSTANCES=$(ROLE_DIR)/instances.txt \
+	    HOLD_OUT=$(HOLD_DIR)/$$view.tsv HOLD_ALL_OUT=$$all HOLD_SETUP=$$setup HOLD_DERATE=$$derate \
+	    SCAN_ENABLE_PORT=$(call flow_setting,SCAN_ENABLE_PORT) FORWARDED_CLOCK_PORT=$(call flow_setting,FORWARDED_CLOCK_PORT) \
+	    FORWARDED_CLOCK_OFFSET=$(call flow_setting,FORWARDED_CLOCK_OFFSET) PHY_INSTANCE=$(call flow_setting,PHY_INSTANCE) \
+	    $(PNR_RUN) flow/hold_paths.tcl > $$log 2>&1; status=$$?; \
+	  result=$$(grep "^hold_paths: $$mode $$corner: [0-9]* hold buffers" $$log); \
+	  warnings=$$(grep -ci 'warning\|error' $$log); \
+	  if [ $$status -ne 0 ] || [ -z "$$result" ] || [ ! -s $(HOLD_DIR)/$$view.tsv ] || [ $$warnings -ne 0 ]; then \
+	    failed="$$failed $$view"; rm -f $(HOLD_DIR)/$$view.tsv $(HOLD_DIR)/$${view}_all.tsv; \
+	    if [ $$warnings -ne 0 ]; then grep -i 'warning\|error' $$log | head -5; else tail -3 $$log; fi; \
+	    echo "hold_causes: $$view FAIL, exit $$status, $$warnings warnings or errors, see $$log"; \
+	  else echo "$$view: $${result#hold_paths: }"; fi; \
+	done; \
+	test -z "$$failed" || { echo "hold_causes: FAIL, no timing in$$failed"; exit 1; }
+	$(PYTHON) flow/hold_causes.py --nets $(ROLE_DIR)/nets.txt --cells $(ROLE_DIR)/$(HOLD_ROLE_STAGE).txt \
+	  --instances $(ROLE_DIR)/instances.txt \
+	  $(foreach view,$(HOLD_VIEWS),--timing $(view)=$(HOLD_DIR)/$(view).tsv) \
+	  $(foreach view,$(filter %fast %fast_nominal,$(HOLD_VIEWS)),--all $(view)=$(HOLD_DIR)/$(view)_all.tsv) \
+	  $(foreach stage,$(wordlist 2,$(words $(ROLE_STAGES)),$(ROLE_STAGES)),--added $(firstword $(subst =, ,$(stage)))=$(ROLE_DIR)/$(firstword $(subst =, ,$(stage))).txt) \
+	  $(if $(HOLD_POWER),--power $(HOLD_POWER)) $(if $(HOLD_POWER_REPORT),--power-report $(HOLD_POWER_REPORT)) \
+	  --margin $(call flow_setting,HOLD_SLACK_MARGIN) --tightening $(call flow_setting,FORWARDED_CLOCK_OFFSET) \
+	  --setup-watch $(HOLD_SETUP_WATCH) --label "$(HOLD_CAUSES_LABEL)" \
+	  $(if $(HOLD_CAUSES_COMPARE),--baseline $(HOLD_CAUSES_COMPARE)/buffers.tsv) \
+	  --out $(HOLD_DIR)/hold_causes.txt --buffers-out $(HOLD_DIR)/buffers.tsv
 
 # setup endpoints of one layout database at the slow corner under PATH_CLASSES_SLACK ps, read with the
 # functional constraints of SPEED_GRADE as the layout sessions read them, and grouped into path classes

@@ -262,45 +262,50 @@ def table(rows, header, out):
         out.write(line.format(*row) + "\n")
 
 
+def hold_group(layout, name):
+    # the endpoints behind buffers alone are the short paths that the buffer pads, and only
+    # where there are none is the fan-out followed through logic
+    ends = layout.endpoints(name) or layout.endpoints(name, through_logic=True)
+    start = layout.startpoint(name)
+    kinds = {end[0] for end in ends}
+    pins = {end[2] for end in ends if end[0] == "flop"}
+    leaves = {layout.clock_net(end[1]) for end in ends if end[0] == "flop"}
+    same_leaf = start[0] == "flop" and leaves == {layout.clock_net(start[1])}
+    if not ends:
+        group = "no endpoint"
+    elif any(end[0] == "port" and end[1] == "fwd_clk" for end in ends):
+        group = "forwarded clock port"
+    elif start[0] == "port" or (start[0] == "logic" and "port" in layout.cone_starts(start[1])):
+        group = "input ports to registers"
+    elif "port" in kinds:
+        group = "registers to output ports"
+    elif any(end[0] == "macro" and end[1] == "u_phy" for end in ends):
+        group = "phy transmit pins"
+    elif start[0] == "macro" and start[1] == "u_phy":
+        group = "phy receive pins to capture registers"
+    elif "macro" in kinds:
+        group = "memory pins"
+    elif start[0] == "macro":
+        group = "memory outputs to registers"
+    elif kinds == {"flop"} and start[0] == "flop" and pins == {"SI"}:
+        group = "scan path, one clock leaf" if same_leaf else "scan path, across leaves"
+    elif kinds == {"flop"} and start[0] == "flop" and pins == {"D", "SI"}:
+        group = "data and scan path, one clock leaf" if same_leaf else "data and scan path, across leaves"
+    elif kinds == {"flop"} and start[0] == "flop" and pins == {"D"}:
+        group = "data path, one clock leaf" if same_leaf else "data path, across leaves"
+    elif kinds == {"flop"} and pins == {"D"}:
+        group = "data path through logic"
+    elif kinds == {"clock gate"}:
+        group = "clock gate enables"
+    else:
+        group = "mixed endpoints"
+    return group, ends
+
+
 def hold_groups(layout, buffers):
     groups = collections.defaultdict(lambda: {"buffers": 0, "area": 0.0, "ends": set()})
     for name in buffers:
-        # the endpoints behind buffers alone are the short paths that the buffer pads, and only
-        # where there are none is the fan-out followed through logic
-        ends = layout.endpoints(name) or layout.endpoints(name, through_logic=True)
-        start = layout.startpoint(name)
-        kinds = {end[0] for end in ends}
-        pins = {end[2] for end in ends if end[0] == "flop"}
-        leaves = {layout.clock_net(end[1]) for end in ends if end[0] == "flop"}
-        same_leaf = start[0] == "flop" and leaves == {layout.clock_net(start[1])}
-        if not ends:
-            group = "no endpoint"
-        elif any(end[0] == "port" and end[1] == "fwd_clk" for end in ends):
-            group = "forwarded clock port"
-        elif start[0] == "port" or (start[0] == "logic" and "port" in layout.cone_starts(start[1])):
-            group = "input ports to registers"
-        elif "port" in kinds:
-            group = "registers to output ports"
-        elif any(end[0] == "macro" and end[1] == "u_phy" for end in ends):
-            group = "phy transmit pins"
-        elif start[0] == "macro" and start[1] == "u_phy":
-            group = "phy receive pins to capture registers"
-        elif "macro" in kinds:
-            group = "memory pins"
-        elif start[0] == "macro":
-            group = "memory outputs to registers"
-        elif kinds == {"flop"} and start[0] == "flop" and pins == {"SI"}:
-            group = "scan path, one clock leaf" if same_leaf else "scan path, across leaves"
-        elif kinds == {"flop"} and start[0] == "flop" and pins == {"D", "SI"}:
-            group = "data and scan path, one clock leaf" if same_leaf else "data and scan path, across leaves"
-        elif kinds == {"flop"} and start[0] == "flop" and pins == {"D"}:
-            group = "data path, one clock leaf" if same_leaf else "data path, across leaves"
-        elif kinds == {"flop"} and pins == {"D"}:
-            group = "data path through logic"
-        elif kinds == {"clock gate"}:
-            group = "clock gate enables"
-        else:
-            group = "mixed endpoints"
+        group, ends = hold_group(layout, name)
         entry = groups[group]
         entry["buffers"] += 1
         entry["area"] += layout.cells[name][2]
