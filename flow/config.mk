@@ -81,12 +81,14 @@ export FORWARDED_CLOCK_PORT = fwd_clk
 export FORWARDED_CLOCK_OFFSET = 30
 export FORWARDED_CLOCK_WINDOW = 30
 
-# planned arrivals at the north port registers against fwd_clk, and at the receive capture flops
-# against the mean register arrival, late at the slow corner, in ps, as the budgets of the
-# specification take them; post_cts.tcl stops the run where the tree misses them
+# planned arrivals at the north port registers against fwd_clk, late at the slow corner, and the
+# half-cycle skew from the receive capture flops, in ps, as the budgets of the specification take
+# them; post_cts.tcl stops the run where the tree misses them
 export PORT_INPUT_LEAD = 80
 export PORT_OUTPUT_LAG = 20
-export RECEIVE_CAPTURE_LAG = 20
+# The cones from the receive capture flops take at most about 130 ps (run 018), and the plan keeps
+# 150 ps for them at 1.2 GHz, so the half-cycle skew may reach 416.5 - 30 - 1.05 x 150 = 229 ps
+export RECEIVE_CAPTURE_SKEW = 225
 
 # repair after the tree, at both corners, with port budgets set again from the built tree; each
 # stage from here on writes its timing at both corners to REPORTS_DIR/STAGE_summary.rpt

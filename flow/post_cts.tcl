@@ -212,18 +212,31 @@ if {$input_lead > $::env(PORT_INPUT_LEAD) || $output_lag > $::env(PORT_OUTPUT_LA
 }
 
 # planned arrival at the receive capture
-# The falling-edge capture flops hand each beat to the rising-edge pipeline half a period later, and
-# the budget of that path takes them no later than RECEIVE_CAPTURE_LAG ps after the mean register
-# arrival, late at the slow corner
-lassign [mean_register_arrival] mean_late mean_early
-set capture_clocks [get_pins -of_objects [get_cells -hier * -filter "ref_name =~ SDFL*"] -filter "lib_pin_name == CLK"]
-set capture_latest -1e30
-foreach pin $capture_clocks {
-  set capture_latest [expr {max($capture_latest, [get_property $pin arrival_max_rise])}]
+# The falling-edge capture flops hand each beat to registers and clock gates of the rising-edge
+# pipeline half a period later. The budget of that half cycle takes the clock of each of those as
+# no more than RECEIVE_CAPTURE_SKEW ps ahead of the capture flop's falling edge, the late launch
+# against the early capture at the slow corner, which leaves the cones between them the rest
+set capture_flops [get_cells -hier * -filter "ref_name =~ SDFL*"]
+set half_period [expr {[get_property [get_clocks $::env(LINK_CLOCK)] period] / 2.0}]
+set capture_skew -1e30
+set capture_pair ""
+foreach end [find_timing_paths -from $capture_flops -path_delay max -corner slow -group_path_count 100000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set target [$end target_clk_edge]
+  if {$target eq "NULL" || [get_name [$target clock]] ne $::env(LINK_CLOCK)} {
+    continue
+  }
+  set start [get_property $end startpoint]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter "is_register_clock == 1"]
+  set launch [expr {[get_property $clock_pin arrival_max_fall] - $half_period}]
+  set capture [sta::time_sta_ui [$end target_clk_delay]]
+  if {$launch - $capture > $capture_skew} {
+    set capture_skew [expr {$launch - $capture}]
+    set capture_pair "[get_full_name $start] to [get_full_name [get_property $end endpoint]]"
+  }
 }
-set capture_lag [expr {$capture_latest - $mean_late}]
-puts [format "receive capture: %d flops, the latest %.1f ps after the mean register arrival (plan at most %d)" \
-  [llength $capture_clocks] $capture_lag $::env(RECEIVE_CAPTURE_LAG)]
-if {[llength $capture_clocks] == 0 || $capture_lag > $::env(RECEIVE_CAPTURE_LAG)} {
+puts [format "receive capture: %d flops, half-cycle skew at most %.1f ps, %s (plan at most %d)" \
+  [llength $capture_flops] $capture_skew $capture_pair $::env(RECEIVE_CAPTURE_SKEW)]
+if {$capture_pair eq "" || $capture_skew > $::env(RECEIVE_CAPTURE_SKEW)} {
   utl::error FLW 507 "the clock tree misses the planned arrival at the receive capture flops"
 }
