@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - No change to the adapter, since the flit is aborted and its data discarded. The specification states the exception.
      - the review's bench, with random memory contents at power-up. The testbench's ``errors`` and ``stream68`` runs abort such flits but do not look at their data
+   * - G1
+     - The north budgets took the port registers within 50 ps of the mean register arrival at both grades, but sign-off allows 5% of the period or 30 ps, which is 41.65 ps at 833 ps. With ``fwd_clk`` 30 ps after the mean, the north input has 315 ps and the output 372 ps at 1.2 GHz before the derate of G2, not 307 and 364 ps. The flow's planned-arrival check measures the registers against ``fwd_clk`` (80 ps ahead, 20 ps after) and not against the mean, and a tap error only warns.
+     - moderate
+     - The specification derives the north budgets from the window of each grade, and states that the flow's check holds the 1.0 GHz figures while sign-off's port-register check decides at 1.2 GHz.
+     - sign-off's port-register and setup checks at both grades in the release run, and the clock tree stage's planned-arrival check, which stops with its input lead set to 10 ps
+   * - G2
+     - The north budgets let the insertion cancel, but setup compares the late ``fwd_clk`` with the early register clock, so the derate on the branches that the two do not share adds about 0.05 (F − C) + 0.05 (R − C). In run 018 ``fwd_clk`` and the clock of ``u_rx_north.credit[27]`` lie 76.3 ps apart on ``rx_credit[3]``, of which 44.6 ps is late against late. With 100 ps of shared trunk the north input at 1.2 GHz loses about 22 ps more.
+     - moderate
+     - The specification takes this lead (U) into the north and clock-gate budgets, at 22 ps on the north rows, which leaves the north input 294 ps at 1.2 GHz.
+     - sign-off's port-register and setup checks at both grades in the release run, and the clock tree stage's planned-arrival check, which stops with its input lead set to 10 ps
+   * - G3
+     - The receive capture's planned arrival, the capture flops at most 20 ps after the mean register arrival, came from no budget. It did not bound the half-cycle skew, which reaches 143.0 ps at 1.2 GHz into the receive retime gate, high in the tree.
+     - moderate
+     - The clock tree stage bounds the half-cycle skew at 225 ps, late launch against early capture at SS, which keeps 150 ps for the cones at 1.2 GHz. The cones take at most about 130 ps in run 018. The specification derives the bound.
+     - the clock tree stage's planned-arrival check, which stops with its bound set to 50 ps
+   * - G4
+     - The specification said that the north input binds at 1.2 GHz, but by its own condition the retime gate's enable has less time, 368 − 113 = 255 ps against 307 ps with about 113 ps of tree below that gate. The condition read 1.05 D + B, while the figures (764 ps − B, 368 ps − B) follow 1.05 (D + B).
+     - minor
+     - The gate rows read 1.05 D + B + U, with figures computed from it. The specification names the retime gate's enable as the budget that binds at 1.2 GHz in this tree (231 ps at the measured skew of 143.0 ps). No risk, since the path has +89.9 ps of slack in run 018.
+     - the specification (Clocking)
+   * - G5
+     - The hand-off views carry the functional constraints of the build's grade only, and the integration notes give the clock periods at 1.0 ns only, so an integrator of the other grade has neither its constraints nor its periods.
+     - minor
+     - The hand-off views and the integration notes cover both grades.
+     - the hand-off views check, which requires the functional constraints of both grades

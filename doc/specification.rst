@@ -345,11 +345,17 @@ Time is counted from a rising edge of ``lclk`` at the PHY pin. T is the link clo
 
 The transmit output registers launch at L. With d their clock-to-output and wire to the PHY pin, the PHY's 60 ps of setup at the next edge and 30 ps of uncertainty need 1.05 (L + d) within T − 90 ps. Its 30 ps of hold at the same edge and 8 ps of uncertainty need 0.95 (L + d) of at least 38 ps at both grades.
 
-The PHY launches receive data 180 to 300 ps after an edge, which the derate widens to 162 to 330 ps. The falling-edge capture flops are clocked at T/2 + L. With s a capture flop's setup plus its wire from the PHY pin, and h its hold, the falling edge taken early must come after the latest launch, the setup uncertainty and s, at 360 ps + s. Taken late, it must come before the next edge's earliest launch less the hold uncertainty and h, at T + 154 ps − h. T/2 exceeds 360 ps by 140 ps at 1.0 GHz and by 56 ps at 1.2 GHz, so setup bounds L from below only where s exceeds that. The capture flops hand each beat to the rising-edge pipeline half a period later, which leaves T/2 − 30 ps.
+The PHY launches receive data 180 to 300 ps after an edge, which the derate widens to 162 to 330 ps. The falling-edge capture flops are clocked at T/2 + L. With s a capture flop's setup plus its wire from the PHY pin, and h its hold, the falling edge taken early must come after the latest launch, the setup uncertainty and s, at 360 ps + s. Taken late, it must come before the next edge's earliest launch less the hold uncertainty and h, at T + 154 ps − h. T/2 exceeds 360 ps by 140 ps at 1.0 GHz and by 56 ps at 1.2 GHz, so setup bounds L from below only where s exceeds that.
 
-``fwd_clk`` reaches its port 30 ps after the mean arrival at the registers, and sign-off holds the port registers within 50 ps of their mean, taken here as the same. L therefore cancels on the north ports. An input arrives 400 ps after ``fwd_clk`` and can meet a port register clocked 80 ps ahead of ``fwd_clk``, which leaves T − 510 ps. An output leaves a port register clocked up to 20 ps after ``fwd_clk`` and must reach the pin 400 ps before the next edge, which leaves T − 450 ps.
+The capture flops hand each beat to registers and clock gates of the rising-edge pipeline half a period later. The half-cycle skew S of such a path is the late arrival of the capture flop's clock less the early arrival of the clock at the register or gate that it feeds, and the path has T/2 − 30 ps less S. The clock tree stage bounds S at 225 ps at SS and stops the run above it. The bound is set to keep 150 ps for the cones at 1.2 GHz, which allows S up to 416.5 ps less 30 ps and 1.05 times 150 ps, or 229 ps, taken down to 225 ps. It leaves the cones 153 ps at 1.2 GHz and 233 ps at 1.0 GHz, and in run 018 they take at most about 130 ps.
 
-With B the tree below a clock gate, an enable launched on the rising edge has T − 30 ps less B. The gate of the receive retime register takes its enable from the falling-edge capture of the PHY's valid, so it has T/2 − 30 ps less B. Every other register-to-register path has T − 30 ps. On these paths the skew between launch and capture, and the derate of their clock branches below the point they share, also come off the figure. A hold check between rising edges compares one edge with itself and is the same at both grades. Only the hold checks that cross the falling edge, at the receive capture and the retime register behind it, change with the grade. Figures are rounded down to whole picoseconds.
+``fwd_clk`` is aimed at its port 30 ps after M, the mean clock arrival at the registers, and the flow takes the tap nearest that aim, with a warning but no stop when it misses by more than 30 ps. Sign-off holds every register on a port path within W of M, where W is 5% of the period or 30 ps, whichever is larger (50 ps at 1.0 GHz and 41.65 ps at 1.2 GHz). With the tap on its aim, a register that captures a north input is clocked up to 30 ps + W ahead of ``fwd_clk``, and one that drives a north output up to W − 30 ps after it. L cancels on the north ports except for the derate on the two clock branches that ``fwd_clk`` and the port register do not share, because setup compares the late arrival of one with the early arrival of the other. With F the arrival of ``fwd_clk`` at its port, R that of the register's clock and C that of the last point the two branches share, the derate adds a lead U of about 0.05 (F − C) + 0.05 (R − C). An input arrives 400 ps after ``fwd_clk``, which leaves T − 460 ps − W − U. An output must reach the pin 400 ps before the next edge, which leaves T − 400 ps − W − U.
+
+In run 018's database after the clock tree, the path from ``rx_credit[3]`` into ``u_rx_north.credit[27]`` has ``fwd_clk`` at 377.5 ps late and the register at 301.2 ps early. Of the 76.3 ps between them, 44.6 ps is the lead of the late arrivals and 31.7 ps the derate over both whole branches. A shared trunk of 100 ps, which is assumed here, takes 10 ps of that back and leaves U at about 22 ps. The north rows of the table take U as 22 ps.
+
+The clock tree stage checks the port registers against ``fwd_clk`` itself at both grades, and stops the run when a register that captures a north input is clocked more than 80 ps ahead of it or one that drives a north output more than 20 ps after it. These are the figures of 1.0 GHz with the tap on its aim. The check sees neither a tap error nor the narrower window at 1.2 GHz, which are left to sign-off's check of the port registers and its setup check at each grade.
+
+A clock gate is clocked earlier than the registers behind it by the tree below it (B), and the derate on the branches that the gate and the launching register do not share adds U as on the north ports. An enable launched on the rising edge therefore has T − 30 ps less B and U. The gate of the receive retime register takes its enable from the falling-edge capture of the PHY's valid, so it has T/2 − 30 ps less B and U, which make up most of the half-cycle skew of that path. Every other register-to-register path has T − 30 ps, less its skew and U. A hold check between rising edges compares one edge with itself and is the same at both grades. Only the hold checks that cross the falling edge, at the receive capture and the retime register behind it, change with the grade. Figures are rounded down to whole picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -375,25 +381,25 @@ With B the tree below a clock gate, an enable launched on the rising edge has T 
      - (s − 140 ps)/0.95 to 622 ps − h
      - (s − 56 ps)/0.95 to 543 ps − h
    * - half-cycle path from the capture flops into the rising-edge pipeline
-     - 1.05 D ≤ T/2 − 30 ps
-     - D ≤ 447 ps
-     - D ≤ 368 ps
+     - 1.05 D + S ≤ T/2 − 30 ps, S at its bound of 225 ps
+     - D ≤ 233 ps
+     - D ≤ 153 ps
    * - north input, beside 400 ps of input delay
-     - 1.05 D ≤ T − 510 ps
-     - D ≤ 466 ps
-     - D ≤ 307 ps
+     - 1.05 D ≤ T − 460 ps − W − U, U = 22 ps
+     - D ≤ 445 ps
+     - D ≤ 294 ps
    * - north output, beside 400 ps of output delay
-     - 1.05 D ≤ T − 450 ps
-     - D ≤ 523 ps
-     - D ≤ 364 ps
+     - 1.05 D ≤ T − 400 ps − W − U, U = 22 ps
+     - D ≤ 502 ps
+     - D ≤ 351 ps
    * - clock-gate enable from a rising-edge register
-     - 1.05 D + B ≤ T − 30 ps
-     - D ≤ 923 ps − B
-     - D ≤ 764 ps − B
+     - 1.05 D + B + U ≤ T − 30 ps
+     - D ≤ (970 ps − B − U)/1.05
+     - D ≤ (803 ps − B − U)/1.05
    * - clock-gate enable of the receive retime register
-     - 1.05 D + B ≤ T/2 − 30 ps
-     - D ≤ 447 ps − B
-     - D ≤ 368 ps − B
+     - 1.05 D + B + U ≤ T/2 − 30 ps
+     - D ≤ (470 ps − B − U)/1.05
+     - D ≤ (386.5 ps − B − U)/1.05
    * - register to register, full cycle
      - 1.05 D ≤ T − 30 ps
      - D ≤ 923 ps
@@ -403,7 +409,9 @@ With B the tree below a clock gate, an enable launched on the rising edge has T 
      - above 40 ps − d and (s − 140 ps)/0.95, below 866 ps − d and 622 ps − h
      - above 40 ps − d and (s − 56 ps)/0.95, below 707 ps − d and 543 ps − h
 
-At 1.2 GHz every full-cycle figure loses 159 ps of path delay and every half-cycle figure 79 ps. Of the path budgets, the north input binds at 1.2 GHz, because the 400 ps outside the block does not shrink with the period. It keeps 307 ps, which is 57 ps less than the north output, 61 ps less than the half-cycle path and 159 ps less than at 1.0 GHz. At 1.0 GHz the half-cycle path had the least time, 447 ps against 466 ps. The enable of the receive retime gate has less time only if the tree below that gate exceeds 61 ps.
+At 1.2 GHz every full-cycle figure loses 159 ps of path delay and every half-cycle figure about 80 ps. The north figures lose 151 ps, because the port-register window narrows by 8.35 ps with the period. With S at its bound the half-cycle path has the least time at both grades, and the bound is set from its cones, which are short. Of the budgets that do not depend on the tree, the north input is the tightest at both grades, because the 400 ps outside the block does not shrink with the period. It keeps 294 ps at 1.2 GHz, 57 ps less than the north output. An enable from a rising-edge register keeps more than that as long as B + U stays under 494 ps, which the insertion limit of 350 ps ensures.
+
+In this tree the enable of the receive retime gate binds at 1.2 GHz. The clock tree stage at 1.2 GHz measures the largest half-cycle skew, 143.0 ps, on that path from ``u_rx_phy_if.capture_valid`` to the gate ``u_rx_phy_if.u_data_gate``, which sits high in the tree. That leaves the enable 231 ps at 1.2 GHz and 311 ps at 1.0 GHz, against 294 ps and 445 ps for the north input. In run 018 the path had +89.9 ps of setup slack at global routing.
 
 Of the insertion bounds, the receive capture hold binds at both grades. At 1.2 GHz it allows 543 ps − h, which is 193 ps − h above the limit of 350 ps (272 ps − h at 1.0 GHz). The transmit setup allows 707 ps − d, and binds first only if d exceeds h by more than 164 ps. As long as d stays under 357 ps and h under 193 ps, the limit of 350 ps therefore remains the bound on the tree at both grades.
 
