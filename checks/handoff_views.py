@@ -15,8 +15,11 @@ CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
 PHY_VIEWS = {"d2d_phy.lef": "", "d2d_phy_ss.lib": "slow", "d2d_phy_tt.lib": "typical", "d2d_phy_ff.lib": "fast"}
 MANIFEST = "manifest.csv"
-HEADER = ["file", "kind", "corner", "mode", "commit", "run"]
+HEADER = ["file", "kind", "corner", "mode", "grade", "commit", "run"]
 KINDS = ["gds", "lef", "netlist", "def", "liberty", "spef", "sdc", "report", "phy lef", "phy liberty"]
+
+# views that may differ between speed grades; every other view serves all of them
+GRADED_KINDS = ["liberty", "sdc", "report"]
 
 # nominal supply of the kit's standard-cell Liberty at each corner
 CORNER_VOLTS = {"slow": 0.63, "typical": 0.70, "fast": 0.77}
@@ -43,7 +46,7 @@ def expand(name, msb, lsb):
     return ["%s[%d]" % (name, bit) for bit in range(msb, lsb + step, step)]
 
 
-def read_manifest(directory, design, failures):
+def read_manifest(directory, design, grades, failures):
     path = directory / MANIFEST
     if not path.is_file():
         failures.add("missing manifest %s" % path)
@@ -66,6 +69,12 @@ def read_manifest(directory, design, failures):
             problems.append("unknown corner %r" % row["corner"])
         if row["mode"] not in MODES + [""]:
             problems.append("unknown mode %r" % row["mode"])
+        if row["grade"] and row["grade"] not in grades:
+            problems.append("unknown speed grade %r" % row["grade"])
+        if row["grade"] and (row["kind"] not in GRADED_KINDS or row["mode"] == "shift"):
+            problems.append("a %s view serves every speed grade and names none" % row["kind"])
+        if row["kind"] == "sdc" and row["mode"] == "func" and not row["grade"]:
+            problems.append("functional constraints without a speed grade")
         if not re.fullmatch(r"[0-9a-f]{40}(-dirty)?", row["commit"]):
             problems.append("commit %r is not a full commit name" % row["commit"])
         if not row["run"].strip():
@@ -92,23 +101,32 @@ def read_manifest(directory, design, failures):
     if len(commits) > 1:
         failures.add("views come from several commits: %s" % ", ".join(sorted(commits)))
 
-    # every view that integration needs
-    def count(kind, corner=None, mode=None):
+    # every view that integration needs, at every grade
+    def count(kind, corner=None, mode=None, grade=None):
         return sum(1 for row in rows if row["kind"] == kind
                    and (corner is None or row["corner"] == corner)
-                   and (mode is None or row["mode"] == mode))
+                   and (mode is None or row["mode"] == mode)
+                   and (grade is None or row["grade"] in (grade, "")))
 
     for kind in ("gds", "lef", "netlist", "def", "phy lef"):
         if count(kind) != 1:
             failures.add("manifest lists %d %s views, not one" % (count(kind), kind))
     for corner in CORNERS:
-        for kind in ("liberty", "spef", "phy liberty"):
+        for kind in ("spef", "phy liberty"):
             if count(kind, corner) != 1:
                 failures.add("manifest lists %d %s views at %s, not one" % (count(kind, corner), kind, corner))
-        for mode in MODES:
-            found = count("sdc", corner, mode) + count("sdc", "", mode)
+        found = count("sdc", corner, "shift") + count("sdc", "", "shift")
+        if found != 1:
+            failures.add("manifest gives %d shift constraints for %s, not one" % (found, corner))
+        for grade in grades:
+            for kind, mode in (("liberty", ""), ("report", "func")):
+                if count(kind, corner, mode, grade) != 1:
+                    failures.add("manifest lists %d %s views at %s for the %s MHz grade, not one" %
+                                 (count(kind, corner, mode, grade), kind, corner, grade))
+            found = count("sdc", corner, "func", grade) + count("sdc", "", "func", grade)
             if found != 1:
-                failures.add("manifest gives %d %s constraints for %s, not one" % (found, mode, corner))
+                failures.add("manifest gives %d func constraints for %s at the %s MHz grade, not one" %
+                             (found, corner, grade))
     for row in rows:
         if row["kind"] in ("gds", "lef", "netlist", "def", "liberty", "spef") and not row["file"].startswith(design):
             failures.add("%s view %s is not named for %s" % (row["kind"], row["file"], design))
@@ -218,6 +236,8 @@ def sdc_problems(text):
         code = line.split("#", 1)[0]
         if re.match(r"\s*source\b", code):
             problems.append("line %d sources another file" % number)
+        if re.search(r"\benv\(", code):
+            problems.append("line %d reads an environment variable" % number)
         for command in HELPER_COMMANDS:
             if re.search(r"\b%s\b" % command, code):
                 problems.append("line %d calls %s, which a plain timer does not have" % (number, command))
@@ -282,6 +302,9 @@ phase timing
 set_propagated_clock [all_clocks]
 puts [format "handoff_slack: %%.3f %%.3f %%d" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [llength [all_clocks]]]
+foreach clock [all_clocks] {
+  puts [format "handoff_clock: %%s %%.3f" [get_name $clock] [sta::time_sta_ui [$clock period]]]
+}
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set loose 0
 set section ""
@@ -357,37 +380,10 @@ def run_session(openroad, label, script, work):
     return problems, output
 
 
-def check(directory, design, phy_views, platform_lefs, platform_libs, openroad, gds_python, threads, failures):
-    notes = []
-    rows = read_manifest(directory, design, failures)
-    if failures.items:
-        return notes
-
-    def view(kind, corner=None, mode=None):
-        for row in rows:
-            if row["kind"] == kind and (corner is None or row["corner"] in (corner, "")) \
-                    and (mode is None or row["mode"] == mode):
-                return directory / row["file"]
-        raise ValueError("no %s view for %s %s" % (kind, corner, mode))
-
-    # abstract against the layout and the netlist
-    lef_size, lef_pins = lef_view(view("lef").read_text(), design)
-    die_size, def_pins = def_view(view("def").read_text())
-    ports = netlist_ports(view("netlist").read_text(), design)
-    if any(abs(a - b) > 1e-3 for a, b in zip(lef_size, die_size)):
-        failures.add("abstract size %s differs from the die %s" % (lef_size, die_size))
-    for label, other in (("layout", def_pins), ("netlist", ports)):
-        for pin in sorted(set(lef_pins) ^ set(other)):
-            failures.add("pin %s is in only one of the abstract and the %s" % (pin, label))
-        for pin in sorted(set(lef_pins) & set(other)):
-            if lef_pins[pin] != other[pin]:
-                failures.add("pin %s is %s in the abstract and %s in the %s" % (pin, lef_pins[pin], other[pin], label))
-    notes.append("abstract %.3f x %.3f um with %d signal pins, as the layout and the netlist" % (lef_size + (len(lef_pins),)))
-
-    # timing views, one per corner, ordered by speed
+def check_models(models, design, lef_pins, notes, failures):
     means = {}
-    for corner in CORNERS:
-        library, volts, pins, launch = liberty_view(view("liberty", corner).read_text(), design)
+    for corner, model in zip(CORNERS, models):
+        library, volts, pins, launch = liberty_view(model.read_text(), design)
         if library != "%s_%s" % (design, corner):
             failures.add("%s view names its library %s" % (corner, library))
         if abs(volts - CORNER_VOLTS[corner]) > 1e-3:
@@ -406,6 +402,44 @@ def check(directory, design, phy_views, platform_lefs, platform_libs, openroad, 
             failures.add("clock-to-output means are not ordered slow > typical > fast: %s" %
                          ", ".join("%s %.1f" % item for item in means.items()))
         notes.append("clock-to-output mean %s ps" % " / ".join("%.1f" % means[c] for c in CORNERS))
+
+
+def check(directory, design, grades, phy_views, platform_lefs, platform_libs, openroad, gds_python, threads,
+          failures):
+    notes = []
+    rows = read_manifest(directory, design, grades, failures)
+    if failures.items:
+        return notes
+
+    def view(kind, corner=None, mode=None, grade=None):
+        for row in rows:
+            if row["kind"] == kind and (corner is None or row["corner"] in (corner, "")) \
+                    and (mode is None or row["mode"] == mode) and (grade is None or row["grade"] in (grade, "")):
+                return directory / row["file"]
+        raise ValueError("no %s view for %s %s %s" % (kind, corner, mode, grade))
+
+    # abstract against the layout and the netlist
+    lef_size, lef_pins = lef_view(view("lef").read_text(), design)
+    die_size, def_pins = def_view(view("def").read_text())
+    ports = netlist_ports(view("netlist").read_text(), design)
+    if any(abs(a - b) > 1e-3 for a, b in zip(lef_size, die_size)):
+        failures.add("abstract size %s differs from the die %s" % (lef_size, die_size))
+    for label, other in (("layout", def_pins), ("netlist", ports)):
+        for pin in sorted(set(lef_pins) ^ set(other)):
+            failures.add("pin %s is in only one of the abstract and the %s" % (pin, label))
+        for pin in sorted(set(lef_pins) & set(other)):
+            if lef_pins[pin] != other[pin]:
+                failures.add("pin %s is %s in the abstract and %s in the %s" % (pin, lef_pins[pin], other[pin], label))
+    notes.append("abstract %.3f x %.3f um with %d signal pins, as the layout and the netlist" % (lef_size + (len(lef_pins),)))
+
+    # timing views, one per corner and grade, ordered by speed
+    model_sets = []
+    for grade in grades:
+        models = [view("liberty", corner, grade=grade) for corner in CORNERS]
+        if models not in model_sets:
+            model_sets.append(models)
+    for models in model_sets:
+        check_models(models, design, lef_pins, notes, failures)
 
     # parasitics per corner
     counts = {}
@@ -448,22 +482,30 @@ def check(directory, design, phy_views, platform_lefs, platform_libs, openroad, 
         if (directory / name).read_bytes() != (phy_views / name).read_bytes():
             failures.add("PHY view %s differs from the committed one" % name)
 
-    # reader sessions: the abstracts and timing views together, then each corner with each of its constraints
+    # reader sessions: the abstracts and timing views together, then each corner with the shift
+    # constraints and with the functional constraints of every grade
     phy_lef = view("phy lef")
-    sessions = {"abstract": ABSTRACT_SESSION % {
-        "lefs": tcl_list(platform_lefs + [view("lef"), phy_lef]),
-        "libs": tcl_list([view("liberty", c) for c in CORNERS] + [view("phy liberty", c) for c in CORNERS]),
-        "cells": tcl_list([design, "d2d_phy"])}}
+    sessions = {}
+    for number, models in enumerate(model_sets):
+        sessions["abstract" + ("_%d" % number if number else "")] = ABSTRACT_SESSION % {
+            "lefs": tcl_list(platform_lefs + [view("lef"), phy_lef]),
+            "libs": tcl_list(models + [view("phy liberty", c) for c in CORNERS]),
+            "cells": tcl_list([design, "d2d_phy"])}
+    periods = {}
     for corner in CORNERS:
         if not platform_libs.get(corner):
             failures.add("no kit libraries given for the %s corner" % corner)
             continue
-        for mode in MODES:
-            sessions["%s_%s" % (mode, corner)] = TIMING_SESSION % {
+        constraints = {"shift_%s" % corner: view("sdc", corner, "shift")}
+        for grade in grades:
+            constraints["func_%s_%s" % (grade, corner)] = view("sdc", corner, "func", grade)
+            periods["func_%s_%s" % (grade, corner)] = grade
+        for label, sdc in constraints.items():
+            sessions[label] = TIMING_SESSION % {
                 "lefs": tcl_list(platform_lefs + [phy_lef]),
                 "libs": tcl_list(platform_libs[corner] + [view("phy liberty", corner)]),
                 "netlist": view("netlist"), "design": design,
-                "spef": view("spef", corner), "sdc": view("sdc", corner, mode)}
+                "spef": view("spef", corner), "sdc": sdc}
     with tempfile.TemporaryDirectory(prefix="handoff_views_") as work:
         with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
             results = dict(zip(sessions, pool.map(lambda item: run_session(openroad, item[0], item[1], Path(work)),
@@ -473,7 +515,7 @@ def check(directory, design, phy_views, platform_lefs, platform_libs, openroad, 
             failures.add(problem)
         if problems:
             continue
-        if label == "abstract":
+        if label.startswith("abstract"):
             for line in re.findall(r"^handoff_liberty: (\S+) (\d+)$", output, re.M):
                 if int(line[1]) != len(CORNERS):
                     failures.add("the reader finds %s in %s Liberty views, not %d" % (line[0], line[1], len(CORNERS)))
@@ -490,8 +532,23 @@ def check(directory, design, phy_views, platform_lefs, platform_libs, openroad, 
             failures.add("%s: %s clocks, %s loaded nets without parasitics" %
                          (label, slack.group(3), loose.group(1)))
             continue
-        notes.append("reader %s: setup %s ps, hold %s ps, every loaded net annotated" %
-                     (label.replace("_", " at "), "%+.1f" % float(slack.group(1)), "%+.1f" % float(slack.group(2))))
+        # every clock of a grade's functional constraints at that grade's period
+        clock_text = ""
+        if label in periods:
+            grade = periods[label]
+            expected = 1e6 / float(grade)
+            clocks = re.findall(r"^handoff_clock: (\S+) (\S+)$", output, re.M)
+            wrong = ["%s at %.1f ps" % (name, float(period)) for name, period in clocks
+                     if abs(float(period) - expected) >= 0.5]
+            if not clocks or wrong:
+                failures.add("%s: the %s MHz grade's constraints clock %s, not at %.1f ps" %
+                             (label, grade, ", ".join(wrong) or "nothing", expected))
+                continue
+            clock_text = ", clocks at %s ps" % " and ".join(sorted({"%.1f" % float(period) for _, period in clocks}))
+        name = label.split("_")
+        where = "%s at %s" % (name[0], name[1]) if len(name) == 2 else "%s %s MHz at %s" % tuple(name)
+        notes.append("reader %s: setup %s ps, hold %s ps%s, every loaded net annotated" %
+                     (where, "%+.1f" % float(slack.group(1)), "%+.1f" % float(slack.group(2)), clock_text))
     return notes
 
 
@@ -504,6 +561,8 @@ def main():
                         help="kit LEF, technology first, read before the views")
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE",
                         help="kit Liberty of one corner, read with the views of that corner")
+    parser.add_argument("--grade", action="append", default=[], metavar="MHZ",
+                        help="speed grade by its link clock frequency; the hand-off must hold its views")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--gds-python", default=os.environ.get("PYTHON_EXE") or sys.executable)
     parser.add_argument("--threads", type=int, default=4)
@@ -521,9 +580,14 @@ def main():
     notes = []
     if not args.lef:
         failures.add("no kit LEF given")
+    for grade in args.grade:
+        if not grade.isdigit() or int(grade) == 0:
+            failures.add("speed grade %r is not a frequency in MHz" % grade)
+    if not args.grade:
+        failures.add("no speed grade given")
     if not failures.items:
         try:
-            notes = check(args.dir, args.design, args.phy_views, args.lef, platform_libs,
+            notes = check(args.dir, args.design, list(dict.fromkeys(args.grade)), args.phy_views, args.lef, platform_libs,
                           args.openroad, args.gds_python, max(1, args.threads), failures)
         except (OSError, ValueError, UnicodeDecodeError, subprocess.TimeoutExpired) as error:
             failures.add("unreadable view: %s" % error)

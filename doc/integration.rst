@@ -1,9 +1,78 @@
 Possumhaw-D2D integration
 =========================
 
-``d2d_adapter`` is a hard block of the chiplet I/O die. The die carries four instances, one for each compute-die link. Each instance connects the protocol layer, which abuts its north edge, to the link PHY (``d2d_phy``), which is placed inside the block against its south edge. The link leaves the die through the PHY, so every instance stands with its south edge on a die edge. All four instances are the same layout, and each has its own clock, reset, test and supply pins.
+``d2d_adapter`` is a hard block of the chiplet I/O die. The die carries four instances, one for each compute-die link. Each instance connects the protocol layer, which abuts its north edge, to the link PHY (``d2d_phy``), which is placed inside the block against its south edge. The link leaves the die through the PHY, so every instance stands with its south edge on a die edge. All four instances are the same layout, and each has its own clock, reset, test and supply pins. The block is offered at two speed grades, 1.0 GHz and 1.2 GHz, from one layout (see Speed grades).
 
-This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 017, the sign-off of release 2.1 (``make signoff`` on a clean clone of commit def1bb8), and describe its final layout, the database of the scripted ECO round, unless another run is named. The tables of the clock tree, the port registers, the timing, the PHY pins and the power are generated from a sign-off run, its hand-off views, the logs of the own clock-tree check and the report of the own power check (see Hand-off views), and each states the run, the layout database and the commit that it comes from. All coordinates are in um from the lower-left corner of the block in orientation N.
+This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 017, the sign-off of release 2.1 (``make signoff`` on a clean clone of commit def1bb8), and describe its final layout, the database of the scripted ECO round, unless another run is named. The tables of the clock tree, the port registers, the timing, the PHY pins, the power and the testbench figures are generated from the sign-off runs of both grades on one layout, its hand-off views, the logs of the own clock-tree check and the report of the own power check (see Hand-off views), and each states the run, the layout database and the commit that it comes from. All coordinates are in um from the lower-left corner of the block in orientation N.
+
+Speed grades
+------------
+
+Both grades use the same layout, netlist, abstract, Liberty models and parasitics. The grade sets only the period of the link clock, which ``refclk``, ``lclk`` and ``fwd_clk`` share. Every latency, reset length and timer in the specification is counted in link clock cycles, so each is the same number of cycles at both grades and scales with the period in time.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+   * - ``SPEED_GRADE``
+     - 1000
+     - 1200
+   * - link clock period
+     - 1000 ps
+     - 833 ps
+   * - functional constraints in the hand-off
+     - ``d2d_adapter_1000_func.sdc``
+     - ``d2d_adapter_1200_func.sdc``
+   * - sign-off configuration
+     - ``signoff/d2d_adapter.toml``
+     - ``signoff/d2d_adapter_1200.toml``
+   * - throughput per direction, 256-byte flits
+     - 32 GB/s
+     - 38.4 GB/s
+   * - retry-68 throughput per direction (68 bytes in three cycles)
+     - 22.7 GB/s
+     - 27.2 GB/s
+   * - latency limit, north pins to PHY pins, retry mode without contention
+     - 9 cycles (9.0 ns)
+     - 9 cycles (7.5 ns)
+   * - latency limit, PHY pins to north pins, retry mode without contention
+     - 10 cycles (10.0 ns)
+     - 10 cycles (8.3 ns)
+   * - power goal at the workload, fixed per-macro figures included
+     - 93.0 mW
+     - 96.7 mW
+
+The pins, the outline, the keep-outs, the supply grid and bump map, the shift mode and the PHY's figures do not change with the grade. The PHY's pin timing (Possumhaw-D2D interface, PHY pins) is stated against ``lclk`` in ps and holds at both periods. The north interface keeps its 400 ps of input and output delay against ``fwd_clk`` at both grades, so the protocol layer's budget does not change, while the block has 167 ps less of the 1.2 GHz period for its own side.
+
+Constraints
+^^^^^^^^^^^
+
+The functional constraints of the repository (``constraints/func.sdc``) hold one table that gives each grade its period in ps and read the grade from the environment variable ``SPEED_GRADE``. The period sets the ``refclk`` clock, from which ``lclk`` and ``fwd_clk`` are generated, and the one-period bound on ``rst_n``. Uncertainty, derating, port drivers and loads, and every port delay are the same at both grades. ``make`` exports ``SPEED_GRADE`` with a default of 1200, the grade that the layout is built for, and derives the testbench's clock period from the same table (``flow/speed_grade.py``). Each sign-off configuration sets ``SPEED_GRADE`` for its functional mode. The hand-off carries the functional constraints of each grade with the period written in as a number, so that they read in any timer without the environment variable.
+
+The shift constraints (``constraints/shift.sdc``) are the same at both grades. They time ``scan_clk`` at 100 MHz and keep ``lclk`` at 1000 ps, where it only bounds the crossings between the chains and the PHY's pins (see Test).
+
+Timing models
+^^^^^^^^^^^^^
+
+One Liberty model for each corner serves both grades. The models state the block at its pins as delays from ``refclk`` and as setup and hold requirements against ``refclk``, and none of these depends on the period. The period reaches only the timing between the block's own registers, which a model of its pins does not carry and which each grade's sign-off run checks. The one-period bound on ``rst_n`` does not reach the model either, which gives ``rst_n`` a setup requirement against ``refclk`` at both grades. ``make views`` writes the models, abstract and parasitics from the constraints of each grade and stops unless they come out byte for byte the same, so a change that made them depend on the grade stops the build of the views.
+
+The chip's own constraints set the period of the clock at the instance's ``refclk`` pin, and the Liberty model is timed against it. The reports at the PHY pins are written for each grade, since their slack depends on the period.
+
+Power at both grades
+^^^^^^^^^^^^^^^^^^^^
+
+Sign-off adds the fixed per-macro figures of the limits to the timer's power at both grades: 2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW for the PHY. These figures are given without a frequency, so they are taken as given at 1.2 GHz and not scaled with the clock, and the power and static drop at that grade rest on that assumption.
+
+Testbench figures
+^^^^^^^^^^^^^^^^^
+
+The testbench runs at the period of each grade in that grade's sign-off run. It measures the throughput of 256-byte flits in retry-256 and of 68-byte flits in retry-68, and both latencies in cycles. The table of these figures is generated from the two runs.
+
+.. begin bench table
+.. end bench table
 
 Placement
 ---------
@@ -440,22 +509,22 @@ Clocks
      - Mode
    * - ``refclk``
      - port ``refclk``, whose only sink is the PHY's ``refclk`` pin
-     - 1.0 ns
+     - 1000 or 833 ps, by grade
      - func
    * - ``lclk``
      - the PHY's ``lclk`` pin (``u_phy/lclk``), defined there as a clock generated from ``refclk`` and divided by 1, then the clock multiplexer and the tree
-     - 1.0 ns
+     - as ``refclk``
      - func (``test_mode`` low)
    * - ``fwd_clk``
      - the tree's trunk ahead of every clock gate, out on port ``fwd_clk``, defined at that port as a clock generated from the PHY's ``lclk`` pin (``u_phy/lclk``, master clock ``lclk``) and divided by 1
-     - 1.0 ns
+     - as ``refclk``
      - func, and carries ``scan_clk`` in test mode
    * - ``scan_clk``
      - port ``scan_clk``, through the clock multiplexer and the same tree
      - 10 ns
      - shift (``test_mode`` and ``scan_en`` high)
 
-``refclk`` is the PHY's 1.0 GHz reference. The PHY views model the PLL as an arc of zero delay from ``refclk`` to ``lclk``, so the block's Liberty models state every arc from ``refclk``. The block's own constraints define ``lclk`` on the PHY's pin and not at the port, because the sign-off timer finds no common clock path across the PHY's arc and would otherwise give the tree no reconvergence credit. The real PLL delay shifts the ports and ``fwd_clk`` alike, so it cancels on the north interface, but it does appear in any path that the chip times from ``refclk`` to the block's ports without ``fwd_clk``.
+``refclk`` is the PHY's reference at the frequency of the grade. The PHY views model the PLL as an arc of zero delay from ``refclk`` to ``lclk``, so the block's Liberty models state every arc from ``refclk``. The block's own constraints define ``lclk`` on the PHY's pin and not at the port, because the sign-off timer finds no common clock path across the PHY's arc and would otherwise give the tree no reconvergence credit. The real PLL delay shifts the ports and ``fwd_clk`` alike, so it cancels on the north interface, but it does appear in any path that the chip times from ``refclk`` to the block's ports without ``fwd_clk``.
 
 North interface
 ^^^^^^^^^^^^^^^
@@ -586,7 +655,7 @@ The worst slew that sign-off measured at a clock pin is 33.2 ps in func at TT an
 Timing as signed off
 ^^^^^^^^^^^^^^^^^^^^
 
-Both modes are signed off at SS (0.63 V, 100 C), TT and FF, with extracted parasitics, 5% OCV, and 30 ps of setup and 8 ps of hold uncertainty. The delays of the memories and the PHY are derated by 10% instead of 5%, because their views are typical only or the same at every corner. Output setup and output hold are the checks at the output ports.
+Each grade is signed off in a run of its own, on the same layout and in both modes, at SS (0.63 V, 100 C), TT and FF, with extracted parasitics, 5% OCV, and 30 ps of setup and 8 ps of hold uncertainty. The delays of the memories and the PHY are derated by 10% instead of 5%, because their views are typical only or the same at every corner. Output setup and output hold are the checks at the output ports.
 
 .. begin timing table
 .. generated by doc/integration_tables.py; edit the script, not the table
@@ -690,7 +759,7 @@ The figures below are those of run 017, read from the sign-off run in ``build/si
 
 .. end timing table
 
-The PHY's pin timing (setup 60 ps and hold 30 ps on its transmit pins, launch 180 to 300 ps on its receive pins, all against ``lclk`` at the PHY) is given in the interface description (Possumhaw-D2D interface, PHY pins). The hand-off views report the slack at those pins at each corner.
+The PHY's pin timing (setup 60 ps and hold 30 ps on its transmit pins, launch 180 to 300 ps on its receive pins, all against ``lclk`` at the PHY) is given in the interface description (Possumhaw-D2D interface, PHY pins). The hand-off views report the slack at those pins at each corner and grade.
 
 .. begin PHY pin table
 .. generated by doc/integration_tables.py; edit the script, not the table
@@ -861,9 +930,9 @@ The run's 2,135.75 ns took 189.6 nJ.
 
 .. end power table
 
-The workload is the testbench run ``workload``, which streams 256-byte flits at 32 GB/s in each direction. The figure is an estimate. The memories' power is what their typical-only Liberty views and the per-macro figures give (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64``), and the PHY's power is the PHY team's figure of 15 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
+The workload is the testbench run ``workload``, which streams 256-byte flits in each direction at the full link rate of the grade. The figure is an estimate. The memories' power is what their typical-only Liberty views and the per-macro figures give (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64``), and the PHY's power is the PHY team's figure of 15 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. Its workload total lies within 0.5 mW of sign-off's figure above.
+The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which runs at the 1.0 GHz grade, where its bars stand. It simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. In run 017 its workload total lay within 0.5 mW of sign-off's figure above.
 
 .. begin idle power table
 .. generated by doc/integration_tables.py; edit the script, not the table
@@ -931,7 +1000,7 @@ The PHY has no test pin of its own in this block. In shift it keeps running from
 Hand-off views
 --------------
 
-``make views`` builds the views from the database of the scripted ECO round, running the flow and ``make eco`` first where needed. It writes them to the ``handoff`` folder of the flow's work folder (``build/flow/handoff`` by default) and holds them to the layout and to each other with the hand-off check. ``make signoff`` builds them as part of the whole sign-off.
+``make views`` builds the views from the database of the scripted ECO round, running the flow and ``make eco`` first where needed, for both grades whatever ``SPEED_GRADE`` is set to. It writes them to the ``handoff`` folder of the flow's work folder (``build/flow/handoff`` by default) and holds them to the layout and to each other with the hand-off check. The check reads every corner in a plain timer with the shift constraints and with each grade's functional constraints, and fails unless every clock of a grade's functional constraints runs at that grade's period. ``make signoff`` builds the views as part of the whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -939,7 +1008,7 @@ Hand-off views
 
    * - File
      - Contents
-     - Corner or mode
+     - Corner, mode or grade
    * - ``d2d_adapter.gds``
      - layout of the ECO round, in which the memories and the PHY have no layout of their own
      - none
@@ -947,7 +1016,7 @@ Hand-off views
      - abstract with the pins, the supply pins on M8 and M9, and M1 to M9 obstructed over the outline
      - none
    * - ``d2d_adapter_slow.lib``, ``d2d_adapter_typical.lib``, ``d2d_adapter_fast.lib``
-     - timing models with every arc from ``refclk``, written without port drivers
+     - timing models with every arc from ``refclk``, written without port drivers, for both grades (see Speed grades)
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, func mode
    * - ``d2d_adapter.v``
      - netlist of the final layout
@@ -958,23 +1027,23 @@ Hand-off views
    * - ``d2d_adapter_slow.spef``, ``d2d_adapter_typical.spef``, ``d2d_adapter_fast.spef``
      - extracted parasitics. The kit has one set of extraction rules, so the three files carry the same parasitics
      - SS, TT, FF
-   * - ``d2d_adapter_func.sdc``
-     - constraints of functional mode
-     - func
+   * - ``d2d_adapter_1000_func.sdc``, ``d2d_adapter_1200_func.sdc``
+     - constraints of functional mode, with the link clock period of the grade written in
+     - func, 1.0 GHz and 1.2 GHz
    * - ``d2d_adapter_shift_slow.sdc``, ``d2d_adapter_shift_typical.sdc``, ``d2d_adapter_shift_fast.sdc``
      - constraints of shift, with the test-pin delays written as resolved values for each corner
      - shift, SS, TT, FF
-   * - ``d2d_adapter_slow_phy_pins.rpt``, ``d2d_adapter_typical_phy_pins.rpt``, ``d2d_adapter_fast_phy_pins.rpt``
-     - timing at the PHY pins, transmit pins as endpoints and receive pins as startpoints
-     - SS, TT, FF, func mode
+   * - ``d2d_adapter_1000_slow_phy_pins.rpt`` to ``d2d_adapter_1200_fast_phy_pins.rpt``
+     - timing at the PHY pins, transmit pins as endpoints and receive pins as startpoints, one report for each grade and corner
+     - SS, TT, FF, func mode, 1.0 GHz and 1.2 GHz
    * - ``d2d_phy.lef``, ``d2d_phy_ss.lib``, ``d2d_phy_tt.lib``, ``d2d_phy_ff.lib``
      - PHY abstract and timing views, with the same pin timing at every corner
      - SS, TT, FF
    * - ``manifest.csv``
-     - list of the files of the hand-off, each with its corner and mode, the commit and the layout database of its build
+     - list of the files of the hand-off, each with its corner, mode and grade, the commit and the layout database of its build. The grade column gives the grade's link clock in MHz (1000 or 1200), and is empty for a file that serves both grades
      - none
 
-``make integration-tables RUN=NNN SIGNOFF_RUN=FOLDER HANDOFF=FOLDER CLOCK_LOGS=FOLDER`` rewrites the generated tables of these notes from a sign-off run, the hand-off views of the same layout and the logs of the own clock-tree check on it (``doc/pin_map.py`` and ``doc/integration_tables.py``). By default it reads ``build/signoff/d2d_adapter``, ``build/flow/handoff`` and ``build/checks/clock``. A table with a figure that is missing or cannot be read is refused, and so is the clock-tree table when its logs are older than the layout, and every table when the sign-off run judged another layout than the hand-off views. The target then fails and changes nothing.
+``make integration-tables RUN=NNN SIGNOFF_RUNS="1000=FOLDER 1200=FOLDER" HANDOFF=FOLDER CLOCK_LOGS=FOLDER`` rewrites the generated tables of these notes from the sign-off run of each grade, the hand-off views of the same layout and the logs of the own clock-tree check on it (``doc/pin_map.py`` and ``doc/integration_tables.py``). By default it reads ``build/signoff/d2d_adapter`` for 1.0 GHz, ``build/signoff/d2d_adapter_1200`` for 1.2 GHz, ``build/flow/handoff`` and ``build/checks/clock``. A table with a figure that is missing or cannot be read is refused, and so is the clock-tree table when its logs are older than the layout. Every table is refused when a grade of the hand-off has no sign-off run or a run has none of its grades, when a run signed ``refclk`` off at another period than its grade's, when the two runs judged different layouts, and when they judged another layout than the hand-off views. The target then fails and changes nothing.
 
 Shift port delays
 ^^^^^^^^^^^^^^^^^

@@ -14,6 +14,7 @@ CORNERS = ["slow", "typical", "fast"]
 LAUNCH = {"slow": 450.0, "typical": 330.0, "fast": 260.0}
 VOLTS = {"slow": 0.63, "typical": 0.70, "fast": 0.77}
 COMMIT = "0123456789abcdef0123456789abcdef01234567"
+GRADES = {"1000": 1000, "1200": 833}
 
 # The readers run on a small block built from the kit's cells, so the test needs the kit and the
 # readers, and fails without them.
@@ -159,7 +160,7 @@ def write_gds(path, top):
 def write_manifest(directory, rows):
     with (directory / "manifest.csv").open("w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["file", "kind", "corner", "mode", "commit", "run"])
+        writer.writerow(["file", "kind", "corner", "mode", "grade", "commit", "run"])
         for row in rows:
             writer.writerow(list(row) + [COMMIT, "test/6_final.odb"])
 
@@ -168,8 +169,8 @@ def write_manifest(directory, rows):
 def handoff(tmp_path):
     rows = []
 
-    def add(name, kind, corner="", mode=""):
-        rows.append((name, kind, corner, mode))
+    def add(name, kind, corner="", mode="", grade=""):
+        rows.append((name, kind, corner, mode, grade))
 
     (tmp_path / ("%s.lef" % DESIGN)).write_text(lef())
     add("%s.lef" % DESIGN, "lef")
@@ -182,8 +183,9 @@ def handoff(tmp_path):
     add("%s.v" % DESIGN, "netlist")
     write_gds(tmp_path / ("%s.gds" % DESIGN), DESIGN)
     add("%s.gds" % DESIGN, "gds")
-    (tmp_path / ("%s_func.sdc" % DESIGN)).write_text(SDC % (1000, 400))
-    add("%s_func.sdc" % DESIGN, "sdc", mode="func")
+    for grade, period in GRADES.items():
+        (tmp_path / ("%s_%s_func.sdc" % (DESIGN, grade))).write_text(SDC % (period, 400))
+        add("%s_%s_func.sdc" % (DESIGN, grade), "sdc", mode="func", grade=grade)
     for corner in CORNERS:
         (tmp_path / ("%s_%s.lib" % (DESIGN, corner))).write_text(liberty(corner))
         add("%s_%s.lib" % (DESIGN, corner), "liberty", corner)
@@ -191,9 +193,10 @@ def handoff(tmp_path):
         add("%s_%s.spef" % (DESIGN, corner), "spef", corner)
         (tmp_path / ("%s_shift_%s.sdc" % (DESIGN, corner))).write_text(SDC % (10000, 4000 + LAUNCH[corner]))
         add("%s_shift_%s.sdc" % (DESIGN, corner), "sdc", corner, "shift")
-        (tmp_path / ("%s_%s_phy_pins.rpt" % (DESIGN, corner))).write_text(
-            "u_phy/tx_valid (d2d_phy)              912.54  645.32  267.22 (MET)\n")
-        add("%s_%s_phy_pins.rpt" % (DESIGN, corner), "report", corner, "func")
+        for grade, period in GRADES.items():
+            (tmp_path / ("%s_%s_%s_phy_pins.rpt" % (DESIGN, grade, corner))).write_text(
+                "u_phy/tx_valid (d2d_phy)              %.2f  645.32  %.2f (MET)\n" % (period - 87.46, period - 732.78))
+            add("%s_%s_%s_phy_pins.rpt" % (DESIGN, grade, corner), "report", corner, "func", grade)
     shutil.copy(ROOT / "views" / "d2d_phy.lef", tmp_path)
     add("d2d_phy.lef", "phy lef")
     for name, corner in (("d2d_phy_ss.lib", "slow"), ("d2d_phy_tt.lib", "typical"), ("d2d_phy_ff.lib", "fast")):
@@ -203,9 +206,11 @@ def handoff(tmp_path):
     return tmp_path
 
 
-def run(directory, openroad="openroad"):
+def run(directory, openroad="openroad", grades=tuple(GRADES)):
     command = [sys.executable, str(CHECK), "--dir", str(directory), "--design", DESIGN,
                "--openroad", openroad, "--gds-python", GDS_PYTHON, "--threads", "4"]
+    for grade in grades:
+        command += ["--grade", grade]
     for path in KIT_LEFS:
         command += ["--lef", str(path)]
     for corner in CORNERS:
@@ -220,8 +225,10 @@ def test_good_views_pass(handoff):
     assert code == 0, output
     assert output.strip().splitlines()[-1].startswith("handoff_views: PASS")
     for corner in CORNERS:
-        for mode in ("func", "shift"):
-            assert "reader %s at %s: setup" % (mode, corner) in output, output
+        assert "reader shift at %s: setup" % corner in output, output
+        for grade, period in GRADES.items():
+            assert "reader func %s MHz at %s: setup" % (grade, corner) in output, output
+            assert "MHz at %s: setup" % corner in output and "clocks at %d.0 ps" % period in output, output
     assert "GDS read, top cell blk" in output, output
 
 
@@ -319,17 +326,56 @@ def test_constraints_with_the_helper_fail(handoff):
 
 
 def test_constraint_matching_nothing_fails(handoff):
-    view = handoff / ("%s_func.sdc" % DESIGN)
+    view = handoff / ("%s_1200_func.sdc" % DESIGN)
     view.write_text(view.read_text() + "set_load 2.0 [get_ports no_such_port]\n")
     code, output = run(handoff)
-    assert code == 1 and "func_slow (sdc)" in output, output
+    assert code == 1 and "func_1200_slow (sdc)" in output and "func_1000_slow (sdc)" not in output, output
+
+
+def test_grade_without_functional_constraints_fails(handoff):
+    (handoff / ("%s_1200_func.sdc" % DESIGN)).unlink()
+    manifest = handoff / "manifest.csv"
+    lines = manifest.read_text().splitlines(keepends=True)
+    manifest.write_text("".join(line for line in lines if not line.startswith("%s_1200_func.sdc," % DESIGN)))
+    code, output = run(handoff)
+    assert code == 1 and "0 func constraints for slow at the 1200 MHz grade" in output, output
+
+
+def test_grade_with_the_other_grades_period_fails(handoff):
+    # the 1.2 GHz file written from the 1.0 GHz grade's constraints
+    shutil.copy(handoff / ("%s_1000_func.sdc" % DESIGN), handoff / ("%s_1200_func.sdc" % DESIGN))
+    code, output = run(handoff)
+    assert code == 1, output
+    for corner in CORNERS:
+        assert "func_1200_%s: the 1200 MHz grade's constraints clock clk at 1000.0 ps, not at 833.3 ps" % corner \
+            in output, output
+    assert "func_1000_slow: the" not in output, output
+
+
+def test_grade_missing_from_the_views_fails(handoff):
+    code, output = run(handoff, grades=("1000", "1200", "1400"))
+    assert code == 1 and "unknown speed grade" not in output, output
+    assert "0 func constraints for fast at the 1400 MHz grade" in output, output
+    assert "0 report views at fast for the 1400 MHz grade" in output, output
+
+
+def test_constraints_reading_the_environment_fail(handoff):
+    view = handoff / ("%s_1000_func.sdc" % DESIGN)
+    view.write_text(view.read_text().replace("-period 1000", "-period [dict get {1000 1000 1200 833} $::env(SPEED_GRADE)]"))
+    code, output = run(handoff)
+    assert code == 1 and "reads an environment variable" in output, output
+
+
+def test_no_grade_given_fails(handoff):
+    code, output = run(handoff, grades=())
+    assert code == 1 and "no speed grade given" in output, output
 
 
 def test_parasitics_of_another_netlist_fail(handoff):
     view = handoff / ("%s_typical.spef" % DESIGN)
     view.write_text(view.read_text().replace("u_and:Y", "u_gone:Y"))
     code, output = run(handoff)
-    assert code == 1 and "func_typical (spef)" in output, output
+    assert code == 1 and "func_1000_typical (spef)" in output and "shift_typical (spef)" in output, output
 
 
 def test_parasitics_missing_a_net_fail(handoff):
