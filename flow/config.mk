@@ -96,13 +96,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export STAGE_REPORT_TCL = $(FLOW_SOURCE_DIR)/stage_report.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE_DIR)/post_cts.tcl
 
-# in ps, the unit of the first library. The flow's final hold lies within 1 ps of sign-off's and its
-# setup about 4 ps below, so the hold margin covers that residual and leaves some 10 ps for timing at
-# the top, where a block's hold reads a few ps worse than alone. The setup margin holds release 2.0's
-# +79 ps, which the units resynthesized for clock gating no longer reached without repair (run 015).
-# The slew margin keeps the scan enable tree under the limit once it is routed
+# in ps, the unit of the first library. The flow's final hold lies within 1 ps of sign-off's, so the
+# hold margin covers that residual and leaves some 10 ps for timing at the top, where a block's hold
+# reads a few ps worse than alone. The setup margin is the aim of repair after the clock tree and at
+# global route. At 833 ps an end's extracted slack fell up to 24.8 ps below its global route slack,
+# on north outputs whose wires detailed routing lengthened (run 019), so an aim of 35 ps keeps every
+# end about 10 ps above zero, as hold keeps for the top. At release 2.1's aim of 80 ps the repair
+# took SLVT to 18.6% of the cells. The slew margin keeps the scan enable tree under the limit once
+# it is routed
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 80
+export SETUP_SLACK_MARGIN = 35
 export SLEW_MARGIN = 10
 export SCAN_ENABLE_PORT = scan_en
 
