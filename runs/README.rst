@@ -216,6 +216,28 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 30,924
      - 139.21 x 208.71
+   * - 018
+     - 04c1849
+     - 4
+     - make signoff on a clean clone of 73df7fe beside the locked source, built at 833 ps and signed off at both grades: release 2.1 at 1.2 GHz (SIGNOFF FAIL on record alone at both grades)
+     - 0 (sign-off +62.9 at 1.2 GHz, +190.4 at 1.0 GHz; -60.5 before repair)
+     - 0 (-1.34 before repair)
+     - sign-off +11.8
+     - 0
+     - 0
+     - 31,476
+     - 139.21 x 208.71
+   * - 019
+     - 04c1849
+     - 4
+     - GDS trials a to e at 833 ps: chains stitched by clock gate, setup aim, hold repair to the margin with the ECO round, planned arrivals, and make power-window
+     - 0 (layout +34.8 in 019e)
+     - 0
+     - layout +15.1
+     - 0
+     - 0
+     - 31,476
+     - 139.21 x 208.71
 
 Records
 -------
@@ -236,9 +258,13 @@ Records
 - `014: memory clocks gated by port <014-memory-clocks.rst>`_
 - `015 and 016: register clock gates and the setup aim <015-register-clock-gates.rst>`_
 - `017: release 2.1, power recovery at the workload and in an idle link <017-release-2.1.rst>`_
+- `018: release 2.1 at 0.833 ns, the baseline of the 1.2 GHz grade <018-speed-grade-baseline.rst>`_
+- `019: hold buffers, planned arrivals and the setup aim at 0.833 ns <019-speed-grade-fixes.rst>`_
 
 RTL freeze
 ----------
+
+Release 2.1's RTL, frozen at commit 04c1849, is also the RTL of the 1.2 GHz grade. Run 018 took it unchanged through the flow at 833 ps and found no path class that called for a change of the RTL: before repair only the north inputs into deep cones and one ingress cone fail, the flow's repair closes them inside the north budget, and every other class keeps more than 80 ps after repair. The freeze was therefore not lifted, and the changes of run 019 are in the flow alone.
 
 Release 2.1's RTL is frozen at commit 04c1849. Release 2.0's freeze at commit 6fe5d38 was lifted for the power findings of run 013: at the workload the receive queues read back every beat they write in the same cycle, although the north path takes those beats from the bypass register, and in an idle link 11.9 of the 15.2 controlled milliwatts are the clock pins of 6,780 registers on the root clock and the tree that drives them. Commit 8501662 gates each regfile's write and read clocks apart and leaves the read port idle on a bypass read (run 014), and commits 86a113b and 04c1849 put the register groups of the transmit and receive units behind clock gates (run 015). The clocking change was reviewed by a reviewer who had no part in it (design review, rows C1 to C5), and its findings changed the documents, not the RTL.
 
