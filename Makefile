@@ -469,6 +469,51 @@ path-classes: flow/path_classes.tcl flow/path_classes.py
 	  { tail -5 $(LOGS)/path_classes_$(PATH_CLASSES_NAME).log; exit 1; }
 	$(PYTHON) flow/path_classes.py $(PATH_CLASSES_FILE).txt --out $(PATH_CLASSES_FILE).rpt
 
+# setup slack of every end at the slow corner on a stage database, timed as the layout sessions time
+# it, and on the final layout with the hand-off SS SPEF, matched by endpoint. The tables give the
+# change by path class, the ends that lose most, and the repair aim at each stage that would keep
+# every end at or above zero and each allowance. Ends under SETUP_CORRELATION_WINDOW ps on either
+# database are compared, so every database lists the ends under SETUP_CORRELATION_SLACK ps, which
+# must lie above the window. SETUP_CORRELATION_STAGES can add the clock tree stage
+# (cts=$(RESULTS)/4_1_cts.odb). A session that prints a warning fails, because a SPEF of another
+# layout is read with warnings alone
+SETUP_CORRELATION_DIR ?= $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/correlation
+SETUP_CORRELATION_STAGES ?= grt=$(RESULTS)/5_1_grt.odb
+SETUP_CORRELATION_SLACK ?= 1000
+SETUP_CORRELATION_WINDOW ?= 200
+SETUP_CORRELATION_ALLOWANCES ?= 10 20
+SETUP_CORRELATION_LABEL ?= the layout in $(VIEW_SOURCE)
+
+.PHONY: setup-correlation
+setup-correlation: flow/setup_correlation.tcl flow/setup_correlation.py flow/path_classes.py
+	@for file in $(VIEW_SOURCE)/6_final.odb $(PATHS_SPEF_slow) $(foreach stage,$(SETUP_CORRELATION_STAGES),$(lastword $(subst =, ,$(stage)))); do \
+	  test -f $$file || { echo "setup_correlation: FAIL, no file $$file"; exit 1; }; \
+	done
+	mkdir -p $(SETUP_CORRELATION_DIR)
+	rm -f $(SETUP_CORRELATION_DIR)/*.txt $(SETUP_CORRELATION_DIR)/*.log $(SETUP_CORRELATION_DIR)/setup_correlation.rpt
+	@for stage in final=$(VIEW_SOURCE)/6_final.odb $(SETUP_CORRELATION_STAGES); do \
+	  name=$${stage%%=*}; spef=""; \
+	  case $$name in final) parasitics=extracted; spef=$(PATHS_SPEF_slow) ;; grt) parasitics=global_routing ;; *) parasitics=placement ;; esac; \
+	  log=$(SETUP_CORRELATION_DIR)/$$name.log; \
+	  CORRELATION_ODB=$${stage#*=} CORRELATION_SPEF=$$spef CORRELATION_PARASITICS=$$parasitics \
+	    CORRELATION_SLACK=$(SETUP_CORRELATION_SLACK) CORRELATION_OUT=$(SETUP_CORRELATION_DIR)/$$name.txt \
+	    CORRELATION_SDC=$(FLOW_SDC) CORRELATION_LAYOUT_SDC=$(CURDIR)/tools/layout_constraints.tcl \
+	    CORRELATION_LIB_FILES="$(CORNER_LIBS_slow)" PLATFORM_DIR=$(PLATFORM_DIR) LAYER_PARASITICS_FILE=flow/parasitics.tcl \
+	    SCAN_ENABLE_PORT=$(call flow_setting,SCAN_ENABLE_PORT) \
+	    $(PNR_RUN) flow/setup_correlation.tcl > $$log 2>&1; status=$$?; \
+	  result=$$(grep '^setup_correlation: WNS' $$log); \
+	  warnings=$$(grep -ci 'warning\|error' $$log); \
+	  if [ $$status -ne 0 ] || [ -z "$$result" ] || [ $$warnings -ne 0 ]; then \
+	    grep -i 'warning\|error\|FAIL' $$log | head -5; \
+	    echo "setup_correlation: $$name FAIL, exit $$status, $$warnings warnings or errors, see $$log"; exit 1; \
+	  fi; \
+	  echo "$$name: $${result#setup_correlation: }"; \
+	done
+	$(PYTHON) flow/setup_correlation.py --final $(SETUP_CORRELATION_DIR)/final.txt \
+	  $(foreach stage,$(SETUP_CORRELATION_STAGES),--stage $(firstword $(subst =, ,$(stage)))=$(SETUP_CORRELATION_DIR)/$(firstword $(subst =, ,$(stage))).txt) \
+	  --window $(SETUP_CORRELATION_WINDOW) $(foreach allowance,$(SETUP_CORRELATION_ALLOWANCES),--allowance $(allowance)) \
+	  --label "$(SETUP_CORRELATION_LABEL) at $(SPEED_GRADE) MHz" --out $(SETUP_CORRELATION_DIR)/setup_correlation.rpt
+
 # equivalence of the placed netlist with the RTL, in functional mode with the chains idle;
 # the proof runs in the real folder behind build/, with its inputs one folder below
 EQUIV_WALL ?= 1800

@@ -8,6 +8,8 @@ COLUMNS = ["slack", "endpoint", "startpoint", "launch_clock", "launch_edge", "ca
            "launch_latency", "capture_latency"]
 HEADINGS = ["database", "constraints", "parasitics", "threshold"]
 EDGES = {"rise", "fall", "none"}
+# slacks are printed to 0.1 ps, so one just under the threshold can print as the threshold
+RESOLUTION = 0.1
 
 # macro pins of the SRAM and regfile wrappers
 MACRO = re.compile(r"(^|\.)u_macro/")
@@ -107,8 +109,8 @@ def read_endpoints(file_name):
         raise ParseError(f"the end line counts {count} endpoints, the file holds {len(paths)}")
     threshold = number(heading["threshold"], 4)
     for path in paths:
-        if path["slack"] >= threshold:
-            raise ParseError(f"endpoint {path['endpoint']} has slack {path['slack']} at or above the threshold")
+        if path["slack"] > threshold + RESOLUTION / 2:
+            raise ParseError(f"endpoint {path['endpoint']} has slack {path['slack']} above the threshold")
     return heading, design, paths
 
 

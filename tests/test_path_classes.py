@@ -45,3 +45,23 @@ def test_bad_slack_fails(tmp_path):
     bad.write_text("\n".join(lines) + "\n")
     code, output = run(bad)
     assert code == 1 and "'-46.8x' is not a number" in output
+
+
+def test_slack_printed_as_threshold_passes(tmp_path):
+    lines = CASE.read_text().splitlines()
+    assert lines[36].startswith("-1.4\tu_tx_packer.credit_busy")
+    lines[36] = lines[36].replace("-1.4", "0.0", 1)
+    rounded = tmp_path / "rounded.txt"
+    rounded.write_text("\n".join(lines) + "\n")
+    code, output = run(rounded)
+    assert code == 0, output
+    assert "32 endpoints under 0.0 ps" in output
+
+
+def test_slack_above_threshold_fails(tmp_path):
+    lines = CASE.read_text().splitlines()
+    lines[36] = lines[36].replace("-1.4", "0.1", 1)
+    above = tmp_path / "above.txt"
+    above.write_text("\n".join(lines) + "\n")
+    code, output = run(above)
+    assert code == 1 and "u_tx_packer.credit_busy$_SDFF_PP0_/D has slack 0.1 above the threshold" in output
