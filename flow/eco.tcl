@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 # move
 remove_fillers
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_SLACK_MARGIN)
 if {[env_var_exists_and_non_empty TOOL_HOLD_REPAIR_TCL]} {
