@@ -105,4 +105,6 @@ Figures
      - 96.087 mW
      - 96.032 mW
 
+The ECO round's hold repair, which before these trials ran only on failing ends, placed 138 and 125 of the kit's smallest hold buffers (HB1xp67, HB2xp67) in 019d and 019e, cells that the project's cell policy bars, because the round did not read the don't-use list. The round now reads it (commit a77d57b); on 019e's layout it then adds 94 buffers of allowed sizes for the same 119 ends, and the final layout's hold stays at +15.1 ps and its setup at +36.1 ps. The hold buffer counts of 019d and 019e in the table include those cells.
+
 Not checked in these trials: sign-off, which the release run gives (run 020), and hold in shift, which only sign-off and the hand-off's worst-paths time. 019c's SLVT share was not read.
