@@ -41,7 +41,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
 # cell policy: no scan-less flops (every flop has a scan twin), no SLVT flops,
-# and the platform's own bars on the smallest cells
+# and the platform's own bars on the smallest cells. Thresholds follow the rule of the
+# specification's Speed grades section, and the SLVT share is held to its limit below
 CELL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* \
                  DHL* DLL* *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
 SYNTH_DONT_USE := $(CELL_DONT_USE) SDF*

@@ -330,6 +330,8 @@ The functional constraints hold one table of link clock periods, and the environ
 
 Throughput is measured in the testbench's workload run, and retry-68 carries 68 bytes in three cycles (North flits). The power at the workload includes fixed per-macro figures of 2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64`` and 15 mW in the PHY, 49.0 mW at four classes. The 1.0 GHz goal is that of release 2.1. The 1.2 GHz goal keeps the energy per byte from rising. Release 2.1 drew 88.8 mW at the workload (run 017), of which the design controls 39.8 mW. That share is scaled by 1.2 to 47.76 mW and the fixed 49.0 mW is added, which gives 96.76 mW, taken as 96.7 mW. The per-macro figures are taken as given at both grades, so the power and the static drop at 1.2 GHz are estimates on the same footing as at 1.0 GHz.
 
+Threshold voltages follow one rule at both grades. Synthesis maps logic to regular, low and super-low threshold cells by their timing at SS against the faster grade's period. Flops never take the super-low threshold, and the clock tree is built of super-low-threshold buffers, which keep the insertion under its limit. After the clock tree and at global routing the repair lowers a cell's threshold ahead of sizing it up, on paths under its setup aim of 35 ps, and the recovery at global routing raises thresholds again on paths that keep more than the aim. The share of super-low-threshold cells must stay at or below 25%.
+
 Clocking
 --------
 
