@@ -238,6 +238,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,476
      - 139.21 x 208.71
+   * - 020
+     - 04c1849
+     - 4
+     - make signoff on a clean clone of a77d57b beside the locked limits' and testbench's source: release 3.0, one layout signed off at 1.2 and 1.0 GHz (SIGNOFF PASS at each grade, and SIGNOFF PASS with --release at each)
+     - 0 (sign-off +36.9 at 1.2 GHz, +203.9 at 1.0 GHz)
+     - 0
+     - sign-off +6.6
+     - 0
+     - 0
+     - 31,476
+     - 139.21 x 208.71
 
 Records
 -------
@@ -260,6 +271,7 @@ Records
 - `017: release 2.1, power recovery at the workload and in an idle link <017-release-2.1.rst>`_
 - `018: release 2.1 at 0.833 ns, the baseline of the 1.2 GHz grade <018-speed-grade-baseline.rst>`_
 - `019: hold buffers, planned arrivals and the setup aim at 0.833 ns <019-speed-grade-fixes.rst>`_
+- `020: release 3.0, one layout at 1.0 and 1.2 GHz <020-release-3.0.rst>`_
 
 RTL freeze
 ----------
