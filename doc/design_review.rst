@@ -178,7 +178,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The specification derives the north budgets from the window of each grade, and states that the flow's check holds the 1.0 GHz figures while sign-off's port-register check decides at 1.2 GHz.
      - sign-off's port-register and setup checks at both grades in the release run, and the clock tree stage's planned-arrival check, which stops with its input lead set to 10 ps
    * - G2
-     - The north budgets let the insertion cancel, but setup compares the late ``fwd_clk`` with the early register clock, so the derate on the branches that the two do not share adds about 0.05 (F − C) + 0.05 (R − C). In run 018 ``fwd_clk`` and the clock of ``u_rx_north.credit[27]`` lie 76.3 ps apart on ``rx_credit[3]``, of which 44.6 ps is late against late. With 100 ps of shared trunk the north input at 1.2 GHz loses about 22 ps more.
+     - The north budgets let the insertion cancel, but setup compares the late ``fwd_clk`` with the early register clock, so the derate on the branches that the two do not share adds about 0.05 (F − C) + 0.05 (R − C). In run 018 ``fwd_clk`` and the clock of ``u_rx_north.credit[27]`` lie 92.8 ps apart on ``rx_credit[3]`` after the clock tree, of which about 60.4 ps is late against late. With 100 ps of shared trunk the north input at 1.2 GHz loses about 22 ps more.
      - moderate
      - The specification takes this lead (U) into the north and clock-gate budgets, at 22 ps on the north rows, which leaves the north input 294 ps at 1.2 GHz.
      - sign-off's port-register and setup checks at both grades in the release run, and the clock tree stage's planned-arrival check, which stops with its input lead set to 10 ps

@@ -353,7 +353,7 @@ The capture flops hand each beat to registers and clock gates of the rising-edge
 
 ``fwd_clk`` is aimed at its port 30 ps after M, the mean clock arrival at the registers, and the flow takes the tap nearest that aim, with a warning but no stop when it misses by more than 30 ps. Sign-off holds every register on a port path within W of M, where W is 5% of the period or 30 ps, whichever is larger (50 ps at 1.0 GHz and 41.65 ps at 1.2 GHz). With the tap on its aim, a register that captures a north input is clocked up to 30 ps + W ahead of ``fwd_clk``, and one that drives a north output up to W − 30 ps after it. L cancels on the north ports except for the derate on the two clock branches that ``fwd_clk`` and the port register do not share, because setup compares the late arrival of one with the early arrival of the other. With F the arrival of ``fwd_clk`` at its port, R that of the register's clock and C that of the last point the two branches share, the derate adds a lead U of about 0.05 (F − C) + 0.05 (R − C). An input arrives 400 ps after ``fwd_clk``, which leaves T − 460 ps − W − U. An output must reach the pin 400 ps before the next edge, which leaves T − 400 ps − W − U.
 
-In run 018's database after the clock tree, the path from ``rx_credit[3]`` into ``u_rx_north.credit[27]`` has ``fwd_clk`` at 377.5 ps late and the register at 301.2 ps early. Of the 76.3 ps between them, 44.6 ps is the lead of the late arrivals and 31.7 ps the derate over both whole branches. A shared trunk of 100 ps, which is assumed here, takes 10 ps of that back and leaves U at about 22 ps. The north rows of the table take U as 22 ps.
+In run 018's database after the clock tree, the path from ``rx_credit[3]`` into ``u_rx_north.credit[27]`` has ``fwd_clk`` at 400.6 ps late and the register at 307.8 ps early. Of the 92.8 ps between them, about 60.4 ps is the lead of the late arrivals and 32.4 ps the derate over both whole branches. A shared trunk of 100 ps, which is assumed here, takes 10 ps of that back and leaves U at about 22 ps. The north rows of the table take U as 22 ps.
 
 The clock tree stage checks the port registers against ``fwd_clk`` itself at both grades, and stops the run when a register that captures a north input is clocked more than 80 ps ahead of it or one that drives a north output more than 20 ps after it. These are the figures of 1.0 GHz with the tap on its aim. The check sees neither a tap error nor the narrower window at 1.2 GHz, which are left to sign-off's check of the port registers and its setup check at each grade.
 
