@@ -12,7 +12,7 @@ Run 020 is release 3.0. ``make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_RECOR
    --release, 1.2 GHz: SIGNOFF PASS d2d_adapter_1200: 30 passed; not applicable: frozen, antenna, levels, faults
    --release, 1.0 GHz: SIGNOFF PASS d2d_adapter: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The lock check judged the clone against the locked limits and the testbench held since release 2.0, and the bench ran at 0.833 and 1.0 ns. ``record`` is not applicable in a run that writes the record, and ``runs/signoff.csv`` now holds both grades' figures.
+The lock check judged the clone against the locked limits and the testbench held since release 2.0, and the bench ran at 0.833 and 1.0 ns. After the release runs, ``make power-window-bad`` failed on its three bad inputs and ``make macro-pulses-bad`` on release 2.0's RTL, as they must. ``record`` is not applicable in a run that writes the record, and ``runs/signoff.csv`` now holds both grades' figures.
 
 Changes
 -------
