@@ -14,6 +14,8 @@ Run 020 is release 3.0. ``make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_RECOR
 
 The lock check judged the clone against the locked limits and the testbench held since release 2.0, and the bench ran at 0.833 and 1.0 ns. After the release runs, ``make power-window-bad`` failed on its three bad inputs and ``make macro-pulses-bad`` on release 2.0's RTL, as they must. ``record`` is not applicable in a run that writes the record, and ``runs/signoff.csv`` now holds both grades' figures.
 
+After run 020, a clean clone of release 2.1's commit def1bb8 beside the locked source ran its own ``make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` in 23 minutes. It rebuilt run 017's final DEF and netlist byte for byte, ended in SIGNOFF PASS with 29 checks and every own check passed, and wrote run 017's recorded figures unchanged, so release 2.1 still rebuilds as the README's release table says.
+
 Changes
 -------
 
