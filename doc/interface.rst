@@ -257,7 +257,7 @@ Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hF
    * - 8'h07
      - ``QUEUE_DROPS``
      - read, write clears
-     - flits dropped at a full class queue or for an unknown class, and one count for each discard of held flits at a change of north flit size
+     - flits dropped at a full class queue or for an unknown class, and one count for each change of north flit size that finds data flits in the transmit path, the retry buffer included
    * - 8'h08
      - ``FAR_INFO``
      - read

@@ -148,6 +148,8 @@ Idle flits
 
 While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed, or a NAK is waiting, for 16 cycles without being sent, and also when no flit of any kind has left for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired.
 
+A change is sent when an ``H1`` that carries it leaves. An ``H1`` carries the acknowledgement, the NAK and the count of one class, so a changed count of another class still waits after it. An idle flit starts only while one of these causes holds, so the ``H1`` of an idle flit ends its own cause unless a count of another class has changed too. A data flit that the window cannot admit is not ready to send. While 32 flits are outstanding, the idle rules therefore hold as if no data flit waited, and a waiting NAK or acknowledgement and the 64-cycle rule are not held back by a full window.
+
 Credits
 -------
 
@@ -245,7 +247,7 @@ When the two ends' modes differ, the requested and fresh bits decide which mode 
      - clear
      - the fresh end takes the far end's mode when exactly one end is fresh, and otherwise it is a mismatch
 
-An end that takes the far end's mode discards any data flits held for the old north flit size (one count in ``QUEUE_DROPS`` for the discard), and the exchange goes on. A reset in raw mode so brings the reset end back to raw without a write of ``MODE``. A difference of class count, or a difference of mode that the table leaves as a mismatch, holds the link in init and sets the mismatch bit of ``STATUS`` until the next entry into init.
+An end that takes the far end's mode discards any data flits held for the old north flit size (one count in ``QUEUE_DROPS`` for the discard), and the exchange goes on. A reset in raw mode so brings the reset end back to raw without a write of ``MODE``. A difference of class count, or a difference of mode that the table leaves as a mismatch, holds the link in init and sets the mismatch bit of ``STATUS``. Every init flit taken in init until the exchange completes sets or clears the bit again, so a later init flit of the same exchange that agrees clears it and the exchange goes on. The bit is not held until the next entry into init, because the exchange time-out does not act while a mismatch is seen, and a held bit would keep the link in init after the far end agrees. It is cleared when ``link_up`` rises and keeps its value while the link is down.
 
 Mode change
 ^^^^^^^^^^^
@@ -256,7 +258,7 @@ In the retry modes the change is agreed in-band, so that neither end retrains wi
 
 The writing end's first mode flit waits only for the link flit in progress and goes ahead of replays, new data flits and idle flits, so a replay or a full window does not delay it. After a write of a new mode while the link is active in a retry mode with no change pending, it starts at the PHY pins at most 11 cycles after the write response is presented on the north bus, unless an init flit in answer is due, which goes first. The write takes effect one cycle after the edge that takes the request, and the packer can start the mode flit two cycles later. A link flit started one cycle before that delays it by up to 7 cycles, and the packer's output reaches the PHY pins 5 cycles later, so the mode flit starts at the pins 8 to 15 cycles after that edge. The response is presented 4 cycles after that edge at the earliest, which gives the 11 cycles.
 
-The pending mode takes effect when the link enters init after ``link_up`` rises again. A write of the current mode is acknowledged and changes nothing. A write while the link is in init asserts ``retrain`` at once, because no mode flit can be sent there, and a write while the link is down waits for ``link_up``. A writing end in a retry mode waits for the far end's drained flit without a time-out.
+The pending mode takes effect when the link enters init after ``link_up`` rises again. A change of north flit size, at that entry into init or when an end takes the far end's mode, counts once in ``QUEUE_DROPS`` if it finds data flits anywhere in the transmit path (ingress queue, packer, framer or retry buffer). The flits of the retry buffer are counted with the others, although the entry into init alone discards them, because the count marks a size change that found the transmitter not drained. An entry into init without a change of size counts nothing. A write of the mode that ``MODE`` reads is acknowledged and changes nothing. While a change is pending, a write of the mode in effect replaces the pending mode as any other new mode does, and the change still ends in a retrain. The requested bit is set, so the exchange that follows keeps the mode in effect unless the far end has written a mode too. A pending change is not withdrawn without a retrain, because the far end may already have stopped taking data flits for it, and it resumes only after the next rise of ``link_up``. The retrain does not wait for the far end to take the replacement from a mode flit, so the far end can enter init in the mode first written and take this end's mode in the exchange. A write while the link is in init asserts ``retrain`` at once, because no mode flit can be sent there, and a write while the link is down waits for ``link_up``. A writing end in a retry mode waits for the far end's drained flit without a time-out.
 
 Configuration
 -------------
