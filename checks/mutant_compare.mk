@@ -85,7 +85,7 @@ version_name = $(if $(1),$(if $(call commit_of,$(1)),commit-$(call commit_of,$(1
 
 # RTL files of a version, ordered as make bench orders rtl/
 version_rtl = $(if $(filter checkout,$(1)),$(RTL_FILES),$(filter %.sv,$(shell git ls-tree --name-only $(call version_commit,$(1)) rtl/)))
-version_sources = $(addprefix $(1)/,$(sort $(filter %_pkg.sv,$(call version_rtl,$(2)))) $(sort $(filter-out %_pkg.sv,$(call version_rtl,$(2)))))
+version_sources = $(addprefix $(1)/rtl/,$(notdir $(sort $(filter %_pkg.sv,$(call version_rtl,$(2)))) $(sort $(filter-out %_pkg.sv,$(call version_rtl,$(2))))))
 
 # a commit's RTL is taken from the repository, so edits in rtl/ rebuild the checkout alone
 copy_version = rm -rf $(1)/rtl && mkdir -p $(1)/rtl && \
@@ -97,13 +97,15 @@ RTL_COMPARE_WORK ?= build/rtl_compare
 RTL_COMPARE_REF ?= cb941d2
 RTL_COMPARE_CHECKOUT ?=
 RTL_COMPARE_STRICT ?= 0
+# idle: pass only where the first class b difference of every run is an idle flit of one version
+RTL_COMPARE_EXPECT_FIRST ?=
 RTL_COMPARE_JOBS ?= 2
 
 # the bad input: release 2.0 against its own RTL with mutant 99, which the bench catches
 RTL_COMPARE_BAD_REF ?= cb941d2
 RTL_COMPARE_BAD_MUTANT ?= 99
 
-.PHONY: rtl-compare rtl-compare-bad
+.PHONY: rtl-compare rtl-compare-bad rtl-compare-first-bad
 
 # each build runs its own two compile jobs, so RTL_COMPARE_JOBS builds take twice as many threads
 $(RTL_COMPARE_WORK)/checkout/obj/V$(BENCH_TOP): $(RTL_FILES)
@@ -119,7 +121,7 @@ rtl_compare_bad_mutant = $(rtl_compare_bad_release)-mutant$(RTL_COMPARE_BAD_MUTA
 # $(1) is the release and $(2) the version compared against it
 rtl_compare_command = $(PYTHON) checks/rtl_compare.py --runs $(BENCH_RUNS) \
   --release $(RTL_COMPARE_WORK)/$(1) --checkout $(RTL_COMPARE_WORK)/$(2) --list $(RTL_COMPARE_WORK)/$(2)/differences.txt \
-  $(if $(filter 1,$(RTL_COMPARE_STRICT)),--strict)
+  $(if $(filter 1,$(RTL_COMPARE_STRICT)),--strict) $(if $(RTL_COMPARE_EXPECT_FIRST),--expect-first $(RTL_COMPARE_EXPECT_FIRST))
 
 rtl-compare:
 	@test -z "$(filter unknown-commit,$(rtl_compare_release) $(rtl_compare_checkout))" || \
@@ -150,6 +152,20 @@ rtl-compare-bad:
 	  echo "$@: PASS, the comparison fails with class b differences on mutant $(RTL_COMPARE_BAD_MUTANT) of $(RTL_COMPARE_BAD_REF) as it must"; \
 	else \
 	  echo "$@: FAIL, exit $$status where the comparison of mutant $(RTL_COMPARE_BAD_MUTANT) of $(RTL_COMPARE_BAD_REF) must find class b differences"; \
+	  exit 1; \
+	fi
+
+# the bad input of the first-difference rule: the mutant of rtl-compare-bad, whose first class b
+# difference is not an idle flit, so the comparison with the rule must fail on it
+rtl-compare-first-bad: rtl-compare-bad
+	@log=$(RTL_COMPARE_WORK)/compare_first_bad.log; \
+	$(call rtl_compare_command,$(rtl_compare_bad_release),$(rtl_compare_bad_mutant)) --expect-first idle > $$log 2>&1; \
+	status=$$?; \
+	grep '^rtl_compare: \|first class b' $$log; \
+	if [ $$status -eq 1 ] && grep -q '^rtl_compare: FAIL, .*not an idle flit: [1-9]' $$log; then \
+	  echo "$@: PASS, the first-difference rule fails on mutant $(RTL_COMPARE_BAD_MUTANT) of $(RTL_COMPARE_BAD_REF) as it must"; \
+	else \
+	  echo "$@: FAIL, exit $$status where the first-difference rule must fail on mutant $(RTL_COMPARE_BAD_MUTANT) of $(RTL_COMPARE_BAD_REF)"; \
 	  exit 1; \
 	fi
 

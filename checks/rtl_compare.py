@@ -21,6 +21,72 @@ def classes_of(release, checkout):
     return classes
 
 
+# Link flits at the PHY transmit pins, as (first cycle, kind, sequence number, beats). The H1 field
+# and the two CRC fields are masked, because they change with the timing of the other flits
+KINDS = {0: 'data', 1: 'idle', 2: 'init', 3: 'mode'}
+MASKED = {3: 0xFFFF << 240, 4: 0xFFFF, 7: 0xFFFF << 240}
+
+
+def link_flits(rows):
+    valid = FIELDS.index('phy_tx_valid')
+    start = FIELDS.index('phy_tx_start')
+    data = FIELDS.index('phy_tx_data')
+    flits = []
+    for index, row in enumerate(rows):
+        if row[valid] != '1':
+            continue
+        beat = int(row[data], 16)
+        if row[start] == '1':
+            flits.append([index + 1, KINDS[beat & 3], (beat >> 2) & 0xFF, []])
+        if flits:
+            flits[-1][3].append(beat & ~MASKED.get(len(flits[-1][3]), 0))
+    return flits
+
+
+# north flits of each class that end without rx_abort, in order
+def north_flits(rows):
+    columns = [FIELDS.index(name) for name in ('rx_valid', 'rx_data', 'rx_class', 'rx_last', 'rx_abort')]
+    classes = {}
+    beats = []
+    for row in rows:
+        valid, data, flit_class, last, abort = (row[column] for column in columns)
+        if valid != '1':
+            continue
+        beats.append(data)
+        if last == '1' or abort == '1':
+            if abort != '1':
+                classes.setdefault(flit_class, []).append(tuple(beats))
+            beats = []
+    return classes
+
+
+# The first class b cycle of a run, judged for --expect-first idle: it must be the first beat of an
+# idle flit that one version alone starts, while the other presents no beat
+def first_is_idle(release, checkout, cycle):
+    valid = FIELDS.index('phy_tx_valid')
+    start = FIELDS.index('phy_tx_start')
+    data = FIELDS.index('phy_tx_data')
+    rows = (release[cycle - 1], checkout[cycle - 1])
+    for one, other in (rows, rows[::-1]):
+        if one[valid] == '1' and one[start] == '1' and int(one[data], 16) & 3 == 1 and other[valid] == '0':
+            return True
+    return False
+
+
+def flit_summary(names, release, checkout):
+    flits = [link_flits(release), link_flits(checkout)]
+    counts = []
+    for name, version in zip(names, flits):
+        kinds = {kind: sum(1 for flit in version if flit[1] == kind) for kind in KINDS.values()}
+        counts.append(f'{name} ' + ' '.join(f'{kind} {count}' for kind, count in kinds.items()))
+    others = [[(flit[1], flit[2] if flit[1] == 'data' else 0, tuple(flit[3])) for flit in version if flit[1] != 'idle']
+              for version in flits]
+    north = [north_flits(release), north_flits(checkout)]
+    return (f'link flits {"; ".join(counts)}; the other link flits {"the same" if others[0] == others[1] else "differ"}'
+            f' apart from H1, CRC and cycle; north flits of each class without abort'
+            f' {"the same" if north[0] == north[1] else "differ"}')
+
+
 # consecutive cycles with the same fields and class form one span
 def spans_of(cycles):
     spans = []
@@ -40,6 +106,9 @@ def main():
     parser.add_argument('--strict', action='store_true', help='fail on class a differences too')
     parser.add_argument('--show', type=int, default=20, help='class b cycles and class a spans printed per run')
     parser.add_argument('--list', help='file to list every span of differing cycles in')
+    parser.add_argument('--expect-first', choices=['idle'],
+                        help='pass only if the first class b difference of every run is an idle flit that one version'
+                             ' alone starts; the later differences are counted and classed by link flit')
     args = parser.parse_args()
 
     release_name = Path(args.release).name
@@ -50,6 +119,7 @@ def main():
 
     unreadable = []
     failed_runs = []
+    first_not_idle = []
     cycles = 0
     counts = {'a': {}, 'b': {}}
     listing = ['run first last cycles class fields']
@@ -112,6 +182,19 @@ def main():
         if count_b > args.show:
             print(f'  {run}: {count_b - args.show} more cycles of class b not shown')
 
+        if args.expect_first:
+            first = next((cycle for cycle, (kind, _classes) in differing if kind == 'b'), None)
+            if first is None and extra:
+                first = min(len(release), len(checkout)) + 1
+            if first is None:
+                print(f'  {run}: no class b difference')
+            elif first <= min(len(release), len(checkout)) and first_is_idle(release, checkout, first):
+                print(f'  {run}: first class b difference in cycle {first}, an idle flit that one version alone starts')
+            else:
+                print(f'  {run}: first class b difference in cycle {first} is not an idle flit that one version alone starts')
+                first_not_idle.append(run)
+            print(f'  {run}: {flit_summary((release_name, checkout_name), release, checkout)}')
+
         count_b += extra
         cycles += max(len(release), len(checkout))
         if count_a:
@@ -134,6 +217,15 @@ def main():
     if unreadable:
         print(f'rtl_compare: FAIL, no usable dump or run result for {" ".join(unreadable)}')
         sys.exit(2)
+    if args.expect_first:
+        if failed_runs or first_not_idle:
+            print(f'rtl_compare: FAIL, failing runs: {len(failed_runs)}, runs whose first class b difference is not an'
+                  f' idle flit: {len(first_not_idle)} ({" ".join(first_not_idle) or "none"})')
+            sys.exit(1)
+        print(f'rtl_compare: PASS, every run passes in both versions, and in every run with a class b difference the'
+              f' first one is an idle flit that one version alone starts; class b differences in {listed("b")},'
+              f' class a differences in {listed("a")}')
+        return
     if failed_runs or counts['b'] or (args.strict and counts['a']):
         print(f'rtl_compare: FAIL, failing runs: {len(failed_runs)}, class b differences in {listed("b")},'
               f' class a differences in {listed("a")}' + (', strict' if args.strict else ''))
