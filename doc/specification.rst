@@ -148,7 +148,7 @@ Idle flits
 
 While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed, or a NAK is waiting, for 16 cycles without being sent, and also when no flit of any kind has left for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired.
 
-A change is sent when an ``H1`` that carries it leaves. An ``H1`` carries the acknowledgement, the NAK and the count of one class, so a changed count of another class still waits after it. An idle flit starts only while one of these causes holds, so the ``H1`` of an idle flit ends its own cause unless a count of another class has changed too. A data flit that the window cannot admit is not ready to send. While 32 flits are outstanding, the idle rules therefore hold as if no data flit waited, and a waiting NAK or acknowledgement and the 64-cycle rule are not held back by a full window.
+A change is sent when an ``H1`` that carries it leaves. An ``H1`` carries the acknowledgement, the NAK and the count of one class, so a changed count of another class still waits after it. The 16 cycles are counted for the waiting changes together: they start when the first change begins to wait and restart only when an ``H1`` leaves nothing waiting, so a change that arrives during a wait can leave in the next idle flit. An idle flit starts only while one of these causes holds, so the ``H1`` of an idle flit ends its own cause unless a count of another class has changed too. A data flit that the window cannot admit is not ready to send. While 32 flits are outstanding, the idle rules therefore hold as if no data flit waited, and a waiting NAK or acknowledgement and the 64-cycle rule are not held back by a full window.
 
 Credits
 -------
