@@ -176,6 +176,18 @@ power-window: $(CHECK_CELLS) $(CHECK_MACRO_MODELS) $(POWER_BENCH_FILES) checks/p
 	  --sim-run '$(call power_sim_run,$(POWER_WORK)/sim/obj,power_window_tb)' \
 	  --bench-args '+test=workload +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)' $(POWER_BARS)
 
+# the same at the 1.2 GHz grade, in a folder of its own. Release 2.0's idle figure was measured at
+# 1.0 GHz, so its bar is that figure scaled to the grade's frequency, then halved
+POWER_IDLE_RELEASE_GRADE := 1000
+POWER_IDLE_1200_MW = $(shell echo "scale=3; $(POWER_IDLE_RELEASE_MW) * 1200 / $(POWER_IDLE_RELEASE_GRADE) / 2" | bc)
+
+.PHONY: power-window-1200
+
+power-window-1200:
+	@$(MAKE) --no-print-directory power-window SPEED_GRADE=1200 POWER_WORK=$(POWER_WORK)_1200 \
+	  POWER_REPORT=$(POWER_WORK)_1200/power_window.txt \
+	  POWER_BARS="--max-idle-controlled-mw $(POWER_IDLE_1200_MW) --no-pulse-without-access"
+
 # Bad inputs on the dump of the last power-window run, each of which must fail the check for its
 # own reason: a window that ends 64 cycles after the run, the dump without the net on the read
 # clock of one ingress regfile, and a bench period 10 ps longer than the dump's clock

@@ -1,17 +1,3 @@
-include = ["signoff/d2d_adapter.limits.toml", "signoff/bumps.toml", "signoff/d2d_adapter_common.toml"]
+include = ["signoff/d2d_adapter.limits.toml", "signoff/bumps.toml", "signoff/d2d_adapter_common.toml",
+           "signoff/d2d_adapter_grade_1000.toml", "signoff/d2d_adapter_release_common.toml"]
 design = "design.json"
-
-# 1.0 GHz grade
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { SPEED_GRADE = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# power at the workload from release 2.1, with the fixed per-macro figures included
-[[goal]]
-figure = "power_mw"
-max = 93.0
