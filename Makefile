@@ -356,7 +356,7 @@ cell-roles: flow/cell_roles.tcl flow/cell_roles.py
 # output's -min budget with a reference pin from that register's late arrival, less a reconvergence
 # credit, where the sign-off timer counts it from the early arrival, and it read the forwarded clock
 # port 15 to 25 ps below sign-off
-PATHS_DIR := $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/paths
+PATHS_DIR ?= $(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)/paths
 PATHS_SPEF_slow ?= $(HANDOFF)/$(DESIGN_NAME)_slow.spef
 PATHS_SPEF_fast ?= $(HANDOFF)/$(DESIGN_NAME)_fast.spef
 
@@ -372,7 +372,7 @@ worst-paths: flow/worst_paths.tcl
 	    log=$(PATHS_DIR)/$${mode}_$$corner.log; \
 	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_ODB=$(VIEW_SOURCE)/6_final.odb PATHS_SPEF=$$spef \
 	      PATHS_SDC=$$sdc PATHS_LAYOUT_SDC=$$layout_sdc PATHS_LIB_FILES="$$libs" PATHS_DIR=$(PATHS_DIR) \
-	      $(PNR_RUN) flow/worst_paths.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	      PATHS_THROUGH='$(PATHS_THROUGH)' $(PNR_RUN) flow/worst_paths.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
 	    grep '^worst_paths: ' $$log || echo "worst_paths: $$mode $$corner FAIL, no result, see $$log"; \
 	  done; \
 	done; \

@@ -56,6 +56,8 @@ The ECO is signed off at both speed grades with its own configurations, ``signof
      - ``make rtl-compare`` of the patched copy against release 3.0's RTL over the ten runs of release 3.0's testbench, which passes only where the first class b difference of every run is an idle flit that one version alone starts
    * - ``make idle-signoff``
      - synthesis, layout and views, sign-off with both ECO configurations, the own checks and the RTL comparison, each step running even if an earlier one failed; ``make signoff`` runs it after building release 3.0
+   * - ``make idle-worst-paths``
+     - the worst paths of the ECO layout at ``SPEED_GRADE``, as ``make worst-paths`` reports them, with the worst setup and hold paths through the new cells
    * - ``make idle-integration-tables RUN=NNN``
      - the integration notes' tables from the ECO's sign-off runs, hand-off views and own checks
    * - ``make idle-clean``

@@ -21,7 +21,7 @@ IDLE_CONFIG_1200 := signoff/$(DESIGN_NAME)_idle_1200.toml
 IDLE_CONFIG := $(IDLE_CONFIG_$(SPEED_GRADE))
 
 .PHONY: idle-source idle-synth idle-start idle-layout idle-views idle-check-own idle-macro-pulses idle-picture \
-        idle-bench idle-function idle-signoff idle-rtl-compare idle-integration-tables idle-clean
+        idle-bench idle-function idle-signoff idle-rtl-compare idle-worst-paths idle-integration-tables idle-clean
 
 # patched copy, rewritten only where its content changes, and its description at each grade
 idle-source: FORCE
@@ -154,6 +154,11 @@ idle-signoff:
 	$(MAKE) --no-print-directory idle-check-own || status=1; \
 	$(MAKE) --no-print-directory idle-rtl-compare || status=1; \
 	exit $$status
+
+# worst paths of the ECO layout at SPEED_GRADE, as make worst-paths reports them, and those through the new cells
+idle-worst-paths: $(IDLE_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory worst-paths VIEW_SOURCE=$(IDLE_RESULTS) HANDOFF=$(IDLE_HANDOFF) \
+	  PATHS_DIR=$(FLOW_WORK)/reports/asap7/$(DESIGN_NAME)/$(IDLE_VARIANT)/paths_$(SPEED_GRADE) PATHS_THROUGH='idle_*'
 
 # the integration notes' tables from the ECO's sign-off runs, hand-off views and own checks
 idle-integration-tables:

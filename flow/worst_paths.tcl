@@ -143,4 +143,13 @@ report_groups "setup to the phy" max [worst_ends max -to $phy_inputs]
 report_groups "hold to the phy" min [worst_ends min -to $phy_inputs]
 report_groups "setup from the phy" max [worst_ends max -from $phy_outputs]
 report_groups "hold from the phy" min [worst_ends min -from $phy_outputs]
+# paths through a set of cells, such as those that an ECO added
+if {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""} {
+  set through [get_pins -of_objects [get_cells $::env(PATHS_THROUGH)] -filter "direction == output"]
+  if {[llength $through] == 0} {
+    fail "no cell output matches $::env(PATHS_THROUGH)"
+  }
+  report_groups "setup through $::env(PATHS_THROUGH)" max [worst_ends max -through $through]
+  report_groups "hold through $::env(PATHS_THROUGH)" min [worst_ends min -through $through]
+}
 puts "$label: report in $report_file"
