@@ -10,16 +10,19 @@ diff -ruN a/tb/README.rst b/tb/README.rst
     * - ``d2d_north_pkg.sv``
       - the protocol layer: flits on ``tx_valid``/``tx_ready`` under link credits, configuration requests, north credits, and checks on the receive bus
     * - ``d2d_tb.sv``
-@@ -60,7 +60,7 @@
+@@ -60,9 +60,9 @@
     * - ``latency``
       - lone and back-to-back 256-byte and 68-byte flits in both directions, 68-byte receive flits placed at every start beat with runs of one to four, transmit trains at gaps of 0 to 7 cycles, and lone flits against a streaming far end. After the traffic of each mode, receive flits with one half corrupted on the channel, where a copy can start north before the half is rejected: a lone 256-byte flit with its first half corrupted and one with its second half corrupted, three back-to-back 256-byte flits with the second half of the second corrupted, and one and three 68-byte flits from every start beat with the half that holds the first flit's last byte corrupted. Last, six 68-byte flits from beat 6 whose second link flit is dropped. Each of these phases applies the abort check to its own copies at once, prints the copies started north from rejected halves, those ended with ``rx_abort`` and those started from halves never read, and fails when a corruption has started no copy. Prints ``tx_latency_cycles`` and ``rx_latency_cycles`` and fails above 9 or 10. Checks ``CRC_ERRORS`` and ``SEQ_ERRORS`` against the far end's own count, and ends with the abort check described under Operation.
     * - ``stream68``
 -     - retry-68 at full north rate both ways, then with pads inside link flits, then with gaps of one to five cycles between the far end's link flits, so that flits straddling two link flits arrive with a pause inside them. Then a flit from beat 6 whose next link flit is held back for 40 cycles. Last, placed flits that straddle two link flits, with one link error each: six flits from beat 4 with the second half of the first link flit corrupted, four flits from beat 6 and four from beat 7 with the first half of the second link flit corrupted, and six flits from beat 7 with the second link flit dropped. These phases are checked as in ``latency``. Prints ``stream68_tx_gbps`` and ``stream68_rx_gbps``, measured over the first stream, which has no link error, and fails above the ceiling of 68 bytes in three cycles. Checks ``CRC_ERRORS`` and ``SEQ_ERRORS`` against the far end's own count, and ends with the abort check described under Operation.
 +     - retry-68 at full north rate both ways, then with pads inside link flits, then with gaps of one to five cycles between the far end's link flits, so that flits straddling two link flits arrive with a pause inside them. Then a flit from beat 6 whose next link flit is held back for 40 cycles, and placed flits that straddle two link flits, with one link error each: six flits from beat 4 with the second half of the first link flit corrupted, four flits from beat 6 and four from beat 7 with the first half of the second link flit corrupted, and six flits from beat 7 with the second link flit dropped. These phases are checked as in ``latency``. Last, the window is held full with a data flit waiting, as described under Idle flits. Prints ``stream68_tx_gbps`` and ``stream68_rx_gbps``, measured over the first stream, which has no link error, and fails above the ceiling of 68 bytes in three cycles. Checks ``CRC_ERRORS`` and ``SEQ_ERRORS`` against the far end's own count, and ends with the abort check described under Operation.
     * - ``errors``
-      - CRC errors in first halves only and second halves only in retry-68, with 68-byte flits wholly in a second half. Three placed link flits with one half corrupted: a flit from beat 2 that has started north when its second half fails, a flit from beat 3 straddling into a second half that holds a whole flit, with the first half failing, and a whole flit in a first half ahead of a failing second half. Three link flits dropped on the way to the adapter, each holding one whole flit after a flit boundary, so that the next link flit arrives ahead of the expected sequence number with flits from its beat 0, from its beat 3 straddling into its second half, or from its beat 6 straddling into the link flit after it. Each flit of a drop must be delivered whole once, and each drop applies the abort check to its own copies at once and prints its sequence errors, the copies started north from rejected halves, those ended with ``rx_abort`` and those started from halves never read, which must be none. Transmit errors in retry-68, so that a replay holds a straddling flit back and the flit behind it starts inside a beat. A flit lost three times while the far end's NAKs are lost, so that the window fills to exactly 32 across the sequence wrap at 255 and the replay timer acts. In retry-256, a dropped link flit ahead of two more, checked in the same way. First-half, second-half and repeated errors on transmitted flits. Corrupted idle flits and a corrupted replayed flit. Lost acknowledgements, a lost NAK from each end, and the replay timer on a lost last flit. A replay by the timer after the adapter has delivered a far-end flit of the class that the first copy reported, with the far end's acknowledgement held back, checked for the acknowledgement and count current at the replay. Checks ``CRC_ERRORS``, ``SEQ_ERRORS`` and ``REPLAYS`` against the far end's own count, and ends with the abort check described under Operation.
+-     - CRC errors in first halves only and second halves only in retry-68, with 68-byte flits wholly in a second half. Three placed link flits with one half corrupted: a flit from beat 2 that has started north when its second half fails, a flit from beat 3 straddling into a second half that holds a whole flit, with the first half failing, and a whole flit in a first half ahead of a failing second half. Three link flits dropped on the way to the adapter, each holding one whole flit after a flit boundary, so that the next link flit arrives ahead of the expected sequence number with flits from its beat 0, from its beat 3 straddling into its second half, or from its beat 6 straddling into the link flit after it. Each flit of a drop must be delivered whole once, and each drop applies the abort check to its own copies at once and prints its sequence errors, the copies started north from rejected halves, those ended with ``rx_abort`` and those started from halves never read, which must be none. Transmit errors in retry-68, so that a replay holds a straddling flit back and the flit behind it starts inside a beat. A flit lost three times while the far end's NAKs are lost, so that the window fills to exactly 32 across the sequence wrap at 255 and the replay timer acts. In retry-256, a dropped link flit ahead of two more, checked in the same way. First-half, second-half and repeated errors on transmitted flits. Corrupted idle flits and a corrupted replayed flit. Lost acknowledgements, a lost NAK from each end, and the replay timer on a lost last flit. A replay by the timer after the adapter has delivered a far-end flit of the class that the first copy reported, with the far end's acknowledgement held back, checked for the acknowledgement and count current at the replay. Checks ``CRC_ERRORS``, ``SEQ_ERRORS`` and ``REPLAYS`` against the far end's own count, and ends with the abort check described under Operation.
++     - CRC errors in first halves only and second halves only in retry-68, with 68-byte flits wholly in a second half. Three placed link flits with one half corrupted: a flit from beat 2 that has started north when its second half fails, a flit from beat 3 straddling into a second half that holds a whole flit, with the first half failing, and a whole flit in a first half ahead of a failing second half. Three link flits dropped on the way to the adapter, each holding one whole flit after a flit boundary, so that the next link flit arrives ahead of the expected sequence number with flits from its beat 0, from its beat 3 straddling into its second half, or from its beat 6 straddling into the link flit after it. Each flit of a drop must be delivered whole once, and each drop applies the abort check to its own copies at once and prints its sequence errors, the copies started north from rejected halves, those ended with ``rx_abort`` and those started from halves never read, which must be none. Transmit errors in retry-68, so that a replay holds a straddling flit back and the flit behind it starts inside a beat. A flit lost three times while the far end's NAKs are lost, so that the window fills to exactly 32 across the sequence wrap at 255 and the replay timer acts. In retry-256, a dropped link flit ahead of two more, checked in the same way. First-half, second-half and repeated errors on transmitted flits. Corrupted idle flits and a corrupted replayed flit. Lost acknowledgements, a lost NAK from each end, and the replay timer on a lost last flit. A replay by the timer after the adapter has delivered a far-end flit of the class that the first copy reported, with the far end's acknowledgement held back, checked for the acknowledgement and count current at the replay. Checks ``CRC_ERRORS``, ``SEQ_ERRORS`` and ``REPLAYS`` against the far end's own count. Last, a NAK that a flit in order ends around the 16th cycle of its wait, as described under Idle flits, and the abort check described under Operation.
     * - ``credits``
-@@ -91,7 +91,33 @@
+      - north credits of one class withheld while every class streams, in retry-256 and retry-68. The far end holding one class, so that its link credits run out while the others flow. Every class with flits queued and its north credits withheld, then released together, after which the first three rounds of flits north must take the classes in turn. A class queue held full across a retrain, and a class withheld for good across a far-end reset until the exchange time-out has retrained once. Raw overflow of one class queue, dropped and counted. Flits of an unknown class, dropped and counted, run only when ``NUM_CLASSES`` is below 4, since the 2-bit class field has no unknown value at 4.
+    * - ``config``
+@@ -91,7 +91,37 @@
  
  After a write of a new mode while the far end has been active for 30 cycles in a retry mode, with no change pending at either end, the first mode flit must start at the PHY transmit pins at most 11 cycles after the write response is on the north bus, as the specification's Mode change section requires. A mode flit that starts before the response, because the response waited behind a north flit, also meets the bound. Every run prints the number of writes so timed and the latest start. The runs measure at most 10 cycles (``credits``), and 15 cycles from the edge that took the write.
  
@@ -48,21 +51,32 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +
 +An idle flit passes when the causes have waited at least 12 cycles at its start, or when the flit before it started at least 60 cycles earlier. These are the specification's 16 and 64 cycles less a tolerance of 4 cycles for the pipeline between the adapter's timers and its pins. The bench times a change of the acknowledgement and a NAK request from the first cycle in which the adapter's pins can show it, so for them its wait is never shorter than the adapter's. Two timings can run ahead of the pins. The adapter chooses the next flit at the packer and writes ``H1`` at the framer, and a timer that starts in one of the transmit registers 3 (packer align) to 7 (output register) and is read in another sees the flits at the pins shifted by up to 4 cycles. A class count can change inside the adapter one or two cycles before the flit's last beat is at the north pins (receive registers 7 and 8), which the same 4 cycles cover. A second idle flit 8 cycles after one whose ``H1`` carried everything fails, because that ``H1`` ended the wait and the flit before it started only 8 cycles earlier.
 +
++A data flit received in order ends a waiting NAK, and by the specification's Retry rules the same flit advances the acknowledgement. The end of a NAK therefore never ends the wait. The bench ends the NAK and changes the acknowledgement in one cycle, when the last beat of the flit in order is at the receive pins, so the wait that began at the NAK's request runs on. Inside the adapter both change together when its receiver accepts the second half, a few cycles later by the receive pipeline (capture, CRC partial sums, CRC compare and sequence check), so the adapter has no cycle in which nothing waits either. An idle flit that starts right after the pins show the flit in order is judged against the wait from the request, and an idle flit started for the NAK's end alone would find that wait still running. No tolerance is added for this case.
++
++The ``errors`` run ends with this case in retry-256. With nothing waiting and no flit from the north, the far end sends a data flit whose first half is corrupted on the channel, which requests a NAK, and replays that flit on its own before the NAK can leave. The replay starts at 11 lags, so that the last beat of the flit in order is at the receive pins 13 to 23 cycles after the last beat of the failing half. Both cycles are taken at the pins. An offset counts as reached when the bench saw nothing waiting when the failing flit started and no flit of the adapter started from 4 cycles before the request to the cycle after the flit in order. The phase fails unless every offset from 13 to 21 is reached, which puts the end of the NAK on every cycle around the 16th cycle of the wait. The idle flit that follows is judged as any other. It prints each lag, its offset and whether the case was reached.
++
 +Every run prints the idle flits judged, those that the causes alone explain with the least wait, those that the keep-alive alone explains with the least gap, those that both explain, and those without a cause. Each idle flit without a cause fails the run with the values held and carried. On the RTL with the idle flit ECO applied, the ten runs at seed 1 at either speed grade give a least wait of 23 cycles and a least gap of 68 cycles.
 +
 +The ``stream68`` run ends with a full window in retry-68. Lone 68-byte flits, one to a link flit, are offered while the far end holds its acknowledgement back and frees one flit every 100 cycles, so that the replay timer does not act. Once 32 flits are outstanding with a protocol flit waiting, one more flit is freed and sent, and the acknowledgement is then held where it is until the replay timer acts. Both are counted at the pins. The flits outstanding are the new data flits at the PHY transmit pins less those covered by the far end's last acknowledgement that reached the receive pins intact, and a protocol flit waits from its first beat at the north pins until its header starts in a new data flit at the PHY pins. While the window is full the far end sends a data flit in order, drops the next one and sends a third, which arrives ahead of the expected sequence number. A data flit that the window cannot admit is not ready to send, so the adapter must still send the changed acknowledgement and count in idle flits, the NAK within the bench's NAK limit, and a flit at least every 76 cycles. The phase fails when the window never holds 32 flits with a flit waiting, when the flit in order or the flit ahead of the sequence reaches the adapter's pins outside that state, or when no idle flit starts in it. It prints how long the window was full, the idle flits started in that time and the longest gap between flit starts. On the RTL with the idle flit ECO applied the window is full with a flit waiting for 261 cycles, eight idle flits start in them, and the longest gap is 68 cycles.
  
  Flits queued at a link-down
  ---------------------------
-@@ -238,6 +264,8 @@
+@@ -238,6 +268,8 @@
  
  A clearing write in the same cycle as a counter event, counter saturation, scan, and the class counts 2 and 3 are not exercised, and at four classes no flit of an unknown class can be sent. The window test loses one flit and relies on the far end's own traffic for a changing acknowledgement, without a wrap of the far end's sequence during the stall. In the receive direction every flit in flight at an init entry of the adapter may be lost, so a flit that the adapter had already accepted and then failed to deliver north is not caught. The packer and framer allowance at an init entry is a bound from the register list, since the bench cannot see which flits they hold. In every run the adapter completed its exchange before the far end, so the case in which it completes on an init flit with the complete bit set, and must send no init flit, is checked but has not occurred. The NAK limit counts pipeline stages that the specification lists but does not time at the pins. A link flit cut short by ``link_up`` falling is not caught, because the bench's channel drops what is in flight when the link goes down. Receive 68-byte latency is measured at all offsets the far end places, while transmit offsets are those the adapter's packer chooses. Each link flit that ``errors`` drops on the way to the adapter is a first copy holding one whole flit, with a flit boundary before it, and ``latency`` and ``stream68`` each drop the second link flit under a straddling flit, so a dropped replay is not tested. The check on halves never read leaves out the duplicates of a replay and a replayed first half that was accepted before, although the specification keeps them from the unpacker too. The bound on the first mode flit after a write is not exercised with an init flit in answer due, and the runs do not reach its worst case of 11 cycles, which needs the response at its earliest and a link flit started one cycle before the mode flit could start.
  
-+The bench cannot tell an idle flit that a replay sends for a slot freed after the replay reached it from any other idle flit, so it judges such a flit by the idle flit rules too, and no run makes one on purpose. Idle flits are judged only while the far end is active in a retry mode. Because the causes wait together, a change that reaches the adapter while a wait runs can leave in the next flit, so idle flits can follow each other every 8 cycles while the far end streams. A reading in which each change waits 16 cycles of its own would be stricter, but the specification gives the 16 cycles to the causes together.
++A replay that follows a failing first half back to back is not tested in the NAK sweep of ``errors``, because the abort check's window for the failing half closes when the replay's first beat reaches the pins, which is the cycle in which the copy started from the failing half starts north. The bench cannot tell an idle flit that a replay sends for a slot freed after the replay reached it from any other idle flit, so it judges such a flit by the idle flit rules too, and no run makes one on purpose. Idle flits are judged only while the far end is active in a retry mode. Because the causes wait together, a change that reaches the adapter while a wait runs can leave in the next flit, so idle flits can follow each other every 8 cycles while the far end streams. A reading in which each change waits 16 cycles of its own would be stricter, but the specification gives the 16 cycles to the causes together.
 +
  The protocol models' keep-alive figure of 128 cycles holds for two classes. At four classes the count of one class comes back only after one keep-alive flit for each class, so the bench allows 334 cycles. The specification does not say whether an active end that asserts ``retrain`` after a write in init sends mode flits, so the write-in-init phase loses them on the channel. It does not give the cycle in which a class queue counts as empty against the north pins, so the received-bit check allows 6 cycles of the 16. The data of an aborted copy is undefined, so an aborted copy is matched to its flit by the identifier in its first beat. In the phase of item 6 that beat lies in an accepted half, while in the phase of item 11 an aborted copy of a later flit that happened to carry the first flit's identifier would be counted against the first flit.
  
  Surviving mutants
+@@ -265,4 +297,6 @@
+      - the test for neither end requesting in ``link_ctrl`` ignores this end's requested bit
+      - No output differed in the ten runs. ``make proof-mutant93`` proves the mutant equivalent to the unmutated ``link_ctrl``. The equivalence checker compares all 109 output bits in every cycle under any inputs from one cycle of ``reset`` on, with the 181 register bits and the latches of the three clock gates of each version left unpaired, and its unbounded proof ends in a certificate that its proof checker accepted (7.3 s at 4 threads). The mutant enters the proof as a bit-level netlist, which a first run proves equal to the mutant's RTL register by register. ``make proof-mode-wait`` runs the same proof on an edit that the testbench catches, the mode flit timer starting at 32 after a write, and must end in a counterexample, which it does on ``mode_request`` (1.9 s). The tools and the lines that the runs print are given in ``tools/README.rst``. The reason is that the change matters only with this end's requested and fresh bits both set, and a write sets the requested bit and clears the fresh bit at once, while only a reset sets the fresh bit and it also clears the requested bit.
+ 
++Mutant 90 of the draw on the RTL with the idle flit ECO applied makes the idle flit of the wait in ``tx_framer`` due when the wait count reaches 16 whether or not a change still waits. It survives, and by the reasoning below no test at the ports can catch it. It differs from the RTL only in a cycle in which the wait count stands at 16 while nothing waits. An ``H1`` that leaves nothing waiting restarts the count in its own cycle, and one that leaves another class's count waiting keeps the wait, so the wait would have to end without an ``H1``. The values last sent and the NAK's sent bit change only after an ``H1``. The acknowledgement and the class counts only move forward, and a count cannot come round to the value last sent, because a class has at most 21 link credits. A data flit received in order ends the NAK, but it advances the acknowledgement in the same cycle. The NAK sweep of ``errors`` ends a NAK by a flit in order at every offset from 13 to 23 cycles after its request with nothing leaving the adapter, and the ten runs pass on the mutant. With ``+verbose`` they print the same lines on the mutant as on the RTL, every idle flit in the same cycle included. No per-cycle port comparison or equivalence proof was run for it.
++
+ Mutant 99 (the retry-68 pass-through of ``tx_packer`` stuck off) is caught by the testbench, in the ``config`` run by sign-off's report, and is the bad input of ``make mutant-compare-caught``.
 diff -ruN a/tb/d2d_far_end_pkg.sv b/tb/d2d_far_end_pkg.sv
 --- a/tb/d2d_far_end_pkg.sv
 +++ b/tb/d2d_far_end_pkg.sv
@@ -564,7 +578,86 @@ diff -ruN a/tb/d2d_tb.sv b/tb/d2d_tb.sv
    task automatic expect_counters(int crc, int seq, int replays, string what);
      cfg_read(REG_CRC_ERRORS, 32'(crc));
      cfg_read(REG_SEQ_ERRORS, 32'(seq));
-@@ -3145,6 +3439,24 @@
+@@ -1570,9 +1864,78 @@
+     settle(2000, "after the replay with a current H1");
+     cfg_read(REG_REPLAYS, 2);
+     check_credits("errors");
++    nak_end_sweep("NAK ended by a flit in order");
+     check_aborts("errors");
+   endtask
+ 
++  // A first half that fails its CRC requests a NAK, and the far end's own replay of the flit, sent
++  // before the NAK can leave, ends it. The replay starts at a range of lags so that the flit in order
++  // ends the NAK on every cycle from 13 to 21 after the request, with nothing leaving the adapter.
++  // A replay right behind the failing flit is left out, because the abort check's window for the
++  // failing half closes at the replay's first beat, before the aborted copy starts north
++  task automatic nak_end_sweep(string what);
++    int seq;
++    int offset;
++    int reached [int];
++    bit quiet;
++    longint request;
++    longint ended;
++    longint start_before;
++    longint first_after;
++    string missing;
++    for (int lag = 3; lag <= 13; lag++) begin
++      settle(2000, what);
++      cycles(100);
++
++      // start right after a flit of the adapter, so that its keep-alive is far off
++      start_before = phy_start_cycle;
++      while (phy_start_cycle == start_before) begin
++        cycles(1);
++      end
++      cycles(10);
++      seq = far.next_seq;
++      far.own_data_at.delete(seq);
++      far.own_replay_at.delete(seq);
++      down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, seq, 1));
++      far.gen_count[0] = 1;
++      while (!far.own_data_at.exists(seq)) begin
++        cycles(1);
++      end
++      request = far.own_data_at[seq] + 3;
++      quiet = idle_wait_since < 0;
++      cycles(4 + lag);
++      far.replay_pending = 1;
++      far.replay_seq = seq;
++      while (!far.own_replay_at.exists(seq)) begin
++        cycles(1);
++      end
++      ended = far.own_replay_at[seq] + 7;
++      offset = int'(ended - request);
++      while (cycle <= ended + 1) begin
++        cycles(1);
++      end
++      first_after = phy_start_cycle > request - 4 ? phy_start_cycle - request : -1;
++      quiet = quiet && first_after < 0;
++      note($sformatf("%s: lag %0d, request at the pins in cycle %0d, flit in order ended the NAK %0d cycles later, nothing waiting before %0d, adapter flit started %0d cycles after the request (-1 for none)",
++                     what, lag, request, offset, quiet, first_after));
++      $display("%s: lag %0d, NAK ended %0d cycles after its request at the pins, %s", what, lag, offset,
++               quiet ? "nothing left the adapter in between" : "case not reached");
++      if (quiet) begin
++        reached[offset] = 1;
++      end
++    end
++    settle(2000, what);
++    missing = "";
++    for (int offset_wanted = 13; offset_wanted <= 21; offset_wanted++) begin
++      if (!reached.exists(offset_wanted)) begin
++        missing = {missing, $sformatf(" %0d", offset_wanted)};
++      end
++    end
++    if (missing != "") begin
++      fail($sformatf("%s: the NAK was never ended with nothing else waiting and no adapter flit in between at offsets%s", what, missing));
++    end
++  endtask
++
+   task automatic run_credits();
+     int count;
+     int earlier [4];
+@@ -3145,6 +3508,24 @@
      down = new("to the adapter");
      far = new("far end", north_to_far, far_to_north, down, up);
      north = new(north_to_far, far_to_north);
