@@ -21,7 +21,7 @@ IDLE_CONFIG_1200 := signoff/$(DESIGN_NAME)_idle_1200.toml
 IDLE_CONFIG := $(IDLE_CONFIG_$(SPEED_GRADE))
 
 .PHONY: idle-source idle-synth idle-start idle-layout idle-views idle-check-own idle-macro-pulses idle-picture \
-        idle-bench idle-function idle-signoff idle-rtl-compare idle-worst-paths idle-integration-tables idle-clean
+        idle-bench idle-confirm idle-function idle-signoff idle-rtl-compare idle-worst-paths idle-integration-tables idle-clean
 
 # patched copy, rewritten only where its content changes, and its description at each grade
 idle-source: FORCE
@@ -136,6 +136,27 @@ idle-picture: $(IDLE_RESULTS)/6_final.gds
 idle-bench: $(IDLE_RTL_FILES) $(IDLE_BENCH_FILES)
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(IDLE_DIR)/bench \
 	  BENCH_RTL_SOURCES="$(IDLE_RTL_FILES)" BENCH_FILES="$(IDLE_BENCH_FILES)"
+
+# The bad input of the ECO's testbench: release 3.0's RTL (the checkout's rtl/) under the patched
+# testbench must fail every run with an idle flit without a cause, and stream68 with no idle flit in
+# a full window
+IDLE_CONFIRM_DIR := $(IDLE_DIR)/bench_released
+
+idle-confirm: $(IDLE_BENCH_FILES)
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(IDLE_CONFIRM_DIR) BENCH_FILES="$(IDLE_BENCH_FILES)" \
+	  > $(IDLE_CONFIRM_DIR).log 2>&1; status=$$?; \
+	grep -E '^[a-z0-9]+: (pass|FAIL)|^BENCH FAIL' $(IDLE_CONFIRM_DIR).log; \
+	uncaused=0; \
+	for run in $(BENCH_RUNS); do \
+	  grep -q 'idle flit started at the PHY pins in cycle [0-9]* without a cause' $(IDLE_CONFIRM_DIR)/$$run.log && uncaused=$$((uncaused + 1)); \
+	done; \
+	full=$$(grep -c 'no idle flit left in' $(IDLE_CONFIRM_DIR)/stream68.log); \
+	if [ $$status -ne 0 ] && [ $$uncaused -eq $(words $(BENCH_RUNS)) ] && [ $$full -ge 1 ]; then \
+	  echo "idle-confirm: PASS, release 3.0's RTL sends an idle flit without a cause in all $$uncaused runs and none in a full window"; \
+	else \
+	  echo "idle-confirm: FAIL, release 3.0's RTL must fail every run on an idle flit without a cause (seen in $$uncaused of $(words $(BENCH_RUNS))) and stream68 on the full window (seen $$full times)"; \
+	  exit 1; \
+	fi
 
 # sign-off of the ECO: its function checks at SPEED_GRADE, as CI runs them, and the whole run at
 # both grades with the own checks and the RTL comparison, each step running even if an earlier one failed
