@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The hand-off views and the integration notes cover both grades.
      - the hand-off views check, which requires the functional constraints of both grades
+   * - I1
+     - The framer registers ``idle_due`` from the wait count one cycle late, and the values last sent and ``local_nak`` follow an ``H1`` one or two cycles late. After an idle flit whose ``H1`` carried every waiting change or the NAK, ``idle_due`` is still high when the packer's slot frees, so a second idle flit starts 8 cycles after the first with no cause (wait count 0, about 5 cycles since the last flit). Release 3.0 sends such flits in all ten testbench runs at seed 1 (100 of 578 idle flits in ``latency``).
+     - moderate
+     - The wait ends at the ``H1`` that leaves nothing waiting, a NAK that has left no longer counts as waiting, and ``idle_due`` is set on the wait only while a change still waits. The specification states when a change counts as sent and that the 16 cycles are counted for the waiting changes together.
+     - the idle flit cause check in every run of the ECO's testbench, which fails all ten runs on release 3.0's RTL
+   * - I2
+     - In retry-68 the window can be full with a data flit waiting, since lone 68-byte flits each fill a link flit and the four class pools hold 84 flits against a window of 32. The packer starts an idle flit only when no data flit waits, and a data flit starts only when the window admits it, so nothing leaves until an acknowledgement frees a flit or the replay timer acts, and a waiting NAK and the 64-cycle idle flit wait with it.
+     - moderate
+     - A data flit that the window cannot admit is not ready to send, so an idle flit may start while the window is full. The specification states it.
+     - the full-window phase at the end of ``stream68`` in the ECO's testbench, which fails on release 3.0's RTL with no idle flit in 261 cycles of a full window
