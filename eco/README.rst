@@ -44,6 +44,8 @@ The ECO is signed off at both speed grades with its own configurations, ``signof
      - the start check, the ECO stage and the finished layout
    * - ``make idle-bench``
      - every testbench run on the patched copy, at the period of ``SPEED_GRADE``
+   * - ``make idle-confirm``
+     - the patched testbench on release 3.0's RTL, which must fail every run on an idle flit without a cause and ``stream68`` on the full window
    * - ``make idle-function``
      - sign-off's source checks (lock, design, bench, coverage, mutants) of the ECO configuration of ``SPEED_GRADE``, as CI runs them at 1.2 GHz
    * - ``make idle-views``
@@ -55,7 +57,7 @@ The ECO is signed off at both speed grades with its own configurations, ``signof
    * - ``make idle-rtl-compare``
      - ``make rtl-compare`` of the patched copy against release 3.0's RTL over the ten runs of release 3.0's testbench, which passes only where the first class b difference of every run is an idle flit that one version alone starts
    * - ``make idle-signoff``
-     - synthesis, layout and views, sign-off with both ECO configurations, the own checks and the RTL comparison, each step running even if an earlier one failed; ``make signoff`` runs it after building release 3.0
+     - synthesis, layout and views, sign-off with both ECO configurations, the own checks, the RTL comparison and ``make idle-confirm``, each step running even if an earlier one failed; ``make signoff`` runs it after building release 3.0
    * - ``make idle-worst-paths``
      - the worst paths of the ECO layout at ``SPEED_GRADE``, as ``make worst-paths`` reports them, with the worst setup and hold paths through the new cells
    * - ``make idle-integration-tables RUN=NNN``

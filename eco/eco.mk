@@ -159,7 +159,8 @@ idle-confirm: $(IDLE_BENCH_FILES)
 	fi
 
 # sign-off of the ECO: its function checks at SPEED_GRADE, as CI runs them, and the whole run at
-# both grades with the own checks and the RTL comparison, each step running even if an earlier one failed
+# both grades with the own checks, the RTL comparison and the testbench's bad input, each step running
+# even if an earlier one failed
 IDLE_FUNCTION_OUT ?= build/signoff/function_idle
 
 idle-function: $(IDLE_DESIGN_1000) $(IDLE_DESIGN_1200)
@@ -174,6 +175,7 @@ idle-signoff:
 	signoff run $(IDLE_CONFIG_1000) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME)_idle || status=1; \
 	$(MAKE) --no-print-directory idle-check-own || status=1; \
 	$(MAKE) --no-print-directory idle-rtl-compare || status=1; \
+	$(MAKE) --no-print-directory idle-confirm || status=1; \
 	exit $$status
 
 # worst paths of the ECO layout at SPEED_GRADE, as make worst-paths reports them, and those through the new cells
