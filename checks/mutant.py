@@ -25,6 +25,16 @@ EDITS = {
         'tx_packer.sv',
         'assign pack_out = mode_68 && data_beat_now;',
         "assign pack_out = mode_68 && 1'b0;"),
+    # mutant 26 of the draw on the RTL with the idle-flit ECO applied: bit 2 of bytes_next inverted
+    'unpacker_bytes_next_two': (
+        'rx_unpacker.sv',
+        'assign bytes_next_two = bytes_next + after_next_size;',
+        'assign bytes_next_two = {bytes_next[7:3], ~bytes_next[2], bytes_next[1:0]} + after_next_size;'),
+    # outside the draw: the bad input of the paired proof, a flit that goes on forgets that it is ready
+    'unpacker_ready_hold': (
+        'rx_unpacker.sv',
+        'flit_ready_next = flit_ready || ready_now;',
+        'flit_ready_next = ready_now;'),
     # outside the draw: the bad input of the equivalence proof, which the testbench catches
     'link_mode_wait': (
         'link_ctrl.sv',
