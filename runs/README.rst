@@ -272,9 +272,12 @@ Records
 - `018: release 2.1 at 0.833 ns, the baseline of the 1.2 GHz grade <018-speed-grade-baseline.rst>`_
 - `019: hold buffers, planned arrivals and the setup aim at 0.833 ns <019-speed-grade-fixes.rst>`_
 - `020: release 3.0, one layout at 1.0 and 1.2 GHz <020-release-3.0.rst>`_
+- `021: release 3.1, the idle-flit ECO <021-release-3.1.rst>`_
 
 RTL freeze
 ----------
+
+Release 3.1 keeps release 2.1's RTL in ``rtl/`` and carries its change as a patch (``eco/rtl.patch``), applied in a copy, because it is an ECO on release 3.0's routed layout and release 3.0 must rebuild from the same checkout. The patch was made for the two idle-flit defects that a testbench check showed on the frozen RTL (run 021).
 
 Release 2.1's RTL, frozen at commit 04c1849, is also the RTL of the 1.2 GHz grade. Run 018 took it unchanged through the flow at 833 ps and found no path class that called for a change of the RTL: before repair only the north inputs into deep cones and one ingress cone fail, the flow's repair closes them inside the north budget, and every other class keeps more than 80 ps after repair. The freeze was therefore not lifted, and the changes of run 019 are in the flow alone.
 
