@@ -117,7 +117,8 @@ module tx_packer
   assign init_dropped = init_pending && !(link_init || link_active);
   assign mode_dropped = mode_pending && !link_active;
 
-  // a reserved flit goes first, since its beats are already on their way
+  // A reserved flit goes first, since its beats are already on their way. A data flit that the
+  // window cannot admit is not ready to send, so it does not hold back an idle flit
   always_comb begin
     start = 1'b0;
     start_kind = KIND_DATA;
@@ -141,7 +142,7 @@ module tx_packer
       else if (mode_68 && held_bytes && data_admit) begin
         start = 1'b1;
       end
-      else if (idle_due && mode_retry && link_active && !flit_waiting && !held_bytes && !beat_valid) begin
+      else if (idle_due && mode_retry && link_active && !beat_valid && (window_full || (!flit_waiting && !held_bytes))) begin
         start = 1'b1;
         start_kind = KIND_IDLE;
       end

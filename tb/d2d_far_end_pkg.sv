@@ -2,6 +2,46 @@ package d2d_far_end_pkg;
 
   import d2d_link_pkg::*;
 
+  // one field of H1 as the adapter holds it, against the value that its H1s last carried
+  class carried_field;
+    int modulus;
+    int carried;
+    int current;
+    longint differ_since;
+
+    function new(int modulus, int value);
+      this.modulus = modulus;
+      restart(value);
+    endfunction
+
+    function void restart(int value);
+      carried = value;
+      current = value;
+      differ_since = -1;
+    endfunction
+
+    function void change(longint at, int value);
+      current = value % modulus;
+      if (current == carried) begin
+        differ_since = -1;
+      end
+      else if (differ_since < 0) begin
+        differ_since = at;
+      end
+    endfunction
+
+    // an H1 that carries an older value leaves the field waiting since its first change
+    function void carry(longint at, int value);
+      carried = value;
+      if (current == carried) begin
+        differ_since = -1;
+      end
+      else if (differ_since < 0) begin
+        differ_since = at;
+      end
+    endfunction
+  endclass
+
   class far_end;
     string name;
     int classes;
@@ -196,6 +236,15 @@ package d2d_far_end_pkg;
     bit shadow_nak_owed;
     longint shadow_nak_since;
 
+    // the peer's acknowledgement and NAK requests, stamped with the cycle at its receive pins from which it can know them
+    longint rx_ack_at [$];
+    int rx_ack_value [$];
+    longint rx_nak_at [$];
+    bit rx_nak_request [$];
+
+    // protocol flits started on the link in the peer's new data flits
+    int stream_flits;
+
     // latency of the peer's transmit path
     longint latency_worst [2];
     int latency_samples [2];
@@ -283,6 +332,7 @@ package d2d_far_end_pkg;
       stale_inits = 0;
       complete_inits = 0;
       pack_start_beat = 0;
+      stream_flits = 0;
       clear_link();
     endfunction
 
@@ -351,6 +401,10 @@ package d2d_far_end_pkg;
       ack_value.delete();
       waiting_seq.delete();
       waiting_since.delete();
+      rx_ack_at.push_back(cycle);
+      rx_ack_value.push_back(255);
+      rx_nak_at.push_back(cycle);
+      rx_nak_request.push_back(0);
     endfunction
 
     function int held_total();
@@ -1072,6 +1126,7 @@ package d2d_far_end_pkg;
         if (track_beat_index == 0) begin
           started_id = data[8 * 4 +: 32];
           started_pending = 0;
+          stream_flits++;
         end
         return;
       end
@@ -1104,6 +1159,7 @@ package d2d_far_end_pkg;
           else begin
             stream_count = 1;
             started_pending = 1;
+            stream_flits++;
             position++;
           end
         end
@@ -1576,6 +1632,7 @@ package d2d_far_end_pkg;
       bit first_ok;
       bit second_ok;
       bit duplicate;
+      bit ahead;
 
       // halves accepted and rejected, duplicates of a replay left out
       if (flit.kind == KIND_DATA) begin
@@ -1596,11 +1653,16 @@ package d2d_far_end_pkg;
       first_ok = flit.action != ACT_CORRUPT_FIRST && flit.action != ACT_CORRUPT_BOTH;
       second_ok = flit.action != ACT_CORRUPT_SECOND && flit.action != ACT_CORRUPT_BOTH;
       shadow_crc_errors += int'(!first_ok) + int'(!second_ok);
-      if (!first_ok || !second_ok || (first_ok && flit.kind == KIND_DATA && flit.seq != shadow_e && (seq_diff(shadow_e, flit.seq) < 1 || seq_diff(shadow_e, flit.seq) > 128))) begin
+      ahead = first_ok && flit.kind == KIND_DATA && flit.seq != shadow_e && (seq_diff(shadow_e, flit.seq) < 1 || seq_diff(shadow_e, flit.seq) > 128);
+      if (!first_ok || !second_ok || ahead) begin
         if (state == STATE_ACTIVE && peer_activated && !shadow_nak_active) begin
           shadow_nak_active = 1;
           shadow_nak_owed = 1;
           shadow_nak_since = cycle + 8 + out.delay;
+
+          // a first half that fails or is out of sequence is known from the last beat of that half
+          rx_nak_at.push_back(cycle + (!first_ok || ahead ? 4 : 8) + out.delay);
+          rx_nak_request.push_back(1);
         end
       end
       if (first_ok && flit.kind == KIND_DATA) begin
@@ -1609,6 +1671,10 @@ package d2d_far_end_pkg;
             shadow_nak_active = 0;
             shadow_nak_owed = 0;
             shadow_e = (shadow_e + 1) & 255;
+            rx_ack_at.push_back(cycle + 8 + out.delay);
+            rx_ack_value.push_back(flit.seq);
+            rx_nak_at.push_back(cycle + 8 + out.delay);
+            rx_nak_request.push_back(0);
             if (state == STATE_ACTIVE) begin
               waiting_seq.push_back(flit.seq);
               waiting_since.push_back(cycle + 8 + out.delay);

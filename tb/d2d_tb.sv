@@ -20,6 +20,9 @@ module d2d_tb;
   localparam int STALL_SHARE = (700 / 8 - 12) * 8 / (10 * (CLASSES - 1));
   localparam int TURN_ROUNDS = 3;
 
+  // the transmit pipeline from the packer's choice of flit to the PHY pins, by which the adapter's timers can lead its pins
+  localparam int IDLE_CAUSE_SLACK = 4;
+
   // fall of link_up against the first beat of the flit in progress
   localparam int QUEUED_FIRST = -3;
   localparam int QUEUED_LAST = 10;
@@ -153,6 +156,24 @@ module d2d_tb;
   longint credit_gap_least;
   int retry_activations;
 
+  // causes of every idle flit, judged at the pins
+  carried_field idle_ack;
+  carried_field idle_count [CLASSES];
+  bit idle_nak_active;
+  bit idle_nak_waiting;
+  longint idle_nak_request;
+  longint idle_nak_sent;
+  longint idle_wait_since;
+  int idle_beat;
+  int idle_kind;
+  int idle_judged;
+  int idle_for_change;
+  int idle_for_keepalive;
+  int idle_for_both;
+  int idle_uncaused;
+  longint idle_least_wait;
+  longint idle_least_quiet;
+
   event ticked;
 
   // samples between edges
@@ -260,6 +281,7 @@ module d2d_tb;
       credit_reset_at = -1;
       init_beats = 0;
       far.peer_reset();
+      idle_rules_restart();
       mode_change_open = 0;
       mode_flit_from = -1;
     end
@@ -372,6 +394,7 @@ module d2d_tb;
 
     // the first tx_credit pulse after credit_reset follows the last init flit of the exchange
     if (judging && !closed_at(cycle) && credit_reset === 1'b1) begin
+      idle_rules_restart();
       credit_reset_at = cycle;
       first_credit_at = -1;
       exchange_known = 0;
@@ -433,9 +456,11 @@ module d2d_tb;
     if (far.state == STATE_ACTIVE && far.active_since == cycle) begin
       for (int cls = 0; cls < CLASSES; cls++) begin
         north.delivered_epoch[cls] = 0;
+        idle_count[cls].restart(0);
       end
       retry_activations += int'(far.mode != MODE_RAW);
     end
+    idle_rules_step(phy_valid, phy_start, phy_data);
 
     // far end, channel toward the phy receive pins, link control
     far.step(link_up);
@@ -533,6 +558,123 @@ module d2d_tb;
     end
     if (!far_completed) begin
       fail($sformatf("init flit of exchange %0d sent on becoming active started at the PHY pins in cycle %0d, after the first tx_credit pulse in cycle %0d", exchange_number, init_start_at, first_credit_at));
+    end
+  endfunction
+
+  // the adapter's acknowledgement, NAK and counts restart with its link state
+  function automatic void idle_rules_restart();
+    idle_ack.restart(255);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      idle_count[cls].restart(0);
+    end
+    idle_nak_active = 0;
+    idle_nak_waiting = 0;
+    idle_wait_since = -1;
+    far.rx_ack_at.delete();
+    far.rx_ack_value.delete();
+    far.rx_nak_at.delete();
+    far.rx_nak_request.delete();
+  endfunction
+
+  // what the adapter holds against what its H1s have carried, and every idle flit judged at its start
+  function automatic void idle_rules_step(bit phy_valid, bit phy_start, beat_t phy_data);
+    longint now;
+    longint repeat_from;
+    bit waiting;
+    now = cycle - 1;
+    while (far.rx_ack_at.size() > 0 && far.rx_ack_at[0] <= now) begin
+      idle_ack.change(far.rx_ack_at.pop_front(), far.rx_ack_value.pop_front());
+    end
+    while (far.rx_nak_at.size() > 0 && far.rx_nak_at[0] <= now) begin
+      longint at;
+      at = far.rx_nak_at.pop_front();
+      if (far.rx_nak_request.pop_front()) begin
+        idle_nak_active = 1;
+        idle_nak_waiting = 1;
+        idle_nak_request = at;
+      end
+      else begin
+        idle_nak_active = 0;
+        idle_nak_waiting = 0;
+      end
+    end
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      idle_count[cls].change(cycle, north.delivered_epoch[cls]);
+    end
+
+    // a NAK is due again 128 cycles after the later of its request and its send
+    repeat_from = idle_nak_request > idle_nak_sent ? idle_nak_request : idle_nak_sent;
+    if (idle_nak_active && !idle_nak_waiting && now >= repeat_from + NAK_TIMEOUT - IDLE_CAUSE_SLACK) begin
+      idle_nak_waiting = 1;
+    end
+
+    if (!phy_valid) begin
+      idle_beat = -1;
+    end
+    else if (phy_start) begin
+      idle_beat = 0;
+      idle_kind = int'(phy_data[1:0]);
+      if (judging && idle_kind == KIND_IDLE && far.mode != MODE_RAW && far.state == STATE_ACTIVE) begin
+        judge_idle(now);
+      end
+    end
+    else if (idle_beat >= 0 && idle_beat < 7) begin
+      idle_beat++;
+      if (idle_beat == 4 && idle_kind != KIND_INIT && far.mode != MODE_RAW) begin
+        idle_ack.carry(now, int'(phy_data[7:0]));
+        if (phy_data[8]) begin
+          idle_nak_waiting = 0;
+          idle_nak_sent = now - 4;
+        end
+        if (int'(phy_data[10:9]) < CLASSES) begin
+          idle_count[phy_data[10:9]].carry(now, int'(phy_data[15:11]));
+        end
+      end
+    end
+
+    // the causes count as one wait, which only an H1 that leaves nothing waiting ends
+    waiting = idle_ack.differ_since >= 0 || idle_nak_waiting;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      waiting |= idle_count[cls].differ_since >= 0;
+    end
+    if (!waiting) begin
+      idle_wait_since = -1;
+    end
+    else if (idle_wait_since < 0) begin
+      idle_wait_since = now;
+    end
+  endfunction
+
+  function automatic void judge_idle(longint now);
+    longint quiet;
+    longint waited;
+    string fields;
+    quiet = start_pins_before < 0 ? longint'(IDLE_KEEPALIVE) : now - start_pins_before;
+    waited = idle_wait_since < 0 ? -1 : now - idle_wait_since;
+    fields = $sformatf("acknowledgement %0d against %0d carried, NAK %0s", idle_ack.current, idle_ack.carried, idle_nak_waiting ? "waiting" : "not waiting");
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      fields = {fields, $sformatf(", class %0d count %0d against %0d", cls, idle_count[cls].current, idle_count[cls].carried)};
+    end
+    note($sformatf("idle flit at %0d: last flit %0d cycles before, causes waiting for %0d cycles (%s)", now, quiet, waited, fields));
+    idle_judged++;
+    if (waited >= IDLE_WAIT - IDLE_CAUSE_SLACK && quiet >= IDLE_KEEPALIVE - IDLE_CAUSE_SLACK) begin
+      idle_for_both++;
+    end
+    else if (waited >= IDLE_WAIT - IDLE_CAUSE_SLACK) begin
+      idle_for_change++;
+      if (idle_least_wait < 0 || waited < idle_least_wait) begin
+        idle_least_wait = waited;
+      end
+    end
+    else if (quiet >= IDLE_KEEPALIVE - IDLE_CAUSE_SLACK) begin
+      idle_for_keepalive++;
+      if (idle_least_quiet < 0 || quiet < idle_least_quiet) begin
+        idle_least_quiet = quiet;
+      end
+    end
+    else begin
+      idle_uncaused++;
+      fail($sformatf("idle flit started at the PHY pins in cycle %0d without a cause: the last flit started %0d cycles before it, and the changes that no H1 has carried have waited %0d cycles (-1 for none): %s", now, quiet, waited, fields));
     end
   endfunction
 
@@ -831,6 +973,8 @@ module d2d_tb;
     end
     $display("credits after the last init flit: exchanges judged %0d, completed by the far end in a retry mode %0d, least gap from the last beat of an init flit to the first tx_credit pulse %s",
              credit_exchanges, retry_activations, credit_gap_least < 0 ? "not measured" : $sformatf("%0d cycles", credit_gap_least));
+    $display("idle flit causes: %0d idle flits judged, %0d for changes or a NAK alone (least wait %s), %0d for the keep-alive alone (least gap %s), %0d for both, %0d without a cause",
+             idle_judged, idle_for_change, idle_least_wait < 0 ? "none" : $sformatf("%0d cycles", idle_least_wait), idle_for_keepalive, idle_least_quiet < 0 ? "none" : $sformatf("%0d cycles", idle_least_quiet), idle_for_both, idle_uncaused);
     if (credit_exchanges == 0 && retry_activations > 0) begin
       fail("credits after the last init flit: exchanges completed in a retry mode, but no tx_credit pulse followed a credit_reset");
     end
@@ -1142,11 +1286,161 @@ module d2d_tb;
     rejected_half(6, 1, 4, ACT_CORRUPT_FIRST, 1, "four flits from beat 6, the first straddling, first half of link flit 2 corrupted");
     rejected_half(7, 2, 4, ACT_CORRUPT_FIRST, 1, "four flits from beat 7, the first straddling, first half of link flit 2 corrupted");
     rejected_half(7, 3, 6, ACT_DROP, 1, "six flits from beat 7, the first straddling, link flit 2 dropped");
+    full_window_waiting("full window with a data flit waiting");
     cfg_read(REG_CRC_ERRORS, 32'(far.shadow_crc_errors));
     cfg_read(REG_SEQ_ERRORS, 32'(far.shadow_seq_errors));
     cfg_read(REG_QUEUE_DROPS, 0);
     check_credits("stream68");
     check_aborts("stream68");
+  endtask
+
+  // protocol flits taken at the north pins and not yet started in a new data flit at the PHY pins
+  function automatic int flits_waiting(int taken_base, int started_base);
+    int taken;
+    taken = north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2] + north.flits_taken[3];
+    return (taken - taken_base) - (far.stream_flits - started_base);
+  endfunction
+
+  // 32 flits outstanding and a data flit waiting, while the far end's acknowledgement, counts and a NAK change
+  task automatic full_window_waiting(string what);
+    int taken_base;
+    int started_base;
+    int replays_before;
+    int step;
+    int fill;
+    int full_cycles;
+    int idle_full;
+    int in_order_seq;
+    int ahead_seq;
+    int gap_min;
+    int gap_max;
+    bit full;
+    bit was_full;
+    longint full_from;
+    longint full_to;
+    longint last_start;
+    longint gap_worst;
+    longint ack_at;
+    longint nak_at;
+    bit ack_full;
+    bit nak_full;
+    settle(3000, what);
+    cycles(100);
+    far.expect_no_replay = 0;
+    taken_base = north.flits_taken[0] + north.flits_taken[1] + north.flits_taken[2] + north.flits_taken[3];
+    started_base = far.stream_flits;
+
+    // lone flits, one to a link flit, while the far end frees one flit every 100 cycles, less than the replay timer
+    gap_min = north.gap_min;
+    gap_max = north.gap_max;
+    north.gap_min = 8;
+    north.gap_max = 8;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      north.to_send[cls] = 14;
+    end
+    far.ack_cap = far.ack_now();
+    fill = 0;
+    step = 0;
+    while (fill < 3 && step < 2000) begin
+      full = outstanding_now() == WINDOW && flits_waiting(taken_base, started_base) > 0;
+
+      // once full, one more free and one more flit, so that the last free is just behind
+      if (fill == 0 && (full || step % 100 == 99) && seq_diff((far.expect_seq - 1) & 255, far.ack_cap) >= 1 && seq_diff((far.expect_seq - 1) & 255, far.ack_cap) < 128) begin
+        far.ack_cap = (far.ack_cap + 1) & 255;
+        fill = int'(full);
+      end
+      else if (fill == 1 && outstanding_now() < WINDOW) begin
+        fill = 2;
+      end
+      else if (fill == 2 && full) begin
+        fill = 3;
+      end
+      cycles(1);
+      step++;
+      if (step % 20 == 0) begin
+        note($sformatf("window fill: outstanding %0d waiting %0d cap %0d expect %0d", outstanding_now(), flits_waiting(taken_base, started_base), far.ack_cap, far.expect_seq));
+      end
+    end
+    replays_before = far.peer_replay_cycles.size();
+
+    // the acknowledgement stays where it is, so nothing is freed until the replay timer acts
+    full_from = -1;
+    full_to = -1;
+    full_cycles = 0;
+    idle_full = 0;
+    was_full = 0;
+    last_start = phy_start_cycle;
+    gap_worst = 0;
+    ack_at = -1;
+    nak_at = -1;
+    ack_full = 0;
+    nak_full = 0;
+    step = 0;
+    while (far.peer_replay_cycles.size() == replays_before && step < REPLAY_TIMEOUT + 200) begin
+      if (step == 20) begin
+        in_order_seq = far.next_seq;
+        far.gen_count[0] = 1;
+      end
+      if (step == 60) begin
+        down.add_rule(make_rule(ACT_DROP, KIND_DATA, far.next_seq, 1));
+        far.gen_count[1] = 1;
+      end
+      if (step == 90) begin
+        ahead_seq = far.next_seq;
+        far.gen_count[2] = 1;
+      end
+      cycles(1);
+      step++;
+      full = outstanding_now() == WINDOW && flits_waiting(taken_base, started_base) > 0;
+      if (full && full_from < 0) begin
+        full_from = cycle;
+      end
+      if (full) begin
+        full_to = cycle;
+        full_cycles++;
+      end
+      if (phy_start_cycle != last_start) begin
+        if (was_full && full && phy_start_cycle - last_start > gap_worst) begin
+          gap_worst = phy_start_cycle - last_start;
+        end
+        last_start = phy_start_cycle;
+      end
+      if (idle_pins_last == cycle - 1 && full) begin
+        idle_full++;
+      end
+      was_full = full;
+
+      // the far end's flit in order and the one ahead of the sequence, each at its last beat at the adapter's pins
+      if (ack_at < 0 && step > 20 && far.next_seq != in_order_seq) begin
+        ack_at = cycle + 8 + down.delay;
+      end
+      if (ack_at >= 0 && cycle == ack_at) begin
+        ack_full = full;
+      end
+      if (nak_at < 0 && step > 90 && far.next_seq != ahead_seq) begin
+        nak_at = cycle + 8 + down.delay;
+      end
+      if (nak_at >= 0 && cycle == nak_at) begin
+        nak_full = full;
+      end
+    end
+    far.ack_cap = -1;
+    north.gap_min = gap_min;
+    north.gap_max = gap_max;
+    down.clear_rules();
+    settle(3000, what);
+    far.expect_no_replay = 1;
+    $display("%s: %0d outstanding with a data flit waiting for %0d cycles (%0d to %0d), %0d idle flits started in them, longest gap between flit starts %0d cycles, far-end flit in order at the pins in cycle %0d and flit ahead of the sequence in cycle %0d, with the window full at each %0d and %0d",
+             what, WINDOW, full_cycles, full_from, full_to, idle_full, gap_worst, ack_at, nak_at, ack_full, nak_full);
+    if (full_cycles == 0) begin
+      fail($sformatf("%s: the window never held %0d flits with a data flit waiting, so the case was not reached", what, WINDOW));
+    end
+    else if (!ack_full || !nak_full) begin
+      fail($sformatf("%s: the far end's flit in order or its sequence error reached the adapter with the window not full or no data flit waiting, so the case was not reached", what));
+    end
+    else if (idle_full == 0) begin
+      fail($sformatf("%s: no idle flit left in %0d cycles of a full window, although the acknowledgement and a count changed and a NAK was requested", what, full_cycles));
+    end
   endtask
 
   task automatic expect_counters(int crc, int seq, int replays, string what);
@@ -1570,7 +1864,76 @@ module d2d_tb;
     settle(2000, "after the replay with a current H1");
     cfg_read(REG_REPLAYS, 2);
     check_credits("errors");
+    nak_end_sweep("NAK ended by a flit in order");
     check_aborts("errors");
+  endtask
+
+  // A first half that fails its CRC requests a NAK, and the far end's own replay of the flit, sent
+  // before the NAK can leave, ends it. The replay starts at a range of lags so that the flit in order
+  // ends the NAK on every cycle from 13 to 21 after the request, with nothing leaving the adapter.
+  // A replay right behind the failing flit is left out, because the abort check's window for the
+  // failing half closes at the replay's first beat, before the aborted copy starts north
+  task automatic nak_end_sweep(string what);
+    int seq;
+    int offset;
+    int reached [int];
+    bit quiet;
+    longint request;
+    longint ended;
+    longint start_before;
+    longint first_after;
+    string missing;
+    for (int lag = 3; lag <= 13; lag++) begin
+      settle(2000, what);
+      cycles(100);
+
+      // start right after a flit of the adapter, so that its keep-alive is far off
+      start_before = phy_start_cycle;
+      while (phy_start_cycle == start_before) begin
+        cycles(1);
+      end
+      cycles(10);
+      seq = far.next_seq;
+      far.own_data_at.delete(seq);
+      far.own_replay_at.delete(seq);
+      down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, seq, 1));
+      far.gen_count[0] = 1;
+      while (!far.own_data_at.exists(seq)) begin
+        cycles(1);
+      end
+      request = far.own_data_at[seq] + 3;
+      quiet = idle_wait_since < 0;
+      cycles(4 + lag);
+      far.replay_pending = 1;
+      far.replay_seq = seq;
+      while (!far.own_replay_at.exists(seq)) begin
+        cycles(1);
+      end
+      ended = far.own_replay_at[seq] + 7;
+      offset = int'(ended - request);
+      while (cycle <= ended + 1) begin
+        cycles(1);
+      end
+      first_after = phy_start_cycle > request - 4 ? phy_start_cycle - request : -1;
+      quiet = quiet && first_after < 0;
+      note($sformatf("%s: lag %0d, request at the pins in cycle %0d, flit in order ended the NAK %0d cycles later, nothing waiting before %0d, adapter flit started %0d cycles after the request (-1 for none)",
+                     what, lag, request, offset, quiet, first_after));
+      $display("%s: lag %0d, NAK ended %0d cycles after its request at the pins, %s", what, lag, offset,
+               quiet ? "nothing left the adapter in between" : "case not reached");
+      if (quiet) begin
+        reached[offset] = 1;
+      end
+    end
+    settle(2000, what);
+    missing = "";
+    for (int offset_wanted = 13; offset_wanted <= 21; offset_wanted++) begin
+      if (!reached.exists(offset_wanted)) begin
+        missing = {missing, $sformatf(" %0d", offset_wanted)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s: the NAK was never ended with nothing else waiting and no adapter flit in between at offsets%s", what, missing));
+    end
   endtask
 
   task automatic run_credits();
@@ -3145,6 +3508,24 @@ module d2d_tb;
     down = new("to the adapter");
     far = new("far end", north_to_far, far_to_north, down, up);
     north = new(north_to_far, far_to_north);
+    idle_ack = new(256, 255);
+    foreach (idle_count[cls]) begin
+      idle_count[cls] = new(32, 0);
+    end
+    idle_nak_active = 0;
+    idle_nak_waiting = 0;
+    idle_nak_request = -1;
+    idle_nak_sent = -1;
+    idle_wait_since = -1;
+    idle_beat = -1;
+    idle_kind = KIND_IDLE;
+    idle_judged = 0;
+    idle_for_change = 0;
+    idle_for_keepalive = 0;
+    idle_for_both = 0;
+    idle_uncaused = 0;
+    idle_least_wait = -1;
+    idle_least_quiet = -1;
     case (test)
       "workload": run_workload();
       "latency": run_latency();
