@@ -541,7 +541,6 @@ clean:
 	       $(SYNTH_DIR) $(FLOORPLAN_DIR) $(FLOW_WORK)/equivalence/$(FLOW_VARIANT) $(FLOW_WORK)/images/$(FLOW_VARIANT)
 	rm -rf $(foreach kind,results logs reports objects,$(FLOW_WORK)/$(kind)/asap7/$(DESIGN_NAME)/$(ECO_VARIANT)) \
 	       $(HANDOFF) $(FLOW_WORK)/images/final.png
-	$(MAKE) --no-print-directory idle-clean
 
 # sign-off: the checks that need only the sources, and the constraints and taps of the placed layout,
 # at the grade that the layout is built for; the bench also runs at the other grade's period
@@ -564,13 +563,19 @@ signoff-bench-other:
 signoff-early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
-# the whole sign-off: release 3.0 from synthesis to the GDS at the faster grade with its ECO round,
-# then the idle-flit ECO of release 3.1 on that layout with its hand-off views of both grades,
-# sign-off at each grade and its own checks (eco/eco.mk). Every step runs even if an earlier one failed
+# the whole sign-off: synthesis to the GDS at the faster grade, the ECO round and hand-off views, the
+# sign-off command at each grade, and the own checks, which run even if sign-off fails. The power and
+# pulse checks run at the 1.0 GHz grade, where their bars stand, the clock tree check at both, the
+# power window again at 1.2 GHz with its own idle bar, and the RTL comparison against release 3.1
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory final eco || status=1; \
-	$(MAKE) --no-print-directory idle-signoff || status=1; \
+	$(MAKE) --no-print-directory final eco views || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1200) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME)_1200 || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1000) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN_NAME) || status=1; \
+	$(MAKE) --no-print-directory check-own SPEED_GRADE=1000 || status=1; \
+	$(MAKE) --no-print-directory check-clock-tree SPEED_GRADE=1200 CLOCK_WORK=$(CLOCK_WORK)_1200 || status=1; \
+	$(MAKE) --no-print-directory power-window-1200 || status=1; \
+	$(MAKE) --no-print-directory rtl-compare || status=1; \
 	exit $$status
 
 # project tests that are not pytest's
@@ -580,7 +585,7 @@ test:
 # continuous integration: every step runs, and the target fails if any failed
 ci:
 	@failed=""; \
-	for step in signoff-function signoff-bench-other idle-function ci-flow equivalence signoff-early test; do \
+	for step in signoff-function signoff-bench-other ci-flow equivalence signoff-early test; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -600,8 +605,6 @@ include checks/checks.mk
 # proofs of surviving mutants
 include tools/proof.mk
 
-# the idle-flit ECO of release 3.1
-include eco/eco.mk
 
 # side-by-side simulation of the surviving mutants, outside CI
 include checks/mutant_compare.mk

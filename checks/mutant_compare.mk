@@ -76,10 +76,12 @@ mutant-compare-caught:
 	fi
 
 # versions of the RTL comparison and the macro pulse check, one folder each: the checkout's rtl/
-# (checkout) or a commit's (commit-HASH), and for a bad input a mutant of checks/mutant.py applied
-# to a commit's RTL (commit-HASH-mutantN)
+# (checkout) or a commit's (commit-HASH), a commit's RTL with that commit's ECO patch applied
+# (commit-HASH-eco), and for a bad input a mutant of checks/mutant.py applied to a commit's RTL
+# (commit-HASH-mutantN)
 commit_of = $(shell git rev-parse --verify --quiet --short=7 '$(1)^{commit}' 2>/dev/null)
-version_commit = $(patsubst commit-%,%,$(firstword $(subst -mutant, ,$(1))))
+version_commit = $(patsubst commit-%,%,$(firstword $(subst -mutant, ,$(subst -eco,,$(1)))))
+version_eco = $(findstring -eco,$(1))
 version_mutant = $(if $(findstring -mutant,$(1)),$(lastword $(subst -mutant, ,$(1))))
 version_name = $(if $(1),$(if $(call commit_of,$(1)),commit-$(call commit_of,$(1)),unknown-commit),checkout)
 
@@ -90,11 +92,14 @@ version_sources = $(addprefix $(1)/rtl/,$(notdir $(sort $(filter %_pkg.sv,$(call
 # a commit's RTL is taken from the repository, so edits in rtl/ rebuild the checkout alone
 copy_version = rm -rf $(1)/rtl && mkdir -p $(1)/rtl && \
   $(if $(filter checkout,$(2)),cp $(RTL_FILES) $(1)/rtl/,git archive $(call version_commit,$(2)) rtl | tar -x -C $(1)) \
+  $(if $(call version_eco,$(2)),&& git show $(call version_commit,$(2)):eco/rtl.patch | patch -s -p1 -d $(1)) \
   $(if $(call version_mutant,$(2)),&& $(PYTHON) checks/mutant.py $(call version_mutant,$(2)) --folder $(1)/rtl)
 
-# ports of the checkout's RTL against a release's, over the ten runs
+# ports of the checkout's RTL against a release's, over the ten runs. The reference is release 3.1,
+# whose RTL is commit 6a7e200's with its ECO patch applied (RTL_COMPARE_REF_ECO=1)
 RTL_COMPARE_WORK ?= build/rtl_compare
-RTL_COMPARE_REF ?= cb941d2
+RTL_COMPARE_REF ?= 6a7e200
+RTL_COMPARE_REF_ECO ?= 1
 RTL_COMPARE_CHECKOUT ?=
 RTL_COMPARE_STRICT ?= 0
 # idle: pass only where the first class b difference of every run is an idle flit of one version
@@ -113,7 +118,7 @@ $(RTL_COMPARE_WORK)/%/obj/V$(BENCH_TOP): $(BENCH_FILES) $(wildcard sim/*.sv) che
 	@$(call copy_version,$(RTL_COMPARE_WORK)/$*,$*)
 	@$(call bench_version,$(RTL_COMPARE_WORK)/$*,checks/mutant_dump.sv,rtl_compare: $*,$(call version_sources,$(RTL_COMPARE_WORK)/$*,$*))
 
-rtl_compare_release = $(call version_name,$(RTL_COMPARE_REF))
+rtl_compare_release = $(call version_name,$(RTL_COMPARE_REF))$(if $(filter 1,$(RTL_COMPARE_REF_ECO)),-eco)
 rtl_compare_checkout = $(call version_name,$(RTL_COMPARE_CHECKOUT))
 rtl_compare_bad_release = $(call version_name,$(RTL_COMPARE_BAD_REF))
 rtl_compare_bad_mutant = $(rtl_compare_bad_release)-mutant$(RTL_COMPARE_BAD_MUTANT)
@@ -124,8 +129,8 @@ rtl_compare_command = $(PYTHON) checks/rtl_compare.py --runs $(BENCH_RUNS) \
   $(if $(filter 1,$(RTL_COMPARE_STRICT)),--strict) $(if $(RTL_COMPARE_EXPECT_FIRST),--expect-first $(RTL_COMPARE_EXPECT_FIRST))
 
 rtl-compare:
-	@test -z "$(filter unknown-commit,$(rtl_compare_release) $(rtl_compare_checkout))" || \
-	  { echo "rtl_compare: FAIL, $(strip $(if $(filter unknown-commit,$(rtl_compare_release)),$(RTL_COMPARE_REF)) \
+	@test -z "$(filter unknown-commit%,$(rtl_compare_release) $(rtl_compare_checkout))" || \
+	  { echo "rtl_compare: FAIL, $(strip $(if $(filter unknown-commit%,$(rtl_compare_release)),$(RTL_COMPARE_REF)) \
 	  $(if $(filter unknown-commit,$(rtl_compare_checkout)),$(RTL_COMPARE_CHECKOUT))) is not a commit of the repository"; exit 2; }
 	@$(MAKE) --no-print-directory -j $(RTL_COMPARE_JOBS) \
 	  $(RTL_COMPARE_WORK)/$(rtl_compare_release)/obj/V$(BENCH_TOP) $(RTL_COMPARE_WORK)/$(rtl_compare_checkout)/obj/V$(BENCH_TOP)

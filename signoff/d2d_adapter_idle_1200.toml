@@ -1,3 +1,0 @@
-include = ["signoff/d2d_adapter.limits.toml", "signoff/bumps.toml", "signoff/d2d_adapter_common.toml",
-           "signoff/d2d_adapter_grade_1200.toml", "signoff/d2d_adapter_idle_common.toml"]
-design = "build/eco/design_1200.json"
