@@ -304,6 +304,247 @@ The outline is derived from the synthesized netlist at 52% starting utilization 
 
 The west half of the core carries bytes 0-15 of every beat and the east half bytes 16-31, on both buses, and the north pins follow the same slicing with ``tx_data`` and ``rx_data`` interleaved by byte and the control pins and ``fwd_clk`` in the centre. ``refclk``, ``rst_n`` and the test pins sit on the south edge beside the PHY, and the east and west edges carry no signal. The class columns and the retry SRAMs take 196 um of the 208.7 um core height, which leaves the north I/O band and the gaps between stacked macros (72 nm between regfiles and 144 nm between SRAMs, the M4 spacing to their wide obstructions). At fewer classes the columns are shorter and the margin grows. Each 256-bit bus must cross the core's height inside one register stage (the bus register of both directions), because the latency budget has no stage to spare. That stage has the full-cycle budget of the faster grade, 764 ps of path delay (Clocking).
 
+Spare cells
+^^^^^^^^^^^
+
+The layout carries islands of spare cells, so that a defect found after a release can be fixed by a change of the metal layers alone. The budget is taken from the block's own ECOs. Release 1.1 added six gates in the packer's scheduler and the link controller (run 010). Release 3.1 added 58, of which 57 in the framer and one in the packer (run 021). Of those 58, 35 rebuilt the compares of the class counts and the acknowledgement, because synthesis had merged them into a term that no net carries, and 23 made the terms that decide the wait and the idle flit. Neither ECO added a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Release 1.1
+     - Release 3.1, compares
+     - Release 3.1, other
+     - Control set
+     - Compare set
+     - Count compare set
+   * - ``INVx1_ASAP7_75t_R``
+     - 1
+     - 0
+     - 3
+     - 3
+     - 0
+     - 0
+   * - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - 1
+     - 4
+     - 4
+     - 1
+     - 1
+   * - ``AND2x2_ASAP7_75t_R``
+     - 0
+     - 0
+     - 7
+     - 7
+     - 0
+     - 0
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``NAND3x1_ASAP7_75t_R``
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``NOR3x1_ASAP7_75t_R``
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``AO21x1_ASAP7_75t_R``
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``OA21x2_ASAP7_75t_R``
+     - 2
+     - 0
+     - 1
+     - 2
+     - 0
+     - 0
+   * - ``AO22x1_ASAP7_75t_R``
+     - 0
+     - 0
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 0
+     - 28
+     - 0
+     - 0
+     - 8
+     - 28
+   * - ``OR4x1_ASAP7_75t_R``
+     - 0
+     - 2
+     - 0
+     - 0
+     - 2
+     - 2
+   * - ``OR5x1_ASAP7_75t_R``
+     - 0
+     - 4
+     - 0
+     - 0
+     - 0
+     - 4
+   * - total
+     - 6
+     - 35
+     - 23
+     - 24
+     - 11
+     - 35
+
+The control set holds, of each kind, the larger of the two ECOs' needs outside the compares, so the control logic of either ECO fits in one island. Release 1.1's AO21 had drive 2, and the drive-1 cell serves the same function. The compare set is one 8-bit compare with its reduction, as release 3.1 built for the acknowledgement. The count compare set is release 3.1's 35 compares, and it stands in the framer's island, where both the compares and the registers they feed were placed. Spares are regular-threshold cells, as both ECOs' cells were, and never super-low threshold.
+
+A fix that adds a register most likely adds a flag or a delayed copy of one. Every island therefore holds two scan flops (``SDFHx1_ASAP7_75t_R``), and the framer's five, for a counter as wide as its wait count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Unit
+     - Control logic beside
+     - Sets
+     - Flops
+     - Spare cells
+   * - ``tx_ingress``
+     - ``u_tx_ingress``
+     - queue pointers, occupancy, bypass and ready
+     - control, compare
+     - 2
+     - 37
+   * - ``tx_packer``
+     - ``u_tx_packer``
+     - flit scheduler, link credits, slot and lane state
+     - control, compare
+     - 2
+     - 37
+   * - ``tx_framer``
+     - ``u_tx_framer``
+     - ``H1`` fields, sent counts, idle, NAK and quiet timers
+     - control, count compare
+     - 5
+     - 64
+   * - ``retry_buffer``
+     - ``u_retry_buffer``
+     - sequence numbers, window, replay pointer and timer
+     - control, compare
+     - 2
+     - 37
+   * - ``rx_checker``
+     - ``u_rx_checker``
+     - expected sequence, acknowledgement, NAK timer, half decisions
+     - control, compare
+     - 2
+     - 37
+   * - ``rx_unpacker``
+     - ``u_rx_unpacker``
+     - resume point, saved flit, commit and restore
+     - control, compare
+     - 2
+     - 37
+   * - ``rx_north``
+     - ``u_rx_north``
+     - north arbiter, north credits, ready and committed counts
+     - control, compare
+     - 2
+     - 37
+   * - ``link_ctrl``
+     - ``u_link_ctrl``
+     - link state, mode change, init exchange, configuration
+     - control, compare
+     - 2
+     - 37
+   * - ``class_0``
+     - ``gen_class[0].gen_queue.u_rx_class_queue``
+     - write, start and read pointers, third-beat store control
+     - control, compare
+     - 2
+     - 37
+   * - ``class_1``
+     - ``gen_class[1].gen_queue.u_rx_class_queue``
+     - the same for class 1
+     - control, compare
+     - 2
+     - 37
+   * - ``class_2``
+     - ``gen_class[2].gen_queue.u_rx_class_queue``
+     - the same for class 2
+     - control, compare
+     - 2
+     - 37
+   * - ``class_3``
+     - ``gen_class[3].gen_queue.u_rx_class_queue``
+     - the same for class 3
+     - control, compare
+     - 2
+     - 37
+
+The twelve islands hold 471 spare cells, 444 gates and 27 flops. Each spare has a tie-low cell of its own (``TIELOx1_ASAP7_75t_R``), which holds every input of the spare low until a fix takes it. The cost is given below, with the leakage from the kit's typical Liberty, the corner of the power figures, in the state that the tie cells hold. Utilization is counted against the core's 29,055 um2, as the flow reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area
+     - Leakage
+   * - spare gates
+     - 444
+     - 51.38 um2
+     - 66.9 nW
+   * - spare flops
+     - 27
+     - 9.84 um2
+     - 7.1 nW
+   * - tie cells
+     - 471
+     - 20.60 um2
+     - 0.8 nW
+   * - total
+     - 942
+     - 81.82 um2, 0.28 points of utilization
+     - 74.8 nW
+
+An island is placed after global placement, in free rows nearest the centre of its unit's control registers. These are the unit's registers of fewer than 16 bits (flags, states, counters and pointers), and wider registers are taken as data. Every control register must lie within 60 um of its island's centre, measured as the distance in x plus the distance in y between the cells' centres. A fix joins a register to its island and back, so it adds at most two runs of 60 um. At SS a gate of drive 1 or 2 slows by about 3.2 ps per fF (``AND2x2_ASAP7_75t_R``), and a signal wire carries 0.173 fF and 32.3 ohm per um (the platform's mean), so a run of d um costs about 0.557 d + 0.0028 d² ps. The wire of a fix is given 100 ps at SS with the 5% derate, an eighth of the faster grade's period, which allows d up to 64 um, taken as 60 um. A chain as deep as release 3.1's longest, six gates from a register's output to a register's input, takes about 350 ps at SS with the flop's clock-to-output, so chain and wire together stay within the full-cycle budget of 764 ps with 314 ps to spare.
+
+Spare cells are named ``spare_ISLAND_N`` and their tie cells ``spare_ISLAND_N_tie``, with the island's name from the table. Spare gates have their output open and are dont_touch, as are the tie cells, so that neither repair nor the clock tree uses or removes them. Spare flops take D, SI and SE from their tie cell, and their clock pin joins the link clock's root net before the tree is built, so the tree balances them with the other registers. They are not dont_touch, because the tree builder stops at a dont_touch sink.
+
+Spare flops stay off the scan chains. The chains are stitched after the first placement, before the islands exist, and a flop whose inputs are tied and whose output drives nothing has no fault that a test could observe. Threading 27 flops into the 16 chains afterwards would also unbalance them. Full scan therefore holds for every functional flop, and the chain checks accept exactly the flops named as spares. A fix that puts a spare flop to use joins it to the nearest chain in the same metal change (SI from a neighbour's QN, its QN to the next SI, and SE from ``scan_en``), with at most one such flop per chain so that the chains stay balanced.
+
+A metal-only ECO on this layout takes its spares from the island of the unit that it changes, and from the nearest other island where that one runs short. It disconnects a spare's inputs from their tie cell, connects them and the output to the nets of the fix, and routes again only the nets that it touches. Only M1 to M7 and their vias change. The cells, their places and the base layers stay, as do the clock tree, the pins and the M8 and M9 mesh, and the tie cells stay in place with their outputs open. The ECO's sign-off configuration has a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and ``clock_tree``, with the layers M8 and M9, and goals of no cell added, removed, resized or moved.
+
 Speed grades
 ------------
 
