@@ -128,7 +128,8 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb flow/scan_stitch
 $(RESULTS)/3_2_place_iop.odb: $(RESULTS)/3_1_place_gp_skip_io.odb
 	$(ORFS) do-3_2_place_iop
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl flow/config.mk
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/3_2_place_iop.odb flow/post_global_place.tcl flow/config.mk \
+                              flow/spare_cells.tcl flow/spare_table.tcl doc/specification.rst
 	$(ORFS) do-3_3_place_gp
 
 place: floorplan $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_1_place_gp_skip_io.def $(PLACED_DEF)

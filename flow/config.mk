@@ -49,6 +49,9 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE_DIR)/post_global_place.tcl
+export SPARE_CELLS_TCL = $(FLOW_SOURCE_DIR)/spare_cells.tcl
+export SPARE_TABLE_TCL = $(FLOW_SOURCE_DIR)/spare_table.tcl
+export SPARE_CELL_SPEC = $(abspath $(FLOW_SOURCE_DIR)/../doc/specification.rst)
 export SKIP_REPORT_METRICS = 1
 
 # routing layers: signals and clocks to M7, supply alone above

@@ -1,3 +1,6 @@
+# spare cell islands, ahead of the repair, which leaves their dont_touch cells alone
+source $::env(SPARE_CELLS_TCL)
+
 # scan_en and test_mode are held by case analysis in func, so repair leaves their nets whole;
 # buffer them too, or scan_en stays one net of every scan flop
 repair_design -case_ports
