@@ -157,6 +157,8 @@ ci-flow: place $(RESULTS)/2_floorplan.def
 	$(CHECK_FLOORPLAN) CHECK_STAGE=placed DEF_FILE=$(PLACED_DEF) \
 	  $(PNR_RUN) flow/check_floorplan.tcl > $(LOGS)/check_placed.log 2>&1 || \
 	  (tail -30 $(LOGS)/check_placed.log; exit 1)
+	$(MAKE) --no-print-directory spare-cells SPARE_LAYOUT=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory spare-cells-bad SPARE_BAD_SOURCE=$(RESULTS)/3_3_place_gp.odb
 	@echo "ci-flow: passed; placed DEF for signoff --early: $(PLACED_DEF)"
 
 # judging the placement: a trial global route, and pictures of the floorplan and placement

@@ -8,7 +8,7 @@ CHECKS_WORK := build/checks
 
 # wall time of one simulation or timing run in seconds; a run that is stopped fails
 CHECK_WALL ?= 900
-CHECK_OWN := check-reset-x check-reset-x-netlist check-scan check-vt check-clock-tree power-window macro-pulses
+CHECK_OWN := check-reset-x check-reset-x-netlist check-scan check-vt check-clock-tree power-window macro-pulses spare-cells
 CHECK_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeregfile_64x64.sv
 CHECK_PHY_MODEL := tb/d2d_phy_pkg.sv tb/d2d_phy_model.sv
 
@@ -112,6 +112,58 @@ VT_DESIGN = $(firstword $(wildcard $(ECO_RESULTS)/6_final.def $(RESULTS)/6_final
 check-vt: checks/vt_share.py
 	@test -n "$(VT_DESIGN)" || { echo "vt_share: FAIL, no DEF or netlist in $(RESULTS)"; exit 1; }
 	@$(PYTHON) checks/vt_share.py $(VT_DESIGN) --limit $(SLVT_LIMIT_PCT)
+
+# spare cell islands of the latest layout against the specification's budget, or of SPARE_LAYOUT
+SPARE_WORK ?= $(CHECKS_WORK)/spare_cells
+SPARE_LAYOUT ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(addprefix $(RESULTS)/,6_final.odb 5_route.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_3_place_gp.odb)))
+SPARE_ENV = SPARE_TABLE_TCL=flow/spare_table.tcl SPARE_CELL_SPEC=doc/specification.rst \
+            LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)"
+
+# runs the check on $(1), logs to $(2) and passes only on exit 0 with its PASS line
+spare_check = $(SPARE_ENV) SPARE_LAYOUT=$(1) timeout $(CHECK_WALL) $(PNR_RUN) checks/spare_cells.tcl > $(2) 2>&1
+
+.PHONY: spare-cells spare-cells-bad
+
+spare-cells: checks/spare_cells.tcl flow/spare_table.tcl doc/specification.rst
+	@mkdir -p $(SPARE_WORK)
+	@test -n "$(SPARE_LAYOUT)" || { echo "spare_cells: FAIL, no placed layout in $(RESULTS)"; exit 1; }
+	@$(call spare_check,$(SPARE_LAYOUT),$(SPARE_WORK)/check.log); status=$$?; \
+	  grep '^spare_cells: ' $(SPARE_WORK)/check.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^spare_cells: PASS' $(SPARE_WORK)/check.log; then \
+	    grep -q '^spare_cells: FAIL' $(SPARE_WORK)/check.log || \
+	      echo "spare_cells: FAIL, the layout tool exited $$status without a verdict, see $(SPARE_WORK)/check.log"; \
+	    exit 1; \
+	  fi
+
+# Bad inputs, each a DEF written from the placed database with one fault, which must fail the check
+# for its own reason; the unchanged DEF must pass, so that each failure is the fault's
+SPARE_BAD_SOURCE ?= $(RESULTS)/3_3_place_gp.odb
+SPARE_BAD_CASES := none=PASS removed="island tx_framer has 2 of 3 INVx1_ASAP7_75t_R" \
+                   untied="spare_link_ctrl_0/A is not tied to its tie cell" \
+                   moved="island class_3: control register" slvt="spare_rx_checker_0 is SLVT"
+
+spare-cells-bad: checks/spare_cells.tcl checks/spare_cells_bad.tcl flow/spare_table.tcl doc/specification.rst
+	@mkdir -p $(SPARE_WORK)/bad
+	@test -f $(SPARE_BAD_SOURCE) || { echo "spare_cells_bad: FAIL, no placed database $(SPARE_BAD_SOURCE)"; exit 1; }
+	@failed=""; \
+	for entry in $(SPARE_BAD_CASES); do \
+	  case=$${entry%%=*}; expected=$${entry#*=}; expected=$${expected#\"}; expected=$${expected%\"}; \
+	  def=$(SPARE_WORK)/bad/$$case.def; log=$(SPARE_WORK)/bad/$$case.log; \
+	  SPARE_LAYOUT=$(SPARE_BAD_SOURCE) SPARE_BAD_CASE=$$case SPARE_BAD_DEF=$$def \
+	    $(PNR_RUN) checks/spare_cells_bad.tcl > $(SPARE_WORK)/bad/$$case.write.log 2>&1 || \
+	    { echo "spare_cells_bad: $$case: no bad DEF written, see $(SPARE_WORK)/bad/$$case.write.log"; failed="$$failed $$case"; continue; }; \
+	  $(call spare_check,$$def,$$log); status=$$?; \
+	  verdict=$$(grep '^spare_cells: \(PASS\|FAIL\)' $$log | tail -n 1); \
+	  echo "spare_cells_bad: $$case: exit $$status, $$verdict"; \
+	  grep -F "$$expected" $$log | grep -v '^spare_cells: \(PASS\|FAIL\)' | head -n 1 | sed "s/^/spare_cells_bad: $$case:   /"; \
+	  if [ $$case = none ]; then \
+	    [ $$status -eq 0 ] && [ "$${verdict#spare_cells: PASS}" != "$$verdict" ] || failed="$$failed $$case"; \
+	  elif [ $$status -ne 1 ] || [ "$${verdict#spare_cells: FAIL}" = "$$verdict" ] || ! grep -qF "$$expected" $$log; then \
+	    failed="$$failed $$case"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "spare_cells_bad: FAIL, the check did not answer as expected on$$failed"; exit 1; }; \
+	echo "spare_cells_bad: PASS, the check passed the unchanged DEF and failed on each bad one for its own reason"
 
 # insertion and skew of the built tree, in both modes at the slow and fast corners; the
 # memories have a typical view only, which stands in at both corners

@@ -1,0 +1,207 @@
+set failures {}
+set notes {}
+
+proc fail {text} {
+  upvar #0 failures failures
+  lappend failures $text
+}
+
+if {[catch {
+  source $::env(SPARE_TABLE_TCL)
+  set budget [spare_table $::env(SPARE_CELL_SPEC)]
+
+  # the layout, as a database or as a DEF with its LEFs; only a database keeps dont_touch
+  set layout $::env(SPARE_LAYOUT)
+  if {![file exists $layout]} {
+    error "no layout $layout"
+  }
+  if {[string match *.odb $layout]} {
+    read_db $layout
+    set keeps_dont_touch 1
+  } else {
+    foreach lef $::env(LEF_FILES) {
+      read_lef $lef
+    }
+    read_def $layout
+    set keeps_dont_touch 0
+  }
+  set block [ord::get_db_block]
+  set units_per_um [$block getDbUnitsPerMicron]
+  set reach [dict get $budget reach_um]
+  set flop [dict get $budget flop]
+  set tie [dict get $budget tie]
+
+  # spares by island; every cell named spare_ belongs to an island of the table
+  set island_names {}
+  foreach island [dict get $budget islands] {
+    lappend island_names [dict get $island name]
+  }
+  set found [dict create]
+  set ties [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set owner ""
+    set tie_suffix ""
+    foreach island $island_names {
+      if {[regexp "^spare_${island}_\\d+(_tie)?\$" $name -> tie_suffix]} {
+        set owner $island
+      }
+    }
+    if {$owner eq ""} {
+      fail "$name belongs to no island of the table"
+    } elseif {$tie_suffix ne ""} {
+      dict set ties $name $inst
+    } else {
+      dict lappend found $owner $inst
+    }
+  }
+
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+
+  foreach island [dict get $budget islands] {
+    set name [dict get $island name]
+    set spares [expr {[dict exists $found $name] ? [dict get $found $name] : {}}]
+
+    # count and mix
+    set mix [dict create]
+    foreach spare $spares {
+      dict incr mix [[$spare getMaster] getName]
+    }
+    dict for {master count} [dict get $island masters] {
+      set have [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+      if {$have != $count} {
+        fail "island $name has $have of $count $master"
+      }
+    }
+    dict for {master count} $mix {
+      if {![dict exists $island masters $master]} {
+        fail "island $name has $count $master, which the table does not give it"
+      }
+    }
+    if {[llength $spares] == 0} {
+      continue
+    }
+
+    foreach spare $spares {
+      set spare_name [$spare getName]
+      set master [[$spare getMaster] getName]
+      set is_flop [string match SDF* $master]
+
+      # threshold
+      if {[string match *_ASAP7_75t_SL $master]} {
+        fail "$spare_name is SLVT ($master)"
+      }
+
+      # inputs on the spare's own tie cell, output open, clock pin of a flop on a clock net
+      set tie_inst [expr {[dict exists $ties ${spare_name}_tie] ? [dict get $ties ${spare_name}_tie] : "NULL"}]
+      if {$tie_inst eq "NULL" || [[$tie_inst getMaster] getName] ne $tie} {
+        fail "$spare_name has no tie cell ${spare_name}_tie of $tie"
+      }
+      foreach iterm [$spare getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+          if {$is_flop && $pin eq "CLK"} {
+            set clocked 0
+            if {$net ne "NULL"} {
+              foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![string match TIE* [[[$other getInst] getMaster] getName]]} {
+                  set clocked 1
+                }
+              }
+            }
+            if {!$clocked} {
+              fail "$spare_name/CLK is on no clock net"
+            }
+            continue
+          }
+          set tied 0
+          if {$net ne "NULL" && $tie_inst ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal] && [$other getInst] eq $tie_inst} {
+                set tied 1
+              }
+            }
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal] && [$other getInst] ne $tie_inst} {
+                set tied 0
+              }
+            }
+          }
+          if {!$tied} {
+            fail "$spare_name/$pin is not tied to its tie cell"
+          }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            fail "$spare_name/$pin drives [$net getName]"
+          }
+        }
+      }
+
+      # dont_touch on gates and ties, never on flops, where the database keeps it
+      if {$keeps_dont_touch} {
+        if {$is_flop && [$spare isDoNotTouch]} {
+          fail "$spare_name is a dont_touch flop"
+        } elseif {!$is_flop && ![$spare isDoNotTouch]} {
+          fail "$spare_name is not dont_touch"
+        }
+        if {$tie_inst ne "NULL" && ![$tie_inst isDoNotTouch]} {
+          fail "${spare_name}_tie is not dont_touch"
+        }
+      }
+    }
+
+    # reach from the island's centre to each control register of its unit
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach spare $spares {
+      lassign [centre $spare] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $spares]}]
+    set centre_y [expr {$sum_y / [llength $spares]}]
+    set registers [spare_control_registers $block [dict get $island unit] [dict get $budget control_bits]]
+    if {[llength $registers] == 0} {
+      fail "island $name: no control registers under [dict get $island unit]"
+      continue
+    }
+    set farthest 0.0
+    set farthest_name ""
+    foreach register $registers {
+      lassign [centre $register] x y
+      set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $units_per_um}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name [spare_register_name [$register getName]]
+      }
+    }
+    if {$farthest > $reach} {
+      fail [format "island %s: control register %s lies %.1f um from the island, beyond %s um" \
+        $name $farthest_name $farthest $reach]
+    }
+    lappend notes [format "spare_cells: %-12s %3d spares at (%.1f, %.1f) um, %3d control registers within %.1f um (%s)" \
+      $name [llength $spares] [expr {$centre_x / $units_per_um}] [expr {$centre_y / $units_per_um}] \
+      [llength $registers] $farthest $farthest_name]
+  }
+  if {!$keeps_dont_touch} {
+    lappend notes "spare_cells: a DEF keeps no dont_touch, which is not judged on $layout"
+  }
+} message]} {
+  puts "spare_cells: FAIL, the check could not run: $message"
+  exit 1
+}
+
+puts [join $notes "\n"]
+if {[llength $failures] > 0} {
+  puts [join [lmap failure $failures {string cat "spare_cells: " $failure}] "\n"]
+  puts "spare_cells: FAIL, [llength $failures] faults on $::env(SPARE_LAYOUT)"
+  exit 1
+}
+puts "spare_cells: PASS, [llength [dict get $budget islands]] islands as the specification gives them on $::env(SPARE_LAYOUT)"

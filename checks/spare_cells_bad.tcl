@@ -1,0 +1,48 @@
+read_db $::env(SPARE_LAYOUT)
+set block [ord::get_db_block]
+set case $::env(SPARE_BAD_CASE)
+
+proc spare {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    puts "spare_cells_bad: no $name in $::env(SPARE_LAYOUT)"
+    exit 1
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  return $inst
+}
+
+switch -- $case {
+  none {}
+  removed {
+    odb::dbInst_destroy [spare spare_tx_framer_0]
+  }
+  untied {
+    [[spare spare_link_ctrl_0] findITerm A] disconnect
+  }
+  moved {
+    # the whole island with its ties, to the south-west corner of the core, far from the class queues
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_class_3_\d+(_tie)?$} [$inst getName]]} {
+        set location [$inst getLocation]
+        $inst setLocation [expr {[$core xMin] + [lindex $location 0] % 5000}] [expr {[$core yMin] + [lindex $location 1] % 5000}]
+      }
+    }
+  }
+  slvt {
+    set inst [spare spare_rx_checker_0]
+    regsub {_R$} [[$inst getMaster] getName] _SL fast
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+  }
+  default {
+    puts "spare_cells_bad: no case $case"
+    exit 1
+  }
+}
+write_def $::env(SPARE_BAD_DEF)
