@@ -161,7 +161,7 @@ ci-flow: place $(RESULTS)/2_floorplan.def
 	$(MAKE) --no-print-directory spare-cells-bad SPARE_BAD_SOURCE=$(RESULTS)/3_3_place_gp.odb
 	@echo "ci-flow: passed; placed DEF for signoff --early: $(PLACED_DEF)"
 
-# judging the placement: a trial global route, and pictures of the floorplan and placement
+# judging the placement: a trial global route, and pictures of the floorplan, the placement and the spare cell islands
 congestion: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_3_congestion
 
@@ -174,6 +174,9 @@ picture: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 	LEF_FILES="$(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" IMAGE_WIDTH=1200 \
 	  DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(IMAGES)/placed.png \
 	  $(VIEW_RUN) flow/picture.tcl > $(LOGS)/picture_placed.log 2>&1
+	$(PYTHON) flow/layout_picture.py --def $(PLACED_DEF) --view spares --width 700 --out $(IMAGES)/spares.png \
+	  $(foreach lef,$(abspath $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)),--lef $(lef)) \
+	  > $(LOGS)/picture_spares.log 2>&1 || { tail -20 $(LOGS)/picture_spares.log; exit 1; }
 
 # back end: legal placement, clock tree, routing and finishing; a DEF is kept beside each stage's database
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place.tcl

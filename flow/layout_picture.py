@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the floorplan or the clock tree of a routed block from its DEF.
+"""Draw the floorplan, the clock tree or the spare cell islands of a block from its DEF.
 
 Generates doc/images/layout.png and doc/images/clock_tree.png through the picture-final target.
 """
@@ -34,6 +34,15 @@ CLOCK_STYLE = [
     ("clock cells", 0x4a148c, 0x4a148c, 0),
     ("die", 0x000000, 0x000000, 1),
 ]
+SPARE_STYLE = [
+    ("cells", 0xd8d8d8, 0xd8d8d8, 0),
+    ("sram", 0xffffff, 0x7a7a7a, 1),
+    ("regfile", 0xffffff, 0x7a7a7a, 1),
+    ("phy", 0xffffff, 0x7a7a7a, 1),
+    ("spare cells", 0xd32f2f, 0xd32f2f, 0),
+    ("die", 0x000000, 0x000000, 1),
+]
+SPARE = re.compile(r"^spare_")
 
 
 def clock_nets(def_file):
@@ -77,7 +86,7 @@ def read_def(def_file, lef_files, with_nets):
 
 def picture_regions(layout, view, def_file):
     top = layout.top_cell()
-    regions = {name: db.Region() for name, *_ in FLOORPLAN_STYLE + CLOCK_STYLE}
+    regions = {name: db.Region() for name, *_ in FLOORPLAN_STYLE + CLOCK_STYLE + SPARE_STYLE}
     regions["die"].insert(top.bbox())
     clocks, drivers = clock_nets(def_file) if view == "clock" else (set(), set())
 
@@ -88,10 +97,12 @@ def picture_regions(layout, view, def_file):
             kind = "cells"
             if drivers and instance.property("instance") in drivers:
                 kind = "clock cells"
+            elif view == "spares" and SPARE.match(instance.property("instance") or ""):
+                kind = "spare cells"
         if kind is None:
             continue
         regions[kind].insert(instance.bbox())
-        if kind == "clock cells":
+        if kind in ("clock cells", "spare cells"):
             regions["cells"].insert(instance.bbox())
 
     # the halo is the placement blockage round the PHY, less the PHY itself
@@ -151,20 +162,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True, help="LEF files, technology first")
-    parser.add_argument("--view", choices=["floorplan", "clock"], required=True)
+    parser.add_argument("--view", choices=["floorplan", "clock", "spares"], required=True)
     parser.add_argument("--width", type=int, default=320)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    layout = read_def(args.def_file, args.lef, args.view == "clock")
+    layout = read_def(args.def_file, args.lef, args.view in ("clock", "spares"))
     regions = picture_regions(layout, args.view, args.def_file)
     missing = [name for name in ("cells", "sram", "regfile", "phy", "halo", "grid") if regions[name].is_empty()]
     if args.view == "clock":
         missing += [name for name in ("clock wires", "clock cells") if regions[name].is_empty()]
+    if args.view == "spares" and regions["spare cells"].is_empty():
+        missing.append("spare cells")
     if missing:
         print("layout_picture: nothing to draw for %s" % ", ".join(missing))
         return 1
-    draw(regions, FLOORPLAN_STYLE if args.view == "floorplan" else CLOCK_STYLE, layout.dbu, args.width, args.out)
+    style = {"floorplan": FLOORPLAN_STYLE, "clock": CLOCK_STYLE, "spares": SPARE_STYLE}[args.view]
+    draw(regions, style, layout.dbu, args.width, args.out)
     print("layout_picture: wrote %s" % args.out)
     return 0
 
