@@ -1,7 +1,6 @@
 source $::env(SPARE_TABLE_TCL)
 set spare_budget [spare_table $::env(SPARE_CELL_SPEC)]
 set block [ord::get_db_block]
-set db [ord::get_db]
 set units_per_um [$block getDbUnitsPerMicron]
 
 # link clock root, the clock mux output that the tree is built from
@@ -30,8 +29,6 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set bin_height [expr {20 * $row_height}]
 set bin_width [expr {100 * $site_width}]
 set core [$block getCoreArea]
-set columns [expr {([$core dx] + $bin_width - 1) / $bin_width}]
-set bin_rows [expr {([$core dy] + $bin_height - 1) / $bin_height}]
 set capacity [dict create]
 set used [dict create]
 
