@@ -249,6 +249,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,476
      - 139.21 x 208.71
+   * - 022
+     - 574468a
+     - 4
+     - GDS with the ECO round at 833 ps, with the spare cell islands of commit 45a2518, beside the same flow without them to global route
+     - 0 (layout +49.3 at global route, +36.5 without islands)
+     - 0
+     - layout +15.0
+     - 0
+     - 0
+     - 31,594 synthesized standard cells; 38,807 at global route with 942 spare and tie cells
+     - 139.21 x 208.71
 
 Records
 -------
@@ -273,6 +284,7 @@ Records
 - `019: hold buffers, planned arrivals and the setup aim at 0.833 ns <019-speed-grade-fixes.rst>`_
 - `020: release 3.0, one layout at 1.0 and 1.2 GHz <020-release-3.0.rst>`_
 - `021: release 3.1, the idle-flit ECO <021-release-3.1.rst>`_
+- `022: spare cell islands <022-spare-cells.rst>`_
 
 RTL freeze
 ----------

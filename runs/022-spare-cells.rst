@@ -1,0 +1,100 @@
+022: spare cell islands
+=======================
+
+Run 022 puts the spare cell islands of the specification (Floorplan, Spare cells) into the layout of release 4.0 and measures what they cost. The flow of commit 45a2518, with the islands, and that of commit 911efd8, the same RTL and scripts without them, were each taken from a clean export through ``make place cts grt`` at four threads, in work folders of their own. The layout with the islands then went on through ``make route final eco``. The runs are deterministic here: the flow without islands, built twice, gave the same figures at global route.
+
+Islands
+-------
+
+``flow/spare_cells.tcl`` runs in the stage that writes ``3_3_place_gp.odb``, after global placement and ahead of that stage's repair. It reads both tables of the specification, finds each unit's control registers by their instance path, takes the point nearest to all of them, and places the island in the nearest bin of 20 rows by 100 sites that is free of blockages and has room for it at 90% of its rows. Global placement is not changed, so the worst register paths after it are the same in both runs (+7.07 ps into ``u_tx_ingress.ready_q``). The check on the global route database gives:
+
+.. code-block:: text
+
+   spare_cells: tx_ingress    37 spares at (74.9, 159.2) um,  62 control registers within 32.2 um (u_tx_ingress.cfg_wait)
+   spare_cells: tx_packer     37 spares at (64.0, 121.5) um, 114 control registers within 48.4 um (u_tx_packer.credit_reset)
+   spare_cells: tx_framer     64 spares at (64.1, 78.8) um,  76 control registers within 43.4 um (u_tx_framer.mode_info_q[3])
+   spare_cells: retry_buffer  37 spares at (53.3, 72.7) um,  68 control registers within 10.9 um (u_retry_buffer.replay_timer[0])
+   spare_cells: rx_checker    37 spares at (58.7, 67.4) um,  83 control registers within 23.3 um (u_rx_checker.mode_received)
+   spare_cells: rx_unpacker   37 spares at (69.5, 115.9) um,  87 control registers within 44.5 um (u_rx_unpacker.ready_class[1])
+   spare_cells: rx_north      37 spares at (58.5, 159.3) um,  48 control registers within 46.8 um (u_rx_north.rx_last)
+   spare_cells: link_ctrl     37 spares at (53.4, 105.3) um,  85 control registers within 52.2 um (u_link_ctrl.cfg_response_valid)
+   spare_cells: class_0       37 spares at (58.8, 137.6) um,  61 control registers within 34.0 um (gen_class[0].gen_queue.u_rx_class_queue.c_start[4])
+   spare_cells: class_1       37 spares at (58.7, 148.4) um,  61 control registers within 26.7 um (gen_class[1].gen_queue.u_rx_class_queue.c_start[0])
+   spare_cells: class_2       37 spares at (58.6, 143.0) um,  61 control registers within 27.9 um (gen_class[2].gen_queue.u_rx_class_queue.c_start[0])
+   spare_cells: class_3       37 spares at (53.4, 153.9) um,  61 control registers within 29.1 um (gen_class[3].gen_queue.u_rx_class_queue.c_write_slot[1])
+   spare_cells: PASS, 12 islands as the specification gives them on .../c4/5_1_grt.odb
+
+The link controller comes nearest to the reach of 60 um, because its configuration response registers sit at the north end beside the north path. The legalizer moved the island centres by at most 0.2 um in x and in y, and the check passed again on the final database of the ECO round. Of the 942 cells, the 444 gates and 471 tie cells are still dont_touch at global route, and the tree builder drove the 27 spare flops from its leaf buffers (25 ``BUFx4_ASAP7_75t_SL`` and 2 ``BUFx8_ASAP7_75t_SL``). The clock tree check counted 9,541 sinks against 9,514.
+
+The first version of the check's bad inputs could not write its DEFs, because the database refuses to destroy, disconnect or change the master of a dont_touch cell or net (ODB-0362, ODB-0370, ODB-0372 and ODB-0368). The bad inputs now clear dont_touch on the spare and its tie net first, and a metal-only ECO must do the same. On them the check gives:
+
+.. code-block:: text
+
+   spare_cells_bad: none: exit 0, spare_cells: PASS, 12 islands as the specification gives them on .../bad/none.def
+   spare_cells_bad: removed:   spare_cells: island tx_framer has 2 of 3 INVx1_ASAP7_75t_R
+   spare_cells_bad: untied:   spare_cells: spare_link_ctrl_0/A is not tied to its tie cell
+   spare_cells_bad: moved:   spare_cells: island class_3: control register gen_class[3].gen_queue.u_rx_class_queue.c_start[3] lies 213.5 um from the island, beyond 60 um
+   spare_cells_bad: slvt:   spare_cells: spare_rx_checker_0 is SLVT (INVx1_ASAP7_75t_SL)
+   spare_cells_bad: PASS, the check passed the unchanged DEF and failed on each bad one for its own reason
+
+Scan and equivalence
+--------------------
+
+The spare flops stay off the chains, and the floorplan check and the scan check accept them by name. ``make ci-flow`` passed on the placed layout, and the scan check on the netlist of the final database gave:
+
+.. code-block:: text
+
+   scan_chains: 16 chains hold all 9470 scan flops, and 27 spare flops stay off them
+   scan_shift: PASS, 16 chains of 591 to 592 flops shift at 100 MHz
+
+``make equivalence`` proved the placed netlist with the spares equal to the RTL (``Verdict: EQUIVALENT (exit 0) ... with registers free (not paired one to one)``), and named no spare cell. ``signoff run signoff/d2d_adapter_1200.toml --early`` on the placed DEF passed lock, placement, constrained, exceptions and sdc (SIGNOFF PARTIAL, 5 passed).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without islands (911efd8)
+     - With islands (45a2518)
+   * - design area after global placement, of the core's 29,055 um2
+     - 15,337 um2 (52.79%)
+     - 15,419 um2 (53.07%)
+   * - cells at global route, taps and macros aside
+     - 37,672
+     - 38,807, of which 942 spares and tie cells
+   * - worst setup slack after the tree and its repair, SS
+     - +38.2 ps
+     - +37.2 ps
+   * - worst setup slack at global route, SS
+     - +36.5 ps
+     - +49.3 ps
+   * - worst hold slack after the tree and at global route
+     - +15.0 ps (the margin)
+     - +15.0 ps (the margin)
+   * - overflow at global route
+     - 0
+     - 0
+   * - global route wire length
+     - 465,210 um
+     - 467,878 um
+   * - hold buffers at global route
+     - 1,263
+     - 1,377
+   * - SLVT share at global route
+     - 18.1%
+     - 6.3%
+   * - clock insertion and skew at SS, functional, after the tree
+     - 290.3 to 339.0 ps, skew 48.7 ps
+     - 261.4 to 310.3 ps, skew 48.9 ps
+   * - detailed route violations
+     - not routed
+     - 0
+
+The area grows by the 81.8 um2 that the specification gives, 0.28 points of utilization, inside the held outline. The spares have no timing path, since every input is tied and every output open, so the differences in setup slack, hold buffers and SLVT share come from the repairs taking other turns on a placement that the legalizer changed around the islands. The repair at global route started with two ends under its aim without islands and none with them, and it resized 8,821 and 4,692 cells, 5,918 and 3,689 of them by threshold alone. Nothing in the figures is worse in a way that the islands cause.
+
+Not checked
+-----------
+
+The whole sign-off was not run on the layout with islands, because its configurations read the release's work folder. The power check, the netlist reset check and the gate-level testbench were not run on it either. The leakage of the spares is the specification's figure from the Liberty, not a measurement. The reach of 60 um and the fit of an island in its bin were judged on this netlist only, and a change of RTL that moves a unit's control registers apart can break the reach, which the check in CI then shows.
