@@ -189,6 +189,7 @@ if {[catch {
     lappend notes [format "spare_cells: %-12s %3d spares at (%.1f, %.1f) um, %3d control registers within %.1f um (%s)" \
       $name [llength $spares] [expr {$centre_x / $units_per_um}] [expr {$centre_y / $units_per_um}] \
       [llength $registers] $farthest $farthest_name]
+    lappend notes "spare_cells: [format %-12s $name] mix [join [lmap master [lsort [dict keys $mix]] {string cat [dict get $mix $master] " " $master}] {, }]"
   }
   if {!$keeps_dont_touch} {
     lappend notes "spare_cells: a DEF keeps no dont_touch, which is not judged on $layout"
