@@ -324,13 +324,14 @@ picture-final: $(PICTURE_SOURCE)/6_final.gds flow/final_picture.tcl flow/layout_
 # SIGNOFF_RUNS pairs each grade with its run's folder. Nothing is written unless every table is made
 SIGNOFF_RUNS ?= 1000=build/signoff/$(DESIGN_NAME) 1200=build/signoff/$(DESIGN_NAME)_1200
 CLOCK_LOGS ?= $(CLOCK_WORK)
+SPARE_LOG ?= $(SPARE_WORK)/check.log
 
 .PHONY: integration-tables
 integration-tables:
 	@test -n "$(RUN)" || { echo "integration-tables: name the run, as in RUN=009"; exit 1; }
 	notes=$$(mktemp) && cp doc/integration.rst $$notes && \
 	  $(PYTHON) doc/integration_tables.py $(foreach run,$(SIGNOFF_RUNS),--signoff-run $(run)) --handoff $(HANDOFF) \
-	    --clock-logs $(CLOCK_LOGS) --power-window $(POWER_REPORT) --run $(RUN) --update $$notes && \
+	    --clock-logs $(CLOCK_LOGS) --power-window $(POWER_REPORT) --spare-log $(SPARE_LOG) --run $(RUN) --update $$notes && \
 	  $(PYTHON) doc/pin_map.py --def $(HANDOFF)/$(DESIGN_NAME).def --phy-lef $(HANDOFF)/d2d_phy.lef \
 	    --run $(RUN) --update $$notes && \
 	  cat $$notes > doc/integration.rst; status=$$?; rm -f $$notes; exit $$status

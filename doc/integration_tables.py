@@ -548,8 +548,40 @@ def idle_power(sources):
                     f"{values['controlled (the timer' + chr(39) + 's total)'][1]:.1f} mW and is counted in the groups above."]
 
 
+def spare_islands(sources):
+    log = sources.spare_log
+    if log is None:
+        raise TableError("no log of the spare cell check was given (--spare-log)")
+    text = log.read_text()
+    written = datetime.fromtimestamp(log.stat().st_mtime, timezone.utc)
+    verdict = re.search(r"^spare_cells: PASS, (\d+) islands as the specification gives them on (\S+)$", text, re.M)
+    if not verdict:
+        raise TableError(f"{log} has no passing verdict of the spare cell check")
+    layout = Path(verdict.group(2))
+    if f"{layout.parent.name}/{layout.name}" != sources.database:
+        raise TableError(f"{log} judged {layout}, not the layout database {sources.database} of the hand-off views")
+    if written < sources.database_time:
+        raise TableError(f"{log} was written before the layout database of {sources.database_date}")
+    places = re.findall(rf"^spare_cells: (\S+)\s+(\d+) spares at \(({NUMBER}), ({NUMBER})\) um,\s+(\d+) control "
+                        rf"registers within ({NUMBER}) um \((\S+)\)$", text, re.M)
+    mixes = dict(re.findall(r"^spare_cells: (\S+)\s+mix (.+)$", text, re.M))
+    if not places or len(places) != int(verdict.group(1)) or sorted(mixes) != sorted(place[0] for place in places):
+        raise TableError(f"{log} gives no place and mix for each of its {verdict.group(1)} islands")
+    rows = []
+    for name, count, x, y, registers, reach, farthest in places:
+        mix = ", ".join(re.sub(r"_ASAP7_75t_R$", "", item) for item in mixes[name].split(", "))
+        if "_ASAP7_75t_" in mix:
+            raise TableError(f"{log} gives island {name} a cell of another threshold than the regular one")
+        rows.append([f"``{name}``", f"({float(x):.1f}, {float(y):.1f})", count, mix,
+                     f"{reach} um (``{farthest}``)"])
+    lines = [sources.source(f"the spare cell check's log ``{shown(log)}`` (``make spare-cells``) on the same layout"), ""]
+    return lines + table("Spare cell islands, regular-threshold cells of the kit", ["Island", "Centre (um)", "Spares",
+                         "Mix", "Farthest control register"], rows)
+
+
 TABLES = (("clock tree", clock_tree), ("port register", port_registers), ("timing", timing),
-          ("PHY pin", phy_pins), ("power", power), ("bench", bench), ("idle power", idle_power))
+          ("PHY pin", phy_pins), ("power", power), ("bench", bench), ("idle power", idle_power),
+          ("spare cell", spare_islands))
 
 
 def region(name, body):
@@ -564,6 +596,7 @@ def main():
     parser.add_argument("--clock-logs", required=True, help="logs of the own clock-tree check on that layout")
     parser.add_argument("--run", help="run that made the layout, as named in runs/")
     parser.add_argument("--power-window", help="report of the power check (make power-window) on that layout")
+    parser.add_argument("--spare-log", help="log of the spare cell check (make spare-cells) on that layout")
     parser.add_argument("--update", help="document whose generated tables are replaced")
     args = parser.parse_args()
 
@@ -577,6 +610,7 @@ def main():
     try:
         sources = Sources(signoff_runs, args.handoff, args.clock_logs, args.run)
         sources.power_window = Path(args.power_window) if args.power_window else None
+        sources.spare_log = Path(args.spare_log) if args.spare_log else None
     except (TableError, OSError) as error:
         print(f"integration_tables: every table refused: {error}", file=sys.stderr)
         return 1

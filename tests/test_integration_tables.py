@@ -141,7 +141,16 @@ def write_run(folder):
                 f"widest leaf net 56 sinks\n"
                 f"{label} PASS\n")
     write_power_window(folder, handoff)
+    (folder / "spare_cells.log").write_text(SPARE_LOG)
     return signoff, handoff, clock
+
+
+SPARE_LOG = """spare_cells: tx_framer     64 spares at (64.1, 78.8) um,  76 control registers within 43.4 um (u_framer.state[3])
+spare_cells: tx_framer    mix 3 INVx1_ASAP7_75t_R, 5 SDFHx1_ASAP7_75t_R, 28 XOR2x1_ASAP7_75t_R
+spare_cells: link_ctrl     37 spares at (53.4, 105.3) um,  85 control registers within 52.2 um (u_link.valid)
+spare_cells: link_ctrl    mix 3 INVx1_ASAP7_75t_R, 2 SDFHx1_ASAP7_75t_R, 8 XOR2x1_ASAP7_75t_R
+spare_cells: PASS, 2 islands as the specification gives them on /work/results/c4_eco/6_final.odb
+"""
 
 
 POWER_WINDOW = """written by checks/power_window.py from the layout in {layout}, the dump workload.vcd and the run log workload.log
@@ -180,7 +189,8 @@ def generate(signoff, handoff, clock, *extra):
     runs = [argument for grade, folder in signoff.items() for argument in ("--signoff-run", f"{grade}={folder}")]
     return subprocess.run([sys.executable, str(SCRIPT), *runs, "--handoff", str(handoff),
                            "--clock-logs", str(clock), "--run", "009",
-                           "--power-window", str(handoff.parent / "power_window.txt"), *extra],
+                           "--power-window", str(handoff.parent / "power_window.txt"),
+                           "--spare-log", str(handoff.parent / "spare_cells.log"), *extra],
                           capture_output=True, text=True, timeout=60)
 
 
@@ -192,7 +202,8 @@ def test_tables_from_a_complete_run(tmp_path):
                  "+272.5 ps", "100.9 mW", "105.6 mW", "cycles 1880 to 2135", "6.0 mW", "55.0 mW",
                  "1.0 GHz, SIGNOFF PASS", "1.2 GHz, SIGNOFF PASS", "38.415 GB/s", "27.211 GB/s",
                  "9 cycles (7.50 ns)", "10 cycles (10.00 ns)", "3 of 3 runs at 1.2 GHz",
-                 "36.7 ps in func at TT and 36.7 ps in shift at TT at every grade", "in an idle link, 1.0 GHz"):
+                 "36.7 ps in func at TT and 36.7 ps in shift at TT at every grade", "in an idle link, 1.0 GHz",
+                 "(64.1, 78.8)", "3 INVx1, 5 SDFHx1, 28 XOR2x1", "52.2 um (``u_link.valid``)"):
         assert text in result.stdout, text
 
 
@@ -275,6 +286,16 @@ def power_window_at_no_grade(signoff, handoff, clock):
     path.write_text(path.read_text().replace("from 1879.000 to 2135.000 ns", "from 1879.000 to 2091.000 ns"))
 
 
+def spare_log_of_another_layout(signoff, handoff, clock):
+    path = handoff.parent / "spare_cells.log"
+    path.write_text(path.read_text().replace("c4_eco/6_final.odb", "c4/6_final.odb"))
+
+
+def drop_island_mix(signoff, handoff, clock):
+    path = handoff.parent / "spare_cells.log"
+    path.write_text("".join(line for line in path.read_text().splitlines(True) if "link_ctrl    mix" not in line))
+
+
 @pytest.mark.parametrize("spoil, message", [
     (drop_slack_item, "timing table refused: the sign-off check 'slack' of the 1200 MHz grade has no item 'hold/func/FF'"),
     (drop_power_figure, "power table refused: the sign-off report of the 1000 MHz grade has no figure 'power_mw'"),
@@ -294,6 +315,8 @@ def power_window_at_no_grade(signoff, handoff, clock):
     (power_window_of_another_layout, "idle power table refused"),
     (drop_idle_group, "idle power table refused"),
     (power_window_at_no_grade, "idle power table refused"),
+    (spare_log_of_another_layout, "spare cell table refused: "),
+    (drop_island_mix, "spare cell table refused: "),
 ])
 def test_missing_figure_refuses_the_table(tmp_path, spoil, message):
     sources = write_run(tmp_path)
@@ -307,7 +330,7 @@ def test_missing_figure_refuses_the_table(tmp_path, spoil, message):
 def test_refusal_leaves_the_document_alone(tmp_path):
     sources = write_run(tmp_path)
     notes = tmp_path / "notes.rst"
-    names = ("clock tree", "port register", "timing", "PHY pin", "power", "bench", "idle power")
+    names = ("clock tree", "port register", "timing", "PHY pin", "power", "bench", "idle power", "spare cell")
     text = "Notes\n=====\n\n" + "".join(f".. begin {name} table\nold\n.. end {name} table\n\n" for name in names)
     notes.write_text(text)
 
