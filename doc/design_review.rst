@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 and F3 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - A data flit that the window cannot admit is not ready to send, so an idle flit may start while the window is full. The specification states it.
      - the full-window phase at the end of ``stream68`` in the ECO's testbench, which fails on release 3.0's RTL with no idle flit in 261 cycles of a full window
+   * - F1
+     - The specification's Retry said that the transmitter replays when no acknowledgement has freed a flit for 256 cycles, but the retry buffer also restarts its timer on every replay, a NAK replay included. An acknowledgement frees flit 9 in cycle 0 with flits 10 to 14 outstanding, and every link flit toward the far end is corrupted from cycle 150. The far end's NAK arrives near cycle 200 and its repeats near 318 and 446. The text gives a timer replay near cycle 256 and ``REPLAYS`` 2 in cycle 300, the RTL 1. The testbench compared ``REPLAYS`` only with the replays that its far end saw, and its one timer case had no NAK.
+     - minor
+     - No change to the RTL. The specification counts the timer from the latest of a new flit with none outstanding, an acknowledgement that freed a flit and the start of a replay by NAK or timer, because a NAK replay already resends every outstanding flit and the timer is there for lost acknowledgements and NAKs. The far-end model restarts its own timer when a NAK starts a replay.
+     - ``errors`` (five flits lost, every flit toward the far end corrupted from 150 cycles after the first, ``REPLAYS`` read 100 cycles after each of three NAKs against the rule's count)
+   * - F3
+     - ``rx_north`` saturates each class's north credit count at 255, so a 256th credit outstanding is lost, and the interface description gave no maximum.
+     - minor
+     - No change to the RTL. The interface description gives the maximum of 255 per class, and a pulse that finds 255 is ignored unless a flit of its class starts in the same cycle.
+     - ``credits`` (256 credits returned with class 3 empty, then exactly 255 flits north before the next credit)
+   * - F4
+     - A NAK whose acknowledgement lies outside the outstanding range is dropped together with the acknowledgement, which the specification did not say.
+     - minor
+     - No change to the RTL. The specification's Retry gives the range and states that such a NAK starts no replay.
+     - ``errors`` (a NAK 40 flits behind the oldest of five outstanding flits: no replay, ``REPLAYS`` 0)
+   * - F5
+     - The specification counted the NAK repeat from the later of the request and the send, without saying which request counts when several arrive before a flit in order. The RTL counts from the request that opens the NAK and from each send, and ignores later requests.
+     - minor
+     - No change to the RTL. The specification states it.
+     - ``errors`` (the first NAK lost and a second request 53 cycles after its send: the repeat comes 128 to 152 cycles after the send)
+   * - F6
+     - Two sentences read as promises that the RTL does not keep. A credit returned in cycle t could be spent by a flit that starts in cycle t + 1, but the RTL starts it in t + 3 at the earliest. The received bit waited for 16 cycles in init with the class queues empty, which reads as 16 cycles in a row, but the RTL waits for 16 cycles in init and then for one cycle with every queue empty.
+     - minor
+     - No change to the RTL. The interface description gives the start in t + 3, and the specification's Init exchange the received bit as the RTL sets it. The far-end model sets its own received bit by the same rule.
+     - ``credits`` (a flit waiting for one credit starts north 3 cycles after it), and the scoreboards of ``modes`` and ``reset``, which lose far-end flits when the received bit does not wait for the 16 cycles
+   * - F7
+     - The far-end model kept its own mismatch flag until a new exchange, set its requested bit on a received mode flit and took no new target from a later mode flit, against the specification's Link state. Release 3.1's three settled outcomes (a write of the mode in effect while a change is pending, the mismatch bit of ``STATUS`` cleared by a later init flit, and ``QUEUE_DROPS`` at a change of flit size with data flits only in the retry buffer) rested on simulations outside the testbench.
+     - minor
+     - The far-end model follows the specification, and the testbench checks the three outcomes.
+     - ``modes`` (a write of the mode in effect while a change is pending, a class count mismatch cleared by a later init flit of the same exchange, and a far-end restart that changes the flit size with three flits in the retry buffer)

@@ -183,7 +183,7 @@ Receive
 
 A flit is sent north as consecutive beats with ``rx_valid`` high, ``rx_class`` constant and ``rx_last`` on the last beat. ``rx_data`` has no defined value while ``rx_valid`` is low. Its register is loaded only with a beat, so it mostly holds the last beat sent, but the beats in flight when the ports close for a reset are loaded too. ``rx_abort`` is high only together with ``rx_last``, and then the protocol layer discards the whole flit, which will be delivered again. Each flit is delivered exactly once without abort, whole and in order within its class. Flits of different classes are in no fixed order.
 
-The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset. A credit returned in cycle ``t`` can be spent by a flit that starts in cycle ``t + 1`` or later. An aborted flit spends its credit like any other, and the protocol layer returns it once it has discarded the flit. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
+The adapter sends a flit of class ``c`` north only while it holds a north credit for ``c``. Each ``rx_credit[c]`` pulse adds one such credit, and starting a flit spends one. The adapter holds no north credit after reset, and at most 255 credits per class. A pulse that finds its class holding 255 credits is ignored, unless a flit of that class starts in the same cycle, so the protocol layer must not return more than 255 credits of a class ahead of the flits it receives. A credit returned in cycle ``t`` counts from cycle ``t + 1``. A flit that waits only for that credit starts north in cycle ``t + 3``, when the receive bus is free. An aborted flit spends its credit like any other, and the protocol layer returns it once it has discarded the flit. A pulse in the cycle in which a flit of that class starts is counted, so the two cancel.
 
 A configuration response is one beat with ``rx_valid``, ``rx_cfg`` and ``rx_last`` high, ``rx_class`` 0 and ``rx_abort`` low. It needs no credit. When the receive bus is idle it is presented at most 6 cycles after the request is taken, and otherwise at the first flit boundary after that, after any flit that has already started and before any flit that has not.
 

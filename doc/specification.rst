@@ -126,7 +126,9 @@ Retry is go-back-N over a window of 32 data flits, with 8-bit sequence numbers t
 Transmitter
 ^^^^^^^^^^^
 
-The transmitter numbers each new data flit ``N``, stores its 256 bytes at slot ``N`` mod 32 of the retry buffer, and admits no new data flit while 32 are outstanding. An acknowledgement ``a`` frees every outstanding flit up to and including ``a`` when ``a`` lies inside the outstanding range, and is ignored otherwise. On a NAK the transmitter applies the acknowledgement, finishes the link flit in progress, replays every outstanding flit from ``a + 1`` in order, and then resumes new flits. A NAK received during a replay restarts the replay from its own ``a + 1`` after the link flit in progress. A replay never sends a flit that an acknowledgement has freed in the meantime: a replay slot freed after the replay reached it leaves as an idle flit. The retry buffer is single-ported, so a replay starts one cycle after the last beat of a new data flit. When flits are outstanding and no acknowledgement has freed one for 256 cycles, the transmitter replays from the oldest outstanding flit.
+The transmitter numbers each new data flit ``N``, stores its 256 bytes at slot ``N`` mod 32 of the retry buffer, and admits no new data flit while 32 are outstanding. An acknowledgement ``a`` frees every outstanding flit up to and including ``a`` when ``a`` lies inside the outstanding range, and is ignored otherwise. The range runs from the flit before the oldest outstanding one, whose acknowledgement frees nothing, to the newest. A NAK is taken only together with its acknowledgement, so a NAK whose acknowledgement lies outside the range is ignored and starts no replay, and a NAK that acknowledges the newest outstanding flit frees every flit and has nothing to replay. On a NAK the transmitter applies the acknowledgement, finishes the link flit in progress, replays every outstanding flit from ``a + 1`` in order, and then resumes new flits. A NAK received during a replay restarts the replay from its own ``a + 1`` after the link flit in progress. A replay never sends a flit that an acknowledgement has freed in the meantime: a replay slot freed after the replay reached it leaves as an idle flit. The retry buffer is single-ported, so a replay starts one cycle after the last beat of a new data flit. While flits are outstanding, the replay timer counts the cycles since the latest of three events: the start of a new flit when none was outstanding, an acknowledgement that freed a flit, and the start of a replay, whether a NAK or the timer started it. A replay starts in the cycle in which its NAK is taken or the timer expires, not when its first flit leaves. After 256 cycles the transmitter replays from the oldest outstanding flit. A NAK replay already resends every outstanding flit from the one that the NAK names, so a timer replay soon after it would send the same flits again. The timer is there for lost acknowledgements and NAKs, and it does not expire while the far end repeats a NAK every 128 cycles.
+
+For example, an acknowledgement frees flit 9 in cycle 0 with flits 10 to 14 outstanding, and every link flit toward the far end is corrupted from cycle 150. The far end's NAK arrives near cycle 200 and its repeats near cycles 318 and 446. Each NAK starts a replay and restarts the timer, so ``REPLAYS`` reads 1 in cycle 300 and 3 in cycle 500, and the timer starts no replay.
 
 Receiver
 ^^^^^^^^
@@ -139,7 +141,7 @@ The receiver expects sequence number ``E`` and acknowledges ``E - 1``. It accept
 4. A data flit whose sequence number lies 1 to 128 behind ``E`` is a duplicate from a replay. It is discarded without a NAK.
 5. A data flit whose first half passes with a sequence number ahead of ``E`` counts in ``SEQ_ERRORS``, and a half that fails its CRC counts in ``CRC_ERRORS``. Either requests a NAK.
 
-The PHY keeps the framing through ``rx_start``, so a half lost inside a link flit arrives as a half that fails its CRC, and only whole link flits are lost. A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. Init flits carry ``H1`` as 0, so a NAK that is due while an init flit is next to leave waits for the next data, idle or mode flit. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request and the send. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while active in the retry modes, and a NAK is requested only while active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
+The PHY keeps the framing through ``rx_start``, so a half lost inside a link flit arrives as a half that fails its CRC, and only whole link flits are lost. A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. Init flits carry ``H1`` as 0, so a NAK that is due while an init flit is next to leave waits for the next data, idle or mode flit. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request that opened the NAK and the last send of it. Further requests before a data flit is received in order (a later half that fails its CRC, or a later flit ahead of ``E``) belong to the same NAK, so they neither send it again nor restart the count. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while active in the retry modes, and a NAK is requested only while active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
 
 The receiver keeps a resume point (the expected sequence number, and how many payload bytes of that flit were accepted) and the unpacker's partial flit, as they stood after the last accepted half. A replayed first half that was accepted before is skipped, so a replay neither loses nor repeats a byte.
 
@@ -222,7 +224,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
      - 2
      - fresh: the sender has been reset since its mode was last written, taken from the far end or used in a completed exchange
 
-In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there, and its second half is ignored. An end sets the received bit only once it has been in init for 16 cycles with its class queues empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
+In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there, and its second half is ignored. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
 The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls, and the end then sends mode flits as for a change written while active, until ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active. Both bits are cleared as the exchange completes, so the final init flit already shows them clear.
 
