@@ -275,3 +275,63 @@ power-window-bad: checks/power_window.py checks/power_window.tcl
 	done; \
 	test -z "$$failed" || { echo "power_window_bad: FAIL, the check did not fail as expected on$$failed"; exit 1; }; \
 	echo "power_window_bad: PASS, the check failed on all three bad inputs for the expected reason"
+
+# Bad inputs of the checks that settle the findings F1 and F3 to F7 (design review): each an edit of
+# checks/mutant.py in a copy of rtl/, with the run that must catch it and a text of the failure it
+# must print. The copies compile without optimization, which takes under a minute a build instead of
+# a quarter of an hour and changes nothing that the runs see
+FINDINGS_WORK := build/findings/bad
+FINDINGS_WALL ?= 300
+FINDINGS_OPT ?= -O0
+FINDINGS_BAD_CASES := retry_timer_nak retry_nak_range checker_nak_restart north_credit_wrap north_credit_early \
+                      link_received_early link_mismatch_hold link_write_in_effect packer_drained_retry
+findings_run_retry_timer_nak := errors
+findings_text_retry_timer_nak := read of 00000005: value 00000002, expected 00000001
+findings_run_retry_nak_range := errors
+findings_text_retry_nak_range := after a NAK with acknowledgement
+findings_run_checker_nak_restart := errors
+findings_text_checker_nak_restart := with a later request in the same episode
+findings_run_north_credit_wrap := credits
+findings_text_north_credit_wrap := expected the maximum of 255
+findings_run_north_credit_early := credits
+findings_text_north_credit_early := expected 3 cycles later
+findings_run_link_received_early := modes
+findings_text_link_received_early := so earlier flits are missing
+findings_run_link_mismatch_hold := modes
+findings_text_link_mismatch_hold := mismatch cleared by a later init flit: the adapter still in init
+findings_run_link_write_in_effect := modes
+findings_text_link_write_in_effect := expected a retrain into retry-256
+findings_run_packer_drained_retry := modes
+findings_text_packer_drained_retry := read of 00000007: value 00000000, expected 00000001
+
+.PHONY: findings-bad
+
+$(FINDINGS_WORK)/%/obj/V$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES) checks/mutant.py tb/bench.mk
+	@rm -rf $(FINDINGS_WORK)/$*/rtl
+	@mkdir -p $(FINDINGS_WORK)/$*/rtl
+	@cp $(RTL_FILES) $(FINDINGS_WORK)/$*/rtl/
+	@$(PYTHON) checks/mutant.py $* --folder $(FINDINGS_WORK)/$*/rtl
+	@+$(MAKE) --no-print-directory -s bench-build BENCH_DIR=$(FINDINGS_WORK)/$* OPT_FAST=$(FINDINGS_OPT) \
+	  BENCH_RTL_SOURCES="$(addprefix $(FINDINGS_WORK)/$*/rtl/,$(notdir $(RTL_FILES)))" || \
+	  { echo "findings_bad: $*: FAIL, no build, see $(FINDINGS_WORK)/$*/build.log"; exit 1; }
+
+# A case passes when its run ends in its closing BENCH FAIL line with the text among the failures.
+# A pass, a crash without the closing line, the bench's watchdog or the wall time fails it
+define findings_bad_case
+log=$(FINDINGS_WORK)/$(1)/$(findings_run_$(1)).log; \
+timeout $(FINDINGS_WALL) $(FINDINGS_WORK)/$(1)/obj/V$(BENCH_TOP) +test=$(findings_run_$(1)) +seed=$(BENCH_SEED) \
+  +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+closing=$$(grep '^BENCH PASS\|^BENCH FAIL: ' $$log | tail -n 1); \
+found=$$(grep '^BENCH FAIL cycle ' $$log | grep -F -m 1 '$(findings_text_$(1))'); \
+echo "findings_bad: $(1): run $(findings_run_$(1)) exit $$status, $${closing:-no closing line}"; \
+test -z "$$found" || echo "findings_bad: $(1):   $$found"; \
+if [ $$status -eq 124 ] || [ "$${closing#BENCH FAIL: }" = "$$closing" ] || [ -z "$$found" ] || grep -q 'watchdog: run' $$log; then \
+  failed="$$failed $(1)"; \
+fi;
+endef
+
+findings-bad: $(foreach case,$(FINDINGS_BAD_CASES),$(FINDINGS_WORK)/$(case)/obj/V$(BENCH_TOP))
+	@failed=""; \
+	$(foreach case,$(FINDINGS_BAD_CASES),$(call findings_bad_case,$(case))) \
+	test -z "$$failed" || { echo "findings_bad: FAIL, no expected failure on$$failed"; exit 1; }; \
+	echo "findings_bad: PASS, each of the $(words $(FINDINGS_BAD_CASES)) edits failed its run with the expected text"

@@ -40,6 +40,51 @@ EDITS = {
         'link_ctrl.sv',
         "mode_wait <= 6'd0;",
         "mode_wait <= 6'd32;"),
+    # bad inputs of the findings' checks (make findings-bad): a NAK replay leaves the replay timer running
+    'retry_timer_nak': (
+        'retry_buffer.sv',
+        'if (outstanding_after == 6\'d0 || ack_frees || nak_replay || timer_replay) begin',
+        'if (outstanding_after == 6\'d0 || ack_frees || timer_replay) begin'),
+    # a NAK is taken whatever its acknowledgement
+    'retry_nak_range': (
+        'retry_buffer.sv',
+        'assign nak_replay = ack_in_range && ack_nak && oldest_after != seq_next_after;',
+        'assign nak_replay = ack_valid && ack_nak && oldest_after != seq_next_after;'),
+    # every NAK request restarts the repeat count
+    'checker_nak_restart': (
+        'rx_checker.sv',
+        "nak_timer <= nak_sent ? 7'd0 : nak_timer + 7'd1;",
+        "nak_timer <= (nak_sent || nak_request) ? 7'd0 : nak_timer + 7'd1;"),
+    # the north credit count wraps above 255
+    'north_credit_wrap': (
+        'rx_north.sv',
+        "credit[c] <= sum[8] ? 8'hFF : sum[7:0];",
+        'credit[c] <= sum[7:0];'),
+    # a credit at the pins makes its class eligible in the same cycle
+    'north_credit_early': (
+        'rx_north.sv',
+        "assign eligible[c] = class_present[c] && credit[c] != 8'd0 &&",
+        "assign eligible[c] = class_present[c] && (credit[c] != 8'd0 || north_credit[c]) &&"),
+    # the mismatch bit holds until the next entry into init
+    'link_mismatch_hold': (
+        'link_ctrl.sv',
+        '    else if (init_flit_in_init) begin\n      mismatch <= mismatch_now;',
+        '    else if (init_flit_in_init) begin\n      mismatch <= mismatch || mismatch_now;'),
+    # a write of the mode in effect changes nothing, even while a change is pending
+    'link_write_in_effect': (
+        'link_ctrl.sv',
+        'request_address == REG_MODE && request_mode != mode_target;',
+        'request_address == REG_MODE && request_mode != mode;'),
+    # the received bit waits only for the class queues to empty, not for 16 cycles in init
+    'link_received_early': (
+        'link_ctrl.sv',
+        'else if (link_init && init_settled && rx_queues_empty) begin',
+        'else if (link_init && rx_queues_empty) begin'),
+    # the transmit path counts as drained with data flits in the retry buffer
+    'packer_drained_retry': (
+        'tx_packer.sv',
+        '&& framer_idle && retry_empty;',
+        '&& framer_idle;'),
 }
 
 # numbers of the sign-off mutation draw at its current seed on the current RTL
