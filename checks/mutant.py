@@ -21,15 +21,26 @@ EDITS = {
         'link_ctrl.sv',
         'assign none_requested = !far_requested && !mode_requested;',
         'assign none_requested = !far_requested;'),
+    # outside the draw: the bad input of the RTL comparison, the retry-68 pass-through stuck off
     'packer_pack_out': (
         'tx_packer.sv',
         'assign pack_out = mode_68 && data_beat_now;',
         "assign pack_out = mode_68 && 1'b0;"),
-    # mutant 26 of the draw on the RTL with the idle-flit ECO applied: bit 2 of bytes_next inverted
+    # bit 2 of bytes_next inverted
     'unpacker_bytes_next_two': (
         'rx_unpacker.sv',
         'assign bytes_next_two = bytes_next + after_next_size;',
         'assign bytes_next_two = {bytes_next[7:3], ~bytes_next[2], bytes_next[1:0]} + after_next_size;'),
+    # the idle flit of the wait due at a wait of 16 whether or not a change still waits
+    'framer_wait_any': (
+        'tx_framer.sv',
+        "((wait_count == 5'(IDLE_WAIT) && change_waiting && !header1_clears) || quiet_count == 7'(IDLE_KEEPALIVE))",
+        "((wait_count == 5'(IDLE_WAIT) && !header1_clears) || quiet_count == 7'(IDLE_KEEPALIVE))"),
+    # no idle flit for a change that waits, which the testbench catches
+    'framer_wait_off': (
+        'tx_framer.sv',
+        "((wait_count == 5'(IDLE_WAIT) && change_waiting && !header1_clears) || quiet_count == 7'(IDLE_KEEPALIVE))",
+        "(1'b0 || quiet_count == 7'(IDLE_KEEPALIVE))"),
     # outside the draw: the bad input of the paired proof, a flit that goes on forgets that it is ready
     'unpacker_ready_hold': (
         'rx_unpacker.sv',
@@ -91,9 +102,11 @@ EDITS = {
 MUTANTS = {
     24: 'packer_slot_index',
     25: 'packer_lane_start',
+    26: 'unpacker_bytes_next_two',
     28: 'packer_beat_reset',
-    93: 'link_none_requested',
-    99: 'packer_pack_out',
+    90: 'framer_wait_any',
+    94: 'link_none_requested',
+    99: 'framer_wait_off',
 }
 
 

@@ -3,7 +3,7 @@ MUTANT_COMPARE_JOBS ?= 2
 MUTANT_COMPARE_WALL ?= 600
 
 # surviving mutants of the sign-off mutation draw (checks/mutant.py), and one that the bench catches
-MUTANT_COMPARE_SURVIVORS := 24 25 28 93
+MUTANT_COMPARE_SURVIVORS := 24 25 28 90 94
 MUTANT_COMPARE_CAUGHT := 99
 
 .PHONY: mutant-compare mutant-compare-caught mutant-compare-runs
@@ -106,9 +106,10 @@ RTL_COMPARE_STRICT ?= 0
 RTL_COMPARE_EXPECT_FIRST ?=
 RTL_COMPARE_JOBS ?= 2
 
-# the bad input: release 2.0 against its own RTL with mutant 99, which the bench catches
+# the bad input: release 2.0 against its own RTL with its retry-68 pass-through stuck off (the
+# packer_pack_out edit), which the bench catches
 RTL_COMPARE_BAD_REF ?= cb941d2
-RTL_COMPARE_BAD_MUTANT ?= 99
+RTL_COMPARE_BAD_MUTANT ?= packer_pack_out
 
 .PHONY: rtl-compare rtl-compare-bad rtl-compare-first-bad
 
