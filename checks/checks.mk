@@ -138,9 +138,11 @@ spare-cells: checks/spare_cells.tcl flow/spare_table.tcl doc/specification.rst
 # Bad inputs, each a DEF written from the placed database with one fault, which must fail the check
 # for its own reason; the unchanged DEF must pass, so that each failure is the fault's
 SPARE_BAD_SOURCE ?= $(RESULTS)/3_3_place_gp.odb
-SPARE_BAD_CASES := none=PASS removed="island tx_framer has 2 of 3 INVx1_ASAP7_75t_R" \
+SPARE_BAD_CASES := none=PASS removed="island tx_framer has 2 of 3 INVx2_ASAP7_75t_R" \
                    untied="spare_link_ctrl_0/A is not tied to its tie cell" \
-                   moved="island class_3: control register" slvt="spare_rx_checker_0 is SLVT"
+                   moved="island class_3: control register" slvt="spare_rx_checker_0 is SLVT" \
+                   clusters="from its nearest cluster, beyond 13 um" \
+                   unchained="spare_tx_framer_60/SI is not on a scan chain"
 
 spare-cells-bad: checks/spare_cells.tcl checks/spare_cells_bad.tcl flow/spare_table.tcl doc/specification.rst
 	@mkdir -p $(SPARE_WORK)/bad

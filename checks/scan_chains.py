@@ -7,7 +7,6 @@ SCAN_FLOP = re.compile(r'^SDF([HL])x\w+_ASAP7_75t_(R|L|SL)$')
 BUFFER = re.compile(r'^(BUFx\w+|HB\dxp\d+)_ASAP7_75t_(R|L|SL)$')
 INVERTER = re.compile(r'^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$')
 PIN = re.compile(r'\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,|$)', re.S)
-SPARE = re.compile(r'^spare_[a-z0-9_]+_\d+$')
 SKIPPED = ('module', 'endmodule', 'input', 'output', 'inout', 'wire', 'reg', '/*', '//', '`')
 
 
@@ -104,9 +103,7 @@ def main():
     args = parser.parse_args()
 
     cells, pins, loads = read_netlist(args.netlist)
-    # spare flops stay off the chains, with every input tied, and are known by their names alone
-    spare_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name)}
-    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell)} - spare_flops
+    scan_flops = {name for name, cell in cells.items() if SCAN_FLOP.match(cell)}
     errors = []
     rows = []
     on_chains = set()
@@ -127,9 +124,6 @@ def main():
         rows.append((chain, len(flops), edges.count('L'), parity, flops[0] if flops else '-', flops[-1] if flops else '-'))
 
     missing = scan_flops - on_chains
-    spares_on_chains = spare_flops & on_chains
-    if spares_on_chains:
-        errors.append(f'{len(spares_on_chains)} spare flops on a chain, such as {sorted(spares_on_chains)[0]}')
     if missing:
         errors.append(f'{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}')
 
@@ -146,7 +140,7 @@ def main():
             print(f'scan_chains: {error}')
         print(f'scan_shift: FAIL, {len(errors)} faults in the chains of {args.netlist}')
         return 1
-    print(f'scan_chains: {len(rows)} chains hold all {len(scan_flops)} scan flops, and {len(spare_flops)} spare flops stay off them')
+    print(f'scan_chains: {len(rows)} chains hold all {len(scan_flops)} scan flops')
     return 0
 
 

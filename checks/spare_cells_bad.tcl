@@ -35,6 +35,21 @@ switch -- $case {
       }
     }
   }
+  clusters {
+    # every cluster of rx_north to the south-west corner of the core, away from the unit's registers
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_rx_north_c\d+_\d+(_tie)?$} [$inst getName]]} {
+        set location [$inst getLocation]
+        $inst setLocation [expr {[$core xMin] + [lindex $location 0] % 5000}] [expr {[$core yMin] + [lindex $location 1] % 5000}]
+      }
+    }
+  }
+  unchained {
+    set inst [spare spare_tx_framer_60]
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect [$block findNet spare_tx_framer_60_tie]
+  }
   slvt {
     set inst [spare spare_rx_checker_0]
     regsub {_R$} [[$inst getMaster] getName] _SL fast

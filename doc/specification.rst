@@ -309,7 +309,7 @@ The west half of the core carries bytes 0-15 of every beat and the east half byt
 Spare cells
 ^^^^^^^^^^^
 
-The layout carries islands of spare cells, so that a defect found after a release can be fixed by a change of the metal layers alone. The budget is taken from the block's own ECOs. Release 1.1 added six gates in the packer's scheduler and the link controller (run 010). Release 3.1 added 58, of which 57 in the framer and one in the packer (run 021). Of those 58, 35 rebuilt the compares of the class counts and the acknowledgement, because synthesis had merged them into a term that no net carries, and 23 made the terms that decide the wait and the idle flit. Neither ECO added a register.
+The layout carries spare cells, so that a defect found after a release can be fixed by a change of the metal layers alone. The budget is taken from the block's own ECOs. Release 1.1 added six gates in the packer's scheduler and the link controller (run 010). Release 3.1 added 58, of which 57 in the framer and one in the packer (run 021). Of those 58, 35 rebuilt the compares of the class counts and the acknowledgement, because synthesis had merged them into a term that no net carries, and 23 made the terms that decide the wait and the idle flit. Neither ECO added a register.
 
 .. list-table::
    :header-rows: 1
@@ -321,18 +321,21 @@ The layout carries islands of spare cells, so that a defect found after a releas
      - Control set
      - Compare set
      - Count compare set
-   * - ``INVx1_ASAP7_75t_R``
+     - Cluster set
+   * - ``INVx2_ASAP7_75t_R``
      - 1
      - 0
      - 3
      - 3
      - 0
      - 0
+     - 1
    * - ``OR2x2_ASAP7_75t_R``
      - 1
      - 1
      - 4
      - 4
+     - 1
      - 1
      - 1
    * - ``AND2x2_ASAP7_75t_R``
@@ -342,41 +345,47 @@ The layout carries islands of spare cells, so that a defect found after a releas
      - 7
      - 0
      - 0
-   * - ``NAND2x1_ASAP7_75t_R``
+     - 1
+   * - ``NAND2x2_ASAP7_75t_R``
      - 1
      - 0
      - 1
      - 1
      - 0
      - 0
-   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+   * - ``NOR2x2_ASAP7_75t_R``
      - 0
      - 0
      - 1
      - 1
      - 0
      - 0
-   * - ``NAND3x1_ASAP7_75t_R``
+     - 1
+   * - ``NAND3x2_ASAP7_75t_R``
      - 0
      - 0
      - 1
      - 1
      - 0
      - 0
-   * - ``NOR3x1_ASAP7_75t_R``
+     - 0
+   * - ``NOR3x2_ASAP7_75t_R``
      - 0
      - 0
      - 1
      - 1
      - 0
      - 0
-   * - ``AO21x1_ASAP7_75t_R``
+     - 0
+   * - ``AO21x2_ASAP7_75t_R``
      - 1
      - 0
      - 1
      - 1
      - 0
      - 0
+     - 1
    * - ``AOI21x1_ASAP7_75t_R``
      - 0
      - 0
@@ -384,6 +393,7 @@ The layout carries islands of spare cells, so that a defect found after a releas
      - 1
      - 0
      - 0
+     - 1
    * - ``OA21x2_ASAP7_75t_R``
      - 2
      - 0
@@ -391,45 +401,59 @@ The layout carries islands of spare cells, so that a defect found after a releas
      - 2
      - 0
      - 0
-   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - ``AO22x2_ASAP7_75t_R``
      - 0
      - 0
      - 2
      - 2
      - 0
      - 0
-   * - ``XOR2x1_ASAP7_75t_R``
+     - 0
+   * - ``XOR2x2_ASAP7_75t_R``
      - 0
      - 28
      - 0
      - 0
      - 8
      - 28
-   * - ``OR4x1_ASAP7_75t_R``
+     - 0
+   * - ``OR4x2_ASAP7_75t_R``
      - 0
      - 2
      - 0
      - 0
      - 2
      - 2
-   * - ``OR5x1_ASAP7_75t_R``
+     - 0
+   * - ``OR5x2_ASAP7_75t_R``
      - 0
      - 4
      - 0
      - 0
      - 0
      - 4
+     - 0
+   * - ``BUFx2_ASAP7_75t_R``
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
    * - total
      - 6
      - 35
      - 23
-     - 24
+     - 25
      - 11
      - 35
+     - 8
 
-The control set holds, of each kind, the larger of the two ECOs' needs outside the compares, so the control logic of either ECO fits in one island. Release 1.1's AO21 had drive 2, and the drive-1 cell serves the same function. The compare set is one 8-bit compare with its reduction, as release 3.1 built for the acknowledgement. The count compare set is release 3.1's 35 compares, and it stands in the framer's island, where both the compares and the registers they feed were placed. Spares are regular-threshold cells, as both ECOs' cells were, and never super-low threshold.
+The release columns count the cells of each function at any drive. The control set holds, of each kind, the larger of the two ECOs' needs outside the compares, so the control logic of either ECO fits in one island, and one buffer for the hold of a spare flop (below). The compare set is one 8-bit compare with its reduction, as release 3.1 built for the acknowledgement. The count compare set is release 3.1's 35 compares, and it stands in the framer's island, where both the compares and the registers they feed were placed. The cluster set is one gate of each kind that a small fix of control logic most often needs. Every set takes the cell of drive 2 where the kit has one among its regular-threshold cells, and AOI21 has no drive above 1. Spares are regular-threshold cells, as both ECOs' cells were, and never super-low threshold.
 
-A fix that adds a register most likely adds a flag or a delayed copy of one. Every island therefore holds two scan flops (``SDFHx1_ASAP7_75t_R``), and the framer's five, for a counter as wide as its wait count.
+A fix that adds a register most likely adds a flag or a delayed copy of one. Every island therefore holds two scan flops (``SDFHx1_ASAP7_75t_R``), and the islands of the framer, the retry buffer and the receive checker hold eight, so that a fix there can register an 8-bit sequence number, acknowledgement or count.
 
 .. list-table::
    :header-rows: 1
@@ -445,75 +469,79 @@ A fix that adds a register most likely adds a flag or a delayed copy of one. Eve
      - queue pointers, occupancy, bypass and ready
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``tx_packer``
      - ``u_tx_packer``
      - flit scheduler, link credits, slot and lane state
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``tx_framer``
      - ``u_tx_framer``
      - ``H1`` fields, sent counts, idle, NAK and quiet timers
      - control, count compare
-     - 5
-     - 64
+     - 8
+     - 68
    * - ``retry_buffer``
      - ``u_retry_buffer``
      - sequence numbers, window, replay pointer and timer
      - control, compare
-     - 2
-     - 37
+     - 8
+     - 44
    * - ``rx_checker``
      - ``u_rx_checker``
      - expected sequence, acknowledgement, NAK timer, half decisions
      - control, compare
-     - 2
-     - 37
+     - 8
+     - 44
    * - ``rx_unpacker``
      - ``u_rx_unpacker``
      - resume point, saved flit, commit and restore
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``rx_north``
      - ``u_rx_north``
      - north arbiter, north credits, ready and committed counts
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``link_ctrl``
      - ``u_link_ctrl``
      - link state, mode change, init exchange, configuration
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``class_0``
      - ``gen_class[0].gen_queue.u_rx_class_queue``
      - write, start and read pointers, third-beat store control
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``class_1``
      - ``gen_class[1].gen_queue.u_rx_class_queue``
      - the same for class 1
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``class_2``
      - ``gen_class[2].gen_queue.u_rx_class_queue``
      - the same for class 2
      - control, compare
      - 2
-     - 37
+     - 38
    * - ``class_3``
      - ``gen_class[3].gen_queue.u_rx_class_queue``
      - the same for class 3
      - control, compare
      - 2
-     - 37
+     - 38
 
-The twelve islands hold 471 spare cells, 444 gates and 27 flops. Each spare has a tie-low cell of its own (``TIELOx1_ASAP7_75t_R``), which holds every input of the spare low until a fix takes it. The cost is given below, with the leakage from the kit's typical Liberty, the corner of the power figures, in the state that the tie cells hold. Utilization is counted against the core's 29,055 um2, as the flow reports it.
+The twelve islands hold 498 spare cells, 456 gates and 42 flops. Each spare has a tie-low cell of its own (``TIELOx1_ASAP7_75t_R``), which holds every input of the spare low until a fix takes it, and every island holds one tie-high cell (``TIEHIx1_ASAP7_75t_R``) as the source of a logic 1.
+
+Beside its island, each unit has control clusters of the cluster set, each spare with its tie-low cell, spread among its control registers. These are the unit's registers of fewer than 16 bits (flags, states, counters and pointers), and wider registers are taken as data. Islands and clusters are placed after global placement, ahead of the repair. An island stands in the free rows nearest the centre of its unit's control registers. The clusters of a unit are found by a greedy cover of its control registers, and each stands in the free rows nearest the register that it is centred on, so their number follows from the placement. Every control register must lie within 13 um of the centre of a cluster of its unit, and within 60 um of its island's centre, both measured as the distance in x plus the distance in y between the cells' centres. The layout of release 4.0 holds 66 clusters, from 3 to 11 a unit (run 022).
+
+The cost is given below for the 66 clusters of this layout, with the leakage from the kit's typical Liberty, the corner of the power figures, in the state that the tie cells hold. The spare flops are clocked from the root, ahead of every clock gate, so they draw clock power in every cycle. That figure is an estimate from the Liberty at TT, with about 0.62 fJ a cycle inside the flop with D low and 0.23 fJ a cycle to charge its clock pin of 0.48 fF at 0.7 V. The leaf wire and buffers that serve the spare flops are not counted, and they would have to cost as much again as the pins to bring the total to 0.1 mW at 1.2 GHz. Utilization is counted against the core's 29,055 um2, as the flow reports it.
 
 .. list-table::
    :header-rows: 1
@@ -521,31 +549,47 @@ The twelve islands hold 471 spare cells, 444 gates and 27 flops. Each spare has 
    * - Item
      - Cells
      - Area
-     - Leakage
-   * - spare gates
-     - 444
-     - 51.38 um2
-     - 66.9 nW
+     - Power
+   * - island gates
+     - 456
+     - 56.57 um2
+     - 80.7 nW leakage
    * - spare flops
-     - 27
-     - 9.84 um2
-     - 7.1 nW
-   * - tie cells
-     - 471
-     - 20.60 um2
-     - 0.8 nW
+     - 42
+     - 15.31 um2
+     - 11.1 nW leakage
+   * - cluster gates
+     - 528
+     - 55.81 um2
+     - 77.2 nW leakage
+   * - tie-low and tie-high cells
+     - 1,038
+     - 45.40 um2
+     - 1.7 nW leakage
    * - total
-     - 942
-     - 81.82 um2, 0.28 points of utilization
-     - 74.8 nW
+     - 2,064
+     - 173.09 um2, 0.60 points of utilization
+     - 170.7 nW leakage
+   * - clock of the spare flops at 1.0 GHz, estimate
+     - 42 clock pins
+     - none
+     - 36 uW
+   * - clock of the spare flops at 1.2 GHz, estimate
+     - 42 clock pins
+     - none
+     - 43 uW
 
-An island is placed after global placement, in free rows nearest the centre of its unit's control registers. These are the unit's registers of fewer than 16 bits (flags, states, counters and pointers), and wider registers are taken as data. Every control register must lie within 60 um of its island's centre, measured as the distance in x plus the distance in y between the cells' centres. A fix joins a register to its island and back, so it adds at most two runs of 60 um. At SS a gate of drive 1 or 2 slows by about 3.2 ps per fF (``AND2x2_ASAP7_75t_R``), and a signal wire carries 0.173 fF and 32.3 ohm per um (the platform's mean), so a run of d um costs about 0.557 d + 0.0028 d² ps. The wire of a fix is given 100 ps at SS with the 5% derate, an eighth of the faster grade's period, which allows d up to 64 um, taken as 60 um. A chain as deep as release 3.1's longest, six gates from a register's output to a register's input, takes about 350 ps at SS with the flop's clock-to-output, so chain and wire together stay within the full-cycle budget of 764 ps with 314 ps to spare.
+The reaches are derived from the slack that a fix finds. A fix takes a spare away from the path that it changes and back, so it adds two runs of wire, each driven by a spare or by the register that it reads. The drive is taken from the cell with the slowest output among those that a run can start from. At SS the kit's regular-threshold cells of drive 2 slow by 3.2 to 3.3 ps per fF of load (``AND2x2_ASAP7_75t_R`` 3.24, ``NAND2x2_ASAP7_75t_R`` 3.22, ``OA21x2_ASAP7_75t_R`` 3.25), ``AOI21x1_ASAP7_75t_R`` by 6.45 ps per fF and the spare flop's QN by 6.85 ps per fF, the slowest, which the derivation takes. A signal wire carries 0.173 fF and 32.3 ohm per um (the platform's mean), so a run of d um costs about 1.19 d + 0.0028 d² ps, and two runs with the 5% derate cost 2.1 times that.
 
-Spare cells are named ``spare_ISLAND_N`` and their tie cells ``spare_ISLAND_N_tie``, with the island's name from the table. Spare gates have their output open and are dont_touch, as are the tie cells, so that neither repair nor the clock tree uses or removes them. Spare flops take D, SI and SE from their tie cell, and their clock pin joins the link clock's root net before the tree is built, so the tree balances them with the other registers. They are not dont_touch, because the tree builder stops at a dont_touch sink.
+The repair works every path at 1.2 GHz up to its setup aim of 35 ps, so many paths keep little more than that. Two runs of 13 um cost 33 ps, which gives the cluster reach. Release 3.1's compares kept +176 ps, and two runs of 61 um cost 174 ps, so the island reach is taken as 60 um. The islands therefore serve the compare sets, the flops and fixes on paths with as much slack as those compares, and the clusters serve fixes in tight control paths. A fix whose detour costs more than its path's slack cannot be made in the metal alone at 1.2 GHz. The 1.0 GHz grade has 167 ps more slack on every path, so such a fix can be signed off at that grade only. For example, release 3.1's packer gate kept +46.8 ps at 1.2 GHz with the gate at the mean of its pins, which allows a spare up to 18 um away, and release 1.1's gate into ``u_tx_ingress.ready_q`` kept +62.0 ps at 1.0 GHz, which allows 23 um.
 
-Spare flops stay off the scan chains. The chains are stitched after the first placement, before the islands exist, and a flop whose inputs are tied and whose output drives nothing has no fault that a test could observe. Threading 27 flops into the 16 chains afterwards would also unbalance them. Full scan therefore holds for every functional flop, and the chain checks accept exactly the flops named as spares. A fix that puts a spare flop to use joins it to the nearest chain in the same metal change (SI from a neighbour's QN, its QN to the next SI, and SE from ``scan_en``), with at most one such flop per chain so that the chains stay balanced.
+A spare flop used as a delayed copy launches into a register of the same clock, so its path must be checked for hold at FF. The flop's clock to QN is about 33 ps there with the derate, and the capture's hold of about 7 ps and the 8 ps of uncertainty leave about 18 ps. The tree's skew at FF is 26.4 ps in the layout of release 4.0 after the tree (run 022), so a capture register that is clocked late can take the whole margin. Where the check fails, the path takes the island's buffer (``BUFx2_ASAP7_75t_R``, about 15 ps at FF) ahead of the capture register.
 
-A metal-only ECO on this layout takes its spares from the island of the unit that it changes, and from the nearest other island where that one runs short. It disconnects a spare's inputs from their tie cell, connects them and the output to the nets of the fix, and routes again only the nets that it touches. Only M1 to M7 and their vias change. The cells, their places and the base layers stay, as do the clock tree, the pins and the M8 and M9 mesh, and the tie cells stay in place with their outputs open. The ECO's sign-off configuration has a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and ``clock_tree``, with the layers M8 and M9, and goals of no cell added, removed, resized or moved.
+Spare cells are named ``spare_ISLAND_N``, cluster spares ``spare_ISLAND_cK_N`` and their tie-low cells the same with ``_tie`` added, and an island's tie-high cell is named ``spare_ISLAND_high``, with the island's name from the table. Spare gates have their output open and are dont_touch, as are the tie cells, so that neither repair nor the clock tree uses or removes them. The clock pin of a spare flop joins the link clock's root net before the tree is built, so the tree balances the spare flops with the other registers. They are not dont_touch, because the tree builder stops at a dont_touch sink.
+
+The spare flops are stitched into the scan chains as the islands are placed. Each joins the chain that is then shortest, between the two rising-edge flops where its detour is shortest, with SI from the chain, its QN to the next SI and SE on ``scan_en``. Only D stays on its tie cell. A spare flop then drives a stretch of the chain, so the repair may size it up, and a regular-threshold scan flop of the rising edge at any drive counts as the table's flop. The 42 spare flops and 9,470 functional flops make 9,512, so the 16 chains hold 594 or 595 flops each. A fix that takes a spare flop connects only its D and adds loads to its QN, and the chains stay as they are.
+
+A metal-only ECO on this layout takes its spares from the cluster or island nearest to the logic that it changes. The database refuses to disconnect or destroy a dont_touch cell or net, so the ECO first clears dont_touch on each spare that it takes and on that spare's tie net. It then disconnects the spare's inputs from their tie cell, connects them and the output to the nets of the fix, and routes again only the nets that it touches. Signal wires change on M1 to M7 with the vias V1 to V6 only. Those layers also carry the supply grid's M1 and M2 rails, M5 and M6 straps and M7 stitches, so every supply net stays frozen on every layer, and V7 carries supply alone. The cells, their places, the clock tree, the pins and the M8 and M9 mesh stay, and the tie cells stay in place with their outputs open. The ECO's sign-off configuration has a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and ``clock_tree``, with the layers M8 and M9 and the supply nets, and goals of no cell added, removed, resized or moved and of ``nets_rerouted`` no more than the nets that the fix connects to its spares.
 
 Speed grades
 ------------

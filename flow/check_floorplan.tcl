@@ -331,15 +331,9 @@ proc driven_by_port {net port depth inverted} {
   return 0
 }
 
-# spare flops stay off the chains, with every input tied, and are known by their names alone
 set scan_flops 0
-set spare_flops 0
 set scan_enable_open 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && [regexp {^spare_[a-z0-9_]+_\d+$} [$inst getName]]} {
-    incr spare_flops
-    continue
-  }
   if {[string match SDF* [[$inst getMaster] getName]]} {
     incr scan_flops
     set enable [[$inst findITerm SE] getNet]
@@ -404,7 +398,7 @@ if {$stage eq "placed"} {
   if {$longest - $shortest > 1} {
     fail "chains are not balanced: $shortest to $longest flops"
   }
-  lappend notes "scan: [llength $lengths] chains of $shortest to $longest flops, $scan_flops flops, $spare_flops spare flops off the chains"
+  lappend notes "scan: [llength $lengths] chains of $shortest to $longest flops, $scan_flops flops"
 }
 if {$scan_enable_open > 0} {
   fail "$scan_enable_open scan flops without scan_en"

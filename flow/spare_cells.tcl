@@ -56,16 +56,21 @@ foreach inst [$block getInsts] {
   dict incr used $key [expr {[$box dx] * [$box dy]}]
 }
 
-# Bins under a placement blockage are left out, because the pin channels' partial blockages
-# keep their density low for routing
+# Islands keep out of bins under a placement blockage, because the pin channels' partial blockages
+# keep their density low for routing. A cluster is a twentieth of an island and may stand under a
+# partial blockage up to its density, which keeps the clusters near registers beside the channels
 set blocked [dict create]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  set density [expr {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 ? [$blockage getMaxDensity] / 100.0 : 0}]
   lassign [spare_bin [$box xMin] [$box yMin]] x0 y0
   lassign [spare_bin [expr {[$box xMax] - 1}] [expr {[$box yMax] - 1}]] x1 y1
   for {set column $x0} {$column <= $x1} {incr column} {
     for {set row_index $y0} {$row_index <= $y1} {incr row_index} {
-      dict set blocked [list $column $row_index] 1
+      set key [list $column $row_index]
+      if {![dict exists $blocked $key] || $density < [dict get $blocked $key]} {
+        dict set blocked $key $density
+      }
     }
   }
 }
@@ -83,9 +88,13 @@ proc spare_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# next free place of the island's rows, stepping around fixed cells
+proc spare_distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+# next free place of the group's rows, stepping around fixed cells and spares already placed
 proc spare_place {inst} {
-  upvar 1 slots slots slot slot x x y y right right orient orient fixed fixed site_width site_width
+  upvar 1 slots slots slot slot x x y y right right orient orient fixed fixed site_width site_width spare_boxes spare_boxes
   set width [[$inst getMaster] getWidth]
   while {1} {
     set clear 1
@@ -102,7 +111,7 @@ proc spare_place {inst} {
     if {$clear} {
       incr slot
       if {$slot >= [llength $slots]} {
-        error "spare cells: island does not fit its bin"
+        error "spare cells: group does not fit its bin"
       }
       lassign [lindex $slots $slot] y x right orient
     }
@@ -110,55 +119,38 @@ proc spare_place {inst} {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend fixed [list $x $y [expr {$x + $width}]]
+  lappend spare_boxes [list $x $y [expr {$x + $width}]]
   incr x $width
 }
 
-set tie_master [spare_master [dict get $spare_budget tie]]
-set flop_name [dict get $spare_budget flop]
-set reach [expr {[dict get $spare_budget reach_um] * $units_per_um}]
-set report {}
+# One group of spares (an island or a cluster) in the nearest bin with room for it at 90% of its
+# rows, in the rows nearest the target, each spare followed by its tie cell; returns the spares.
+# An island takes whole bins only, and a cluster may also take a bin cut by a macro or a channel
+proc spare_group {prefix masters target_x target_y {partial 0}} {
+  upvar 1 block block capacity capacity used used blocked blocked core core bin_width bin_width \
+    bin_height bin_height site_width site_width tie_master tie_master flop_name flop_name \
+    clock_root clock_root spare_boxes spare_boxes
 
-foreach island [dict get $spare_budget islands] {
-  set name [dict get $island name]
-  set unit [dict get $island unit]
-
-  # centre of the unit's control registers, the point nearest to all of them
-  set registers [spare_control_registers $block $unit [dict get $spare_budget control_bits]]
-  if {[llength $registers] == 0} {
-    utl::error FLW 603 "spare cells: no control registers under $unit"
-  }
-  set sums {}
-  set differences {}
-  foreach register $registers {
-    lassign [spare_centre $register] x y
-    lappend sums [expr {$x + $y}]
-    lappend differences [expr {$x - $y}]
-  }
-  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
-  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
-  set target_x [expr {($sum + $difference) / 2}]
-  set target_y [expr {($sum - $difference) / 2}]
-
-  # cells of the island, each spare followed by its tie cell
-  set cells {}
   set area 0
-  dict for {master_name count} [dict get $island masters] {
-    set master [spare_master $master_name]
-    for {set copy 0} {$copy < $count} {incr copy} {
-      lappend cells $master
-      incr area [expr {[$master getWidth] * [$master getHeight] + [$tie_master getWidth] * [$tie_master getHeight]}]
-    }
+  set width 0
+  foreach master $masters {
+    incr area [expr {[$master getWidth] * [$master getHeight] + [$tie_master getWidth] * [$tie_master getHeight]}]
+    incr width [expr {[$master getWidth] + [$tie_master getWidth]}]
   }
 
-  # the nearest whole bin with room for the island at 90% of its rows
   set best ""
   set best_distance ""
   dict for {key free} $capacity {
-    if {[dict exists $blocked $key] || $free < 0.9 * $bin_width * $bin_height} {
+    set limit 0.9
+    if {[dict exists $blocked $key]} {
+      set limit [expr {$partial ? 0.9 * [dict get $blocked $key] : 0}]
+    }
+    if {$limit == 0 || (!$partial && $free < 0.9 * $bin_width * $bin_height)} {
       continue
     }
     set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
-    if {$taken + $area > 0.9 * $free} {
+    if {$taken + $area > $limit * $free} {
       continue
     }
     lassign $key column row_index
@@ -171,49 +163,64 @@ foreach island [dict get $spare_budget islands] {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 604 "spare cells: no free bin for island $name"
+    utl::error FLW 604 "spare cells: no free bin for $prefix"
   }
   dict incr used $best $area
   lassign $best column row_index
   set bin_x0 [expr {[$core xMin] + $column * $bin_width}]
   set bin_y0 [expr {[$core yMin] + $row_index * $bin_height}]
+  set bin_x1 [expr {$bin_x0 + $bin_width}]
 
-  # fixed cells in the bin, which the island steps around
+  # fixed cells and spares in the bin, which the group steps around
   set fixed {}
   foreach inst [$block getInsts] {
     if {[$inst isFixed] && [string match CORE* [[$inst getMaster] getType]]} {
       set box [$inst getBBox]
-      if {[$box xMax] > $bin_x0 && [$box xMin] < $bin_x0 + $bin_width &&
+      if {[$box xMax] > $bin_x0 && [$box xMin] < $bin_x1 &&
           [$box yMax] > $bin_y0 && [$box yMin] < $bin_y0 + $bin_height} {
         lappend fixed [list [$box xMin] [$box yMin] [$box xMax]]
       }
     }
   }
+  foreach box $spare_boxes {
+    lassign $box box_x0 box_y box_x1
+    if {$box_x1 > $bin_x0 && $box_x0 < $bin_x1 && $box_y >= $bin_y0 && $box_y < $bin_y0 + $bin_height} {
+      lappend fixed $box
+    }
+  }
 
-  # rows of the bin from the bottom, filled left to right
+  # rows of the bin nearest the target first, each from the target less half the group's width
+  set start [expr {min(max($bin_x0, $target_x - $width / 2), $bin_x1 - min($width, $bin_width))}]
   set slots {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $bin_y0 && [$box yMin] < $bin_y0 + $bin_height &&
-        [$box xMax] > $bin_x0 && [$box xMin] < $bin_x0 + $bin_width} {
-      set left [expr {max([$box xMin], $bin_x0)}]
+        [$box xMax] > $bin_x0 && [$box xMin] < $bin_x1} {
+      set left [expr {max([$box xMin], $start)}]
       set left [expr {[$box xMin] + (($left - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
-      lappend slots [list [$box yMin] $left [expr {min([$box xMax], $bin_x0 + $bin_width)}] [$row getOrient]]
+      set full [expr {[$box xMin] + (($bin_x0 - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+      set full [expr {max([$box xMin], $full)}]
+      set row_right [expr {min([$box xMax], $bin_x1)}]
+      set offset [expr {abs([$box yMin] + [$box dy] / 2 - $target_y)}]
+      lappend slots [list $offset [$box yMin] $left $row_right [$row getOrient]]
+      lappend slots [list [expr {$offset + $bin_height}] [$box yMin] $full $row_right [$row getOrient]]
     }
   }
-  set slots [lsort -integer -index 0 $slots]
+  set slots [lmap slot [lsort -integer -index 0 $slots] {lrange $slot 1 end}]
   set slot 0
   lassign [lindex $slots 0] y x right orient
 
   set index 0
   set spares {}
-  foreach master $cells {
-    set spare [odb::dbInst_create $block $master spare_${name}_$index]
-    set tie [odb::dbInst_create $block $tie_master spare_${name}_${index}_tie]
-    set tie_net [odb::dbNet_create $block spare_${name}_${index}_tie]
+  foreach master $masters {
+    set spare [odb::dbInst_create $block $master ${prefix}_$index]
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_${index}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_${index}_tie]
     [$tie findITerm L] connect $tie_net
+    set is_flop [expr {[$master getName] eq $flop_name}]
     foreach iterm [$spare getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && $pin ne "CLK" && !($is_flop && $pin in {SI SE})} {
         $iterm connect $tie_net
       }
     }
@@ -221,7 +228,7 @@ foreach island [dict get $spare_budget islands] {
     $tie_net setDoNotTouch 1
 
     # A dont_touch flop stops the tree builder, so flops stay free and take the root clock
-    if {[$master getName] eq $flop_name} {
+    if {$is_flop} {
       [$spare findITerm CLK] connect $clock_root
     } else {
       $spare setDoNotTouch 1
@@ -231,8 +238,10 @@ foreach island [dict get $spare_budget islands] {
     lappend spares $spare
     incr index
   }
+  return $spares
+}
 
-  # island centre and the farthest control register
+proc spare_group_centre {spares} {
   set sum_x 0
   set sum_y 0
   foreach spare $spares {
@@ -240,13 +249,63 @@ foreach island [dict get $spare_budget islands] {
     incr sum_x $x
     incr sum_y $y
   }
-  set centre_x [expr {$sum_x / [llength $spares]}]
-  set centre_y [expr {$sum_y / [llength $spares]}]
-  set farthest 0
-  foreach register $registers {
-    lassign [spare_centre $register] x y
-    set farthest [expr {max($farthest, abs($x - $centre_x) + abs($y - $centre_y))}]
+  return [list [expr {$sum_x / [llength $spares]}] [expr {$sum_y / [llength $spares]}]]
+}
+
+set tie_master [spare_master [dict get $spare_budget tie]]
+set tie_high_master [spare_master [dict get $spare_budget tie_high]]
+set flop_name [dict get $spare_budget flop]
+set reach [expr {[dict get $spare_budget reach_um] * $units_per_um}]
+set cluster_reach [expr {[dict get $spare_budget cluster_reach_um] * $units_per_um}]
+set cluster_masters {}
+dict for {master_name count} [dict get $spare_budget cluster_masters] {
+  for {set copy 0} {$copy < $count} {incr copy} {
+    lappend cluster_masters [spare_master $master_name]
   }
+}
+set spare_boxes {}
+set spare_flops {}
+set report {}
+
+foreach island [dict get $spare_budget islands] {
+  set name [dict get $island name]
+  set unit [dict get $island unit]
+
+  # centre of the unit's control registers, the point nearest to all of them
+  set registers [spare_control_registers $block $unit [dict get $spare_budget control_bits]]
+  if {[llength $registers] == 0} {
+    utl::error FLW 603 "spare cells: no control registers under $unit"
+  }
+  set points [lmap register $registers {spare_centre $register}]
+  set sums [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+  set differences [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+
+  # island with its tie-high cell
+  set masters {}
+  dict for {master_name count} [dict get $island masters] {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      lappend masters [spare_master $master_name]
+    }
+  }
+  set spares [spare_group spare_$name $masters [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]
+  set high [odb::dbInst_create $block $tie_high_master spare_${name}_high]
+  $high setDoNotTouch 1
+  set last [[lindex $spares end] getBBox]
+  set fixed $spare_boxes
+  set slots [list [list [$last yMin] [$last xMax] [expr {[$last xMax] + 100 * $site_width}] [[lindex $spares end] getOrient]]]
+  set slot 0
+  lassign [lindex $slots 0] y x right orient
+  spare_place $high
+  foreach spare $spares {
+    if {[[$spare getMaster] getName] eq $flop_name} {
+      lappend spare_flops $spare
+    }
+  }
+
+  lassign [spare_group_centre $spares] centre_x centre_y
+  set farthest [tcl::mathfunc::max {*}[lmap point $points {spare_distance $point [list $centre_x $centre_y]}]]
   set line [format "spare cells: %-12s %3d spares at (%.1f, %.1f) um, %3d control registers of %s, farthest %.1f um" \
     $name [llength $spares] [expr {double($centre_x) / $units_per_um}] [expr {double($centre_y) / $units_per_um}] \
     [llength $registers] $unit [expr {double($farthest) / $units_per_um}]]
@@ -256,7 +315,158 @@ foreach island [dict get $spare_budget islands] {
   }
   puts $line
   lappend report $line
+
+  # Control clusters by a greedy cover of the unit's control registers. The cover radius is kept
+  # under the reach, because a cluster lands beside its target, and registers that a placed
+  # cluster still misses are covered again with a smaller radius
+  set centres {}
+  set uncovered $points
+  set radius [expr {$cluster_reach - 4 * $units_per_um}]
+  set cluster 0
+  for {set round 0} {$round < 4 && [llength $uncovered] > 0} {incr round} {
+    set left $uncovered
+    while {[llength $left] > 0} {
+      set best_count 0
+      foreach candidate $left {
+        set count 0
+        foreach point $left {
+          if {[spare_distance $candidate $point] <= $radius} {
+            incr count
+          }
+        }
+        if {$count > $best_count} {
+          set best_count $count
+          set best $candidate
+        }
+      }
+      set cluster_spares [spare_group spare_${name}_c$cluster $cluster_masters {*}$best 1]
+      lappend centres [spare_group_centre $cluster_spares]
+      incr cluster
+      set remaining {}
+      foreach point $left {
+        if {[spare_distance $best $point] > $radius} {
+          lappend remaining $point
+        }
+      }
+      set left $remaining
+    }
+    set uncovered {}
+    foreach point $points {
+      set nearest [tcl::mathfunc::min {*}[lmap centre $centres {spare_distance $point $centre}]]
+      if {$nearest > $cluster_reach - 2 * $units_per_um} {
+        lappend uncovered $point
+      }
+    }
+    set radius [expr {$radius - 2 * $units_per_um}]
+  }
+  set nearest [lmap point $points {tcl::mathfunc::min {*}[lmap centre $centres {spare_distance $point $centre}]}]
+  set farthest [tcl::mathfunc::max {*}$nearest]
+  set beyond [llength [lsearch -all -integer -exact -not [lmap distance $nearest {expr {$distance > $cluster_reach}}] 0]]
+  set line [format "spare cells: %-12s %3d clusters of %d spares, farthest control register %.1f um from a cluster" \
+    $name $cluster [llength $cluster_masters] [expr {double($farthest) / $units_per_um}]]
+  if {$beyond > 0} {
+    append line ", $beyond beyond the reach of [dict get $spare_budget cluster_reach_um] um"
+    utl::warn FLW 606 $line
+  }
+  puts $line
+  lappend report $line
 }
+
+# The scan input or scan_out port that a chain's net feeds, through the buffers and inverters that the
+# timing-driven placement may have put on it or shared with the functional path
+proc spare_next_scan {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [spare_next_scan [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Spare flops join the chains that are shortest when they come, each between the two flops of a
+# chain whose detour through it is shortest, so that the chains stay within one flop of each other.
+# SI and SE come from the chain, and only D stays tied
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set next [spare_next_scan [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set flops {}
+  while {$next ne "" && [string match *dbITerm* $next] && [$next getInst] ni $flops} {
+    lappend flops [$next getInst]
+    set net [[[$next getInst] findITerm QN] getNet]
+    set next [expr {$net eq "NULL" ? "" : [spare_next_scan $net]}]
+  }
+  lappend chains $flops
+}
+foreach spare $spare_flops {
+  set place [spare_centre $spare]
+  set shortest [tcl::mathfunc::min {*}[lmap flops $chains {llength $flops}]]
+  set best_distance ""
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    if {[llength $flops] != $shortest} {
+      continue
+    }
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set flop [lindex $flops $index]
+      if {![string match SDFH* [[$flop getMaster] getName]]} {
+        continue
+      }
+      set distance [spare_distance $place [spare_centre $flop]]
+      if {$index + 1 < [llength $flops]} {
+        set following [spare_centre [lindex $flops [expr {$index + 1}]]]
+        incr distance [expr {[spare_distance $place $following] - [spare_distance [spare_centre $flop] $following]}]
+      }
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set best_chain $chain
+        set best_index $index
+      }
+    }
+  }
+  if {$best_distance eq ""} {
+    utl::error FLW 607 "spare cells: no rising-edge flop on a chain for [$spare getName]"
+  }
+
+  # the spare takes the place of the next scan input (or scan_out) on its net
+  set flops [lindex $chains $best_chain]
+  set after [lindex $flops $best_index]
+  set next [spare_next_scan [[$after findITerm QN] getNet]]
+  if {$next eq ""} {
+    utl::error FLW 608 "spare cells: the chain after [$after getName] reaches no scan input"
+  }
+  set chain_net [$next getNet]
+  set scan_net [odb::dbNet_create $block [$spare getName]_scan]
+  [$spare findITerm QN] connect $scan_net
+  $next disconnect
+  $next connect $scan_net
+  [$spare findITerm SI] connect $chain_net
+  [$spare findITerm SE] connect [[$after findITerm SE] getNet]
+  lset chains $best_chain [linsert $flops [expr {$best_index + 1}] $spare]
+  lappend report [format "spare cells: %s on chain %d after %s, a detour of %.1f um" [$spare getName] $best_chain \
+    [$after getName] [expr {double($best_distance) / $units_per_um}]]
+}
+set lengths [lmap flops $chains {llength $flops}]
+set line "spare cells: [llength $spare_flops] spare flops stitched, chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+puts $line
+lappend report $line
 
 global_connect
 

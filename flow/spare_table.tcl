@@ -155,8 +155,12 @@ proc spare_table {path} {
   if {![regexp {tie-low cell of its own \(``(\w+)``\)} $text -> tie]} {
     error "spare_table: no tie cell in the section"
   }
+  if {![regexp {tie-high cell \(``(\w+)``\)} $text -> tie_high]} {
+    error "spare_table: no tie-high cell in the section"
+  }
   dict set result flop $flop
   dict set result tie $tie
+  dict set result tie_high $tie_high
 
   # islands
   set header [lindex $islands_table 0]
@@ -198,11 +202,19 @@ proc spare_table {path} {
   if {![regexp {registers of fewer than (\d+) bits} $text -> bits]} {
     error "spare_table: no width of the control registers in the section"
   }
-  if {![regexp {must lie within (\d+) um of its island's centre} $text -> reach]} {
+  if {![regexp {within (\d+) um of its island's centre} $text -> reach]} {
     error "spare_table: no reach of an island in the section"
+  }
+  if {![dict exists $sets cluster]} {
+    error "spare_table: the table of cells has no cluster set"
+  }
+  if {![regexp {within (\d+) um of the centre of a cluster of its unit} $text -> cluster_reach]} {
+    error "spare_table: no reach of a cluster in the section"
   }
   dict set result control_bits $bits
   dict set result reach_um $reach
+  dict set result cluster_masters [dict get $sets cluster]
+  dict set result cluster_reach_um $cluster_reach
   return $result
 }
 
