@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 and F3 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 and F3 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. Rows E1 to E9 come from a review of the spare-cell plan of release 4.0 with the same rules, before its layout. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +237,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The far-end model follows the specification, and the testbench checks the three outcomes.
      - ``modes`` (a write of the mode in effect while a change is pending, a class count mismatch cleared by a later init flit of the same exchange, and a far-end restart that changes the flit size with three flits in the retry buffer)
+   * - E1
+     - The reach of 60 um was judged against a new chain of gates, but a fix goes into an existing path with little slack. Release 3.1's packer gate (``u_tx_ingress.occupancy[5]`` to ``u_tx_ingress.stored[6]``) kept +46.8 ps at 1.2 GHz at the mean of its pins, and release 1.1's gate into ``u_tx_ingress.ready_q`` kept +62.0 ps at 1.0 GHz. A spare 60 um away adds 91 ps even at drive 2, which leaves −45 and −29 ps. A path at the 35 ps setup aim reaches zero slack at 14 um with a spare of drive 1, and the 60 um covered only the island's own unit, while both fixes read registers of other units.
+     - serious
+     - The reaches are derived from slack. Each unit keeps one island for the compare sets, the flops and a control set, with a reach of 60 um for paths with the +176 ps of release 3.1's compares. Each unit also gets control clusters of eight gates, placed by a greedy cover of its control registers so that every one lies within 13 um of a cluster, where a detour of two runs costs 33 ps against the 35 ps aim. The specification states that a fix whose detour costs more than its path's slack cannot be made in the metal alone at 1.2 GHz, and that the 1.0 GHz grade has 167 ps more.
+     - the spare cell check (every control register within 13 um of a cluster of its unit and within 60 um of its island), which fails on a layout with the clusters of ``u_rx_north`` moved away; run 022 (66 clusters, every control register within 10.2 um of one at global routing)
+   * - E2
+     - The reach took the slope of a gate of drive 2 (``AND2x2_ASAP7_75t_R``, 3.3 ps per fF at SS) for spares that were mostly of drive 1 (6.4 to 6.5 ps per fF, and 6.85 ps per fF at the spare flop's QN). 21 of the 35 gates of an island and 45 of the framer's 59 were of drive 1. At 6.5 ps per fF the 100 ps of wire buys 39 um, not 64.
+     - serious
+     - Every set takes the regular-threshold cell of drive 2 where the kit has one, which leaves only AOI21 at drive 1. Every distance is derived from the slowest output from which a run can start, the spare flop's QN at 6.85 ps per fF.
+     - the specification (Floorplan, Spare cells), whose tables the spare cell check holds every island and cluster to
+   * - E3
+     - A spare flop used as a delayed copy had no hold rule. At FF its clock to QN is about 33 ps with the derate, and the capture's hold of about 7 ps and the 8 ps of uncertainty leave about 18 ps, while the tree's skew at FF was 31.1 ps.
+     - minor
+     - Every island holds one buffer (``BUFx2_ASAP7_75t_R``), and the specification states the hold check at FF of an ECO path from a spare flop.
+     - the spare cell check (the island's mix), and the hold check of each ECO at FF
+   * - E4
+     - The argument for keeping the spare flops off the chains was wrong. 27 = 16 + 11, so one spare flop on every chain and a second on the 11 shortest keeps the chains within one flop. The rule for an ECO, the nearest chain with at most one spare flop each, could widen the spread to two, and the framer's five flops needed five chains.
+     - minor
+     - The spare flops are stitched into the chains as the islands are placed, each on the chain that is then shortest, with SI and SE from the chain and only D on its tie cell. A fix connects only D, and the chains and checks need no exception for spares.
+     - ``make check-scan`` on the layout at global routing, the floorplan check of the placed layout (16 chains of 594 to 595 flops), and the spare cell check, which fails on a layout with a spare flop's SI on its tie cell
+   * - E5
+     - The ``[frozen]`` table and the list of layers left the supply grid and V7 open. M1 to M7 also carry the M1 and M2 rails, the M5 and M6 straps and the M7 stitches, and V7 carries only supply. The table also had no goal for the nets that an ECO routes again.
+     - minor
+     - A metal-only ECO changes signal wires on M1 to M7 with the vias V1 to V6 only, keeps every supply net frozen on every layer, and has a ``nets_rerouted`` goal of no more than the nets that its fix connects to spares.
+     - the specification (Floorplan, Spare cells), for the sign-off configuration of the first metal-only ECO, which does not exist yet
+   * - E6
+     - Two flops an island cannot register the 8-bit value that the compare set is sized for.
+     - minor
+     - Eight flops in the islands of the framer, the retry buffer and the receive checker.
+     - the spare cell check (the island's mix); run 022
+   * - E7
+     - The cost table left out clock power. The spare flops sit on the root, ahead of every clock gate, and 27 of them draw about 27 uW at 1.2 GHz.
+     - minor
+     - The table gives the clock power of the 42 spare flops at both grades, estimated from the Liberty at 36 uW at 1.0 GHz and 43 uW at 1.2 GHz.
+     - the specification (Floorplan, Spare cells), as an estimate that no power run has measured
+   * - E8
+     - A fix had no source of a logic 1, since the islands held tie-low cells only.
+     - minor
+     - Every island holds one tie-high cell (``TIEHIx1_ASAP7_75t_R``), named ``spare_ISLAND_high``.
+     - the spare cell check (each island's tie-high cell, dont_touch and with its output open)
+   * - E9
+     - The database refuses to disconnect or destroy a dont_touch spare or tie net, as the first bad inputs of the spare cell check showed, and the specification's metal-only ECO did not clear it.
+     - minor
+     - A metal-only ECO first clears dont_touch on each spare that it takes and on that spare's tie net.
+     - the specification (Floorplan, Spare cells), and the spare cell check's bad inputs, which clear it the same way
