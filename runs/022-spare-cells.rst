@@ -94,7 +94,94 @@ Before and after
 
 The area grows by the 81.8 um2 that the specification gives, 0.28 points of utilization, inside the held outline. The spares have no timing path, since every input is tied and every output open, so the differences in setup slack, hold buffers and SLVT share come from the repairs taking other turns on a placement that the legalizer changed around the islands. The repair at global route started with two ends under its aim without islands and none with them, and it resized 8,821 and 4,692 cells, 5,918 and 3,689 of them by threshold alone. Nothing in the figures is worse in a way that the islands cause.
 
+Review of the plan
+------------------
+
+A review of the spare cell plan showed that the reach of 60 um had been judged against a new chain of drive-2 gates, while a fix goes into an existing path with little slack and most spares were of drive 1 (design review, rows E1 to E9). The specification (Floorplan, Spare cells) now derives the reaches from slack and from the slowest output that a run can start from. Every set takes drive-2 cells, every island a buffer and a tie-high cell, and the framer, retry buffer and receive checker eight flops. Each unit also gets control clusters of eight gates, so that every control register lies within 13 um of one. The spare flops are stitched into the chains as the islands are placed. The flow with these changes was taken from an export through ``make place ci-flow`` (which runs ``spare-cells`` and ``spare-cells-bad``) and ``make cts grt`` at four threads, in a work folder of its own.
+
+Three faults came up on the way. The first stitch found chains of 86 to 592 flops, because the timing-driven placement had put inverters on some chain nets and shared others with the functional inverter of a flop's QN, so the chains ended up 591 to 613 long. The stitch now follows buffers and inverters to the next scan input. The repair after the tree then sized five spare flops up to ``SDFHx2_ASAP7_75t_R``, because each now drives a stretch of a chain, and the check counts a rising-edge regular-threshold scan flop of any drive as the table's flop. Last, ``u_rx_north.rx_class[1]`` stands in the pin channel between two ingress regfiles and was 13.4 um from its nearest cluster at global routing, since a cluster took only whole bins and those beside the channel are cut by the macros. A cluster may now take a bin cut by a macro or under a channel's partial blockage, and the unit's farthest control register came to 9.8 um. The check on the global route database gives:
+
+.. code-block:: text
+
+   spare_cells: tx_framer     68 spares at (64.0, 80.7) um,  76 control registers within 45.3 um (u_tx_framer.mode_info_q[3])
+   spare_cells: tx_framer    mix 7 AND2x2_ASAP7_75t_R, 1 AO21x2_ASAP7_75t_R, 2 AO22x2_ASAP7_75t_R, 1 AOI21x1_ASAP7_75t_R, 1 BUFx2_ASAP7_75t_R, 3 INVx2_ASAP7_75t_R, 1 NAND2x2_ASAP7_75t_R, 1 NAND3x2_ASAP7_75t_R, 1 NOR2x2_ASAP7_75t_R, 1 NOR3x2_ASAP7_75t_R, 2 OA21x2_ASAP7_75t_R, 5 OR2x2_ASAP7_75t_R, 2 OR4x2_ASAP7_75t_R, 4 OR5x2_ASAP7_75t_R, 8 SDFHx1_ASAP7_75t_R, 28 XOR2x2_ASAP7_75t_R
+   spare_cells: tx_framer      5 clusters of 8 spares, control registers within 10.2 um of one (u_tx_framer.wait_count[3])
+   spare_cells: rx_north      38 spares at (58.6, 159.8) um,  48 control registers within 45.8 um (u_rx_north.rx_last)
+   spare_cells: rx_north       8 clusters of 8 spares, control registers within 9.8 um of one (u_rx_north.rx_valid_q)
+   spare_cells: link_ctrl     38 spares at (53.4, 109.5) um,  85 control registers within 48.2 um (u_link_ctrl.cfg_response_valid)
+   spare_cells: link_ctrl     11 clusters of 8 spares, control registers within 7.6 um of one (u_link_ctrl.mode_outstanding)
+   spare_cells: 66 control clusters, every control register within 13 um of one of its unit
+   spare_cells: PASS, 12 islands as the specification gives them on .../c4/5_1_grt.odb
+
+The other nine islands and their clusters are alike, with 3 to 10 clusters a unit and every control register within 10.2 um of a cluster. Two bad inputs were added, and the check fails on each of the six for its own reason:
+
+.. code-block:: text
+
+   spare_cells_bad: removed:   spare_cells: island tx_framer has 2 of 3 INVx2_ASAP7_75t_R
+   spare_cells_bad: untied:   spare_cells: spare_link_ctrl_0/A is not tied to its tie cell
+   spare_cells_bad: moved:   spare_cells: island class_3: control register gen_class[3].gen_queue.u_rx_class_queue.c_start[3] lies 215.5 um from the island, beyond 60 um
+   spare_cells_bad: slvt:   spare_cells: spare_rx_checker_0 is SLVT (INVx2_ASAP7_75t_SL)
+   spare_cells_bad: clusters:   spare_cells: unit u_rx_north: control register u_rx_north.busy lies 201.5 um from its nearest cluster, beyond 13 um
+   spare_cells_bad: unchained:   spare_cells: spare_tx_framer_60/SI is not on a scan chain
+   spare_cells_bad: PASS, the check passed the unchanged DEF and failed on each bad one for its own reason
+
+The floorplan check and the scan check no longer name the spares. ``make check-scan`` on the global route database and ``make equivalence`` on the placed netlist gave:
+
+.. code-block:: text
+
+   scan_chains: 16 chains hold all 9512 scan flops
+   scan_shift: PASS, 16 chains of 594 to 595 flops shift at 100 MHz
+   Verdict: EQUIVALENT (exit 0) ... with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With islands (45a2518)
+     - After the review
+   * - spare and tie cells
+     - 942
+     - 2,064, of which 528 cluster gates and 12 tie-high cells
+   * - design area after global placement, of the core's 29,055 um2
+     - 15,419 um2 (53.07%)
+     - 15,510 um2 (53.38%)
+   * - cells at global route, taps and macros aside
+     - 38,807
+     - 39,978
+   * - worst setup slack after the tree and its repair, SS
+     - +37.2 ps
+     - +32.0 ps
+   * - worst setup slack at global route, SS
+     - +49.3 ps
+     - +34.8 ps
+   * - worst hold slack after the tree and at global route
+     - +15.0 ps (the margin)
+     - +15.0 ps (the margin)
+   * - overflow at global route
+     - 0
+     - 0
+   * - global route wire length
+     - 467,878 um
+     - 467,834 um
+   * - hold buffers at global route
+     - 1,377
+     - 1,451
+   * - SLVT share at global route
+     - 6.3%
+     - 7.1%
+   * - utilization at global route, as the flow reports it
+     - 54.2%
+     - 54.5%
+   * - clock sinks, and skew at FF after the tree
+     - 9,541
+     - 9,556, skew 26.4 ps
+   * - scan chains
+     - 591 to 592 flops, 27 spare flops off them
+     - 594 to 595 flops, every flop on them
+
+The area grows by the 91.3 um2 that the specification's new budget adds. The five worst setup endpoints at global route are functional registers, led by ``u_tx_ingress.ready_q``, the endpoint that was also worst after global placement in run 022. Its +34.8 ps lies 0.2 ps under the repair's aim of 35 ps and is met. The spare gates still have no timing path, and the spare flops' only paths are those of the chains. Run 022 saw the slack at global route move by 12.8 ps between two layouts that differed only by such cells, so the lower slack is not put down to the spares, though no run without them was made on this commit.
+
 Not checked
 -----------
 
-The whole sign-off was not run on the layout with islands, because its configurations read the release's work folder. The power check, the netlist reset check and the gate-level testbench were not run on it either. The leakage of the spares is the specification's figure from the Liberty, not a measurement. The reach of 60 um and the fit of an island in its bin were judged on this netlist only, and a change of RTL that moves a unit's control registers apart can break the reach, which the check in CI then shows.
+The whole sign-off was not run on the layout with islands, because its configurations read the release's work folder. The power check, the netlist reset check and the gate-level testbench were not run on it either. The leakage of the spares is the specification's figure from the Liberty, not a measurement. The reach of 60 um and the fit of an island in its bin were judged on this netlist only, and a change of RTL that moves a unit's control registers apart can break the reach, which the check in CI then shows. The layout after the review was taken to global route only, so detailed routing, the final database and the ECO round were not run on it, and the integration tables were not made again from it. The clock power of the spare flops is the specification's estimate, and no power run measured it. No metal-only ECO has been made, so the hold check of an ECO path and the ``nets_rerouted`` goal are rules that no run has used yet.
