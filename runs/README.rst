@@ -252,13 +252,13 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
    * - 022
      - 574468a
      - 4
-     - GDS with the ECO round at 833 ps, with the spare cell islands of commit 45a2518, beside the same flow without them to global route
-     - 0 (layout +49.3 at global route, +36.5 without islands)
+     - GDS with the ECO round at 833 ps, with the spare cell islands of commit 45a2518, beside the same flow without them to global route, and global route with the spare cells of commit 93e9bca after their review
+     - 0 (layout +49.3 at global route, +36.5 without islands, +34.8 after the review)
      - 0
      - layout +15.0
      - 0
      - 0
-     - 31,594 synthesized standard cells; 38,807 at global route with 942 spare and tie cells
+     - 31,594 synthesized standard cells; 38,807 at global route with 942 spare and tie cells, 39,978 with 2,064 after the review
      - 139.21 x 208.71
 
 Records
