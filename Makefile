@@ -182,7 +182,7 @@ picture: $(RESULTS)/2_floorplan.def $(PLACED_DEF)
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/detail_place.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl tools/layout_constraints.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/forwarded_clock.tcl flow/stage_report.tcl tools/layout_constraints.tcl
 	$(ORFS) do-4_1_cts do-4_cts
 
 # global routing stops the run on overflow, before detailed routing starts (flow/global_route.tcl)
@@ -296,7 +296,7 @@ views: $(VIEW_SOURCE)/6_final.gds flow/views.tcl checks/handoff_views.py constra
 # flow's final report and GDS merge run on it unchanged. Its layout is the one signed off
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl tools/hold_repair.tcl
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/forwarded_clock.tcl tools/hold_repair.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco ECO_RESULTS_DIR=$(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] forwarded_clock.tcl]
 
 # the layout leaves scan_en free of its case analysis, which repair would otherwise take as a
 # constant net and leave whole; scan_en reaches every scan flop and has no input delay, so its
@@ -9,12 +10,7 @@ proc read_constraints {} {
     source $::env(TOOL_LAYOUT_SDC)
   }
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-
-  # Shift times the data inputs against the mean register arrival, which lies about the forwarded
-  # clock offset ahead of fwd_clk at its port, and the layout sessions time func alone. Their hold
-  # budget is tightened by that offset, so that repair covers the inputs in both modes
-  set_input_delay -clock [get_clocks $::env(FORWARDED_CLOCK_PORT)] -min [expr {-$::env(FORWARDED_CLOCK_OFFSET)}] \
-    [get_ports {scan_in[*] tx_valid tx_data[*] tx_cfg rx_credit[*]}]
+  shift_input_budget $::env(FORWARDED_CLOCK_OFFSET)
   set_propagated_clock [all_clocks]
 }
 
@@ -23,87 +19,20 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# mean arrival at the registers, late at the slow corner and early at the fast one
-proc mean_register_arrival {} {
-  set late 0.0
-  set early 0.0
-  set count 0
-  foreach pin [get_pins -of_objects [get_cells -hier *] -filter "is_register_clock == 1"] {
-    if {[string match $::env(PHY_INSTANCE)/* [get_full_name $pin]]} {
-      continue
-    }
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-    incr count
-  }
-  return [list [expr {$late / $count}] [expr {$early / $count}]]
-}
-
 # forwarded clock tap
-# the tree builder hangs the port's buffer on a leaf, so the port sees the register arrival plus the
-# buffer and its wire. Each clock net near the buffer is tried in turn, and the one that brings
-# the port closest to the mean register arrival at both corners is kept
-set port_net [$block findNet $::env(FORWARDED_CLOCK_PORT)]
-set port_buffer NULL
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set port_buffer [$iterm getInst]
-  }
-}
-set buffer_input NULL
-foreach iterm [$port_buffer getITerms] {
-  if {[$iterm isInputSignal]} {
-    set buffer_input $iterm
-  }
-}
+# Each clock net near the port's buffer is tried in turn, and the one that brings the port closest
+# to its aim at both corners is kept. The ECO round chooses again on the routed wires
+set port_buffer [forwarded_clock_buffer]
+set buffer_input [input_iterm $port_buffer]
 set buffer_output [get_pins -of_objects [get_nets $::env(FORWARDED_CLOCK_PORT)] -filter "direction == output"]
 lassign [mean_register_arrival] mean_late mean_early
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc tap_error {pin mean_late mean_early} {
-  set late [expr {[get_property $pin arrival_max_rise] - $mean_late - $::env(FORWARDED_CLOCK_OFFSET)}]
-  set early [expr {[get_property $pin arrival_min_rise] - $mean_early - $::env(FORWARDED_CLOCK_OFFSET)}]
-  return [list [expr {max(abs($late), abs($early))}] $late $early]
-}
-
-# only nets of the tree ahead of every clock gate, or the forwarded clock would stop with the gate
-set buffer_box [$port_buffer getBBox]
-set candidates {}
-set pending [list [$block findNet $::clock_root_net]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver [[net_driver $net] getInst]
-  set box [$driver getBBox]
-  set distance [expr {abs([$box xCenter] - [$buffer_box xCenter]) + abs([$box yCenter] - [$buffer_box yCenter])}]
-  lappend candidates [list $distance $net]
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if {[$load isOutputSignal] || [[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-}
-set candidates [lrange [lsort -real -index 0 $candidates] 0 39]
+set candidates [tap_candidates [$block findNet $::clock_root_net] $port_buffer 40]
 
 lassign [tap_error $buffer_output $mean_late $mean_early] error late early
 puts [format "forwarded clock: leaf [[$buffer_input getNet] getName], port buffer %+.1f ps late and %+.1f ps early from the aim" $late $early]
 set best_net NULL
 set best_error 1e30
-foreach candidate $candidates {
-  set net [lindex $candidate 1]
+foreach net $candidates {
   $buffer_input disconnect
   $buffer_input connect $net
   estimate_parasitics -placement
