@@ -92,7 +92,8 @@ package d2d_far_end_pkg;
     bit retrain;
     bit stay_down;
     int init_timer;
-    int empty_cycles;
+    int init_cycles;
+    bit queues_clear;
     int init_answers;
     bit active_init_due;
     bit answer_active_init;
@@ -193,6 +194,7 @@ package d2d_far_end_pkg;
     int first_count [4];
     longint own_replay_at [int];
     longint own_data_at [int];
+    longint own_nak_at [$];
     longint own_init_at [$];
     bit own_init_complete [$];
     longint drained_at;
@@ -368,7 +370,8 @@ package d2d_far_end_pkg;
       far_x_valid = 0;
       mismatch = 0;
       init_timer = INIT_INTERVAL;
-      empty_cycles = 0;
+      init_cycles = 0;
+      queues_clear = 0;
       init_answers = 0;
       active_init_due = 0;
       writer = 0;
@@ -416,7 +419,7 @@ package d2d_far_end_pkg;
     endfunction
 
     function bit received_bit();
-      return far_x_valid && (state == STATE_ACTIVE || empty_cycles >= INIT_INTERVAL);
+      return far_x_valid && (state == STATE_ACTIVE || queues_clear);
     endfunction
 
     function int ack_now();
@@ -623,6 +626,7 @@ package d2d_far_end_pkg;
       if (nak_of(data) && retry_q.size() > 0 && seq_diff(retry_q[0].seq, ack) == 1) begin
         replay_pending = 1;
         replay_seq = retry_q[0].seq;
+        replay_timer = 0;
       end
     endfunction
 
@@ -661,6 +665,9 @@ package d2d_far_end_pkg;
       end
       far_x = peer_x;
       far_x_valid = 1;
+
+      // every init flit taken in init sets or clears the mismatch again
+      mismatch = 0;
       if (peer_count_classes != classes) begin
         mismatch = 1;
       end
@@ -703,10 +710,15 @@ package d2d_far_end_pkg;
       if (data[8 * 2 + 2]) begin
         far_drained = 1;
       end
-      if (!mode_pending && requested_mode != mode) begin
+
+      // a mode flit makes its mode pending as a write would, but only a write sets the requested bit,
+      // and an end that did not write takes each later mode flit's mode as its new target
+      if (mode_pending && !writer) begin
+        pending_mode = requested_mode;
+      end
+      else if (!mode_pending && requested_mode != mode) begin
         mode_pending = 1;
         pending_mode = requested_mode;
-        requested = 1;
         writer = 0;
         mode_timer = 0;
       end
@@ -1583,6 +1595,9 @@ package d2d_far_end_pkg;
         if (!flit.raw && !flit.replay && flit.kind == KIND_DATA) begin
           own_data_at[flit.seq] = flit.start_cycle;
         end
+        if (!flit.raw && flit.action == ACT_NONE && flit.kind != KIND_INIT && nak_of(flit.data)) begin
+          own_nak_at.push_back(flit.start_cycle);
+        end
         if (!flit.raw && flit.kind == KIND_INIT) begin
           own_init_at.push_back(flit.start_cycle);
           own_init_complete.push_back(flit.data[8 * 4 + 1]);
@@ -1711,11 +1726,9 @@ package d2d_far_end_pkg;
       end
       init_timer++;
       keepalive_timer++;
-      if (state == STATE_INIT && held_total() == 0) begin
-        empty_cycles++;
-      end
-      else begin
-        empty_cycles = 0;
+      if (state == STATE_INIT) begin
+        init_cycles++;
+        queues_clear = queues_clear || (init_cycles >= INIT_INTERVAL && held_total() == 0);
       end
       if (state == STATE_INIT && !mismatch && !mute && !no_timeout && cycle - exchange_start > EXCHANGE_TIMEOUT) begin
         retrain = 1;

@@ -1865,6 +1865,8 @@ module d2d_tb;
     cfg_read(REG_REPLAYS, 2);
     check_credits("errors");
     nak_end_sweep("NAK ended by a flit in order");
+    replay_timer_naks("replay timer with repeated NAKs");
+    nak_repeat_from_send("NAK repeat after a later request");
     check_aborts("errors");
   endtask
 
@@ -1934,6 +1936,162 @@ module d2d_tb;
     if (missing != "") begin
       fail($sformatf("%s: the NAK was never ended with nothing else waiting and no adapter flit in between at offsets%s", what, missing));
     end
+  endtask
+
+  // replays that the rules of Retry give by the end of a window: one for each NAK in range that reached
+  // the adapter, and one for each 256 cycles without a freed flit or a replay
+  function automatic int replays_by_rule(longint from, longint naks [$], longint window_end);
+    int count;
+    longint restart;
+    count = 0;
+    restart = from;
+    foreach (naks[index]) begin
+      if (naks[index] >= window_end) begin
+        break;
+      end
+      while (naks[index] - restart >= REPLAY_TIMEOUT) begin
+        count++;
+        restart += REPLAY_TIMEOUT;
+      end
+      count++;
+      restart = naks[index];
+    end
+    while (window_end - restart >= REPLAY_TIMEOUT) begin
+      count++;
+      restart += REPLAY_TIMEOUT;
+    end
+    return count;
+  endfunction
+
+  // Five flits are lost on the way, so that no acknowledgement frees them. A NAK whose acknowledgement
+  // lies outside the outstanding range must change nothing. From 150 cycles after the first of them
+  // every link flit toward the far end is corrupted, so the far end repeats its NAK every 128 cycles,
+  // and REPLAYS is read 100 cycles after each of its first three NAKs reaches the adapter
+  task automatic replay_timer_naks(string what);
+    int first_seq;
+    int stale_ack;
+    int replays_before;
+    int naks_before;
+    int reads;
+    int expected;
+    longint first_at;
+    longint reached [$];
+    settle(2000, what);
+    cycles(100);
+    clear_counters();
+    far.check_ack_delay = 0;
+
+    // flits outstanding with nothing acknowledged
+    first_seq = far.peer_next_new;
+    up.add_rule(make_rule(ACT_DROP, KIND_DATA, -1, 5, 0, -1, -1, 0));
+    north.to_send[0] = 5;
+    while (up.rules_left() > 0 && cycle < judged_from + watchdog_cycles) begin
+      cycles(1);
+    end
+    first_at = far.new_starts[far.new_starts.size() - 5];
+
+    // a NAK with an acknowledgement 40 behind the oldest outstanding flit
+    while (cycle < first_at + 60) begin
+      cycles(1);
+    end
+    replays_before = far.peer_replay_cycles.size();
+    naks_before = far.own_nak_at.size();
+    stale_ack = (first_seq - 41) & 255;
+    far.ack_cap = stale_ack;
+    far.nak_due = 1;
+    far.keepalive_timer = IDLE_KEEPALIVE;
+    while (far.own_nak_at.size() == naks_before && cycle < first_at + 100) begin
+      cycles(1);
+    end
+    far.ack_cap = -1;
+    if (far.own_nak_at.size() == naks_before) begin
+      fail($sformatf("%s: the far end sent no NAK with acknowledgement %0d, so the case was not reached", what, stale_ack));
+    end
+    cycles(40);
+    cfg_read(REG_REPLAYS, 0);
+    if (far.peer_replay_cycles.size() != replays_before) begin
+      fail($sformatf("%s: the adapter replayed from %0d after a NAK with acknowledgement %0d, outside the outstanding range %0d to %0d", what, far.peer_replay_seqs[$], stale_ack, first_seq, (first_seq + 4) & 255));
+    end
+    $display("%s: NAK with acknowledgement %0d outside the outstanding range %0d to %0d, %0d replays", what, stale_ack, first_seq, (first_seq + 4) & 255, far.peer_replay_cycles.size() - replays_before);
+
+    // every link flit toward the far end corrupted, and each NAK sent as soon as it is due
+    while (cycle < first_at + 150) begin
+      cycles(1);
+    end
+    naks_before = far.own_nak_at.size();
+    up.add_rule(make_rule(ACT_CORRUPT_FIRST, -1, -1, 100000));
+    reads = 0;
+    while (reads < 3 && cycle < first_at + 1000) begin
+      cycles(1);
+      if (far.nak_due) begin
+        far.keepalive_timer = IDLE_KEEPALIVE;
+      end
+      if (far.own_nak_at.size() > naks_before + reads && cycle >= far.own_nak_at[naks_before + reads] + 100) begin
+        reached.delete();
+        for (int index = naks_before; index < far.own_nak_at.size(); index++) begin
+          reached.push_back(far.own_nak_at[index]);
+        end
+        expected = replays_by_rule(first_at, reached, cycle - 20);
+        $display("%s: NAK %0d reached the adapter %0d cycles after the first lost flit started, REPLAYS read 100 cycles later, %0d expected", what, reads + 1, far.own_nak_at[naks_before + reads] - first_at, expected);
+        cfg_read(REG_REPLAYS, 32'(expected));
+        reads++;
+      end
+    end
+    if (reads < 3) begin
+      fail($sformatf("%s: %0d NAKs of the far end reached the adapter in %0d cycles, expected 3", what, reads, cycle - first_at));
+    end
+    else if (far.own_nak_at[naks_before] - first_at > REPLAY_TIMEOUT - 40) begin
+      fail($sformatf("%s: the first NAK reached the adapter %0d cycles after the first lost flit started, too late to show the timer", what, far.own_nak_at[naks_before] - first_at));
+    end
+    up.clear_rules();
+    settle(3000, what);
+    far.check_ack_delay = 1;
+    clear_counters();
+  endtask
+
+  // The adapter's first NAK is lost, and a far-end flit ahead of the expected one requests a NAK again
+  // 40 cycles after that send, in the same episode. The repeat counts from the send
+  task automatic nak_repeat_from_send(string what);
+    int naks_before;
+    int seq;
+    longint sent_at;
+    longint request_at;
+    longint spacing;
+    settle(2000, what);
+    cycles(100);
+    naks_before = far.peer_nak_cycles.size();
+    down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_DATA, -1, 1));
+    up.add_rule(make_rule(ACT_CORRUPT_SECOND, -1, -1, 1, 0, 1));
+    far.gen_count[1] = 1;
+    while (far.peer_nak_cycles.size() == naks_before && cycle < judged_from + watchdog_cycles) begin
+      cycles(1);
+    end
+    sent_at = far.peer_nak_cycles[naks_before];
+    cycles(40);
+    seq = far.next_seq;
+    far.own_data_at.delete(seq);
+    far.gen_count[1] = 1;
+    while (!far.own_data_at.exists(seq) && cycle < judged_from + watchdog_cycles) begin
+      cycles(1);
+    end
+    request_at = far.own_data_at[seq] + 3;
+    while (far.peer_nak_cycles.size() < naks_before + 2 && cycle < sent_at + 400) begin
+      cycles(1);
+    end
+    if (far.peer_nak_cycles.size() < naks_before + 2) begin
+      fail($sformatf("%s: the adapter did not repeat its lost NAK within 400 cycles", what));
+    end
+    else begin
+      spacing = far.peer_nak_cycles[naks_before + 1] - sent_at;
+      $display("%s: NAK repeated %0d cycles after its first send, with a later request %0d cycles after that send", what, spacing, request_at - sent_at);
+      if (request_at - sent_at < 30 || request_at - sent_at > 80) begin
+        fail($sformatf("%s: the later request came %0d cycles after the first send, so the case was not reached", what, request_at - sent_at));
+      end
+      if (spacing < NAK_TIMEOUT || spacing > NAK_TIMEOUT + 24) begin
+        fail($sformatf("%s: NAK repeated %0d cycles after its first send, with a later request in the same episode %0d cycles after that send, the timer counts %0d from the send", what, spacing, request_at - sent_at, NAK_TIMEOUT));
+      end
+    end
+    settle(3000, what);
   endtask
 
   task automatic run_credits();
@@ -2132,6 +2290,61 @@ module d2d_tb;
     settle(3000, "retry-68 north credits withheld");
     cfg_read(REG_QUEUE_DROPS, 0);
     check_credits("retry-68 credits");
+
+    // north credit maximum: class 3 empty, 256 more credits returned, then every credit withheld while 260 flits arrive
+    begin
+      int delivered_before;
+      int held_before;
+      int quiet;
+      longint pulse_at;
+      longint start_at;
+      int starts_before;
+      settle(3000, "north credit maximum");
+      held_before = north.given[3] - north.used[3];
+      north.pending_pulses[3] += 256;
+      while (north.pending_pulses[3] > 0) begin
+        cycles(1);
+      end
+      cycles(5);
+      north.withhold[3] = 1;
+      delivered_before = north.delivered[3];
+      far.gen_count[3] = 260;
+      quiet = 0;
+      while (quiet < 300 && cycle < judged_from + watchdog_cycles) begin
+        count = north.delivered[3];
+        cycles(1);
+        quiet = north.delivered[3] == count ? quiet + 1 : 0;
+      end
+      $display("north credit maximum: %0d class 3 credits held and 256 returned, %0d class 3 flits went north before the next credit", held_before, north.delivered[3] - delivered_before);
+      if (north.delivered[3] - delivered_before != 255) begin
+        fail($sformatf("north credit maximum: %0d class 3 flits went north on %0d credits held and 256 returned, expected the maximum of 255", north.delivered[3] - delivered_before, held_before));
+      end
+
+      // the credits beyond 255 were refused, so the protocol layer takes them off its own count
+      north.given[3] -= held_before + 256 - 255;
+
+      // one credit with flits waiting and the bus free: the flit starts 3 cycles after the pulse
+      starts_before = north.rx_start_log.size();
+      north.withhold[3] = 0;
+      north.pending_pulses[3] = 1;
+      pulse_at = -1;
+      count = north.given[3];
+      while (north.rx_start_log.size() == starts_before && cycle < judged_from + watchdog_cycles) begin
+        cycles(1);
+        if (pulse_at < 0 && north.given[3] != count) begin
+          pulse_at = cycle;
+        end
+      end
+      start_at = north.rx_start_log[starts_before];
+      $display("north credit maximum: a credit returned in cycle %0d, the class 3 flit waiting for it started north in cycle %0d", pulse_at, start_at);
+      if (start_at - pulse_at != 3) begin
+        fail($sformatf("north credit: a flit waiting for a credit returned in cycle %0d started north in cycle %0d, expected 3 cycles later", pulse_at, start_at));
+      end
+      north.withhold[3] = 1;
+      cycles(20);
+      north.release_class(3);
+      settle(3000, "after the north credit maximum");
+    end
 
     // raw overflow: class 0 has no north credit and its queue overflows
     write_mode(MODE_RAW, "credits raw mode change");
@@ -2422,6 +2635,93 @@ module d2d_tb;
     far.mode = MODE_RETRY_256;
     far.restart(1);
     wait_link(3000, "after the mode mismatch");
+
+    // a class count mismatch that a later init flit of the same exchange clears, with no retrain
+    begin
+      int downs_before;
+      longint agreed_at;
+      far.classes = CLASSES - 1;
+      far.restart(1);
+      wait_link_down(200, "mismatch cleared by a later init flit");
+      while (!link_up) begin
+        cycles(1);
+      end
+      cycles(200);
+      cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 0, 1, 0, 1, 1, 0));
+      downs_before = link_downs;
+      far.classes = CLASSES;
+      agreed_at = cycle;
+      while (!(far.peer_activated && far.state == STATE_ACTIVE) && cycle < agreed_at + 600) begin
+        cycles(1);
+      end
+      $display("mismatch cleared by a later init flit: adapter and far end active %0d cycles after the far end's init flits agree, %0d falls of link_up", cycle - agreed_at, link_downs - downs_before);
+      if (!far.peer_activated || far.state != STATE_ACTIVE || link_downs != downs_before) begin
+        fail($sformatf("mismatch cleared by a later init flit: the adapter %0s %0d cycles after the far end's init flits agree, with %0d falls of link_up, expected the exchange to complete without a retrain", far.peer_activated ? "completed" : "still in init", cycle - agreed_at, link_downs - downs_before));
+      end
+      wait_link(3000, "after the mismatch cleared by a later init flit");
+      cfg_read(REG_STATUS, status_of(MODE_RETRY_256, 1, 0, 0, 0, 1, 0));
+      settle(3000, "after the mismatch cleared by a later init flit");
+    end
+
+    // a write of the mode in effect while a change is pending replaces the pending mode, and the change still ends in a retrain
+    begin
+      int downs_before;
+      int inits_before;
+      logic [23:0] bytes;
+      downs_before = link_downs;
+      inits_before = far.peer_init_at.size();
+      cfg_write(REG_MODE, 32'(MODE_RETRY_68), 32'(MODE_RETRY_68));
+      cfg_write(REG_MODE, 32'(MODE_RETRY_256), 32'(MODE_RETRY_256));
+      wait_link_down(3000, "write of the mode in effect while a change is pending");
+      wait_link(3000, "write of the mode in effect while a change is pending");
+      cfg_read(REG_MODE, 32'(MODE_RETRY_256));
+      cfg_read(REG_STATUS, active_status(MODE_RETRY_256));
+      if (far.peer_init_at.size() > inits_before) begin
+        bytes = far.peer_init_bytes[inits_before];
+      end
+      $display("write of the mode in effect while a change is pending: %0d falls of link_up, far end in %s, first init flit of the adapter with mode %s and requested bit %0d", link_downs - downs_before, mode_name(far.mode), mode_name(int'(bytes[1:0])), bytes[5]);
+      if (link_downs == downs_before || far.mode != MODE_RETRY_256 || far.peer_init_at.size() <= inits_before || bytes[1:0] != 2'(MODE_RETRY_256) || !bytes[5]) begin
+        fail($sformatf("write of the mode in effect while a change is pending: %0d falls of link_up and the far end in %s, expected a retrain into retry-256 with the adapter's requested bit set", link_downs - downs_before, mode_name(far.mode)));
+      end
+      if (far.mode != MODE_RETRY_256) begin
+        write_mode(MODE_RETRY_256, "after the write of the mode in effect while a change is pending");
+      end
+      traffic(10);
+      settle(3000, "after the write of the mode in effect while a change is pending");
+    end
+
+    // a far-end restart whose init flit requests retry-68 while the adapter's data flits are only in its retry buffer
+    begin
+      int started;
+      clear_counters();
+      far.ack_cap = far.ack_now();
+      far.check_ack_delay = 0;
+      started = far.peer_next_new;
+      north.to_send[0] = 3;
+      while (far.peer_next_new != ((started + 3) & 255) && cycle < judged_from + watchdog_cycles) begin
+        cycles(1);
+      end
+      cycles(60);
+      if (outstanding_now() != 3 || north.to_send_total() != 0) begin
+        fail($sformatf("size change with data in the retry buffer: %0d flits outstanding and %0d to send, expected 3 and none", outstanding_now(), north.to_send_total()));
+      end
+      far.restart(0);
+      far.mode = MODE_RETRY_68;
+      far.requested = 1;
+      far.fresh = 0;
+      far.ack_cap = -1;
+      wait_link(3000, "size change with data in the retry buffer");
+      far.check_ack_delay = 1;
+      cfg_read(REG_QUEUE_DROPS, 1);
+      cfg_read(REG_RESTARTS, 1);
+      cfg_read(REG_MODE, 32'(MODE_RETRY_68));
+      $display("size change with data in the retry buffer: the adapter took retry-68 from a far-end restart with 3 flits outstanding");
+      traffic(10);
+      settle(3000, "after the size change with data in the retry buffer");
+      write_mode(MODE_RETRY_256, "back to retry-256");
+      settle(3000, "back to retry-256");
+      clear_counters();
+    end
 
     // a write while the link is in init retrains at once
     far.mute = 1;
