@@ -81,44 +81,43 @@ foreach master $variants {
 }
 route_tap $tap_net $port_master
 
-# A later port takes as much from the north input setup at the slow corner, so the port moves
-# no later there than the worst setup allows above the flow's setup margin
+# A later port takes as much from the north input setup at the slow corner, less what the tap
+# shares with the input registers' clocks, so every combination is timed and none is kept that
+# takes the worst setup below the flow's setup margin
 set setup_start [sta::worst_slack -max]
 set setup_floor [expr {min($setup_start, $::env(SETUP_SLACK_MARGIN))}]
 
-# each tap net with each variant, ranked on the port's present branch delay from its tap
+# tap nets ranked on the port's present branch delay from its tap, with their best variant
 set tap_pin [get_pins -of_objects [get_nets [$tap_net getName]] -filter "direction == output"]
 set tap_late [get_property $tap_pin arrival_max_rise]
 set tap_early [get_property $tap_pin arrival_min_rise]
 set ranked {}
 foreach net [tap_candidates $root_net $port_buffer 40] {
   set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+  set predicted 1e30
   dict for {master shift} $shifts {
-    if {$net eq $tap_net && $master eq $port_master} {
-      continue
-    }
     set late [expr {$start_late + [get_property $pin arrival_max_rise] - $tap_late + [lindex $shift 0]}]
     set early [expr {$start_early + [get_property $pin arrival_min_rise] - $tap_early + [lindex $shift 1]}]
-    if {$late - $start_late > $setup_start - $setup_floor} {
-      continue
-    }
-    lappend ranked [list [expr {max(abs($late), abs($early))}] $net $master]
+    set predicted [expr {min($predicted, max(abs($late), abs($early)))}]
   }
+  lappend ranked [list $predicted $net]
 }
 
-# Five tries, since each new tap routes its nets again and extracts the whole layout
+# Each net is routed and extracted once, a few seconds each, and its variants are timed on it
 set best [list $tap_net $port_master]
-foreach item [lrange [lsort -real -index 0 $ranked] 0 4] {
-  lassign $item predicted net master
-  route_tap $net $master
-  lassign [mean_register_arrival] mean_late mean_early
-  lassign [tap_error $buffer_output $mean_late $mean_early] error late early
-  set setup [sta::worst_slack -max]
-  puts [format "forwarded clock: tried [$net getName] through $master, %.1f ps from the aim (%.1f ps predicted), %+.1f late and %+.1f early, setup %.1f ps" \
-    $error $predicted $late $early $setup]
-  if {$error < $best_error && $setup >= $setup_floor} {
-    set best_error $error
-    set best [list $net $master]
+foreach item [lsort -real -index 0 $ranked] {
+  lassign $item predicted net
+  foreach master $variants {
+    route_tap $net $master
+    lassign [mean_register_arrival] mean_late mean_early
+    lassign [tap_error $buffer_output $mean_late $mean_early] error late early
+    set setup [sta::worst_slack -max]
+    puts [format "forwarded clock: tried [$net getName] through $master, %.1f ps from the aim (%.1f ps predicted), %+.1f late and %+.1f early, setup %.1f ps" \
+      $error $predicted $late $early $setup]
+    if {$error < $best_error && $setup >= $setup_floor} {
+      set best_error $error
+      set best [list $net $master]
+    }
   }
 }
 route_tap {*}$best
