@@ -41,6 +41,16 @@ EDITS = {
         'tx_framer.sv',
         "((wait_count == 5'(IDLE_WAIT) && change_waiting && !header1_clears) || quiet_count == 7'(IDLE_KEEPALIVE))",
         "(1'b0 || quiet_count == 7'(IDLE_KEEPALIVE))"),
+    # outside the draw: the bad input of the proofs of mutants 24 and 25, byte 2 of beat 0 taken as header
+    'packer_header_lane': (
+        'tx_packer.sv',
+        "assign payload = !(slot_index == 2'd0 && lane < 2) && !(slot_index == 2'd3 && lane >= 30);",
+        "assign payload = !(slot_index == 2'd0 && lane < 3) && !(slot_index == 2'd3 && lane >= 30);"),
+    # outside the draw: the bad input of the proof of mutant 28, a beat that leaves for the framer after reset
+    'packer_valid_reset': (
+        'tx_packer.sv',
+        "      link_valid <= 1'b0;\n      link_beat <= 3'd0;",
+        "      link_valid <= 1'b1;\n      link_beat <= 3'd0;"),
     # outside the draw: the bad input of the paired proof, a flit that goes on forgets that it is ready
     'unpacker_ready_hold': (
         'rx_unpacker.sv',
