@@ -8,7 +8,7 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs reset
 
-read_rtl -top $::env(PROOF_TOP) \
+read_rtl -top $::env(PROOF_TOP) -empty_blackboxes \
   -parameter NUM_CLASSES=$::env(NUM_CLASSES) \
   {*}$::env(PROOF_RTL_FILES)
 
