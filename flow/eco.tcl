@@ -15,8 +15,8 @@ report_stage 7_eco_before
 # The tap is chosen after the tree on estimated wires, which read its branch to the port slower
 # than it routes, so the extracted port lies nearer the mean register arrival than its aim. The tap
 # net and the threshold of the port buffer, whose variants share one footprint, are chosen here
-# again against the same aim. The combinations that the extracted arrivals rank nearest the aim
-# are tried with the branch routed and extracted, and the best is kept before any repair
+# again against the same aim, each tap with its branch routed and extracted, and the best is kept
+# before any repair reads the port
 source [file join [file dirname [info script]] forwarded_clock.tcl]
 define_process_corner -ext_model_index 0 X
 set port_buffer [forwarded_clock_buffer]
