@@ -48,7 +48,7 @@ switch -- $case {
   unchained {
     set inst [spare spare_tx_framer_60]
     [$inst findITerm SI] disconnect
-    [$inst findITerm SI] connect [$block findNet spare_tx_framer_60_tie]
+    [$inst findITerm SI] connect [$block findNet spare_tx_framer_60_low]
   }
   slvt {
     set inst [spare spare_rx_checker_0]

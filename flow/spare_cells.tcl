@@ -215,7 +215,7 @@ proc spare_group {prefix masters target_x target_y {partial 0}} {
   foreach master $masters {
     set spare [odb::dbInst_create $block $master ${prefix}_$index]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_${index}_tie]
-    set tie_net [odb::dbNet_create $block ${prefix}_${index}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_${index}_low]
     [$tie findITerm L] connect $tie_net
     set is_flop [expr {[$master getName] eq $flop_name}]
     foreach iterm [$spare getITerms] {
@@ -459,6 +459,11 @@ foreach spare $spare_flops {
   $next connect $scan_net
   [$spare findITerm SI] connect $chain_net
   [$spare findITerm SE] connect [[$after findITerm SE] getNet]
+
+  # a net named after a scan port must stay on that port, or the netlist and parasitics disagree
+  if {[string match *dbBTerm* $next]} {
+    $scan_net swapNetNames $chain_net
+  }
   lset chains $best_chain [linsert $flops [expr {$best_index + 1}] $spare]
   lappend report [format "spare cells: %s on chain %d after %s, a detour of %.1f um" [$spare getName] $best_chain \
     [$after getName] [expr {double($best_distance) / $units_per_um}]]
