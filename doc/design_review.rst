@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 and F3 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. Rows E1 to E9 come from a review of the spare-cell plan of release 4.0 with the same rules, before its layout. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. Rows E1 to E9 come from a review of the spare-cell plan of release 4.0 with the same rules, before its layout. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +212,11 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - No change to the RTL. The specification counts the timer from the latest of a new flit with none outstanding, an acknowledgement that freed a flit and the start of a replay by NAK or timer, because a NAK replay already resends every outstanding flit and the timer is there for lost acknowledgements and NAKs. The far-end model restarts its own timer when a NAK starts a replay.
      - ``errors`` (five flits lost, every flit toward the far end corrupted from 150 cycles after the first, ``REPLAYS`` read 100 cycles after each of three NAKs against the rule's count)
+   * - F2
+     - The interface description gave no outcome for a ``MODE`` write taken in the same cycle as a received mode flit, or as an init flit that the end would adopt. The link controller decides both for the write. With the adoption suppressed, the mismatch bit of ``STATUS`` is set, because it is judged with the requested bit from before the write, and it stays set until the next init flit or the rise of ``link_up``.
+     - minor
+     - No change to the RTL. The interface description gives both outcomes among the requests on one resource, together with those of a write taken a cycle earlier or later.
+     - ``modes`` (a write of raw swept across the cycle in which the adapter takes a far-end mode flit, and across the cycle in which it takes a far-end restart flit that it would adopt, 13 steps each)
    * - F3
      - ``rx_north`` saturates each class's north credit count at 255, so a 256th credit outstanding is lost, and the interface description gave no maximum.
      - minor

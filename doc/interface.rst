@@ -292,5 +292,9 @@ Requests on one resource
      - the link flit in progress is finished, and no freed flit is sent again
    * - a write and a read of one queue entry in one cycle
      - never happens: a beat that is read in the cycle it arrives takes the bypass
+   * - a ``MODE`` write of a new mode and a far-end mode flit, taken in the same cycle
+     - the write wins, as it does in either order. ``MODE`` reads the written mode, and this end sends mode flits and retrains as the writing end
+   * - a ``MODE`` write of a new mode and an init flit whose mode this end would adopt, taken in the same cycle
+     - the write wins and the adoption is suppressed, so the mode in effect stays and the mismatch bit of ``STATUS`` is set. The bit is cleared by the next init flit taken in init or by the rise of ``link_up``, and the write asserts ``retrain`` at once as any write in init does. A write taken before the init flit has set the requested bit by the time the flit is judged, and a write taken after it replaces the adopted mode, so neither order sets the mismatch bit
    * - a flit cut by reset
      - lost, and no transfer is taken on the edge at which the port closes
