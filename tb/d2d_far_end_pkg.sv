@@ -197,6 +197,7 @@ package d2d_far_end_pkg;
     longint own_nak_at [$];
     longint own_init_at [$];
     bit own_init_complete [$];
+    longint own_mode_at [$];
     longint drained_at;
     longint peer_first_raw_at;
 
@@ -1601,6 +1602,9 @@ package d2d_far_end_pkg;
         if (!flit.raw && flit.kind == KIND_INIT) begin
           own_init_at.push_back(flit.start_cycle);
           own_init_complete.push_back(flit.data[8 * 4 + 1]);
+        end
+        if (!flit.raw && flit.kind == KIND_MODE) begin
+          own_mode_at.push_back(flit.start_cycle);
         end
         if (!flit.raw && flit.kind == KIND_DATA) begin
           note_rejected(flit);

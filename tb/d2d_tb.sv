@@ -28,6 +28,13 @@ module d2d_tb;
   localparam int QUEUED_LAST = 10;
   localparam int QUEUED_OFFSETS = QUEUED_LAST - QUEUED_FIRST + 1;
 
+  // writes of MODE swept across the adapter's take of a far-end mode or init flit
+  localparam int MEET_FIRST = 0;
+  localparam int MEET_LAST = 12;
+  localparam int MEET_RETRAIN_LAG = 48;
+  localparam int MEET_INIT_TAKEN = 16;
+  localparam int MEET_CYCLES = 30000;
+
   // one link-down of the sweeps, as the pins and the far end show it
   typedef struct {
     longint busy_start;
@@ -2748,6 +2755,163 @@ module d2d_tb;
     check_credits("after the drained flits behind idle flits");
     answer_init_sweep();
     check_credits("after the answers behind data flits");
+    write_meets_flit_sweep();
+    check_credits("after the writes that meet a mode or init flit");
+  endtask
+
+  // a MODE write swept across the cycle in which the adapter takes a far-end mode flit, or an init flit that it would adopt
+  // one write a step, with its gap to the flit's first beat at the PHY receive pins
+  task automatic meet_mode_flit(int delay, output longint gap);
+    int downs_before;
+    int flits_before;
+    string what;
+    what = $sformatf("write meets a mode flit, write %0d cycles after the far end's", delay);
+    downs_before = link_downs;
+    flits_before = far.own_mode_at.size();
+    far.write_mode(MODE_RETRY_68);
+    cycles(delay);
+    north.cfg(1, REG_MODE, 32'(MODE_RAW), 0, 32'(MODE_RAW), ALL);
+    wait_cfg(what);
+    gap = far.own_mode_at.size() > flits_before ? north.cfg_taken - far.own_mode_at[flits_before] : 1000;
+    wait_link_down(3000, what);
+    wait_link(3000, what);
+    cfg_read(REG_MODE, 32'(MODE_RAW));
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
+    if (far.own_mode_at.size() <= flits_before || link_downs - downs_before != 1 || far.mode != MODE_RAW) begin
+      fail($sformatf("%s: %0d falls of link_up, far end in %s, expected one fall and both ends in raw, the lower code of the two written modes", what, link_downs - downs_before, mode_name(far.mode)));
+    end
+    write_mode(MODE_RETRY_256, $sformatf("%s, back to retry-256", what));
+    settle(3000, $sformatf("%s, back to retry-256", what));
+  endtask
+
+  // order 0 the write first, 1 the same cycle, 2 the init flit first, -1 none of these
+  task automatic meet_init_flit(int delay, output longint gap, output int order);
+    int downs_before;
+    int inits_before;
+    int peer_before;
+    int waited;
+    bit set_seen;
+    bit adopted;
+    int late_reads;
+    longint flit_at;
+    longint next_at;
+    longint fell_at;
+    longint read_at [$];
+    logic [31:0] read_value [$];
+    string what;
+    what = $sformatf("write meets an adoptable init flit, write %0d cycles after the far-end restart", delay);
+    downs_before = link_downs;
+    inits_before = far.own_init_at.size();
+    peer_before = far.peer_init_at.size();
+
+    // the slower PHY lets the next init flits through before link_up falls
+    retrain_lag = MEET_RETRAIN_LAG;
+    far.restart(0);
+    far.mode = MODE_RETRY_68;
+    far.requested = 1;
+    far.fresh = 0;
+    cycles(delay);
+    north.cfg(1, REG_MODE, 32'(MODE_RAW), 0, 32'(MODE_RAW), ALL);
+    wait_cfg(what);
+    gap = far.own_init_at.size() > inits_before ? north.cfg_taken - far.own_init_at[inits_before] : 1000;
+
+    // STATUS read back to back until link_up falls
+    waited = 0;
+    while (link_up && waited < 300) begin
+      north.cfg(0, REG_STATUS, 32'd0, 0, 32'd0, 32'd0);
+      wait_cfg(what);
+      read_at.push_back(north.cfg_taken);
+      read_value.push_back(north.cfg_last[63:32]);
+      waited += 8;
+    end
+    fell_at = link_down_cycle;
+    retrain_lag = 0;
+    wait_link(3000, what);
+    cfg_read(REG_MODE, 32'(MODE_RAW));
+    cfg_read(REG_STATUS, active_status(MODE_RAW));
+
+    flit_at = far.own_init_at.size() > inits_before ? far.own_init_at[inits_before] : -1;
+    next_at = far.own_init_at.size() > inits_before + 1 ? far.own_init_at[inits_before + 1] : -1;
+    adopted = 0;
+    for (int index = peer_before; index < far.peer_init_at.size(); index++) begin
+      if (far.peer_init_at[index] > flit_at && far.peer_init_at[index] < fell_at && far.peer_init_bytes[index][1:0] == 2'(MODE_RETRY_68)) begin
+        adopted = 1;
+      end
+    end
+    set_seen = 0;
+    late_reads = 0;
+    foreach (read_at[index]) begin
+      if (read_value[index][6] && read_value[index][5]) begin
+        set_seen = 1;
+      end
+      if (next_at >= 0 && read_at[index] >= next_at + MEET_INIT_TAKEN && read_value[index][6]) begin
+        late_reads++;
+        if (read_value[index][5]) begin
+          fail($sformatf("%s: mismatch bit of STATUS still set in a read taken %0d cycles after the next init flit of the far end reached the PHY pins, expected it cleared by that flit", what, read_at[index] - next_at));
+        end
+      end
+    end
+    order = adopted ? (set_seen ? -1 : 2) : (set_seen ? 1 : 0);
+    $display("%s: gap %0d cycles from the init flit at the PHY pins, %0d STATUS reads before link_up fell, mismatch %0s, adapter init flits in %s, %0d falls of link_up",
+             what, gap, read_at.size(), set_seen ? "set" : "never set", adopted ? "retry-68" : "retry-256", link_downs - downs_before);
+    if (flit_at < 0 || next_at < 0 || next_at >= fell_at) begin
+      fail($sformatf("%s: the far end's init flits did not both reach the PHY pins before link_up fell", what));
+    end
+    if (set_seen && late_reads == 0) begin
+      fail($sformatf("%s: no STATUS read after the next init flit before link_up fell, so the clearing could not be judged", what));
+    end
+    if (order < 0 || link_downs - downs_before != 1 || far.mode != MODE_RAW) begin
+      fail($sformatf("%s: mismatch %0d with the adapter's init flits in %s, %0d falls of link_up, far end in %s, an outcome of no order", what, set_seen, adopted ? "retry-68" : "retry-256", link_downs - downs_before, mode_name(far.mode)));
+    end
+    write_mode(MODE_RETRY_256, $sformatf("%s, back to retry-256", what));
+    settle(3000, $sformatf("%s, back to retry-256", what));
+  endtask
+
+  task automatic write_meets_flit_sweep();
+    longint gaps [$];
+    int orders [$];
+    int same;
+    int last;
+    string seen;
+    watchdog_cycles = cycle + MEET_CYCLES;
+    cycles(100);
+
+    for (int delay = MEET_FIRST; delay <= MEET_LAST; delay++) begin
+      longint gap;
+      meet_mode_flit(delay, gap);
+      gaps.push_back(gap);
+      cycles(100);
+    end
+    $display("write meets a mode flit: write at gaps %0d to %0d cycles from the far end's mode flit at the PHY pins, MODE and both ends in raw after one retrain at every gap", gaps[0], gaps[$]);
+
+    gaps.delete();
+    for (int delay = MEET_FIRST; delay <= MEET_LAST; delay++) begin
+      longint gap;
+      int order;
+      meet_init_flit(delay, gap, order);
+      gaps.push_back(gap);
+      orders.push_back(order);
+      cycles(100);
+    end
+
+    // write first, then exactly one gap in the same cycle, then the init flit first
+    same = 0;
+    last = 0;
+    seen = "";
+    foreach (orders[index]) begin
+      seen = {seen, $sformatf(" %0d:%0d", gaps[index], orders[index])};
+      same += int'(orders[index] == 1);
+      if (orders[index] < last || (index > 0 && gaps[index] <= gaps[index - 1])) begin
+        last = 3;
+      end
+      else begin
+        last = orders[index];
+      end
+    end
+    $display("write meets an adoptable init flit: gap:order%s (0 write first, 1 same cycle, 2 init flit first)", seen);
+    if (same != 1 || orders[0] != 0 || orders[$] != 2 || last == 3) begin
+      fail($sformatf("write meets an adoptable init flit: gap:order%s, expected the write first, the same-cycle outcome at exactly one gap, then the init flit first", seen));
+    end
   endtask
 
   // one north credit of a withheld class
