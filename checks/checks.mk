@@ -278,7 +278,7 @@ power-window-bad: checks/power_window.py checks/power_window.tcl
 	test -z "$$failed" || { echo "power_window_bad: FAIL, the check did not fail as expected on$$failed"; exit 1; }; \
 	echo "power_window_bad: PASS, the check failed on all three bad inputs for the expected reason"
 
-# Bad inputs of the checks that settle the findings F1 and F3 to F7 (design review): each an edit of
+# Bad inputs of the checks that settle the findings F1 to F7 (design review): each an edit of
 # checks/mutant.py in a copy of rtl/, with the run that must catch it and a text of the failure it
 # must print. The copies compile without optimization, which takes under a minute a build instead of
 # a quarter of an hour and changes nothing that the runs see
@@ -286,7 +286,8 @@ FINDINGS_WORK := build/findings/bad
 FINDINGS_WALL ?= 300
 FINDINGS_OPT ?= -O0
 FINDINGS_BAD_CASES := retry_timer_nak retry_nak_range checker_nak_restart north_credit_wrap north_credit_early \
-                      link_received_early link_mismatch_hold link_write_in_effect packer_drained_retry
+                      link_received_early link_mismatch_hold link_write_in_effect packer_drained_retry \
+                      link_write_under_mode_flit link_adopt_with_write link_mismatch_unset link_mismatch_pending
 findings_run_retry_timer_nak := errors
 findings_text_retry_timer_nak := read of 00000005: value 00000002, expected 00000001
 findings_run_retry_nak_range := errors
@@ -305,6 +306,14 @@ findings_run_link_write_in_effect := modes
 findings_text_link_write_in_effect := expected a retrain into retry-256
 findings_run_packer_drained_retry := modes
 findings_text_packer_drained_retry := read of 00000007: value 00000000, expected 00000001
+findings_run_link_write_under_mode_flit := modes
+findings_text_link_write_under_mode_flit := write of 00000001: value 00000002, expected 00000000
+findings_run_link_adopt_with_write := modes
+findings_text_link_adopt_with_write := the same-cycle outcome at exactly one gap
+findings_run_link_mismatch_unset := modes
+findings_text_link_mismatch_unset := the same-cycle outcome at exactly one gap
+findings_run_link_mismatch_pending := modes
+findings_text_link_mismatch_pending := mismatch bit of STATUS still set in a read taken
 
 .PHONY: findings-bad
 

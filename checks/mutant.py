@@ -106,6 +106,26 @@ EDITS = {
         'tx_packer.sv',
         '&& framer_idle && retry_empty;',
         '&& framer_idle;'),
+    # a mode flit taken in the cycle of a MODE write sets the pending mode in place of the write
+    'link_write_under_mode_flit': (
+        'link_ctrl.sv',
+        '    if (mode_write) begin\n      target_next = request_mode;',
+        '    if (mode_write) begin\n      target_next = (mode_flit && !change_pending && received_mode != mode) ? received_mode : request_mode;'),
+    # an init flit is adopted even in the cycle of a MODE write
+    'link_adopt_with_write': (
+        'link_ctrl.sv',
+        '&& far_legal && far_wins && !mode_write;',
+        '&& far_legal && far_wins;'),
+    # a MODE write that suppresses an adoption leaves the mismatch bit clear
+    'link_mismatch_unset': (
+        'link_ctrl.sv',
+        'assign mismatch_now = !class_match || (!mode_match && !adopt && !far_will_adopt);',
+        'assign mismatch_now = !class_match || (!mode_match && !adopt && !far_will_adopt && !mode_write);'),
+    # the mismatch bit holds while a change is pending, past the next init flit
+    'link_mismatch_pending': (
+        'link_ctrl.sv',
+        '    else if (init_flit_in_init) begin\n      mismatch <= mismatch_now;',
+        '    else if (init_flit_in_init) begin\n      mismatch <= mismatch_now || (mismatch && change_pending);'),
 }
 
 # numbers of the sign-off mutation draw at its current seed on the current RTL
