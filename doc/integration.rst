@@ -3,12 +3,12 @@ Possumhaw-D2D integration
 
 ``d2d_adapter`` is a hard block of the chiplet I/O die. The die carries four instances, one for each compute-die link. Each instance connects the protocol layer, which abuts its north edge, to the link PHY (``d2d_phy``), which is placed inside the block against its south edge. The link leaves the die through the PHY, so every instance stands with its south edge on a die edge. All four instances are the same layout, and each has its own clock, reset, test and supply pins. The block is offered at two speed grades, 1.0 GHz and 1.2 GHz, from one layout (see Speed grades).
 
-This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 021, the sign-off of release 3.1 (``make signoff`` on a clean clone of commit 6a7e200), which rebuilt release 3.0's layout at the 1.2 GHz grade, made the idle-flit ECO on it and signed the result off at both grades. They describe that final layout, the database of the idle-flit ECO (``c4_idle``), unless another run is named. The tables of the clock tree, the port registers, the timing, the PHY pins, the power and the testbench figures are generated from the sign-off runs of both grades on one layout, its hand-off views, the logs of the own clock-tree check and the report of the own power check (see Hand-off views), and each states the run, the layout database and the commit that it comes from. All coordinates are in um from the lower-left corner of the block in orientation N.
+This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 023b, the sign-off of release 4.0 (``make signoff`` on a clean clone of commit f373858), which built the layout at the 1.2 GHz grade from the RTL to the GDS with its ECO round and signed it off at both grades. They describe that final layout, the database of the ECO round (``c4_eco``), unless another run is named. The tables of the clock tree, the port registers, the timing, the PHY pins, the power, the testbench figures and the spare cells are generated from the sign-off runs of both grades on one layout, its hand-off views, the logs of the own clock-tree and spare cell checks and the report of the own power check (see Hand-off views), and each states the run, the layout database and the commit that it comes from. All coordinates are in um from the lower-left corner of the block in orientation N.
 
-Release 3.1
+Release 4.0
 -----------
 
-Release 3.1 changes only when the transmitter sends idle flits (Possumhaw-D2D specification, Retry, Idle flits). Release 3.0 could start a second idle flit 8 cycles after one whose ``H1`` had already carried every waiting change, and sent no idle flit while 32 flits were outstanding and a data flit waited, so a waiting NAK or acknowledgement and the 64-cycle idle flit then waited for an acknowledgement or the replay timer. Release 3.1 starts an idle flit only on a cause of the Idle flits rules, and sends idle flits while the window is full. The link format, the retry, credit and init rules, every latency, the registers and the pins are unchanged, so a far end of either release works with the other. Over the ten testbench runs at seed 1 release 3.1 sends 1,521 idle flits where release 3.0 sent 1,837 (run 021, ``make idle-rtl-compare``), and in an idle link it sends the same keep-alive idle flits, one every 64 cycles. The layout is release 3.0's with 58 gates added, so the abstract, pins, outline, clock tree and supply mesh are release 3.0's, and the netlist, Liberty models and parasitics of the hand-off change with the added gates.
+Release 4.0 is a respin of release 3.1 with the same behaviour at the ports. Its RTL is release 3.1's with the idle-flit fix rolled in, and it behaves at the pins exactly as release 3.1's in every run of the testbench (run 023), so a far end of either release works with the other. The link format, the registers, the pins, the outline, the keep-outs, the supply grid and bump map and every latency are unchanged. The layout was built anew, so the netlist, the abstract's obstructions, the Liberty models and the parasitics of the hand-off differ from release 3.1's, and the block now carries spare cells for a later fix in the metal layers alone (see Spare cells). The forwarded clock is tapped later from the tree than in release 3.1, which gives the ``fwd_clk`` output 15.6 ps of hold in shift at FF.
 
 Speed grades
 ------------
@@ -79,7 +79,7 @@ The testbench runs at the period of each grade in that grade's sign-off run. It 
 .. begin bench table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the testbench runs of the sign-off runs in ``build/signoff/d2d_adapter_idle`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_idle_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200. The testbench passed 10 of 10 runs at 1.0 GHz and 10 of 10 runs at 1.2 GHz.
+The figures below are those of run 023b, read from the testbench runs of the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858. The testbench passed 10 of 10 runs at 1.0 GHz and 10 of 10 runs at 1.2 GHz.
 
 .. list-table:: Testbench figures at each grade
    :header-rows: 1
@@ -189,7 +189,7 @@ Every signal pin is on M5 and reaches the block's edge. The north edge carries t
 The tables below are generated by ``doc/pin_map.py`` from the final DEF and the PHY's LEF, and are refreshed with ``python3 doc/pin_map.py --def DEF --phy-lef views/d2d_phy.lef --run RUN --update doc/integration.rst``.
 
 .. begin pin tables
-.. generated by doc/pin_map.py from the final DEF of run 021; edit the script, not the tables
+.. generated by doc/pin_map.py from the final DEF of run 023b; edit the script, not the tables
 
 The north edge holds 532 pins on M5, each 0.024 um wide and 0.084 um deep from the edge, with centres at y = 212.988 um and from x = 6.492 to 137.052 um. Neighbouring pins are 0.240 um or 0.288 um apart (466 steps of 0.240 um, 65 steps of 0.288 um).
 
@@ -586,7 +586,7 @@ The north ports are registered at the block's edge (Possumhaw-D2D specification,
 .. begin port register table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the sign-off runs in ``build/signoff/d2d_adapter_idle`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_idle_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200.
+The figures below are those of run 023b, read from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -602,86 +602,86 @@ The figures below are those of run 021, read from the sign-off runs in ``build/s
      - func
      - SS
      - ``lclk``
-     - 592
-     - 311.0 ps
-     - 17.8 ps
+     - 594
+     - 294.9 ps
+     - 16.8 ps
    * - 1.0 GHz
      - func
      - TT
      - ``lclk``
-     - 592
-     - 235.5 ps
-     - 13.2 ps
+     - 594
+     - 224.0 ps
+     - 13.5 ps
    * - 1.0 GHz
      - func
      - FF
      - ``lclk``
-     - 592
-     - 194.2 ps
-     - 10.5 ps
+     - 594
+     - 185.1 ps
+     - 11.3 ps
    * - 1.0 GHz
      - shift
      - SS
      - ``scan_clk``
-     - 608
-     - 311.0 ps
-     - 18.0 ps
+     - 610
+     - 294.9 ps
+     - 16.6 ps
    * - 1.0 GHz
      - shift
      - TT
      - ``scan_clk``
-     - 608
-     - 235.4 ps
-     - 13.2 ps
+     - 610
+     - 223.8 ps
+     - 13.5 ps
    * - 1.0 GHz
      - shift
      - FF
      - ``scan_clk``
-     - 608
-     - 193.6 ps
-     - 10.6 ps
+     - 610
+     - 184.4 ps
+     - 11.3 ps
    * - 1.2 GHz
      - func
      - SS
      - ``lclk``
-     - 592
-     - 311.0 ps
-     - 17.8 ps
+     - 594
+     - 294.9 ps
+     - 16.8 ps
    * - 1.2 GHz
      - func
      - TT
      - ``lclk``
-     - 592
-     - 235.5 ps
-     - 13.2 ps
+     - 594
+     - 224.0 ps
+     - 13.5 ps
    * - 1.2 GHz
      - func
      - FF
      - ``lclk``
-     - 592
-     - 194.2 ps
-     - 10.5 ps
+     - 594
+     - 185.1 ps
+     - 11.3 ps
    * - 1.2 GHz
      - shift
      - SS
      - ``scan_clk``
-     - 608
-     - 311.0 ps
-     - 18.0 ps
+     - 610
+     - 294.9 ps
+     - 16.6 ps
    * - 1.2 GHz
      - shift
      - TT
      - ``scan_clk``
-     - 608
-     - 235.4 ps
-     - 13.2 ps
+     - 610
+     - 223.8 ps
+     - 13.5 ps
    * - 1.2 GHz
      - shift
      - FF
      - ``scan_clk``
-     - 608
-     - 193.6 ps
-     - 10.6 ps
+     - 610
+     - 184.4 ps
+     - 11.3 ps
 
 .. end port register table
 
@@ -695,7 +695,7 @@ The tree is rooted at the clock multiplexer beside the PHY and is built from sup
 .. begin clock tree table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the logs of the own clock-tree check in ``build/eco/checks/clock``, and the clock slew from the sign-off runs in ``build/signoff/d2d_adapter_idle`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_idle_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200. The own clock-tree check passed in each mode and corner.
+The figures below are those of run 023b, read from the logs of the own clock-tree check in ``build/checks/clock``, and the clock slew from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858. The own clock-tree check passed in each mode and corner.
 
 .. list-table:: Insertion and skew, own clock-tree check on the extracted layout
    :header-rows: 1
@@ -709,29 +709,29 @@ The figures below are those of run 021, read from the logs of the own clock-tree
    * - func
      - SS
      - ``u_phy/lclk``
-     - 9,514
-     - 279.0 to 324.9 ps
-     - 45.9 ps
+     - 9,556
+     - 272.8 to 316.4 ps
+     - 43.6 ps
    * - func
      - FF
      - ``u_phy/lclk``
-     - 9,514
-     - 172.8 to 203.9 ps
-     - 31.1 ps
+     - 9,556
+     - 172.0 to 200.2 ps
+     - 28.2 ps
    * - shift
      - SS
      - ``scan_clk``
-     - 9,514
-     - 297.3 to 346.5 ps
-     - 49.2 ps
+     - 9,556
+     - 290.8 to 334.3 ps
+     - 43.6 ps
    * - shift
      - FF
      - ``scan_clk``
-     - 9,514
-     - 181.7 to 214.9 ps
-     - 33.2 ps
+     - 9,556
+     - 180.6 to 210.3 ps
+     - 29.6 ps
 
-The worst slew that sign-off measured at a clock pin is 37.3 ps in func at TT and 37.3 ps in shift at TT at every grade, against its limit of 60 ps.
+The worst slew that sign-off measured at a clock pin is 31.5 ps in func at TT and 31.5 ps in shift at TT at every grade, against its limit of 60 ps.
 
 .. end clock tree table
 
@@ -743,7 +743,7 @@ Each grade is signed off in a run of its own, on the same layout and in both mod
 .. begin timing table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the sign-off runs in ``build/signoff/d2d_adapter_idle`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_idle_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200.
+The figures below are those of run 023b, read from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
 
 .. list-table:: Worst slack
    :header-rows: 1
@@ -758,87 +758,87 @@ The figures below are those of run 021, read from the sign-off runs in ``build/s
    * - 1.0 GHz
      - func
      - SS
-     - +203.9 ps
-     - +37.9 ps
-     - +279.2 ps
-     - +67.4 ps
+     - +209.4 ps
+     - +34.8 ps
+     - +323.3 ps
+     - +44.4 ps
    * - 1.0 GHz
      - func
      - TT
-     - +294.1 ps
-     - +23.5 ps
-     - +365.8 ps
-     - +38.2 ps
+     - +311.4 ps
+     - +21.8 ps
+     - +394.7 ps
+     - +24.5 ps
    * - 1.0 GHz
      - func
      - FF
-     - +297.6 ps
-     - +13.7 ps
-     - +413.6 ps
-     - +20.9 ps
+     - +289.1 ps
+     - +13.6 ps
+     - +435.9 ps
+     - +12.2 ps
    * - 1.0 GHz
      - shift
      - SS
-     - +639.0 ps
-     - +37.9 ps
-     - +922.8 ps
-     - +14.0 ps
+     - +637.0 ps
+     - +26.2 ps
+     - +900.5 ps
+     - +34.6 ps
    * - 1.0 GHz
      - shift
      - TT
-     - +647.8 ps
-     - +23.5 ps
-     - +934.1 ps
-     - +9.0 ps
+     - +644.8 ps
+     - +14.4 ps
+     - +920.8 ps
+     - +22.6 ps
    * - 1.0 GHz
      - shift
      - FF
-     - +653.1 ps
-     - +13.7 ps
-     - +941.9 ps
-     - +6.9 ps
+     - +651.6 ps
+     - +7.0 ps
+     - +933.2 ps
+     - +15.6 ps
    * - 1.2 GHz
      - func
      - SS
-     - +36.9 ps
-     - +37.9 ps
-     - +112.2 ps
-     - +67.4 ps
+     - +42.4 ps
+     - +34.8 ps
+     - +156.3 ps
+     - +44.4 ps
    * - 1.2 GHz
      - func
      - TT
-     - +146.3 ps
-     - +23.5 ps
-     - +198.8 ps
-     - +38.2 ps
+     - +144.4 ps
+     - +21.8 ps
+     - +227.7 ps
+     - +24.5 ps
    * - 1.2 GHz
      - func
      - FF
-     - +194.4 ps
-     - +13.7 ps
-     - +246.6 ps
-     - +20.9 ps
+     - +198.2 ps
+     - +13.6 ps
+     - +269.0 ps
+     - +12.2 ps
    * - 1.2 GHz
      - shift
      - SS
-     - +639.0 ps
-     - +37.9 ps
-     - +922.8 ps
-     - +14.0 ps
+     - +637.0 ps
+     - +26.2 ps
+     - +900.5 ps
+     - +34.6 ps
    * - 1.2 GHz
      - shift
      - TT
-     - +647.8 ps
-     - +23.5 ps
-     - +934.1 ps
-     - +9.0 ps
+     - +644.8 ps
+     - +14.4 ps
+     - +920.8 ps
+     - +22.6 ps
    * - 1.2 GHz
      - shift
      - FF
-     - +653.1 ps
-     - +13.7 ps
-     - +941.9 ps
-     - +6.9 ps
+     - +651.6 ps
+     - +7.0 ps
+     - +933.2 ps
+     - +15.6 ps
 
 .. list-table:: Worst path of each check
    :header-rows: 1
@@ -853,97 +853,97 @@ The figures below are those of run 021, read from the sign-off runs in ``build/s
      - Setup
      - func
      - SS
-     - +203.9 ps
-     - ``tx_valid`` to ``u_tx_ingress.input_data[247]$_DFFE_PP_/D``
+     - +209.4 ps
+     - ``tx_cfg`` to ``u_tx_ingress.input_data[230]$_DFFE_PP_/D``
    * - 1.0 GHz
      - Hold
      - func
      - FF
-     - +13.7 ps
-     - ``u_tx_packer.hold_beat[0][245]$_SDFF_PP0_/QN`` to ``u_rx_unpacker.write_data[22]$_DFF_P_/SI``
+     - +13.6 ps
+     - ``u_tx_framer.bus_data[33]$_DFF_P_/QN`` to ``u_retry_buffer.gen_sram[0].u_sram.u_macro/wd_in[33]``
    * - 1.0 GHz
      - Output setup
      - func
      - SS
-     - +279.2 ps
-     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``tx_credit[1]``
+     - +323.3 ps
+     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``tx_ready``
    * - 1.0 GHz
      - Output hold
      - func
      - FF
-     - +20.9 ps
-     - ``u_rx_north.rx_data[241]$_DFF_P_/QN`` to ``rx_data[241]``
+     - +12.2 ps
+     - ``u_rx_north.rx_data[233]$_DFF_P_/QN`` to ``rx_data[233]``
    * - 1.0 GHz
      - Setup
      - shift
      - SS
-     - +639.0 ps
-     - ``u_phy/rx_data[255]`` to ``u_rx_phy_if.capture_data[255]$_DFF_N_/D``
+     - +637.0 ps
+     - ``u_phy/rx_valid`` to ``u_rx_phy_if.capture_valid$_DFF_N_/D``
    * - 1.0 GHz
      - Hold
      - shift
      - FF
-     - +13.7 ps
-     - ``u_tx_packer.hold_beat[0][245]$_SDFF_PP0_/QN`` to ``u_rx_unpacker.write_data[22]$_DFF_P_/SI``
+     - +7.0 ps
+     - ``tx_data[253]`` to ``u_tx_ingress.input_data[253]$_DFFE_PP_/D``
    * - 1.0 GHz
      - Output setup
      - shift
      - SS
-     - +922.8 ps
+     - +900.5 ps
      - ``scan_clk`` to ``fwd_clk``
    * - 1.0 GHz
      - Output hold
      - shift
      - FF
-     - +6.9 ps
+     - +15.6 ps
      - ``scan_clk`` to ``fwd_clk``
    * - 1.2 GHz
      - Setup
      - func
      - SS
-     - +36.9 ps
-     - ``tx_valid`` to ``u_tx_ingress.input_data[247]$_DFFE_PP_/D``
+     - +42.4 ps
+     - ``tx_cfg`` to ``u_tx_ingress.input_data[230]$_DFFE_PP_/D``
    * - 1.2 GHz
      - Hold
      - func
      - FF
-     - +13.7 ps
-     - ``u_tx_packer.hold_beat[0][245]$_SDFF_PP0_/QN`` to ``u_rx_unpacker.write_data[22]$_DFF_P_/SI``
+     - +13.6 ps
+     - ``u_tx_framer.bus_data[33]$_DFF_P_/QN`` to ``u_retry_buffer.gen_sram[0].u_sram.u_macro/wd_in[33]``
    * - 1.2 GHz
      - Output setup
      - func
      - SS
-     - +112.2 ps
-     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``tx_credit[1]``
+     - +156.3 ps
+     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``tx_ready``
    * - 1.2 GHz
      - Output hold
      - func
      - FF
-     - +20.9 ps
-     - ``u_rx_north.rx_data[241]$_DFF_P_/QN`` to ``rx_data[241]``
+     - +12.2 ps
+     - ``u_rx_north.rx_data[233]$_DFF_P_/QN`` to ``rx_data[233]``
    * - 1.2 GHz
      - Setup
      - shift
      - SS
-     - +639.0 ps
-     - ``u_phy/rx_data[255]`` to ``u_rx_phy_if.capture_data[255]$_DFF_N_/D``
+     - +637.0 ps
+     - ``u_phy/rx_valid`` to ``u_rx_phy_if.capture_valid$_DFF_N_/D``
    * - 1.2 GHz
      - Hold
      - shift
      - FF
-     - +13.7 ps
-     - ``u_tx_packer.hold_beat[0][245]$_SDFF_PP0_/QN`` to ``u_rx_unpacker.write_data[22]$_DFF_P_/SI``
+     - +7.0 ps
+     - ``tx_data[253]`` to ``u_tx_ingress.input_data[253]$_DFFE_PP_/D``
    * - 1.2 GHz
      - Output setup
      - shift
      - SS
-     - +922.8 ps
+     - +900.5 ps
      - ``scan_clk`` to ``fwd_clk``
    * - 1.2 GHz
      - Output hold
      - shift
      - FF
-     - +6.9 ps
+     - +15.6 ps
      - ``scan_clk`` to ``fwd_clk``
 
 .. end timing table
@@ -953,7 +953,7 @@ The PHY's pin timing (setup 60 ps and hold 30 ps on its transmit pins, launch 18
 .. begin PHY pin table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the reports at the PHY pins in the hand-off views in ``build/flow/handoff_idle``, whose layout the sign-off runs in ``build/signoff/d2d_adapter_idle`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_idle_1200`` (1.2 GHz, SIGNOFF PASS) judged. The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200.
+The figures below are those of run 023b, read from the reports at the PHY pins in the hand-off views in ``build/flow/handoff``, whose layout the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS) judged. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
 
 .. list-table:: Worst slack at the PHY pins, func mode
    :header-rows: 1
@@ -966,40 +966,40 @@ The figures below are those of run 021, read from the reports at the PHY pins in
      - Receive pins, hold
    * - 1.0 GHz
      - SS (0.63 V, 100 C)
-     - +420.6 ps
-     - +335.3 ps
-     - +384.4 ps
-     - +311.9 ps
+     - +353.9 ps
+     - +322.1 ps
+     - +367.6 ps
+     - +327.5 ps
    * - 1.0 GHz
      - TT (0.70 V, 25 C)
-     - +556.5 ps
-     - +238.6 ps
-     - +329.3 ps
-     - +394.9 ps
+     - +499.9 ps
+     - +230.9 ps
+     - +317.3 ps
+     - +404.7 ps
    * - 1.0 GHz
      - FF (0.77 V, 0 C)
-     - +631.9 ps
-     - +184.3 ps
-     - +298.3 ps
-     - +440.7 ps
+     - +582.7 ps
+     - +179.3 ps
+     - +289.9 ps
+     - +446.4 ps
    * - 1.2 GHz
      - SS (0.63 V, 100 C)
-     - +253.6 ps
-     - +335.3 ps
-     - +300.9 ps
-     - +228.4 ps
+     - +186.9 ps
+     - +322.1 ps
+     - +284.1 ps
+     - +244.0 ps
    * - 1.2 GHz
      - TT (0.70 V, 25 C)
-     - +389.5 ps
-     - +238.6 ps
-     - +245.8 ps
-     - +311.4 ps
+     - +332.9 ps
+     - +230.9 ps
+     - +233.8 ps
+     - +321.2 ps
    * - 1.2 GHz
      - FF (0.77 V, 0 C)
-     - +464.9 ps
-     - +184.3 ps
-     - +214.8 ps
-     - +357.2 ps
+     - +415.7 ps
+     - +179.3 ps
+     - +206.4 ps
+     - +362.9 ps
 
 .. end PHY pin table
 
@@ -1103,7 +1103,7 @@ The pitch is 40 um per rail in each row and between rows. The chip's bumps must 
 Static drop
 ^^^^^^^^^^^
 
-.. list-table:: Static drop at 0.70 V at the workload power of each grade, fed at the bump map (run 021)
+.. list-table:: Static drop at 0.70 V at the workload power of each grade, fed at the bump map (run 023b)
    :header-rows: 1
 
    * - Rail
@@ -1113,26 +1113,26 @@ Static drop
      - Left for the chip's bumps and grid
    * - VDD
      - 1.0 GHz
-     - 88.4 mW
+     - 88.6 mW
      - 7.53 mV (1.08%)
      - 6.47 mV (0.92%)
    * - VDD
      - 1.2 GHz
-     - 95.6 mW
-     - 7.55 mV (1.08%)
+     - 95.9 mW
+     - 7.56 mV (1.08%)
      - 6.44 mV (0.92%)
    * - VSS
      - 1.0 GHz
-     - 88.4 mW
-     - 7.08 mV (1.01%)
-     - 6.92 mV (0.99%)
+     - 88.6 mW
+     - 7.67 mV (1.10%)
+     - 6.33 mV (0.90%)
    * - VSS
      - 1.2 GHz
-     - 95.6 mW
-     - 8.12 mV (1.16%)
-     - 5.88 mV (0.84%)
+     - 95.9 mW
+     - 8.83 mV (1.26%)
+     - 5.17 mV (0.74%)
 
-At both grades the worst point on VDD lies at the PHY (74.028, 25.224), and on VSS at a buffer in the pin channel between the east class-queue columns (128.871, 131.22). The specification's limit is 2% per rail (14 mV) from the chip's supply to every cell. The block's figures are measured from ideal supplies at its feed points, so the chip's own bumps and grid may add at most the figure in the last column, taken at the block's feed points. A chip that may run the block at either grade must keep to the 1.2 GHz figures. This share takes the block's worst point on each rail, and the two levels' worst points need not lie together.
+At both grades the worst point on VDD lies at the PHY (74.028, 25.224), and on VSS at a clock buffer of the tree at (127.278, 130.68), in the pin channel between the east class-queue columns. The specification's limit is 2% per rail (14 mV) from the chip's supply to every cell. The block's figures are measured from ideal supplies at its feed points, so the chip's own bumps and grid may add at most the figure in the last column, taken at the block's feed points. A chip that may run the block at either grade must keep to the 1.2 GHz figures. This share takes the block's worst point on each rail, and the two levels' worst points need not lie together.
 
 Power
 -----
@@ -1140,7 +1140,7 @@ Power
 .. begin power table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the sign-off runs in ``build/signoff/d2d_adapter_idle`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_idle_1200`` (1.2 GHz, SIGNOFF PASS), on the testbench run ``workload``. The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200.
+The figures below are those of run 023b, read from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS), on the testbench run ``workload``. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
 
 .. list-table:: Power of one instance at the workload, func mode, TT
    :header-rows: 1
@@ -1152,27 +1152,27 @@ The figures below are those of run 021, read from the sign-off runs in ``build/s
      - 69.7 mW
      - 73.2 mW
    * - combinational cells
-     - 10.3 mW
-     - 12.3 mW
+     - 10.5 mW
+     - 12.5 mW
    * - sequential cells
      - 8.5 mW
      - 10.1 mW
    * - total
-     - 88.4 mW
-     - 95.6 mW
+     - 88.6 mW
+     - 95.9 mW
 
-The run's 2,135.75 ns took 188.8 nJ at 1.0 GHz, and its 1,781.21 ns took 170.4 nJ at 1.2 GHz.
+The run's 2,135.75 ns took 189.3 nJ at 1.0 GHz, and its 1,781.21 ns took 170.8 nJ at 1.2 GHz.
 
 .. end power table
 
 The workload is the testbench run ``workload``, which streams 256-byte flits in each direction at the full link rate of the grade. The figure is an estimate. The memories' power is what their typical-only Liberty views and the per-macro figures give (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64``), and the PHY's power is the PHY team's figure of 15 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which runs at the 1.0 GHz grade, where its bars stand. It simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. In run 021 its workload total of 88.8 mW lay 0.4 mW above sign-off's figure at 1.0 GHz. The table gives the 1.0 GHz grade. At 1.2 GHz the same check gives 6.557 mW of controlled power in the idle window and 47.075 mW at the workload (run 021, ``make power-window-1200``), against a bar of 9.127 mW.
+The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which runs at the 1.0 GHz grade, where its bars stand. It simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. In run 023b its workload total of 89.0 mW lay 0.4 mW above sign-off's figure at 1.0 GHz. The table gives the 1.0 GHz grade. At 1.2 GHz the same check gives 6.704 mW of controlled power in the idle window and 47.322 mW at the workload (run 023b, ``make power-window-1200``), against a bar of 9.127 mW.
 
 .. begin idle power table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 021, read from the power check's report ``build/eco/checks/power/power_window.txt`` (``make power-window``) on the same layout, on the testbench run ``workload`` at 1.0 GHz and on its last 256 cycles (cycles 1880 to 2135), in which the link is idle. The layout is the database ``c4_idle/6_final.odb`` of 2026-12-25T17:20Z, whose hand-off views were built at commit 6a7e200.
+The figures below are those of run 023b, read from the power check's report ``build/power/power_window.txt`` (``make power-window``) on the same layout, on the testbench run ``workload`` at 1.0 GHz and on its last 256 cycles (cycles 1880 to 2135), in which the link is idle. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
 
 .. list-table:: Power of one instance at the workload and in an idle link, 1.0 GHz, func mode, TT
    :header-rows: 1
@@ -1187,22 +1187,22 @@ The figures below are those of run 021, read from the power check's report ``bui
      - 8.5 mW
      - 1.4 mW
    * - combinational cells
-     - 7.2 mW
-     - 0.2 mW
+     - 7.3 mW
+     - 0.1 mW
    * - clock network
-     - 3.3 mW
+     - 3.4 mW
      - 1.4 mW
    * - controlled by the block
-     - 39.8 mW
-     - 6.0 mW
+     - 40.0 mW
+     - 6.1 mW
    * - fixed per-macro figures
      - 49.0 mW
      - 49.0 mW
    * - total
-     - 88.8 mW
-     - 55.0 mW
+     - 89.0 mW
+     - 55.1 mW
 
-Leakage is 3.2 mW of the idle link's 6.0 mW and is counted in the groups above.
+Leakage is 3.2 mW of the idle link's 6.1 mW and is counted in the groups above.
 
 .. end idle power table
 
@@ -1211,26 +1211,107 @@ Test
 
 Scan is full, with 16 chains stitched by placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift needs ``test_mode`` high, which selects ``scan_clk`` for the whole tree, and ``scan_en`` high, which switches every flop to its scan input and opens every clock gate. Shift runs at 100 MHz.
 
-.. list-table:: Scan chains, own scan check on the final layout's netlist (run 021)
+.. list-table:: Scan chains, own scan check on the final layout's netlist (run 023b)
    :header-rows: 1
 
    * - Chains
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 8
-     - 591
+   * - 0, 2 to 4, 7 to 10
+     - 595
      - inverted
-   * - 1 to 7, 9 to 15
-     - 592
+   * - 1, 5, 6, 11 to 15
+     - 594
      - not inverted
 
-The chains hold all 9,470 flops of the block. Every chain begins on falling-edge receive capture flops and ends on a rising-edge flop, so no lockup latch is needed. The own scan check shifted every chain at 100 MHz on the netlist of the final layout, without cell delays.
+The chains hold all 9,470 functional flops of the block and the 42 spare flops (see Spare cells). Every chain begins on falling-edge receive capture flops and ends on a rising-edge flop, so no lockup latch is needed. The own scan check shifted every chain at 100 MHz on the netlist of the final layout, without cell delays.
 
 The shift constraints give every data port a test-pin budget of 4.0 ns of input and output delay against ``scan_clk``, because every data port toggles while the chains shift. The protocol layer must ignore the north outputs while ``test_mode`` is high.
 
 The PHY has no test pin of its own in this block. In shift it keeps running from ``refclk``, its transmit pins (``tx_data``, ``tx_valid``, ``tx_start`` and ``retrain``) follow the contents of the output registers as they shift, and the receive capture registers take their scan inputs instead of the PHY's outputs. The shift constraints bound both crossings to one ``lclk`` period without a hold check, since the PHY is taken to ignore its transmit pins while the chains shift. The chip's test setup must hold the PHY's link down, or keep the PHY from acting on these pins, through the PHY's own controls.
 
 ``test_mode`` selects the clock through a plain multiplexer, since it is static in each mode. A change of ``test_mode`` can therefore shorten a clock pulse on the tree, and the chains leave every register with shifted data, so the block must be reset with ``rst_n`` after ``test_mode`` falls and before any functional traffic.
+
+Spare cells
+-----------
+
+The layout carries twelve islands of spare cells and, among the control registers of each unit, small control clusters, so that a later fix can be made in the metal layers alone (Possumhaw-D2D specification, Floorplan, Spare cells). Each island stands beside the control registers of one unit and holds a tie-high cell (``spare_ISLAND_high``) as a source of a logic 1. Every spare is a regular-threshold cell of the kit named ``spare_ISLAND_N`` in an island or ``spare_ISLAND_cK_N`` in a cluster, with its inputs held low by a tie cell of its own (the same name with ``_tie``) and its output open. The gates and tie cells are dont_touch in the layout database, which then refuses to disconnect them, so a fix clears dont_touch on the spares and tie nets that it takes before it connects them. The spare flops are clocked by the tree and stitched into the scan chains with only D tied, so a fix that puts one to use connects its D alone. The spare gates add no port and no timing arc, and the spares' leakage is 170.7 nW at TT by the specification's budget.
+
+.. begin spare cell table
+.. generated by doc/integration_tables.py; edit the script, not the table
+
+The figures below are those of run 023b, read from the spare cell check's log ``build/checks/spare_cells/check.log`` (``make spare-cells``) on the same layout. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+
+.. list-table:: Spare cell islands, regular-threshold cells of the kit
+   :header-rows: 1
+
+   * - Island
+     - Centre (um)
+     - Spares
+     - Mix
+     - Farthest control register
+   * - ``tx_ingress``
+     - (74.7, 161.3)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 31.4 um (``u_tx_ingress.beat_valid``)
+   * - ``tx_packer``
+     - (64.0, 125.4)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 48.1 um (``u_tx_packer.link_replay``)
+   * - ``tx_framer``
+     - (64.0, 80.7)
+     - 68
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 4 OR5x2, 8 SDFHx1, 28 XOR2x2
+     - 45.3 um (``u_tx_framer.mode_info_q[3]``)
+   * - ``retry_buffer``
+     - (53.2, 73.9)
+     - 44
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 8 SDFHx1, 8 XOR2x2
+     - 10.0 um (``u_retry_buffer.frame_seq[3]``)
+   * - ``rx_checker``
+     - (58.5, 71.6)
+     - 44
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 8 SDFHx1, 8 XOR2x2
+     - 20.9 um (``u_rx_checker.half_bad_2``)
+   * - ``rx_unpacker``
+     - (69.2, 117.9)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 45.4 um (``u_rx_unpacker.flit_bytes[2]``)
+   * - ``rx_north``
+     - (58.6, 159.8)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 45.8 um (``u_rx_north.rx_last``)
+   * - ``link_ctrl``
+     - (53.4, 109.5)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 48.2 um (``u_link_ctrl.cfg_response_valid``)
+   * - ``class_0``
+     - (58.5, 138.1)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 33.8 um (``gen_class[0].gen_queue.u_rx_class_queue.c_start[1]``)
+   * - ``class_1``
+     - (58.5, 152.0)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 27.0 um (``gen_class[1].gen_queue.u_rx_class_queue.c_write_slot[2]``)
+   * - ``class_2``
+     - (58.5, 147.2)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 23.9 um (``gen_class[2].gen_queue.u_rx_class_queue.c_start[0]``)
+   * - ``class_3``
+     - (53.3, 156.6)
+     - 38
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
+     - 25.4 um (``gen_class[3].gen_queue.u_rx_class_queue.saved_write_pointer[6]``)
+
+.. end spare cell table
 
 Hand-off views
 --------------
@@ -1290,13 +1371,13 @@ Known limits and estimates
 
 The memories' Liberty views are typical only, so the timing through the memories at SS and FF, the power and the static drop are estimates. The PHY's views are the block's own model of the PHY team's figures. They give the same pin timing at every corner, model the PLL as an arc of zero delay, and leave the PHY's 15 mW to the sign-off configuration.
 
-Several margins are thin (run 021):
+Several margins are thin (run 023b):
 
-- setup of the north inputs at 1.2 GHz is +36.9 ps at SS, on ``tx_valid`` into ``u_tx_ingress.input_data[247]``, against +203.9 ps on the same path at 1.0 GHz. The 400 ps of input delay does not shrink with the period (Possumhaw-D2D specification, Clocking), and ``tx_valid`` drives the load enables of the 256-bit ingress input register. The path also carries three hold buffers that the north inputs' shift budget needs, so setup and hold repair meet on it. A ``tx_valid`` that arrives more than 36.9 ps later than its budget therefore fails the 1.2 GHz grade first
-- hold of the ``fwd_clk`` output against ``scan_clk`` in shift is +6.9 ps at FF and +14.0 ps at SS at both grades, the thinnest margin of the block. In shift the port is data against the mean register arrival, so its hold is about the tap's offset less the 8 ps hold uncertainty. The tap aims 30 ps after the mean register arrival and is chosen after the clock tree, and on the extracted layout the ``fwd_clk`` driver lies 15.0 ps after the mean at FF. The path is a clock path, which hold repair cannot pad, and a later tap would take the same amount from the north input setup at 1.2 GHz
-- hold of the north data inputs in shift at FF is at least +13.7 ps, sign-off's worst shift hold at that corner. The layout's timer, reading the hand-off's resolved shift constraints, puts it at +9.5 ps on ``tx_data[244]``. The flow repairs the inputs' hold in func only, against a budget tightened by the 30 ps offset of the ``fwd_clk`` tap, and that tightening is what covers shift. Of the layout's 1,372 hold buffers, 606 sit on north inputs, 362 of them for the shift budget alone
-- hold between registers is +13.7 ps at FF in func and in shift, on a scan hop from ``u_tx_packer.hold_beat[0][245]`` into ``u_rx_unpacker.write_data[22]``
-- output hold of ``rx_data`` is +20.9 ps in func at FF (``rx_data[241]``), since the north output registers take their clock through the ``rx_data`` gate's branch
+- hold of the north data inputs in shift at FF is +7.0 ps in sign-off, on ``tx_data[253]`` into ``u_tx_ingress.input_data[253]``, the thinnest margin of the block. The layout's timer, reading the hand-off's resolved shift constraints, puts it at +2.7 ps on ``tx_data[255]``. The three registers of the ``input_data`` bits 215, 253 and 255 hang on the tree leaf from which ``fwd_clk`` is tapped, and the port buffer's load clocks them about 5 ps later at FF. The flow repairs the inputs' hold in func only, against a budget tightened by the 30 ps offset of the ``fwd_clk`` tap, and that tightening is what covers shift. Of the layout's 1,581 hold buffers, 437 sit on north inputs for the shift budget
+- output hold of ``rx_data`` is +12.2 ps in func at FF (``rx_data[233]``), because the north outputs are timed against ``fwd_clk`` and the forwarded clock is tapped later than in release 3.1 to give its own port hold in shift
+- hold between registers is +13.6 ps at FF in func, from ``u_tx_framer.bus_data[33]`` into the write data of a retry SRAM
+- setup of the north inputs at 1.2 GHz is +42.4 ps at SS, on ``tx_cfg`` into ``u_tx_ingress.input_data[230]``, against +209.4 ps on the same path at 1.0 GHz. The 400 ps of input delay does not shrink with the period (Possumhaw-D2D specification, Clocking), and ``tx_cfg`` and ``tx_valid`` drive the load enables of the 256-bit ingress input register, so a ``tx_cfg`` that arrives more than 42.4 ps later than its budget fails the 1.2 GHz grade first. The register of ``tx_ready`` is clocked through a buffer 17 ps after the mean register arrival, inside the port-register window, because its path from ``tx_cfg`` through the occupancy adder could not be shortened
+- hold of the ``fwd_clk`` output against ``scan_clk`` in shift is +15.6 ps at FF and +34.6 ps at SS at both grades. In shift the port is data against the mean register arrival, so its hold is the tap's offset less the 8 ps hold uncertainty, and the ECO round chooses the tap on the routed wires
 - the latencies are 9 cycles from the north pins to the PHY pins and 10 cycles back at both grades, exactly at their limits (testbench run ``latency``)
 
 The 24 memories carry no built-in self-test and no test bypass in this block. The mutants that survive sign-off's mutation test are listed in the testbench description.
@@ -1313,11 +1394,11 @@ Not checked
    * - antennas
      - the kit has no antenna rules
    * - DRC over the whole outline
-     - the deck ran on 66 of the die's 330 windows, and the 99,480 markers of 14 rules that stock blocks also break were not judged (run 021)
+     - the deck ran on 66 of the die's 330 windows, and the 101,844 markers of 15 rules that stock blocks also break were not judged (run 023b)
    * - LVS devices
      - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The memories and the PHY are taken as their LEF pins
    * - equivalence in test mode
-     - the proofs cover func only (``scan_en`` and ``test_mode`` low), and the ``scan_out`` ports are not compared. The netlist of the final layout is proved equal to the synthesized netlist at every other compare point. Against the RTL, 32 of 32,155 compare points are not proved and rest on 64 random runs of 20,000 cycles, which showed no difference (run 021). They are the 16 bits of the receive CRC register ``u_rx_checker.crc_2`` and the 16 bits of the framer's partial CRC ``u_tx_framer.partial_crc``
+     - the proofs cover func only (``scan_en`` and ``test_mode`` low), and the ``scan_out`` ports are not compared. The netlist of the final layout is proved equal to the synthesized netlist at every other compare point. Against the RTL, 32 of 32,186 compare points are not proved and rest on 64 random runs of 20,000 cycles, which showed no difference (run 023b). They are the 16 bits of the receive CRC register ``u_rx_checker.crc_2`` and the 16 bits of the framer's partial CRC ``u_tx_framer.partial_crc``
    * - capture cycle
      - ``test_mode`` high with ``scan_en`` low is not a timed mode, and no test patterns or fault coverage were produced
    * - clock-domain crossings in shift
