@@ -260,6 +260,28 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,594 synthesized standard cells; 38,807 at global route with 942 spare and tie cells, 39,978 with 2,064 after the review
      - 139.21 x 208.71
+   * - 023a
+     - 07f7a44
+     - 4
+     - make signoff on a clean clone beside the locked limits' and testbench's source: the respin with the idle-flit fix in the RTL, the spare cell islands and the forwarded clock's tap chosen again on the routed wires (SIGNOFF PASS at both grades, ``fwd_clk`` hold in shift +11.6 ps at FF)
+     - 0 (sign-off +39.5 at 1.2 GHz, +206.5 at 1.0 GHz)
+     - 0
+     - sign-off +11.4
+     - 0
+     - 0
+     - 31,594 synthesized; 40,119 placed with 2,064 spare and tie cells
+     - 139.21 x 208.71
+   * - 023b
+     - f373858
+     - 4
+     - make signoff on a clean clone beside the locked limits' and testbench's source: release 4.0, with the tap step last in the ECO round (SIGNOFF PASS at both grades, and SIGNOFF PASS with --release at each)
+     - 0 (sign-off +42.4 at 1.2 GHz, +209.4 at 1.0 GHz)
+     - 0
+     - sign-off +7.0
+     - 0
+     - 0
+     - 31,594 synthesized; 40,109 placed with 2,064 spare and tie cells
+     - 139.21 x 208.71
 
 Records
 -------
@@ -285,9 +307,12 @@ Records
 - `020: release 3.0, one layout at 1.0 and 1.2 GHz <020-release-3.0.rst>`_
 - `021: release 3.1, the idle-flit ECO <021-release-3.1.rst>`_
 - `022: spare cell islands <022-spare-cells.rst>`_
+- `023: release 4.0, the respin <023-release-4.0.rst>`_
 
 RTL freeze
 ----------
+
+Release 4.0's RTL is frozen at commit 07f7a44, which completes the roll-in of release 3.1's idle-flit fix and settles the findings F1 to F7 (design review), each in the documents as the RTL behaves and with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL. Release 2.1's freeze at commit 04c1849 ended with the roll-in, because release 3.1's fix had to enter the RTL and the testbench for the block to be implemented again. No file of ``rtl/`` changed after the roll-in (574468a), and ``make rtl-compare`` against release 3.1's RTL, commit 6a7e200 with its ECO patch applied, found no differing output in any run (run 023). A later change of the RTL needs a reason from a report, a review or a failing test, and is judged by the same comparison, with its differences classed.
 
 Release 3.1 keeps release 2.1's RTL in ``rtl/`` and carries its change as a patch (``eco/rtl.patch``), applied in a copy, because it is an ECO on release 3.0's routed layout and release 3.0 must rebuild from the same checkout. The patch was made for the two idle-flit defects that a testbench check showed on the frozen RTL (run 021).
 
