@@ -206,7 +206,7 @@ Every own check passed at both grades in run 023b: the scan shift of 16 chains o
      - 99.6% and 98.1%
      - 99.6% and 98.6%
 
-The worst setup ends at 1.2 GHz are the north inputs from ``tx_cfg`` into the ingress input register (+42.4 ps in sign-off). The layout's own timer, with the hand-off's SS parasitics, reads the 1.2 GHz grade's worst end at +39.5 ps (``make worst-paths``), and at 1.0 GHz ``u_retry_buffer.replay_pointer[0]`` at +206.5 ps, ahead of the north inputs at +207.4 ps. In shift at FF the same timer reads the north inputs' hold at +2.7 ps on ``tx_data[255]``, against sign-off's +7.0 ps on ``tx_data[253]``. The registers of ``input_data`` bits 215, 253 and 255 hang on ``clknet_leaf_97``, the leaf from which the ECO round now taps ``fwd_clk``. The throughput, retry-68 throughput and both latencies are release 3.1's (32.0 and 38.415 GB/s, 22.667 and 27.211 GB/s, 9 and 10 cycles).
+The worst setup ends at 1.2 GHz are the north inputs from ``tx_cfg`` into the ingress input register (+42.4 ps in sign-off). In release 3.1 the worst end was ``tx_valid`` into ``input_data[247]``. It moved because the ECO round's setup repair now works on the cones from both ports with the raised budget, and the later tap takes most from the registers of bits 218 to 232, whose clock path shares less with the tap's branch than that of the other input registers. The layout's own timer, with the hand-off's SS parasitics, reads the 1.2 GHz grade's worst end at +39.5 ps (``make worst-paths``), and at 1.0 GHz ``u_retry_buffer.replay_pointer[0]`` at +206.5 ps, ahead of the north inputs at +207.4 ps. In shift at FF the same timer reads the north inputs' hold at +2.7 ps on ``tx_data[255]``, against sign-off's +7.0 ps on ``tx_data[253]``. The registers of ``input_data`` bits 215, 253 and 255 hang on ``clknet_leaf_97``, the leaf from which the ECO round now taps ``fwd_clk``. The throughput, retry-68 throughput and both latencies are release 3.1's (32.0 and 38.415 GB/s, 22.667 and 27.211 GB/s, 9 and 10 cycles).
 
 
 Not met, and not checked
