@@ -92,7 +92,7 @@ Sign-off's mutation check draws its mutants on the RTL, so its draw on release 4
    proof-mutant90: FAIL, exit 2 after 878.6 s
    proof-wait-off: exit 2 after 868.2 s, where a counterexample is required
 
-So the whole-block proof has not been seen to fail on its bad input either. The testbench description argues each of the four, and no new test was written, because by that argument only inputs that the specification forbids could reach 25 (bytes past byte 3 of a third beat that are not 0) and none reaches 24, 28 or 90. ``make mutant-compare`` was not run on this draw.
+So the whole-block proof has not been seen to fail on its bad input either. After run 023b the four proofs ran again with a wall of 3,000 s at three threads. Those of 24, 25 and 28 ended without an answer after 1,269 s, 1,285 s and 1,044 s, when the checker found no relation between the registers, and that of 90 after 1,963 s, when its search for a relation used up its share of the budget, so a longer wall does not decide them. The testbench description argues each of the four, and no new test was written, because by that argument only inputs that the specification forbids could reach 25 (bytes past byte 3 of a third beat that are not 0) and none reaches 24, 28 or 90. ``make mutant-compare`` was not run on this draw.
 
 
 Spare cells
