@@ -1016,7 +1016,7 @@ Resets and bring-up
      - Block
      - Protocol layer and chip
    * - ``rst_n`` falls
-     - the ports close on the third ``lclk`` edge and the logic enters reset on the fourth. A flit cut by the reset is lost in both directions
+     - the ports close on the third ``lclk`` edge and the logic enters reset on the fourth. A flit cut by the reset is lost, except a raw link flit cut at the PHY, which a far end of this design delivers with its missing beats as zero (Possumhaw-D2D interface, Reset at the ports)
      - treats a flit in progress as lost, and recovers it end to end
    * - ``rst_n`` held low
      - lasts at least 8 ``lclk`` cycles with ``refclk`` running

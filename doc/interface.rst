@@ -207,7 +207,7 @@ Configuration
      - error: unknown address, read-only register, or illegal mode
    * - 63:32
      - write data
-     - register value after the access
+     - register value after the access (0 for an unknown address)
    * - 255:64, and bits 7:1 and 31:17
      - reserved
      - 0
@@ -249,7 +249,7 @@ Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hF
    * - 8'h05
      - ``REPLAYS``
      - read, write clears
-     - replays started, by NAK or timer
+     - replays started, by each NAK that leaves a flit to replay, one that restarts a replay included, and by each expiry of the replay timer
    * - 8'h06
      - ``RESTARTS``
      - read, write clears
@@ -268,7 +268,7 @@ A write that clears a counter in the cycle of an event leaves the count at 1.
 Reset at the ports
 ------------------
 
-``rst_n`` is synchronized to ``lclk`` for both assertion and release. The ports close on the third ``lclk`` edge after ``rst_n`` falls, and the logic enters reset on the fourth. While the ports are closed ``tx_ready``, ``tx_cfg_ready``, ``rx_valid`` and the PHY's ``tx_valid`` are low, ``tx_credit`` and ``credit_reset`` are low, and ``rx_credit`` is ignored. A transfer is taken on an edge only if the port was open before that edge. A flit cut by reset is lost in both directions, and the PHY sees ``tx_valid`` fall inside the link flit. The minimum reset length is 8 ``lclk`` cycles with ``refclk`` running. The ports open on the fourth ``lclk`` edge after ``rst_n`` rises, and a beat can be taken on the first edge at which ``tx_ready`` or ``tx_cfg_ready`` is high.
+``rst_n`` is synchronized to ``lclk`` for both assertion and release. The ports close on the third ``lclk`` edge after ``rst_n`` falls, and the logic enters reset on the fourth. While the ports are closed ``tx_ready``, ``tx_cfg_ready``, ``rx_valid`` and the PHY's ``tx_valid`` are low, ``tx_credit`` and ``credit_reset`` are low, and ``rx_credit`` is ignored. A transfer is taken on an edge only if the port was open before that edge. A flit cut by reset at a north port is lost. The PHY sees ``tx_valid`` fall inside a link flit cut by reset. That flit is lost in the retry modes, and in raw mode a far end of this design delivers it north with its missing beats as zero. The minimum reset length is 8 ``lclk`` cycles with ``refclk`` running. The ports open on the fourth ``lclk`` edge after ``rst_n`` rises, and a beat can be taken on the first edge at which ``tx_ready`` or ``tx_cfg_ready`` is high.
 
 Requests on one resource
 ------------------------
@@ -297,4 +297,4 @@ Requests on one resource
    * - a ``MODE`` write of a new mode and an init flit whose mode this end would adopt, taken in the same cycle
      - the write wins and the adoption is suppressed, so the mode in effect stays and the mismatch bit of ``STATUS`` is set. The bit is cleared by the next init flit taken in init or by the rise of ``link_up``, and the write asserts ``retrain`` at once as any write in init does. A write taken before the init flit has set the requested bit by the time the flit is judged, and a write taken after it replaces the adopted mode, so neither order sets the mismatch bit
    * - a flit cut by reset
-     - lost, and no transfer is taken on the edge at which the port closes
+     - no transfer is taken on the edge at which the port closes, and the cut flit is lost or delivered as given under Reset at the ports

@@ -204,7 +204,7 @@ Items 1 to 8 added rules to the Possumhaw-D2D specification, in the sections nam
      - Without the drained flit, the writing end retrains while the far end still holds a data flit in its ingress queue.
    * - 15
      - Idle flits
-     - Confirmed: the keep-alive idle flit every 64 cycles.
+     - Confirmed: the keep-alive idle flit when no flit has started for 64 cycles.
      - Idle flits sent only on a change: class 0 is held back by north credits, the idle flit that carries the count of class 1 is lost, and no flit of any kind leaves again.
    * - 16
      - Init exchange
@@ -336,7 +336,7 @@ The models take the following rules where the specification was silent. The spec
    * - flits in flight when ``link_up`` falls
      - the PHY delivers none of them after the fall
    * - init and mode flits in the retry modes
-     - acted on when the first half passes its CRC, since their payload lies there; the second half is ignored
+     - acted on when the first half passes its CRC, since their payload lies there. The second half of an init flit is not read, but one that fails its CRC requests a NAK while active, like any other half
    * - an init flit that shows a far-end restart
      - taken as the first init flit of the new exchange
    * - the ingress queue in the down and init states
@@ -413,7 +413,7 @@ Each counterexample gives one directed sequence for the top-level testbench, num
    * - 15
      - Stream one class until its queue holds flits, then stop all traffic.
      - drop the idle flit that carries the last credit count
-     - Within one keep-alive interval for each class (128 cycles at two classes) a keep-alive idle flit carries the count, and ``tx_credit`` passes the missing credits.
+     - Within one keep-alive interval for each class (136 cycles at two classes) a keep-alive idle flit carries the count, and ``tx_credit`` passes the missing credits.
    * - 16
      - Let both ends complete with init flits in flight both ways.
      - none

@@ -148,7 +148,7 @@ The receiver keeps a resume point (the expected sequence number, and how many pa
 Idle flits
 ^^^^^^^^^^
 
-While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed, or a NAK is waiting, for 16 cycles without being sent, and also when no flit of any kind has left for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired.
+While the link is active and no other flit is ready to send, the transmitter sends an idle flit when the acknowledgement value or a credit count has changed, or a NAK is waiting, for 16 cycles without being sent, and also when no flit of any kind has started for 64 cycles. The second rule repeats the acknowledgement and rotates the credit counts at a low rate, so that a lost idle flit cannot leave a count unrepaired. On a quiet link its idle flit starts at the PHY pins 68 cycles after the previous flit started.
 
 A change is sent when an ``H1`` that carries it leaves. An ``H1`` carries the acknowledgement, the NAK and the count of one class, so a changed count of another class still waits after it. The 16 cycles are counted for the waiting changes together: they start when the first change begins to wait and restart only when an ``H1`` leaves nothing waiting, so a change that arrives during a wait can leave in the next idle flit. An idle flit starts only while one of these causes holds, so the ``H1`` of an idle flit ends its own cause unless a count of another class has changed too. A data flit that the window cannot admit is not ready to send. While 32 flits are outstanding, the idle rules therefore hold as if no data flit waited, and a waiting NAK or acknowledgement and the 64-cycle rule are not held back by a full window.
 
@@ -179,14 +179,14 @@ The link controller has three states.
      - nothing, after the link flit in progress, which is sent whole; ``tx_valid`` is low from the 16th cycle after ``link_up`` falls at the PHY pin
    * - init
      - when ``link_up`` rises, and on a far-end restart
-     - init flits, one every 16 cycles
+     - init flits, one requested every 16 cycles
    * - active
      - when the exchange completes
      - data, idle and mode flits, and init flits in answer
 
 After every reset of the adapter, the link controller asserts ``retrain`` until it sees ``link_up`` low, so that the far end also leaves the active state and runs the exchange. This is needed in raw mode, where the far end cannot recognise an init flit among raw flits.
 
-An init or mode flit that is still waiting for the link flit in progress when ``link_up`` falls is not sent, and neither is a mode flit waiting when the link leaves active for init. The PHY delivers no link flit after ``link_up`` falls, so flits in flight at the fall are lost. The ingress queue takes flits in every state, and ``tx_ready`` falls only for a pending mode change. An end that asserts ``retrain`` still sends init flits, and can complete its exchange, until ``link_up`` falls. Its far end can then send data flits that the retrain discards from its retry buffer. This loss at a restart is accepted, and the protocol layer recovers it end to end like any other restart.
+The 16 cycles run from one init flit request to the next, and a request waits for the link flit in progress, so at the PHY pins the first init flit after an entry into init can be followed by the next 9 to 16 cycles later. An init or mode flit that is still waiting for the link flit in progress when ``link_up`` falls is not sent, and neither is a mode flit waiting when the link leaves active for init. The PHY delivers no link flit after ``link_up`` falls, so flits in flight at the fall are lost. The ingress queue takes flits in every state, and ``tx_ready`` falls only for a pending mode change. An end that asserts ``retrain`` still sends init flits, and can complete its exchange, until ``link_up`` falls. Its far end can then send data flits that the retrain discards from its retry buffer. This loss at a restart is accepted, and the protocol layer recovers it end to end like any other restart.
 
 Init exchange
 ^^^^^^^^^^^^^
@@ -224,7 +224,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
      - 2
      - fresh: the sender has been reset since its mode was last written, taken from the far end or used in a completed exchange
 
-In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there, and its second half is ignored. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. An exchange that has not completed 4096 cycles after it started, while no mismatch is seen, asserts ``retrain``. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
+In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there. Its second half is not read, but one that fails its CRC counts in ``CRC_ERRORS`` and, while the link is active, requests a NAK like any other half. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. The exchange time-out counts 4096 cycles from the entry into init, whether or not a mismatch is seen. If the exchange has not completed by then, ``retrain`` is asserted in the first cycle after those cycles in which no mismatch is seen. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
 The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls, and the end then sends mode flits as for a change written while active, until ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active. Both bits are cleared as the exchange completes, so the final init flit already shows them clear.
 
@@ -256,11 +256,11 @@ Mode change
 
 A write of a new mode to ``MODE`` makes that mode pending. The transmitter stops taking data flits from the north (``tx_ready`` falls at the next flit boundary), and sends the flits it holds.
 
-In the retry modes the change is agreed in-band, so that neither end retrains with flits still held. The writing end sends a mode flit (kind 3) with the requested mode in byte 2 bits 1:0 and its drained bit (byte 2 bit 2) clear. An end that receives such a flit while active makes that mode pending and stops taking data flits, as if it had been written. When an end's ingress queue, packer and retry buffer are empty it sends a mode flit with the drained bit set. Both ends repeat their last mode flit every 64 cycles until the change is made. The writing end asserts ``retrain`` once it is drained and has received the far end's drained flit. In raw mode no mode flit can be recognised, so the writing end asserts ``retrain`` as soon as its own ingress queue and packer are empty, and the far end follows through the requested bit of the init exchange.
+In the retry modes the change is agreed in-band, so that neither end retrains with flits still held. The writing end sends a mode flit (kind 3) with the requested mode in byte 2 bits 1:0 and its drained bit (byte 2 bit 2) clear. An end that receives such a flit while active makes that mode pending and stops taking data flits, as if it had been written. When an end's ingress queue, packer and retry buffer are empty it sends a mode flit with the drained bit set. Both ends repeat their last mode flit until the change is made, requesting it again 64 cycles after each request. A request waits for the link flit in progress, so a mode flit that waited is repeated 57 to 64 cycles after it started, unless the repeat waits too. The writing end asserts ``retrain`` once it is drained and has received the far end's drained flit. In raw mode no mode flit can be recognised, so the writing end asserts ``retrain`` as soon as its own ingress queue and packer are empty, and the far end follows through the requested bit of the init exchange.
 
 The writing end's first mode flit waits only for the link flit in progress and goes ahead of replays, new data flits and idle flits, so a replay or a full window does not delay it. After a write of a new mode while the link is active in a retry mode with no change pending, it starts at the PHY pins at most 11 cycles after the write response is presented on the north bus, unless an init flit in answer is due, which goes first. The write takes effect one cycle after the edge that takes the request, and the packer can start the mode flit two cycles later. A link flit started one cycle before that delays it by up to 7 cycles, and the packer's output reaches the PHY pins 5 cycles later, so the mode flit starts at the pins 8 to 15 cycles after that edge. The response is presented 4 cycles after that edge at the earliest, which gives the 11 cycles.
 
-The pending mode takes effect when the link enters init after ``link_up`` rises again. A change of north flit size, at that entry into init or when an end takes the far end's mode, counts once in ``QUEUE_DROPS`` if it finds data flits anywhere in the transmit path (ingress queue, packer, framer or retry buffer). The flits of the retry buffer are counted with the others, although the entry into init alone discards them, because the count marks a size change that found the transmitter not drained. An entry into init without a change of size counts nothing. A write of the mode that ``MODE`` reads is acknowledged and changes nothing. While a change is pending, a write of the mode in effect replaces the pending mode as any other new mode does, and the change still ends in a retrain. The requested bit is set, so the exchange that follows keeps the mode in effect unless the far end has written a mode too. A pending change is not withdrawn without a retrain, because the far end may already have stopped taking data flits for it, and it resumes only after the next rise of ``link_up``. The retrain does not wait for the far end to take the replacement from a mode flit, so the far end can enter init in the mode first written and take this end's mode in the exchange. A write while the link is in init asserts ``retrain`` at once, because no mode flit can be sent there, and a write while the link is down waits for ``link_up``. A writing end in a retry mode waits for the far end's drained flit without a time-out.
+The pending mode takes effect when the link enters init after ``link_up`` rises again. A change pending when the far end restarts asserts ``retrain`` at once, as a write in init does, and takes effect at the entry into init after ``link_up`` rises again, not at the restart. A change of north flit size, at that entry into init or when an end takes the far end's mode, counts once in ``QUEUE_DROPS`` if it finds data flits anywhere in the transmit path (ingress queue, packer, framer or retry buffer). The flits of the retry buffer are counted with the others, although the entry into init alone discards them, because the count marks a size change that found the transmitter not drained. An entry into init without a change of size counts nothing. A write of the mode that ``MODE`` reads is acknowledged and changes nothing. While a change is pending, a write of the mode in effect replaces the pending mode as any other new mode does, and the change still ends in a retrain. The requested bit is set, so the exchange that follows keeps the mode in effect unless the far end has written a mode too. A pending change is not withdrawn without a retrain, because the far end may already have stopped taking data flits for it, and it resumes only after the next rise of ``link_up``. The retrain does not wait for the far end to take the replacement from a mode flit, so the far end can enter init in the mode first written and take this end's mode in the exchange. A write while the link is in init asserts ``retrain`` at once, because no mode flit can be sent there, and a write while the link is down waits for ``link_up``. A writing end in a retry mode waits for the far end's drained flit without a time-out.
 
 Configuration
 -------------
@@ -276,7 +276,7 @@ If a half is not accepted, every flit still missing bytes is taken with it, incl
 
 The north arbiter serves the classes in turn among those with a flit ready and a north credit. A configuration response goes first at a flit boundary.
 
-In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and is never aborted. Once ``rx_start`` opens a link flit the next seven cycles are its beats, and a beat missing among them is taken as zero data, so that its half fails the CRC.
+In raw mode every link flit is one 256-byte flit, aligned to ``rx_start``, and is never aborted. Once ``rx_start`` opens a link flit the next seven cycles are its beats. A beat missing among them is taken as zero data, and its half fails the CRC whatever its data.
 
 Each class queue holds the first two beats of a 68-byte flit in its regfiles and the third beat's 4 bytes in a register store of 21 entries, because the second and third beats of one flit can complete in the same link beat while a regfile takes one write a cycle. A flit dropped at a full queue counts in ``QUEUE_DROPS`` when the half holding its last byte is accepted.
 
