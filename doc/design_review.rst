@@ -80,7 +80,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - S1
      - Retry-256 with an idle far end. The one idle flit that reports a class's new credit count is corrupted, nothing else would carry the count, and the class stops for good.
      - serious
-     - While active, an idle flit leaves whenever no flit has left for 64 cycles, repeating the acknowledgement and rotating the counts.
+     - While active, an idle flit leaves whenever no flit has started for 64 cycles, repeating the acknowledgement and rotating the counts.
      - ``link`` (corrupted idle flit with a credit count), link message model
    * - S2
      - Credits held by the protocol layer survive a far-end restart or a mode change, so the layer holds more credits than the new pool, or loses some for good.
