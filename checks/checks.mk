@@ -346,3 +346,71 @@ findings-bad: $(foreach case,$(FINDINGS_BAD_CASES),$(FINDINGS_WORK)/$(case)/obj/
 	$(foreach case,$(FINDINGS_BAD_CASES),$(call findings_bad_case,$(case))) \
 	test -z "$$failed" || { echo "findings_bad: FAIL, no expected failure on$$failed"; exit 1; }; \
 	echo "findings_bad: PASS, each of the $(words $(FINDINGS_BAD_CASES)) edits failed its run with the expected text"
+
+# Bad input of the exchange sweeps: release 4.0's RTL, taken from its commit, on which each sweep must fail
+# The copy compiles without optimization, as for findings-bad
+EXCHANGE_BAD_WORK := build/exchange/bad
+EXCHANGE_BAD_COMMIT := 07f7a44
+EXCHANGE_BAD_WALL ?= 300
+EXCHANGE_BAD_OPT ?= -O0
+EXCHANGE_BAD_CASES := far_first_raw both_raw adapter_first_raw answer_raw far_first_retry both_retry \
+                      adapter_first_retry answer_retry nak_retry
+exchange_run_far_first_raw := exchange
+exchange_text_far_first_raw := far end completes first in raw, phase [0-9]+: [0-9]+ of 4 flits from the far end were not delivered north
+exchange_run_both_raw := exchange
+exchange_text_both_raw := both ends complete together in raw, phase [0-9]+: [0-9]+ of 4 flits from the far end were not delivered north
+exchange_run_adapter_first_raw := exchange
+exchange_text_adapter_first_raw := adapter completes first in raw, phase [0-9]+: 2 init flits with the complete bit set left the PHY transmit pins
+exchange_run_answer_raw := exchange
+exchange_text_answer_raw := answer after completion in raw, offset -[0-9]+: no init flit answered
+exchange_run_far_first_retry := exchange
+exchange_text_far_first_retry := far end completes first in retry-256, phase [0-9]+: SEQ_ERRORS reads [1-9][0-9]*, expected 0
+exchange_run_both_retry := exchange
+exchange_text_both_retry := both ends complete together in retry-256, phase [0-9]+: SEQ_ERRORS reads [1-9][0-9]*, expected 0
+exchange_run_adapter_first_retry := exchange
+exchange_text_adapter_first_retry := adapter completes first in retry-256, phase [0-9]+: 2 init flits with the complete bit set left the PHY transmit pins
+exchange_run_answer_retry := exchange
+exchange_text_answer_retry := answer after completion in retry-256, offset [1-8]: no init flit answered
+exchange_run_nak_retry := exchange
+exchange_text_nak_retry := NAK after completion in retry-256, offset [1-8]: no NAK within 43 cycles
+EXCHANGE_BAD_RUNS := $(sort $(foreach case,$(EXCHANGE_BAD_CASES),$(exchange_run_$(case))))
+
+.PHONY: exchange-bad
+
+# the file list follows the copy, packages first, whatever rtl/ holds now
+$(EXCHANGE_BAD_WORK)/obj/V$(BENCH_TOP): $(BENCH_FILES) tb/bench.mk
+	@rm -rf $(EXCHANGE_BAD_WORK)/rtl
+	@mkdir -p $(EXCHANGE_BAD_WORK)
+	@git archive $(EXCHANGE_BAD_COMMIT) rtl | tar -x -C $(EXCHANGE_BAD_WORK) && test -f $(EXCHANGE_BAD_WORK)/rtl/d2d_adapter.sv || \
+	  { echo "exchange_bad: FAIL, no RTL from commit $(EXCHANGE_BAD_COMMIT)"; exit 1; }
+	@+$(MAKE) --no-print-directory -s bench-build BENCH_DIR=$(EXCHANGE_BAD_WORK) OPT_FAST=$(EXCHANGE_BAD_OPT) \
+	  BENCH_RTL_SOURCES="$$(ls $(EXCHANGE_BAD_WORK)/rtl/*_pkg.sv) $$(ls $(EXCHANGE_BAD_WORK)/rtl/*.sv | grep -v '_pkg\.sv$$')" || \
+	  { echo "exchange_bad: FAIL, no build, see $(EXCHANGE_BAD_WORK)/build.log"; exit 1; }
+
+# A case passes when a BENCH FAIL line of its run matches its text. A run that passes, ends without
+# its closing BENCH FAIL line, meets the bench's watchdog or the wall time fails every case of it
+define exchange_bad_case
+found=$$(grep '^BENCH FAIL cycle ' $(EXCHANGE_BAD_WORK)/$(exchange_run_$(1)).log | grep -E -m 1 '$(exchange_text_$(1))'); \
+if [ -n "$$found" ] && [ "$${stopped#* $(exchange_run_$(1)) }" = "$$stopped" ]; then \
+  echo "exchange_bad: $(1): $$found"; \
+else \
+  echo "exchange_bad: $(1): no BENCH FAIL line of run $(exchange_run_$(1)) matches '$(exchange_text_$(1))'"; \
+  failed="$$failed $(1)"; \
+fi;
+endef
+
+exchange-bad: $(EXCHANGE_BAD_WORK)/obj/V$(BENCH_TOP)
+	@failed=""; stopped=" "; \
+	for run in $(EXCHANGE_BAD_RUNS); do \
+	  log=$(EXCHANGE_BAD_WORK)/$$run.log; \
+	  timeout $(EXCHANGE_BAD_WALL) $(EXCHANGE_BAD_WORK)/obj/V$(BENCH_TOP) +test=$$run +seed=$(BENCH_SEED) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
+	  closing=$$(grep '^BENCH PASS\|^BENCH FAIL: ' $$log | tail -n 1); \
+	  echo "exchange_bad: run $$run exit $$status, $${closing:-no closing line}"; \
+	  if [ $$status -eq 124 ] || [ "$${closing#BENCH FAIL: }" = "$$closing" ] || grep -q 'watchdog: run' $$log; then \
+	    stopped="$$stopped$$run "; \
+	  fi; \
+	done; \
+	$(foreach case,$(EXCHANGE_BAD_CASES),$(call exchange_bad_case,$(case))) \
+	test -z "$$failed" || { echo "exchange_bad: FAIL, no expected failure on$$failed"; exit 1; }; \
+	echo "exchange_bad: PASS, each of the $(words $(EXCHANGE_BAD_CASES)) sweeps failed on release 4.0's RTL with the expected text"

@@ -73,6 +73,9 @@ package d2d_far_end_pkg;
     bit fresh;
     bit hold_exchange;
     bit silent_init;
+    bit init_now;
+    int init_interval;
+    int init_flits_sent;
     bit no_timeout;
     bit raw_sent_active;
     int ack_cap;
@@ -111,6 +114,7 @@ package d2d_far_end_pkg;
     int replay_seq;
     int replay_timer;
     int replays;
+    longint last_replay_at;
     int keepalive_timer;
     int change_wait;
     int sent_ack;
@@ -197,6 +201,9 @@ package d2d_far_end_pkg;
     longint own_nak_at [$];
     longint own_init_at [$];
     bit own_init_complete [$];
+    logic [23:0] own_init_bytes [$];
+    bit own_init_intact [$];
+    int unsigned taken_ids [$];
     longint own_mode_at [$];
     longint drained_at;
     longint peer_first_raw_at;
@@ -274,6 +281,10 @@ package d2d_far_end_pkg;
       fresh = 1;
       hold_exchange = 0;
       silent_init = 0;
+      init_now = 0;
+      init_interval = INIT_INTERVAL;
+      init_flits_sent = 0;
+      last_replay_at = -1;
       no_timeout = 0;
       raw_sent_active = 0;
       ack_cap = -1;
@@ -1372,6 +1383,7 @@ package d2d_far_end_pkg;
         credit[cls]--;
       end
       sent_out.add(flit, mode);
+      taken_ids.push_back(flit.id);
       return flit;
     endfunction
 
@@ -1503,8 +1515,11 @@ package d2d_far_end_pkg;
 
     function link_flit build();
       if (state == STATE_INIT) begin
-        if (init_timer >= INIT_INTERVAL && !silent_init) begin
+        // an init flit that a run asks for leaves at the next free slot, whatever the interval
+        if ((init_timer >= init_interval && !silent_init) || init_now) begin
           init_timer = 0;
+          init_now = 0;
+          init_flits_sent++;
           return init_flit();
         end
         return null;
@@ -1548,6 +1563,7 @@ package d2d_far_end_pkg;
         replay_pending = 0;
         replaying = 1;
         replays++;
+        last_replay_at = cycle;
         replay_timer = 0;
       end
       if (replaying && retry_q.size() > 0) begin
@@ -1602,6 +1618,8 @@ package d2d_far_end_pkg;
         if (!flit.raw && flit.kind == KIND_INIT) begin
           own_init_at.push_back(flit.start_cycle);
           own_init_complete.push_back(flit.data[8 * 4 + 1]);
+          own_init_bytes.push_back(flit.data[8 * 2 +: 24]);
+          own_init_intact.push_back(flit.action == ACT_NONE);
         end
         if (!flit.raw && flit.kind == KIND_MODE) begin
           own_mode_at.push_back(flit.start_cycle);

@@ -23,6 +23,9 @@ module d2d_tb;
   // the transmit pipeline from the packer's choice of flit to the PHY pins, by which the adapter's timers can lead its pins
   localparam int IDLE_CAUSE_SLACK = 4;
 
+  // an acknowledgement whose flit ended this long before a replay's first flit at the pins was applied before the replay began
+  localparam int REPLAY_FREED_SLACK = 8;
+
   // fall of link_up against the first beat of the flit in progress
   localparam int QUEUED_FIRST = -3;
   localparam int QUEUED_LAST = 10;
@@ -34,6 +37,17 @@ module d2d_tb;
   localparam int MEET_RETRAIN_LAG = 48;
   localparam int MEET_INIT_TAKEN = 16;
   localparam int MEET_CYCLES = 30000;
+
+  // exchange sweeps: which end completes first, and the far end's flit against the adapter's periodic init flits
+  localparam int PLAN_FAR_FIRST = 0;
+  localparam int PLAN_ADAPTER_FIRST = 1;
+  localparam int PLAN_BOTH = 2;
+  localparam int SWEEP_QUIET = 100;
+  localparam int ANSWER_SHIFT = 8;
+  localparam int ANSWER_AFTER = 8;
+  localparam int ANSWER_TRIES = 3;
+  localparam int ANSWER_WINDOW = 150;
+  localparam int ANSWER_RAW_OFFER = 10;
 
   // one link-down of the sweeps, as the pins and the far end show it
   typedef struct {
@@ -178,8 +192,23 @@ module d2d_tb;
   int idle_for_keepalive;
   int idle_for_both;
   int idle_uncaused;
+  int idle_for_replay;
+  longint replay_slot_at;
+  int replay_slot_seq;
+  longint replay_began_at;
   longint idle_least_wait;
   longint idle_least_quiet;
+
+  // the adapter's link flits at the PHY transmit pins in a sweep step: init flits from their first beat, and whole flits
+  bit sweep_watch;
+  longint watch_init_at [$];
+  logic [23:0] watch_init_bytes [$];
+  longint sweep_flit_at [$];
+  bit sweep_flit_init [$];
+  logic [23:0] sweep_flit_bytes [$];
+  longint sweep_nak_at [$];
+  int sweep_nak_ack [$];
+  longint final_delay [3];
 
   event ticked;
 
@@ -366,6 +395,11 @@ module d2d_tb;
     end
     if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_DATA) && int'(phy_data[9:2]) != far.tx_new_seq) begin
       replay_pins_last = cycle - 1;
+      if (!(replay_slot_at == cycle - 9 && int'(phy_data[9:2]) == ((replay_slot_seq + 1) & 255))) begin
+        replay_began_at = cycle - 1;
+      end
+      replay_slot_at = cycle - 1;
+      replay_slot_seq = int'(phy_data[9:2]);
     end
     if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_DATA)) begin
       data_pins_last = cycle - 1;
@@ -378,6 +412,10 @@ module d2d_tb;
     end
     if (phy_valid && phy_start && far.mode != MODE_RAW && phy_data[1:0] == 2'(KIND_INIT)) begin
       init_pins_last = cycle - 1;
+    end
+    if (sweep_watch && phy_valid && phy_start && phy_data[15:0] == 16'(KIND_INIT)) begin
+      watch_init_at.push_back(cycle - 1);
+      watch_init_bytes.push_back(phy_data[8 * 2 +: 24]);
     end
 
     // init flits of the exchange opened by the last credit_reset, beat by beat
@@ -455,6 +493,9 @@ module d2d_tb;
     end
     flit = up.pop_arrived();
     while (flit != null) begin
+      if (sweep_watch) begin
+        sweep_note(flit);
+      end
       far.arrive(flit);
       flit = up.pop_arrived();
     end
@@ -652,10 +693,28 @@ module d2d_tb;
     end
   endfunction
 
+  // a replay slot that an acknowledgement freed after the replay began leaves as an idle flit, right behind the slot before it
+  function automatic bit freed_replay_slot(longint now);
+    int slot;
+    slot = (replay_slot_seq + 1) & 255;
+    if (replay_slot_at < 0 || now != replay_slot_at + 8) begin
+      return 0;
+    end
+    if (seq_diff(far.acked_by(now), slot) >= 128 || seq_diff(far.acked_by(replay_began_at - REPLAY_FREED_SLACK), slot) < 128) begin
+      return 0;
+    end
+    note($sformatf("idle flit at %0d for replay slot %0d, freed after the replay began at %0d", now, slot, replay_began_at));
+    replay_slot_at = now;
+    replay_slot_seq = slot;
+    return 1;
+  endfunction
+
   function automatic void judge_idle(longint now);
     longint quiet;
     longint waited;
+    bit freed;
     string fields;
+    freed = freed_replay_slot(now);
     quiet = start_pins_before < 0 ? longint'(IDLE_KEEPALIVE) : now - start_pins_before;
     waited = idle_wait_since < 0 ? -1 : now - idle_wait_since;
     fields = $sformatf("acknowledgement %0d against %0d carried, NAK %0s", idle_ack.current, idle_ack.carried, idle_nak_waiting ? "waiting" : "not waiting");
@@ -678,6 +737,9 @@ module d2d_tb;
       if (idle_least_quiet < 0 || quiet < idle_least_quiet) begin
         idle_least_quiet = quiet;
       end
+    end
+    else if (freed) begin
+      idle_for_replay++;
     end
     else begin
       idle_uncaused++;
@@ -980,8 +1042,8 @@ module d2d_tb;
     end
     $display("credits after the last init flit: exchanges judged %0d, completed by the far end in a retry mode %0d, least gap from the last beat of an init flit to the first tx_credit pulse %s",
              credit_exchanges, retry_activations, credit_gap_least < 0 ? "not measured" : $sformatf("%0d cycles", credit_gap_least));
-    $display("idle flit causes: %0d idle flits judged, %0d for changes or a NAK alone (least wait %s), %0d for the keep-alive alone (least gap %s), %0d for both, %0d without a cause",
-             idle_judged, idle_for_change, idle_least_wait < 0 ? "none" : $sformatf("%0d cycles", idle_least_wait), idle_for_keepalive, idle_least_quiet < 0 ? "none" : $sformatf("%0d cycles", idle_least_quiet), idle_for_both, idle_uncaused);
+    $display("idle flit causes: %0d idle flits judged, %0d for changes or a NAK alone (least wait %s), %0d for the keep-alive alone (least gap %s), %0d for both, %0d for a replay slot freed after the replay began, %0d without a cause",
+             idle_judged, idle_for_change, idle_least_wait < 0 ? "none" : $sformatf("%0d cycles", idle_least_wait), idle_for_keepalive, idle_least_quiet < 0 ? "none" : $sformatf("%0d cycles", idle_least_quiet), idle_for_both, idle_for_replay, idle_uncaused);
     if (credit_exchanges == 0 && retry_activations > 0) begin
       fail("credits after the last init flit: exchanges completed in a retry mode, but no tx_credit pulse followed a credit_reset");
     end
@@ -3366,11 +3428,21 @@ module d2d_tb;
     settle(3000, "after retry-256 and raw written");
 
     // raw exchange with the far end held until the adapter's final init flit, and its periodic init flits still in flight
+    // One far init flit in three gets through, as if the channel lost the others, so that the adapter's first raw flit
+    // finds a gap among the init flits that it must answer, and later ones arrive behind it. The raw flit waits in the
+    // ingress queue from the start of init.
     clear_counters();
     restarts_before = far.restarts;
     down.delay = 64;
+    far.init_interval = 3 * INIT_INTERVAL;
     far.hold_exchange = 1;
     bounce_link("raw exchange");
+    north.raw_always = 1;
+    north.to_send[0] = 1;
+    while (north.to_send[0] > 0 && cycle < link_rise_cycle + 1000) begin
+      cycles(1);
+    end
+    north.raw_always = 0;
     while (!far.peer_activated && cycle < link_rise_cycle + 1000) begin
       cycles(1);
     end
@@ -3379,7 +3451,6 @@ module d2d_tb;
     end
     far.peer_first_raw_at = -1;
     inits_before = far.inits_after_raw;
-    north.to_send[0] = 1;
     cycles(400);
     if (far.state != STATE_ACTIVE) begin
       fail("raw exchange: the far end did not complete on the adapter's final init flit");
@@ -3410,6 +3481,7 @@ module d2d_tb;
     traffic(10);
     settle(3000, "after the raw exchange");
     far.hold_exchange = 0;
+    far.init_interval = INIT_INTERVAL;
     down.delay = 0;
     bounce_link("after the raw exchange");
     wait_link(3000, "after the raw exchange");
@@ -3417,6 +3489,7 @@ module d2d_tb;
     settle(3000, "after the raw exchange");
 
     raw_flit_across_activation();
+    exchange_sweeps();
   endtask
 
   // raw data from the far end right behind its final init flit, so that a raw flit is arriving as the adapter becomes active
@@ -3460,6 +3533,500 @@ module d2d_tb;
     end
     settle(3000, "raw flit across the activation");
     cfg_read(REG_STATUS, active_status(MODE_RAW));
+  endtask
+
+  // whole link flits of the adapter as the far end's pins take them
+  function automatic void sweep_note(link_flit flit);
+    bit init;
+    init = flit.data[15:0] == 16'(KIND_INIT) && half_ok(flit.data, 0) && half_ok(flit.data, 1);
+    sweep_flit_at.push_back(flit.start_cycle);
+    sweep_flit_init.push_back(init);
+    sweep_flit_bytes.push_back(flit.data[8 * 2 +: 24]);
+    if (!init && far.mode != MODE_RAW && nak_of(flit.data)) begin
+      sweep_nak_at.push_back(flit.start_cycle);
+      sweep_nak_ack.push_back(ack_of(flit.data));
+    end
+  endfunction
+
+  // the adapter's init flits with the complete bit as given, started between two cycles
+  function automatic int adapter_inits(longint after_at, longint before_at, bit complete_bit, output longint first_at, output longint last_at);
+    int count;
+    count = 0;
+    first_at = -1;
+    last_at = -1;
+    foreach (sweep_flit_at[index]) begin
+      if (sweep_flit_init[index] && sweep_flit_bytes[index][17] == complete_bit && sweep_flit_at[index] > after_at && sweep_flit_at[index] < before_at) begin
+        if (count == 0) begin
+          first_at = sweep_flit_at[index];
+        end
+        last_at = sweep_flit_at[index];
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint adapter_init_before(longint at);
+    longint found;
+    found = -1;
+    foreach (sweep_flit_at[index]) begin
+      if (sweep_flit_init[index] && sweep_flit_at[index] <= at) begin
+        found = sweep_flit_at[index];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic longint adapter_other_after(longint from);
+    foreach (sweep_flit_at[index]) begin
+      if (!sweep_flit_init[index] && sweep_flit_at[index] > from) begin
+        return sweep_flit_at[index];
+      end
+    end
+    return -1;
+  endfunction
+
+  // the far end's init flits at the PHY receive pins from an index on, skipping as many as asked
+  function automatic int far_init_index(int from, int skip, bit received, bit complete_bit);
+    for (int index = from; index < far.own_init_at.size(); index++) begin
+      if (far.own_init_bytes[index][16] == received && far.own_init_bytes[index][17] == complete_bit) begin
+        if (skip == 0) begin
+          return index;
+        end
+        skip--;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic read_register(logic [7:0] address, output int value);
+    cfg_read(address, 32'd0, 32'd0);
+    value = int'(north.cfg_last[63:32]);
+  endtask
+
+  // link down and up with the far end silent after its first init flit, until the adapter's first init flit with the received bit
+  task automatic sweep_bring_up(int plan, int shift, string what, output longint received_at);
+    int sent;
+    far.hold_exchange = plan == PLAN_ADAPTER_FIRST;
+    far.silent_init = 0;
+    far.init_now = 0;
+    up.delay = plan == PLAN_FAR_FIRST ? shift : (plan == PLAN_BOTH ? shift + 2 : 0);
+    sweep_watch = 1;
+    bounce_link(what);
+    watch_init_at.delete();
+    watch_init_bytes.delete();
+    sweep_flit_at.delete();
+    sweep_flit_init.delete();
+    sweep_flit_bytes.delete();
+    sweep_nak_at.delete();
+    sweep_nak_ack.delete();
+    sent = far.init_flits_sent;
+    received_at = -1;
+    while (received_at < 0 && cycle < link_rise_cycle + 300) begin
+      cycles(1);
+      if (far.init_flits_sent != sent) begin
+        far.silent_init = 1;
+      end
+      for (int index = 0; index < watch_init_at.size() && received_at < 0; index++) begin
+        if (watch_init_bytes[index][16]) begin
+          received_at = watch_init_at[index];
+        end
+      end
+    end
+    if (far.init_flits_sent != sent + 1) begin
+      fail($sformatf("%s: not set up as planned, the far end sent %0d init flits before the adapter's received bit showed", what, far.init_flits_sent - sent));
+    end
+    if (received_at < 0) begin
+      fail($sformatf("%s: no init flit of the adapter showed its received bit within 300 cycles of the rise of link_up in cycle %0d", what, link_rise_cycle));
+    end
+  endtask
+
+  // one more init flit of the far end, sent shift + 2 cycles after the adapter's init flit that first showed its received bit
+  task automatic sweep_release(longint received_at, int shift, string what);
+    while (cycle < received_at + 1 + shift) begin
+      cycles(1);
+    end
+    if (far.state != STATE_INIT || !far.received_bit()) begin
+      fail($sformatf("%s: not set up as planned, the far end %0s when its init flit was due", what, far.state == STATE_INIT ? "had its received bit clear" : "had left init"));
+    end
+    far.init_now = 1;
+    cycles(1);
+  endtask
+
+  // the first wrong observation of a step
+  function automatic void first_wrong(inout string found, input bit wrong, input string message);
+    if (wrong && found == "") begin
+      found = message;
+    end
+  endfunction
+
+  // One bring-up with far data or raw flits behind the far end's flit that completes the adapter's exchange.
+  // Far end first: the far end completes on the adapter's first init flit with the received bit, which the channel
+  // delays by shift cycles, and its final init flit completes the adapter. Adapter first: one far init flit with
+  // the complete bit clear, shift + 3 cycles after that adapter flit, completes the adapter, and the far end takes
+  // only an init flit with the complete bit. Both: the same far init flit, with the far end's final right behind it.
+  task automatic completion_step(int plan, int mode, int shift, string what, output int phase, output bit failed);
+    longint received_at;
+    longint planned;
+    longint completing_at;
+    longint first_at;
+    longint last_at;
+    longint data_at;
+    int far_from;
+    int rx_from;
+    int replays_before;
+    int errors_before;
+    int index;
+    int final_index;
+    int finals;
+    int expected;
+    int seq_errors;
+    int crc_errors;
+    int replays;
+    int missing;
+    int unsigned missing_id;
+    bit planned_ok;
+    string wrong;
+
+    errors_before = error_count;
+    phase = -1;
+    far_from = far.own_init_at.size();
+    rx_from = north.rx_id_log.size();
+    replays_before = far.replays;
+    far.taken_ids.delete();
+    sweep_bring_up(plan, shift, what, received_at);
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = mode == MODE_RAW || cls >= 2 ? 1 : 2;
+    end
+    if (plan != PLAN_FAR_FIRST && received_at >= 0) begin
+      sweep_release(received_at, shift, what);
+    end
+    while (far.state != STATE_ACTIVE && cycle < link_rise_cycle + 500) begin
+      cycles(1);
+    end
+    while ((far.gen_total() > 0 || far.pk_busy) && cycle < link_rise_cycle + 800) begin
+      cycles(1);
+    end
+    cycles(SWEEP_QUIET);
+
+    // the far end's flits as planned
+    index = far_init_index(far_from, 0, 1, plan == PLAN_FAR_FIRST);
+    final_index = far_init_index(far_from, 0, 1, 1);
+    completing_at = index >= 0 ? far.own_init_at[index] : -1;
+    planned = received_at + (plan == PLAN_FAR_FIRST ? 9 : 3) + shift;
+    planned_ok = received_at >= 0 && index >= 0 && completing_at == planned && far.own_init_intact[index];
+    if (plan == PLAN_FAR_FIRST) begin
+      planned_ok &= far_init_index(far_from, 0, 1, 0) < 0 && far.active_since == received_at + 8 + shift;
+    end
+    if (plan == PLAN_ADAPTER_FIRST) begin
+      planned_ok &= final_index < 0;
+    end
+    if (plan == PLAN_BOTH) begin
+      planned_ok &= final_index >= 0 && far.own_init_at[final_index] == completing_at + 8;
+    end
+
+    // counters, also for a step not set up as planned, so that the next step starts from 0
+    seq_errors = 0;
+    crc_errors = 0;
+    replays = 0;
+    if (mode != MODE_RAW) begin
+      read_register(REG_SEQ_ERRORS, seq_errors);
+      read_register(REG_CRC_ERRORS, crc_errors);
+      read_register(REG_REPLAYS, replays);
+      clear_counters();
+    end
+    if (!planned_ok) begin
+      fail($sformatf("%s, shift %0d: not set up as planned, the far end's init flit that completes the adapter's exchange reached the PHY receive pins in cycle %0d against %0d planned", what, shift, completing_at, planned));
+    end
+    else begin
+      phase = int'(completing_at - adapter_init_before(completing_at));
+      wrong = "";
+
+      // one final init flit, and none when the far end's final completed the exchange
+      expected = plan == PLAN_FAR_FIRST ? 0 : 1;
+      finals = adapter_inits(link_rise_cycle, cycle + 1, 1, first_at, last_at);
+      first_wrong(wrong, finals != expected, $sformatf("%0d init flits with the complete bit set left the PHY transmit pins after the far end's %0s reached the receive pins in cycle %0d, expected %0d, the last in cycle %0d", finals, plan == PLAN_FAR_FIRST ? "final init flit" : "init flit with the complete bit clear", completing_at, expected, last_at));
+      if (plan == PLAN_ADAPTER_FIRST && shift == ANSWER_SHIFT && finals > 0) begin
+        final_delay[mode] = first_at - received_at;
+      end
+
+      // far data taken in order, with no sequence error, NAK or replay
+      data_at = far.taken_ids.size() > 0 && far_to_north.last_in.exists(far.taken_ids[0]) ? far_to_north.last_in[far.taken_ids[0]] - 7 : -1;
+      first_wrong(wrong, seq_errors != 0, $sformatf("SEQ_ERRORS reads %0d, expected 0, with the far end's first data flit at the PHY receive pins from cycle %0d", seq_errors, data_at));
+      first_wrong(wrong, crc_errors != 0, $sformatf("CRC_ERRORS reads %0d, expected 0", crc_errors));
+      first_wrong(wrong, replays != 0, $sformatf("REPLAYS reads %0d, expected 0", replays));
+      first_wrong(wrong, sweep_nak_at.size() > 0, $sformatf("the adapter sent a NAK with acknowledgement %0d in a flit that started at the PHY transmit pins in cycle %0d, with the far end's first data flit at the receive pins from cycle %0d", sweep_nak_ack.size() > 0 ? sweep_nak_ack[0] : -1, sweep_nak_at.size() > 0 ? sweep_nak_at[0] : -1, data_at));
+      first_wrong(wrong, far.replays != replays_before, $sformatf("the far end started a replay in cycle %0d, with its first data flit at the PHY receive pins from cycle %0d", far.last_replay_at, data_at));
+      missing = 0;
+      missing_id = 0;
+      foreach (far.taken_ids[flit_index]) begin
+        bit found;
+        found = 0;
+        for (int entry = rx_from; entry < north.rx_id_log.size(); entry++) begin
+          found |= north.rx_id_log[entry] == far.taken_ids[flit_index] && !north.rx_abort_log[entry];
+        end
+        if (!found && missing == 0) begin
+          missing_id = far.taken_ids[flit_index];
+        end
+        missing += int'(!found);
+      end
+      first_wrong(wrong, missing > 0, $sformatf("%0d of %0d flits from the far end were not delivered north, the first of them (id %0d) at the PHY receive pins from cycle %0d", missing, far.taken_ids.size(), missing_id, far_to_north.last_in.exists(missing_id) ? far_to_north.last_in[missing_id] - 7 : -1));
+      if (wrong != "") begin
+        fail($sformatf("%s, phase %0d: %s", what, phase, wrong));
+      end
+      cfg_read(REG_STATUS, active_status(mode));
+    end
+
+    // a lost flit is judged above, so the scoreboard starts the next step empty
+    far_to_north.allow_loss();
+    void'(far_to_north.settle_losses());
+    failed = error_count != errors_before;
+  endtask
+
+  task automatic completion_sweep(int plan, int mode, string what);
+    bit reached [INIT_INTERVAL];
+    string failing;
+    string missing;
+    int phase;
+    int count;
+    bit failed;
+    failing = "";
+    missing = "";
+    count = 0;
+    foreach (reached[index]) begin
+      reached[index] = 0;
+    end
+    if (far.mode != mode) begin
+      fail($sformatf("%s: the far end is in %s", what, mode_name(far.mode)));
+    end
+    for (int shift = 0; shift < INIT_INTERVAL; shift++) begin
+      completion_step(plan, mode, shift, what, phase, failed);
+      if (phase >= INIT_INTERVAL) begin
+        fail($sformatf("%s, shift %0d: the adapter's last init flit started %0d cycles before the far end's flit, more than its interval", what, shift, phase));
+      end
+      else if (phase >= 0 && !reached[phase]) begin
+        reached[phase] = 1;
+        count++;
+      end
+      if (failed) begin
+        failing = {failing, phase >= 0 ? $sformatf(" %0d", phase) : $sformatf(" (shift %0d)", shift)};
+      end
+    end
+    foreach (reached[index]) begin
+      if (!reached[index]) begin
+        missing = {missing, $sformatf(" %0d", index)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s: no bring-up placed the far end's flit at phase%s after an init flit of the adapter", what, missing));
+    end
+    $display("%s: %0d of %0d phases reached, failing at%s", what, count, INIT_INTERVAL, failing == "" ? " none" : failing);
+  endtask
+
+  // One bring-up as for the adapter first, and one more far init flit with the complete bit clear that reaches the
+  // PHY receive pins gap cycles after the end of the one that completed the adapter's exchange. The far end is still
+  // in init when it sends it, because the adapter's final has not reached it whole. With corrupt its first half fails.
+  task automatic answer_step(int mode, bit corrupt, int gap, string what, output bit made, output longint offset);
+    longint received_at;
+    longint first_send;
+    longint final_at;
+    longint second_at;
+    longint answer_at;
+    longint raw_at;
+    longint nak_at;
+    longint last_at;
+    int far_from;
+    int index;
+    int sent;
+    int answers;
+    int expected;
+    int crc_errors;
+    int nak_ack;
+    bit in_init;
+    string wrong;
+
+    far_from = far.own_init_at.size();
+    sweep_bring_up(PLAN_ADAPTER_FIRST, ANSWER_SHIFT, what, received_at);
+    if (received_at >= 0) begin
+      sweep_release(received_at, ANSWER_SHIFT, what);
+    end
+    first_send = received_at + 2 + ANSWER_SHIFT;
+    while (cycle < first_send + 7 + gap) begin
+      cycles(1);
+    end
+    in_init = far.state == STATE_INIT;
+    if (corrupt) begin
+      down.add_rule(make_rule(ACT_CORRUPT_FIRST, KIND_INIT));
+
+      // the adapter's receiver knows of the failing first half from its last beat
+      far.rx_nak_at.push_back(first_send + 9 + gap + 3);
+      far.rx_nak_request.push_back(1);
+    end
+    sent = far.init_flits_sent;
+    far.init_now = 1;
+    cycles(1);
+    in_init &= far.init_flits_sent == sent + 1;
+    far.init_now = 0;
+    if (mode == MODE_RAW) begin
+      while (cycle < first_send + 9 + gap + 7 + ANSWER_RAW_OFFER) begin
+        cycles(1);
+      end
+      north.to_send[0] = 2;
+    end
+    while (cycle < first_send + 9 + gap + ANSWER_WINDOW) begin
+      cycles(1);
+    end
+    down.clear_rules();
+    crc_errors = 0;
+    if (corrupt) begin
+      read_register(REG_CRC_ERRORS, crc_errors);
+      clear_counters();
+    end
+
+    index = far_init_index(far_from, 1, 1, 0);
+    second_at = index >= 0 ? far.own_init_at[index] : -1;
+    void'(adapter_inits(link_rise_cycle, cycle + 1, 1, final_at, last_at));
+    made = received_at >= 0 && in_init && final_at >= 0 && second_at == first_send + 9 + gap && far.own_init_intact[index] == !corrupt;
+    offset = second_at - final_at;
+    note($sformatf("%s, gap %0d: far init flit at %0d, %0d cycles after the adapter's final init flit at %0d, %0s", what, gap, second_at, offset, final_at, made ? "as planned" : "not as planned"));
+    if (made) begin
+      wrong = "";
+      answers = adapter_inits(second_at, cycle + 1, 1, answer_at, last_at);
+      expected = 1 + int'(final_at > second_at);
+      if (!corrupt) begin
+        raw_at = adapter_other_after(final_at);
+        first_wrong(wrong, answers < expected, $sformatf("no init flit answered the far end's init flit with the complete bit clear at the PHY receive pins from cycle %0d, %0d cycles after the adapter's final init flit started at the transmit pins in cycle %0d", second_at, offset, final_at));
+        first_wrong(wrong, answers > expected, $sformatf("%0d init flits with the complete bit set started after the far end's init flit with the complete bit clear at the PHY receive pins from cycle %0d, expected %0d, the last in cycle %0d", answers, second_at, expected, last_at));
+        first_wrong(wrong, mode == MODE_RAW && raw_at < 0, "no raw flit left the adapter after its final init flit");
+        first_wrong(wrong, mode == MODE_RAW && raw_at >= 0 && answers > 0 && raw_at < last_at, $sformatf("the answer to the far end's init flit at the PHY receive pins from cycle %0d started in cycle %0d, behind a raw flit started in cycle %0d", second_at, last_at, raw_at));
+      end
+      else begin
+        nak_at = -1;
+        nak_ack = -1;
+        foreach (sweep_nak_at[nak_index]) begin
+          if (nak_at < 0 && sweep_nak_at[nak_index] >= second_at) begin
+            nak_at = sweep_nak_at[nak_index];
+            nak_ack = sweep_nak_ack[nak_index];
+          end
+        end
+        first_wrong(wrong, nak_at < 0 || nak_at > second_at + 7 + NAK_SEND_LIMIT, $sformatf("no NAK within %0d cycles of the far end's init flit whose first half failed its CRC at the PHY receive pins from cycle %0d, %0d cycles after the adapter's final init flit started at the transmit pins in cycle %0d (first NAK in cycle %0d)", NAK_SEND_LIMIT, second_at, offset, final_at, nak_at));
+        first_wrong(wrong, nak_ack >= 0 && nak_ack != 255, $sformatf("the NAK in the flit started at the PHY transmit pins in cycle %0d carries acknowledgement %0d, expected 255", nak_at, nak_ack));
+        first_wrong(wrong, answers >= expected, $sformatf("the adapter sent an init flit in cycle %0d in answer to the far end's init flit whose first half failed its CRC", last_at));
+        first_wrong(wrong, crc_errors != 1, $sformatf("CRC_ERRORS reads %0d, expected 1", crc_errors));
+      end
+      if (wrong != "") begin
+        fail($sformatf("%s, offset %0d: %s", what, offset, wrong));
+      end
+    end
+    settle(600, what);
+  endtask
+
+  // the far init flit from right behind the one that completed the adapter's exchange to ANSWER_AFTER cycles after the final
+  task automatic answer_sweep(int mode, bit corrupt, string what);
+    bit reached [ANSWER_AFTER + 1];
+    string failing;
+    string missing;
+    int errors_before;
+    int tries;
+    int last_gap;
+    longint offset;
+    longint least;
+    longint most;
+    bit made;
+    failing = "";
+    missing = "";
+    least = 0;
+    most = 0;
+    foreach (reached[index]) begin
+      reached[index] = 0;
+    end
+    if (far.mode != mode) begin
+      fail($sformatf("%s: the far end is in %s", what, mode_name(far.mode)));
+    end
+    if (final_delay[mode] < 0) begin
+      fail($sformatf("%s: no delay from the adapter's first init flit with the received bit to its final was measured", what));
+      return;
+    end
+    last_gap = int'(final_delay[mode]) + ANSWER_AFTER - ANSWER_SHIFT - 11;
+    for (int gap = 0; gap <= last_gap; gap++) begin
+      made = 0;
+      tries = 0;
+      errors_before = error_count;
+      while (!made && tries < ANSWER_TRIES) begin
+        answer_step(mode, corrupt, gap, what, made, offset);
+        tries++;
+      end
+      if (!made) begin
+        missing = {missing, $sformatf(" %0d", gap)};
+        continue;
+      end
+      if (gap == 0 || offset < least) begin
+        least = offset;
+      end
+      if (gap == 0 || offset > most) begin
+        most = offset;
+      end
+      if (offset >= 1 && offset <= ANSWER_AFTER) begin
+        reached[offset] = 1;
+      end
+      if (error_count != errors_before) begin
+        failing = {failing, $sformatf(" %0d", offset)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s: gaps%s behind the completing init flit not set up as planned in %0d tries each", what, missing, ANSWER_TRIES));
+    end
+    for (int index = 1; index <= ANSWER_AFTER; index++) begin
+      if (!reached[index]) begin
+        fail($sformatf("%s: no far init flit reached the PHY receive pins %0d cycles after the adapter's final init flit started at the transmit pins", what, index));
+      end
+    end
+    $display("%s: final init flit %0d cycles after the adapter's first init flit with the received bit, far init flits from %0d to %0d cycles after it, failing at%s", what, final_delay[mode], least, most, failing == "" ? " none" : failing);
+  endtask
+
+  task automatic sweep_end(string what);
+    sweep_watch = 0;
+    far.hold_exchange = 0;
+    far.silent_init = 0;
+    up.delay = 0;
+    bounce_link(what);
+    wait_link(3000, what);
+  endtask
+
+  // Raw first, the mode that the run is in. Each sweep is called from one place, because the simulator
+  // copies a task into every place that calls it and the bench then takes much longer to compile.
+  task automatic exchange_sweeps();
+    int plans [3];
+    string plan_names [3];
+    int mode;
+    plans = '{PLAN_FAR_FIRST, PLAN_BOTH, PLAN_ADAPTER_FIRST};
+    plan_names = '{"far end completes first", "both ends complete together", "adapter completes first"};
+    watchdog_cycles = cycle + 200000;
+    for (int index = 0; index < 3; index++) begin
+      final_delay[index] = -1;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      mode = pass == 0 ? MODE_RAW : MODE_RETRY_256;
+      if (pass > 0) begin
+        write_mode(mode, "exchange sweeps in retry-256");
+        clear_counters();
+      end
+      for (int index = 0; index < 3; index++) begin
+        completion_sweep(plans[index], mode, $sformatf("%s in %s", plan_names[index], mode_name(mode)));
+      end
+      for (int corrupt = 0; corrupt <= pass; corrupt++) begin
+        string kind;
+        kind = "answer";
+        if (corrupt) begin
+          kind = "NAK";
+        end
+        answer_sweep(mode, corrupt, $sformatf("%s after completion in %s", kind, mode_name(mode)));
+      end
+      sweep_end($sformatf("exchange sweeps in %s", mode_name(mode)));
+    end
+    traffic(10);
+    settle(3000, "after the exchange sweeps");
+    check_credits("after the exchange sweeps");
   endtask
 
   // drop the idle flit that carries the last class 1 count, then wait for the keep-alive to carry it again
@@ -3988,8 +4555,13 @@ module d2d_tb;
     idle_for_keepalive = 0;
     idle_for_both = 0;
     idle_uncaused = 0;
+    idle_for_replay = 0;
+    replay_slot_at = -1;
+    replay_slot_seq = 0;
+    replay_began_at = -1;
     idle_least_wait = -1;
     idle_least_quiet = -1;
+    sweep_watch = 0;
     case (test)
       "workload": run_workload();
       "latency": run_latency();
