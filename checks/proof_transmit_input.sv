@@ -79,6 +79,7 @@ module proof_transmit_input #(
   logic         flit_waiting;
   logic         ingress_empty;
   logic         raw_open;
+  logic         receive_active;
   logic         tx_drained;
   logic         init_dropped;
   logic         mode_dropped;

@@ -84,6 +84,7 @@ module d2d_adapter #(
   // link control
   logic [1:0]  mode;
   logic        link_active;
+  logic        receive_active;
   logic        link_init;
   logic        link_clear;
   logic        tx_hold;
@@ -125,6 +126,7 @@ module d2d_adapter #(
     .scan_en           (scan_en),
     .mode              (mode),
     .link_active       (link_active),
+    .receive_active    (receive_active),
     .link_init         (link_init),
     .link_clear        (link_clear),
     .tx_hold           (tx_hold),
@@ -399,6 +401,7 @@ module d2d_adapter #(
     .mode              (mode),
     .link_active       (link_active),
     .link_init         (link_init),
+    .receive_active    (receive_active),
     .nak_sent          (nak_sent),
     .beat_data         (capture_data),
     .beat_valid        (capture_valid),
@@ -534,7 +537,7 @@ module d2d_adapter #(
     .scan_en           (scan_en),
     .port_enable       (port_enable),
     .link_clear        (link_clear),
-    .link_active       (link_active),
+    .receive_active    (receive_active),
     .mode              (mode),
     .north_credit      (north_credit),
     .bypass_data       (queue_write_data),

@@ -10,6 +10,7 @@ module link_ctrl
   // link state and mode
   output logic [1:0]  mode,
   output logic        link_active,
+  output logic        receive_active,
   output logic        link_init,
   output logic        link_clear,
   output logic        tx_hold,
@@ -173,7 +174,7 @@ module link_ctrl
 
   assign link_down = !link_init && !link_active;
   assign link_rise = link_down && link_up && !retrain;
-  assign restart = link_active && init_received && far_exchange != far_number;
+  assign restart = exchange_done && init_received && far_exchange != far_number;
   assign enter_init = link_rise || restart;
   assign init_flit_in_init = link_init && !exchange_done && init_received;
   assign init_flit_taken = init_flit_in_init || restart;
@@ -216,7 +217,7 @@ module link_ctrl
   logic init_issue;
 
   assign init_settled = |init_timer[11:4];
-  assign periodic_issue = link_init && !exchange_done && init_wait == 4'd0 && !init_outstanding;
+  assign periodic_issue = link_init && !exchange_done && !complete && init_wait == 4'd0 && !init_outstanding;
   assign activation_issue = link_init && exchange_done && !far_done && !activation_requested && !init_outstanding;
   assign answer_issue = link_active && answer_pending && !init_outstanding;
   assign init_issue = periodic_issue || activation_issue || answer_issue;
@@ -225,17 +226,18 @@ module link_ctrl
   logic mode_flit;
   logic mode_issue;
 
-  assign mode_flit = mode_received && link_active && mode != MODE_RAW && received_mode != MODE_ILLEGAL;
+  assign mode_flit = mode_received && exchange_done && mode != MODE_RAW && received_mode != MODE_ILLEGAL;
   assign mode_issue = link_active && mode != MODE_RAW && change_pending && !mode_outstanding && (mode_wait == 6'd0 || (drained && !drained_reported));
 
-  // retrain causes
+  // Retrain causes. A far end's mode flit taken once the exchange has completed waits for the active
+  // state, because the far end retrains only after this end has drained
   logic timeout_cause;
   logic pending_init_cause;
   logic raw_cause;
   logic retry_cause;
 
   assign timeout_cause = link_init && !exchange_done && !mismatch && init_timer == 12'(INIT_TIMEOUT - 1);
-  assign pending_init_cause = link_init && change_pending;
+  assign pending_init_cause = link_init && change_pending && (change_writer || !exchange_done);
   assign raw_cause = link_active && change_pending && mode == MODE_RAW && drained;
   assign retry_cause = link_active && change_pending && change_writer && mode != MODE_RAW && drained && far_drained;
 
@@ -336,6 +338,10 @@ module link_ctrl
     end
   end
 
+  // The receive side is active from the cycle after the exchange completes, while the transmit side
+  // waits for the last init flit of the exchange to leave
+  assign receive_active = exchange_done;
+
   always_ff @(posedge state_clock) begin
     if (reset || !link_up || enter_init) begin
       exchange_done <= 1'b0;
@@ -390,13 +396,14 @@ module link_ctrl
     end
   end
 
-  // answer only a far end that has not completed, so two active ends never answer each other
+  // Answer only a far end that has not completed, so two active ends never answer each other. A final
+  // init flit requested after the far one was taken is its answer
   logic answer_now;
 
-  assign answer_now = link_active && init_received && !far_complete && !restart && !raw_open;
+  assign answer_now = exchange_done && init_received && !far_complete && !restart && !raw_open;
 
   always_ff @(posedge clk) begin
-    if (reset || !link_up || enter_init || answer_issue) begin
+    if (reset || !link_up || enter_init || answer_issue || activation_issue) begin
       answer_pending <= 1'b0;
     end
     else if (answer_now) begin
@@ -766,6 +773,8 @@ module link_ctrl
   a_init_sent: assert property (@(posedge clk) disable iff (!reset_seen || reset) !init_sent || init_outstanding);
   a_mode_sent: assert property (@(posedge clk) disable iff (!reset_seen || reset) !mode_sent || mode_outstanding);
   a_state: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(link_init && link_active));
+  a_done_state: assert property (@(posedge clk) disable iff (!reset_seen || reset) !exchange_done || link_init || link_active);
+  a_periodic_open: assert property (@(posedge clk) disable iff (!reset_seen || reset) $past(periodic_issue) |-> !exchange_done);
   a_mode_stable: assert property (@(posedge clk) disable iff (!reset_seen || reset) !link_active || !$past(link_active) || mode == $past(mode));
   a_raw_after_answers: assert property (@(posedge clk) disable iff (!reset_seen || reset) !(raw_open && (answer_pending || init_outstanding)));
 `endif

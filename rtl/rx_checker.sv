@@ -8,6 +8,7 @@ module rx_checker
   input  logic [1:0]   mode,
   input  logic         link_active,
   input  logic         link_init,
+  input  logic         receive_active,
   input  logic         nak_sent,
 
   input  logic [255:0] beat_data,
@@ -41,8 +42,8 @@ module rx_checker
   logic raw_active;
   logic retry_active;
 
-  assign raw_active = link_active && mode == MODE_RAW;
-  assign retry_active = link_active && mode != MODE_RAW;
+  assign raw_active = receive_active && mode == MODE_RAW;
+  assign retry_active = receive_active && mode != MODE_RAW;
 
   // link flit framing
   // Once rx_start opens a link flit, every one of the next seven cycles is one of its beats.
@@ -177,6 +178,9 @@ module rx_checker
   logic       raw_stream;
   logic       raw_window;
   logic       raw_init;
+  logic       raw_start;
+  logic       raw_held;
+  logic       init_recent;
 
   assign crc_pass = crc_2 == 16'h0000 && !half_bad_2;
   assign open_first = valid_2 && index_2 == 3'd0;
@@ -192,12 +196,19 @@ module rx_checker
   assign first_candidate = retry_active && kind_now == KIND_DATA && sequence_now == expected && !resume_half;
   assign second_candidate = retry_active && first_ok;
   // a first half counts only if it was streamed, or was accepted before a replay, so a flit
-  // whose first half arrived before the link became active is never completed by its second
+  // whose first half arrived before the receive side became active is never completed by its second
   assign first_half_ok = retry_active && (first_stream || resume_half) && crc_pass && kind_3 == KIND_DATA && sequence_3 == expected;
 
+  // An init flit taken in init makes the receive side active two cycles later at the earliest, so a
+  // raw flit that opens within those two cycles streams held and is judged by the state at its end.
+  // An init flit of another mode can be adopted, which changes the mode a cycle later, so the flit
+  // right behind it streams only if that init flit is in raw mode too
+  assign raw_start = raw_active || (mode == MODE_RAW && link_init && ((init_received && init_received_info[1:0] == MODE_RAW) || init_recent));
+  assign raw_held = mode == MODE_RAW && raw_window;
+
   always_comb begin
-    if (raw_active) begin
-      stream_now = valid_2 && (open_first || raw_stream);
+    if (mode == MODE_RAW) begin
+      stream_now = valid_2 && (open_first ? raw_start : raw_stream);
     end
     else if (open_first) begin
       stream_now = first_candidate;
@@ -217,7 +228,7 @@ module rx_checker
   // still the far end's init flits. Each raw flit is held until both its CRCs are known,
   // and the first one that is not such an init flit ends the window.
   assign raw_init = close_second && crc_pass && first_pass && kind_3 == KIND_INIT;
-  assign accept_now = raw_active ? !(raw_window && raw_init) : crc_pass;
+  assign accept_now = (mode == MODE_RAW) ? raw_active && !(raw_window && raw_init) : crc_pass;
   assign in_order = close_second && second_stream && crc_pass && !raw_active;
   assign link_flit_good = close_second && crc_pass && first_pass && (!raw_active || raw_window);
   // init and mode flits hold their payload in the first half, so the retry modes act on it there
@@ -268,17 +279,20 @@ module rx_checker
 
   // a raw flit streams from its first beat, never from the middle
   always_ff @(posedge clk) begin
-    if (reset || !link_active) begin
+    if (reset || link_clear || !(link_init || link_active)) begin
       raw_stream <= 1'b0;
+    end
+    else if (open_first) begin
+      raw_stream <= raw_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !receive_active) begin
       raw_window <= 1'b1;
     end
-    else begin
-      if (open_first) begin
-        raw_stream <= raw_active;
-      end
-      if (raw_active && close_second && raw_stream && !raw_init) begin
-        raw_window <= 1'b0;
-      end
+    else if (raw_active && close_second && raw_stream && !raw_init) begin
+      raw_window <= 1'b0;
     end
   end
 
@@ -322,9 +336,9 @@ module rx_checker
     else begin
       out_valid <= valid_2;
       out_stream <= stream_now;
-      out_half_end <= valid_2 && (index_2 == 3'd7 || (index_2 == 3'd3 && !(raw_active && raw_window)));
+      out_half_end <= valid_2 && (index_2 == 3'd7 || (index_2 == 3'd3 && !raw_held));
       out_accept <= accept_now;
-      out_held <= raw_active && raw_window;
+      out_held <= raw_held;
     end
     out_index <= index_2;
   end
@@ -346,6 +360,7 @@ module rx_checker
   always_ff @(posedge clk) begin
     if (reset || link_clear) begin
       init_received <= 1'b0;
+      init_recent <= 1'b0;
       mode_received <= 1'b0;
       far_ack_valid <= 1'b0;
       crc_error <= 1'b0;
@@ -353,6 +368,7 @@ module rx_checker
     end
     else begin
       init_received <= control_good && kind_3 == KIND_INIT;
+      init_recent <= init_received;
       mode_received <= control_good && retry_active && kind_3 == KIND_MODE;
       far_ack_valid <= link_flit_good && retry_active && kind_3 != KIND_INIT;
       crc_error <= valid_2 && (index_2 == 3'd3 || index_2 == 3'd7) && !crc_pass && !raw_active && (link_active || link_init);

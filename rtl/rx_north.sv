@@ -8,7 +8,7 @@ module rx_north
   input  logic              scan_en,
   input  logic              port_enable,
   input  logic              link_clear,
-  input  logic              link_active,
+  input  logic              receive_active,
   input  logic [1:0]        mode,
 
   input  logic [3:0]        north_credit,
@@ -381,7 +381,7 @@ module rx_north
 
   clock_gate u_count_gate (
     .clk        (clk),
-    .enable     (reset || finish_valid || link_clear || !link_active),
+    .enable     (reset || finish_valid || link_clear || !receive_active),
     .test_enable(scan_en),
     .gated_clk  (count_clk)
   );
@@ -394,7 +394,7 @@ module rx_north
     else begin
       for (int c = 0; c < 4; c++) begin
         delivered_count[c] <= delivered_count[c] + 6'(done[c] && !finish_abort);
-        if (link_clear || !link_active) begin
+        if (link_clear || !receive_active) begin
           credit_count[c] <= 5'd0;
         end
         else begin
