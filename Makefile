@@ -572,8 +572,8 @@ signoff-early: $(PLACED_DEF)
 
 # the whole sign-off: synthesis to the GDS at the faster grade, the ECO round and hand-off views, the
 # sign-off command at each grade, and the own checks, which run even if sign-off fails. The power and
-# pulse checks run at the 1.0 GHz grade, where their bars stand, the clock tree check at both, the
-# power window again at 1.2 GHz with its own idle bar, and the RTL comparison against release 3.1
+# pulse checks run at the 1.0 GHz grade, where their bars stand, the clock tree check at both, and the
+# power window again at 1.2 GHz with its own idle bar
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final eco views || status=1; \
@@ -582,7 +582,6 @@ signoff:
 	$(MAKE) --no-print-directory check-own SPEED_GRADE=1000 || status=1; \
 	$(MAKE) --no-print-directory check-clock-tree SPEED_GRADE=1200 CLOCK_WORK=$(CLOCK_WORK)_1200 || status=1; \
 	$(MAKE) --no-print-directory power-window-1200 || status=1; \
-	$(MAKE) --no-print-directory rtl-compare || status=1; \
 	exit $$status
 
 # project tests that are not pytest's

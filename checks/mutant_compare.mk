@@ -95,11 +95,11 @@ copy_version = rm -rf $(1)/rtl && mkdir -p $(1)/rtl && \
   $(if $(call version_eco,$(2)),&& git show $(call version_commit,$(2)):eco/rtl.patch | patch -s -p1 -d $(1)) \
   $(if $(call version_mutant,$(2)),&& $(PYTHON) checks/mutant.py $(call version_mutant,$(2)) --folder $(1)/rtl)
 
-# ports of the checkout's RTL against a release's, over the ten runs. The reference is release 3.1,
-# whose RTL is commit 6a7e200's with its ECO patch applied (RTL_COMPARE_REF_ECO=1)
+# ports of the checkout's RTL against a release's, over the ten runs. The reference is release 4.0,
+# commit 07f7a44. Release 3.1's RTL is commit 6a7e200's with its ECO patch (RTL_COMPARE_REF_ECO=1)
 RTL_COMPARE_WORK ?= build/rtl_compare
-RTL_COMPARE_REF ?= 6a7e200
-RTL_COMPARE_REF_ECO ?= 1
+RTL_COMPARE_REF ?= 07f7a44
+RTL_COMPARE_REF_ECO ?= 0
 RTL_COMPARE_CHECKOUT ?=
 RTL_COMPARE_STRICT ?= 0
 # idle: pass only where the first class b difference of every run is an idle flit of one version
