@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. Rows E1 to E9 come from a review of the spare-cell plan of release 4.0 with the same rules, before its layout. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
+The plan was reviewed before design work by reviewers who had no part in it and read only the requirements and the plan. Each failing case below was shown by working it through the plan, and the plan was changed as the fix states. Rows S1 to S6 come from a second review of the plan with the same rules. Rows P1 to P6 are not from a review. They are counterexamples of the protocol models to the rules as first written (Possumhaw-D2D protocol models, Findings), and their fixes changed the plan or its text. Row T1 comes from comparing one path in the layout's timer and in sign-off's, stage by stage. Row L1 is a failing case of the testbench's link-down phase, which the RTL failed until the fix. Rows C1 to C5 come from a review of the clock gating of release 2.1, by a reviewer who had no part in it and read only the specification and the change, and who compared the gated RTL with release 2.0's in 480 runs of a bench of the review's own (82 million cycles, with bit flips, link drops, resets, mode changes and credit stalls) without a difference in any control output or in any data output with its valid high. Rows G1 to G5 come from a review of the two speed grades, one layout at 1000 ps and at 833 ps, by a reviewer who had no part in the change and who worked each case in numbers. It found the table's other figures at both periods, the falling-edge capture at 833 ps and the hold checks that cross the falling edge, clock-gate enables launched on the falling edge, the PHY transmit budget, the constraints of both grades and of shift, the reset, the two sign-off configurations, the testbench throughput and the power goal sound. Rows I1 and I2 come from a probe of release 3.0's RTL against the specification's Idle flits rule. Both are fixed in release 3.1 by a functional ECO on release 3.0's layout, and the testbench checks that cover them are in the ECO's testbench patch. Rows F1 to F7 come from a probe of the specification and the interface description against the RTL before the RTL freeze of release 4.0. The RTL is unchanged, and each is settled in the documents as the RTL behaves, with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL that breaks the behaviour. Rows E1 to E9 come from a review of the spare-cell plan of release 4.0 with the same rules, before its layout. Row X1 is a defect reported against release 4.0's RTL after its sign-off, fixed in the RTL with testbench checks that ``make exchange-bad`` shows failing on release 4.0's RTL. A run named in the last column is a run of the top-level testbench (``+test=NAME``) or a stage of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - A metal-only ECO first clears dont_touch on each spare that it takes and on that spare's tie net.
      - the specification (Floorplan, Spare cells), and the spare cell check's bad inputs, which clear it the same way
+   * - X1
+     - The receiver became active only once an init flit of the end's own had left the framer after the completion. Data and raw flits that a far end sent right behind its final init flit were refused in retry-256 (a NAK, ``SEQ_ERRORS`` 5 and a replay) and lost in raw mode, far init flits with the complete bit clear went unanswered, bad halves requested no NAK, and a periodic init flit requested in the cycle of the completion left with the complete bit set and was followed by a second final.
+     - serious
+     - The receiver is active from the cycle after the completion, the transmitter once the last init flit of the exchange has been sent, and no periodic init flit is requested in the cycle of the completion (specification, Init exchange).
+     - ``exchange`` (the exchange sweeps at all 16 phases in raw and retry-256, and the answer and NAK sweeps)

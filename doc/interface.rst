@@ -237,7 +237,7 @@ Registers are 32 bits wide. Counters are 16 bits in bits 15:0, saturate at 16'hF
    * - 8'h02
      - ``STATUS``
      - read
-     - bits 1:0 current mode, 2 active, 3 init, 4 mode change pending, 5 mismatch, 6 ``link_up``, 7 ``retrain``
+     - bits 1:0 current mode, 2 active (the transmitter's state, Possumhaw-D2D specification, Init exchange), 3 init, 4 mode change pending, 5 mismatch, 6 ``link_up``, 7 ``retrain``
    * - 8'h03
      - ``CRC_ERRORS``
      - read, write clears

@@ -100,7 +100,7 @@ Every link flit that leaves the transmitter passes one mux at the framer input (
 Kinds
 ^^^^^
 
-A data flit carries protocol payload and a sequence number, and is kept in the retry buffer until acknowledged. Idle, init and mode flits are not numbered and not stored, and their payload is 0 except where stated below. The receiver takes the acknowledgement and credit fields of ``H1`` only from data, idle and mode flits, only while the link is active, and only from a second half whose CRC passes and whose first half passed.
+A data flit carries protocol payload and a sequence number, and is kept in the retry buffer until acknowledged. Idle, init and mode flits are not numbered and not stored, and their payload is 0 except where stated below. The receiver takes the acknowledgement and credit fields of ``H1`` only from data, idle and mode flits, only while the receiver is active, and only from a second half whose CRC passes and whose first half passed.
 
 Payload of retry-256
 ^^^^^^^^^^^^^^^^^^^^
@@ -141,7 +141,7 @@ The receiver expects sequence number ``E`` and acknowledges ``E - 1``. It accept
 4. A data flit whose sequence number lies 1 to 128 behind ``E`` is a duplicate from a replay. It is discarded without a NAK.
 5. A data flit whose first half passes with a sequence number ahead of ``E`` counts in ``SEQ_ERRORS``, and a half that fails its CRC counts in ``CRC_ERRORS``. Either requests a NAK.
 
-The PHY keeps the framing through ``rx_start``, so a half lost inside a link flit arrives as a half that fails its CRC, and only whole link flits are lost. A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. Init flits carry ``H1`` as 0, so a NAK that is due while an init flit is next to leave waits for the next data, idle or mode flit. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request that opened the NAK and the last send of it. Further requests before a data flit is received in order (a later half that fails its CRC, or a later flit ahead of ``E``) belong to the same NAK, so they neither send it again nor restart the count. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while active in the retry modes, and a NAK is requested only while active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
+The PHY keeps the framing through ``rx_start``, so a half lost inside a link flit arrives as a half that fails its CRC, and only whole link flits are lost. A NAK is sent once in the next ``H1`` that leaves, with the acknowledgement ``E - 1``. Init flits carry ``H1`` as 0, so a NAK that is due while an init flit is next to leave waits for the next data, idle or mode flit. It is sent again only when 128 cycles pass without a data flit received in order, counted from the later of the request that opened the NAK and the last send of it. Further requests before a data flit is received in order (a later half that fails its CRC, or a later flit ahead of ``E``) belong to the same NAK, so they neither send it again nor restart the count. A data flit received in order ends the NAK. A replayed first half that was accepted before must still pass its CRC before its second half can be accepted. CRC errors are counted in init and while the receiver is active in the retry modes, and a NAK is requested only while the receiver is active. A half accepted in the last three cycles before an entry into init is lost with the rest of the link state.
 
 The receiver keeps a resume point (the expected sequence number, and how many payload bytes of that flit were accepted) and the unpacker's partial flit, as they stood after the last accepted half. A replayed first half that was accepted before is skipped, so a replay neither loses nor repeats a byte.
 
@@ -155,7 +155,7 @@ A change is sent when an ``H1`` that carries it leaves. An ``H1`` carries the ac
 Credits
 -------
 
-Each receive class queue holds 64 beats, which is a pool of 8 flits in retry-256 and 21 flits in retry-68. The receiver keeps, for each class, the count of flits delivered north without abort while the link is active, modulo 32. The count restarts at 0 on entry into init, and flits that drain north before the exchange completes are not counted. Flits already in a class queue at a mode change drain north at the size with which they were received. Every data, idle and mode flit that leaves carries one class's count in ``H1``, the class advancing by one on each such flit in turn. Init flits carry none and do not advance the class.
+Each receive class queue holds 64 beats, which is a pool of 8 flits in retry-256 and 21 flits in retry-68. The receiver keeps, for each class, the count of flits delivered north without abort while the receiver is active, modulo 32. The count restarts at 0 on entry into init, and flits that drain north before the exchange completes are not counted. Flits already in a class queue at a mode change drain north at the size with which they were received. Every data, idle and mode flit that leaves carries one class's count in ``H1``, the class advancing by one on each such flit in turn. Init flits carry none and do not advance the class.
 
 The transmitter passes credits to the protocol layer on ``tx_credit``, one pulse per flit, per class. When an init exchange starts it pulses ``credit_reset`` for one cycle, and the protocol layer then clears every link credit it holds. When the exchange completes, the transmitter passes each class the pool of the new mode, less the flits of that class held in its ingress queue and packer. It does so only once the last init flit that it started in the exchange has left the PHY pins, so the first ``tx_credit`` pulse after ``credit_reset`` follows the last beat of that flit. Each later increase of the far end's count passes that many more credits. The protocol layer offers a flit only when it holds a credit for its class, so one stalled class never blocks another.
 
@@ -224,7 +224,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
      - 2
      - fresh: the sender has been reset since its mode was last written, taken from the far end or used in a completed exchange
 
-In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there. Its second half is not read, but one that fails its CRC counts in ``CRC_ERRORS`` and, while the link is active, requests a NAK like any other half. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Data that a far end sends before this flit arrives is discarded and recovered by the retry. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. The exchange time-out counts 4096 cycles from the entry into init, whether or not a mismatch is seen. If the exchange has not completed by then, ``retrain`` is asserted in the first cycle after those cycles in which no mismatch is seen. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
+In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there. Its second half is not read, but one that fails its CRC counts in ``CRC_ERRORS`` and, while the receiver is active, requests a NAK like any other half. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. Apart from answers, this is the only init flit with the complete bit set that an end sends in an exchange. The receiver is active from the cycle after the exchange completes, whatever init flit of the end's own is still in the packer or framer. From then on it takes data, idle, mode and raw flits, answers init flits and requests NAKs, so a far end may send data or raw flits directly behind its final init flit. The transmitter becomes active, and ``STATUS`` shows the link active, once the last init flit that the end requested in the exchange has been sent, so that the final init flit leaves ahead of any data. In raw mode an init flit is taken at the end of its second half, and a raw flit that opens in the two cycles after it is held, and taken whole at its end if that init flit completed the exchange. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Flits that reach an end before the init flit that completes its exchange are discarded as received in init. That happens only when the far end has completed first and its final init flit was lost on the link, so that the far end's flits behind the lost final are refused. In the retry modes the far end's replay recovers them. In raw mode they are lost, and a far end that has sent a raw flit no longer recognises init flits, so the end completes only by the exchange time-out and a retrain, and every raw flit that the far end sends until then is lost too. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. The exchange time-out counts 4096 cycles from the entry into init, whether or not a mismatch is seen. If the exchange has not completed by then, ``retrain`` is asserted in the first cycle after those cycles in which no mismatch is seen. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
 The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls, and the end then sends mode flits as for a change written while active, until ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active. Both bits are cleared as the exchange completes, so the final init flit already shows them clear.
 
