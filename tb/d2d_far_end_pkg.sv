@@ -72,6 +72,7 @@ package d2d_far_end_pkg;
     bit requested;
     bit fresh;
     bit hold_exchange;
+    int write_after_final;
     bit silent_init;
     bit init_now;
     int init_interval;
@@ -280,6 +281,7 @@ package d2d_far_end_pkg;
       pending_mode = MODE_RETRY_256;
       fresh = 1;
       hold_exchange = 0;
+      write_after_final = -1;
       silent_init = 0;
       init_now = 0;
       init_interval = INIT_INTERVAL;
@@ -1514,6 +1516,7 @@ package d2d_far_end_pkg;
     endfunction
 
     function link_flit build();
+      link_flit final_flit;
       if (state == STATE_INIT) begin
         // an init flit that a run asks for leaves at the next free slot, whatever the interval
         if ((init_timer >= init_interval && !silent_init) || init_now) begin
@@ -1551,13 +1554,19 @@ package d2d_far_end_pkg;
         return init_flit(1);
       end
       if (active_init_due || init_answers > 0) begin
-        if (active_init_due) begin
-          active_init_due = 0;
-        end
-        else begin
+        if (!active_init_due) begin
           init_answers--;
+          return init_flit();
         end
-        return init_flit();
+        active_init_due = 0;
+        final_flit = init_flit();
+
+        // a write held for the final init flit, so that its mode flit leaves right behind the final
+        if (write_after_final >= 0) begin
+          write_mode(write_after_final);
+          write_after_final = -1;
+        end
+        return final_flit;
       end
       if (replay_pending && retry_q.size() > 0) begin
         replay_pending = 0;

@@ -38,6 +38,12 @@ module d2d_tb;
   localparam int MEET_INIT_TAKEN = 16;
   localparam int MEET_CYCLES = 30000;
 
+  // mode flit behind the far end's final init flit, and raw flits held in a class queue through an exchange
+  localparam int MODE_BEHIND_LIMIT = 800;
+  localparam int RAW_HELD_FIRST = 0;
+  localparam int RAW_HELD_LAST = 12;
+  localparam int RAW_HELD_TRIES = 3;
+
   // exchange sweeps: which end completes first, and the far end's flit against the adapter's periodic init flits
   localparam int PLAN_FAR_FIRST = 0;
   localparam int PLAN_ADAPTER_FIRST = 1;
@@ -208,7 +214,21 @@ module d2d_tb;
   logic [23:0] sweep_flit_bytes [$];
   longint sweep_nak_at [$];
   int sweep_nak_ack [$];
+  longint sweep_mode_at [$];
+  logic [7:0] sweep_mode_byte [$];
   longint final_delay [3];
+
+  // north flits whole as the receive bus carried them, in the raw completion sweep
+  bit north_watch;
+  flit_t north_watch_buffer;
+  int north_watch_beats;
+  longint north_watch_start;
+  longint north_flit_at [$];
+  flit_t north_flit_data [$];
+  int north_flit_beats [$];
+  bit raw_bad_known;
+  flit_t raw_bad;
+  longint raw_bad_opened;
 
   event ticked;
 
@@ -351,6 +371,38 @@ module d2d_tb;
     end
     north.mode = far.mode;
     north.link_ready = far.state == STATE_ACTIVE;
+    // a corrupted far init flit goes north whole or not at all, judged as its copy ends, ahead of the scoreboard
+    if (north_watch && judging && !closed_at(cycle) && rx_valid === 1'b1 && rx_cfg !== 1'b1) begin
+      if (north_watch_beats == 0) begin
+        north_watch_start = cycle;
+        north_watch_buffer = '0;
+      end
+      if (north_watch_beats < 8) begin
+        north_watch_buffer[256 * north_watch_beats +: 256] = rx_data;
+      end
+      north_watch_beats++;
+      if (rx_last === 1'b1) begin
+        north_flit_at.push_back(north_watch_start);
+        north_flit_data.push_back(north_watch_buffer);
+        north_flit_beats.push_back(north_watch_beats);
+        if (raw_bad_known && !(north_watch_beats == 8 && north_watch_buffer == raw_bad)) begin
+          int beats;
+          beats = 0;
+          for (int beat = 0; beat < 8 && beat < north_watch_beats; beat++) begin
+            for (int bad_beat = 0; bad_beat < 8; bad_beat++) begin
+              if (north_watch_buffer[256 * beat +: 256] == raw_bad[256 * bad_beat +: 256]) begin
+                beats++;
+                break;
+              end
+            end
+          end
+          if (beats > 0) begin
+            fail($sformatf("held flit drained inside a far init flit in raw: a north flit started in cycle %0d carries %0d of its %0d beats from the far init flit whose second half failed its CRC, which opened at the PHY receive pins in cycle %0d", north_watch_start, beats, north_watch_beats, raw_bad_opened));
+          end
+        end
+        north_watch_beats = 0;
+      end
+    end
     if (judging) begin
       north.observe(tx_ready, tx_cfg_ready, 4'(tx_credit), credit_reset, rx_valid, rx_data, rx_class, rx_last, rx_abort, rx_cfg);
     end
@@ -3546,6 +3598,10 @@ module d2d_tb;
       sweep_nak_at.push_back(flit.start_cycle);
       sweep_nak_ack.push_back(ack_of(flit.data));
     end
+    if (far.mode != MODE_RAW && kind_of(flit.data) == KIND_MODE && half_ok(flit.data, 0) && half_ok(flit.data, 1)) begin
+      sweep_mode_at.push_back(flit.start_cycle);
+      sweep_mode_byte.push_back(flit.data[8 * 2 +: 8]);
+    end
   endfunction
 
   // the adapter's init flits with the complete bit as given, started between two cycles
@@ -3620,6 +3676,8 @@ module d2d_tb;
     sweep_flit_bytes.delete();
     sweep_nak_at.delete();
     sweep_nak_ack.delete();
+    sweep_mode_at.delete();
+    sweep_mode_byte.delete();
     sent = far.init_flits_sent;
     received_at = -1;
     while (received_at < 0 && cycle < link_rise_cycle + 300) begin
@@ -3984,6 +4042,383 @@ module d2d_tb;
     $display("%s: final init flit %0d cycles after the adapter's first init flit with the received bit, far init flits from %0d to %0d cycles after it, failing at%s", what, final_delay[mode], least, most, failing == "" ? " none" : failing);
   endtask
 
+  // One bring-up as for the far end first, in which the far end writes new_mode as it sends its final init flit, so
+  // that its mode flit, with the drained bit clear, follows the final back to back. At some phases the adapter's
+  // receiver takes that mode flit while the adapter's own last init flit is still leaving.
+  task automatic mode_behind_final_step(int new_mode, int shift, string what, output int phase, output longint lead, output bit failed);
+    longint received_at;
+    longint completing_at;
+    longint planned;
+    longint mode_at;
+    longint first_other;
+    longint last_init_at;
+    longint retrain_at;
+    longint fell_at;
+    longint drained_mode_at;
+    int far_from;
+    int mode_from;
+    int index;
+    int rises;
+    int errors_before;
+    int value;
+    bit far_retrained;
+    bit ready_at_fall;
+    bit planned_ok;
+    string wrong;
+
+    errors_before = error_count;
+    phase = -1;
+    lead = 0;
+    far_from = far.own_init_at.size();
+    mode_from = far.own_mode_at.size();
+    far.write_after_final = new_mode;
+    sweep_bring_up(PLAN_FAR_FIRST, shift, what, received_at);
+
+    // until link_up falls, which the far end's retrain must cause
+    retrain_at = -1;
+    while (link_up && cycle < link_rise_cycle + MODE_BEHIND_LIMIT) begin
+      cycles(1);
+      if (dut_retrain && retrain_at < 0) begin
+        retrain_at = cycle;
+      end
+    end
+    fell_at = link_up ? -1 : link_down_cycle;
+    far_retrained = !link_up && far.retrain;
+    ready_at_fall = tx_ready === 1'b1;
+    rises = retrain_rises;
+
+    // the far end's flits as planned, before the next exchange adds its own
+    index = far_init_index(far_from, 0, 1, 1);
+    completing_at = index >= 0 ? far.own_init_at[index] : -1;
+    planned = received_at + 9 + shift;
+    mode_at = far.own_mode_at.size() > mode_from ? far.own_mode_at[mode_from] : -1;
+    planned_ok = received_at >= 0 && index >= 0 && completing_at == planned && far.own_init_intact[index];
+    planned_ok &= far_init_index(far_from, 0, 1, 0) < 0 && far.active_since == received_at + 8 + shift && far.write_after_final < 0;
+    planned_ok &= mode_at == completing_at + 8;
+    far.write_after_final = -1;
+    far.silent_init = 0;
+    up.delay = 0;
+    if (link_up) begin
+      fail($sformatf("%s: link_up did not fall within %0d cycles of its rise in cycle %0d", what, MODE_BEHIND_LIMIT, link_rise_cycle));
+      bounce_link(what);
+    end
+    wait_link(3000, what);
+
+    if (!planned_ok) begin
+      fail($sformatf("%s, shift %0d: not set up as planned, the far end's final init flit reached the PHY receive pins in cycle %0d against %0d planned, and its mode flit in cycle %0d", what, shift, completing_at, planned, mode_at));
+    end
+    else begin
+      phase = int'(completing_at - adapter_init_before(completing_at));
+      first_other = adapter_other_after(received_at);
+      last_init_at = adapter_init_before(first_other >= 0 ? first_other : cycle);
+      lead = last_init_at - mode_at;
+      wrong = "";
+
+      // only the writing end retrains, once it has the adapter's drained mode flit
+      first_wrong(wrong, retrain_at >= 0, $sformatf("the adapter asserted retrain in cycle %0d, %0d cycles after the last beat of the far end's mode flit (drained bit clear) at the PHY receive pins, before the far end retrained", retrain_at, retrain_at - mode_at - 7));
+      first_wrong(wrong, !far_retrained, $sformatf("link_up fell in cycle %0d without a retrain of the far end", fell_at));
+      drained_mode_at = -1;
+      foreach (sweep_mode_at[flit_index]) begin
+        if (drained_mode_at < 0 && sweep_mode_byte[flit_index][2] && sweep_mode_at[flit_index] < fell_at) begin
+          drained_mode_at = sweep_mode_at[flit_index];
+        end
+      end
+      first_wrong(wrong, sweep_mode_at.size() == 0 || sweep_mode_at[0] > fell_at, $sformatf("the adapter sent no mode flit before link_up fell in cycle %0d", fell_at));
+      first_wrong(wrong, sweep_mode_at.size() > 0 && int'(sweep_mode_byte[0][1:0]) != new_mode, $sformatf("the adapter's first mode flit, started at the PHY transmit pins in cycle %0d, requests %s, expected %s", sweep_mode_at.size() > 0 ? sweep_mode_at[0] : -1, mode_name(int'(sweep_mode_byte[0][1:0])), mode_name(new_mode)));
+      first_wrong(wrong, drained_mode_at < 0, $sformatf("no mode flit of the adapter with the drained bit set started before link_up fell in cycle %0d", fell_at));
+      first_wrong(wrong, ready_at_fall, $sformatf("tx_ready high when link_up fell in cycle %0d, with the change pending", fell_at));
+      first_wrong(wrong, rises != retrain_rises, $sformatf("the adapter asserted retrain in cycle %0d, after link_up fell", retrain_rise_cycle));
+
+      // the change completes in the new mode
+      read_register(REG_MODE, value);
+      first_wrong(wrong, value != new_mode, $sformatf("MODE reads %s after the change, expected %s", mode_name(value & 3), mode_name(new_mode)));
+      read_register(REG_STATUS, value);
+      first_wrong(wrong, 32'(value) != active_status(new_mode), $sformatf("STATUS reads %h after the change, expected %h", value, active_status(new_mode)));
+      first_wrong(wrong, far.mode != new_mode, $sformatf("the far end is in %s after the change", mode_name(far.mode)));
+      if (wrong != "") begin
+        fail($sformatf("%s, phase %0d: %s", what, phase, wrong));
+      end
+    end
+    failed = error_count != errors_before;
+  endtask
+
+  // retry-256 to retry-68 and back at each shift, so that both retry modes see every phase
+  task automatic mode_behind_final_sweep(string what);
+    bit reached [2][INIT_INTERVAL];
+    string failing;
+    string missing;
+    string ahead [2];
+    int modes [2];
+    int phase;
+    longint lead;
+    bit failed;
+    modes = '{MODE_RETRY_68, MODE_RETRY_256};
+    failing = "";
+    missing = "";
+    foreach (reached[turn, index]) begin
+      reached[turn][index] = 0;
+    end
+    ahead = '{"", ""};
+    if (far.mode != MODE_RETRY_256) begin
+      fail($sformatf("%s: the far end is in %s", what, mode_name(far.mode)));
+    end
+    for (int shift = 0; shift < INIT_INTERVAL; shift++) begin
+      for (int turn = 0; turn < 2; turn++) begin
+        mode_behind_final_step(modes[turn], shift, $sformatf("%s, %s to %s", what, mode_name(modes[1 - turn]), mode_name(modes[turn])), phase, lead, failed);
+        if (phase >= 0 && phase < INIT_INTERVAL) begin
+          reached[turn][phase] = 1;
+        end
+        if (phase >= 0 && lead > 0) begin
+          ahead[turn] = {ahead[turn], $sformatf(" %0d", phase)};
+        end
+        if (failed) begin
+          failing = {failing, $sformatf(" %0d/%s", phase, mode_name(modes[turn]))};
+        end
+      end
+    end
+    for (int turn = 0; turn < 2; turn++) begin
+      foreach (reached[turn][index]) begin
+        if (!reached[turn][index]) begin
+          missing = {missing, $sformatf(" %0d/%s", index, mode_name(modes[turn]))};
+        end
+      end
+      if (ahead[turn] == "") begin
+        fail($sformatf("%s: in no step toward %s did the far end's mode flit end at the PHY receive pins ahead of the last beat of the adapter's last init flit at the transmit pins", what, mode_name(modes[turn])));
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s: no bring-up placed the far end's final init flit at phase%s", what, missing));
+    end
+    $display("%s: mode flit ahead of the adapter's last init flit at phases%s toward retry-68 and%s toward retry-256, failing at%s", what, ahead[0], ahead[1], failing == "" ? " none" : failing);
+  endtask
+
+  // One bring-up in raw mode with a class 0 flit held in the adapter's queue by withheld north credits, so that its
+  // received bit stays clear while the far end's init flits name it. The far end then falls silent, the credits
+  // are released, and gap cycles after the release the far end sends one more init flit, whose second half is
+  // corrupted on the channel. The exchange completes once the held flit has drained, which can fall inside that flit.
+  task automatic raw_held_step(int gap, string what, output bit made, output longint offset, output int whole);
+    longint released_at;
+    longint sent_at;
+    longint opened_at;
+    longint drained_at;
+    flit_t bad;
+    pflit_t optional_flit;
+    int unsigned held_id;
+    int far_from;
+    int named;
+    int bad_index;
+    int sent;
+    int value;
+    bit clear_before;
+    string wrong;
+
+    made = 0;
+    offset = 0;
+    whole = 0;
+
+    // four flits spend the adapter's north credits of class 0, and the fifth waits in its queue
+    north.withhold[0] = 1;
+    far.gen_count[0] = 5;
+    while ((far.gen_count[0] > 0 || far.pk_busy) && cycle < link_rise_cycle + 2000) begin
+      cycles(1);
+    end
+    held_id = far.taken_ids.size() > 0 ? far.taken_ids[$] : 0;
+    cycles(40);
+
+    // named by the far end, then silent
+    far.hold_exchange = 0;
+    far.silent_init = 0;
+    far.init_now = 0;
+    far_from = far.own_init_at.size();
+    bounce_link(what);
+    sweep_watch = 1;
+    watch_init_at.delete();
+    watch_init_bytes.delete();
+    north_flit_at.delete();
+    north_flit_data.delete();
+    north_flit_beats.delete();
+    north_watch_beats = 0;
+    north_watch = 1;
+    raw_bad_known = 0;
+    named = -1;
+    while (named < 0 && cycle < link_rise_cycle + 300) begin
+      cycles(1);
+      for (int index = far_from; index < far.own_init_at.size(); index++) begin
+        if (far.own_init_bytes[index][16] && far.own_init_intact[index]) begin
+          named = index;
+        end
+      end
+    end
+    far.silent_init = 1;
+    cycles(24);
+
+    // the release, and gap cycles later the corrupted far init flit
+    released_at = cycle;
+    sent_at = cycle + gap;
+    sent = far.init_flits_sent;
+    bad = '0;
+    while (far.init_flits_sent == sent && cycle < sent_at + 20) begin
+      if (cycle == released_at) begin
+        north.release_class(0);
+      end
+      if (cycle == sent_at) begin
+        down.add_rule(make_rule(ACT_CORRUPT_SECOND, KIND_INIT));
+        far.init_now = 1;
+      end
+      cycles(1);
+      if (far.init_flits_sent == sent + 1 && !raw_bad_known && down.sending != null) begin
+        bad = down.sending.data;
+        raw_bad = bad;
+        raw_bad_opened = down.sending.start_cycle;
+        raw_bad_known = 1;
+      end
+    end
+    far.init_now = 0;
+
+    // a whole copy of that flit is raw data when it opens after the receiver is active
+    optional_flit.id = id_in(bad, 0);
+    optional_flit.cls = class_in(bad, 0);
+    optional_flit.short68 = 0;
+    optional_flit.data = bad;
+    far_to_north.add(optional_flit, MODE_RAW);
+    far_to_north.may_skip[optional_flit.cls][far_to_north.may_skip[optional_flit.cls].size() - 1] = 1'b1;
+
+    // the far end completes on the adapter's final init flit, and traffic goes on both ways
+    while (far.state != STATE_ACTIVE && cycle < released_at + 600) begin
+      cycles(1);
+    end
+    down.clear_rules();
+    far.silent_init = 0;
+    for (int cls = 0; cls < CLASSES; cls++) begin
+      far.gen_count[cls] = 1;
+    end
+    north.to_send[0] = 1;
+    settle(3000, what);
+    cycles(20);
+    north_watch = 0;
+    raw_bad_known = 0;
+
+    // as planned: the adapter's init flits showed the received bit clear until the release, the far end had named
+    // the adapter, the corrupted flit left, and the held flit drained north after the release
+    clear_before = 1;
+    foreach (watch_init_at[index]) begin
+      if (watch_init_at[index] <= released_at && watch_init_bytes[index][16]) begin
+        clear_before = 0;
+      end
+    end
+    bad_index = -1;
+    for (int index = far_from; index < far.own_init_at.size(); index++) begin
+      if (!far.own_init_intact[index] && bad_index < 0) begin
+        bad_index = index;
+      end
+    end
+    opened_at = bad_index >= 0 ? far.own_init_at[bad_index] : -1;
+    drained_at = -1;
+    foreach (north_flit_at[index]) begin
+      if (id_in(north_flit_data[index], 0) == held_id && north_flit_beats[index] == 8) begin
+        drained_at = north_flit_at[index] + 7;
+      end
+    end
+    made = named >= 0 && clear_before && bad_index >= 0 && drained_at > released_at && far.state == STATE_ACTIVE;
+    offset = opened_at - drained_at;
+    note($sformatf("%s, gap %0d: held flit north until %0d, corrupted far init flit at %0d, offset %0d, %0s", what, gap, drained_at, opened_at, offset, made ? "as planned" : "not as planned"));
+    if (made) begin
+      wrong = "";
+
+      // copies in part failed as they ended
+      foreach (north_flit_at[index]) begin
+        if (north_flit_at[index] >= opened_at && north_flit_beats[index] == 8 && north_flit_data[index] == bad) begin
+          whole++;
+        end
+      end
+      first_wrong(wrong, whole > 1, $sformatf("the far init flit whose second half failed its CRC, at the PHY receive pins from cycle %0d, went north %0d times", opened_at, whole));
+      read_register(REG_STATUS, value);
+      first_wrong(wrong, 32'(value) != active_status(MODE_RAW), $sformatf("STATUS reads %h, expected %h", value, active_status(MODE_RAW)));
+      if (wrong != "") begin
+        fail($sformatf("%s, offset %0d: %s", what, offset, wrong));
+      end
+    end
+    void'(far_to_north.settle_losses());
+  endtask
+
+  // The held flit's last beat north against the corrupted far init flit's first beat at the receive pins. Offsets
+  // before the receiver became active must leave the flit out, and later ones deliver it whole, so the sweep needs
+  // the change from one to the other with the 7 offsets below it, whose flits were in progress as it became active.
+  task automatic raw_held_sweep(string what);
+    int outcome [longint];
+    string failing;
+    string shown;
+    string missing;
+    int errors_before;
+    int tries;
+    int whole;
+    longint offset;
+    longint first_whole;
+    longint last_left;
+    longint least;
+    longint most;
+    bit made;
+    failing = "";
+    least = 0;
+    most = -1;
+    missing = "";
+    first_whole = -1;
+    last_left = -1000;
+    if (far.mode != MODE_RAW) begin
+      fail($sformatf("%s: the far end is in %s", what, mode_name(far.mode)));
+    end
+    for (int gap = RAW_HELD_FIRST; gap <= RAW_HELD_LAST; gap++) begin
+      made = 0;
+      tries = 0;
+      errors_before = error_count;
+      while (!made && tries < RAW_HELD_TRIES) begin
+        raw_held_step(gap, what, made, offset, whole);
+        tries++;
+      end
+      if (!made) begin
+        missing = {missing, $sformatf(" %0d", gap)};
+        continue;
+      end
+      outcome[offset] = whole > 0;
+      if (outcome.num() == 1 || offset < least) begin
+        least = offset;
+      end
+      if (outcome.num() == 1 || offset > most) begin
+        most = offset;
+      end
+      if (error_count != errors_before) begin
+        failing = {failing, $sformatf(" %0d", offset)};
+      end
+    end
+    shown = "";
+    for (longint offset_seen = least; offset_seen <= most; offset_seen++) begin
+      if (!outcome.exists(offset_seen)) begin
+        continue;
+      end
+      shown = {shown, $sformatf(" %0d:%0s", offset_seen, outcome[offset_seen] ? "whole" : "left out")};
+      if (outcome[offset_seen] && first_whole < 0) begin
+        first_whole = offset_seen;
+      end
+      if (!outcome[offset_seen]) begin
+        last_left = offset_seen;
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("%s: gaps%s not set up as planned in %0d tries each", what, missing, RAW_HELD_TRIES));
+    end
+    if (first_whole < 0 || last_left > first_whole) begin
+      fail($sformatf("%s: the far init flit was not left out at every offset below those at which it went north whole (%s)", what, shown));
+    end
+    else begin
+      for (longint index = first_whole - 7; index < first_whole; index++) begin
+        if (!outcome.exists(index)) begin
+          fail($sformatf("%s: no step placed the far init flit at offset %0d, inside the 7 offsets below the first whole delivery at %0d", what, index, first_whole));
+        end
+      end
+    end
+    $display("%s: offsets and outcomes%s, failing at%s", what, shown, failing == "" ? " none" : failing);
+  endtask
+
   task automatic sweep_end(string what);
     sweep_watch = 0;
     far.hold_exchange = 0;
@@ -4024,6 +4459,14 @@ module d2d_tb;
       end
       sweep_end($sformatf("exchange sweeps in %s", mode_name(mode)));
     end
+
+    // after the nine sweeps above, so that their failures come first
+    mode_behind_final_sweep("mode flit behind the far end's final init flit");
+    sweep_end("mode flit sweep");
+    write_mode(MODE_RAW, "held flit sweep in raw");
+    raw_held_sweep("held flit drained inside a far init flit in raw");
+    sweep_end("held flit sweep");
+    write_mode(MODE_RETRY_256, "after the held flit sweep");
     traffic(10);
     settle(3000, "after the exchange sweeps");
     check_credits("after the exchange sweeps");
