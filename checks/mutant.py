@@ -128,7 +128,8 @@ EDITS = {
         '    else if (init_flit_in_init) begin\n      mismatch <= mismatch_now || (mismatch && change_pending);'),
 }
 
-# numbers of the sign-off mutation draw at its current seed on the current RTL
+# numbers of the sign-off mutation draw at its current seed on release 4.0's RTL (07f7a44). The draw on
+# the current RTL numbers 24, 25, 26 and 28 as 25, 26, 27 and 29, and keeps 90, 94 and 99
 MUTANTS = {
     24: 'packer_slot_index',
     25: 'packer_lane_start',

@@ -38,6 +38,11 @@ module d2d_tb;
   localparam int MEET_INIT_TAKEN = 16;
   localparam int MEET_CYCLES = 30000;
 
+  // far-end restart with a change pending: the first half's last beat 3 cycles after the first beat,
+  // 10 cycles to decide a half as in the NAK limit, and the link controller's decision and retrain register
+  localparam int RESTART_RETRAIN_LIMIT = 3 + 10 + 7;
+  localparam int RESTART_CYCLES = 12000;
+
   // mode flit behind the far end's final init flit, and raw flits held in a class queue through an exchange
   localparam int MODE_BEHIND_LIMIT = 800;
   localparam int RAW_HELD_FIRST = 0;
@@ -2871,6 +2876,98 @@ module d2d_tb;
     check_credits("after the answers behind data flits");
     write_meets_flit_sweep();
     check_credits("after the writes that meet a mode or init flit");
+    restart_with_change_pending();
+  endtask
+
+  // The far end restarts once the adapter has taken its mode flit and before the adapter's answer reaches it,
+  // so that the far end cannot retrain for the change. It keeps its written change and asserts no retrain
+  // of its own, so that only the adapter's retrain can take link_up down.
+  task automatic restart_with_change_pending();
+    string what;
+    int downs_before;
+    int inits_before;
+    int waited;
+    longint written_at;
+    longint answer_at;
+    logic [7:0] answer_byte;
+    bit ready_at_restart;
+    longint restart_init_at;
+    what = "far-end restart with the far end's change pending at the adapter";
+    watchdog_cycles = cycle + RESTART_CYCLES;
+    if (far.mode != MODE_RETRY_256) begin
+      write_mode(MODE_RETRY_256, $sformatf("%s, to retry-256", what));
+    end
+    settle(3000, what);
+    clear_counters();
+    cycles(100);
+    downs_before = link_downs;
+
+    // the far end writes retry-68, and the adapter's first mode flit shows the change pending
+    written_at = cycle;
+    far.write_mode(MODE_RETRY_68);
+    answer_at = -1;
+    answer_byte = '0;
+    waited = 0;
+    while (answer_at < 0 && link_up && waited < 200) begin
+      cycles(1);
+      waited++;
+      if (mode_flit_last >= written_at) begin
+        answer_at = mode_flit_last;
+        answer_byte = d2d_phy_pkg::tx_data[8 * 2 +: 8];
+      end
+    end
+    if (answer_at < 0) begin
+      fail($sformatf("%s: no mode flit from the adapter within 200 cycles of the far end's write, link_up %0d", what, link_up));
+      return;
+    end
+    ready_at_restart = tx_ready === 1'b1;
+    if (answer_byte[1:0] != 2'(MODE_RETRY_68)) begin
+      fail($sformatf("%s: the adapter's first mode flit at the PHY pins in cycle %0d requests %s, expected retry-68", what, answer_at, mode_name(int'(answer_byte[1:0]))));
+    end
+    if (ready_at_restart) begin
+      fail($sformatf("%s: tx_ready high in cycle %0d with the change pending, after the adapter's first mode flit started in cycle %0d", what, cycle, answer_at));
+    end
+
+    // restart with a new exchange number while link_up stays high
+    inits_before = far.own_init_at.size();
+    retrain_rise_cycle = -1;
+    far.restart(0);
+    far.mode_pending = 1;
+    far.pending_mode = MODE_RETRY_68;
+    far.requested = 1;
+    far.writer = 1;
+    waited = 0;
+    while (far.own_init_at.size() <= inits_before && link_up && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (far.own_init_at.size() <= inits_before) begin
+      fail($sformatf("%s: the far end's restart init flit did not reach the PHY receive pins with link_up high (link_up %0d, adapter retrain rose in cycle %0d)", what, link_up, retrain_rise_cycle));
+      return;
+    end
+    restart_init_at = far.own_init_at[inits_before];
+    while (retrain_rise_cycle < 0 && cycle <= restart_init_at + RESTART_RETRAIN_LIMIT) begin
+      cycles(1);
+    end
+    $display("%s: adapter mode flit in cycle %0d, far-end restart init flit at the PHY receive pins in cycle %0d, retrain %s",
+             what, answer_at, restart_init_at, retrain_rise_cycle < 0 ? "not asserted" : $sformatf("rose %0d cycles after it", retrain_rise_cycle - restart_init_at));
+    if (retrain_rise_cycle < restart_init_at || retrain_rise_cycle > restart_init_at + RESTART_RETRAIN_LIMIT) begin
+      fail($sformatf("%s: retrain %s, expected it within %0d cycles of the far end's restart init flit at the PHY receive pins in cycle %0d",
+                     what, retrain_rise_cycle < 0 ? $sformatf("not asserted by cycle %0d", cycle) : $sformatf("rose in cycle %0d", retrain_rise_cycle), RESTART_RETRAIN_LIMIT, restart_init_at));
+    end
+    wait_link_down(200, what);
+
+    // the change takes effect at the entry into init after link_up rises again
+    wait_link(3000, what);
+    cfg_read(REG_MODE, 32'(MODE_RETRY_68));
+    cfg_read(REG_STATUS, active_status(MODE_RETRY_68));
+    cfg_read(REG_RESTARTS, 32'd1);
+    if (far.mode != MODE_RETRY_68 || link_downs - downs_before != 1) begin
+      fail($sformatf("%s: far end in %s after %0d falls of link_up, expected retry-68 after one", what, mode_name(far.mode), link_downs - downs_before));
+    end
+    traffic(10);
+    settle(3000, $sformatf("after the %s", what));
+    check_credits($sformatf("after the %s", what));
   endtask
 
   // a MODE write swept across the cycle in which the adapter takes a far-end mode flit, or an init flit that it would adopt
