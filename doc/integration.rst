@@ -3,12 +3,12 @@ Possumhaw-D2D integration
 
 ``d2d_adapter`` is a hard block of the chiplet I/O die. The die carries four instances, one for each compute-die link. Each instance connects the protocol layer, which abuts its north edge, to the link PHY (``d2d_phy``), which is placed inside the block against its south edge. The link leaves the die through the PHY, so every instance stands with its south edge on a die edge. All four instances are the same layout, and each has its own clock, reset, test and supply pins. The block is offered at two speed grades, 1.0 GHz and 1.2 GHz, from one layout (see Speed grades).
 
-This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 023b, the sign-off of release 4.0 (``make signoff`` on a clean clone of commit f373858), which built the layout at the 1.2 GHz grade from the RTL to the GDS with its ECO round and signed it off at both grades. They describe that final layout, the database of the ECO round (``c4_eco``), unless another run is named. The tables of the clock tree, the port registers, the timing, the PHY pins, the power, the testbench figures and the spare cells are generated from the sign-off runs of both grades on one layout, its hand-off views, the logs of the own clock-tree and spare cell checks and the report of the own power check (see Hand-off views), and each states the run, the layout database and the commit that it comes from. All coordinates are in um from the lower-left corner of the block in orientation N.
+This reference gives what the chip needs to place, connect, time, supply and test the block from its hand-off views. The behaviour at the ports is given in the interface description (Possumhaw-D2D interface) and the link protocol in the specification (Possumhaw-D2D specification). Every figure from a run names that run. The figures come from run 024, the sign-off of release 4.1, whose flow built the layout at the 1.2 GHz grade from the RTL to the GDS with its ECO round, byte for byte alike on clean clones of commits 81bc70a and c3b40b4, and whose ``--release`` runs at commit c3b40b4 signed it off at both grades. They describe that final layout, the database of the ECO round (``c4_eco``), unless another run is named. The tables of the clock tree, the port registers, the timing, the PHY pins, the power, the testbench figures and the spare cells are generated from the sign-off runs of both grades on one layout, its hand-off views, the logs of the own clock-tree and spare cell checks and the report of the own power check (see Hand-off views), and each states the run, the layout database and the commit that it comes from. All coordinates are in um from the lower-left corner of the block in orientation N.
 
-Release 4.0
+Release 4.1
 -----------
 
-Release 4.0 is a respin of release 3.1 with the same behaviour at the ports. Its RTL is release 3.1's with the idle-flit fix rolled in, and it behaves at the pins exactly as release 3.1's in every run of the testbench (run 023), so a far end of either release works with the other. The link format, the registers, the pins, the outline, the keep-outs, the supply grid and bump map and every latency are unchanged. The layout was built anew, so the netlist, the abstract's obstructions, the Liberty models and the parasitics of the hand-off differ from release 3.1's, and the block now carries spare cells for a later fix in the metal layers alone (see Spare cells). The forwarded clock is tapped later from the tree than in release 3.1, which gives the ``fwd_clk`` output 15.6 ps of hold in shift at FF.
+Release 4.1 differs from release 4.0 at the ports only at the end of an init exchange. Its receiver is active from the cycle after the exchange completes, so it takes data, raw and mode flits that a far end sends right behind its final init flit, answers far init flits with the complete bit clear that arrive after the completion, and requests NAKs for bad halves from then on. Its transmitter, its ``STATUS`` bit and the first ``tx_credit`` after ``credit_reset`` still wait for the last init flit of the exchange, and a completion sends exactly one final init flit (Possumhaw-D2D specification, Init exchange). In the testbench's ``workload`` run the only change at the pins is one more init flit at bring-up, the answer to a far init flit that release 4.0 left unanswered (run 024). A far end of release 4.0 works with release 4.1, but it still refuses, and recovers by replay, data sent right behind a final in the retry modes, and loses such raw flits in raw mode. The link format, the registers, the pins, the outline, the keep-outs, the supply grid and bump map and every latency are release 4.0's. The layout was built anew, so the netlist, the abstract's obstructions, the Liberty models and the parasitics of the hand-off differ from release 4.0's. The spare cells are release 4.0's islands and clusters, unused.
 
 Speed grades
 ------------
@@ -79,7 +79,7 @@ The testbench runs at the period of each grade in that grade's sign-off run. It 
 .. begin bench table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the testbench runs of the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858. The testbench passed 10 of 10 runs at 1.0 GHz and 10 of 10 runs at 1.2 GHz.
+The figures below are those of run 024b, read from the testbench runs of the sign-off runs in ``build/signoff/release_1000`` (1.0 GHz, SIGNOFF PASS, release run) and ``build/signoff/release_1200`` (1.2 GHz, SIGNOFF PASS, release run). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4. The testbench passed 10 of 10 runs at 1.0 GHz and 10 of 10 runs at 1.2 GHz.
 
 .. list-table:: Testbench figures at each grade
    :header-rows: 1
@@ -189,7 +189,7 @@ Every signal pin is on M5 and reaches the block's edge. The north edge carries t
 The tables below are generated by ``doc/pin_map.py`` from the final DEF and the PHY's LEF, and are refreshed with ``python3 doc/pin_map.py --def DEF --phy-lef views/d2d_phy.lef --run RUN --update doc/integration.rst``.
 
 .. begin pin tables
-.. generated by doc/pin_map.py from the final DEF of run 023b; edit the script, not the tables
+.. generated by doc/pin_map.py from the final DEF of run 024b; edit the script, not the tables
 
 The north edge holds 532 pins on M5, each 0.024 um wide and 0.084 um deep from the edge, with centres at y = 212.988 um and from x = 6.492 to 137.052 um. Neighbouring pins are 0.240 um or 0.288 um apart (466 steps of 0.240 um, 65 steps of 0.288 um).
 
@@ -586,7 +586,7 @@ The north ports are registered at the block's edge (Possumhaw-D2D specification,
 .. begin port register table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+The figures below are those of run 024b, read from the sign-off runs in ``build/signoff/release_1000`` (1.0 GHz, SIGNOFF PASS, release run) and ``build/signoff/release_1200`` (1.2 GHz, SIGNOFF PASS, release run). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4.
 
 .. list-table:: Port registers
    :header-rows: 1
@@ -602,86 +602,86 @@ The figures below are those of run 023b, read from the sign-off runs in ``build/
      - func
      - SS
      - ``lclk``
-     - 594
-     - 294.9 ps
-     - 16.8 ps
+     - 591
+     - 269.0 ps
+     - 27.9 ps
    * - 1.0 GHz
      - func
      - TT
      - ``lclk``
-     - 594
-     - 224.0 ps
-     - 13.5 ps
+     - 591
+     - 206.0 ps
+     - 22.3 ps
    * - 1.0 GHz
      - func
      - FF
      - ``lclk``
-     - 594
-     - 185.1 ps
-     - 11.3 ps
+     - 591
+     - 171.5 ps
+     - 18.7 ps
    * - 1.0 GHz
      - shift
      - SS
      - ``scan_clk``
-     - 610
-     - 294.9 ps
-     - 16.6 ps
+     - 607
+     - 269.0 ps
+     - 27.7 ps
    * - 1.0 GHz
      - shift
      - TT
      - ``scan_clk``
-     - 610
-     - 223.8 ps
-     - 13.5 ps
+     - 607
+     - 205.8 ps
+     - 22.2 ps
    * - 1.0 GHz
      - shift
      - FF
      - ``scan_clk``
-     - 610
-     - 184.4 ps
-     - 11.3 ps
+     - 607
+     - 170.9 ps
+     - 18.7 ps
    * - 1.2 GHz
      - func
      - SS
      - ``lclk``
-     - 594
-     - 294.9 ps
-     - 16.8 ps
+     - 591
+     - 269.0 ps
+     - 27.9 ps
    * - 1.2 GHz
      - func
      - TT
      - ``lclk``
-     - 594
-     - 224.0 ps
-     - 13.5 ps
+     - 591
+     - 206.0 ps
+     - 22.3 ps
    * - 1.2 GHz
      - func
      - FF
      - ``lclk``
-     - 594
-     - 185.1 ps
-     - 11.3 ps
+     - 591
+     - 171.5 ps
+     - 18.7 ps
    * - 1.2 GHz
      - shift
      - SS
      - ``scan_clk``
-     - 610
-     - 294.9 ps
-     - 16.6 ps
+     - 607
+     - 269.0 ps
+     - 27.7 ps
    * - 1.2 GHz
      - shift
      - TT
      - ``scan_clk``
-     - 610
-     - 223.8 ps
-     - 13.5 ps
+     - 607
+     - 205.8 ps
+     - 22.2 ps
    * - 1.2 GHz
      - shift
      - FF
      - ``scan_clk``
-     - 610
-     - 184.4 ps
-     - 11.3 ps
+     - 607
+     - 170.9 ps
+     - 18.7 ps
 
 .. end port register table
 
@@ -695,7 +695,7 @@ The tree is rooted at the clock multiplexer beside the PHY and is built from sup
 .. begin clock tree table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the logs of the own clock-tree check in ``build/checks/clock``, and the clock slew from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858. The own clock-tree check passed in each mode and corner.
+The figures below are those of run 024b, read from the logs of the own clock-tree check in ``build/checks/clock``, and the clock slew from the sign-off runs in ``build/signoff/release_1000`` (1.0 GHz, SIGNOFF PASS, release run) and ``build/signoff/release_1200`` (1.2 GHz, SIGNOFF PASS, release run). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4. The own clock-tree check passed in each mode and corner.
 
 .. list-table:: Insertion and skew, own clock-tree check on the extracted layout
    :header-rows: 1
@@ -709,29 +709,29 @@ The figures below are those of run 023b, read from the logs of the own clock-tre
    * - func
      - SS
      - ``u_phy/lclk``
-     - 9,556
-     - 272.8 to 316.4 ps
-     - 43.6 ps
+     - 9,557
+     - 257.6 to 298.5 ps
+     - 40.9 ps
    * - func
      - FF
      - ``u_phy/lclk``
-     - 9,556
-     - 172.0 to 200.2 ps
-     - 28.2 ps
+     - 9,557
+     - 164.2 to 192.5 ps
+     - 28.3 ps
    * - shift
      - SS
      - ``scan_clk``
-     - 9,556
-     - 290.8 to 334.3 ps
-     - 43.6 ps
+     - 9,557
+     - 276.0 to 316.9 ps
+     - 40.9 ps
    * - shift
      - FF
      - ``scan_clk``
-     - 9,556
-     - 180.6 to 210.3 ps
-     - 29.6 ps
+     - 9,557
+     - 173.1 to 201.4 ps
+     - 28.3 ps
 
-The worst slew that sign-off measured at a clock pin is 31.5 ps in func at TT and 31.5 ps in shift at TT at every grade, against its limit of 60 ps.
+The worst slew that sign-off measured at a clock pin is 38.2 ps in func at TT and 38.2 ps in shift at TT at every grade, against its limit of 60 ps.
 
 .. end clock tree table
 
@@ -743,7 +743,7 @@ Each grade is signed off in a run of its own, on the same layout and in both mod
 .. begin timing table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+The figures below are those of run 024b, read from the sign-off runs in ``build/signoff/release_1000`` (1.0 GHz, SIGNOFF PASS, release run) and ``build/signoff/release_1200`` (1.2 GHz, SIGNOFF PASS, release run). The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4.
 
 .. list-table:: Worst slack
    :header-rows: 1
@@ -758,87 +758,87 @@ The figures below are those of run 023b, read from the sign-off runs in ``build/
    * - 1.0 GHz
      - func
      - SS
-     - +209.4 ps
-     - +34.8 ps
-     - +323.3 ps
-     - +44.4 ps
+     - +214.3 ps
+     - +36.4 ps
+     - +309.3 ps
+     - +40.8 ps
    * - 1.0 GHz
      - func
      - TT
-     - +311.4 ps
-     - +21.8 ps
-     - +394.7 ps
-     - +24.5 ps
+     - +289.0 ps
+     - +20.8 ps
+     - +392.2 ps
+     - +18.4 ps
    * - 1.0 GHz
      - func
      - FF
-     - +289.1 ps
+     - +275.8 ps
+     - +10.8 ps
+     - +437.4 ps
+     - +7.7 ps
+   * - 1.0 GHz
+     - shift
+     - SS
+     - +608.5 ps
+     - +25.7 ps
+     - +895.4 ps
+     - +40.3 ps
+   * - 1.0 GHz
+     - shift
+     - TT
+     - +642.9 ps
      - +13.6 ps
-     - +435.9 ps
-     - +12.2 ps
-   * - 1.0 GHz
-     - shift
-     - SS
-     - +637.0 ps
-     - +26.2 ps
-     - +900.5 ps
-     - +34.6 ps
-   * - 1.0 GHz
-     - shift
-     - TT
-     - +644.8 ps
-     - +14.4 ps
-     - +920.8 ps
-     - +22.6 ps
+     - +912.9 ps
+     - +28.6 ps
    * - 1.0 GHz
      - shift
      - FF
-     - +651.6 ps
-     - +7.0 ps
-     - +933.2 ps
-     - +15.6 ps
+     - +649.5 ps
+     - +5.8 ps
+     - +924.6 ps
+     - +22.8 ps
    * - 1.2 GHz
      - func
      - SS
-     - +42.4 ps
-     - +34.8 ps
-     - +156.3 ps
-     - +44.4 ps
+     - +51.3 ps
+     - +36.4 ps
+     - +142.3 ps
+     - +40.8 ps
    * - 1.2 GHz
      - func
      - TT
-     - +144.4 ps
-     - +21.8 ps
-     - +227.7 ps
-     - +24.5 ps
+     - +146.1 ps
+     - +20.8 ps
+     - +225.2 ps
+     - +18.4 ps
    * - 1.2 GHz
      - func
      - FF
-     - +198.2 ps
+     - +192.3 ps
+     - +10.8 ps
+     - +270.5 ps
+     - +7.7 ps
+   * - 1.2 GHz
+     - shift
+     - SS
+     - +608.5 ps
+     - +25.7 ps
+     - +895.4 ps
+     - +40.3 ps
+   * - 1.2 GHz
+     - shift
+     - TT
+     - +642.9 ps
      - +13.6 ps
-     - +269.0 ps
-     - +12.2 ps
-   * - 1.2 GHz
-     - shift
-     - SS
-     - +637.0 ps
-     - +26.2 ps
-     - +900.5 ps
-     - +34.6 ps
-   * - 1.2 GHz
-     - shift
-     - TT
-     - +644.8 ps
-     - +14.4 ps
-     - +920.8 ps
-     - +22.6 ps
+     - +912.9 ps
+     - +28.6 ps
    * - 1.2 GHz
      - shift
      - FF
-     - +651.6 ps
-     - +7.0 ps
-     - +933.2 ps
-     - +15.6 ps
+     - +649.5 ps
+     - +5.8 ps
+     - +924.6 ps
+     - +22.8 ps
 
 .. list-table:: Worst path of each check
    :header-rows: 1
@@ -853,97 +853,97 @@ The figures below are those of run 023b, read from the sign-off runs in ``build/
      - Setup
      - func
      - SS
-     - +209.4 ps
-     - ``tx_cfg`` to ``u_tx_ingress.input_data[230]$_DFFE_PP_/D``
+     - +214.3 ps
+     - ``u_rx_phy_if.capture_valid$_DFF_N_/QN`` to ``u_rx_phy_if.u_data_gate.u_icg/ENA``
    * - 1.0 GHz
      - Hold
      - func
      - FF
-     - +13.6 ps
-     - ``u_tx_framer.bus_data[33]$_DFF_P_/QN`` to ``u_retry_buffer.gen_sram[0].u_sram.u_macro/wd_in[33]``
+     - +10.8 ps
+     - ``u_tx_packer.write_beat[0]$_SDFF_PP0_/QN`` to ``u_tx_packer.write_lane[1]$_SDFF_PP1_/SI``
    * - 1.0 GHz
      - Output setup
      - func
      - SS
-     - +323.3 ps
-     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``tx_ready``
+     - +309.3 ps
+     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``credit_reset``
    * - 1.0 GHz
      - Output hold
      - func
      - FF
-     - +12.2 ps
-     - ``u_rx_north.rx_data[233]$_DFF_P_/QN`` to ``rx_data[233]``
+     - +7.7 ps
+     - ``spare_rx_checker_43/QN`` to ``scan_out[10]``
    * - 1.0 GHz
      - Setup
      - shift
      - SS
-     - +637.0 ps
-     - ``u_phy/rx_valid`` to ``u_rx_phy_if.capture_valid$_DFF_N_/D``
+     - +608.5 ps
+     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``u_phy/tx_valid``
    * - 1.0 GHz
      - Hold
      - shift
      - FF
-     - +7.0 ps
-     - ``tx_data[253]`` to ``u_tx_ingress.input_data[253]$_DFFE_PP_/D``
+     - +5.8 ps
+     - ``tx_cfg`` to ``u_tx_ingress.cfg_ready_q$_SDFF_PP0_/D``
    * - 1.0 GHz
      - Output setup
      - shift
      - SS
-     - +900.5 ps
+     - +895.4 ps
      - ``scan_clk`` to ``fwd_clk``
    * - 1.0 GHz
      - Output hold
      - shift
      - FF
-     - +15.6 ps
+     - +22.8 ps
      - ``scan_clk`` to ``fwd_clk``
    * - 1.2 GHz
      - Setup
      - func
      - SS
-     - +42.4 ps
-     - ``tx_cfg`` to ``u_tx_ingress.input_data[230]$_DFFE_PP_/D``
+     - +51.3 ps
+     - ``rx_credit[2]`` to ``u_rx_north.credit[21]$_SDFF_PP0_/D``
    * - 1.2 GHz
      - Hold
      - func
      - FF
-     - +13.6 ps
-     - ``u_tx_framer.bus_data[33]$_DFF_P_/QN`` to ``u_retry_buffer.gen_sram[0].u_sram.u_macro/wd_in[33]``
+     - +10.8 ps
+     - ``u_tx_packer.write_beat[0]$_SDFF_PP0_/QN`` to ``u_tx_packer.write_lane[1]$_SDFF_PP1_/SI``
    * - 1.2 GHz
      - Output setup
      - func
      - SS
-     - +156.3 ps
-     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``tx_ready``
+     - +142.3 ps
+     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``credit_reset``
    * - 1.2 GHz
      - Output hold
      - func
      - FF
-     - +12.2 ps
-     - ``u_rx_north.rx_data[233]$_DFF_P_/QN`` to ``rx_data[233]``
+     - +7.7 ps
+     - ``spare_rx_checker_43/QN`` to ``scan_out[10]``
    * - 1.2 GHz
      - Setup
      - shift
      - SS
-     - +637.0 ps
-     - ``u_phy/rx_valid`` to ``u_rx_phy_if.capture_valid$_DFF_N_/D``
+     - +608.5 ps
+     - ``u_reset_sync.block_q$_SDFF_PP1_/QN`` to ``u_phy/tx_valid``
    * - 1.2 GHz
      - Hold
      - shift
      - FF
-     - +7.0 ps
-     - ``tx_data[253]`` to ``u_tx_ingress.input_data[253]$_DFFE_PP_/D``
+     - +5.8 ps
+     - ``tx_cfg`` to ``u_tx_ingress.cfg_ready_q$_SDFF_PP0_/D``
    * - 1.2 GHz
      - Output setup
      - shift
      - SS
-     - +900.5 ps
+     - +895.4 ps
      - ``scan_clk`` to ``fwd_clk``
    * - 1.2 GHz
      - Output hold
      - shift
      - FF
-     - +15.6 ps
+     - +22.8 ps
      - ``scan_clk`` to ``fwd_clk``
 
 .. end timing table
@@ -953,7 +953,7 @@ The PHY's pin timing (setup 60 ps and hold 30 ps on its transmit pins, launch 18
 .. begin PHY pin table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the reports at the PHY pins in the hand-off views in ``build/flow/handoff``, whose layout the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS) judged. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+The figures below are those of run 024b, read from the reports at the PHY pins in the hand-off views in ``build/flow/handoff``, whose layout the sign-off runs in ``build/signoff/release_1000`` (1.0 GHz, SIGNOFF PASS, release run) and ``build/signoff/release_1200`` (1.2 GHz, SIGNOFF PASS, release run) judged. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4.
 
 .. list-table:: Worst slack at the PHY pins, func mode
    :header-rows: 1
@@ -966,40 +966,40 @@ The figures below are those of run 023b, read from the reports at the PHY pins i
      - Receive pins, hold
    * - 1.0 GHz
      - SS (0.63 V, 100 C)
-     - +353.9 ps
-     - +322.1 ps
-     - +367.6 ps
-     - +327.5 ps
+     - +306.1 ps
+     - +283.6 ps
+     - +343.9 ps
+     - +352.9 ps
    * - 1.0 GHz
      - TT (0.70 V, 25 C)
-     - +499.9 ps
-     - +230.9 ps
-     - +317.3 ps
-     - +404.7 ps
+     - +469.6 ps
+     - +200.9 ps
+     - +298.1 ps
+     - +424.0 ps
    * - 1.0 GHz
      - FF (0.77 V, 0 C)
-     - +582.7 ps
-     - +179.3 ps
-     - +289.9 ps
-     - +446.4 ps
+     - +562.0 ps
+     - +153.7 ps
+     - +274.9 ps
+     - +462.0 ps
    * - 1.2 GHz
      - SS (0.63 V, 100 C)
-     - +186.9 ps
-     - +322.1 ps
-     - +284.1 ps
-     - +244.0 ps
+     - +139.1 ps
+     - +283.6 ps
+     - +260.4 ps
+     - +269.4 ps
    * - 1.2 GHz
      - TT (0.70 V, 25 C)
-     - +332.9 ps
-     - +230.9 ps
-     - +233.8 ps
-     - +321.2 ps
+     - +302.6 ps
+     - +200.9 ps
+     - +214.6 ps
+     - +340.5 ps
    * - 1.2 GHz
      - FF (0.77 V, 0 C)
-     - +415.7 ps
-     - +179.3 ps
-     - +206.4 ps
-     - +362.9 ps
+     - +395.0 ps
+     - +153.7 ps
+     - +191.4 ps
+     - +378.5 ps
 
 .. end PHY pin table
 
@@ -1103,7 +1103,7 @@ The pitch is 40 um per rail in each row and between rows. The chip's bumps must 
 Static drop
 ^^^^^^^^^^^
 
-.. list-table:: Static drop at 0.70 V at the workload power of each grade, fed at the bump map (run 023b)
+.. list-table:: Static drop at 0.70 V at the workload power of each grade, fed at the bump map (run 024b)
    :header-rows: 1
 
    * - Rail
@@ -1119,20 +1119,20 @@ Static drop
    * - VDD
      - 1.2 GHz
      - 95.9 mW
-     - 7.56 mV (1.08%)
-     - 6.44 mV (0.92%)
+     - 7.55 mV (1.08%)
+     - 6.45 mV (0.92%)
    * - VSS
      - 1.0 GHz
      - 88.6 mW
-     - 7.67 mV (1.10%)
-     - 6.33 mV (0.90%)
+     - 6.74 mV (0.96%)
+     - 7.26 mV (1.04%)
    * - VSS
      - 1.2 GHz
      - 95.9 mW
-     - 8.83 mV (1.26%)
-     - 5.17 mV (0.74%)
+     - 7.18 mV (1.03%)
+     - 6.82 mV (0.97%)
 
-At both grades the worst point on VDD lies at the PHY (74.028, 25.224), and on VSS at a clock buffer of the tree at (127.278, 130.68), in the pin channel between the east class-queue columns. The specification's limit is 2% per rail (14 mV) from the chip's supply to every cell. The block's figures are measured from ideal supplies at its feed points, so the chip's own bumps and grid may add at most the figure in the last column, taken at the block's feed points. A chip that may run the block at either grade must keep to the 1.2 GHz figures. This share takes the block's worst point on each rail, and the two levels' worst points need not lie together.
+At both grades the worst point on VDD lies at the PHY (74.028, 25.224), and on VSS at the class 2 regfile of slice 3 at (136.966, 131.904), in the east class-queue column. The specification's limit is 2% per rail (14 mV) from the chip's supply to every cell. The block's figures are measured from ideal supplies at its feed points, so the chip's own bumps and grid may add at most the figure in the last column, taken at the block's feed points. A chip that may run the block at either grade must keep to the 1.2 GHz figures. This share takes the block's worst point on each rail, and the two levels' worst points need not lie together.
 
 Power
 -----
@@ -1140,7 +1140,7 @@ Power
 .. begin power table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the sign-off runs in ``build/signoff/d2d_adapter`` (1.0 GHz, SIGNOFF PASS) and ``build/signoff/d2d_adapter_1200`` (1.2 GHz, SIGNOFF PASS), on the testbench run ``workload``. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+The figures below are those of run 024b, read from the sign-off runs in ``build/signoff/release_1000`` (1.0 GHz, SIGNOFF PASS, release run) and ``build/signoff/release_1200`` (1.2 GHz, SIGNOFF PASS, release run), on the testbench run ``workload``. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4.
 
 .. list-table:: Power of one instance at the workload, func mode, TT
    :header-rows: 1
@@ -1156,7 +1156,7 @@ The figures below are those of run 023b, read from the sign-off runs in ``build/
      - 12.5 mW
    * - sequential cells
      - 8.5 mW
-     - 10.1 mW
+     - 10.2 mW
    * - total
      - 88.6 mW
      - 95.9 mW
@@ -1167,12 +1167,12 @@ The run's 2,135.75 ns took 189.3 nJ at 1.0 GHz, and its 1,781.21 ns took 170.8 n
 
 The workload is the testbench run ``workload``, which streams 256-byte flits in each direction at the full link rate of the grade. The figure is an estimate. The memories' power is what their typical-only Liberty views and the per-macro figures give (2.5 mW per ``fakeram_256x64``, 1.2 mW per ``fakeregfile_64x64``), and the PHY's power is the PHY team's figure of 15 mW. The activity comes from a simulation without cell delays, so glitch power is left out.
 
-The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which runs at the 1.0 GHz grade, where its bars stand. It simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. In run 023b its workload total of 89.0 mW lay 0.4 mW above sign-off's figure at 1.0 GHz. The table gives the 1.0 GHz grade. At 1.2 GHz the same check gives 6.704 mW of controlled power in the idle window and 47.322 mW at the workload (run 023b, ``make power-window-1200``), against a bar of 9.127 mW.
+The block gates its clocks (Possumhaw-D2D specification, Clocking), so its power falls with its traffic. The table below comes from the project's own power check, which runs at the 1.0 GHz grade, where its bars stand. It simulates the final netlist under the same run, reads the activity into the timer with the layout's parasitics, and adds the same per-macro figures. Its idle link is the run's last 256 cycles, with the link active in retry-256 mode, no flit or configuration request offered at either end, the north credits full and keep-alive idle flits passing each way. In run 024b its workload total of 89.0 mW lay 0.4 mW above sign-off's figure at 1.0 GHz. The table gives the 1.0 GHz grade. At 1.2 GHz the same check gives 6.529 mW of controlled power in the idle window and 47.347 mW at the workload (run 024b, ``make power-window-1200``), against a bar of 9.127 mW.
 
 .. begin idle power table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the power check's report ``build/power/power_window.txt`` (``make power-window``) on the same layout, on the testbench run ``workload`` at 1.0 GHz and on its last 256 cycles (cycles 1880 to 2135), in which the link is idle. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+The figures below are those of run 024b, read from the power check's report ``build/power/power_window.txt`` (``make power-window``) on the same layout, on the testbench run ``workload`` at 1.0 GHz and on its last 256 cycles (cycles 1880 to 2135), in which the link is idle. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4.
 
 .. list-table:: Power of one instance at the workload and in an idle link, 1.0 GHz, func mode, TT
    :header-rows: 1
@@ -1187,22 +1187,22 @@ The figures below are those of run 023b, read from the power check's report ``bu
      - 8.5 mW
      - 1.4 mW
    * - combinational cells
-     - 7.3 mW
+     - 7.4 mW
      - 0.1 mW
    * - clock network
-     - 3.4 mW
-     - 1.4 mW
+     - 3.3 mW
+     - 1.3 mW
    * - controlled by the block
      - 40.0 mW
-     - 6.1 mW
+     - 6.0 mW
    * - fixed per-macro figures
      - 49.0 mW
      - 49.0 mW
    * - total
      - 89.0 mW
-     - 55.1 mW
+     - 55.0 mW
 
-Leakage is 3.2 mW of the idle link's 6.1 mW and is counted in the groups above.
+Leakage is 3.1 mW of the idle link's 6.0 mW and is counted in the groups above.
 
 .. end idle power table
 
@@ -1211,20 +1211,20 @@ Test
 
 Scan is full, with 16 chains stitched by placement. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. Shift needs ``test_mode`` high, which selects ``scan_clk`` for the whole tree, and ``scan_en`` high, which switches every flop to its scan input and opens every clock gate. Shift runs at 100 MHz.
 
-.. list-table:: Scan chains, own scan check on the final layout's netlist (run 023b)
+.. list-table:: Scan chains, own scan check on the final layout's netlist (run 024b)
    :header-rows: 1
 
    * - Chains
      - Flops per chain
      - ``scan_out`` against ``scan_in``
-   * - 0, 2 to 4, 7 to 10
+   * - 1, 3 to 9, 12
      - 595
      - inverted
-   * - 1, 5, 6, 11 to 15
+   * - 0, 2, 10, 11, 13 to 15
      - 594
      - not inverted
 
-The chains hold all 9,470 functional flops of the block and the 42 spare flops (see Spare cells). Every chain begins on falling-edge receive capture flops and ends on a rising-edge flop, so no lockup latch is needed. The own scan check shifted every chain at 100 MHz on the netlist of the final layout, without cell delays.
+The chains hold all 9,471 functional flops of the block and the 42 spare flops (see Spare cells). Every chain begins on falling-edge receive capture flops and ends on a rising-edge flop, so no lockup latch is needed. The own scan check shifted every chain at 100 MHz on the netlist of the final layout, without cell delays.
 
 The shift constraints give every data port a test-pin budget of 4.0 ns of input and output delay against ``scan_clk``, because every data port toggles while the chains shift. The protocol layer must ignore the north outputs while ``test_mode`` is high.
 
@@ -1240,9 +1240,9 @@ The layout carries twelve islands of spare cells and, among the control register
 .. begin spare cell table
 .. generated by doc/integration_tables.py; edit the script, not the table
 
-The figures below are those of run 023b, read from the spare cell check's log ``build/checks/spare_cells/check.log`` (``make spare-cells``) on the same layout. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-25T23:24Z, whose hand-off views were built at commit f373858.
+The figures below are those of run 024b, read from the spare cell check's log ``build/checks/spare_cells/check.log`` (``make spare-cells``) on the same layout. The layout is the database ``c4_eco/6_final.odb`` of 2026-12-26T12:45Z, whose hand-off views were built at commit c3b40b4.
 
-.. list-table:: Spare cell islands, regular-threshold cells of the kit
+.. list-table:: Spare cell islands, regular-threshold cells of the kit unless a suffix names another threshold
    :header-rows: 1
 
    * - Island
@@ -1251,65 +1251,67 @@ The figures below are those of run 023b, read from the spare cell check's log ``
      - Mix
      - Farthest control register
    * - ``tx_ingress``
-     - (74.7, 161.3)
+     - (69.4, 160.4)
      - 38
-     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 31.4 um (``u_tx_ingress.beat_valid``)
+     - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 1 SDFHx1_ASAP7_75t_L, 1 SDFHx1, 8 XOR2x2
+     - 36.5 um (``u_tx_ingress.cfg_request_valid``)
    * - ``tx_packer``
-     - (64.0, 125.4)
+     - (69.3, 113.0)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 48.1 um (``u_tx_packer.link_replay``)
+     - 39.3 um (``u_tx_packer.tx_drained``)
    * - ``tx_framer``
-     - (64.0, 80.7)
+     - (58.6, 73.4)
      - 68
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 4 OR5x2, 8 SDFHx1, 28 XOR2x2
-     - 45.3 um (``u_tx_framer.mode_info_q[3]``)
+     - 39.1 um (``u_tx_framer.mode_info_q[6]``)
    * - ``retry_buffer``
-     - (53.2, 73.9)
+     - (53.3, 64.7)
      - 44
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 8 SDFHx1, 8 XOR2x2
-     - 10.0 um (``u_retry_buffer.frame_seq[3]``)
+     - 10.0 um (``u_retry_buffer.replay_timer[1]``)
    * - ``rx_checker``
-     - (58.5, 71.6)
+     - (64.0, 71.4)
      - 44
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 8 SDFHx1, 8 XOR2x2
-     - 20.9 um (``u_rx_checker.half_bad_2``)
+     - 19.3 um (``u_rx_checker.seq_error``)
    * - ``rx_unpacker``
-     - (69.2, 117.9)
+     - (69.2, 106.0)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 45.4 um (``u_rx_unpacker.flit_bytes[2]``)
+     - 40.7 um (``u_rx_unpacker.flit_bytes[0]``)
    * - ``rx_north``
-     - (58.6, 159.8)
+     - (63.9, 143.2)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 45.8 um (``u_rx_north.rx_last``)
+     - 45.9 um (``u_rx_north.output_slot[1]``)
    * - ``link_ctrl``
-     - (53.4, 109.5)
+     - (53.3, 110.8)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 48.2 um (``u_link_ctrl.cfg_response_valid``)
+     - 41.3 um (``u_link_ctrl.exchange_number[2]``)
    * - ``class_0``
-     - (58.5, 138.1)
+     - (69.3, 124.8)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 33.8 um (``gen_class[0].gen_queue.u_rx_class_queue.c_start[1]``)
+     - 18.7 um (``gen_class[0].gen_queue.u_rx_class_queue.saved_c_write_slot[1]``)
    * - ``class_1``
-     - (58.5, 152.0)
+     - (58.5, 117.1)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 27.0 um (``gen_class[1].gen_queue.u_rx_class_queue.c_write_slot[2]``)
+     - 22.1 um (``gen_class[1].gen_queue.u_rx_class_queue.start_pointer[5]``)
    * - ``class_2``
-     - (58.5, 147.2)
+     - (58.6, 144.1)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 23.9 um (``gen_class[2].gen_queue.u_rx_class_queue.c_start[0]``)
+     - 43.6 um (``gen_class[2].gen_queue.u_rx_class_queue.start_pointer[1]``)
    * - ``class_3``
-     - (53.3, 156.6)
+     - (58.6, 121.9)
      - 38
      - 7 AND2x2, 1 AO21x2, 2 AO22x2, 1 AOI21x1, 1 BUFx2, 3 INVx2, 1 NAND2x2, 1 NAND3x2, 1 NOR2x2, 1 NOR3x2, 2 OA21x2, 5 OR2x2, 2 OR4x2, 2 SDFHx1, 8 XOR2x2
-     - 25.4 um (``gen_class[3].gen_queue.u_rx_class_queue.saved_write_pointer[6]``)
+     - 29.5 um (``gen_class[3].gen_queue.u_rx_class_queue.c_head_slot[0]``)
+
+The spare cell check fails on this layout with 2 faults: ``island tx_ingress has 1 of 2 SDFHx1_ASAP7_75t_R``; ``island tx_ingress has 1 SDFHx1_ASAP7_75t_L, which the table does not give it``.
 
 .. end spare cell table
 
@@ -1371,13 +1373,13 @@ Known limits and estimates
 
 The memories' Liberty views are typical only, so the timing through the memories at SS and FF, the power and the static drop are estimates. The PHY's views are the block's own model of the PHY team's figures. They give the same pin timing at every corner, model the PLL as an arc of zero delay, and leave the PHY's 15 mW to the sign-off configuration.
 
-Several margins are thin (run 023b):
+Several margins are thin (run 024):
 
-- hold of the north data inputs in shift at FF is +7.0 ps in sign-off, on ``tx_data[253]`` into ``u_tx_ingress.input_data[253]``, the thinnest margin of the block. The layout's timer, reading the hand-off's resolved shift constraints, puts it at +2.7 ps on ``tx_data[255]``. The three registers of the ``input_data`` bits 215, 253 and 255 hang on the tree leaf from which ``fwd_clk`` is tapped, and the port buffer's load clocks them about 5 ps later at FF. The flow repairs the inputs' hold in func only, against a budget tightened by the 30 ps offset of the ``fwd_clk`` tap, and that tightening is what covers shift. Of the layout's 1,581 hold buffers, 437 sit on north inputs for the shift budget
-- output hold of ``rx_data`` is +12.2 ps in func at FF (``rx_data[233]``), because the north outputs are timed against ``fwd_clk`` and the forwarded clock is tapped later than in release 3.1 to give its own port hold in shift
-- hold between registers is +13.6 ps at FF in func, from ``u_tx_framer.bus_data[33]`` into the write data of a retry SRAM
-- setup of the north inputs at 1.2 GHz is +42.4 ps at SS, on ``tx_cfg`` into ``u_tx_ingress.input_data[230]``, against +209.4 ps on the same path at 1.0 GHz. The 400 ps of input delay does not shrink with the period (Possumhaw-D2D specification, Clocking), and ``tx_cfg`` and ``tx_valid`` drive the load enables of the 256-bit ingress input register, so a ``tx_cfg`` that arrives more than 42.4 ps later than its budget fails the 1.2 GHz grade first. The register of ``tx_ready`` is clocked through a buffer 17 ps after the mean register arrival, inside the port-register window, because its path from ``tx_cfg`` through the occupancy adder could not be shortened
-- hold of the ``fwd_clk`` output against ``scan_clk`` in shift is +15.6 ps at FF and +34.6 ps at SS at both grades. In shift the port is data against the mean register arrival, so its hold is the tap's offset less the 8 ps hold uncertainty, and the ECO round chooses the tap on the routed wires
+- hold of the north inputs in shift at FF is +5.8 ps in sign-off, on ``tx_cfg`` into ``u_tx_ingress.cfg_ready_q``, the thinnest margin of the block. The flow repairs the inputs' hold in func only, against a budget tightened by the 30 ps offset of the ``fwd_clk`` tap, and that tightening is what covers shift. Of the layout's 2,158 hold buffers, 459 sit on north inputs for the shift budget (``make hold-causes``)
+- output hold in func at FF is +7.7 ps, on ``scan_out[10]``, whose chain ends on the spare flop ``spare_rx_checker_43``, because every output is timed against ``fwd_clk`` and the forwarded clock is tapped late to give its own port hold in shift
+- hold between registers is +10.8 ps at FF in func, from ``u_tx_packer.write_beat[0]`` into the scan input of ``u_tx_packer.write_lane[1]``
+- setup at 1.2 GHz is +51.3 ps at SS, on the north input ``rx_credit[2]`` into ``u_rx_north.credit[21]``, against +214.3 ps for the worst path at 1.0 GHz. The 400 ps of input delay does not shrink with the period (Possumhaw-D2D specification, Clocking), so the north inputs fail the 1.2 GHz grade first. The register of ``tx_ready`` is clocked through a buffer 28 ps after the mean register arrival at SS, inside the port-register window, because its path from ``tx_cfg`` through the occupancy adder could not be shortened
+- hold of the ``fwd_clk`` output against ``scan_clk`` in shift is +22.8 ps at FF and +40.3 ps at SS at both grades. In shift the port is data against the mean register arrival, so its hold is the tap's offset less the 8 ps hold uncertainty, and the ECO round chooses the tap on the routed wires
 - the latencies are 9 cycles from the north pins to the PHY pins and 10 cycles back at both grades, exactly at their limits (testbench run ``latency``)
 
 The 24 memories carry no built-in self-test and no test bypass in this block. The mutants that survive sign-off's mutation test are listed in the testbench description.
@@ -1394,11 +1396,11 @@ Not checked
    * - antennas
      - the kit has no antenna rules
    * - DRC over the whole outline
-     - the deck ran on 66 of the die's 330 windows, and the 101,844 markers of 15 rules that stock blocks also break were not judged (run 023b)
+     - the deck ran on 66 of the die's 330 windows, and the 101,995 markers of 15 rules that stock blocks also break were not judged (run 024b)
    * - LVS devices
      - ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The memories and the PHY are taken as their LEF pins
    * - equivalence in test mode
-     - the proofs cover func only (``scan_en`` and ``test_mode`` low), and the ``scan_out`` ports are not compared. The netlist of the final layout is proved equal to the synthesized netlist at every other compare point. Against the RTL, 32 of 32,186 compare points are not proved and rest on 64 random runs of 20,000 cycles, which showed no difference (run 023b). They are the 16 bits of the receive CRC register ``u_rx_checker.crc_2`` and the 16 bits of the framer's partial CRC ``u_tx_framer.partial_crc``
+     - the proofs cover func only (``scan_en`` and ``test_mode`` low), and the ``scan_out`` ports are not compared. The netlist of the final layout is proved equal to the synthesized netlist at every other compare point. Against the RTL, 32 of 32,188 compare points are not proved and rest on random runs of 20,000 cycles, which showed no difference (run 024b). They are the 16 bits of the receive CRC register ``u_rx_checker.crc_2`` and the 16 bits of the framer's partial CRC ``u_tx_framer.partial_crc``
    * - capture cycle
      - ``test_mode`` high with ``scan_en`` low is not a timed mode, and no test patterns or fault coverage were produced
    * - clock-domain crossings in shift

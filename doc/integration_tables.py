@@ -554,10 +554,12 @@ def spare_islands(sources):
         raise TableError("no log of the spare cell check was given (--spare-log)")
     text = log.read_text()
     written = datetime.fromtimestamp(log.stat().st_mtime, timezone.utc)
+    # a failing check still gives each island's place and mix, and its faults are stated under the table
     verdict = re.search(r"^spare_cells: PASS, (\d+) islands as the specification gives them on (\S+)$", text, re.M)
-    if not verdict:
-        raise TableError(f"{log} has no passing verdict of the spare cell check")
-    layout = Path(verdict.group(2))
+    failed = re.search(r"^spare_cells: FAIL, (\d+) faults on (\S+)$", text, re.M)
+    if not verdict and not failed:
+        raise TableError(f"{log} has no verdict of the spare cell check on a layout")
+    layout = Path((verdict or failed).group(2))
     if f"{layout.parent.name}/{layout.name}" != sources.database:
         raise TableError(f"{log} judged {layout}, not the layout database {sources.database} of the hand-off views")
     if written < sources.database_time:
@@ -565,18 +567,25 @@ def spare_islands(sources):
     places = re.findall(rf"^spare_cells: (\S+)\s+(\d+) spares at \(({NUMBER}), ({NUMBER})\) um,\s+(\d+) control "
                         rf"registers within ({NUMBER}) um \((\S+)\)$", text, re.M)
     mixes = dict(re.findall(r"^spare_cells: (\S+)\s+mix (.+)$", text, re.M))
-    if not places or len(places) != int(verdict.group(1)) or sorted(mixes) != sorted(place[0] for place in places):
-        raise TableError(f"{log} gives no place and mix for each of its {verdict.group(1)} islands")
+    faults = re.findall(r"^spare_cells: (island \S+ has .+)$", text, re.M)
+    if not places or (verdict and len(places) != int(verdict.group(1))) or sorted(mixes) != sorted(place[0] for place in places):
+        raise TableError(f"{log} gives no place and mix for each of its islands")
+    if failed and len(faults) != int(failed.group(1)):
+        raise TableError(f"{log} names {len(faults)} of its {failed.group(1)} faults")
     rows = []
     for name, count, x, y, registers, reach, farthest in places:
         mix = ", ".join(re.sub(r"_ASAP7_75t_R$", "", item) for item in mixes[name].split(", "))
-        if "_ASAP7_75t_" in mix:
+        if "_ASAP7_75t_" in mix and not failed:
             raise TableError(f"{log} gives island {name} a cell of another threshold than the regular one")
         rows.append([f"``{name}``", f"({float(x):.1f}, {float(y):.1f})", count, mix,
                      f"{reach} um (``{farthest}``)"])
     lines = [sources.source(f"the spare cell check's log ``{shown(log)}`` (``make spare-cells``) on the same layout"), ""]
-    return lines + table("Spare cell islands, regular-threshold cells of the kit", ["Island", "Centre (um)", "Spares",
-                         "Mix", "Farthest control register"], rows)
+    lines += table("Spare cell islands, regular-threshold cells of the kit unless a suffix names another threshold",
+                   ["Island", "Centre (um)", "Spares", "Mix", "Farthest control register"], rows)
+    if failed:
+        lines += ["", f"The spare cell check fails on this layout with {len(faults)} faults: "
+                  + "; ".join(f"``{fault}``" for fault in faults) + "."]
+    return lines
 
 
 TABLES = (("clock tree", clock_tree), ("port register", port_registers), ("timing", timing),
