@@ -3,6 +3,19 @@ Releases
 
 Possumhaw-D2D is released as a routed block with its hand-off views. Each release below was built by ``make signoff`` on a clean clone of its commit, beside the locked limits' and testbench's source, and judged by the sign-off command. The README's release table gives each release's commit, run, verdict and rebuild commands. This page keeps what each release changed and the items that it left open, as they stood when it was current.
 
+Release 4.1
+-----------
+
+Release 4.1 changes the link controller and the receive path, and the block is implemented again through the whole flow at the 1.2 GHz grade and signed off at both grades (run 024). Its RTL is frozen at commit 79a3269.
+
+The receiver is active from the cycle after an init exchange completes, while the transmitter still becomes active once the last init flit of the exchange has been sent (specification, Init exchange). Release 4.0's receiver waited for the transmitter, so data and raw flits that a far end sent right behind its final init flit were refused in the retry modes, with a NAK and a replay, and lost in raw mode. Far init flits in that window went unanswered, bad halves requested no NAK, and a periodic init flit requested in the cycle of the completion left with the complete bit set ahead of a second final (design review, row X1). The testbench's exchange run sweeps the end of an exchange at all 16 phases of the adapter's init flits in raw and retry-256, with the answer, NAK, mode flit and held flit sweeps, and ``make exchange-bad`` shows the sweeps failing on release 4.0's RTL.
+
+The fix was made as a new run and not as a metal-only ECO on release 4.0's spare cells, so release 4.1 has no ECO scripts or patches, and its layout carries the same spare cell islands and clusters, unused.
+
+The specification and the interface description also settle nine points that a reader could not decide, as the RTL behaves: a raw link flit cut by reset, a missing beat, ``REPLAYS``, the keep-alive idle flit, the spacing of init and mode flits, the response to an unknown address, the exchange time-out after a mismatch, the second half of an init flit and a change pending at a far-end restart.
+
+The mutation check's draw moved with the changed lines. Its two new mutants, 4 and 91, are caught by new testbench phases, and the check passes at its bar, 26 of 30. Every hold margin is thinner than in release 4.0, the thinnest +5.8 ps at the north inputs in shift, and the layout has 2,158 hold buffers against release 4.0's 1,581. Release 4.1 leaves open the survivors 25, 26, 29 and 90 of the mutation check (release 4.0's 24, 25, 28 and 90), whose proofs end without an answer, and the items in the README's Open list.
+
 Release 4.0
 -----------
 
