@@ -136,13 +136,16 @@ spare-cells: checks/spare_cells.tcl flow/spare_table.tcl doc/specification.rst
 	  fi
 
 # Bad inputs, each a DEF written from the placed database with one fault, which must fail the check
-# for its own reason; the unchanged DEF must pass, so that each failure is the fault's
+# for its own reason; the unchanged DEF must pass, so that each failure is the fault's. A fault of
+# dont_touch is written as a database, since a DEF does not keep it
 SPARE_BAD_SOURCE ?= $(RESULTS)/3_3_place_gp.odb
 SPARE_BAD_CASES := none=PASS removed="island tx_framer has 2 of 3 INVx2_ASAP7_75t_R" \
                    untied="spare_link_ctrl_0/A is not tied to its tie cell" \
                    moved="island class_3: control register" slvt="spare_rx_checker_0 is SLVT" \
                    clusters="from its nearest cluster, beyond 13 um" \
-                   unchained="spare_tx_framer_60/SI is not on a scan chain"
+                   unchained="spare_tx_framer_60/SI is not on a scan chain" \
+                   kept="spare_tx_framer_60 is a dont_touch flop ahead of the tree" \
+                   leaf="spare_rx_checker_36 is not dont_touch"
 
 spare-cells-bad: checks/spare_cells.tcl checks/spare_cells_bad.tcl flow/spare_table.tcl doc/specification.rst
 	@mkdir -p $(SPARE_WORK)/bad
@@ -150,8 +153,9 @@ spare-cells-bad: checks/spare_cells.tcl checks/spare_cells_bad.tcl flow/spare_ta
 	@failed=""; \
 	for entry in $(SPARE_BAD_CASES); do \
 	  case=$${entry%%=*}; expected=$${entry#*=}; expected=$${expected#\"}; expected=$${expected%\"}; \
-	  def=$(SPARE_WORK)/bad/$$case.def; log=$(SPARE_WORK)/bad/$$case.log; \
-	  SPARE_LAYOUT=$(SPARE_BAD_SOURCE) SPARE_BAD_CASE=$$case SPARE_BAD_DEF=$$def \
+	  case $$case in kept|leaf) def=$(SPARE_WORK)/bad/$$case.odb;; *) def=$(SPARE_WORK)/bad/$$case.def;; esac; \
+	  log=$(SPARE_WORK)/bad/$$case.log; \
+	  SPARE_LAYOUT=$(SPARE_BAD_SOURCE) SPARE_BAD_CASE=$$case SPARE_BAD_LAYOUT=$$def \
 	    $(PNR_RUN) checks/spare_cells_bad.tcl > $(SPARE_WORK)/bad/$$case.write.log 2>&1 || \
 	    { echo "spare_cells_bad: $$case: no bad DEF written, see $(SPARE_WORK)/bad/$$case.write.log"; failed="$$failed $$case"; continue; }; \
 	  $(call spare_check,$$def,$$log); status=$$?; \

@@ -103,6 +103,21 @@ if {[catch {
     return 0
   }
 
+  # a flop whose clock pin a buffer drives, as the tree's leaves do; ahead of the tree the clock mux
+  # drives the root net
+  proc on_tree_leaf {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   proc check_spare {spare} {
     upvar #0 ties ties tie tie keeps_dont_touch keeps_dont_touch
     set spare_name [$spare getName]
@@ -169,11 +184,15 @@ if {[catch {
       }
     }
 
-    # dont_touch on gates and ties, never on flops, where the database keeps it
+    # dont_touch on gates and ties, and on flops once the tree clocks them through its buffers; a flop
+    # on the root net ahead of the tree is free, since the tree builder stops at a dont_touch sink.
+    # Only a database keeps dont_touch
     if {$keeps_dont_touch} {
-      if {$is_flop && [$spare isDoNotTouch]} {
-        fail "$spare_name is a dont_touch flop"
-      } elseif {!$is_flop && ![$spare isDoNotTouch]} {
+      if {$is_flop && ![on_tree_leaf $spare]} {
+        if {[$spare isDoNotTouch]} {
+          fail "$spare_name is a dont_touch flop ahead of the tree"
+        }
+      } elseif {![$spare isDoNotTouch]} {
         fail "$spare_name is not dont_touch"
       }
       if {$tie_inst ne "NULL" && ![$tie_inst isDoNotTouch]} {

@@ -50,6 +50,25 @@ switch -- $case {
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect [$block findNet spare_tx_framer_60_low]
   }
+  kept {
+    # dont_touch on a spare flop ahead of the tree, which the tree builder would stop at
+    [[ord::get_db_block] findInst spare_tx_framer_60] setDoNotTouch 1
+  }
+  leaf {
+    # a buffer between the root net and a spare flop's clock pin, as a leaf of the tree, with the flop
+    # left free
+    set inst [spare spare_rx_checker_36]
+    set clock [$inst findITerm CLK]
+    set root [$clock getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] bad_leaf_buffer]
+    set leaf [odb::dbNet_create $block bad_leaf_clock]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root
+    $clock disconnect
+    $clock connect $leaf
+    [$buffer findITerm Y] connect $leaf
+  }
   slvt {
     set inst [spare spare_rx_checker_0]
     regsub {_R$} [[$inst getMaster] getName] _SL fast
@@ -60,4 +79,9 @@ switch -- $case {
     exit 1
   }
 }
-write_def $::env(SPARE_BAD_DEF)
+# a database where the fault is a dont_touch, which a DEF does not keep
+if {[string match *.odb $::env(SPARE_BAD_LAYOUT)]} {
+  write_db $::env(SPARE_BAD_LAYOUT)
+} else {
+  write_def $::env(SPARE_BAD_LAYOUT)
+}

@@ -585,9 +585,9 @@ The repair works every path at 1.2 GHz up to its setup aim of 35 ps, so many pat
 
 A spare flop used as a delayed copy launches into a register of the same clock, so its path must be checked for hold at FF. The flop's clock to QN is about 33 ps there with the derate, and the capture's hold of about 7 ps and the 8 ps of uncertainty leave about 18 ps. The tree's skew at FF is 26.4 ps in the layout of release 4.0 after the tree (run 022), so a capture register that is clocked late can take the whole margin. Where the check fails, the path takes the island's buffer (``BUFx2_ASAP7_75t_R``, about 15 ps at FF) ahead of the capture register.
 
-Spare cells are named ``spare_ISLAND_N``, cluster spares ``spare_ISLAND_cK_N`` and their tie-low cells the same with ``_tie`` added, each on a net named with ``_low``, and an island's tie-high cell is named ``spare_ISLAND_high``, with the island's name from the table. Spare gates have their output open and are dont_touch, as are the tie cells, so that neither repair nor the clock tree uses or removes them. The clock pin of a spare flop joins the link clock's root net before the tree is built, so the tree balances the spare flops with the other registers. They are not dont_touch, because the tree builder stops at a dont_touch sink.
+Spare cells are named ``spare_ISLAND_N``, cluster spares ``spare_ISLAND_cK_N`` and their tie-low cells the same with ``_tie`` added, each on a net named with ``_low``, and an island's tie-high cell is named ``spare_ISLAND_high``, with the island's name from the table. Spare gates have their output open and are dont_touch, as are the tie cells, so that neither repair nor the clock tree uses or removes them. The clock pin of a spare flop joins the link clock's root net before the tree is built, so the tree balances the spare flops with the other registers. They stay free of dont_touch until the tree is built, because the tree builder stops at a dont_touch sink, and are dont_touch from then on, so that no repair after the tree changes their threshold voltage or drive.
 
-The spare flops are stitched into the scan chains as the islands are placed. Each joins the chain that is then shortest, between the two rising-edge flops where its detour is shortest, with SI from the chain, its QN to the next SI and SE on ``scan_en``. Only D stays on its tie cell. A spare flop then drives a stretch of the chain, so the repair may size it up, and a regular-threshold scan flop of the rising edge at any drive counts as the table's flop. The 42 spare flops and 9,470 functional flops make 9,512, so the 16 chains hold 594 or 595 flops each. A fix that takes a spare flop connects only its D and adds loads to its QN, and the chains stay as they are.
+The spare flops are stitched into the scan chains as the islands are placed. Each joins the chain that is then shortest, between the two rising-edge flops where its detour is shortest, with SI from the chain, its QN to the next SI and SE on ``scan_en``. Only D stays on its tie cell. A spare flop then drives a stretch of the chain, so the repair ahead of the tree may size it up, and a regular-threshold scan flop of the rising edge at any drive counts as the table's flop. The 42 spare flops and 9,470 functional flops make 9,512, so the 16 chains hold 594 or 595 flops each. A fix that takes a spare flop connects only its D and adds loads to its QN, and the chains stay as they are.
 
 A metal-only ECO on this layout takes its spares from the cluster or island nearest to the logic that it changes. The database refuses to disconnect or destroy a dont_touch cell or net, so the ECO first clears dont_touch on each spare that it takes and on that spare's tie net. It then disconnects the spare's inputs from their tie cell, connects them and the output to the nets of the fix, and routes again only the nets that it touches. Signal wires change on M1 to M7 with the vias V1 to V6 only. Those layers also carry the supply grid's M1 and M2 rails, M5 and M6 straps and M7 stitches, so every supply net stays frozen on every layer, and V7 carries supply alone. The cells, their places, the clock tree, the pins and the M8 and M9 mesh stay, and the tie cells stay in place with their outputs open. The ECO's sign-off configuration has a ``[frozen]`` table that keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``, ``base_layers`` and ``clock_tree``, with the layers M8 and M9 and the supply nets, and goals of no cell added, removed, resized or moved and of ``nets_rerouted`` no more than the nets that the fix connects to its spares.
 

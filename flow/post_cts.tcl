@@ -19,6 +19,19 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# spare flops
+# The tree builder stops at a dont_touch sink, so the spare flops were left free until the tree was
+# built. From here on they are dont_touch like the other spares, so that no repair changes their
+# threshold voltage or size
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops kept: $spare_flops"
+
 # forwarded clock tap
 # Each clock net near the port's buffer is tried in turn, and the one that brings the port closest
 # to its aim at both corners is kept. The ECO round chooses again on the routed wires

@@ -227,7 +227,8 @@ proc spare_group {prefix masters target_x target_y {partial 0}} {
     $tie setDoNotTouch 1
     $tie_net setDoNotTouch 1
 
-    # A dont_touch flop stops the tree builder, so flops stay free and take the root clock
+    # A dont_touch flop stops the tree builder, so flops stay free and take the root clock until the
+    # tree is built (post_cts.tcl)
     if {$is_flop} {
       [$spare findITerm CLK] connect $clock_root
     } else {
