@@ -90,32 +90,28 @@ if {[catch {
     return [list [expr {$sum_x / [llength $spares]}] [expr {$sum_y / [llength $spares]}]]
   }
 
-  # the output of a tie cell or of the spare's own tie, as against a driver of the chain
-  proc driven_by_tie {net} {
+  # whether a cell of the given masters drives the net
+  proc driver_matches {net pattern} {
     if {$net eq "NULL"} {
-      return 1
+      return 0
     }
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+      if {[$other isOutputSignal] && [string match $pattern [[[$other getInst] getMaster] getName]]} {
         return 1
       }
     }
     return 0
   }
 
+  # the output of a tie cell or of the spare's own tie, or no net, as against a driver of the chain
+  proc driven_by_tie {net} {
+    return [expr {$net eq "NULL" || [driver_matches $net TIE*]}]
+  }
+
   # a flop whose clock pin a buffer drives, as the tree's leaves do; ahead of the tree the clock mux
   # drives the root net
   proc on_tree_leaf {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
-        return 1
-      }
-    }
-    return 0
+    return [driver_matches [[$flop findITerm CLK] getNet] BUF*]
   }
 
   proc check_spare {spare} {
