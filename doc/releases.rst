@@ -3,6 +3,15 @@ Releases
 
 Possumhaw-D2D is released as a routed block with its hand-off views. Each release below was built by ``make signoff`` on a clean clone of its commit, beside the locked limits' and testbench's source, and judged by the sign-off command. The README's release table gives each release's commit, run, verdict and rebuild commands. This page keeps what each release changed and the items that it left open, as they stood when it was current.
 
+Release 4.2
+-----------
+
+Release 4.2 is release 4.1's RTL implemented again through the whole flow at the 1.2 GHz grade and signed off at both grades (run 025). Its RTL is frozen at commit 79a3269, as release 4.1's, and it behaves at the ports exactly as release 4.1.
+
+The spare flops are dont_touch from the moment the clock tree is built (specification, Spare cells). In release 4.1's layout the repair after the tree had swapped one spare flop to the low threshold, so its island did not hold the specification's mix and the spare cell check failed. In release 4.2 every spare flop is the regular-threshold flop of drive 1, and every own check passes. The spare cell check now also requires dont_touch on spare flops behind the tree and none ahead of it.
+
+The layout differs from release 4.1's from the repair after the tree onward, so the netlist, the abstract's obstructions, the Liberty models and the parasitics of the hand-off differ, while the outline, the pins, the keep-outs, the supply grid, the bump map and the spare cell places are release 4.1's. The SLVT share rose from 5.3% to 8.5% in the setup repair at global route, for a cause that was not traced, and the power at the workload rose by 0.1 mW at each grade. The thinnest hold margin is +7.5 ps, at the ``scan_out[10]`` output in func at FF. Release 4.2 leaves open the survivors 25, 26, 29 and 90 of the mutation check and the items in the README's Open list.
+
 Release 4.1
 -----------
 

@@ -304,6 +304,17 @@ Each row is one run of the flow that decided something. Slacks are at the slow c
      - 0
      - 31,587 synthesized; 40,415 placed with 2,064 spare and tie cells
      - 139.21 x 208.71
+   * - 025
+     - 93fc0de
+     - 4
+     - make signoff on a clean clone beside the locked limits' and testbench's source, then sign-off with --release at both grades: release 4.1's RTL with the spare flops dont_touch from the clock tree on, release 4.2 (SIGNOFF PASS at both grades, and with --release at each)
+     - 0 (sign-off +50.6 at 1.2 GHz, +212.9 at 1.0 GHz)
+     - 0
+     - sign-off +7.5
+     - 0
+     - 0
+     - 31,587 synthesized; 40,421 placed with 2,064 spare and tie cells
+     - 139.21 x 208.71
 
 Records
 -------
@@ -331,11 +342,12 @@ Records
 - `022: spare cell islands <022-spare-cells.rst>`_
 - `023: release 4.0, the respin <023-release-4.0.rst>`_
 - `024: release 4.1, the receiver active from the completion of an exchange <024-release-4.1.rst>`_
+- `025: release 4.2, spare flops kept through the repairs after the clock tree <025-release-4.2.rst>`_
 
 RTL freeze
 ----------
 
-Release 4.1's RTL is frozen at commit 79a3269. Release 4.0's freeze at commit 07f7a44 was lifted because the exchange sweeps of the testbench fail on that RTL (``make exchange-bad``): its receiver became active only once an init flit of the adapter's own had left the framer after the completion of the exchange, so flits that a far end sent right behind its final init flit were refused in the retry modes and lost in raw mode (design review, row X1). Commit 79a3269 gives the receiver its own active state from the completion. ``make rtl-compare`` against release 4.0 finds class b differences in every run, and the first one of each run is the answer to a far init flit that release 4.0 left unanswered (run 024). A later change of the RTL needs a reason from a report, a review or a failing test, and is judged by the same comparison, with its differences classed.
+Release 4.1's RTL is frozen at commit 79a3269, and release 4.2 keeps it. Release 4.0's freeze at commit 07f7a44 was lifted because the exchange sweeps of the testbench fail on that RTL (``make exchange-bad``): its receiver became active only once an init flit of the adapter's own had left the framer after the completion of the exchange, so flits that a far end sent right behind its final init flit were refused in the retry modes and lost in raw mode (design review, row X1). Commit 79a3269 gives the receiver its own active state from the completion. ``make rtl-compare`` against release 4.0 finds class b differences in every run, and the first one of each run is the answer to a far init flit that release 4.0 left unanswered (run 024). A later change of the RTL needs a reason from a report, a review or a failing test, and is judged by the same comparison, with its differences classed.
 
 Release 4.0's RTL was frozen at commit 07f7a44, which completes the roll-in of release 3.1's idle-flit fix and settles the findings F1 to F7 (design review), each in the documents as the RTL behaves and with a testbench check that ``make findings-bad`` shows failing on an edit of the RTL. Release 2.1's freeze at commit 04c1849 ended with the roll-in, because release 3.1's fix had to enter the RTL and the testbench for the block to be implemented again. No file of ``rtl/`` changed after the roll-in (574468a), and ``make rtl-compare`` against release 3.1's RTL, commit 6a7e200 with its ECO patch applied, found no differing output in any run (run 023). A later change of the RTL needed a reason from a report, a review or a failing test, and was judged by the same comparison, with its differences classed.
 
