@@ -88,6 +88,17 @@ Sign-off passed every check at both grades, in ``make signoff`` and with ``--rel
 
 The synthesized netlist, the placement and the tree are release 4.1's up to the repair after the tree, and the throughput and both latencies are unchanged. The SLVT share rose from 5.3% to 8.5%, by 1,294 cells, 635 of them ``AO32`` cells of ``u_tx_packer``. The counts of SLVT logic cells match up to the clock tree stage (4,120 and 4,121 before its repair, 2,460 and 2,536 after it). The difference arises at global route, whose setup repair sizes all cells together and resized 9,331 cells, 6,348 of them to another threshold, against 10,697 and 7,290 in run 024, and ended with more slack (+47.1 against +44.3 ps, the flow's own figure) and more SLVT cells. That the repair starts from a layout in which 42 flops may no longer change is the only difference in its inputs. Why its result moved this far was not traced further. The share stays under its limit of 25%, and the power at the workload rose by 0.1 mW at each grade.
 
+After the release runs, ``make setup-correlation NUM_CORES=4`` and ``make path-classes NUM_CORES=4`` ran in the same clone at 1.2 GHz. Path classes at global route find no end under 0 ps (WNS +46.9 ps, the layout tool's timing of ``5_1_grt.odb``). Of the 2,704 ends under 200 ps on either database, the final layout's slack lies 1.1 ps below global route's on average, 33.3 ps below at the 1st percentile and 59.9 ps below at worst, on a north port path, with final WNS +48.5 ps:
+
+.. code-block:: text
+
+   final less stage slack by path class, ps
+   class                   count    mean      1%     min
+   all                      2704    -1.1   -33.3   -59.9
+   north port                403    -6.5   -41.7   -59.9
+   realign transmit         1088    -5.6   -14.4   -16.0
+   unit u_rx_north           150    15.9    -3.2   -12.8
+
 Release 1.1's equivalence row, tried again
 ------------------------------------------
 
@@ -108,4 +119,4 @@ Not met, and not checked
 - The worst hold of the block is +7.5 ps, at the output ``scan_out[10]`` in func at FF, and the hold between registers +10.4 ps. None was widened.
 - The cause of the higher SLVT share (Results) was not traced beyond the stage and the cells.
 - The spare flops are dont_touch from the tree on, so no repair after it can size one up where its stretch of a chain needs more drive; in this run none had to. No ECO has taken a spare flop on this layout.
-- ``make rtl-compare``, ``make mutant-compare``, ``make setup-correlation`` and ``make path-classes`` were not run on this layout. The RTL is release 4.1's.
+- ``make rtl-compare`` and ``make mutant-compare`` were not run. The RTL is release 4.1's.
