@@ -224,7 +224,7 @@ Each end keeps an exchange number ``X`` (4 bits), which it increments whenever i
      - 2
      - fresh: the sender has been reset since its mode was last written, taken from the far end or used in a completed exchange
 
-In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there. Its second half is not read, but one that fails its CRC counts in ``CRC_ERRORS`` and, while the receiver is active, requests a NAK like any other half. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. Apart from answers, this is the only init flit with the complete bit set that an end sends in an exchange. The receiver is active from the cycle after the exchange completes, whatever init flit of the end's own is still in the packer or framer. From then on it takes data, idle, mode and raw flits, answers init flits and requests NAKs, so a far end may send data or raw flits directly behind its final init flit. The transmitter becomes active, and ``STATUS`` shows the link active, once the last init flit that the end requested in the exchange has been sent, so that the final init flit leaves ahead of any data. In raw mode an init flit is taken at the end of its second half, and a raw flit that opens in the two cycles after it is held, and taken whole at its end if that init flit completed the exchange. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. A far init flit whose last beat reaches the PHY pins fewer than 10 cycles before the end's first raw flit starts there is not answered. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Flits that reach an end before the init flit that completes its exchange are discarded as received in init. That happens only when the far end has completed first and its final init flit was lost on the link, so that the far end's flits behind the lost final are refused. In the retry modes the far end's replay recovers them. In raw mode they are lost, and a far end that has sent a raw flit no longer recognises init flits, so the end completes only by the exchange time-out and a retrain, and every raw flit that the far end sends until then is lost too. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. The exchange time-out counts 4096 cycles from the entry into init, whether or not a mismatch is seen. If the exchange has not completed by then, ``retrain`` is asserted in the first cycle after those cycles in which no mismatch is seen. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
+In the retry modes an init flit is acted on when its first half passes its CRC, because its payload lies there. Its second half is not read, but one that fails its CRC counts in ``CRC_ERRORS`` and, while the receiver is active, requests a NAK like any other half. An end sets the received bit once it has been in init for at least 16 cycles and its class queues are empty, so that flits accepted before the exchange have drained and the new pool of credits finds the queues empty. The queues need not be empty during those 16 cycles. The bit is set after the first cycle from the 16th on in which every class queue is empty, and stays set until the next entry into init. The exchange completes, and the end becomes active, when its own received bit is set and it receives an init flit whose mode and class count match its own and that names the end's own current exchange number as received. On becoming active it sends one init flit, with its received and complete bits set, ahead of any data, unless the init flit that completed its exchange already had its complete bit set. Apart from answers, this is the only init flit with the complete bit set that an end sends in an exchange. The receiver is active from the cycle after the exchange completes, whatever init flit of the end's own is still in the packer or framer. From then on it takes data, idle, mode and raw flits, answers init flits and requests NAKs, so a far end may send data or raw flits directly behind its final init flit. The transmitter becomes active, and ``STATUS`` shows the link active, once the last init flit that the end requested in the exchange has been sent, so that the final init flit leaves ahead of any data. In raw mode an init flit is taken at the end of its second half, and a raw flit that opens in the two cycles after it is held, and taken whole at its end if that init flit completed the exchange. In raw mode an end that has become active still takes a received link flit as an init flit when both halves pass their CRC and its kind is init, until the first link flit that is not such an init flit arrives. It answers such an init flit only until it sends its first raw flit after the exchange, and an answer that is due leaves ahead of any raw flit. A far init flit whose last beat reaches the PHY pins 10 cycles or fewer before the end's first raw flit starts there is not answered, and an earlier one is answered ahead of that raw flit. After that first raw flit the far end can no longer tell an init flit from raw data, so a far end that missed the final init flit recovers by the exchange time-out instead. The far end's init flits still in flight are so never delivered north as raw data. A raw flit that happens to pass both CRCs with kind init as the first flit after an exchange is lost, with a chance of about one in 2^34. Flits that reach an end before the init flit that completes its exchange are discarded as received in init. That happens only when the far end has completed first and its final init flit was lost on the link, so that the far end's flits behind the lost final are refused. In the retry modes the far end's replay recovers them. In raw mode they are lost, and a far end that has sent a raw flit no longer recognises init flits, so the end completes only by the exchange time-out and a retrain, and every raw flit that the far end sends until then is lost too. While active, an init flit that carries the far end's current exchange number changes nothing, so an init flit still in flight is never taken as a restart. It is answered with one init flit only when its complete bit is clear, because the far end is then still waiting, and two active ends would otherwise answer each other without end. An init flit with any other exchange number means that the far end has restarted, so the end counts it in ``RESTARTS``, enters init and takes that init flit as the first one of the new exchange. Data, idle and mode flits received in init are discarded without acknowledgement. The exchange time-out counts 4096 cycles from the entry into init, whether or not a mismatch is seen. If the exchange has not completed by then, ``retrain`` is asserted in the first cycle after those cycles in which no mismatch is seen. The exchange waits until every class queue has drained north, so the protocol layer must return north credits for every class while the link is in init. A class whose north credits are withheld holds the link in init, and the time-out then retrains until they return.
 
 The requested bit is set by a write of a new mode. It is cleared on becoming active, and in init on an init flit that already carries the end's own mode, but in either case only when no mode change is pending. A change written while the link is in init therefore keeps its bit through an exchange that completes before ``link_up`` falls, and the end then sends mode flits as for a change written while active, until ``link_up`` falls. The fresh bit is set by a reset and cleared by a write of a new mode, on taking the far end's mode, and on becoming active. Both bits are cleared as the exchange completes, so the final init flit already shows them clear.
 
